@@ -1,0 +1,539 @@
+Falun-MXU interface
+===================
+
+Falun-MXU is one matrix cluster: eight tiles (``u_tile0`` to ``u_tile7``)
+of 8 x 4 weight-stationary INT8 processing elements, with a fill path
+from the fabric, a drain path back to it, an APB register bank and fault
+reporting. This note says what is seen at the ports and in the registers.
+It is written so that a testbench can be built from it alone.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``clk``
+     - in
+     - main clock, 1.25 ns in func, 10 ns in shift
+   * - ``rst_n``
+     - in
+     - reset of the ``clk`` domain, active low, asynchronous at the pin
+   * - ``pclk``
+     - in
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - reset of the ``pclk`` domain, active low, asynchronous at the pin
+
+Each reset passes a two-stage synchroniser in its own domain and is then
+used as a synchronous reset. A reset must be held low for at least four
+cycles of its own clock. While ``test_mode`` is 1 the synchronisers are
+bypassed and the pins act directly.
+
+What a reset of one domain alone does:
+
+- ``rst_n`` low clears everything on ``clk``: the tiles, their queues,
+  ownership bits and partial-sum row flags, the fill and drain paths,
+  fault state, counters and the ``clk`` half of the crossing. Work in
+  flight is lost. The SRAM contents are kept but no longer owned, so a
+  new fill is needed. ``fill_ready`` and ``drain_valid`` are 0 from the
+  first edge on which the synchronised reset is seen until the fifth
+  ``clk`` cycle after ``rst_n`` rises. On the APB side, an access to a
+  ``clk``-side register (table below) that is pending or starts while the
+  ``clk`` side is in reset ends with ``pslverr`` and has no effect. The
+  ``pclk``-side registers keep their values, and ``CONFIG`` is sent to
+  the ``clk`` side again once its reset ends.
+- ``presetn`` low resets the APB registers to their reset values and the
+  ``pclk`` half of the crossing, and, through a synchroniser, the ``clk``
+  half of the crossing too. A command that was in the crossing is
+  dropped, never executed twice. ``pready`` is 0 while the ``pclk`` side
+  is in reset. The tiles, the fill and drain traffic and the fault state
+  on ``clk`` carry on. After the reset ends, ``CONFIG`` (now its reset
+  value) is sent to the ``clk`` side again.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Fill port
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``fill_valid``
+     - in
+     - a beat is offered
+   * - ``fill_ready``
+     - out
+     - the beat is taken in a cycle with both ``fill_valid`` and ``fill_ready`` at 1
+   * - ``fill_data[127:0]``
+     - in
+     - two 64-bit words, the low word at ``fill_addr`` and the high word at ``fill_addr + 1``
+   * - ``fill_dest[7:0]``
+     - in
+     - one bit for each tile that takes the beat; all ones is a broadcast
+   * - ``fill_kind[1:0]``
+     - in
+     - 0 activations, 1 weights, 2 descriptors, 3 reserved (the beat is taken and dropped)
+   * - ``fill_addr[9:0]``
+     - in
+     - word address of the low word (below)
+   * - ``fill_last``
+     - in
+     - last beat of a transfer; counted in ``FILL_COUNT``
+
+The port is a plain valid/ready interface. A beat with ``fill_dest`` of 0
+is taken and dropped. ``fill_ready`` is a register output and does not
+depend on ``fill_valid`` in the same cycle.
+
+The beat is split into its two words, low word first, and each word goes
+to the tiles that ``fill_dest`` names over a registered tree. The path
+delivers at most one word a cycle, shared by all tiles, so a broadcast
+of activations gives every tile one vector a cycle. Each tile has an
+eight-word input buffer. The cluster keeps a credit count for each tile
+and sends a word only when every addressed tile has a credit. A word
+waits at the head of a tile's buffer until it can be written (below), so
+one busy tile holds back a broadcast to the others.
+
+Word addresses by kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - ``fill_addr`` bits
+     - target
+   * - activations
+     - ``[8]`` bank, ``[7:0]`` word
+     - activation bank word; the high word goes to word + 1 of the same bank (modulo 256); ``[9]`` is ignored
+   * - weights
+     - ``[6:0]`` word
+     - weight SRAM word; the high word goes to word + 1 (modulo 128); ``[9:7]`` are ignored
+   * - descriptors
+     - ignored
+     - descriptor queue, low word first
+
+An activation word holds one vector: bits ``[8r+7:8r]`` are the signed
+activation of row ``r``. Weight set ``s`` is weight SRAM words ``4s`` to
+``4s+3``, and word ``4s+c`` holds column ``c``: bits ``[8r+7:8r]`` are
+the signed weight ``w[r][c]``.
+
+Descriptors
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - ``[0]``
+     - valid
+     - 0 makes the word a no-operation, which is dropped
+   * - ``[1]``
+     - bank
+     - activation bank read by the pass
+   * - ``[9:2]``
+     - start
+     - first activation word
+   * - ``[16:10]``
+     - length
+     - number of vectors minus one (1 to 128 vectors)
+   * - ``[21:17]``
+     - set
+     - weight set (0 to 31)
+   * - ``[28:22]``
+     - base
+     - first partial-sum row
+   * - ``[29]``
+     - first
+     - the pass writes its rows instead of adding to them
+   * - ``[30]``
+     - last
+     - the rows are final and are drained once written
+   * - ``[31]``
+     - release
+     - each activation word is freed once its vector has committed
+   * - ``[63:32]``
+     - reserved
+     - ignored
+
+Vector ``i`` of a pass (``0 <= i < length``) is activation word
+``start + i`` (modulo 256) of the bank, and its four column sums go to
+partial-sum row ``base + i`` (modulo 128). Passes run in the order in
+which their descriptors arrive at the tile.
+
+Computation
+-----------
+
+For a vector ``a`` and weight set ``w``, column ``c`` forms the exact
+sum ``S[c] = a[0]*w[0][c] + ... + a[7]*w[7][c]``, which always fits 24
+bits. A first pass stores ``S[c]`` sign-extended to 32 bits in row
+``base + i``, and any other pass adds ``S[c]`` to the row in 32-bit two's
+complement, wrapping on overflow. A row holds four 32-bit partial sums.
+
+Ownership and order where requests meet
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - a fill word to an activation word, and the pass that reads it
+     - Each activation word has a full flag. A fill write sets it. A vector of a pass with release set clears it once that vector has committed. A fill word waits while its target is full. A pass waits to issue vector ``i`` while word ``start + i`` is not full.
+   * - a fill word and the feeder, on one activation bank in one cycle
+     - the feeder's read goes first and the fill write waits a cycle
+   * - a fill word to a weight set, and passes that name the set
+     - the fill word waits while any queued or running pass names that set, until the last such pass has committed
+   * - a fill word and a weight load, on the weight SRAM in one cycle
+     - the weight load goes first
+   * - a full descriptor queue
+     - the descriptor waits in the input buffer; the queue holds four
+   * - two passes writing the same row
+     - the later pass sees the earlier one's result (forwarding in the accumulator), whatever their lengths
+   * - a drain read and a pass that adds to rows
+     - the drain read takes a read cycle that no adding vector uses, or one issue slot that the sequencer holds back for it; it costs at most one issue slot for each drained row and never stalls the array
+   * - a drain read and the row's last-pass write
+     - a row can be drained only after its last-pass write has committed
+   * - a first pass and an undrained row
+     - the first pass does not issue a vector for a row that is still waiting to drain, so it follows the drain row by row
+   * - an array mismatch of vector ``v + 1`` and an adder mismatch of vector ``v`` in one cycle
+     - the older vector (``v``) wins: the pass replays from ``v``
+
+Because a word waits at the head of its tile's buffer, software orders
+each tile's stream so that whatever a waiting word depends on is ahead
+of it: the descriptor of a pass that frees activation words comes before
+the fill words that refill them, and weights come before the descriptor
+that uses them.
+
+A weight set is loaded into one of two weight banks in the array, which
+alternate from pass to pass. A bank stays owned by its pass until the
+pass's last vector has committed, so at most two passes run at once. The
+next pass's weights are loaded while the current one streams, so a
+tile issues one vector every cycle when passes are at least 24 vectors
+long. Shorter passes give correct results at a lower rate.
+
+Drain port
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``drain_valid``
+     - out
+     - a row is offered
+   * - ``drain_ready``
+     - in
+     - the row is taken in a cycle with both at 1
+   * - ``drain_data[127:0]``
+     - out
+     - the row's four partial sums, column ``c`` in ``[32c+31:32c]``
+   * - ``drain_tile[2:0]``
+     - out
+     - tile that produced the row
+   * - ``drain_row[6:0]``
+     - out
+     - partial-sum row
+   * - ``drain_last``
+     - out
+     - the row was written by the last vector of a pass with last set
+
+While ``drain_valid`` is 1 and ``drain_ready`` is 0 the outputs hold.
+Rows of one tile leave in the order in which the tile drains them, which
+is ascending row order among the rows waiting at each moment. Rows of
+different tiles interleave round-robin; their order is free. Every row
+written by a pass with last set is drained exactly once. The port
+carries one row a cycle, so all eight tiles can drain without limiting
+the rate when each output tile has at least eight passes.
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - sequencer issues the activation read
+   * - 1
+     - activation word out of the SRAM, activation residues formed
+   * - 2 + r + c
+     - activation of row ``r`` in PE (``r``, ``c``)
+   * - 4 + r + c
+     - sum of PE (``r``, ``c``) registered
+   * - 15
+     - deskewed sums of all four columns, accumulator read issued
+   * - 16
+     - residue verdict and accumulator read data
+   * - 17
+     - new partial sums and the adder's residue check
+   * - 18
+     - write; the partial sum is committed
+
+The latency from activation read to committed partial sum is 18 cycles
+without contention. Each tile measures it for the first vector of its
+latest pass, from the first read of that vector to its commit, replays
+included, and reports it in ``LATENCY``.
+
+Residue checking and replay
+---------------------------
+
+Every operand carries its residue modulo 3 (0, 1 or 2 for the value
+taken as a signed integer). Each PE keeps the residue of each weight
+beside it and checks the weight that a vector uses against it in every
+cycle. The activation residue moves right with the activation, and the
+predicted residue of each column sum moves down with the sum. At the
+bottom the residue of each 24-bit sum is compared with its prediction.
+The accumulator checks its adder too: with ``old + S = new + k * 2^32``
+in unsigned 32-bit arithmetic, where ``k`` is the carry out, it checks
+``new = old + S - k`` modulo 3, so a wrap is no error.
+
+A vector that fails any check is not committed. Its tile replays the
+pass from that vector: every later vector already in the array is
+dropped, the pass's weight set is loaded again from the weight SRAM, and
+issue restarts at the failing vector. Each replay is a correctable
+fault. If the same vector fails again after ``CONFIG.replay_limit``
+replays (default 3; 0 makes the first failure uncorrectable), the tile
+has an uncorrectable fault. It then drops its queued and running passes
+and the rows waiting to drain, frees all its activation words and weight
+sets, and takes and drops every fill word, so that the fill path keeps
+serving the other tiles. ``FAULT_CLEAR`` returns it to idle. The
+partial sums of the rows that the dropped passes wrote are undefined.
+
+What the residues detect and miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - detected
+   * - one flipped bit in a column sum, product or partial sum inside the array
+     - yes, since no power of two is a multiple of 3
+   * - one flipped bit in a predicted residue
+     - yes
+   * - one flipped bit in a stationary weight register
+     - yes, on every vector that uses it
+   * - one flipped bit in the accumulator adder's output
+     - yes
+   * - one flipped bit in an activation register
+     - only where the weight it meets is not a multiple of 3
+   * - wrong data read from an activation, weight or partial-sum SRAM
+     - no, since the residue is formed from the same wrong data
+   * - a flip that changes a sum by a multiple of 3 (several bits)
+     - no
+
+Fault injection
+---------------
+
+``INJECT`` flips one bit, once or persistently, at one point of one
+tile. Once means in the next vector of that tile that passes the point,
+after which the injection ends. Persistent means in every vector until
+``INJECT`` is written with mode off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - point
+     - bit
+   * - 0
+     - column sum of column ``col`` as it leaves the array
+     - 0 to 23
+   * - 1
+     - predicted residue of column ``col`` as it leaves the array
+     - 0 to 1
+   * - 2
+     - weight register of PE (``row``, ``col``), both banks; persistent also flips the bit in every reload
+     - 0 to 7
+   * - 3
+     - new partial sum of column ``col``, ahead of its residue check
+     - 0 to 31
+
+Fault outputs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - meaning
+   * - ``fault_correctable``
+     - 1 for one cycle when any tile starts a replay
+   * - ``fault_uncorrectable``
+     - 1 while any tile has an uncorrectable fault
+   * - ``fault_tile[7:0]``
+     - bit ``t`` is 1 while tile ``t`` has an uncorrectable fault, and for one cycle when it starts a replay
+
+All three are register outputs on ``clk``.
+
+APB port and registers
+----------------------
+
+``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready`` and
+``apb_pslverr`` form an APB slave on ``pclk``. ``apb_paddr[1:0]`` are
+ignored. An address not in the table ends with ``pslverr``, reads 0 and
+has no effect. Registers on the ``pclk`` side answer in the first access
+cycle. Registers on the ``clk`` side are reached through the crossing and
+add wait states. ``prdata`` is 0 except in the cycle that ends a read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - side
+     - access
+     - fields
+   * - 0x000
+     - ``ID``
+     - pclk
+     - RO
+     - 0x4D58_0100
+   * - 0x004
+     - ``CONFIG``
+     - pclk
+     - RW
+     - ``[3:0]`` replay_limit, reset value 3
+   * - 0x008
+     - ``INJECT``
+     - clk
+     - RW
+     - ``[1:0]`` mode (0 off, 1 once, 2 persistent, 3 off), ``[4:2]`` tile, ``[6:5]`` target, ``[9:7]`` col, ``[12:10]`` row, ``[17:13]`` bit; reads the last value written
+   * - 0x00C
+     - ``FAULT_CLEAR``
+     - clk
+     - WO
+     - ``[7:0]`` a 1 clears the uncorrectable fault of that tile; reads 0
+   * - 0x010
+     - ``STATUS``
+     - clk
+     - RO
+     - ``[7:0]`` uncorrectable fault now, ``[15:8]`` tile busy (a pass queued or running, or a row waiting to drain)
+   * - 0x014
+     - ``FAULT_STICKY``
+     - clk
+     - RW1C
+     - ``[7:0]`` a correctable fault was seen, ``[15:8]`` an uncorrectable fault was seen
+   * - 0x018
+     - ``PERF_SNAP``
+     - clk
+     - WO
+     - writing any value copies ``PERF_CYCLES`` and every ``PERF_VECTORS`` at one ``clk`` edge
+   * - 0x01C
+     - ``PERF_CYCLES``
+     - clk
+     - RO
+     - ``clk`` cycles since reset at the last snapshot (32 bits, wraps)
+   * - 0x020 + 4t
+     - ``PERF_VECTORS[t]``
+     - clk
+     - RO
+     - vectors committed by tile ``t`` at the last snapshot (32 bits, wraps)
+   * - 0x040 + 4t
+     - ``REPLAYS[t]``
+     - clk
+     - RW
+     - ``[15:0]`` replays of tile ``t``, ``[23:16]`` its uncorrectable faults; both saturate; a write clears both
+   * - 0x060 + 4t
+     - ``LATENCY[t]``
+     - clk
+     - RO
+     - ``[5:0]`` latency of the first vector of tile ``t``'s latest pass, in ``clk`` cycles
+   * - 0x080
+     - ``FILL_COUNT``
+     - clk
+     - RO
+     - fill beats taken with ``fill_last`` at 1 (32 bits, wraps)
+
+A write to ``INJECT`` or ``FAULT_CLEAR`` acts once, when it reaches the
+``clk`` side, and is never repeated after a reset of either domain. A
+snapshot taken by ``PERF_SNAP`` gives the sustained rate as
+``32 * dVECTORS / dCYCLES`` MACs a cycle for one tile.
+
+Test ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - meaning
+   * - ``test_mode``
+     - 1 in every test mode; bypasses the reset synchronisers and holds the SRAM enables off
+   * - ``scan_en``
+     - 1 to shift; opens every clock gate
+   * - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - the cluster's four chains; chain 3 is on ``pclk``, chains 0 to 2 on ``clk``
+   * - ``tile_scan_in[7:0]``
+     - chain inputs, sent to every tile
+   * - ``tile_scan_out[63:0]``
+     - bits ``[8t+7:8t]`` are tile ``t``'s eight chain outputs
+
+The chains are stitched after synthesis. In the RTL the scan outputs are
+0. ASAP7's scan flop has only an inverting output, so a chain may invert.
+
+Tile ports
+----------
+
+Every tile port is registered inside the tile. Ports of ``mxu_tile``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - clock and synchronous reset (the cluster's synchronised ``rst_n``)
+   * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, in, out
+     - as at the top, eight chains
+   * - ``fill_valid``, ``fill_kind[1:0]``, ``fill_addr[9:0]``, ``fill_data[63:0]``
+     - in
+     - one word, already split from its beat, with its own address
+   * - ``fill_credit``
+     - out
+     - one-cycle pulse for each word that leaves the eight-word input buffer
+   * - ``drain_valid``, ``drain_data[127:0]``, ``drain_row[6:0]``, ``drain_last``
+     - out
+     - one row, sent only when the tile holds a drain credit
+   * - ``drain_credit``
+     - in
+     - one-cycle pulse for each free place in the cluster's buffer for this tile, two after reset
+   * - ``cfg_replay_limit[3:0]``
+     - in
+     - ``CONFIG.replay_limit``
+   * - ``cfg_inject_valid``, ``cfg_inject_mode[1:0]``, ``cfg_inject_target[1:0]``, ``cfg_inject_col[2:0]``, ``cfg_inject_row[2:0]``, ``cfg_inject_bit[4:0]``
+     - in
+     - a one-cycle pulse loads a new injection setting for this tile
+   * - ``cfg_clear``
+     - in
+     - one-cycle pulse that clears the uncorrectable fault
+   * - ``stat_busy``
+     - out
+     - a pass queued or running, or a row waiting to drain
+   * - ``stat_commit``
+     - out
+     - one-cycle pulse for each committed vector
+   * - ``stat_latency[5:0]``
+     - out
+     - as ``LATENCY``
+   * - ``err_correctable``
+     - out
+     - one-cycle pulse when a replay starts
+   * - ``err_uncorrectable``
+     - out
+     - 1 while the tile has an uncorrectable fault
