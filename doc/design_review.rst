@@ -1,0 +1,139 @@
+Falun-MXU design review
+=======================
+
+The plan of Falun-MXU was reviewed against the requirements alone, by working
+concrete cases through it (area and pin counts against the floorplan, timing
+budgets across levels and corners, the clock and power plans, and the
+design's own hazards) and recomputing its budgets. Each finding below changed
+the plan, and the last column names the test or run that covers the fix.
+
+Bench runs are named by their plusargs. The Murphi models run under
+``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 33 20
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - Passes of 128 vectors alternate activation banks. Bank A is released
+       only when its last vector commits (cycle 145), so its refill runs from
+       146 to 273 and the next pass on A starts at 274 instead of 256
+       (224 to 239 MACs a cycle).
+     - serious
+     - Ownership is per word. A word may be refilled once the vector read
+       from it has committed, so the refill follows the reads.
+     - ``+test=workload`` with every bank refilled and no activation reuse,
+       ``+test=fill``, model ``bank_protocol``
+   * - 2
+     - Eight passes of 128 vectors leave 8 x 128 rows to drain through one
+       128-bit port while every adding pass uses the 1R1W read port each
+       cycle. Waiting for the drain halves the rate.
+     - serious
+     - A drain read takes a free read cycle (first pass, idle) or, when
+       granted, one held feeder issue. The array never stalls, a first pass
+       follows the drain row by row, and an output tile of P passes runs at
+       P / (P + 1) of the peak or better. The sustained rate is defined over
+       back-to-back adding passes.
+     - ``+test=workload`` (256 MACs a cycle, and at least P / (P + 1) across
+       whole output tiles)
+   * - 3
+     - ``rst_n`` is held low for 20 cycles while the idle clock gate of a tile
+       is closed. Valid, epoch and bank bits behind the gate keep their
+       power-up values and reach the checker ahead of vector 0.
+     - serious
+     - Every clock gate is also enabled while its reset is asserted.
+     - ``+test=reset_clk`` (reset while idle), four-state reset simulation
+   * - 4
+     - After a one-shot ``INJECT`` write, ``rst_n`` alone clears the ``clk``
+       side while the ``pclk`` request stays toggled, so the injection runs
+       again after reset. ``presetn`` alone makes the ``clk`` side apply held
+       data 0 to register 0. APB writes to ``clk``-side registers complete
+       while that logic is in reset.
+     - serious
+     - Both halves of every crossing are reset by either reset, each
+       synchronised into its own half. ``CONFIG`` is sent again after either
+       reset. APB accesses to ``clk``-side registers end with ``pslverr``
+       while that side is in reset.
+     - ``+test=reset_clk``, ``+test=reset_apb`` (each reset alone, in
+       mid-handshake and mid-traffic, and an access in the first cycle after
+       it ends)
+   * - 5
+     - The active weight in PE (2, 1) flips from 5 to 13 while its residue
+       stays 2. Vectors with a2 = 6 pass the check with a wrong sum, and those
+       with a2 = 5 fail every replay against the same corrupted weight.
+     - serious
+     - Each PE checks its active weight against its stored residue every
+       cycle. A flagged pass reloads its weight set from the weight SRAM
+       before the replay, and the weight SRAM slot stays owned until the pass
+       commits.
+     - ``+test=weight_inject`` (once and persistent), ``+test=replay``
+   * - 6
+     - A last pass of length 1 on row R reads R at t + 15 and writes it at
+       t + 18. A drain read in the free slot at t + 16 sends the sum without
+       that pass.
+     - moderate
+     - A row can be drained only after its last-pass write has committed.
+     - model ``acc_pipeline``, ``+test=short`` (last passes of length 1 and
+       2 followed by drain)
+   * - 7
+     - Passes of length 2 on weight banks 0, 1 and 0. Bank 0 is free only at
+       cycle 20, so four vectors take 20 cycles.
+     - moderate
+     - None in the hardware. The plan states the minimum pass length for one
+       vector a cycle (24 vectors), the throughput workload uses 128-vector
+       passes, and short passes are checked for results, not rate.
+     - ``+test=short`` against the reference model
+   * - 8
+     - 0x7FFF_FFF0 + 32 wraps to 0x8000_0010. The signed residues differ by
+       2^32 mod 3 = 1, so a fault-free tile ends uncorrectable.
+     - moderate
+     - Partial sums wrap in two's complement, and the adder check takes the
+       carry out into account (new = old + S - k, mod 3).
+     - ``+test=wrap`` (partial sums near +2^31 and -2^31)
+   * - 9
+     - Fault injection cannot reach the adder check. An adder mismatch of v
+       in the same cycle as an array mismatch of v + 1 restarts at v + 1, and
+       v is never replayed.
+     - moderate
+     - ``INJECT`` target 3 flips the adder output ahead of its residue
+       compare. An adder mismatch replays from its own vector and wins over
+       the array mismatch of the next one.
+     - ``+test=dual_mismatch`` (both injections in one cycle), model
+       ``acc_pipeline``
+   * - 10
+     - Tile 5 reaches the replay limit and keeps its bank. Its credits run
+       out, a broadcast word waits at the head of the fill tree, and the
+       other seven tiles go idle.
+     - moderate
+     - An uncorrectable fault aborts the tile's queued and running passes,
+       frees its banks and keeps returning credits, dropping the words, until
+       ``FAULT_CLEAR``.
+     - ``+test=uncorrectable`` (persistent injection on one tile during a
+       broadcast fill)
+   * - 11
+     - Two 42.0 um activation SRAMs stacked in an 85 um core leave 1 um, and
+       abutted macros break M4 spacing between their supply stripes.
+     - moderate
+     - The core height is set by the stack and its halos (88.56 um) and the
+       width by 56% utilization (123.12 um). Halos are stated per side.
+     - floorplan check in CI (halos, utilization, aspect ratio, orientation)
+   * - 12
+     - Flops and clock buffers are about 16% of a tile's cells. If logic maps
+       to LVT, the tile has about 16% RVT against the required 25%.
+     - moderate
+     - Synthesis maps to RVT alone, and LVT is only a repair swap.
+     - Vt count script at both levels, after synthesis and after each repair
+   * - 13
+     - The kit's SS to TT cell delay ratio is 1.31 to 1.44, so the SRAM's
+       218 ps clock to output is about 315 ps at SS, not the 240 ps that a 10%
+       derate gives.
+     - moderate
+     - The slow corner scales the SRAM views by the kit's largest SS to TT
+       ratio times the 5% OCV (1.52), and the documents mark SRAM figures as
+       estimates.
+     - sign-off timing run, with the derate in the SDC
