@@ -202,16 +202,28 @@ Ownership and order where requests meet
      - the drain read takes a read cycle that no adding vector uses, or one issue slot that the sequencer holds back for it; it costs at most one issue slot for each drained row and never stalls the array
    * - a drain read and the row's last-pass write
      - a row can be drained only after its last-pass write has committed
-   * - a first pass and an undrained row
-     - the first pass does not issue a vector for a row that is still waiting to drain, so it follows the drain row by row
+   * - a pass and an undrained row
+     - a row waits to drain from the issue of its last-pass vector until the drain has read it, and no pass issues a vector for a waiting row, so a first pass follows the drain row by row
    * - an array mismatch of vector ``v + 1`` and an adder mismatch of vector ``v`` in one cycle
      - the older vector (``v``) wins: the pass replays from ``v``
 
-Because a word waits at the head of its tile's buffer, software orders
-each tile's stream so that whatever a waiting word depends on is ahead
-of it: the descriptor of a pass that frees activation words comes before
-the fill words that refill them, and weights come before the descriptor
-that uses them.
+Because a word waits at the head of its tile's buffer, software must
+order each tile's stream of words by these rules:
+
+1. Every activation word that a pass reads is written ahead of the
+   pass's descriptor, and no descriptor of a releasing pass that reads
+   the same word stands between the two.
+2. An activation word is written again only after the descriptor of a
+   pass with release set that reads it. After reset or ``FAULT_CLEAR``
+   every word counts as free.
+3. The weight set that a pass names is written ahead of its descriptor.
+4. A weight set may be written again at any point. Its words wait until
+   every pass ahead of them that names the set has committed.
+
+A stream that breaks rule 2 deadlocks its tile, and under a broadcast it
+holds up the whole cluster. The descriptor queue holds four passes,
+running ones included, and a descriptor leaves it when its pass's last
+vector has committed.
 
 A weight set is loaded into one of two weight banks in the array, which
 alternate from pass to pass. A bank stays owned by its pass until the
@@ -303,13 +315,23 @@ A vector that fails any check is not committed. Its tile replays the
 pass from that vector: every later vector already in the array is
 dropped, the pass's weight set is loaded again from the weight SRAM, and
 issue restarts at the failing vector. Each replay is a correctable
-fault. If the same vector fails again after ``CONFIG.replay_limit``
-replays (default 3; 0 makes the first failure uncorrectable), the tile
-has an uncorrectable fault. It then drops its queued and running passes
+fault. A replay also clears the drain marks of the last-pass vectors
+that it drops, and they are set again when those vectors issue again.
+If the same vector fails again after ``CONFIG.replay_limit`` replays
+(default 3; 0 makes the first failure uncorrectable), the tile has an
+uncorrectable fault. The count restarts when that vector commits or
+another vector fails. It then drops its queued and running passes
 and the rows waiting to drain, frees all its activation words and weight
 sets, and takes and drops every fill word, so that the fill path keeps
-serving the other tiles. ``FAULT_CLEAR`` returns it to idle. The
-partial sums of the rows that the dropped passes wrote are undefined.
+serving the other tiles. ``FAULT_CLEAR`` returns it to idle, with every
+activation word and weight set free. The tile acts on the clear only once
+its pipeline is empty, so software writes ``FAULT_CLEAR`` only after it
+has stopped sending to the tile and every word already sent has been
+taken. The partial sums of the rows that the dropped passes wrote are
+undefined.
+
+When an adder mismatch and an array mismatch come in the same cycle, the
+adder's vector is the older one, and the replay starts from it.
 
 What the residues detect and miss:
 
