@@ -1,0 +1,290 @@
+// Stimulus builders and the bench's model of the cluster.
+package mxu_bench_pkg;
+
+  localparam int TILES = 8;
+  localparam int PSUM_ROWS = 128;
+  localparam int BANK_WORDS = 256;
+
+  localparam logic [1:0] KIND_ACT = 2'd0;
+  localparam logic [1:0] KIND_WEIGHT = 2'd1;
+  localparam logic [1:0] KIND_DESC = 2'd2;
+  localparam logic [1:0] KIND_RESERVED = 2'd3;
+
+  typedef struct packed {
+    logic         last;
+    logic [7:0]   dest;
+    logic [1:0]   kind;
+    logic [9:0]   addr;
+    logic [127:0] data;
+  } beat_t;
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic         last;
+    logic         wraps;
+    int           pass_id;
+  } row_t;
+
+  typedef struct packed {
+    logic         bank;
+    logic [7:0]   start;
+    int           length;
+    logic [255:0] weights;
+    logic [6:0]   base;
+    logic         first;
+    logic         last;
+    logic         release_words;
+    int           id;
+    int           done;
+  } pass_t;
+
+  typedef struct packed {
+    logic [2:0]   tile;
+    logic [6:0]   row;
+    logic         last;
+    logic [127:0] data;
+  } logged_row_t;
+
+  function automatic logic [63:0] random_word();
+    return {$urandom, $urandom};
+  endfunction
+
+  function automatic logic [63:0] desc(bit bank, int start, int length, int weight_set, int base, bit first,
+                                       bit last, bit release_words);
+    return {32'h0, release_words, last, first, 7'(base), 5'(weight_set), 7'(length - 1), 8'(start), bank, 1'b1};
+  endfunction
+
+  function automatic int column_sum(logic [63:0] activation, logic [63:0] weight);
+    int sum = 0;
+    for (int r = 0; r < 8; r++) begin
+      int a = int'($signed(activation[8*r +: 8]));
+      int w = int'($signed(weight[8*r +: 8]));
+      sum += a * w;
+    end
+    return sum;
+  endfunction
+
+  // A class keeps these out of line; as module tasks the simulator inlines them at
+  // every call site, and the bench grows past what a compiler can take.
+  class cluster_model;
+
+    // Each activation word keeps the values written to it in order, because a
+    // fill write to a full word waits for the release of the value before it.
+    logic [63:0] act_values [TILES][2][BANK_WORDS][$];
+    logic [63:0] weight_sram [TILES][128];
+    logic [31:0] psum [TILES][PSUM_ROWS][4];
+    pass_t       pending [TILES][$];
+    row_t        expected [TILES][PSUM_ROWS][$];
+    int          expected_count [TILES];
+    longint      committed [TILES];
+    bit          lenient [TILES];
+    bit          dropping [TILES];
+    int          pass_counter;
+    bit          log_rows;
+    logged_row_t row_log [$];
+    beat_t       fill_queue [$];
+    longint      fill_pushed;
+    longint      stream_markers [$];
+
+    function new();
+      for (int t = 0; t < TILES; t++) begin
+        expected_count[t] = 0;
+        committed[t] = 0;
+        lenient[t] = 1'b0;
+        dropping[t] = 1'b0;
+      end
+      pass_counter = 0;
+      log_rows = 1'b0;
+      fill_pushed = 0;
+    endfunction
+
+    // MODEL
+    // Vectors are taken one by one, because a pass that waits for a word has
+    // already committed, and may have drained, the rows before it.
+    function void eval(int t);
+      while (pending[t].size() > 0) begin
+        pass_t p = pending[t][0];
+        while (p.done < p.length) begin
+          int word = (int'(p.start) + p.done) % BANK_WORDS;
+          int row = (int'(p.base) + p.done) % PSUM_ROWS;
+          logic [63:0] activation;
+          if (act_values[t][p.bank][word].size() == 0) begin
+            pending[t][0] = p;
+            return;
+          end
+          activation = act_values[t][p.bank][word][0];
+          for (int c = 0; c < 4; c++) begin
+            logic [31:0] sum = column_sum(activation, p.weights[64*c +: 64]);
+            psum[t][row][c] = p.first ? sum : psum[t][row][c] + sum;
+          end
+          if (p.release_words)
+            void'(act_values[t][p.bank][word].pop_front());
+          committed[t]++;
+          if (p.last) begin
+            row_t entry;
+            entry.data = {psum[t][row][3], psum[t][row][2], psum[t][row][1], psum[t][row][0]};
+            entry.last = (p.done == p.length - 1);
+            entry.wraps = (int'(p.base) + p.length > PSUM_ROWS);
+            entry.pass_id = p.id;
+            expected[t][row].push_back(entry);
+            expected_count[t]++;
+            if (log_rows)
+              row_log.push_back({3'(t), 7'(row), entry.last, entry.data});
+          end
+          p.done++;
+        end
+        void'(pending[t].pop_front());
+      end
+    endfunction
+
+    function void word(int t, logic [1:0] kind, int addr, logic [63:0] value);
+      if (kind == KIND_ACT) begin
+        act_values[t][(addr >> 8) & 1][addr & 8'hFF].push_back(value);
+        eval(t);
+      end else if (kind == KIND_WEIGHT) begin
+        weight_sram[t][addr & 7'h7F] = value;
+      end else if (kind == KIND_DESC && value[0]) begin
+        pass_t p;
+        int weight_set = int'(value[21:17]);
+        p.bank = value[1];
+        p.start = value[9:2];
+        p.length = int'(value[16:10]) + 1;
+        for (int c = 0; c < 4; c++)
+          p.weights[64*c +: 64] = weight_sram[t][4*weight_set + c];
+        p.base = value[28:22];
+        p.first = value[29];
+        p.last = value[30];
+        p.release_words = value[31];
+        p.id = pass_counter++;
+        p.done = 0;
+        pending[t].push_back(p);
+        eval(t);
+      end
+    endfunction
+
+    function void beat(beat_t b);
+      int low_addr;
+      int high_addr;
+      if (b.kind == KIND_ACT) begin
+        low_addr = int'(b.addr[8:0]);
+        high_addr = int'({b.addr[8], b.addr[7:0] + 8'd1});
+      end else begin
+        low_addr = int'(b.addr[6:0]);
+        high_addr = int'(b.addr[6:0] + 7'd1);
+      end
+      for (int t = 0; t < TILES; t++) begin
+        if (b.dest[t] && !dropping[t] && b.kind != KIND_RESERVED) begin
+          word(t, b.kind, low_addr, b.data[63:0]);
+          word(t, b.kind, high_addr, b.data[127:64]);
+        end
+      end
+    endfunction
+
+    function void reset_tile(int t);
+      pending[t].delete();
+      for (int b = 0; b < 2; b++)
+        for (int w = 0; w < BANK_WORDS; w++)
+          act_values[t][b][w].delete();
+      for (int r = 0; r < PSUM_ROWS; r++)
+        expected[t][r].delete();
+      expected_count[t] = 0;
+    endfunction
+
+    function int outstanding_rows();
+      int total = 0;
+      for (int t = 0; t < TILES; t++)
+        if (!lenient[t])
+          total += expected_count[t];
+      return total;
+    endfunction
+
+    function int waiting_passes(int t);
+      return pending[t].size();
+    endfunction
+
+    // BUILDERS
+    function void put(logic [7:0] dest, logic [1:0] kind, logic [9:0] addr, logic [127:0] data,
+                      logic last = 1'b1);
+      beat_t b;
+      b.last = last;
+      b.dest = dest;
+      b.kind = kind;
+      b.addr = addr;
+      b.data = data;
+      fill_queue.push_back(b);
+      fill_pushed++;
+      beat(b);
+    endfunction
+
+    function void put_weights(int t, int weight_set);
+      logic [9:0] addr = {3'($urandom), 7'(4 * weight_set)};
+      put(8'(1 << t), KIND_WEIGHT, addr, {random_word(), random_word()}, 1'b0);
+      put(8'(1 << t), KIND_WEIGHT, addr + 10'd2, {random_word(), random_word()}, 1'b1);
+    endfunction
+
+    function void put_acts(logic [7:0] dest, bit bank, int first_word, int count);
+      for (int i = 0; i < count; i += 2) begin
+        logic [9:0] addr = {1'($urandom), bank, 8'(first_word + i)};
+        put(dest, KIND_ACT, addr, {random_word(), random_word()}, 1'(i + 2 >= count));
+      end
+    endfunction
+
+    function void put_desc(logic [7:0] dest, logic [63:0] low, logic [63:0] high = 64'h0);
+      put(dest, KIND_DESC, 10'($urandom), {high, low}, 1'b1);
+    endfunction
+
+    // Fills a pass's words except the last pair, so that the pass stops before its
+    // last vector until release_stalled_pass sends that pair.
+    function void put_stalled_pass(int t, bit bank, int start, int length, int weight_set, int base);
+      put_acts(8'(1 << t), bank, start, length - 1);
+      put_desc(8'(1 << t), desc(bank, start, length, weight_set, base, 1'b1, 1'b1, 1'b0));
+    endfunction
+
+    function void release_stalled_pass(int t, bit bank, int start, int length);
+      put_acts(8'(1 << t), bank, start + length - 1, 2);
+    endfunction
+
+    // Passes alternate banks and halves, so pass j + 4 reads the words that pass j
+    // released. Each refill follows the descriptor three passes later, and tile t
+    // starts an output tile at pass 0 and every group_length passes from stagger_from + t.
+    function bit stream_first(int j, int t, int stagger_from, int group_length);
+      if (j == 0)
+        return 1'b1;
+      if (stagger_from < 0)
+        return (j % group_length) == 0;
+      return j >= stagger_from + t && ((j - stagger_from - t) % group_length) == 0;
+    endfunction
+
+    function void put_stream(int passes, int length, int stagger_from, int group_length, int sets = 8);
+      stream_markers.delete();
+      for (int j = 0; j < passes; j++) begin
+        bit first_flags [TILES];
+        bit last_flags [TILES];
+        bit done [TILES];
+        if (j >= 4) begin
+          stream_markers.push_back(fill_pushed);
+          put_acts(8'hFF, 1'((j - 4) % 2), ((j - 4) / 2 % 2) * length, length);
+        end
+        for (int t = 0; t < TILES; t++) begin
+          first_flags[t] = stream_first(j, t, stagger_from, group_length);
+          last_flags[t] = (j == passes - 1) || stream_first(j + 1, t, stagger_from, group_length);
+          done[t] = 1'b0;
+        end
+        for (int t = 0; t < TILES; t++) begin
+          if (!done[t]) begin
+            logic [7:0] mask = '0;
+            for (int u = t; u < TILES; u++)
+              if (first_flags[u] == first_flags[t] && last_flags[u] == last_flags[t]) begin
+                mask[u] = 1'b1;
+                done[u] = 1'b1;
+              end
+            put_desc(mask, desc(1'(j % 2), (j / 2 % 2) * length, length, j % sets, 0, first_flags[t],
+                                last_flags[t], 1'b1));
+          end
+        end
+      end
+    endfunction
+
+  endclass
+
+endpackage
