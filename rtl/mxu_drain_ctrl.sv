@@ -1,0 +1,192 @@
+// Partial-sum row flags and the drain engine of one tile.
+module mxu_drain_ctrl #(
+  parameter int COLS = 4
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // ISSUE AND COMMIT
+  input  logic                 mark_valid,     // a last-pass vector in the issue registers
+  input  logic [6:0]           mark_row,
+  input  logic                 commit_valid,
+  input  logic [6:0]           commit_row,
+  input  logic                 commit_last,    // vector of a pass with last set
+  input  logic                 commit_end,     // final vector of its pass
+  input  logic                 clear_marks,    // replay
+  input  logic                 abort_all,      // uncorrectable fault
+
+  // ROW LOOKUP FOR ISSUE
+  input  logic [6:0]           query_row,
+  output logic                 query_busy,
+
+  // READ SLOT AT STAGE 15
+  output logic                 read_valid,
+  output logic [6:0]           read_row,
+  output logic [1:0]           read_slots,     // rows that could take a read slot now
+  input  logic                 read_grant,
+  input  logic [32*COLS-1:0]   read_data,      // stage 16, straight from the macros
+
+  // DRAIN PORT
+  input  logic                 credit_in,
+  output logic                 drain_valid,
+  output logic [32*COLS-1:0]   drain_data,
+  output logic [6:0]           drain_row,
+  output logic                 drain_last,
+
+  output logic                 waiting
+);
+
+  localparam int ROWS = 128;
+
+  // ROW FLAGS
+  logic [ROWS-1:0] last_issued;
+  logic [ROWS-1:0] wait_drain;
+  logic [ROWS-1:0] last_row;
+  logic [ROWS-1:0] wait_next;
+  logic [ROWS-1:0] grant_hit;
+  logic [ROWS-1:0] grant_row;
+  logic [ROWS-1:0] commit_hit;
+  logic [ROWS-1:0] mark_hit;
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_decode
+    assign grant_row[r] = (read_row == 7'(r));
+    assign grant_hit[r] = read_grant & grant_row[r];
+    assign commit_hit[r] = commit_valid & commit_last & (commit_row == 7'(r));
+    assign mark_hit[r] = mark_valid & (mark_row == 7'(r));
+  end
+
+  assign wait_next = abort_all ? '0 : ((wait_drain & ~grant_hit) | commit_hit);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_issued <= '0;
+      wait_drain <= '0;
+      last_row <= '0;
+    end else begin
+      wait_drain <= wait_next;
+      if (abort_all || clear_marks) begin
+        last_issued <= '0;
+      end else begin
+        last_issued <= (last_issued & ~commit_hit) | mark_hit;
+      end
+      for (int r = 0; r < ROWS; r++) begin
+        if (commit_hit[r]) begin
+          last_row[r] <= commit_end;
+        end
+      end
+    end
+  end
+
+  // A mark in the issue registers is not in the flags yet.
+  assign query_busy = last_issued[query_row] | wait_drain[query_row] |
+                      (mark_valid & (mark_row == query_row));
+  assign waiting = |wait_drain;
+
+  // CREDITS
+  logic [2:0] credits;
+  logic [2:0] credits_next;
+  logic       credit_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q <= 1'b0;
+    end else begin
+      credit_q <= credit_in;
+    end
+  end
+
+  assign credits_next = credits + 3'(credit_q) - 3'(read_grant);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= 3'd2;
+    end else begin
+      credits <= credits_next;
+    end
+  end
+
+  // NEXT READ REQUEST
+  // Both candidates come from the registered flags, and the grant picks one at the end.
+  // A row committed in this cycle is seen one cycle later.
+  logic [ROWS-1:0] wait_others;
+  logic [6:0]      lowest;
+  logic [6:0]      lowest_other;
+
+  assign wait_others = wait_drain & ~grant_row;
+
+  always_comb begin
+    lowest = '0;
+    lowest_other = '0;
+    for (int r = ROWS - 1; r >= 0; r--) begin
+      if (wait_drain[r]) begin
+        lowest = 7'(r);
+      end
+      if (wait_others[r]) begin
+        lowest_other = 7'(r);
+      end
+    end
+  end
+
+  // Rows waiting, counted up to three from the registered flags.
+  logic [1:0] count_node [2*ROWS-1];
+  logic [1:0] rows_counted;
+  logic [1:0] rows_left;
+  logic [1:0] credits_counted;
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_count_leaf
+    assign count_node[ROWS - 1 + r] = {1'b0, wait_drain[r]};
+  end
+
+  for (genvar k = 0; k < ROWS - 1; k++) begin : g_count_node
+    logic [2:0] total;
+
+    assign total = {1'b0, count_node[2 * k + 1]} + {1'b0, count_node[2 * k + 2]};
+    assign count_node[k] = total[2] ? 2'd3 : total[1:0];
+  end
+
+  assign rows_counted = count_node[0];
+  assign rows_left = rows_counted - 2'(read_grant);
+  assign credits_counted = (credits_next > 3'd3) ? 2'd3 : credits_next[1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort_all) begin
+      read_valid <= 1'b0;
+      read_slots <= '0;
+    end else begin
+      read_valid <= (rows_left != 2'd0) & (credits_next != 3'd0);
+      read_slots <= (rows_left < credits_counted) ? rows_left : credits_counted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_row <= read_grant ? lowest_other : lowest;
+  end
+
+  // READ DATA TO THE PORT
+  logic       reading;
+  logic [6:0] reading_row;
+  logic       reading_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+      drain_valid <= 1'b0;
+    end else begin
+      reading <= read_grant;
+      drain_valid <= reading;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_grant) begin
+      reading_row <= read_row;
+      reading_last <= last_row[read_row];
+    end
+    if (reading) begin
+      drain_data <= read_data;
+      drain_row <= reading_row;
+      drain_last <= reading_last;
+    end
+  end
+
+endmodule

@@ -1,0 +1,470 @@
+// Tile sequencer: pass queue, vector issue, weight loads and replay.
+module mxu_seq #(
+  parameter int COLS = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  input  logic [3:0]  cfg_replay_limit,
+  input  logic        cfg_clear,
+
+  // WORDS FROM THE INPUT BUFFER
+  input  logic        weight_valid,
+  input  logic [6:0]  weight_addr,
+  input  logic [63:0] weight_data,
+  output logic        weight_ready,
+  input  logic        desc_valid,
+  input  logic [31:0] desc_data,
+  output logic        desc_ready,
+
+  // FEEDER
+  output logic        issue_valid,
+  output logic        issue_bank,
+  output logic [7:0]  issue_word,
+  output logic        issue_weight_bank,
+  output logic        issue_epoch,
+  output logic [6:0]  issue_row,
+  output logic        issue_first,
+  output logic        issue_last,
+  output logic        issue_end,
+  output logic        query_bank,
+  output logic [7:0]  query_word,
+  input  logic        query_full,
+  output logic        release_valid,
+  output logic        release_bank,
+  output logic [7:0]  release_word,
+  output logic        free_all,
+
+  // ROW FLAGS AND DRAIN
+  output logic [6:0]  query_row,
+  input  logic        row_busy,
+  output logic        mark_valid,
+  output logic [6:0]  mark_row,
+  output logic        clear_marks,
+  output logic        abort_all,
+  input  logic [1:0]  drain_slots,
+
+  // WEIGHT LOADS INTO THE ARRAY
+  output logic        load_valid,
+  output logic [2:0]  load_col,
+  output logic        load_bank,
+  output logic [63:0] load_data,
+
+  // ACCUMULATOR
+  input  logic        commit_valid,
+  input  logic        replay,
+
+  // STATUS
+  output logic        passes_queued,
+  output logic        faulted,
+  output logic        correctable,
+  output logic [5:0]  latency
+);
+
+  localparam int SLOTS = 4;
+  localparam int FREE_LINE = 15;
+
+  // PASS QUEUE
+  // A pass holds its slot until its last vector commits. Slot parity picks the array
+  // weight bank, so consecutive passes alternate banks.
+  logic       slot_bank    [SLOTS];
+  logic [7:0] slot_start   [SLOTS];
+  logic [6:0] slot_length  [SLOTS];    // vectors minus one
+  logic [4:0] slot_set     [SLOTS];
+  logic [6:0] slot_base    [SLOTS];
+  logic       slot_first   [SLOTS];
+  logic       slot_last    [SLOTS];
+  logic       slot_release [SLOTS];
+  logic [1:0] head;
+  logic [1:0] tail;
+  logic [2:0] count;
+  logic       push;
+  logic       pop;
+  logic [SLOTS-1:0] slot_used;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_used
+    logic [1:0] distance;
+
+    assign distance = 2'(s) - head;
+    assign slot_used[s] = ({1'b0, distance} < count);
+  end
+
+  assign desc_ready = (count != 3'd4) & ~faulted;
+  assign push = desc_valid & desc_ready & desc_data[0];
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      slot_bank[tail] <= desc_data[1];
+      slot_start[tail] <= desc_data[9:2];
+      slot_length[tail] <= desc_data[16:10];
+      slot_set[tail] <= desc_data[21:17];
+      slot_base[tail] <= desc_data[28:22];
+      slot_first[tail] <= desc_data[29];
+      slot_last[tail] <= desc_data[30];
+      slot_release[tail] <= desc_data[31];
+    end
+  end
+
+  assign passes_queued = (count != 3'd0);
+
+  // REPLAY DECISION
+  // The accumulator's replay flag is registered once more here, so that the commit of
+  // the vector ahead of the failing one has been counted.
+  logic       replay_seen;
+  logic       replay_act;
+  logic [3:0] replay_count;
+  logic       replay_limit_hit;
+  logic       restart;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_seen <= 1'b0;
+    end else begin
+      replay_seen <= replay;
+    end
+  end
+
+  assign replay_act = replay_seen & ~faulted;
+  assign replay_limit_hit = (replay_count == cfg_replay_limit);
+  assign restart = replay_act & ~replay_limit_hit;
+  assign abort_all = replay_act & replay_limit_hit;
+  assign clear_marks = restart;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_count <= '0;
+    end else if (abort_all || commit_valid) begin
+      replay_count <= '0;
+    end else if (restart) begin
+      replay_count <= replay_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      faulted <= 1'b0;
+      correctable <= 1'b0;
+      free_all <= 1'b0;
+    end else begin
+      if (abort_all) begin
+        faulted <= 1'b1;
+      end else if (cfg_clear) begin
+        faulted <= 1'b0;
+      end
+      correctable <= restart;
+      free_all <= abort_all;
+    end
+  end
+
+  // COMMIT
+  logic [6:0] commit_index;
+  logic       commit_done;
+
+  assign commit_done = commit_valid & (commit_index == slot_length[head]);
+  assign pop = commit_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort_all) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+      commit_index <= '0;
+    end else begin
+      if (push) begin
+        tail <= tail + 1'b1;
+      end
+      if (pop) begin
+        head <= head + 1'b1;
+      end
+      count <= count + 3'(push) - 3'(pop);
+      if (commit_done) begin
+        commit_index <= '0;
+      end else if (commit_valid) begin
+        commit_index <= commit_index + 1'b1;
+      end
+    end
+  end
+
+  // Words are freed one cycle after their vector commits.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= commit_valid & slot_release[head];
+    end
+  end
+
+  // First uncommitted vector of the oldest pass, for releases and for a restart.
+  logic [7:0] rewind_word;
+  logic [6:0] rewind_row;
+
+  always_ff @(posedge clk) begin
+    release_bank <= slot_bank[head];
+    rewind_word <= slot_start[head] + {1'b0, commit_index};
+    rewind_row <= slot_base[head] + commit_index;
+  end
+
+  assign release_word = rewind_word;
+
+  // WEIGHT LOADS
+  // Loads run column by column, one SRAM read a cycle, into the bank of the pass. A pass
+  // may load once it is the oldest or the next, so the bank's previous user has committed.
+  logic [1:0]       load_ptr;
+  logic [1:0]       load_distance;
+  logic [SLOTS-1:0] loaded;
+  logic             load_start;
+  logic             loading;
+  logic [2:0]       loading_col;
+  logic             loading_bank;
+  logic [4:0]       loading_set;
+  logic             load_free;
+  logic             read_valid;
+  logic [2:0]       read_col;
+  logic             read_bank;
+  logic [63:0]      sram_rdata;
+  logic             weight_write;
+
+  assign load_distance = load_ptr - head;
+  assign load_free = ~loading | (loading_col == 3'(COLS - 1));
+  assign load_start = load_free & slot_used[load_ptr] & (load_distance < 2'd2) & ~replay_act & ~faulted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || replay_act) begin
+      loading <= 1'b0;
+    end else if (load_start) begin
+      loading <= 1'b1;
+    end else if (load_free) begin
+      loading <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_start) begin
+      loading_col <= '0;
+      loading_bank <= load_ptr[0];
+      loading_set <= slot_set[load_ptr];
+    end else begin
+      loading_col <= loading_col + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort_all) begin
+      load_ptr <= '0;
+      loaded <= '0;
+    end else if (restart) begin
+      load_ptr <= head;
+      loaded <= '0;
+    end else begin
+      if (load_start) begin
+        load_ptr <= load_ptr + 1'b1;
+      end
+      for (int s = 0; s < SLOTS; s++) begin
+        if (load_start && load_ptr == 2'(s)) begin
+          loaded[s] <= 1'b1;
+        end else if (pop && head == 2'(s)) begin
+          loaded[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // WEIGHT SRAM
+  // Loads have the port. A weight fill waits while any queued or running pass names its set.
+  logic set_named;
+
+  always_comb begin
+    set_named = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_used[s] && slot_set[s] == weight_addr[6:2]) begin
+        set_named = 1'b1;
+      end
+    end
+  end
+
+  assign weight_ready = ~loading & ~set_named & ~faulted;
+  assign weight_write = weight_valid & weight_ready;
+
+  mxu_sram_sp128x64 u_weights (
+    .clk   (clk),
+    .ce    (~test_mode & (loading | weight_write)),
+    .we    (~loading),
+    .addr  (loading ? {loading_set, loading_col[1:0]} : weight_addr),
+    .wdata (weight_data),
+    .rdata (sram_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      load_valid <= 1'b0;
+    end else begin
+      read_valid <= loading;
+      load_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_col <= loading_col;
+    read_bank <= loading_bank;
+    load_col <= read_col;
+    load_bank <= read_bank;
+    load_data <= sram_rdata;
+  end
+
+  // ISSUE CANDIDATE
+  // The next vector's word and row are kept in registers so that the full-flag and row
+  // lookups start from flip-flops.
+  logic [1:0]  issue_slot;
+  logic [6:0]  issue_index;
+  logic        candidate;
+  logic        rewind;
+  logic [7:0]  candidate_word;
+  logic [6:0]  candidate_row;
+  logic        candidate_end;
+  logic [1:0]  next_slot;
+  logic        epoch;
+  logic        drain_hold;
+  logic        do_issue;
+  logic [FREE_LINE-1:0] free_line;
+
+  assign next_slot = issue_slot + 1'b1;
+  assign candidate_end = (issue_index == slot_length[issue_slot]);
+  assign query_bank = slot_bank[issue_slot];
+  assign query_word = candidate_word;
+  assign query_row = candidate_row;
+
+  // An issue is held for a drain read when fewer free read slots are on their way than
+  // rows that hold a credit, so every held slot finds a row to drain.
+  logic [3:0] free_count;
+
+  always_comb begin
+    free_count = '0;
+    for (int k = 0; k < FREE_LINE; k++) begin
+      free_count = free_count + 4'(free_line[k]);
+    end
+  end
+
+  assign drain_hold = ({2'b00, drain_slots} > free_count);
+
+  assign do_issue = candidate & loaded[issue_slot] & query_full & ~row_busy & ~drain_hold &
+                    ~replay_act & ~faulted;
+
+  // A restart takes its candidate from the rewind registers one cycle later, once they
+  // hold the commit count of the restart cycle. The weight reload takes longer anyway.
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort_all) begin
+      issue_slot <= '0;
+      issue_index <= '0;
+      candidate <= 1'b0;
+      rewind <= 1'b0;
+    end else if (restart) begin
+      issue_slot <= head;
+      issue_index <= commit_index;
+      candidate <= 1'b0;
+      rewind <= 1'b1;
+    end else if (rewind) begin
+      candidate <= 1'b1;
+      rewind <= 1'b0;
+    end else if (do_issue && candidate_end) begin
+      issue_slot <= next_slot;
+      issue_index <= '0;
+      candidate <= slot_used[next_slot];
+    end else if (do_issue) begin
+      issue_index <= issue_index + 1'b1;
+    end else if (!candidate) begin
+      candidate <= slot_used[issue_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rewind) begin
+      candidate_word <= rewind_word;
+      candidate_row <= rewind_row;
+    end else if (do_issue && candidate_end) begin
+      candidate_word <= slot_start[next_slot];
+      candidate_row <= slot_base[next_slot];
+    end else if (do_issue) begin
+      candidate_word <= candidate_word + 1'b1;
+      candidate_row <= candidate_row + 1'b1;
+    end else if (!candidate) begin
+      candidate_word <= slot_start[issue_slot];
+      candidate_row <= slot_base[issue_slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch <= 1'b0;
+    end else if (replay_act) begin
+      epoch <= ~epoch;
+    end
+  end
+
+  // ISSUE REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+      free_line <= '0;
+    end else begin
+      issue_valid <= do_issue;
+      free_line <= {free_line[FREE_LINE-2:0], ~do_issue | slot_first[issue_slot]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_bank <= slot_bank[issue_slot];
+    issue_word <= candidate_word;
+    issue_weight_bank <= issue_slot[0];
+    issue_epoch <= epoch;
+    issue_row <= candidate_row;
+    issue_first <= slot_first[issue_slot];
+    issue_last <= slot_last[issue_slot];
+    issue_end <= candidate_end;
+  end
+
+  // The row mark is taken from the issue registers, a cycle after the issue decision.
+  assign mark_valid = issue_valid & issue_last;
+  assign mark_row = issue_row;
+
+  // LATENCY
+  // Counted from the first read of vector 0 of the latest pass to its commit, so a replay
+  // of that vector adds to it.
+  logic       track;
+  logic [1:0] track_slot;
+  logic [5:0] track_count;
+  logic       track_start;
+  logic       track_done;
+
+  assign track_start = do_issue & (issue_index == 7'd0) & ~(track & (track_slot == issue_slot));
+  assign track_done = track & commit_valid & (commit_index == 7'd0) & (track_slot == head);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort_all) begin
+      track <= 1'b0;
+    end else if (track_start) begin
+      track <= 1'b1;
+    end else if (track_done) begin
+      track <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (track_start) begin
+      track_slot <= issue_slot;
+      track_count <= '0;
+    end else if (track_count != 6'd63) begin
+      track_count <= track_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      latency <= '0;
+    end else if (track_done) begin
+      latency <= track_count;
+    end
+  end
+
+endmodule
