@@ -1,0 +1,87 @@
+export DESIGN_NAME     = falun_mxu
+export DESIGN_NICKNAME = falun_mxu
+export PLATFORM        = asap7
+export PLATFORM_DIR    = build/platform/asap7
+export FLOW_VARIANT    = base
+export WORK_HOME       = build/flow/falun_mxu
+
+TOP_FLOW = flow/falun_mxu
+
+# SOURCES
+# The tiles are hardened: mxu_tile comes from its Liberty, so only the cluster's own modules are
+# read and slang keeps mxu_tile a black box.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(addprefix rtl/, \
+  falun_mxu.sv \
+  mxu_reset_sync.sv \
+  mxu_sync.sv \
+  mxu_icg.sv \
+  mxu_skid.sv \
+  mxu_fill.sv \
+  mxu_drain.sv \
+  mxu_drain_buffer.sv \
+  mxu_drain_merge.sv \
+  mxu_drain_node.sv \
+  mxu_regs.sv \
+  mxu_cdc.sv \
+  mxu_clk_regs.sv \
+  mxu_fault.sv)
+export SDC_FILE      = constraints/falun_mxu.func.sdc
+
+# TILE VIEWS
+TILE_VIEWS ?= build/flow/mxu_tile/views
+export TILE_LEF = $(TILE_VIEWS)/mxu_tile.lef
+
+# LIBRARIES
+# RVT first, so flip-flops, clock buffers, taps and ties are RVT. LVT is loaded for the repair's
+# Vt swap only (synthesis is barred from it).
+export ASAP7_USE_VT    = RVT LVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(TILE_LEF)
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/mxu_tile_slow.lib
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/mxu_tile_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/mxu_tile_fast.lib
+
+# The platform sets DONT_USE_CELLS itself, so mk/top.mk passes it on make's command line.
+
+# SYNTHESIS
+# Without the adder map ABC builds the 32-bit counters of the register bank for delay. Mapped to
+# half-adder cells they ripple through 32 stages, about 1.1 ns at SS.
+export ADDER_MAP_FILE =
+
+# With this set, the functional SDC leaves scan_en and test_mode free, so that their nets are
+# buffered and the shift paths get hold repair. Sign-off holds them by case analysis in each mode.
+export FALUN_TEST_PORTS_FREE = 1
+
+# FLOORPLAN
+# The die follows from the tile's outline, as floorplan.tcl derives it: 5 um margins on the west,
+# east and south, three channels of 10 um, a spine of 24 um and a north strip of 8 um.
+TILE_SIZE := $(shell awk '/^ *SIZE / {print $$2, $$4; exit}' $(TILE_LEF) 2>/dev/null)
+ifneq ($(words $(TILE_SIZE)),2)
+  $(error $(TILE_LEF) gives no tile size)
+endif
+TOP_DIE := $(shell echo $(TILE_SIZE) | awk '{printf "%.3f %.3f", 5 + 4 * $$1 + 3 * 10 + 5, 5 + 2 * $$2 + 24 + 8}')
+export DIE_AREA  = 0 0 $(TOP_DIE)
+export CORE_AREA = 0.540 0.540 $(shell echo $(TOP_DIE) | awk '{printf "%.3f %.3f", $$1 - 0.54, $$2 - 0.54}')
+
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1
+export MACRO_ROWS_HALO_Y   = 1
+export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export IO_PLACER_H   = M4
+export IO_PLACER_V   = M5
+export PLACE_DENSITY = 0.55
+# The cluster logic covers about 2% of the die and routes without overflow either way. Routability
+# mode cost 19 minutes of global placement for the same wire length and 26 ps less slack.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# ROUTING
+# Signals stay on M1 to M7; M8 and M9 carry power only.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7

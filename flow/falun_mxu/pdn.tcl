@@ -1,0 +1,32 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# DIE GRID
+# M8 and M9 form the mesh over the whole die and carry power only. M7 and M6 straps bring it down,
+# M6 onto the tiles' M5 supply pins and, through M5 stripes, onto the M1 and M2 rails of the spine,
+# channels and north strip.
+define_pdn_grid -name top -voltage_domains CORE
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0 -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0 -extend_to_boundary
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# V6 and V7 cuts need 45 nm between them and V8 cuts 57 nm, more than the default via arrays leave.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# TILES
+# The die grid's M6 straps run over each tile and land on its M5 supply pins. The halo keeps the
+# M5 stripes of the die grid clear of the tile's edge pins.
+define_pdn_grid -name tile -macro -cells mxu_tile -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid tile -layers {M5 M6}
