@@ -68,6 +68,7 @@ var
   pending: array [pending_index_t] of entry_t;
   pending_count: pending_count_t;
   restart_wait: boolean;
+  replay_last: boolean;      -- a replay started in the previous cycle
   old_left: old_count_t;
 
   -- REFERENCE
@@ -141,6 +142,7 @@ begin
   undefine pending;
   pending_count := 0;
   restart_wait := false;
+  replay_last := false;
   old_left := 0;
   committed_seq := 0;
 end;
@@ -148,7 +150,7 @@ end;
 -- CLOCK
 
 ruleset input: input_t; row: row_t; first: boolean; last: boolean; sum: sum_t;
-        drain: boolean; fail16: boolean; fail17: boolean do
+        drain: boolean; fail16: boolean; fail18: boolean do
   rule "clock"
     -- one instance for each distinct input
     (input = IN_BUBBLE -> (row = 0 & !first & !last & sum = 1)) &
@@ -169,7 +171,7 @@ ruleset input: input_t; row: row_t; first: boolean; last: boolean; sum: sum_t;
 
     -- the epoch is compared on entry to stage 16, so stages 16 to 18 hold live vectors only
     (fail16 -> s16.valid) &
-    (fail17 -> s17.valid)
+    (fail18 -> s18.valid)
   ==>
   var incoming: stage_t;
   var next15: stage_t;
@@ -182,7 +184,8 @@ ruleset input: input_t; row: row_t; first: boolean; last: boolean; sum: sum_t;
   var write_row: row_t;
   var write_value: value_t;
   var operand: data_t;
-  var replay_from: 0..2;     -- 0 none, 1 stage 16, 2 stage 17
+  var replay_from: 0..3;     -- 0 none, 1 stage 16, 2 stage 18, 3 stage 18 joining the last replay
+  var commit: boolean;
   var new_epoch: boolean;
   var list: array [0..OUTSTANDING] of entry_t;
   var listed: 0..OUTSTANDING + 1;
@@ -241,22 +244,32 @@ ruleset input: input_t; row: row_t; first: boolean; last: boolean; sum: sum_t;
     end;
 
     -- VERDICTS
-    if fail17 & (OLDER_WINS | !fail16) then
+    -- The adder verdict at 18 is older than the array verdict at 16. One that comes in
+    -- the cycle after a replay started belongs to a vector that was at 17 then, and joins
+    -- that replay at its front.
+    if fail18 & replay_last then
+      if OLDER_WINS then
+        replay_from := 3;
+      else
+        replay_from := 0;
+      end;
+    elsif fail18 & (OLDER_WINS | !fail16) then
       replay_from := 2;
     elsif fail16 then
       replay_from := 1;
     else
       replay_from := 0;
     end;
-    if replay_from = 0 then
-      new_epoch := epoch;
-    else
+    if replay_from = 1 | replay_from = 2 then
       new_epoch := !epoch;
+    else
+      new_epoch := epoch;
     end;
 
-    -- STAGE 18, WRITE AND COMMIT
-    write_valid := s18.valid;
-    if s18.valid then
+    -- STAGE 18, ADDER CHECK, WRITE AND COMMIT
+    commit := s18.valid & !fail18;
+    write_valid := commit;
+    if commit then
       if s18.vector.seq != committed_seq then
         error "vectors commit out of order or a vector was lost";
       end;
@@ -282,8 +295,8 @@ ruleset input: input_t; row: row_t; first: boolean; last: boolean; sum: sum_t;
       committed_seq := (committed_seq + 1) % SEQS;
     end;
 
-    -- STAGE 17, ADD AND ADDER CHECK
-    if s17.valid & !fail17 then
+    -- STAGE 17, ADD
+    if s17.valid & replay_from != 2 then
       next18 := s17;
       if s17.vector.first then
         next18.result := s17.vector.sum;
@@ -375,10 +388,36 @@ ruleset input: input_t; row: row_t; first: boolean; last: boolean; sum: sum_t;
     -- REPLAY
     -- The failing vector and every younger one are issued again, ahead of what was still
     -- waiting, and marks of dropped last-pass vectors are cleared until their reissue.
-    if replay_from != 0 then
+    if replay_from = 3 then
+      list[listed] := s18.vector;
+      listed := listed + 1;
+      for i: pending_index_t do
+        if i < pending_count then
+          if listed > OUTSTANDING - 1 then
+            error "replay list overflow";
+          end;
+          list[listed] := pending[i];
+          listed := listed + 1;
+        end;
+      end;
+      undefine pending;
+      for i: pending_index_t do
+        if i < listed then
+          pending[i] := list[i];
+        end;
+      end;
+      pending_count := listed;
+      if s18.vector.last & rows[s18.vector.row] = ROW_LAST_ISSUED then
+        rows[s18.vector.row] := ROW_IDLE;
+      end;
+    elsif replay_from != 0 then
       if replay_from = 2 then
-        list[listed] := s17.vector;
+        list[listed] := s18.vector;
         listed := listed + 1;
+        if s17.valid then
+          list[listed] := s17.vector;
+          listed := listed + 1;
+        end;
       end;
       if s16.valid then
         list[listed] := s16.vector;
@@ -439,6 +478,7 @@ ruleset input: input_t; row: row_t; first: boolean; last: boolean; sum: sum_t;
       committed_seq := 0;
     end;
 
+    replay_last := (replay_from = 1 | replay_from = 2);
     epoch := new_epoch;
     s15 := next15;
     s16 := next16;

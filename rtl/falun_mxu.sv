@@ -101,6 +101,33 @@ module falun_mxu (
   logic [7:0]            tile_correctable;
   logic [7:0]            tile_uncorrectable;
 
+  // TILE STATUS REGISTERS
+  // One stage for each tile sits in the spine beside it, so that no status or error
+  // wire runs to the west end of the spine unregistered.
+  logic [7:0]      status_busy;
+  logic [7:0]      status_commit;
+  logic [7:0][5:0] status_latency;
+  logic [7:0]      status_correctable;
+  logic [7:0]      status_uncorrectable;
+
+  for (genvar t = 0; t < 8; t++) begin : g_status
+    always_ff @(posedge clk) begin
+      if (!clk_rst_n) begin
+        status_busy[t] <= 1'b0;
+        status_commit[t] <= 1'b0;
+        status_latency[t] <= '0;
+        status_correctable[t] <= 1'b0;
+        status_uncorrectable[t] <= 1'b0;
+      end else begin
+        status_busy[t] <= tile_busy[t];
+        status_commit[t] <= tile_commit[t];
+        status_latency[t] <= tile_latency[t];
+        status_correctable[t] <= tile_correctable[t];
+        status_uncorrectable[t] <= tile_uncorrectable[t];
+      end
+    end
+  end
+
   // FILL PATH
   logic fill_last_taken;
 
@@ -225,9 +252,9 @@ module falun_mxu (
     .inject_row      (inject_row),
     .inject_bit      (inject_bit),
     .clear           (tile_clear),
-    .busy            (tile_busy),
-    .commit          (tile_commit),
-    .latency         (tile_latency),
+    .busy            (status_busy),
+    .commit          (status_commit),
+    .latency         (status_latency),
     .uncorrectable   (uncorrectable),
     .sticky          (sticky),
     .sticky_clear    (sticky_clear),
@@ -240,8 +267,8 @@ module falun_mxu (
   mxu_fault u_fault (
     .clk                 (clk),
     .rst_n               (clk_rst_n),
-    .err_correctable     (tile_correctable),
-    .err_uncorrectable   (tile_uncorrectable),
+    .err_correctable     (status_correctable),
+    .err_uncorrectable   (status_uncorrectable),
     .fault_correctable   (fault_correctable),
     .fault_uncorrectable (fault_uncorrectable),
     .fault_tile          (fault_tile),

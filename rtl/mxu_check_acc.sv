@@ -151,11 +151,13 @@ module mxu_check_acc #(
   logic              last18;
   logic              end18;
   logic [31:0]       result18 [COLS];
+  logic [2:0]        expected18 [COLS]; // one-hot, residue the new sum must have
 
   // KILL AFTER A MISMATCH
   // A failure is registered in replay and removes the vectors at 16 and 17 in the next
   // cycle. This is the model's drop of every younger vector, with the failing check kept
-  // off the valid bits of the earlier stages. Only the write at 18 is cut in the same cycle.
+  // off the valid bits of the earlier stages. An adder failure at 18 also stops the vector
+  // at 17 from entering 18 and cuts its own write in the same cycle.
   logic live16;
   logic live17;
 
@@ -197,23 +199,20 @@ module mxu_check_acc #(
   assign forward16 = valid18 & (row18 == row16);
   assign drain_read_data = rdata[32*COLS-1:0];
 
-  // STAGE 17, ADD AND ADDER CHECK
+  // STAGE 17, ADD AND PREDICTED RESIDUE
   logic        inject_once;
   logic        inject_persist;
   logic [2:0]  inject_column;
   logic [31:0] inject_mask;
   logic [COLS-1:0] inject_hit;
-  logic [COLS-1:0] mismatch17;
-  logic        fail17;
+  logic [2:0]  expected17 [COLS];
 
   for (genvar c = 0; c < COLS; c++) begin : g_stage17
     logic [31:0] old;
     logic [31:0] total;
     logic        carry;
     logic [2:0]  residue_old;
-    logic [2:0]  residue_new;
     logic [2:0]  residue_sum;
-    logic [2:0]  expected;
     logic [2:0]  x;
     logic [2:0]  y;
 
@@ -238,25 +237,37 @@ module mxu_check_acc #(
       .residue (residue_old)
     );
 
-    mxu_mod3_onehot #(
-      .WIDTH (32)
-    ) u_mod3_new (
-      .value   (new17[c]),
-      .residue (residue_new)
-    );
-
     // old + S, then minus the carry out, which weighs 2^32 = 1 mod 3
     assign x = residue_old;
     assign y = residue17[c];
     assign residue_sum[0] = (x[0] & y[0]) | (x[1] & y[2]) | (x[2] & y[1]);
     assign residue_sum[1] = (x[0] & y[1]) | (x[1] & y[0]) | (x[2] & y[2]);
     assign residue_sum[2] = (x[0] & y[2]) | (x[2] & y[0]) | (x[1] & y[1]);
-    assign expected = carry ? {residue_sum[0], residue_sum[2:1]} : residue_sum;
-
-    assign mismatch17[c] = ~|(residue_new & expected);
+    assign expected17[c] = carry ? {residue_sum[0], residue_sum[2:1]} : residue_sum;
   end
 
-  assign fail17 = live17 & (|mismatch17);
+  // STAGE 18, ADDER CHECK AND WRITE
+  // The residue of the registered new sum is checked here, so the write enable and the
+  // commit wait for the residue tree. That moves the tree out of the add's cycle.
+  logic [COLS-1:0] mismatch18;
+  logic            fail18;
+  logic            commit18;
+
+  for (genvar c = 0; c < COLS; c++) begin : g_stage18
+    logic [2:0] residue_new;
+
+    mxu_mod3_onehot #(
+      .WIDTH (32)
+    ) u_mod3_new (
+      .value   (result18[c]),
+      .residue (residue_new)
+    );
+
+    assign mismatch18[c] = ~|(residue_new & expected18[c]);
+  end
+
+  assign fail18 = valid18 & (|mismatch18);
+  assign commit18 = valid18 & ~(|mismatch18);
 
   // INJECTION SETTING
   always_ff @(posedge clk) begin
@@ -279,16 +290,18 @@ module mxu_check_acc #(
   end
 
   // EPOCH AND REPLAY
-  // An adder failure at 17 is older than an array failure at 16, so both restart at the
-  // first uncommitted vector, which the sequencer finds from its commit count. Only two
-  // flip-flops take a failure in the cycle it forms.
+  // Both verdicts restart at the first uncommitted vector, which the sequencer finds from
+  // its commit count, so an adder failure at 18 is older than an array failure at 16 and
+  // wins. An adder failure in the cycle after a replay started joins that replay: its
+  // vector was at 17 when the younger one failed, and it does not commit, so the restart
+  // already begins with it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       epoch <= 1'b0;
       replay <= 1'b0;
     end else begin
       epoch <= epoch_now;
-      replay <= fail16 | fail17;
+      replay <= fail16 | (fail18 & ~replay);
     end
   end
 
@@ -301,7 +314,7 @@ module mxu_check_acc #(
     end else begin
       valid16 <= valid15 & (epoch15 == epoch_now);
       valid17 <= live16 & ~fail16;
-      valid18 <= live17 & ~fail17;
+      valid18 <= live17 & ~fail18;
     end
   end
 
@@ -338,6 +351,7 @@ module mxu_check_acc #(
       operand17[c] <= operand16[c];
 
       result18[c] <= new17[c];
+      expected18[c] <= expected17[c];
     end
   end
 
@@ -361,7 +375,7 @@ module mxu_check_acc #(
       .ren   (ren),
       .raddr (raddr),
       .rdata (rdata[64*m +: 64]),
-      .wen   (~test_mode & valid18),
+      .wen   (~test_mode & commit18),
       .waddr (row18),
       .wdata (wdata[64*m +: 64]),
       .wmask (wmask[64*m +: 64])
@@ -369,7 +383,7 @@ module mxu_check_acc #(
   end
 
   // COMMIT
-  assign commit_valid = valid18;
+  assign commit_valid = commit18;
   assign commit_row = row18;
   assign commit_last = last18;
   assign commit_end = end18;

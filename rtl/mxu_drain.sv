@@ -21,6 +21,7 @@ module mxu_drain (
 );
 
   localparam int ROW_WIDTH = 136;
+  localparam int ROW_CREDITS = 5;    // the tile's drain credits after reset
 
   // TILE BUFFERS
   logic [7:0]                    buffer_valid;
@@ -29,7 +30,8 @@ module mxu_drain (
 
   for (genvar t = 0; t < 8; t++) begin : g_buffer
     mxu_drain_buffer #(
-      .WIDTH (ROW_WIDTH)
+      .WIDTH (ROW_WIDTH),
+      .DEPTH (ROW_CREDITS)
     ) u_buffer (
       .clk       (clk),
       .rst_n     (rst_n),

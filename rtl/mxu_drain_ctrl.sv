@@ -1,6 +1,7 @@
 // Partial-sum row flags and the drain engine of one tile.
 module mxu_drain_ctrl #(
-  parameter int COLS = 4
+  parameter int COLS    = 4,
+  parameter int CREDITS = 5      // places in the cluster's buffer for this tile
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -83,9 +84,12 @@ module mxu_drain_ctrl #(
   assign waiting = |wait_drain;
 
   // CREDITS
+  // A credit returned in this cycle can be spent in this cycle, which keeps the loop
+  // through the cluster's buffer at five cycles.
   logic [2:0] credits;
   logic [2:0] credits_next;
   logic       credit_q;
+  logic       credit_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -95,11 +99,12 @@ module mxu_drain_ctrl #(
     end
   end
 
+  assign credit_free = (credits != 3'd0) | credit_q;
   assign credits_next = credits + 3'(credit_q) - 3'(read_grant);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits <= 3'd2;
+      credits <= 3'(CREDITS);
     end else begin
       credits <= credits_next;
     end
@@ -148,15 +153,39 @@ module mxu_drain_ctrl #(
   assign rows_left = rows_counted - 2'(read_grant);
   assign credits_counted = (credits_next > 3'd3) ? 2'd3 : credits_next[1:0];
 
+  // HELD ISSUE SLOTS
+  // Rows drain in free read slots first. Only after 127 cycles without a drain read
+  // does the sequencer hold issue slots for them, and then until no row waits. A
+  // first pass after the last one then drains the rows in its own free slots.
+  logic [6:0] starved;
+  logic       urgent;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || abort_all) begin
-      read_valid <= 1'b0;
-      read_slots <= '0;
+    if (!rst_n || abort_all || rows_counted == 2'd0) begin
+      starved <= '0;
+      urgent <= 1'b0;
+    end else if (read_grant) begin
+      starved <= '0;
+    end else if (starved == 7'd127) begin
+      urgent <= 1'b1;
     end else begin
-      read_valid <= (rows_left != 2'd0) & (credits_next != 3'd0);
-      read_slots <= (rows_left < credits_counted) ? rows_left : credits_counted;
+      starved <= starved + 1'b1;
     end
   end
+
+  logic rows_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort_all) begin
+      rows_ready <= 1'b0;
+      read_slots <= '0;
+    end else begin
+      rows_ready <= (rows_left != 2'd0);
+      read_slots <= urgent ? ((rows_left < credits_counted) ? rows_left : credits_counted) : 2'd0;
+    end
+  end
+
+  assign read_valid = rows_ready & credit_free;
 
   always_ff @(posedge clk) begin
     read_row <= read_grant ? lowest_other : lowest;

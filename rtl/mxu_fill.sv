@@ -24,6 +24,7 @@ module mxu_fill (
   localparam int BEAT_WIDTH = 148;
   localparam logic [1:0] KIND_ACT = 2'd0;
   localparam logic [1:0] KIND_WEIGHT = 2'd1;
+  localparam logic [1:0] KIND_DESC = 2'd2;
   localparam logic [1:0] KIND_RESERVED = 2'd3;
 
   // RESET HOLD
@@ -76,18 +77,12 @@ module mxu_fill (
   end
 
   // CREDITS
+  // Returns are registered at each tile column (below) and counted here. The loop from
+  // a send to its returned credit is eight cycles, which the eight credits cover.
   logic [7:0]      credit_return;
   logic [7:0][3:0] credit;
   logic [7:0]      credit_ok;
   logic            send;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit_return <= '0;
-    end else begin
-      credit_return <= tile_credit;
-    end
-  end
 
   for (genvar t = 0; t < 8; t++) begin : g_credit
     logic taken;
@@ -107,15 +102,22 @@ module mxu_fill (
   end
 
   // SPLIT
-  // Kind 3 and an empty mask are taken from the port and dropped here.
+  // Kind 3 and an empty mask are taken from the port and dropped here. A descriptor
+  // word with valid at 0 is dropped here too, so that it costs no cycle of the tree.
   logic       high_word;
+  logic       use_high;
+  logic       low_empty;
+  logic       high_empty;
   logic       drop;
   logic [9:0] high_addr;
   logic [9:0] word_addr;
 
-  assign drop = (head_kind == KIND_RESERVED) | (head_dest == 8'd0);
+  assign low_empty = (head_kind == KIND_DESC) & ~head_data[0];
+  assign high_empty = (head_kind == KIND_DESC) & ~head_data[64];
+  assign use_high = high_word | low_empty;
+  assign drop = (head_kind == KIND_RESERVED) | (head_dest == 8'd0) | (low_empty & high_empty);
   assign send = head_valid & ~drop & (&credit_ok);
-  assign head_pop = head_valid & (drop | (send & high_word));
+  assign head_pop = head_valid & (drop | (send & (use_high | high_empty)));
 
   always_comb begin
     high_addr = head_addr;
@@ -126,7 +128,7 @@ module mxu_fill (
     end
   end
 
-  assign word_addr = high_word ? high_addr : head_addr;
+  assign word_addr = use_high ? high_addr : head_addr;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -139,8 +141,9 @@ module mxu_fill (
   end
 
   // SPINE TREE
-  // The root sits at the spine centre and one register per half feeds the
-  // four tiles of that half.
+  // The root sits at the spine centre, one register per half sits halfway along it,
+  // and one register per tile column sits in the spine between the two tiles that face
+  // each other there, within reach of both tiles' pins.
   logic [7:0]  root_valid;
   logic [1:0]  root_kind;
   logic [9:0]  root_addr;
@@ -169,7 +172,7 @@ module mxu_fill (
   always_ff @(posedge clk) begin
     root_kind <= head_kind;
     root_addr <= word_addr;
-    root_data <= high_word ? head_data[127:64] : head_data[63:0];
+    root_data <= use_high ? head_data[127:64] : head_data[63:0];
     west_kind <= root_kind;
     west_addr <= root_addr;
     west_data <= root_data;
@@ -178,19 +181,57 @@ module mxu_fill (
     east_data <= root_data;
   end
 
-  // TILE PORTS
-  assign tile_valid = {east_valid[3:2], west_valid[3:2], east_valid[1:0], west_valid[1:0]};
+  // COLUMN REGISTERS
+  // Column c serves tile c in the top row and tile c + 4 in the bottom row.
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    logic [1:0]  half_valid;
+    logic [1:0]  half_kind;
+    logic [9:0]  half_addr;
+    logic [63:0] half_data;
+    logic [1:0]  valid;
+    logic [1:0]  kind;
+    logic [9:0]  addr;
+    logic [63:0] data;
+    logic [1:0]  returned;
 
-  for (genvar t = 0; t < 8; t++) begin : g_tile
-    if (t % 4 < 2) begin : g_west
-      assign tile_kind[t] = west_kind;
-      assign tile_addr[t] = west_addr;
-      assign tile_data[t] = west_data;
+    if (c < 2) begin : g_west
+      assign half_valid = {west_valid[c + 2], west_valid[c]};
+      assign half_kind = west_kind;
+      assign half_addr = west_addr;
+      assign half_data = west_data;
     end else begin : g_east
-      assign tile_kind[t] = east_kind;
-      assign tile_addr[t] = east_addr;
-      assign tile_data[t] = east_data;
+      assign half_valid = {east_valid[c], east_valid[c - 2]};
+      assign half_kind = east_kind;
+      assign half_addr = east_addr;
+      assign half_data = east_data;
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid <= '0;
+        returned <= '0;
+      end else begin
+        valid <= half_valid;
+        returned <= {tile_credit[c + 4], tile_credit[c]};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      kind <= half_kind;
+      addr <= half_addr;
+      data <= half_data;
+    end
+
+    assign tile_valid[c] = valid[0];
+    assign tile_valid[c + 4] = valid[1];
+    assign tile_kind[c] = kind;
+    assign tile_kind[c + 4] = kind;
+    assign tile_addr[c] = addr;
+    assign tile_addr[c + 4] = addr;
+    assign tile_data[c] = data;
+    assign tile_data[c + 4] = data;
+    assign credit_return[c] = returned[0];
+    assign credit_return[c + 4] = returned[1];
   end
 
 endmodule

@@ -43,6 +43,15 @@ module mxu_tile #(
   output logic                 err_uncorrectable
 );
 
+  // RESET REGISTER
+  // The port is registered once here, and this register drives every synchronous reset
+  // of the tile and the reset term of its clock gates.
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // Chains are stitched after synthesis, so scan_in is left open here.
   assign scan_out = 8'd0;
 
@@ -61,7 +70,7 @@ module mxu_tile #(
   logic [4:0]  inject_bit_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       fill_valid_q <= 1'b0;
       clear_q <= 1'b0;
       inject_valid_q <= 1'b0;
@@ -94,7 +103,7 @@ module mxu_tile #(
   logic [4:0]  inject_bit;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       inject_load <= 1'b0;
     end else begin
       inject_load <= inject_valid_q;
@@ -125,7 +134,7 @@ module mxu_tile #(
     .DEPTH (8)
   ) u_buffer (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n),
     .push       (fill_valid_q),
     .push_data  ({fill_kind_q, fill_addr_q, fill_data_q}),
     .head_valid (head_valid),
@@ -157,7 +166,7 @@ module mxu_tile #(
                                   (head_kind == 2'd3));
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       fill_credit <= 1'b0;
     end else begin
       fill_credit <= head_pop;
@@ -175,7 +184,7 @@ module mxu_tile #(
   assign activity = fill_valid_q | ~buffer_empty | passes_queued | rows_waiting | inject_valid_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       hold <= 5'd31;
     end else if (activity) begin
       hold <= 5'd31;
@@ -186,7 +195,7 @@ module mxu_tile #(
 
   mxu_icg u_icg_datapath (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .rst_n   (reset_n),
     .enable  (hold != 5'd0),
     .scan_en (scan_en),
     .gclk    (gclk)
@@ -230,7 +239,7 @@ module mxu_tile #(
     .COLS (COLS)
   ) u_seq (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .test_mode         (test_mode),
     .cfg_replay_limit  (replay_limit_q),
     .cfg_clear         (clear_q),
@@ -287,7 +296,7 @@ module mxu_tile #(
 
   mxu_feeder u_feeder (
     .clk               (gclk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .test_mode         (test_mode),
     .issue_valid       (issue_valid),
     .issue_bank        (issue_bank),
@@ -324,7 +333,7 @@ module mxu_tile #(
     .COLS (COLS)
   ) u_array (
     .clk              (gclk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .scan_en          (scan_en),
     .feed_act         (feed_act),
     .feed_residue     (feed_residue),
@@ -360,7 +369,7 @@ module mxu_tile #(
     .COLS (COLS)
   ) u_check_acc (
     .clk              (gclk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .test_mode        (test_mode),
     .issue_valid      (issue_valid),
     .issue_epoch      (issue_epoch),
@@ -392,7 +401,7 @@ module mxu_tile #(
     .COLS (COLS)
   ) u_drain (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .mark_valid   (mark_valid),
     .mark_row     (mark_row),
     .commit_valid (commit_valid),
@@ -418,7 +427,7 @@ module mxu_tile #(
 
   // STATUS REGISTERS
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       stat_busy <= 1'b0;
       stat_commit <= 1'b0;
     end else begin
