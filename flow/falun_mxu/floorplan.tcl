@@ -1,7 +1,7 @@
 # TILE ARRAY
-# Two rows of four tiles lie around a horizontal spine. With the tile die at about 126 x 90 um:
-#   width  = 5 (west margin) + 4 x 126 (tiles) + 3 x 10 (channels) + 5 (east margin) = 544 um
-#   height = 5 (south margin) + 2 x 90 (tiles) + 24 (spine) + 8 (north strip) = 217 um
+# Two rows of four tiles lie around a horizontal spine. With the tile die at about 162.4 x 109.4 um:
+#   width  = 5 (west margin) + 4 x 162.4 (tiles) + 3 x 10 (channels) + 5 (east margin) = 689.5 um
+#   height = 5 (south margin) + 2 x 109.4 (tiles) + 24 (spine) + 8 (north strip) = 255.7 um
 # config.mk sizes the die by the same sum from the tile's LEF, and this script takes the tile size
 # from the same master, so the spine and channels come out at their planned widths.
 set margin 5.0

@@ -1,0 +1,87 @@
+# LIBRARIES OF ONE CORNER
+# Each corner gets a session of its own. With several corners loaded,
+# write_timing_model gives every view the slow clock to output.
+set corner $::env(TILE_VIEW_CORNER)
+set corner_libs [dict create slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES]
+foreach lib [concat $::env([dict get $corner_libs $corner]) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $lib
+}
+
+# DATABASE
+set odb $::env(TILE_VIEW_ODB)
+read_db $odb
+read_sdc $::env(TILE_VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# PARASITICS AND CLOCK
+# A routed database brings its SPEF from the final report, and before routing
+# the wires are estimated from the placement. The clock is propagated once the
+# database has a tree (stage 4 and later), and is ideal before that.
+if {![regexp {^(\d)_} [file tail $odb] -> stage]} {
+  error "tile views: $odb is not a flow stage's database"
+}
+set spef [file rootname $odb].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
+report_clock_latency
+
+# TIMING MODEL
+# The source latency would go into every arc, so it is zero here, as the top
+# adds its own.
+set_clock_latency -source 0 [all_clocks]
+file mkdir $::env(TILE_VIEW_DIR)
+set lib_file $::env(TILE_VIEW_DIR)/mxu_tile_$corner.lib
+write_timing_model -library_name mxu_tile_$corner -cell_name mxu_tile $lib_file
+
+# The model's area is that of the tile's cells. The top counts the tile by its
+# outline, so the area is replaced by the die's.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+set die_area [format %.3f [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]]
+set channel [open $lib_file]
+set text [read $channel]
+close $channel
+if {[regsub {(cell\s*\("mxu_tile"\)\s*\{\s*area : )[0-9.]+;?} $text "\\1$die_area;" text] != 1} {
+  error "tile views: no cell area in $lib_file"
+}
+
+# The model's clock tree path is propagated even for an ideal clock. Before the
+# tree, the clock gates drive their flip-flops unbuffered and that path reads
+# several nanoseconds, which the top's tree builder would take as the tile's
+# insertion delay. It is set to the ideal clock's zero, as the arcs have it.
+if {$stage < 4} {
+  set paths [regsub -all {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[^"]*("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[^"]*("\))} \
+    $text {\10.00000\20.00000\3} text]
+  if {$paths != 2} {
+    error "tile views: $paths clock tree paths in $lib_file, expected 2"
+  }
+}
+set channel [open $lib_file w]
+puts -nonewline $channel $text
+close $channel
+
+# ABSTRACT
+# The tile routes up to M5, so the abstract covers M1 to M5 whole, with the
+# supply straps on M5 as its VDD and VSS pins. M6 and above stay free for the
+# top's straps and wires. A placed database has no signal wires yet, so the
+# routing layers are blocked here explicitly rather than by what they hold.
+# The LEF is written once, in the slow session.
+if {$corner ne "slow"} {
+  exit
+}
+set tech [ord::get_db_tech]
+set top_layer [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+foreach layer [$tech getLayers] {
+  set level [$layer getRoutingLevel]
+  if {$level >= 1 && $level <= $top_layer} {
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+}
+write_abstract_lef -bloat_occupied_layers $::env(TILE_VIEW_DIR)/mxu_tile.lef
