@@ -2,9 +2,36 @@
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
+export TMPDIR := /tmp
 
 include $(wildcard mk/*.mk)
 
+SIGNOFF_CORES ?= 8
+TILE_GP_ODB := $(TILE_RESULTS)/3_3_place_gp.odb
+TOP_SYNTH_V := $(TOP_RESULTS)/1_2_yosys.v
+
 help:
-	@echo "targets: model sim platform tile-place top-place vt-count floorplan-check signoff ci"
-.PHONY: help
+	@echo "ci          the checks that CI runs (about 30 minutes)"
+	@echo "sim         the bench in Verilator;  model  the Murphi models (outside CI)"
+	@echo "tile-place  tile flow through global placement;  tile-dplace  through detailed placement"
+	@echo "tile-views  the tile's abstract and timing views;  top-place  top flow through placement"
+	@echo "vt-count floorplan-check model-test"
+
+# CI
+# Function checks of both levels, the model's own tests, the tile's flow
+# through global placement with its Vt and floorplan checks, and the early
+# sign-off of each level on what CI placed or synthesised.
+ci: ci-function model-test ci-flow ci-early
+	@echo "ci: all steps passed"
+
+ci-function:
+	signoff run signoff/mxu_tile.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/mxu_tile.function
+	signoff run signoff/falun_mxu.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/falun_mxu.function
+
+ci-flow: tile-place vt-count floorplan-check
+
+ci-early: ci-flow tile-views top-synth
+	signoff run signoff/mxu_tile.toml --early $(TILE_GP_ODB) -j $(SIGNOFF_CORES) --out build/ci/mxu_tile.early
+	signoff run signoff/falun_mxu.toml --early $(TOP_SYNTH_V) -j $(SIGNOFF_CORES) --out build/ci/falun_mxu.early
+
+.PHONY: help ci ci-function ci-flow ci-early
