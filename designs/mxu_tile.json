@@ -13,6 +13,7 @@
     "rtl/mxu_pe_array.sv",
     "rtl/mxu_feeder.sv",
     "rtl/mxu_fill_buffer.sv",
+    "rtl/mxu_fill_stage.sv",
     "rtl/mxu_drain_ctrl.sv",
     "rtl/mxu_check_acc.sv",
     "rtl/mxu_seq.sv",

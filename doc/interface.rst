@@ -92,14 +92,27 @@ The port is a plain valid/ready interface. A beat with ``fill_dest`` of 0
 is taken and dropped. ``fill_ready`` is a register output and does not
 depend on ``fill_valid`` in the same cycle.
 
-The beat is split into its two words, low word first, and each word goes
-to the tiles that ``fill_dest`` names over a registered tree. The path
-delivers at most one word a cycle, shared by all tiles, so a broadcast
-of activations gives every tile one vector a cycle. Each tile has an
-eight-word input buffer. The cluster keeps a credit count for each tile
-and sends a word only when every addressed tile has a credit. A word
-waits at the head of a tile's buffer until it can be written (below), so
-one busy tile holds back a broadcast to the others.
+Each beat goes whole, with its kind, address and destination mask, over
+a registered tree to the tiles that ``fill_dest`` names. The tree moves at
+most one beat a cycle, shared by all tiles. A descriptor beat whose two
+words both have valid at 0 is taken and dropped at the port and uses no
+cycle of the tree. Each tile has a five-beat input buffer, and the
+cluster keeps a credit count for each tile and sends a beat only when
+every addressed tile has a credit.
+
+Beats leave a tile's buffer in order. An activation beat leaves in one
+cycle into a two-word stage, which writes the low word and then the high
+word, one a cycle. A word waits in the stage while its target is full or
+its bank is being read. While that stage holds words, the next beat may
+leave if it is a descriptor or weight beat. Its valid descriptors enter
+the queue together, low word first, and a weight beat moves to a
+two-word weight stage of its own. Words still take effect in stream
+order: a pass never reads a word or loads a weight that is still staged
+ahead of its descriptor. A broadcast of 64 activation beats and one
+descriptor beat for each 128-vector pass lets every tile issue one vector
+a cycle, provided that each weight or descriptor beat to a tile follows an
+activation beat to it. A beat that waits holds back the beats behind it,
+so one busy tile holds back a broadcast to the others.
 
 Word addresses by kind:
 
@@ -191,15 +204,15 @@ Ownership and order where requests meet
    * - a fill word and the feeder, on one activation bank in one cycle
      - the feeder's read goes first and the fill write waits a cycle
    * - a fill word to a weight set, and passes that name the set
-     - the fill word waits while any queued or running pass names that set, until the last such pass has committed
+     - the fill word waits while any queued or running pass whose descriptor came before it names that set, until the last such pass has committed
    * - a fill word and a weight load, on the weight SRAM in one cycle
      - the weight load goes first
    * - a full descriptor queue
-     - the descriptor waits in the input buffer; the queue holds four
+     - the descriptor beat waits in the input buffer until the queue has room for each of its valid descriptors; the queue holds four
    * - two passes writing the same row
      - the later pass sees the earlier one's result (forwarding in the accumulator), whatever their lengths
    * - a drain read and a pass that adds to rows
-     - the drain read takes a read cycle that no adding vector uses, or one issue slot that the sequencer holds back for it; it costs at most one issue slot for each drained row and never stalls the array
+     - the drain read takes a read cycle that no adding vector uses; once a row has waited 127 cycles without a drain read, the sequencer holds back issue slots until no row waits; a drain costs at most one issue slot for each drained row and never stalls the array
    * - a drain read and the row's last-pass write
      - a row can be drained only after its last-pass write has committed
    * - a pass and an undrained row
@@ -289,9 +302,9 @@ Pipeline and latency
    * - 16
      - residue verdict and accumulator read data
    * - 17
-     - new partial sums and the adder's residue check
+     - new partial sums and their predicted residues
    * - 18
-     - write; the partial sum is committed
+     - adder's residue check and write; the partial sum is committed
 
 The latency from activation read to committed partial sum is 18 cycles
 without contention. Each tile measures it for the first vector of its
@@ -331,7 +344,10 @@ taken. The partial sums of the rows that the dropped passes wrote are
 undefined.
 
 When an adder mismatch and an array mismatch come in the same cycle, the
-adder's vector is the older one, and the replay starts from it.
+adder's vector is the older one, and the replay starts from it. An adder
+mismatch in the cycle after a replay has started joins that replay, since
+the replay restarts from the first vector not yet committed, so it counts
+as one correctable fault.
 
 What the residues detect and miss:
 
@@ -523,18 +539,18 @@ Every tile port is registered inside the tile. Ports of ``mxu_tile``:
    * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, in, in, out
      - as at the top, eight chains
-   * - ``fill_valid``, ``fill_kind[1:0]``, ``fill_addr[9:0]``, ``fill_data[63:0]``
+   * - ``fill_valid``, ``fill_kind[1:0]``, ``fill_addr[9:0]``, ``fill_data[127:0]``
      - in
-     - one word, already split from its beat, with its own address
+     - one beat as taken at the port, the low word at ``fill_addr`` and the high word at ``fill_addr + 1`` with the kind's wrap
    * - ``fill_credit``
      - out
-     - one-cycle pulse for each word that leaves the eight-word input buffer
+     - one-cycle pulse for each beat that leaves the five-beat input buffer
    * - ``drain_valid``, ``drain_data[127:0]``, ``drain_row[6:0]``, ``drain_last``
      - out
      - one row, sent only when the tile holds a drain credit
    * - ``drain_credit``
      - in
-     - one-cycle pulse for each free place in the cluster's buffer for this tile, two after reset
+     - one-cycle pulse for each free place in the cluster's buffer for this tile, five after reset
    * - ``cfg_replay_limit[3:0]``
      - in
      - ``CONFIG.replay_limit``

@@ -80,7 +80,7 @@ module falun_mxu (
   logic [7:0]            tile_fill_valid;
   logic [7:0][1:0]       tile_fill_kind;
   logic [7:0][9:0]       tile_fill_addr;
-  logic [7:0][63:0]      tile_fill_data;
+  logic [7:0][127:0]     tile_fill_data;
   logic [7:0]            tile_fill_credit;
   logic [7:0]            tile_drain_valid;
   logic [7:0][127:0]     tile_drain_data;

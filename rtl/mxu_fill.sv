@@ -1,5 +1,7 @@
 // Fill path from the fabric port to the eight tiles, with per-tile credits.
-module mxu_fill (
+module mxu_fill #(
+  parameter int CREDITS = 5
+) (
   input  logic                  clk,
   input  logic                  rst_n,
 
@@ -17,13 +19,11 @@ module mxu_fill (
   output logic [7:0]            tile_valid,
   output logic [7:0][1:0]       tile_kind,
   output logic [7:0][9:0]       tile_addr,
-  output logic [7:0][63:0]      tile_data,
+  output logic [7:0][127:0]     tile_data,
   input  logic [7:0]            tile_credit
 );
 
   localparam int BEAT_WIDTH = 148;
-  localparam logic [1:0] KIND_ACT = 2'd0;
-  localparam logic [1:0] KIND_WEIGHT = 2'd1;
   localparam logic [1:0] KIND_DESC = 2'd2;
   localparam logic [1:0] KIND_RESERVED = 2'd3;
 
@@ -77,8 +77,10 @@ module mxu_fill (
   end
 
   // CREDITS
-  // Returns are registered at each tile column (below) and counted here. The loop from
-  // a send to its returned credit is eight cycles, which the eight credits cover.
+  // Returns are registered at each tile column (below) and counted here. A credit is
+  // used again eight cycles after its send, so a tile taking one beat every two cycles
+  // needs four credits for the activations alone. The fifth covers the descriptor beat
+  // of each pass, which the tile takes between two activation beats.
   logic [7:0]      credit_return;
   logic [7:0][3:0] credit;
   logic [7:0]      credit_ok;
@@ -92,7 +94,7 @@ module mxu_fill (
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credit[t] <= 4'd8;
+        credit[t] <= 4'(CREDITS);
       end else if (taken && !credit_return[t]) begin
         credit[t] <= credit[t] - 4'd1;
       end else if (!taken && credit_return[t]) begin
@@ -101,61 +103,33 @@ module mxu_fill (
     end
   end
 
-  // SPLIT
-  // Kind 3 and an empty mask are taken from the port and dropped here. A descriptor
-  // word with valid at 0 is dropped here too, so that it costs no cycle of the tree.
-  logic       high_word;
-  logic       use_high;
-  logic       low_empty;
-  logic       high_empty;
-  logic       drop;
-  logic [9:0] high_addr;
-  logic [9:0] word_addr;
+  // ROOT
+  // Kind 3 and an empty mask are taken from the port and dropped here, and so is a
+  // descriptor beat whose two words both have valid at 0, so that it costs no cycle of
+  // the tree.
+  logic drop;
 
-  assign low_empty = (head_kind == KIND_DESC) & ~head_data[0];
-  assign high_empty = (head_kind == KIND_DESC) & ~head_data[64];
-  assign use_high = high_word | low_empty;
-  assign drop = (head_kind == KIND_RESERVED) | (head_dest == 8'd0) | (low_empty & high_empty);
+  assign drop = (head_kind == KIND_RESERVED) | (head_dest == 8'd0) |
+                ((head_kind == KIND_DESC) & ~head_data[0] & ~head_data[64]);
   assign send = head_valid & ~drop & (&credit_ok);
-  assign head_pop = head_valid & (drop | (send & (use_high | high_empty)));
-
-  always_comb begin
-    high_addr = head_addr;
-    if (head_kind == KIND_ACT) begin
-      high_addr[7:0] = head_addr[7:0] + 8'd1;
-    end else if (head_kind == KIND_WEIGHT) begin
-      high_addr[6:0] = head_addr[6:0] + 7'd1;
-    end
-  end
-
-  assign word_addr = use_high ? high_addr : head_addr;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      high_word <= 1'b0;
-    end else if (head_pop) begin
-      high_word <= 1'b0;
-    end else if (send) begin
-      high_word <= 1'b1;
-    end
-  end
+  assign head_pop = head_valid & (drop | send);
 
   // SPINE TREE
   // The root sits at the spine centre, one register per half sits halfway along it,
   // and one register per tile column sits in the spine between the two tiles that face
   // each other there, within reach of both tiles' pins.
-  logic [7:0]  root_valid;
-  logic [1:0]  root_kind;
-  logic [9:0]  root_addr;
-  logic [63:0] root_data;
-  logic [3:0]  west_valid;
-  logic [1:0]  west_kind;
-  logic [9:0]  west_addr;
-  logic [63:0] west_data;
-  logic [3:0]  east_valid;
-  logic [1:0]  east_kind;
-  logic [9:0]  east_addr;
-  logic [63:0] east_data;
+  logic [7:0]   root_valid;
+  logic [1:0]   root_kind;
+  logic [9:0]   root_addr;
+  logic [127:0] root_data;
+  logic [3:0]   west_valid;
+  logic [1:0]   west_kind;
+  logic [9:0]   west_addr;
+  logic [127:0] west_data;
+  logic [3:0]   east_valid;
+  logic [1:0]   east_kind;
+  logic [9:0]   east_addr;
+  logic [127:0] east_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -171,8 +145,8 @@ module mxu_fill (
 
   always_ff @(posedge clk) begin
     root_kind <= head_kind;
-    root_addr <= word_addr;
-    root_data <= use_high ? head_data[127:64] : head_data[63:0];
+    root_addr <= head_addr;
+    root_data <= head_data;
     west_kind <= root_kind;
     west_addr <= root_addr;
     west_data <= root_data;
@@ -184,15 +158,15 @@ module mxu_fill (
   // COLUMN REGISTERS
   // Column c serves tile c in the top row and tile c + 4 in the bottom row.
   for (genvar c = 0; c < 4; c++) begin : g_column
-    logic [1:0]  half_valid;
-    logic [1:0]  half_kind;
-    logic [9:0]  half_addr;
-    logic [63:0] half_data;
-    logic [1:0]  valid;
-    logic [1:0]  kind;
-    logic [9:0]  addr;
-    logic [63:0] data;
-    logic [1:0]  returned;
+    logic [1:0]   half_valid;
+    logic [1:0]   half_kind;
+    logic [9:0]   half_addr;
+    logic [127:0] half_data;
+    logic [1:0]   valid;
+    logic [1:0]   kind;
+    logic [9:0]   addr;
+    logic [127:0] data;
+    logic [1:0]   returned;
 
     if (c < 2) begin : g_west
       assign half_valid = {west_valid[c + 2], west_valid[c]};

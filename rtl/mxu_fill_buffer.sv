@@ -1,7 +1,7 @@
-// Eight-word input buffer of the tile's fill port, with the head word in its own register.
+// Input buffer of the tile's fill port, with the head beat in its own register.
 module mxu_fill_buffer #(
-  parameter int WIDTH = 76,
-  parameter int DEPTH = 8
+  parameter int WIDTH = 140,
+  parameter int DEPTH = 5
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -16,7 +16,7 @@ module mxu_fill_buffer #(
   output logic             empty
 );
 
-  // The head register holds one word and the store the other DEPTH - 1, so that the word
+  // The head register holds one beat and the store the other DEPTH - 1, so that the beat
   // offered to the tile comes straight from a flip-flop.
   localparam int STORE = DEPTH - 1;
   localparam int AW = $clog2(STORE);

@@ -9,14 +9,17 @@ module mxu_seq #(
   input  logic [3:0]  cfg_replay_limit,
   input  logic        cfg_clear,
 
-  // WORDS FROM THE INPUT BUFFER
+  // FILL STAGES AND INPUT BUFFER
   input  logic        weight_valid,
   input  logic [6:0]  weight_addr,
   input  logic [63:0] weight_data,
   output logic        weight_ready,
+  input  logic [1:0]  weight_pending,      // weight words staged after this cycle
   input  logic        desc_valid,
-  input  logic [31:0] desc_data,
+  input  logic [63:0] desc_data,           // high descriptor in [63:32]
   output logic        desc_ready,
+  input  logic        act_written,
+  input  logic [1:0]  act_pending,         // activation words staged after this cycle
 
   // FEEDER
   output logic        issue_valid,
@@ -80,7 +83,11 @@ module mxu_seq #(
   logic [1:0] tail;
   logic [2:0] count;
   logic       push;
+  logic       push_low;
+  logic       push_high;
   logic       pop;
+  logic [2:0] count_next;
+  logic [1:0] tail_next;
   logic [SLOTS-1:0] slot_used;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_used
@@ -90,11 +97,25 @@ module mxu_seq #(
     assign slot_used[s] = ({1'b0, distance} < count);
   end
 
-  assign desc_ready = (count != 3'd4) & ~faulted;
-  assign push = desc_valid & desc_ready & desc_data[0];
+  // A beat pushes its low descriptor and then its high one, and waits until the queue
+  // has room for every one with valid set.
+  logic       low_valid;
+  logic       high_valid;
+  logic [2:0] room;
+  logic [2:0] needed;
+
+  assign low_valid = desc_data[0];
+  assign high_valid = desc_data[32];
+  assign room = 3'd4 - count;
+  assign needed = 3'(low_valid) + 3'(high_valid);
+  assign desc_ready = (needed <= room) & ~faulted;
+  assign push_low = desc_valid & desc_ready & low_valid;
+  assign push_high = desc_valid & desc_ready & high_valid;
+  assign push = push_low | push_high;
+  assign tail_next = tail + 2'(push_low);
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (push_low) begin
       slot_bank[tail] <= desc_data[1];
       slot_start[tail] <= desc_data[9:2];
       slot_length[tail] <= desc_data[16:10];
@@ -104,8 +125,68 @@ module mxu_seq #(
       slot_last[tail] <= desc_data[30];
       slot_release[tail] <= desc_data[31];
     end
+    if (push_high) begin
+      slot_bank[tail_next] <= desc_data[33];
+      slot_start[tail_next] <= desc_data[41:34];
+      slot_length[tail_next] <= desc_data[48:42];
+      slot_set[tail_next] <= desc_data[53:49];
+      slot_base[tail_next] <= desc_data[60:54];
+      slot_first[tail_next] <= desc_data[61];
+      slot_last[tail_next] <= desc_data[62];
+      slot_release[tail_next] <= desc_data[63];
+    end
   end
 
+  // ENTERING DESCRIPTORS
+  // A descriptor is seen by the weight load and the issue candidate in the cycle that it
+  // is pushed. It arrives right behind the last activations of its pass, so waiting for
+  // the slot registers would cost an issue cycle at every pass switch.
+  logic [SLOTS-1:0] entering;
+  logic [SLOTS-1:0] present;
+  logic [7:0]       entering_start [SLOTS];
+  logic [4:0]       entering_set   [SLOTS];
+  logic [6:0]       entering_base  [SLOTS];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_entering
+    logic low;
+
+    assign low = push_low && tail == 2'(s);
+    assign entering[s] = low || (push_high && tail_next == 2'(s));
+    assign present[s] = slot_used[s] | entering[s];
+    assign entering_start[s] = low ? desc_data[9:2] : desc_data[41:34];
+    assign entering_set[s] = low ? desc_data[21:17] : desc_data[53:49];
+    assign entering_base[s] = low ? desc_data[28:22] : desc_data[60:54];
+  end
+
+  // STAGE FENCES
+  // A descriptor can leave the input buffer while words that came before it still sit
+  // in the fill stages. Its pass then waits to issue until the activation words have
+  // been written, and to load until the weight words have, so that it never reads the
+  // old data. A fenced pass does not hold back the weight words ahead of it either.
+  logic [1:0] act_fence    [SLOTS];
+  logic [1:0] weight_fence [SLOTS];
+  logic       weight_write;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_fence
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        act_fence[s] <= '0;
+        weight_fence[s] <= '0;
+      end else if (entering[s]) begin
+        act_fence[s] <= act_pending;
+        weight_fence[s] <= weight_pending;
+      end else begin
+        if (act_written && act_fence[s] != 2'd0) begin
+          act_fence[s] <= act_fence[s] - 2'd1;
+        end
+        if (weight_write && weight_fence[s] != 2'd0) begin
+          weight_fence[s] <= weight_fence[s] - 2'd1;
+        end
+      end
+    end
+  end
+
+  assign count_next = count + 3'(push_low) + 3'(push_high) - 3'(pop);
   assign passes_queued = (count != 3'd0);
 
   // REPLAY DECISION
@@ -172,12 +253,12 @@ module mxu_seq #(
       commit_index <= '0;
     end else begin
       if (push) begin
-        tail <= tail + 1'b1;
+        tail <= tail_next + 2'(push_high);
       end
       if (pop) begin
         head <= head + 1'b1;
       end
-      count <= count + 3'(push) - 3'(pop);
+      count <= count_next;
       if (commit_done) begin
         commit_index <= '0;
       end else if (commit_valid) begin
@@ -223,11 +304,17 @@ module mxu_seq #(
   logic [2:0]       read_col;
   logic             read_bank;
   logic [63:0]      sram_rdata;
-  logic             weight_write;
 
   assign load_distance = load_ptr - head;
   assign load_free = ~loading | (loading_col == 3'(COLS - 1));
-  assign load_start = load_free & slot_used[load_ptr] & (load_distance < 2'd2) & ~replay_act & ~faulted;
+  logic [1:0]       load_fence;
+
+  assign load_fence = entering[load_ptr] ? weight_pending : weight_fence[load_ptr];
+  // The last fenced word may be written in the cycle of the decision, since the SRAM is
+  // read one cycle later.
+  assign load_start = load_free & present[load_ptr] & (load_distance < 2'd2) &
+                      ((load_fence == 2'd0) | ((load_fence == 2'd1) & weight_write)) &
+                      ~replay_act & ~faulted;
 
   always_ff @(posedge clk) begin
     if (!rst_n || replay_act) begin
@@ -243,7 +330,7 @@ module mxu_seq #(
     if (load_start) begin
       loading_col <= '0;
       loading_bank <= load_ptr[0];
-      loading_set <= slot_set[load_ptr];
+      loading_set <= entering[load_ptr] ? entering_set[load_ptr] : slot_set[load_ptr];
     end else begin
       loading_col <= loading_col + 1'b1;
     end
@@ -271,13 +358,14 @@ module mxu_seq #(
   end
 
   // WEIGHT SRAM
-  // Loads have the port. A weight fill waits while any queued or running pass names its set.
+  // Loads have the port. A weight fill waits while any queued or running pass ahead of
+  // it names its set.
   logic set_named;
 
   always_comb begin
     set_named = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
-      if (slot_used[s] && slot_set[s] == weight_addr[6:2]) begin
+      if (slot_used[s] && weight_fence[s] == 2'd0 && slot_set[s] == weight_addr[6:2]) begin
         set_named = 1'b1;
       end
     end
@@ -348,7 +436,10 @@ module mxu_seq #(
 
   assign drain_hold = ({2'b00, drain_slots} > free_count);
 
-  assign do_issue = candidate & loaded[issue_slot] & query_full & ~row_busy & ~drain_hold &
+  logic act_clear;
+
+  assign act_clear = (act_fence[issue_slot] == 2'd0) | ((act_fence[issue_slot] == 2'd1) & act_written);
+  assign do_issue = candidate & loaded[issue_slot] & act_clear & query_full & ~row_busy & ~drain_hold &
                     ~replay_act & ~faulted;
 
   // A restart takes its candidate from the rewind registers one cycle later, once they
@@ -370,11 +461,11 @@ module mxu_seq #(
     end else if (do_issue && candidate_end) begin
       issue_slot <= next_slot;
       issue_index <= '0;
-      candidate <= slot_used[next_slot];
+      candidate <= present[next_slot];
     end else if (do_issue) begin
       issue_index <= issue_index + 1'b1;
     end else if (!candidate) begin
-      candidate <= slot_used[issue_slot];
+      candidate <= present[issue_slot];
     end
   end
 
@@ -382,12 +473,18 @@ module mxu_seq #(
     if (rewind) begin
       candidate_word <= rewind_word;
       candidate_row <= rewind_row;
+    end else if (do_issue && candidate_end && entering[next_slot]) begin
+      candidate_word <= entering_start[next_slot];
+      candidate_row <= entering_base[next_slot];
     end else if (do_issue && candidate_end) begin
       candidate_word <= slot_start[next_slot];
       candidate_row <= slot_base[next_slot];
     end else if (do_issue) begin
       candidate_word <= candidate_word + 1'b1;
       candidate_row <= candidate_row + 1'b1;
+    end else if (!candidate && entering[issue_slot]) begin
+      candidate_word <= entering_start[issue_slot];
+      candidate_row <= entering_base[issue_slot];
     end else if (!candidate) begin
       candidate_word <= slot_start[issue_slot];
       candidate_row <= slot_base[issue_slot];

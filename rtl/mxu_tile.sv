@@ -15,7 +15,7 @@ module mxu_tile #(
   input  logic                 fill_valid,
   input  logic [1:0]           fill_kind,
   input  logic [9:0]           fill_addr,
-  input  logic [63:0]          fill_data,
+  input  logic [127:0]         fill_data,
   output logic                 fill_credit,
 
   // DRAIN
@@ -59,7 +59,7 @@ module mxu_tile #(
   logic        fill_valid_q;
   logic [1:0]  fill_kind_q;
   logic [9:0]  fill_addr_q;
-  logic [63:0] fill_data_q;
+  logic [127:0] fill_data_q;
   logic [3:0]  replay_limit_q;
   logic        clear_q;
   logic        inject_valid_q;
@@ -119,50 +119,56 @@ module mxu_tile #(
   end
 
   // INPUT BUFFER
-  logic        head_valid;
-  logic [75:0] head_word;
-  logic [1:0]  head_kind;
+  // Five beats, one more than the eight-cycle credit loop needs at one beat every two
+  // cycles, so that the descriptor beat of a pass does not hold up the activations.
+  localparam int FILL_DEPTH = 5;
+
+  logic         head_valid;
+  logic [139:0] head_beat;
+  logic [1:0]   head_kind;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [9:0]  head_addr;              // bit 9 is ignored for every kind
+  logic [9:0]   head_addr;             // bit 9 is ignored for every kind
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [63:0] head_data;
-  logic        head_pop;
-  logic        buffer_empty;
+  logic [127:0] head_data;
+  logic         head_pop;
+  logic         buffer_empty;
 
   mxu_fill_buffer #(
-    .WIDTH (76),
-    .DEPTH (8)
+    .WIDTH (140),
+    .DEPTH (FILL_DEPTH)
   ) u_buffer (
     .clk        (clk),
     .rst_n      (reset_n),
     .push       (fill_valid_q),
     .push_data  ({fill_kind_q, fill_addr_q, fill_data_q}),
     .head_valid (head_valid),
-    .head_data  (head_word),
+    .head_data  (head_beat),
     .pop        (head_pop),
     .empty      (buffer_empty)
   );
 
-  assign {head_kind, head_addr, head_data} = head_word;
+  assign {head_kind, head_addr, head_data} = head_beat;
 
-  // WORD DISPATCH
+  // BEAT DISPATCH
+  // Beats leave in order. An activation or weight beat moves to its stage in one cycle,
+  // and a descriptor or weight beat may leave while the activation stage still writes.
   logic faulted;
-  logic act_valid;
-  logic act_ready;
-  logic weight_valid;
-  logic weight_ready;
+  logic act_free;
+  logic act_take;
+  logic weight_free;
+  logic weight_take;
   logic desc_valid;
   logic desc_ready;
 
-  assign act_valid = head_valid & ~faulted & (head_kind == 2'd0);
-  assign weight_valid = head_valid & ~faulted & (head_kind == 2'd1);
+  assign act_take = head_valid & ~faulted & (head_kind == 2'd0) & act_free;
+  assign weight_take = head_valid & ~faulted & (head_kind == 2'd1) & weight_free;
   assign desc_valid = head_valid & ~faulted & (head_kind == 2'd2);
 
-  // A faulted tile takes and drops every word so that its credits keep flowing.
+  // A faulted tile takes and drops every beat so that its credits keep flowing.
   assign head_pop = head_valid & (faulted |
-                                  (act_valid & act_ready) |
-                                  (weight_valid & weight_ready) |
-                                  (desc_valid & (desc_ready | ~head_data[0])) |
+                                  act_take |
+                                  weight_take |
+                                  (desc_valid & desc_ready) |
                                   (head_kind == 2'd3));
 
   always_ff @(posedge clk) begin
@@ -173,6 +179,56 @@ module mxu_tile #(
     end
   end
 
+  // ACTIVATION STAGE
+  logic        act_valid;
+  logic        act_ready;
+  logic [8:0]  act_addr;
+  logic [63:0] act_data;
+  logic [1:0]  act_pending;
+
+  mxu_fill_stage #(
+    .ADDR_WIDTH (9),
+    .WRAP_WIDTH (8)
+  ) u_act_stage (
+    .clk        (clk),
+    .rst_n      (reset_n),
+    .flush      (faulted),
+    .load       (act_take),
+    .load_addr  (head_addr[8:0]),
+    .load_data  (head_data),
+    .free       (act_free),
+    .word_valid (act_valid),
+    .word_addr  (act_addr),
+    .word_data  (act_data),
+    .word_taken (act_valid & act_ready),
+    .pending    (act_pending)
+  );
+
+  // WEIGHT STAGE
+  logic        weight_valid;
+  logic        weight_ready;
+  logic [6:0]  weight_addr;
+  logic [63:0] weight_data;
+  logic [1:0]  weight_pending;
+
+  mxu_fill_stage #(
+    .ADDR_WIDTH (7),
+    .WRAP_WIDTH (7)
+  ) u_weight_stage (
+    .clk        (clk),
+    .rst_n      (reset_n),
+    .flush      (faulted),
+    .load       (weight_take),
+    .load_addr  (head_addr[6:0]),
+    .load_data  (head_data),
+    .free       (weight_free),
+    .word_valid (weight_valid),
+    .word_addr  (weight_addr),
+    .word_data  (weight_data),
+    .word_taken (weight_valid & weight_ready),
+    .pending    (weight_pending)
+  );
+
   // DATAPATH CLOCK GATE
   // Held open for 31 cycles after the last sign of work, which covers the pipeline depth.
   logic       gclk;
@@ -181,7 +237,7 @@ module mxu_tile #(
   logic       passes_queued;
   logic       rows_waiting;
 
-  assign activity = fill_valid_q | ~buffer_empty | passes_queued | rows_waiting | inject_valid_q;
+  assign activity = fill_valid_q | ~buffer_empty | act_valid | passes_queued | rows_waiting | inject_valid_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -244,12 +300,15 @@ module mxu_tile #(
     .cfg_replay_limit  (replay_limit_q),
     .cfg_clear         (clear_q),
     .weight_valid      (weight_valid),
-    .weight_addr       (head_addr[6:0]),
-    .weight_data       (head_data),
+    .weight_addr       (weight_addr),
+    .weight_data       (weight_data),
     .weight_ready      (weight_ready),
+    .weight_pending    (weight_pending),
     .desc_valid        (desc_valid),
-    .desc_data         (head_data[31:0]),
+    .desc_data         ({head_data[95:64], head_data[31:0]}),
     .desc_ready        (desc_ready),
+    .act_written       (act_valid & act_ready),
+    .act_pending       (act_pending),
     .issue_valid       (issue_valid),
     .issue_bank        (issue_bank),
     .issue_word        (issue_word),
@@ -304,9 +363,9 @@ module mxu_tile #(
     .issue_weight_bank (issue_weight_bank),
     .issue_epoch       (issue_epoch),
     .fill_valid        (act_valid),
-    .fill_bank         (head_addr[8]),
-    .fill_word         (head_addr[7:0]),
-    .fill_data         (head_data),
+    .fill_bank         (act_addr[8]),
+    .fill_word         (act_addr[7:0]),
+    .fill_data         (act_data),
     .fill_ready        (act_ready),
     .release_valid     (release_valid),
     .release_bank      (release_bank),
