@@ -13,7 +13,7 @@ set_timing_derate -late 1.05 -net_delay
 
 # The SRAM views are typical only. They are scaled by the RVT library's own
 # corner ratios (cell_rise and cell_fall of INVx1, BUFx2, NAND2xp5 and NAND2x1
-# at the middle of their tables): SS/TT from 1.31 to 1.44, FF/TT from 0.72 to
+# at the middle of their tables): SS/TT from 1.31 to 1.444, FF/TT from 0.72 to
 # 0.78, with the 5% OCV on top. Early derates stay at 0.90 or below and late
 # ones at 1.10 or above, so the scaling never helps a check. A flow session
 # holds both corners at once, so it takes the fast corner's early and the
@@ -21,10 +21,10 @@ set_timing_derate -late 1.05 -net_delay
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */fakeregfile_128x64}]
 set sram_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "flow"}]
 switch $sram_role {
-  slow    { set sram_derate {0.90 1.51} }
+  slow    { set sram_derate {0.90 1.52} }
   fast    { set sram_derate {0.68 1.10} }
   typical { set sram_derate {0.90 1.10} }
-  default { set sram_derate {0.68 1.51} }
+  default { set sram_derate {0.68 1.52} }
 }
 set_timing_derate -early [lindex $sram_derate 0] -cell_delay $sram_cells
 set_timing_derate -late [lindex $sram_derate 1] -cell_delay $sram_cells

@@ -15,10 +15,10 @@ set_timing_derate -late 1.05 -net_delay
 set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */fakeregfile_128x64}]
 set sram_role [expr {[info exists ::env(SIGNOFF_ROLE)] ? $::env(SIGNOFF_ROLE) : "flow"}]
 switch $sram_role {
-  slow    { set sram_derate {0.90 1.51} }
+  slow    { set sram_derate {0.90 1.52} }
   fast    { set sram_derate {0.68 1.10} }
   typical { set sram_derate {0.90 1.10} }
-  default { set sram_derate {0.68 1.51} }
+  default { set sram_derate {0.68 1.52} }
 }
 set_timing_derate -early [lindex $sram_derate 0] -cell_delay $sram_cells
 set_timing_derate -late [lindex $sram_derate 1] -cell_delay $sram_cells

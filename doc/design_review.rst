@@ -6,6 +6,7 @@ concrete cases through it (area and pin counts against the floorplan, timing
 budgets across levels and corners, the clock and power plans, and the
 design's own hazards) and recomputing its budgets. Each finding below changed
 the plan, and the last column names the test or run that covers the fix.
+Rows 14 to 17 came from runs and models after the first review.
 
 Bench runs are named by their plusargs. The Murphi models run under
 ``make model``.
@@ -27,7 +28,8 @@ Bench runs are named by their plusargs. The Murphi models run under
      - serious
      - Ownership is per word. A word may be refilled once the vector read
        from it has committed, so the refill follows the reads.
-     - ``+test=workload`` with every bank refilled and no activation reuse,
+     - ``+test=workload`` with every bank refilled and no activation reuse
+       (255.32 MACs a cycle at commit 4a88cf3, 256 still open),
        ``+test=fill``, model ``bank_protocol``
    * - 2
      - Eight passes of 128 vectors leave 8 x 128 rows to drain through one
@@ -40,7 +42,7 @@ Bench runs are named by their plusargs. The Murphi models run under
        P / (P + 1) of the peak or better. The sustained rate is defined over
        back-to-back adding passes.
      - ``+test=workload`` (256 MACs a cycle, and at least P / (P + 1) across
-       whole output tiles)
+       whole output tiles, 244.27 against 227.6 at commit 4a88cf3)
    * - 3
      - ``rst_n`` is held low for 20 cycles while the idle clock gate of a tile
        is closed. Valid, epoch and bank bits behind the gate keep their
@@ -85,8 +87,9 @@ Bench runs are named by their plusargs. The Murphi models run under
        cycle 20, so four vectors take 20 cycles.
      - moderate
      - None in the hardware. The plan states the minimum pass length for one
-       vector a cycle (24 vectors), the throughput workload uses 128-vector
-       passes, and short passes are checked for results, not rate.
+       vector a cycle (24 vectors derived, 20 measured on the tile at commit
+       fc9087f), the throughput workload uses 128-vector passes, and short
+       passes are checked for results, not rate.
      - ``+test=short`` against the reference model
    * - 8
      - 0x7FFF_FFF0 + 32 wraps to 0x8000_0010. The signed residues differ by
@@ -119,8 +122,10 @@ Bench runs are named by their plusargs. The Murphi models run under
      - Two 42.0 um activation SRAMs stacked in an 85 um core leave 1 um, and
        abutted macros break M4 spacing between their supply stripes.
      - moderate
-     - The core height is set by the stack and its halos (88.56 um) and the
-       width by 56% utilization (123.12 um). Halos are stated per side.
+     - The core height was set by the stack and its halos (88.56 um) and the
+       width by 56% utilization (123.12 um). At the synthesised 55,427 cells
+       the 1.5 aspect ratio sets the outline (core 160.38 x 106.92 um), which
+       leaves about 23 um between the SRAMs. Halos are stated per side.
      - floorplan check in CI (halos, utilization, aspect ratio, orientation)
    * - 12
      - Flops and clock buffers are about 16% of a tile's cells. If logic maps
@@ -134,6 +139,42 @@ Bench runs are named by their plusargs. The Murphi models run under
        derate gives.
      - moderate
      - The slow corner scales the SRAM views by the kit's largest SS to TT
-       ratio times the 5% OCV (1.52), and the documents mark SRAM figures as
-       estimates.
+       ratio times the 5% OCV (0.90 early, 1.52 late), the fast corner by
+       FF to TT (0.68 early, 1.10 late), and the documents mark SRAM figures
+       as estimates.
      - sign-off timing run, with the derate in the SDC
+   * - 14
+     - The fill path carries one word a cycle. A 128-vector pass with no
+       activation reuse needs 129 words (128 activation and one
+       descriptor), and the single-port bank being read cannot be written,
+       so the cluster tops out at 254 MACs a cycle.
+     - serious
+     - Beats travel whole, and the tile takes descriptor and weight beats
+       while its activation stage writes, with a fence so that words still
+       take effect in stream order.
+     - ``+test=workload``
+   * - 15
+     - Stage 17 held the 32-bit add, the residue of the new sum and the
+       commit decision, which read -120.5 ps at placement (run
+       tile-place-rvt).
+     - moderate
+     - The adder check moved to stage 18 on the registered sum, and the
+       latency is unchanged.
+     - model ``acc_pipeline`` (``make model``), tile placement
+   * - 16
+     - Two drain credits over a six-cycle loop hold a first pass that
+       follows a drain to one row in three cycles (170 MACs a cycle across
+       output tiles).
+     - moderate
+     - Five credits and a five-row buffer for each tile, and drain reads in
+       free slots.
+     - ``+test=workload``, output-tile figure
+   * - 17
+     - A replay of a failing vector can deadlock on drain marks set by a
+       younger last-pass vector that it drops, and marks set at commit let
+       a later pass write a row still waiting to drain (found by the bank
+       protocol model).
+     - serious
+     - Marks are set at issue and cleared by a replay for the vectors it
+       drops.
+     - model ``bank_protocol`` (``make model``), ``+test=short`` cases

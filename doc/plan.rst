@@ -29,7 +29,11 @@ set. The first pass of an output tile writes its rows, later passes add to
 them, and the last pass marks them for drain.
 
 Latency is 18 cycles from activation read to commit, against 22 allowed, which
-leaves four stages for timing fixes.
+leaves four stages for timing fixes. Stage 17 adds and registers the new sum
+with its predicted residue, and stage 18 checks the adder's residue on the
+registered sum and gates the write. The check sat in stage 17 until run
+tile-place-rvt read -120.5 ps on that path, and it moved to stage 18 without
+changing the latency (commit 7df59da).
 
 Sustained rate
 ~~~~~~~~~~~~~~
@@ -43,8 +47,30 @@ Drain is counted separately. A drain read takes a read cycle of the 1R1W
 macros that no adding vector uses (during a first pass or idle time), or else
 one issue slot that the sequencer holds back. A drained row therefore costs at
 most one issue slot, and an output tile of P passes runs at P / (P + 1) of the
-peak or better. At P = 8 that is 8 / 9, or at least 228 MACs a cycle across
+peak or better. At P = 8 that is 8 / 9, or at least 227.6 MACs a cycle across
 the whole output tile.
+
+The workload run of the testbench measures both figures. The rate over adding
+passes is still short of 256, so the target is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - over adding passes (MACs a cycle)
+     - across output tiles, P = 8 (MACs a cycle)
+   * - 73b4f76, first bench
+     - 250.44
+     - 170.02
+   * - 7df59da
+     - 253.21
+     - 241.55
+   * - 4a88cf3
+     - 255.32
+     - 244.27
+   * - target
+     - 256
+     - 227.6
 
 Minimum pass length
 ~~~~~~~~~~~~~~~~~~~
@@ -71,38 +97,49 @@ the commit reaches the sequencer through one register.
    * - 25
      - first vector of pass P + 1 issued
 
-Pass P fills cycles 1 to 24 without a gap, so one vector a cycle needs passes
-of at least 24 vectors. Shorter passes give correct results at a lower rate.
+Pass P fills cycles 1 to 24 without a gap, so this derivation asks for passes
+of at least 24 vectors, and *Falun-MXU interface* states that bound. The tile
+does better than the derivation and keeps one vector a cycle from 20 vectors
+a pass (commit fc9087f). Shorter passes give correct results at a lower rate.
 The throughput workload uses 128-vector passes.
 
 Fill budget
 ~~~~~~~~~~~
 
-The fill path delivers one 64-bit word a cycle, shared by all tiles.
-Activation words and descriptors can be broadcast, but each tile has its own
-weights. A 128-vector pass with no reuse of activations needs:
+Beats travel whole on the fill tree, which moves one beat a cycle shared by
+all tiles (commit 4a88cf3). Activation and descriptor beats can be broadcast,
+but each tile has its own weights. A 128-vector pass with no reuse of
+activations needs:
 
 .. list-table::
    :header-rows: 1
 
-   * - words
+   * - beats on the tree
      - count
-   * - activation vectors, broadcast
-     - 128
-   * - weight set, 4 words for each of 8 tiles
-     - 32
+   * - activation vectors, two a beat, broadcast
+     - 64
    * - descriptor, broadcast
      - 1
+   * - weight set, 2 beats for each of 8 tiles
+     - 16
    * - total, against 128 cycles
-     - 161
+     - 81
 
-Without reuse the fill path falls 161 - 128 = 33 words behind on every pass.
-Starting with both activation banks full (2 x 256 = 512 vectors), that stock
-lasts 512 / 33 = 15.5 passes, so 15 whole passes (1,920 cycles) run at 256 MACs a
-cycle. After that the fill path sets the rate at 128 / 161 of the peak, about
-204 MACs a cycle. Once each activation vector serves at least two passes, two
-passes need 128 + 2 x 33 = 194 words in 256 cycles, and 256 MACs a cycle
-holds indefinitely.
+The tree is therefore busy 81 cycles in 128 (63%, estimate). The limit is in
+the tile. An activation beat moves into a two-word stage, which writes one
+word a cycle, so 64 beats keep the stage writing for all 128 cycles of the
+pass. The tile takes a descriptor or weight beat out of its buffer while the
+stage writes, so those beats cost no write cycle. A pass records the staged
+words ahead of its descriptor and waits for them, so words still take effect
+in stream order.
+
+Each tile has a five-beat input buffer and five credits. The credit loop is
+eight cycles, and at one activation beat every two cycles a tile needs four
+beats in flight, which leaves one credit for a descriptor or weight beat.
+
+With the tree carrying one 64-bit word a cycle, as first built, a pass needed
+129 words in 128 cycles and the cluster topped out at 254 MACs a cycle (run
+bench-workload-rate).
 
 Drain budget
 ~~~~~~~~~~~~
@@ -112,6 +149,14 @@ P passes of 128 vectors gives 128 rows from each tile every 128 x P cycles,
 which is 8 / P rows a cycle for the cluster. The drain port keeps up when
 P >= 8, so workloads that measure the rate across whole output tiles use at
 least eight passes per output tile.
+
+Each tile sends a row only against a drain credit. The cluster keeps a
+five-row buffer for each tile, which holds five credits, and the credit loop
+is five cycles, so a tile can drain one row a cycle. A drain read takes a
+free read slot of the 1R1W macros, and the sequencer holds back issue slots
+only once a row has waited 127 cycles without a drain read. With two credits
+over a six-cycle loop, as first built, a first pass that followed a drain was
+held to one row in three cycles (run bench-workload-rate).
 
 Adder check and 32-bit wrap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -128,12 +173,46 @@ pattern by adding 1 (mod 3) when the value is negative. For example
 0x7FFF_FFF0 + 32 gives 0x8000_0010 with k = 0. The signed residues differ by
 1 there, but the pattern residues agree, so the wrap is no error.
 
+Size
+----
+
+The first synthesis replaced the cell estimates of the plan. The function
+is neither padded nor cut. The tile's cells go to the array's 24-bit adds
+and products, the 512 full flags of the activation words, the residue trees
+and the five-row drain buffers. The 32 PEs take nearly half of them.
+The cluster logic is larger than planned mostly because of the five-row
+drain buffer for each tile (680 flops a tile), the fill tree and the 32-bit
+counters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - plan estimate (cells)
+     - synthesised (cells)
+     - limit (cells)
+     - synthesis bar, 1.5 x limit
+   * - ``mxu_tile``
+     - 27,000
+     - 55,427 (ORFS, hierarchical, ABC adders, RVT only, commit 7df59da)
+     - 54,000
+     - 81,000
+   * - ``falun_mxu``, tiles as black boxes
+     - 14,000
+     - about 24,600 (Yosys, commit 4a88cf3)
+     - 28,000
+     - 42,000
+
+Both levels are inside the bar that the locked limits set for synthesis. The
+tile's 55,427 cells take 6,764 um2, or 9,092 um2 with the macros.
+
 Tile floorplan
 --------------
 
-The tile's size follows from 56% utilization, counted as standard cells and
-macros over the core. The cell area is an estimate until the first synthesis
-replaces it. The macro sizes are from the kit's LEF files.
+The tile's outline follows from the netlist at 56% utilization, counted as
+standard cells and macros over the core, and a 1.5 to 1 aspect ratio. The
+floorplan step counts every flop at the size of the scan flop that replaces
+it right after the floorplan. The macro sizes are from the kit's LEF files.
 
 .. list-table::
    :header-rows: 1
@@ -141,9 +220,12 @@ replaces it. The macro sizes are from the kit's LEF files.
    * - item
      - size
      - area (um2)
-   * - standard cells, 27,000 at about 0.14 um2 (estimate)
+   * - standard cells, 55,427 (commit 7df59da)
      -
-     - 3,780
+     - 6,764
+   * - the same, flops at scan size
+     -
+     - 7,274
    * - 2 x fakeram_256x64 (activation banks)
      - 16.72 x 42.0 um
      - 1,404
@@ -153,36 +235,36 @@ replaces it. The macro sizes are from the kit's LEF files.
    * - 2 x fakeregfile_128x64 (partial sums)
      - 8.36 x 33.6 um
      - 562
-   * - total
+   * - total with scan flops
      -
-     - 6,107
+     - 9,601
    * - core at 56%
      -
-     - 10,906
-
-The two activation SRAMs are stacked on the west edge, and they set the core
-height. They may not abut. Each has full-width M4 supply stripes along its
-north and south edges (VSS at 0 to 0.096 um, VDD at 41.856 to 41.952 um), so
-abutted macros would leave 48 nm between a VDD and a VSS stripe where the
-wide-metal rule of M4 asks for 72 nm. With a 1.08 um halo above and below each
-macro the stack is 1.08 + 42.0 + 2.16 + 42.0 + 1.08 = 88.32 um, rounded up to
-328 rows of 0.27 um.
+     - 17,145
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - core height, 328 rows
-     - 88.56 um
-   * - core width, 10,906 / 88.56 rounded to 2,280 sites of 0.054 um
-     - 123.12 um
-   * - utilization, 6,107 / (123.12 x 88.56)
+   * - core height, sqrt(17,145 / 1.5) rounded up to 396 rows of 0.27 um
+     - 106.92 um
+   * - core width, 17,145 / 106.92 rounded up to 2,970 sites of 0.054 um
+     - 160.38 um
+   * - utilization, 9,601 / (160.38 x 106.92)
      - 56.0%
-   * - core aspect ratio
-     - 1.39 to 1
-   * - die, with 1.08 um from core to die edge on every side
-     - 125.28 x 90.72 um
+   * - die in the abstract that the top reads (commit d43b4c0)
+     - about 162.4 x 109.35 um
+
+At 55,000 cells the aspect ratio sets the height, and the stacked activation
+SRAMs no longer do. The two are about 23 um apart (43.1 um and 66.0 um from
+the die's south edge), and feeder logic fills the gap. The outline is
+recomputed from every netlist, so it moves by a row or a site between runs.
+
+The SRAMs may not abut. Each has full-width M4 supply stripes along its
+north and south edges (VSS at 0 to 0.096 um, VDD at 41.856 to 41.952 um), so
+abutted macros would leave 48 nm between a VDD and a VSS stripe where the
+wide-metal rule of M4 asks for 72 nm.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -190,22 +272,23 @@ Macro placement
 The placement follows the data flow. Activations enter the array from the
 west, weights from the north, and sums leave to the south.
 
-- The activation SRAMs are stacked on the west edge, mirrored (MY) so that
-  their pins face east into the feeder.
-- The weight SRAM sits on the north edge above the array's columns, R0 with
-  its pins facing west, and the sequencer is placed on its pin side.
+- The activation SRAMs sit on the west edge, one in each corner, mirrored
+  (MY) so that their pins face east into the feeder.
+- The weight SRAM sits on the north edge, centred over the PE array between
+  the two hold bands, R0 with its pins facing west to the sequencer.
 - The PE array is in the middle, rows running east and columns running south.
   The residue lanes sit beside the datapath registers they follow.
 - The checker and accumulator lie along the south of the array, between it and
   the pins.
-- The 1R1W SRAMs are stacked on the east edge from the south corner, R0, pins
-  facing west into the accumulator.
+- The 1R1W SRAMs are stacked on the east edge from the south corner, 2 um
+  apart, R0, pins facing west into the accumulator.
 
-All macro pins are on M4 along one vertical edge. The pin-side halo keeps the
-M4 escape routes clear, and the hold buffers that the SRAM inputs need (about
-five a pin, 50 ps at every corner) go in the rows just beyond it. There are
-about 380 such inputs with the write masks tied, so about 1,900 buffers of
-0.058 um2 (110 um2, estimate).
+Every macro is flush with the core edge, because a row shorter than 14 um
+beside a macro gets no tap. A hard keep-out of 1 um lies on every side that
+faces logic and none at the core edge. In front of each pin edge, beyond the
+keep-out, a 2 um soft band keeps global placement out and leaves room for
+the hold buffers on the SRAM inputs (about six BUFx2 for each 1R1W input),
+which repair may still place there.
 
 .. list-table::
    :header-rows: 1
@@ -214,46 +297,35 @@ about 380 such inputs with the write masks tied, so about 1,900 buffers of
      - place
      - orientation
      - pins face
-     - halo north
-     - halo south
-     - halo east
-     - halo west
+     - keep-out, 1 um
+     - hold band, 2 um
    * - fakeram_256x64 (2)
-     - west edge, stacked
+     - west edge, south and north corners
      - MY
      - east
-     - 1.08 um
-     - 1.08 um
-     - 2.16 um
-     - 0
+     - east, and the side facing the other SRAM
+     - east
    * - fakeram7_128x64
-     - north edge
+     - north edge, centred over the array
      - R0
      - west
-     - 0
-     - 1.08 um
-     - 1.08 um
-     - 2.16 um
+     - west, east and south
+     - west
    * - fakeregfile_128x64 (2)
      - east edge, stacked from the south corner
      - R0
      - west
-     - 1.08 um
-     - 1.08 um
-     - 0
-     - 2.16 um
-
-The macros and their halos block about 2,900 um2, leaving about 8,000 um2 for
-the 3,780 um2 of cells (47%). Scan adds about 12% and the clock tree and
-repair a further 8 to 24%, which takes the free area to 57 to 65%. The first
-placement will show where in that range the tile lies.
+     - west, between the two and north of the upper one
+     - west
 
 Pins
 ~~~~
 
 In its own frame, which is how the top row places it, the tile has all its
-pins on the south edge, facing the spine. We count 267 ports from the tile
-port table of *Falun-MXU interface*.
+pins on the south edge, facing the spine. They are on M5, the vertical layer
+that can leave a horizontal edge, at the 48 nm pitch of the technology LEF.
+Pins stay clear of the SRAMs in the south-west and south-east corners and
+their hold bands, and the rest of the edge is split in three.
 
 .. list-table::
    :header-rows: 1
@@ -261,31 +333,41 @@ port table of *Falun-MXU interface*.
    * - group
      - pins
      - place on the south edge
-   * - ``fill_*`` (77 in, ``fill_credit`` out)
-     - 78
-     - west half
-   * - ``cfg_*``, ``stat_*``, ``err_*``
-     - 31
-     - west half
-   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 19
-     - west half
+     - length
+     - M5 tracks
+   * - ``fill_*`` (141 in, ``fill_credit`` out)
+     - 142
+     - west part
+     - 54.5 um
+     - 1,134
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``cfg_*`` (21)
+     - 24
+     - middle
+     - 12.0 um
+     - 250
    * - ``clk``
      - 1
-     - middle
-   * - ``drain_*`` (137 out, ``drain_credit`` in)
-     - 138
-     - east half
+     - the M5 track nearest the middle
+     -
+     -
+   * - ``drain_*`` (137 out, ``drain_credit`` in), ``stat_*`` (8), ``err_*`` (2)
+     - 148
+     - east part
+     - 62.8 um
+     - 1,309
+   * - ``scan_in``, ``scan_out``
+     - 16
+     - anywhere between the corners, near its chain
+     -
+     -
    * - total
-     - 267
+     - 331
+     -
+     -
      -
 
-The pins are on M5, the vertical layer that can leave a horizontal edge. The
-M5 pitch in the technology LEF is 48 nm (as is M4's), so the 123.12 um edge
-has 2,565 tracks. The supply straps take about 17% of them, and one pin on
-every fourth track leaves about 530 places. The east half has about 265 for
-the 138 drain pins and the west half the same for 128, so both halves fit
-with room to spread the pins between straps.
+The supply straps take about 10% of the tracks, so every part has at least
+six free tracks for each pin.
 
 Layers and grid
 ~~~~~~~~~~~~~~~
@@ -303,62 +385,69 @@ Signals route on M1 to M5. The grid uses:
    * - M1, M2
      - horizontal
      - 0.018 um
-     - every row boundary
+     - 0.54 um, every row boundary
      - cell rails
-   * - M4
-     - horizontal
-     - 0.12 um
-     - 4.32 um
-     - straps over the cell area, stopped at the halos
    * - M5
      - vertical
-     - 0.216 um
-     - 4.32 um
+     - 0.12 um, 0.072 um apart
+     - 2.976 um
      - straps over the whole tile, supply pins
 
 The M5 straps are the tile's supply pins, so that the top reaches them from M6.
-Over a macro the M5 straps connect to the macro's own M4 stripes. The straps are
-offset so that two of each net cross each 1R1W macro.
+Over a macro the M5 straps connect to the macro's own M4 stripes, and two or
+three straps of each net cross each 1R1W macro. M4 carries supply only inside
+the SRAMs. Core straps on M4 would run parallel to the M2 rails, and pdngen
+then finds no room for the M2 to M5 vias under them (PDN-0179).
 
 Top floorplan
 -------------
 
 The top has two rows of four tiles around a central spine. The top row is
 placed R0 and the bottom row MX, so that all tile pins face the spine. Plain
-channels of 10 um separate the tiles in a row.
+channels of 10 um separate the tiles in a row. The die follows from the tile's
+abstract.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - width, 5 + 4 x 125.28 + 3 x 10 + 5
-     - 541.12 um
-   * - height, 8 (north strip) + 90.72 + 24 (spine) + 90.72 + 5
-     - 218.44 um
+   * - tile die (abstract, commit d43b4c0)
+     - 162.38 x 109.35 um
+   * - width, 5 + 4 x 162.38 + 3 x 10 + 5
+     - 689.5 um
+   * - height, 5 + 109.35 + 24 (spine) + 109.35 + 8 (north strip)
+     - 255.7 um
    * - die area
-     - 0.118 mm2
+     - 0.176 mm2
    * - tile x origins
-     - 5.00, 140.28, 275.56, 410.84 um
+     - 5.00, 177.38, 349.76, 522.13 um
    * - middle channel
-     - 265.56 to 275.56 um
+     - 339.76 to 349.76 um
+   * - spine
+     - 114.35 to 138.35 um
 
 The spine height is set by the wires along it. At its busiest point it
-carries two drain buses (2 x 140 wires), a fill word with its address, kind
-and mask (85) and the tiles' side and scan wires toward the west end (about
-150), so about 520 wires. M4 and M6 give 500 + 375 = 875 horizontal tracks in
-24 um, about 60% used before the M6 straps. At 16 um it would be 90%. The top
-logic (14,000 cells, about 1,960 um2, estimate) fits the spine easily.
+carries two drain buses (2 x 140 wires), a fill beat with its address, kind
+and mask (149) and the tiles' side and scan wires toward the west end (about
+150), so about 580 wires. M4 and M6 give 500 + 375 = 875 horizontal tracks in
+24 um, about 66% used before the M6 straps. The cluster logic (about 24,600
+cells, commit 4a88cf3, some 3,000 um2 at the tile's mean cell size) covers
+about 2% of the die and fits the spine and channels easily.
 
 The north strip holds the fabric port buffers and skid registers. About 600
 port and skid flops with their muxes (about 300 um2, estimate) sit under the
-75 um of north pins at about 50% in an 8 um strip. Fill and drain reach the
-spine centre over the top row on M6 and M7, or through the middle channel.
-The west end of the spine holds the APB bank, the crossing, the reset
+north pins at about 50% in an 8 um strip. Fill and drain reach the spine
+centre over the top row on M6 and M7, or through the middle channel. The
+west end of the spine holds the APB bank, the crossing, the reset
 synchronisers and the fault logic, beside their pins.
 
 Top pins
 ~~~~~~~~
+
+North pins are on M5 and west pins on M4, both at a 48 nm pitch. ``clk``
+sits within 1 um of the middle of the north edge, above the middle channel.
+The west pins are placed around the middle of the spine (y = 126.35 um).
 
 .. list-table::
    :header-rows: 1
@@ -366,29 +455,54 @@ Top pins
    * - edge
      - ports
      - pins
+     - place
+     - tracks for each pin
    * - north
-     - ``clk``, ``fill_*`` (151), ``drain_*`` (141)
-     - 293
+     - ``clk``
+     - 1
+     - middle, x = 344.76 um
+     -
+   * - north
+     - ``fill_*``
+     - 151
+     - 136 um west of the middle, from 4 um out
+     - 18
+   * - north
+     - ``drain_*``
+     - 141
+     - 136 um east of the middle, from 4 um out
+     - 20
    * - west
-     - ``rst_n``, ``pclk``, ``presetn``, ``apb_*`` (81), ``fault_*`` (10), test (82)
-     - 176
+     - ``apb_*`` (81), ``pclk``, ``presetn``
+     - 83
+     - 36 um above the spine's middle
+     - 9
+   * - west
+     - ``rst_n``, ``fault_*`` (10)
+     - 11
+     - 8 um below the spine's middle
+     - 15
+   * - west
+     - test (82)
+     - 82
+     - the 40 um below those
+     - 10
 
-North pins are on M7 (64 nm pitch), so the 541 um edge has about 8,450 tracks.
-At one pin on every fourth track the 293 pins take about 75 um in the middle of
-the edge, fill to the west of ``clk`` and drain to the east. The 176 west pins
-on M6 take about 45 um, centred on the spine.
+The 689.5 um north edge has about 14,360 tracks and the pins use 272 um of it.
+The west pins use 84 um of the 255.7 um edge.
 
 Clock trunk
 ~~~~~~~~~~~
 
-``clk`` enters at the middle of the north edge (x = 270.56 um). Its trunk runs
+``clk`` enters at the middle of the north edge (x = 344.76 um). Its trunk runs
 down the middle channel into the spine, then east and west. It splits at
-x = 270.56 +/- 135.28 um and again 67.64 um either side of those points, which
-puts the final taps at the tile centres (67.64, 202.92, 338.20 and 473.48 um).
-Each final tap drives the clock pins of the top and bottom tile of its column,
-which face each other across the spine, so every tile clock pin has the same
-wire length from the root. The spine's registers hang on the same trunk.
-``pclk`` serves only the west end.
+x = 344.76 +/- 172.38 um and again 86.19 um either side of those points, which
+puts the final taps at the tile centres (86.19, 258.57, 430.95 and 603.32 um),
+where each tile has its clock pin on the middle of its spine edge. Each final
+tap drives the clock pins of the top and bottom tile of its column, which face
+each other across the spine, so every tile clock pin has the same wire length
+from the root. The spine's registers hang on the same trunk. ``pclk`` serves
+only the west end.
 
 Sign-off holds the clock arrivals of the registers on ``clk`` ports (the north
 strip and the fault outputs at the west end) to its port-skew window around
@@ -399,8 +513,9 @@ Power grid
 ~~~~~~~~~~
 
 Power is an M8 and M9 mesh over the whole die, tied down through M7 and M6
-straps to the tiles' M5 pins and the spine's rails. M8 and M9 carry no
-signals, so signals route on M1 to M7.
+straps to the tiles' M5 pins and, through M5 stripes, to the rails of the
+spine, channels and north strip. M8 and M9 carry no signals, so signals route
+on M1 to M7.
 
 .. list-table::
    :header-rows: 1
@@ -409,10 +524,14 @@ signals, so signals route on M1 to M7.
      - direction
      - width
      - pitch for each net
+   * - M5 (outside the tiles)
+     - vertical
+     - 0.12 um
+     - 2.16 um
    * - M6
      - horizontal
      - 0.288 um
-     - 5.4 um
+     - 4.32 um
    * - M7
      - vertical
      - 0.544 um
@@ -420,14 +539,16 @@ signals, so signals route on M1 to M7.
    * - M8
      - horizontal
      - 1.6 um
-     - 10 um
+     - 20 um
    * - M9
      - vertical
      - 1.6 um
-     - 10 um
+     - 20 um
 
-The M6 pitch is set by the tile's share of the drop (below). At 10 um for
-each net on M9, every 16 um pad footprint covers a strap of its own rail.
+The M6 pitch is set by the tile's share of the drop (below). At 20 um for
+each net on M9, a 16 um pad footprint on the 50 um feed grid does not always
+cover a strap of its own rail. The feed map and the M9 pitch must be brought
+together before the IR analysis.
 
 Timing
 ------
@@ -506,7 +627,7 @@ We take the largest SS ratio (1.44) and the smallest FF ratio (0.72). The
 flop's clock to output (DFFHQNx1, 1.47 to 1.48) agrees with the slow end. The
 SRAM clock to output, 218 ps in the typical view, becomes 218 x 1.44 = 315 ps at
 SS. The derate on the SRAM instances also carries the 5% OCV, and it is never
-within 10% of unity.
+within 10% of unity. The constraints apply these values:
 
 .. list-table::
    :header-rows: 1
@@ -525,11 +646,13 @@ within 10% of unity.
      - the 10% minimum
    * - FF
      - 1.10
-     - 0.69
+     - 0.68
      - 0.72 x 0.95, late at the 10% minimum
 
-The SRAM clock to output is then 331 ps late at SS and 150 ps early at FF.
-These SRAM figures, and every budget that uses them, are estimates.
+A flow session holds the slow and fast corners at once, so it applies 0.68
+early and 1.52 late. The SRAM clock to output is then 329 ps late at SS and
+148 ps early at FF. These SRAM figures, and every budget that uses them, are
+estimates.
 
 Long paths
 ~~~~~~~~~~
@@ -537,7 +660,7 @@ Long paths
 The budgets below are estimates at SS for RVT cells, using the same table
 point as above (register clock to output 122 ps, setup 25 ps, NAND2 about
 45 ps, XOR2 about 56 ps, AO21 about 65 ps, a 3:2 counter level about 125 ps).
-The first synthesis replaces them.
+The placement results below take precedence over them.
 
 .. list-table::
    :header-rows: 1
@@ -555,22 +678,25 @@ The first synthesis replaces them.
      - 122 launch, 437 for the 24-bit add (five prefix levels), 25 setup
      - 643
      - 607
-   * - accumulator read and add, SRAM to new-sum register
-     - 331 SRAM clock to output at SS, 50 wire and buffer, 150 forwarding
+   * - stage 17, SRAM to new-sum register
+     - 329 SRAM clock to output at SS, 50 wire and buffer, 150 forwarding
        and first-pass select, 437 for the 32-bit add, 25 setup
-     - 1,056
-     - 194
-   * - adder check, new-sum register to verdict register
+     - 1,054
+     - 196
+   * - stage 18, new-sum register through the adder check to the write
+       enable
      - 122 launch, 480 for the residue of 32 bits, 100 compare and merge,
-       25 setup
-     - 793
-     - 457
-   * - write, write register to 1R1W inputs
-     - 122 launch, 30 wire, about 175 of hold buffers, 76 SRAM setup (50 x 1.52)
+       30 wire, about 175 of hold buffers, 76 SRAM setup (50 x 1.52)
+     - 1,058
+     - 192
+   * - stage 18, new-sum register to 1R1W data inputs
+     - 122 launch, 30 wire, about 175 of hold buffers, 76 SRAM setup
      - 449
      - 800
 
-The multiply is the tightest step. If it does not close, the product is
+Until commit 7df59da stage 17 also held the residue of the new sum and the
+commit decision, and run tile-place-rvt read -120.5 ps there. The multiply is
+the tightest step of the array. If it does not close, the product is
 registered in carry-save form. That moves the 370 ps carry-propagate add out of
 the multiply and adds one 3:2 level (125 ps) to the PE add, which keeps both
 steps near 480 ps of slack and keeps the add in one cycle. The forwarding
@@ -603,8 +729,8 @@ and the wire to the pin.
      - 10 - 4 - 0.3 = 5.7 ns
 
 The fill tree is registered at the north strip, at the spine centre, at
-x = 270.56 +/- 135.28 um and at each tile column, so no stage spans more than
-about 135 um of wire. The drain merge tree uses the same stages in the other
+x = 344.76 +/- 172.38 um and at each tile column, so no stage spans more than
+about 175 um of wire. The drain merge tree uses the same stages in the other
 direction. The tile's port budgets follow from the last stage, a spine
 register within 50 um of the tile pins.
 
@@ -632,6 +758,51 @@ which is far more than the pin-to-register path needs. Each tile assumes zero
 minimum delay at its ports, so it closes hold on its own side without credit
 from the top, and flat timing checks the boundary.
 
+Placement results
+~~~~~~~~~~~~~~~~~
+
+These are trial figures from placement at SS, with ideal clocks, and every
+SRAM figure in them rests on the derated typical views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, stage
+     - netlist
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - source
+   * - tile, detailed placement
+     - RVT only, commit a6a600b
+     - -120.5
+     -
+     -
+     - run tile-place-rvt (stage 17)
+   * - tile, detailed placement
+     - RVT only, commit 7df59da
+     - -67.0
+     - -2.94
+     -
+     - commit 7df59da
+   * - top, placement on the tile's views
+     - commit d43b4c0
+     - -24.2
+     -
+     - +18.6 at FF
+     - commit d43b4c0
+   * - top, after global route
+     - commit d43b4c0
+     - -130
+     -
+     -
+     - commit d43b4c0
+
+The tile's worst path at commit 7df59da is the issue loop through the 256
+full flags of the bank being read. The top had no overflow at global route,
+and its -130 ps there is the reset fan-out across the spine. Both are being
+fixed.
+
 Power and IR drop
 -----------------
 
@@ -655,39 +826,41 @@ and 3.5 mV for a tile.
      - 16
      - 7 mW
      - 112 mW
-   * - logic, 230,000 cells (estimate)
+   * - logic, 469,000 cells (estimate)
      -
      -
-     - 84 mW
+     - 171 mW
    * - total
      -
      -
-     - 316 mW
+     - 403 mW
 
-The logic estimate uses 16% flops (36,800) at 800 MHz and 0.70 V. The clock pin
-of DFFHQNx1 takes about 0.5 fJ on each edge in the TT Liberty (29 mW), the
-clock net about 1.5 fF a flop (22 mW), and data nodes toggle 20% of cycles at
-about 0.9 fJ each (33 mW). The cluster then draws 316 mW over 0.118 mm2, about
-2.7 W/mm2, or 0.45 A in each rail. A tile draws about 39 mW (55 mA).
+The logic estimate was first made for 230,000 cells with 16% flops (36,800)
+at 800 MHz and 0.70 V. The clock pin of DFFHQNx1 takes about 0.5 fJ on each
+edge in the TT Liberty (29 mW), the clock net about 1.5 fF a flop (22 mW), and
+data nodes toggle 20% of cycles at about 0.9 fJ each (33 mW), so 84 mW in all.
+We scale it by cell count to the synthesised 8 x 55,427 + 24,600 cells. The
+cluster then draws 403 mW over 0.176 mm2, about 2.3 W/mm2, or 0.58 A in each
+rail. A tile draws about 49 mW (70 mA). The workload run's activity will
+replace these figures.
 
 The top is fed where the chip's grid lands on the cluster's M9 straps, taken
 as one 16 um pad footprint for each rail on a 50 um grid, never along whole
 straps. We take VDD at (25 + 50i, 25 + 50j) um and VSS 25 um further in x and
-y, which gives 44 VDD and 40 VSS footprints, about 10 mA each. The sign-off
-command's notes on ASAP7 grids record 1.3% of drop for such feeds at
-1.6 W/mm2, which scales to about 2.2% at 2.7 W/mm2 (estimate). That is inside
-the 2.5% share with little margin, so the feed map is given to chip
+y, which on the 689.5 x 255.7 um die gives 70 VDD and 52 VSS footprints, 8 to
+11 mA each. The sign-off command's notes on ASAP7 grids record 1.3% of drop
+for such feeds at 1.6 W/mm2, which scales to about 1.9% at 2.3 W/mm2
+(estimate). That is inside the 2.5% share, and the feed map is given to chip
 integration as a requirement.
 
 A tile is fed only where the top's M6 straps land on its M5 pins, so that no
 part of the path is left out of both analyses. A 1R1W macro draws 10 mA over
-33.6 um, through two M5 straps of each net. With M6 feeds every 5.4 um, the
-worst strap segment drops (5 mA / 33.6 um) x 2.1 ohm/um x 5.4^2 / 8 = 1.2 mV,
-taking M5 at 19.3 ohm/um for its 24 nm minimum width in the platform's RC
-settings.
-At 10.8 um it would be 4.6 mV, more than the 3.5 mV share, so the top's M6
-pitch over the tiles is 5.4 um for each net. The logic rails add well under
-0.1 mV.
+33.6 um, through at least two M5 straps of each net. The straps are 0.12 um
+wide, so 3.86 ohm/um, taking M5 at 19.3 ohm/um for its 24 nm minimum width in
+the platform's RC settings. With M6 feeds every 4.32 um, the worst strap
+segment drops (5 mA / 33.6 um) x 3.86 ohm/um x 4.32^2 / 8 = 1.3 mV. At twice
+that pitch it would be 5.4 mV, more than the 3.5 mV share. The logic rails add
+well under 0.1 mV.
 
 Clocks, reset and test
 ----------------------
@@ -715,19 +888,22 @@ reset reaches every tile's ``rst_n`` through the same number of spine register
 stages, so all tiles leave reset in the same cycle. While ``test_mode`` is 1
 the synchronisers are bypassed.
 
-Clock gates (``mxu_icg`` on the ASAP7 ICG) sit only in the tiles. Each tile
-has one on each column's shadow-weight load (four) and one on the datapath
-when the tile is idle, 40 in the cluster. Every gate is also enabled while its
-reset is asserted, so that the synchronous reset reaches the registers behind
-it, and ``scan_en`` opens every gate. A gate sits near the root of its branch
+Clock gates (``mxu_icg`` on the ASAP7 ICG) sit in the tiles and in the
+cluster's drain buffers. Each tile has one on each weight bank of each column
+(eight) and one on the datapath when the tile is idle. Each five-row drain
+buffer has one on each row register, because enable muxes on 136 bits would
+cost more cells. That makes 72 gates in the tiles and 40 in the cluster
+logic. Every gate is also enabled while its reset is asserted, so that the
+synchronous reset reaches the registers behind it, and ``scan_en`` opens
+every gate. A gate sits near the root of its branch
 and gets its clock early, so its enable comes straight from a register.
 
 Scan is full scan with synchronous resets. Each tile has eight chains of about
-540 flops (16% of 27,000 cells, estimate), and the top has four, three on
-``clk`` and one on ``pclk``, so no chain crosses a clock domain. ``tile_scan_in``
-is broadcast to all eight tiles and every tile chain has its own output.
-ASAP7's scan flop has only an inverting output, so chains may invert. No
-chain ends on the first stage of a synchroniser.
+760 flops (6,118 flops in the synthesised tile, commit 7df59da), and the top
+has four, three on ``clk`` and one on ``pclk``, so no chain crosses a clock
+domain. ``tile_scan_in`` is broadcast to all eight tiles and every tile
+chain has its own output. ASAP7's scan flop has only an inverting output, so
+chains may invert. No chain ends on the first stage of a synchroniser.
 
 Threshold voltage
 -----------------
@@ -739,8 +915,9 @@ of a cell on a failing path, where it gives 0.74 to 0.81 of the RVT delay at
 SS (INVx1, BUFx2 and NAND2x1 at the table point above).
 
 The specification asks for at least 25% RVT cells in the tile and at the top.
-Flops and clock buffers make only about 16% of a tile's cells, so a synthesis
-that mapped logic to LVT would fall short even with every flop in RVT. RVT
+Flops and clock buffers make only about 11 to 16% of a tile's cells, so a
+synthesis that mapped logic to LVT would fall short even with every flop in
+RVT. RVT
 synthesis starts at 100%, and repair would have to swap three quarters of the
 cells to break the floor. A script counts the cells by Vt at each level after
 synthesis and after each repair, and fails on any SLVT cell or on less than

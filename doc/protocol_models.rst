@@ -86,7 +86,10 @@ that the plan needs (below) and there is no stall. Each cycle the model
 chooses the input at stage 15 (a bubble, a new vector, a replayed vector
 or an old-epoch vector still leaving the array), whether a drain read takes
 the free read slot, and the array verdict at stage 16 and the adder verdict
-at stage 17. The adder is abstract: partial sums are kept modulo 3.
+at stage 18. The adder verdict moved from stage 17 to stage 18 in commit
+7df59da, and the model follows it, including an adder verdict in the cycle
+after a replay has started, which joins that replay. The adder is abstract:
+partial sums are kept modulo 3.
 
 .. list-table::
    :header-rows: 1
@@ -218,11 +221,11 @@ Accumulator:
 
 - The epoch is compared when a vector enters stage 16. An array verdict
   at stage 16 drops the vectors in stages 15 and 16, and an adder verdict
-  at stage 17 drops stages 15 to 17. Vectors in stages 17 and 18 that are
+  at stage 18 drops stages 15 to 18. Vectors in stages 17 and 18 that are
   older than the failing vector commit, although their epoch bit is now
   the old one, and their adder verdict still counts.
 - When both verdicts fire in one cycle the adder verdict wins, and the
-  replay starts at the vector in stage 17.
+  replay starts at the vector in stage 18.
 - The adder operand is, newest first: the result in stage 18; the stage 18
   write seen while the vector was in stage 16; the stage 18 write at the
   vector's own read edge, which also makes the macro return an unknown
