@@ -8,7 +8,7 @@ include $(wildcard mk/*.mk)
 
 SIGNOFF_CORES ?= 8
 TILE_GP_ODB := $(TILE_RESULTS)/3_3_place_gp.odb
-TOP_SYNTH_V := $(TOP_RESULTS)/1_2_yosys.v
+TOP_SYNTH_V := build/flow/falun_mxu/results/asap7/falun_mxu/base/1_2_yosys.v
 
 help:
 	@echo "ci          the checks that CI runs (about 30 minutes)"
@@ -30,7 +30,9 @@ ci-function:
 
 ci-flow: tile-place vt-count floorplan-check
 
-ci-early: ci-flow tile-views top-synth
+ci-early: ci-flow
+	$(MAKE) tile-views TILE_VIEW_ODB=$(TILE_GP_ODB)
+	$(MAKE) top-synth
 	signoff run signoff/mxu_tile.toml --early $(TILE_GP_ODB) -j $(SIGNOFF_CORES) --out build/ci/mxu_tile.early
 	signoff run signoff/falun_mxu.toml --early $(TOP_SYNTH_V) -j $(SIGNOFF_CORES) --out build/ci/falun_mxu.early
 

@@ -76,6 +76,36 @@ module falun_mxu (
     .rst_out_n (clk_prst_n)
   );
 
+  // RESET TREE
+  // One register for each region of the spine takes the synchronised clk reset, so that
+  // the long spine carries only a few loads and each region resets from a local register.
+  // The tiles register the reset inside. The copies are kept apart in synthesis. The two
+  // port skid buffers assert their reset straight from the synchroniser, so fill_ready and
+  // drain_valid fall on the same edge as before, and are released with the north strip.
+  logic       west_rst_n;      // register bank, crossing and fault logic
+  logic       north_rst_n;     // port buffers and the roots of the fill and drain trees
+  logic       port_rst_n;
+  logic [3:0] column_rst_n;    // fill, drain and status registers of each tile column
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    west_rst_n <= clk_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    north_rst_n <= clk_rst_n;
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_column_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      column_rst_n[c] <= clk_rst_n;
+    end
+  end
+
+  assign port_rst_n = clk_rst_n & north_rst_n;
+
   // TILE SIGNALS
   logic [7:0]            tile_fill_valid;
   logic [7:0][1:0]       tile_fill_kind;
@@ -112,7 +142,7 @@ module falun_mxu (
 
   for (genvar t = 0; t < 8; t++) begin : g_status
     always_ff @(posedge clk) begin
-      if (!clk_rst_n) begin
+      if (!column_rst_n[t % 4]) begin
         status_busy[t] <= 1'b0;
         status_commit[t] <= 1'b0;
         status_latency[t] <= '0;
@@ -132,39 +162,43 @@ module falun_mxu (
   logic fill_last_taken;
 
   mxu_fill u_fill (
-    .clk         (clk),
-    .rst_n       (clk_rst_n),
-    .fill_valid  (fill_valid),
-    .fill_ready  (fill_ready),
-    .fill_data   (fill_data),
-    .fill_dest   (fill_dest),
-    .fill_kind   (fill_kind),
-    .fill_addr   (fill_addr),
-    .fill_last   (fill_last),
-    .last_taken  (fill_last_taken),
-    .tile_valid  (tile_fill_valid),
-    .tile_kind   (tile_fill_kind),
-    .tile_addr   (tile_fill_addr),
-    .tile_data   (tile_fill_data),
-    .tile_credit (tile_fill_credit)
+    .clk          (clk),
+    .rst_n        (north_rst_n),
+    .port_rst_n   (port_rst_n),
+    .column_rst_n (column_rst_n),
+    .fill_valid   (fill_valid),
+    .fill_ready   (fill_ready),
+    .fill_data    (fill_data),
+    .fill_dest    (fill_dest),
+    .fill_kind    (fill_kind),
+    .fill_addr    (fill_addr),
+    .fill_last    (fill_last),
+    .last_taken   (fill_last_taken),
+    .tile_valid   (tile_fill_valid),
+    .tile_kind    (tile_fill_kind),
+    .tile_addr    (tile_fill_addr),
+    .tile_data    (tile_fill_data),
+    .tile_credit  (tile_fill_credit)
   );
 
   // DRAIN PATH
   mxu_drain u_drain (
-    .clk         (clk),
-    .rst_n       (clk_rst_n),
-    .scan_en     (scan_en),
-    .tile_valid  (tile_drain_valid),
-    .tile_data   (tile_drain_data),
-    .tile_row    (tile_drain_row),
-    .tile_last   (tile_drain_last),
-    .tile_credit (tile_drain_credit),
-    .drain_valid (drain_valid),
-    .drain_ready (drain_ready),
-    .drain_data  (drain_data),
-    .drain_tile  (drain_tile),
-    .drain_row   (drain_row),
-    .drain_last  (drain_last)
+    .clk          (clk),
+    .rst_n        (north_rst_n),
+    .port_rst_n   (port_rst_n),
+    .column_rst_n (column_rst_n),
+    .scan_en      (scan_en),
+    .tile_valid   (tile_drain_valid),
+    .tile_data    (tile_drain_data),
+    .tile_row     (tile_drain_row),
+    .tile_last    (tile_drain_last),
+    .tile_credit  (tile_drain_credit),
+    .drain_valid  (drain_valid),
+    .drain_ready  (drain_ready),
+    .drain_data   (drain_data),
+    .drain_tile   (drain_tile),
+    .drain_row    (drain_row),
+    .drain_last   (drain_last)
   );
 
   // APB REGISTER BANK
@@ -220,7 +254,7 @@ module falun_mxu (
     .response_rdata (response_rdata),
     .clk_in_reset   (clk_in_reset),
     .clk            (clk),
-    .clk_rst_n      (clk_rst_n),
+    .clk_rst_n      (west_rst_n),
     .clk_prst_n     (clk_prst_n),
     .replay_limit   (replay_limit),
     .access         (access),
@@ -239,7 +273,7 @@ module falun_mxu (
 
   mxu_clk_regs u_clk_regs (
     .clk             (clk),
-    .rst_n           (clk_rst_n),
+    .rst_n           (west_rst_n),
     .access          (access),
     .write           (access_write),
     .index           (access_index),
@@ -266,7 +300,7 @@ module falun_mxu (
   // FAULT REPORTING
   mxu_fault u_fault (
     .clk                 (clk),
-    .rst_n               (clk_rst_n),
+    .rst_n               (west_rst_n),
     .err_correctable     (status_correctable),
     .err_uncorrectable   (status_uncorrectable),
     .fault_correctable   (fault_correctable),

@@ -1,7 +1,9 @@
 // Drain path from the eight tiles to the fabric port, merged along the spine.
 module mxu_drain (
   input  logic               clk,
-  input  logic               rst_n,
+  input  logic               rst_n,          // north strip and spine centre
+  input  logic               port_rst_n,     // port registers, asserted with the synchroniser
+  input  logic [3:0]         column_rst_n,
   input  logic               scan_en,
 
   // TILES
@@ -34,7 +36,7 @@ module mxu_drain (
       .DEPTH (ROW_CREDITS)
     ) u_buffer (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (column_rst_n[t % 4]),
       .scan_en   (scan_en),
       .in_valid  (tile_valid[t]),
       .in_data   ({tile_last[t], tile_row[t], tile_data[t]}),
@@ -58,7 +60,7 @@ module mxu_drain (
       .WIDTH (ROW_WIDTH)
     ) u_merge (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (column_rst_n[c]),
       .a_valid   (buffer_valid[c]),
       .a_ready   (buffer_ready[c]),
       .a_data    (buffer_data[c]),
@@ -83,7 +85,7 @@ module mxu_drain (
       .WIDTH (ROW_WIDTH + 1)
     ) u_node (
       .clk       (clk),
-      .rst_n     (rst_n),
+      .rst_n     (column_rst_n[h + 1]),     // the column nearer the centre
       .a_valid   (column_valid[2*h]),
       .a_ready   (column_ready[2*h]),
       .a_data    (column_data[2*h]),
@@ -127,7 +129,7 @@ module mxu_drain (
     .CLEAR_DATA (1'b1)
   ) u_skid (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (port_rst_n),
     .open      (1'b1),
     .in_valid  (root_valid),
     .in_ready  (root_ready),

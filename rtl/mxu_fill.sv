@@ -3,7 +3,9 @@ module mxu_fill #(
   parameter int CREDITS = 5
 ) (
   input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                  rst_n,        // north strip and spine centre
+  input  logic                  port_rst_n,   // port registers, asserted with the synchroniser
+  input  logic [3:0]            column_rst_n,
 
   // FABRIC PORT
   input  logic                  fill_valid,
@@ -29,14 +31,14 @@ module mxu_fill #(
 
   // RESET HOLD
   // fill_ready rises on the fifth clk edge after rst_n rises: two for the
-  // synchroniser and two more here.
-  logic [1:0] hold;
+  // synchroniser, one for the reset register and two more here.
+  logic hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hold <= 2'b00;
+      hold <= 1'b0;
     end else begin
-      hold <= {hold[0], 1'b1};
+      hold <= 1'b1;
     end
   end
 
@@ -53,8 +55,8 @@ module mxu_fill #(
     .WIDTH (BEAT_WIDTH)
   ) u_skid (
     .clk       (clk),
-    .rst_n     (rst_n),
-    .open      (hold[1]),
+    .rst_n     (port_rst_n),
+    .open      (hold),
     .in_valid  (fill_valid),
     .in_ready  (fill_ready),
     .in_data   ({fill_addr, fill_kind, fill_dest, fill_data}),
@@ -134,11 +136,24 @@ module mxu_fill #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       root_valid <= '0;
-      west_valid <= '0;
-      east_valid <= '0;
     end else begin
       root_valid <= send ? head_dest : 8'd0;
+    end
+  end
+
+  // Each half register takes the reset of the column nearer the centre.
+  always_ff @(posedge clk) begin
+    if (!column_rst_n[1]) begin
+      west_valid <= '0;
+    end else begin
       west_valid <= {root_valid[5:4], root_valid[1:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!column_rst_n[2]) begin
+      east_valid <= '0;
+    end else begin
       east_valid <= {root_valid[7:6], root_valid[3:2]};
     end
   end
@@ -181,7 +196,7 @@ module mxu_fill #(
     end
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!column_rst_n[c]) begin
         valid <= '0;
         returned <= '0;
       end else begin

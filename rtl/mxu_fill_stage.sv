@@ -19,7 +19,8 @@ module mxu_fill_stage #(
   output logic [63:0]           word_data,
   input  logic                  word_taken,
 
-  output logic [1:0]            pending        // words left after this cycle
+  output logic [1:0]            pending,       // words left after this cycle
+  output logic [1:0]            held           // words held now
 );
 
   logic [1:0]  count;
@@ -31,6 +32,7 @@ module mxu_fill_stage #(
   assign word_valid = (count != 2'd0);
   assign free = (count == 2'd0) | ((count == 2'd1) & word_taken);
   assign pending = count - 2'(word_taken);
+  assign held = count;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin

@@ -20,6 +20,8 @@ module mxu_seq #(
   output logic        desc_ready,
   input  logic        act_written,
   input  logic [1:0]  act_pending,         // activation words staged after this cycle
+  input  logic [1:0]  act_held,            // activation words staged now
+  input  logic [8:0]  act_held_addr,       // bank and word of the first of them
 
   // FEEDER
   output logic        issue_valid,
@@ -143,6 +145,7 @@ module mxu_seq #(
   // the slot registers would cost an issue cycle at every pass switch.
   logic [SLOTS-1:0] entering;
   logic [SLOTS-1:0] present;
+  logic [SLOTS-1:0] entering_bank;
   logic [7:0]       entering_start [SLOTS];
   logic [4:0]       entering_set   [SLOTS];
   logic [6:0]       entering_base  [SLOTS];
@@ -153,6 +156,7 @@ module mxu_seq #(
     assign low = push_low && tail == 2'(s);
     assign entering[s] = low || (push_high && tail_next == 2'(s));
     assign present[s] = slot_used[s] | entering[s];
+    assign entering_bank[s] = low ? desc_data[1] : desc_data[33];
     assign entering_start[s] = low ? desc_data[9:2] : desc_data[41:34];
     assign entering_set[s] = low ? desc_data[21:17] : desc_data[53:49];
     assign entering_base[s] = low ? desc_data[28:22] : desc_data[60:54];
@@ -160,9 +164,10 @@ module mxu_seq #(
 
   // STAGE FENCES
   // A descriptor can leave the input buffer while words that came before it still sit
-  // in the fill stages. Its pass then waits to issue until the activation words have
-  // been written, and to load until the weight words have, so that it never reads the
-  // old data. A fenced pass does not hold back the weight words ahead of it either.
+  // in the fill stages. Its pass then waits to issue a vector whose activation word is
+  // still staged, and to load until the weight words have been written, so that it
+  // never reads the old data. A fenced pass does not hold back the weight words ahead
+  // of it either.
   logic [1:0] act_fence    [SLOTS];
   logic [1:0] weight_fence [SLOTS];
   logic       weight_write;
@@ -419,9 +424,39 @@ module mxu_seq #(
 
   assign next_slot = issue_slot + 1'b1;
   assign candidate_end = (issue_index == slot_length[issue_slot]);
-  assign query_bank = slot_bank[issue_slot];
-  assign query_word = candidate_word;
   assign query_row = candidate_row;
+
+  // FULL FLAG AHEAD
+  // word_full is the full flag of the candidate word, looked up in the cycle that the
+  // word was loaded, so the issue decision does not wait for the 256-to-1 lookup. Each
+  // cycle looks up the word that the candidate will hold next if it issues: the next
+  // word of the pass, or the first word of the next pass at a pass switch. A word that
+  // reads full stays full until its pass commits it, so a set flag is held while the
+  // candidate waits, and a clear one is looked up again.
+  logic       word_full;
+  logic [1:0] start_slot;
+  logic       start_bank;
+  logic [7:0] start_word;
+
+  assign start_slot = candidate ? next_slot : issue_slot;
+  assign start_bank = entering[start_slot] ? entering_bank[start_slot] : slot_bank[start_slot];
+  assign start_word = entering[start_slot] ? entering_start[start_slot] : slot_start[start_slot];
+
+  always_comb begin
+    if (rewind) begin
+      query_bank = slot_bank[issue_slot];
+      query_word = rewind_word;
+    end else if (!candidate || (word_full && candidate_end)) begin
+      query_bank = start_bank;
+      query_word = start_word;
+    end else if (!word_full) begin
+      query_bank = slot_bank[issue_slot];
+      query_word = candidate_word;
+    end else begin
+      query_bank = slot_bank[issue_slot];
+      query_word = candidate_word + 1'b1;
+    end
+  end
 
   // An issue is held for a drain read when fewer free read slots are on their way than
   // rows that hold a credit, so every held slot finds a row to drain.
@@ -436,10 +471,20 @@ module mxu_seq #(
 
   assign drain_hold = ({2'b00, drain_slots} > free_count);
 
-  logic act_clear;
+  // While its fence is up, every word of the pass has been written except those still in
+  // the activation stage, so only a vector that reads one of those waits. This keeps the
+  // fill's full-flag lookup, which decides each stage write, off the issue decision.
+  logic       act_clear;
+  logic [8:0] candidate_key;
+  logic [8:0] held_next;
+  logic       held_hit;
 
-  assign act_clear = (act_fence[issue_slot] == 2'd0) | ((act_fence[issue_slot] == 2'd1) & act_written);
-  assign do_issue = candidate & loaded[issue_slot] & act_clear & query_full & ~row_busy & ~drain_hold &
+  assign candidate_key = {slot_bank[issue_slot], candidate_word};
+  assign held_next = {act_held_addr[8], act_held_addr[7:0] + 8'd1};
+  assign held_hit = ((act_held != 2'd0) & (act_held_addr == candidate_key)) |
+                    ((act_held == 2'd2) & (held_next == candidate_key));
+  assign act_clear = (act_fence[issue_slot] == 2'd0) | ~held_hit;
+  assign do_issue = candidate & loaded[issue_slot] & act_clear & word_full & ~row_busy & ~drain_hold &
                     ~replay_act & ~faulted;
 
   // A restart takes its candidate from the rewind registers one cycle later, once they
@@ -488,6 +533,15 @@ module mxu_seq #(
     end else if (!candidate) begin
       candidate_word <= slot_start[issue_slot];
       candidate_row <= slot_base[issue_slot];
+    end
+  end
+
+  // The flag is loaded whenever candidate_word is, from the lookup of the same word.
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort_all || restart) begin
+      word_full <= 1'b0;
+    end else if (do_issue || !candidate || !word_full) begin
+      word_full <= query_full;
     end
   end
 

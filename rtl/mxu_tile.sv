@@ -185,6 +185,7 @@ module mxu_tile #(
   logic [8:0]  act_addr;
   logic [63:0] act_data;
   logic [1:0]  act_pending;
+  logic [1:0]  act_held;
 
   mxu_fill_stage #(
     .ADDR_WIDTH (9),
@@ -201,7 +202,8 @@ module mxu_tile #(
     .word_addr  (act_addr),
     .word_data  (act_data),
     .word_taken (act_valid & act_ready),
-    .pending    (act_pending)
+    .pending    (act_pending),
+    .held       (act_held)
   );
 
   // WEIGHT STAGE
@@ -226,7 +228,10 @@ module mxu_tile #(
     .word_addr  (weight_addr),
     .word_data  (weight_data),
     .word_taken (weight_valid & weight_ready),
-    .pending    (weight_pending)
+    .pending    (weight_pending),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .held       ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   // DATAPATH CLOCK GATE
@@ -309,6 +314,8 @@ module mxu_tile #(
     .desc_ready        (desc_ready),
     .act_written       (act_valid & act_ready),
     .act_pending       (act_pending),
+    .act_held          (act_held),
+    .act_held_addr     (act_addr),
     .issue_valid       (issue_valid),
     .issue_bank        (issue_bank),
     .issue_word        (issue_word),
