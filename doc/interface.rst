@@ -32,7 +32,10 @@ Clocks and resets
 Each reset passes a two-stage synchroniser in its own domain and is then
 used as a synchronous reset. A reset must be held low for at least four
 cycles of its own clock. While ``test_mode`` is 1 the synchronisers are
-bypassed and the pins act directly.
+bypassed. The synchronised ``clk`` reset then loads one reset register for
+each region of the spine (the west end, the north strip and each tile
+column) and one inside each tile, so the ``clk`` logic enters and leaves
+reset on the third ``clk`` edge after the pin changes.
 
 What a reset of one domain alone does:
 
@@ -108,11 +111,17 @@ leave if it is a descriptor or weight beat. Its valid descriptors enter
 the queue together, low word first, and a weight beat moves to a
 two-word weight stage of its own. Words still take effect in stream
 order: a pass never reads a word or loads a weight that is still staged
-ahead of its descriptor. A broadcast of 64 activation beats and one
-descriptor beat for each 128-vector pass lets every tile issue one vector
-a cycle, provided that each weight or descriptor beat to a tile follows an
-activation beat to it. A beat that waits holds back the beats behind it,
-so one busy tile holds back a broadcast to the others.
+ahead of its descriptor. Each weight or descriptor beat to a tile must
+follow an activation beat to it. A beat that waits holds back the beats
+behind it, so one busy tile holds back a broadcast to the others.
+
+A bank that is being read cannot be written, so with no activation reuse
+the refill of a bank has exactly the 128 cycles of the other bank's pass
+for its 128 words. A broadcast of 64 activation beats and one descriptor
+beat for each 128-vector pass then keeps every tile at one vector a cycle
+only while the fill never misses a cycle. A refill word that misses its
+window waits a whole pass. When each activation vector serves two or more
+passes, the fill has slack and the rate holds.
 
 Word addresses by kind:
 
@@ -217,7 +226,7 @@ Ownership and order where requests meet
      - a row can be drained only after its last-pass write has committed
    * - a pass and an undrained row
      - a row waits to drain from the issue of its last-pass vector until the drain has read it, and no pass issues a vector for a waiting row, so a first pass follows the drain row by row
-   * - an array mismatch of vector ``v + 1`` and an adder mismatch of vector ``v`` in one cycle
+   * - an adder mismatch of vector ``v`` (stage 18) and an array mismatch of a younger vector (stage 16) in one cycle
      - the older vector (``v``) wins: the pass replays from ``v``
 
 Because a word waits at the head of its tile's buffer, software must
