@@ -178,3 +178,15 @@ Bench runs are named by their plusargs. The Murphi models run under
      - Marks are set at issue and cleared by a replay for the vectors it
        drops.
      - model ``bank_protocol`` (``make model``), ``+test=short`` cases
+   * - 18
+     - With no activation reuse, each cycle one bank is read and only the
+       other can be written, so the fill's write capacity equals its demand
+       of one word a cycle. A refill word that misses the last cycle of its
+       window waits a whole pass. The bench loses about one cycle a pass to
+       the broadcast's credit jitter (255.32 MACs a cycle, commit 4a88cf3).
+     - serious
+     - None yet. A sixth credit did not help. A fix needs more write
+       bandwidth into the activation banks than the two single-port 256x64
+       macros of the requirements give, or a fill path without jitter.
+       The miss is listed as pending.
+     - ``+test=workload`` (fails)
