@@ -37,3 +37,19 @@ ci-early: ci-flow
 	signoff run signoff/falun_mxu.toml --early $(TOP_SYNTH_V) -j $(SIGNOFF_CORES) --out build/ci/falun_mxu.early
 
 .PHONY: help ci ci-function ci-flow ci-early
+
+# LAYOUT PICTURES
+# runs/*.png are drawn from the databases by flow/picture/dump.tcl and draw.py.
+TILE_PICTURE_ODB ?= $(TILE_RESULTS)/3_place.odb
+TOP_PICTURE_ODB ?= build/flow/falun_mxu/results/asap7/falun_mxu/base/3_place.odb
+
+pictures:
+	mkdir -p build/picture
+	PICTURE_ODB=$(TILE_PICTURE_ODB) PICTURE_RECTS=build/picture/mxu_tile.rects \
+	  openroad -exit -no_init -no_splash flow/picture/dump.tcl
+	python3 flow/picture/draw.py build/picture/mxu_tile.rects runs/mxu_tile_place.png 900
+	PICTURE_ODB=$(TOP_PICTURE_ODB) PICTURE_RECTS=build/picture/falun_mxu.rects \
+	  openroad -exit -no_init -no_splash flow/picture/dump.tcl
+	python3 flow/picture/draw.py build/picture/falun_mxu.rects runs/falun_mxu_place.png 1200
+
+.PHONY: pictures

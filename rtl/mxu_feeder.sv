@@ -17,6 +17,8 @@ module mxu_feeder (
   input  logic [7:0]  fill_word,
   input  logic [63:0] fill_data,
   output logic        fill_ready,
+  input  logic        fill_next_bank,      // word the fill presents next cycle
+  input  logic [7:0]  fill_next_word,
 
   // WORD OWNERSHIP
   input  logic        release_valid,
@@ -42,9 +44,24 @@ module mxu_feeder (
   logic [255:0] full1;
   logic         fill_write;
   logic         fill_target_full;
+  logic         fill_next_full;
+  logic         fill_next_written;
   logic         read_conflict;
 
-  assign fill_target_full = fill_bank ? full1[fill_word] : full0[fill_word];
+  // The fill's flag is looked up a cycle ahead, so the 256-to-1 lookup ends at a
+  // register. A word released at that edge only waits one cycle more; a word
+  // written at that edge reads as full.
+  assign fill_next_full = fill_next_bank ? full1[fill_next_word] : full0[fill_next_word];
+  assign fill_next_written = fill_write & (fill_bank == fill_next_bank) & (fill_word == fill_next_word);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || free_all) begin
+      fill_target_full <= 1'b1;
+    end else begin
+      fill_target_full <= fill_next_full | fill_next_written;
+    end
+  end
+
   assign read_conflict = issue_valid & (issue_bank == fill_bank);
   assign fill_ready = ~fill_target_full & ~read_conflict & ~free_all;
   assign fill_write = fill_valid & fill_ready;

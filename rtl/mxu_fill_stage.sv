@@ -19,20 +19,26 @@ module mxu_fill_stage #(
   output logic [63:0]           word_data,
   input  logic                  word_taken,
 
+  output logic [ADDR_WIDTH-1:0] next_addr,     // word presented in the next cycle
   output logic [1:0]            pending,       // words left after this cycle
   output logic [1:0]            held           // words held now
 );
+
+  localparam logic [ADDR_WIDTH-1:0] WRAP_MASK = ADDR_WIDTH'((1 << WRAP_WIDTH) - 1);
 
   logic [1:0]  count;
   logic        second;
   logic [63:0] low;
   logic [63:0] high;
+  logic [ADDR_WIDTH-1:0] step_addr;
 
   // A new beat may load in the cycle that the last word of the old one is taken.
   assign word_valid = (count != 2'd0);
   assign free = (count == 2'd0) | ((count == 2'd1) & word_taken);
   assign pending = count - 2'(word_taken);
   assign held = count;
+  assign step_addr = (word_addr & ~WRAP_MASK) | ((word_addr + 1'b1) & WRAP_MASK);
+  assign next_addr = load ? load_addr : (word_taken ? step_addr : word_addr);
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -52,7 +58,7 @@ module mxu_fill_stage #(
       high <= load_data[127:64];
     end else if (word_taken) begin
       second <= 1'b1;
-      word_addr[WRAP_WIDTH-1:0] <= word_addr[WRAP_WIDTH-1:0] + 1'b1;
+      word_addr <= step_addr;
     end
   end
 

@@ -186,6 +186,7 @@ module mxu_tile #(
   logic [63:0] act_data;
   logic [1:0]  act_pending;
   logic [1:0]  act_held;
+  logic [8:0]  act_next_addr;
 
   mxu_fill_stage #(
     .ADDR_WIDTH (9),
@@ -202,6 +203,7 @@ module mxu_tile #(
     .word_addr  (act_addr),
     .word_data  (act_data),
     .word_taken (act_valid & act_ready),
+    .next_addr  (act_next_addr),
     .pending    (act_pending),
     .held       (act_held)
   );
@@ -230,6 +232,7 @@ module mxu_tile #(
     .word_taken (weight_valid & weight_ready),
     .pending    (weight_pending),
     /* verilator lint_off PINCONNECTEMPTY */
+    .next_addr  (),
     .held       ()
     /* verilator lint_on PINCONNECTEMPTY */
   );
@@ -374,6 +377,8 @@ module mxu_tile #(
     .fill_word         (act_addr[7:0]),
     .fill_data         (act_data),
     .fill_ready        (act_ready),
+    .fill_next_bank    (act_next_addr[8]),
+    .fill_next_word    (act_next_addr[7:0]),
     .release_valid     (release_valid),
     .release_bank      (release_bank),
     .release_word      (release_word),

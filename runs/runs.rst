@@ -1,0 +1,78 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slack is at SS
+(setup) and FF (hold) from the flow's own reports, with ideal clocks before
+the clock tree. Area is the standard-cell area of the level without macros
+or tiles. Each record beside this file gives the tool's lines and the
+decision that followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - base_fa
+     - first tile RTL
+     - tile
+     - global placement
+     - -464.3
+     - -45.6
+     - not read
+     - not run
+     - not run
+     - not read
+     - tile-adder-map
+   * - noadder
+     - first tile RTL
+     - tile
+     - detailed placement
+     - -82.8
+     - -4.85
+     - not read
+     - not run
+     - not run
+     - not read
+     - tile-adder-map
+   * - tile at a6a600b
+     - a6a600b
+     - tile
+     - detailed placement
+     - -120.5
+     - not read
+     - not read
+     - not run
+     - not run
+     - 7,281 (9,609 with macros)
+     - tile-place-rvt
+   * - tile at 7df59da
+     - 7df59da
+     - tile
+     - detailed placement
+     - -67.0
+     - -2.94
+     - not read
+     - not run
+     - not run
+     - not read
+     - tile-place-issue
+   * - top on placed views
+     - 7df59da and uncommitted fill edits
+     - top
+     - global route
+     - -24.2 placed, -130.3 routed globally
+     - -1.04 placed, -8.26 routed globally
+     - +18.6
+     - 0
+     - not run
+     - 4,259 (146,307 with tiles)
+     - top-place-views
