@@ -274,39 +274,75 @@ are the model's, and the bench may use any bank, set and row.
        blocks its replay (deadlock).
      - Pass A (length 1, adds to row R) followed at once by pass B (length
        1, ``last``, row R). Inject one column-sum error on A's vector. A
-       replays, R holds A + B and drains once.
+       replays, R holds A + B and drains once. Case ``short_01`` of the
+       ``short`` run plays this on tiles 1 and 4 and expects one replay on
+       each.
    * - A last pass and the following pass on the same row, with the row
        marked at commit. The second write lands on a row waiting to drain.
      - Last pass of length 1 on row R followed at once by another pass on
        R, once a first pass and once an adding pass. The drained value of
        R excludes the second pass, and R drains once more only after a
-       later last pass.
+       later last pass. Case ``short_02`` plays both forms on tiles 2 and
+       6, once with the drain port taking every row and once with it
+       ready one cycle in ten.
    * - Activation word 0 is written twice with no release between (rule 2
        broken, deadlock).
      - Not run as a case, because the outcome is a hang. The bench's
        stream generator asserts the ordering rule on every stream it
-       sends.
+       sends. The stream builder of the testbench and
+       ``model/gen_cases.py`` both stop on a stream that breaks rule 1, 2
+       or 3 of the interface in any run, and only the passes that the
+       directed replay sequences hold for their last words may precede
+       those words.
    * - A pass aborts after the replay limit, ``FAULT_CLEAR``, then a new
        pass loads its weights into the wrong array bank.
      - Replay limit 1 and a persistent column-sum error on the first pass
        after reset, so that the abort comes after an odd number of bank
        loads. After ``FAULT_CLEAR`` send two passes with different weight
-       sets and check both results.
+       sets and check both results. The ``replay`` run does this first on
+       tile 7 with limit 1 and on tile 6 with limit 2, and then checks the
+       passes on weight sets 0 to 3 that follow the clear.
    * - Adding passes of length 1 on one row back to back. Without the
        forwarding paths the adder uses a stale sum.
      - Adding passes of length 1 on row R with 0, 1, 2 and 3 idle cycles
-       between them, then drain R.
+       between them, then drain R. Case ``short_03`` holds both passes
+       behind the drain of R and moves the second descriptor by 0 to 29
+       spacer beats, and the ``short`` run checks the drained value of R
+       after each pair.
    * - An adder error on vector v and an array error on v + 1 in the same
        cycle. If v + 1 wins, v is lost.
      - Inject the adder output of v and the column sum of v + 1 so that
        both verdicts fall in one cycle. Every vector commits once, in
-       order, and the sums are right.
+       order, and the sums are right. With the adder check at stage 18
+       the pair is v and v + 2, and it cannot be set up from the ports,
+       because ``INJECT`` holds one setting, a weight flip reaches both
+       array banks and a replay reloads both, so no run covers it yet. The
+       ``simultaneous`` run sends passes meant to make the adder verdict
+       join a replay started one cycle before, and checks the drained sums
+       and the replay counts.
    * - A last pass of length 1 and a drain read two cycles later in a free
        slot. The drain misses the add.
      - Last passes of length 1 and 2 followed by idle cycles and a drain.
-       Each drained row holds every pass.
+       Each drained row holds every pass. Case ``short_04`` plays this on
+       tiles 0 and 7 with 0, 1, 2, 3, 5 and 8 idle cycles.
    * - An array error on v + 1 while v, a last-pass vector, is in stage 17.
        Comparing the epoch at the write dropped v, and clearing every mark
        on replay left v's row unmarked.
      - Last pass of length 2 with a column-sum error on its second vector.
-       Both rows commit once and drain once.
+       Both rows commit once and drain once. The ``replay`` run sends the
+       pass on tile 2 one cycle earlier on each of 48 tries, so that the
+       flip moves across both vectors, and checks every try that replays
+       for one replay and two correct rows drained once.
+
+The testbench sees only the ports of ``falun_mxu``. Every case above is
+judged by the drained rows, the ``REPLAYS`` registers and the pulses on
+``fault_correctable``, and a case that misses the internal timing it was
+written for still passes. The following timing is not confirmed by any run:
+
+- the gaps of 0 to 3 idle cycles between the adding vectors of ``short_03``
+- the cycle in which the second pass of ``short_02`` writes its row and the
+  free drain slot that ``short_04`` aims at
+- the vector that takes the flip in the tile 2 sequence of the ``replay``
+  run, so the error on the second vector of a last pass may never occur
+- the cycle in which the adder verdict joins a replay in the
+  ``simultaneous`` run

@@ -16,6 +16,11 @@ OP_DRAIN_READY = 3
 OP_WAIT_IDLE = 4
 OP_APB_WRITE = 5
 OP_APB_CHECK = 6
+OP_FAULTS = 7
+
+A_INJECT = 0x008
+A_FAULT_STICKY = 0x014
+A_REPLAYS = 0x040
 
 WRAP_PASSES = 16700
 WRAP_TILES = 0x81
@@ -45,8 +50,8 @@ def write_words(path, words):
 class Program:
     """A fill stream played by the bench, mirrored into the model as it is built."""
 
-    def __init__(self):
-        self.cluster = mxu.Cluster()
+    def __init__(self, rules):
+        self.cluster = mxu.Cluster(rules)
         self.ops = []
 
     def fill(self, dest, kind, addr, data, last=False):
@@ -68,13 +73,67 @@ class Program:
     def descriptors(self, tile, low, high=0, last=True):
         self.fill(1 << tile, mxu.KIND_DESC, 0, high << 64 | low, last)
 
+    def pair(self, tile, pool, bank, rng):
+        word = pool.take(bank)
+        self.activations(1 << tile, bank, word, rng)
+        return word
+
+    def spacer(self, rng, count):
+        for _ in range(count):
+            self.fill(0x00, mxu.KIND_ACT, 0, rng.getrandbits(128), last=True)
+
+    def wait(self, cycles):
+        self.ops.append(OP_WAIT << 156 | cycles)
+
+    def wait_idle(self):
+        self.ops.append(OP_WAIT_IDLE << 156)
+
+    def drain_ready(self, percent):
+        self.ops.append(OP_DRAIN_READY << 156 | percent)
+
+    def apb_write(self, addr, value):
+        self.ops.append(OP_APB_WRITE << 156 | addr << 32 | value)
+
+    def apb_check(self, addr, value, mask):
+        self.ops.append(OP_APB_CHECK << 156 | mask << 64 | addr << 32 | value)
+
+    def inject(self, tile, mode, target, col, bit):
+        word = mxu.inject_word(mode, tile, target, col, 0, bit)
+        self.cluster.inject(word)
+        self.apb_write(A_INJECT, word)
+
+    def expect_replays(self, tile, replays):
+        self.wait_idle()
+        self.apb_check(A_REPLAYS + 4 * tile, replays, 0xFFFFFF)
+        self.apb_write(A_REPLAYS + 4 * tile, 0)
+        self.apb_write(A_FAULT_STICKY, 0x101 << tile)
+        self.ops.append(OP_FAULTS << 156 | replays << 8 | tile)
+
+    def end(self):
+        self.wait_idle()
+        self.ops.append(OP_END << 156)
+
+
+class WordPool:
+    """Activation word pairs never written by an earlier case of the run."""
+
+    def __init__(self, first_word):
+        self.next = [first_word, first_word]
+
+    def take(self, bank):
+        word = self.next[bank]
+        if word + 2 > mxu.BANK_WORDS:
+            raise ValueError(f"bank {bank} has no unused word pair left")
+        self.next[bank] += 2
+        return word
+
 
 # SHORT PASSES
 
-def short_passes(seed):
+def short_passes(seed, rules):
     """Passes of length 1 to 3 on colliding rows, with forwarding, release and drain."""
     rng = random.Random(seed)
-    program = Program()
+    program = Program(rules)
     release_base = 32
 
     for t in range(mxu.TILES):
@@ -114,8 +173,93 @@ def short_passes(seed):
                 if fields["release"]:
                     program.activations(1 << t, 1, fields["start"], rng, count=2)
 
-    program.ops.append(OP_WAIT_IDLE << 156)
-    program.ops.append(OP_END << 156)
+    program.end()
+    return program
+
+
+# PROTOCOL MODEL TRACES
+# Case 00 leaves bank words 64 to 255 unwritten, so these cases take fresh pairs from
+# there and never write a word twice. Sets 8 to 11 carry their own weights.
+
+def replay_before_last(rules, pool, rng):
+    """An adding pass replays while the last pass on its row has already issued."""
+    program = Program(rules)
+    for t, row, col, bit in ((1, 40, 2, 17), (4, 127, 0, 3)):
+        for weight_set in range(8, 11):
+            program.weights(t, weight_set, rng)
+        start = program.pair(t, pool, 0, rng)
+        adding = program.pair(t, pool, 1, rng)
+        last = program.pair(t, pool, 0, rng)
+        program.descriptors(t, mxu.descriptor(0, start, 1, 8, row, first=True))
+        program.wait_idle()
+        program.inject(t, mxu.MODE_ONCE, mxu.TARGET_SUM, col, bit)
+        program.descriptors(t, mxu.descriptor(1, adding, 1, 9, row),
+                            mxu.descriptor(0, last, 1, 10, row, last=True))
+        program.expect_replays(t, 1)
+    program.end()
+    return program
+
+
+def pass_after_last(rules, pool, rng):
+    """A pass on a row that is waiting to drain, once first and once adding."""
+    program = Program(rules)
+    for t in (2, 6):
+        for weight_set in range(8, 11):
+            program.weights(t, weight_set, rng)
+        for drain_percent in (100, 10):
+            program.drain_ready(drain_percent)
+            for row, first in ((10, True), (11, False)):
+                words = [program.pair(t, pool, bank, rng) for bank in (0, 1, 0)]
+                program.descriptors(t, mxu.descriptor(0, words[0], 1, 8, row, first=True, last=True),
+                                    mxu.descriptor(1, words[1], 1, 9, row, first=first))
+                program.wait(40)
+                program.descriptors(t, mxu.descriptor(0, words[2], 1, 10, row, last=True))
+            program.wait_idle()
+    program.drain_ready(100)
+    program.end()
+    return program
+
+
+def forwarding_distances(rules, pool, rng, spacers=range(0, 30)):
+    """Two adding passes of length 1 on one row, held by the row's drain, then released.
+
+    Both passes wait while the row waits to drain, so the first issues once the drain
+    has read the row. The second issues as soon as its weights are loaded, and the
+    spacer beats ahead of its descriptor are meant to move that point across 0 to 3
+    idle cycles. The gap is not seen at the ports, so only the drained sums are checked.
+    """
+    program = Program(rules)
+    t, row = 3, 77
+    for weight_set in range(8, 12):
+        program.weights(t, weight_set, rng)
+    for count in spacers:
+        hold = program.pair(t, pool, 0, rng)
+        adds = program.pair(t, pool, 1, rng)
+        program.descriptors(t, mxu.descriptor(0, hold, 1, 8, row, first=True, last=True),
+                            mxu.descriptor(1, adds, 1, 9, row))
+        program.spacer(rng, count)
+        program.descriptors(t, mxu.descriptor(1, adds + 1, 1, 10, row))
+        program.descriptors(t, mxu.descriptor(0, hold + 1, 1, 11, row, last=True))
+        program.wait_idle()
+    program.end()
+    return program
+
+
+def drain_after_last(rules, pool, rng):
+    """Last passes of length 1 and 2, each followed by a few idle cycles and its drain."""
+    program = Program(rules)
+    for t in (0, 7):
+        for weight_set in range(8, 10):
+            program.weights(t, weight_set, rng)
+        for length in (1, 2):
+            for idle in (0, 1, 2, 3, 5, 8):
+                row = 20 + 3 * idle + length
+                first = program.pair(t, pool, 0, rng)
+                last = program.pair(t, pool, 1, rng)
+                program.descriptors(t, mxu.descriptor(0, first, length, 8, row, first=True),
+                                    mxu.descriptor(1, last, length, 9, row, last=True))
+                program.wait(idle)
+    program.end()
     return program
 
 
@@ -126,7 +270,7 @@ def wrap_case():
 
     Only the tiles in WRAP_TILES run the passes, to keep the run short.
     """
-    program = Program()
+    program = Program(None)
     low = mxu.pack_lanes([-128] * mxu.ROWS)
     high = mxu.pack_lanes([127] * mxu.ROWS)
     weights = [mxu.pack_lanes([value] * mxu.ROWS) for value in (-128, 127, -128, 127)]
@@ -152,7 +296,14 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
-    cases = [short_passes(args.seed)]
+    rules = mxu.StreamRules()
+    pool = WordPool(64)
+    rng = random.Random(args.seed + 1)
+    cases = [short_passes(args.seed, rules)]
+    cases.append(replay_before_last(rules, pool, rng))
+    cases.append(pass_after_last(rules, pool, rng))
+    cases.append(forwarding_distances(rules, pool, rng))
+    cases.append(drain_after_last(rules, pool, rng))
     for index, program in enumerate(cases):
         write_words(out / f"short_{index:02d}_prog.hex", program.ops)
         expected = [expect_word(t, row, data, last) for t, row, data, last in program.cluster.expected_drains()]

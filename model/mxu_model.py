@@ -222,14 +222,50 @@ class Tile:
         self.faulted = False
 
 
+# ORDERING RULES
+
+class StreamRules:
+    """The software ordering rules of each tile's word stream; a broken rule raises ValueError."""
+
+    def __init__(self):
+        self.full = [[[False] * BANK_WORDS for _ in range(2)] for _ in range(TILES)]
+        self.weights = [[False] * WEIGHT_WORDS for _ in range(TILES)]
+
+    def reset(self, tile):
+        self.full[tile] = [[False] * BANK_WORDS for _ in range(2)]
+        self.weights[tile] = [False] * WEIGHT_WORDS
+
+    def word(self, tile, kind, addr, value):
+        if kind == KIND_ACT:
+            bank, word = (addr >> 8) & 1, addr & 0xFF
+            if self.full[tile][bank][word]:
+                raise ValueError(f"rule 2: tile {tile} bank {bank} word {word} written again before its release")
+            self.full[tile][bank][word] = True
+        elif kind == KIND_WEIGHT:
+            self.weights[tile][addr & 0x7F] = True
+        elif kind == KIND_DESC:
+            fields = decode_descriptor(value)
+            if not fields["valid"]:
+                return
+            if not all(self.weights[tile][4 * fields["set"] + c] for c in range(COLS)):
+                raise ValueError(f"rule 3: tile {tile} weight set {fields['set']} named before it is written")
+            words = [(fields["start"] + i) % BANK_WORDS for i in range(fields["length"])]
+            if not all(self.full[tile][fields["bank"]][word] for word in words):
+                raise ValueError(f"rule 1: tile {tile} pass reads a word not written ahead of it")
+            if fields["release"]:
+                for word in words:
+                    self.full[tile][fields["bank"]][word] = False
+
+
 # CLUSTER
 
 class Cluster:
     """Eight tiles behind the fill port; beats are split into two words."""
 
-    def __init__(self):
+    def __init__(self, rules=None):
         self.tiles = [Tile(t) for t in range(TILES)]
         self.fill_count = 0
+        self.rules = rules
 
     def fill(self, dest, kind, addr, data, last=False):
         if last:
@@ -247,6 +283,9 @@ class Cluster:
             addresses = (0, 0)
         for t in range(TILES):
             if dest >> t & 1:
+                if self.rules is not None:
+                    self.rules.word(t, kind, addresses[0], low)
+                    self.rules.word(t, kind, addresses[1], high)
                 self.tiles[t].write_word(kind, addresses[0], low)
                 self.tiles[t].write_word(kind, addresses[1], high)
 

@@ -88,6 +88,21 @@ class TileTest(unittest.TestCase):
         self.assertEqual(mxu.fault_outcome(mxu.MODE_ONCE, mxu.TARGET_ADDER, 0), (0, 1))
         self.assertEqual(mxu.fault_outcome(mxu.MODE_ONCE, mxu.TARGET_ADDER, 3), (1, 0))
 
+    def test_stream_rules(self):
+        rules = mxu.StreamRules()
+        cluster = mxu.Cluster(rules)
+        for word in range(0, 4, 2):
+            cluster.fill(1, mxu.KIND_WEIGHT, word, 0)
+        cluster.fill(1, mxu.KIND_ACT, 0x010, 0)
+        cluster.fill(1, mxu.KIND_DESC, 0, mxu.descriptor(0, 16, 2, 0, 0, first=True, release=True))
+        cluster.fill(1, mxu.KIND_ACT, 0x010, 0)
+        with self.assertRaisesRegex(ValueError, "rule 2"):
+            cluster.fill(1, mxu.KIND_ACT, 0x011, 0)
+        with self.assertRaisesRegex(ValueError, "rule 1"):
+            cluster.fill(1, mxu.KIND_DESC, 0, mxu.descriptor(1, 16, 1, 0, 0, first=True))
+        with self.assertRaisesRegex(ValueError, "rule 3"):
+            cluster.fill(1, mxu.KIND_DESC, 0, mxu.descriptor(0, 16, 1, 1, 0, first=True))
+
     def test_descriptor_fields(self):
         word = mxu.descriptor(1, 200, 128, 31, 100, first=True, release=True)
         fields = mxu.decode_descriptor(word)

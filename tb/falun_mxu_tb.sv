@@ -39,6 +39,7 @@ module falun_mxu_tb;
   localparam logic [3:0] OP_WAIT_IDLE = 4'd4;
   localparam logic [3:0] OP_APB_WRITE = 4'd5;
   localparam logic [3:0] OP_APB_CHECK = 4'd6;
+  localparam logic [3:0] OP_FAULTS = 4'd7;
 
   // DUT PORTS
   logic         clk = 1'b0;
@@ -620,6 +621,8 @@ module falun_mxu_tb;
     end
   endtask
 
+  int case_pulses [TILES];
+
   task automatic play_case(string name);
     string program_path = {"tests/cases/", name, "_prog.hex"};
     string expect_path = {"tests/cases/", name, "_expect.hex"};
@@ -633,6 +636,8 @@ module falun_mxu_tb;
       fail($sformatf("%s is empty or missing", program_path));
     model.row_log.delete();
     model.log_rows = 1'b1;
+    for (int t = 0; t < TILES; t++)
+      case_pulses[t] = replay_pulses[t];
     for (int i = 0; i < 16384; i++) begin
       logic [159:0] op = case_program[i];
       if (op[159:156] == OP_END)
@@ -655,6 +660,17 @@ module falun_mxu_tb;
         OP_APB_CHECK: begin
           wait_fill_empty();
           reg_check(op[43:32], op[31:0], op[95:64], {name, " check"});
+        end
+        OP_FAULTS: begin
+          automatic int t = int'(op[2:0]);
+          wait_idle();
+          if (replay_pulses[t] - case_pulses[t] != int'(op[15:8]))
+            fail($sformatf("%s: tile %0d had %0d replays, the case expects %0d", name, t,
+                           replay_pulses[t] - case_pulses[t], op[15:8]));
+          if (uncorrectable_cycles[t] != 0)
+            fail($sformatf("%s: tile %0d went uncorrectable", name, t));
+          case_pulses[t] = replay_pulses[t];
+          fault_output_cycles = 0;
         end
         default: fail($sformatf("%s: unknown operation %0d at line %0d", program_path, op[159:156], i));
       endcase
@@ -891,6 +907,26 @@ module falun_mxu_tb;
     model.put_acts(8'hFF, 1'b1, 0, 64);
     wait_idle();
 
+    // ABORT ON THE FIRST PASS AFTER RESET
+    // Limits 1 and 2 end the pass after an odd and an even number of weight-bank
+    // loads; the passes after FAULT_CLEAR must still find their weights in bank 0.
+    for (int limit = 1; limit <= 2; limit++) begin
+      int t = 8 - limit;
+      int pulses_before = replay_pulses[t];
+      reg_write(A_CONFIG, 32'(limit));
+      inject(MODE_PERSISTENT, t, TARGET_SUM, limit, 0, 5 + limit);
+      model.lenient[t] = 1'b1;
+      model.put_desc(8'(1 << t), desc(1'b1, 2 * limit, 2, limit, 0, 1'b1, 1'b1, 1'b0));
+      wait_fill_empty();
+      expect_uncorrectable(t, limit, pulses_before, 1'b0);
+      model.dropping[t] = 1'b1;
+      reg_write(A_CONFIG, 32'h3);
+      recover_tile(t);
+      uncorrectable_cycles[t] = 0;
+      next_word[t] = 32;
+    end
+    fault_output_cycles = 0;
+
     for (int point = 0; point < 3; point++) begin
       for (int k = 0; k < 3; k++) begin
         int t = (3 * point + k) % TILES;
@@ -949,6 +985,7 @@ module falun_mxu_tb;
     end
     if (fault_output_cycles == 0)
       fail("fault_correctable never pulsed");
+    last_pass_replays(2);
     fault_output_cycles = 0;
     for (int t = 0; t < TILES; t++)
       if (uncorrectable_cycles[t] != 0)
@@ -956,10 +993,56 @@ module falun_mxu_tb;
     check_quiet(1'b0);
   endtask
 
+  // LAST PASS OF LENGTH 2 WITH A REPLAY
+  // The INJECT write starts at a fixed pclk edge, and each try sends the last pass's
+  // descriptor one clk cycle earlier, so the once flip moves across the pass and past
+  // it. Which vector takes the flip is not visible at the ports and is not checked.
+  // Every try that replays must show exactly one replay in REPLAYS and one
+  // fault_correctable pulse, and both rows must drain once with the right sums.
+  task automatic last_pass_replays(int t);
+    int replayed = 0;
+    model.put_weights(t, 6);
+    model.put_weights(t, 7);
+    for (int delay = 0; delay < 48; delay++) begin
+      int pulses_before = replay_pulses[t];
+      int word = 128 + 2 * delay;
+      int base = (2 * delay) % 128;
+      model.put_acts(8'(1 << t), 1'b0, word, 2);
+      model.put_acts(8'(1 << t), 1'b1, word, 2);
+      model.put_desc(8'(1 << t), desc(1'b1, word, 2, 6, base, 1'b1, 1'b0, 1'b0));
+      wait_idle();
+      @(negedge pclk);
+      fork
+        begin
+          repeat (6) @(posedge pclk);
+          inject(MODE_ONCE, t, TARGET_SUM, 3, 0, 12);
+        end
+        begin
+          clk_cycles(48 - delay);
+          model.put_desc(8'(1 << t), desc(1'b0, word, 2, 7, base, 1'b0, 1'b1, 1'b0));
+        end
+      join
+      wait_idle();
+      if (replay_pulses[t] == pulses_before) begin
+        inject(MODE_OFF, t, TARGET_SUM);
+        check_replays(t, 0, 0, pulses_before);
+      end else begin
+        check_replays(t, 1, 0, pulses_before);
+        clear_fault_records(t);
+        replayed++;
+      end
+    end
+    $display("FIGURE last_pass_tries_with_replay %0d", replayed);
+    if (replayed == 0)
+      fail($sformatf("tile %0d: no try of the last pass replayed", t));
+  endtask
+
   // TEST: SIMULTANEOUS MISMATCHES
   // The weight flip stays in the next pass's bank, and a replay reloads only the
-  // failing pass's set, so while the adder injection is on, vector v fails in the
-  // adder in the cycle that vector v + 1 fails in the array.
+  // failing pass's set. With the adder check at stage 18 the next pass's first vector
+  // should fail in the array one cycle before v fails in the adder, so that the adder
+  // verdict joins the replay started the cycle before. That cycle is not seen at the
+  // ports, and the run judges only the drained sums and the replay counts.
   task automatic test_simultaneous();
     int tiles [2] = '{2, 6};
     logic [31:0] value;
@@ -990,12 +1073,50 @@ module falun_mxu_tb;
                        value[15:0]));
       clear_fault_records(t);
     end
+    adder_failure_ahead_of_pass(4);
     reg_write(A_CONFIG, 32'h3);
     for (int t = 0; t < TILES; t++)
       if (uncorrectable_cycles[t] != 0)
         fail($sformatf("tile %0d went uncorrectable", t));
     fault_output_cycles = 0;
     check_quiet(1'b0);
+  endtask
+
+  // ADDER FAILURE WITH THE NEXT PASS BEHIND IT
+  // Pass A is held before its fourth vector v with the weight flip in place and the
+  // adder injection on, and pass B follows. The sequence is written so that the adder
+  // fails v while B waits for its reload, but the cycle of each verdict is not visible
+  // at the ports. The run checks that both passes add to rows written before and drain
+  // with the right sums, so a vector committed twice shows there, and that REPLAYS
+  // matches the fault_correctable pulses.
+  // An adder verdict on v and an array verdict on v + 2 in one cycle cannot be set up
+  // from the ports: INJECT holds one setting, the weight flip reaches both array banks,
+  // and a replay reloads both.
+  task automatic adder_failure_ahead_of_pass(int t);
+    int pulses_before = replay_pulses[t];
+    logic [31:0] value;
+    model.put_acts(8'(1 << t), 1'b1, 48, 8);
+    model.put_desc(8'(1 << t), desc(1'b1, 48, 8, 2, 40, 1'b1, 1'b0, 1'b0));
+    model.put_acts(8'(1 << t), 1'b0, 32, 4);
+    model.hold_allowed = 1'b1;
+    model.put_desc(8'(1 << t), desc(1'b0, 33, 5, 0, 40, 1'b0, 1'b1, 1'b0));
+    model.hold_allowed = 1'b0;
+    model.put_desc(8'(1 << t), desc(1'b1, 48, 3, 1, 45, 1'b0, 1'b1, 1'b0));
+    wait_fill_empty();
+    clk_cycles(80);
+    inject(MODE_ONCE, t, TARGET_WEIGHT, 1, 2, 3);
+    inject(MODE_PERSISTENT, t, TARGET_ADDER, 2, 0, 5);
+    model.put_acts(8'(1 << t), 1'b0, 36, 2);
+    wait_replays(t, pulses_before + 2);
+    inject(MODE_OFF, t, TARGET_ADDER);
+    wait_idle();
+    reg_read(A_REPLAYS + 12'(4 * t), value);
+    if (value[23:16] != 8'h0 || value[15:0] < 16'd2)
+      fail($sformatf("REPLAYS[%0d] %h after simultaneous mismatches", t, value));
+    if (int'(value[15:0]) != replay_pulses[t] - pulses_before)
+      fail($sformatf("tile %0d: %0d replay pulses, REPLAYS says %0d", t, replay_pulses[t] - pulses_before,
+                     value[15:0]));
+    clear_fault_records(t);
   endtask
 
   // Brings a tile back after an uncorrectable fault and checks that it computes again.

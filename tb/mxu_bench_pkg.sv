@@ -86,6 +86,11 @@ package mxu_bench_pkg;
     longint      fill_pushed;
     longint      stream_markers [$];
 
+    // ordering rules of the word stream, per tile
+    bit          rule_full [TILES][2][BANK_WORDS];
+    bit          rule_weight [TILES][128];
+    bit          hold_allowed;
+
     function new();
       for (int t = 0; t < TILES; t++) begin
         expected_count[t] = 0;
@@ -96,6 +101,9 @@ package mxu_bench_pkg;
       pass_counter = 0;
       log_rows = 1'b0;
       fill_pushed = 0;
+      hold_allowed = 1'b0;
+      for (int t = 0; t < TILES; t++)
+        rules_reset(t);
     endfunction
 
     // MODEL
@@ -181,6 +189,7 @@ package mxu_bench_pkg;
     endfunction
 
     function void reset_tile(int t);
+      rules_reset(t);
       pending[t].delete();
       for (int b = 0; b < 2; b++)
         for (int w = 0; w < BANK_WORDS; w++)
@@ -202,6 +211,69 @@ package mxu_bench_pkg;
       return pending[t].size();
     endfunction
 
+    // ORDERING RULES
+    // A stream that breaks a rule can hang the cluster, so the builder stops the run at once.
+    function void rules_reset(int t);
+      for (int b = 0; b < 2; b++)
+        for (int w = 0; w < BANK_WORDS; w++)
+          rule_full[t][b][w] = 1'b0;
+      for (int w = 0; w < 128; w++)
+        rule_weight[t][w] = 1'b0;
+    endfunction
+
+    function void rule_broken(int rule, int t, string what);
+      $display("ERROR ordering rule %0d broken on tile %0d: %s", rule, t, what);
+      $display("BENCH FAIL");
+      $finish;
+    endfunction
+
+    function void rules_desc(int t, logic [63:0] value);
+      bit bank = value[1];
+      int start = int'(value[9:2]);
+      int length = int'(value[16:10]) + 1;
+      int weight_set = int'(value[21:17]);
+      if (!value[0])
+        return;
+      for (int c = 0; c < 4; c++)
+        if (!rule_weight[t][4 * weight_set + c])
+          rule_broken(3, t, $sformatf("pass names weight set %0d before word %0d of it is written", weight_set, c));
+      for (int i = 0; i < length; i++) begin
+        int w = (start + i) % BANK_WORDS;
+        if (!rule_full[t][bank][w] && !hold_allowed)
+          rule_broken(1, t, $sformatf("pass reads bank %0d word %0d, which is not written ahead of it", bank, w));
+      end
+      if (value[31])
+        for (int i = 0; i < length; i++)
+          rule_full[t][bank][(start + i) % BANK_WORDS] = 1'b0;
+    endfunction
+
+    // Rule 4 only allows a weight set to be written again, so no stream can break it.
+    function void rules_beat(beat_t b);
+      for (int t = 0; t < TILES; t++) begin
+        if (!b.dest[t])
+          continue;
+        case (b.kind)
+          KIND_ACT:
+            for (int h = 0; h < 2; h++) begin
+              int w = (int'(b.addr[7:0]) + h) % BANK_WORDS;
+              if (rule_full[t][b.addr[8]][w])
+                rule_broken(2, t, $sformatf("bank %0d word %0d written again before a releasing pass reads it",
+                                            b.addr[8], w));
+              rule_full[t][b.addr[8]][w] = 1'b1;
+            end
+          KIND_WEIGHT: begin
+            rule_weight[t][b.addr[6:0]] = 1'b1;
+            rule_weight[t][7'(b.addr[6:0] + 7'd1)] = 1'b1;
+          end
+          KIND_DESC: begin
+            rules_desc(t, b.data[63:0]);
+            rules_desc(t, b.data[127:64]);
+          end
+          default: ;
+        endcase
+      end
+    endfunction
+
     // BUILDERS
     function void put(logic [7:0] dest, logic [1:0] kind, logic [9:0] addr, logic [127:0] data,
                       logic last = 1'b1);
@@ -211,6 +283,7 @@ package mxu_bench_pkg;
       b.kind = kind;
       b.addr = addr;
       b.data = data;
+      rules_beat(b);
       fill_queue.push_back(b);
       fill_pushed++;
       beat(b);
@@ -234,10 +307,13 @@ package mxu_bench_pkg;
     endfunction
 
     // Fills a pass's words except the last pair, so that the pass stops before its
-    // last vector until release_stalled_pass sends that pair.
+    // last vector until release_stalled_pass sends that pair. This is the only stream
+    // that may send a descriptor ahead of its words (rule 1), and it never releases them.
     function void put_stalled_pass(int t, bit bank, int start, int length, int weight_set, int base);
       put_acts(8'(1 << t), bank, start, length - 1);
+      hold_allowed = 1'b1;
       put_desc(8'(1 << t), desc(bank, start, length, weight_set, base, 1'b1, 1'b1, 1'b0));
+      hold_allowed = 1'b0;
     endfunction
 
     function void release_stalled_pass(int t, bit bank, int start, int length);
