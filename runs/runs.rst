@@ -76,3 +76,36 @@ decision that followed.
      - not run
      - 4,259 (146,307 with tiles)
      - top-place-views
+   * - tile at 8296a40
+     - 8296a40
+     - tile
+     - detailed placement
+     - -112.0
+     - -60.3
+     - not read
+     - not run
+     - not run
+     - not read
+     - tile-place-final
+   * - top with reset tree
+     - 5b8b4c3, views of the tile at 8296a40
+     - top
+     - detailed placement
+     - -41.5
+     - -0.68
+     - +18.5
+     - not run
+     - not run
+     - 4,415 (148,848 with tiles)
+     - top-place-reset-tree
+   * - tile at 5b8b4c3
+     - 5b8b4c3
+     - tile
+     - detailed placement
+     - -221.8
+     - -4.94
+     - +1.5
+     - not run
+     - not run
+     - 7,439 (9,766 with macros)
+     - tile-place-final
