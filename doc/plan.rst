@@ -24,6 +24,17 @@ into 32-bit partial sums held in two 1R1W SRAMs. Every operand carries its
 residue modulo 3, and a vector whose sums fail the check is replayed from the
 saved activations and the still-loaded weights.
 
+We take the weight-stationary systolic dataflow and the 8-bit fixed-point
+operands of each layer from *Enabling Extreme Energy Efficiency Via Timing
+Speculation for Deep Neural Network Accelerators* (Sections 1 and 4). Its
+Section 2.1 shows why the array never stalls: a global stall needs an OR of
+every PE's error and a clock-gating signal routed across the array in one
+cycle, and even distributed recovery stalls every PE upstream and
+downstream of the one that failed. We therefore collect the check results
+down each column and across the bottom row, as its Section 3 collects the
+error signals, and recover by replaying from the saved operands instead of
+stalling.
+
 A pass streams up to 128 vectors of one activation bank through one weight
 set. The first pass of an output tile writes its rows, later passes add to
 them, and the last pass marks them for drain.
