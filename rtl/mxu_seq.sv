@@ -415,6 +415,8 @@ module mxu_seq #(
   logic        rewind;
   logic [7:0]  candidate_word;
   logic [6:0]  candidate_row;
+  logic [6:0]  candidate_row_next;
+  logic        row_busy_ahead;
   logic        candidate_end;
   logic [1:0]  next_slot;
   logic        epoch;
@@ -424,7 +426,7 @@ module mxu_seq #(
 
   assign next_slot = issue_slot + 1'b1;
   assign candidate_end = (issue_index == slot_length[issue_slot]);
-  assign query_row = candidate_row;
+  assign query_row = candidate_row_next;
 
   // FULL FLAG AHEAD
   // word_full is the full flag of the candidate word, looked up in the cycle that the
@@ -484,7 +486,7 @@ module mxu_seq #(
   assign held_hit = ((act_held != 2'd0) & (act_held_addr == candidate_key)) |
                     ((act_held == 2'd2) & (held_next == candidate_key));
   assign act_clear = (act_fence[issue_slot] == 2'd0) | ~held_hit;
-  assign do_issue = candidate & loaded[issue_slot] & act_clear & word_full & ~row_busy & ~drain_hold &
+  assign do_issue = candidate & loaded[issue_slot] & act_clear & word_full & ~row_busy_ahead & ~drain_hold &
                     ~replay_act & ~faulted;
 
   // A restart takes its candidate from the rewind registers one cycle later, once they
@@ -517,22 +519,51 @@ module mxu_seq #(
   always_ff @(posedge clk) begin
     if (rewind) begin
       candidate_word <= rewind_word;
-      candidate_row <= rewind_row;
     end else if (do_issue && candidate_end && entering[next_slot]) begin
       candidate_word <= entering_start[next_slot];
-      candidate_row <= entering_base[next_slot];
     end else if (do_issue && candidate_end) begin
       candidate_word <= slot_start[next_slot];
-      candidate_row <= slot_base[next_slot];
     end else if (do_issue) begin
       candidate_word <= candidate_word + 1'b1;
-      candidate_row <= candidate_row + 1'b1;
     end else if (!candidate && entering[issue_slot]) begin
       candidate_word <= entering_start[issue_slot];
-      candidate_row <= entering_base[issue_slot];
     end else if (!candidate) begin
       candidate_word <= slot_start[issue_slot];
-      candidate_row <= slot_base[issue_slot];
+    end
+  end
+
+  always_comb begin
+    if (rewind) begin
+      candidate_row_next = rewind_row;
+    end else if (do_issue && candidate_end && entering[next_slot]) begin
+      candidate_row_next = entering_base[next_slot];
+    end else if (do_issue && candidate_end) begin
+      candidate_row_next = slot_base[next_slot];
+    end else if (do_issue) begin
+      candidate_row_next = candidate_row + 1'b1;
+    end else if (!candidate && entering[issue_slot]) begin
+      candidate_row_next = entering_base[issue_slot];
+    end else if (!candidate) begin
+      candidate_row_next = slot_base[issue_slot];
+    end else begin
+      candidate_row_next = candidate_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_row <= candidate_row_next;
+  end
+
+  // ROW FLAG AHEAD
+  // The drain controller looks up the row that the candidate will hold next, so the
+  // 128-to-1 lookup ends at a register. A last-pass vector issued in this cycle is not
+  // in its flags or its issue-register bypass yet, so it is added here. A row freed at
+  // this edge only waits one cycle more.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_busy_ahead <= 1'b1;
+    end else begin
+      row_busy_ahead <= row_busy | (do_issue & slot_last[issue_slot] & (candidate_row_next == candidate_row));
     end
   end
 
