@@ -109,3 +109,14 @@ decision that followed.
      - not run
      - 7,439 (9,766 with macros)
      - tile-place-final
+   * - tile at 7abe2cf
+     - 7abe2cf
+     - tile
+     - detailed placement
+     - -229.3
+     - -0.35
+     - +0.8
+     - not run
+     - not run
+     - 7,448 (9,775 with macros)
+     - tile-place-final

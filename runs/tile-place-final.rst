@@ -1,5 +1,5 @@
-Tile placement after the two full-flag lookups
-==============================================
+Tile placement after the full-flag and row-flag lookups
+=======================================================
 
 ``make tile-dplace`` at commit 5b8b4c3 (8 threads, 28.5 minutes) placed the
 tile with both full-flag lookups registered a cycle ahead (commits 8296a40
@@ -31,3 +31,20 @@ lookup a cycle ahead in the same way, with a bypass for a row marked at the
 same edge, and keeps the drain controller's row flags beside the
 sequencer. The best tile figure so far is -67.0 ps (run tile-place-issue,
 commit 7df59da).
+
+Commit 7abe2cf then registered the row-flag lookup a cycle ahead, and
+``make tile-dplace`` (12 threads, 22 minutes) placed it::
+
+   3_global_place.rpt    worst slack max -223.07    tns max -342.60
+   3_detailed_place.rpt  worst slack max -229.33    tns max -351.75
+   Startpoint: u_seq/_4431_   (drain-hold state)
+   Endpoint: u_seq/row_busy_ahead$_SDFF_PN1_
+
+TNS fell from -4.94 ns to -0.35 ns, and the loop is gone: the path now
+ends at the look-ahead register. It is still one deep cone, because the
+look-ahead address is chosen by the issue decision, which itself settles
+after about 770 ps (the drain-hold and credit logic), and the 128-to-1
+lookup follows it. The next change looks up both possible next rows (the
+same row and the one after, or the next pass's base) in parallel and lets
+the issue decision select between the two registered results, so the
+lookup no longer waits for it.
