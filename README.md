@@ -15,7 +15,7 @@ The placed top (run `top-place-reset-tree`): tiles in beige, drain buffers red, 
 
 **Status: not signed off.** The trial netlist is placed at both levels.
 The top is within 5% of the period at placement; the tile is not yet (its
-issue logic misses by 222 ps). Routing, GDS and the whole sign-off run are
+issue logic misses by 229 ps on a few endpoints). Routing, GDS and the whole sign-off run are
 the next work.
 
 ## Targets and results
@@ -26,14 +26,14 @@ placement with ideal clocks, so it is a trial figure.
 
 | target (specification) | measured | run |
 |---|---|---|
-| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | **tile: -221.8 ps, missed** (best so far -67.0 ps at commit 7df59da); top: -41.5 ps, within the 5% placement target | runs `tile-place-final` (commit 5b8b4c3), `tile-place-issue`; `top-place-reset-tree` (commit 5b8b4c3) |
-| hold at FF with 8 ps uncertainty | top: +18.5 ps, tile: +1.5 ps, both with ideal clocks and no hold repair yet | `top-place-reset-tree`, `tile-place-final` |
-| latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=latency`, commit 5b8b4c3 |
-| 256 MACs a cycle for the cluster | **255.32, missed** (listed in `signoff/pending`) | bench `+test=workload`, commit 5b8b4c3 |
-| 32 MACs a cycle for each tile | **31.59 for the slowest tile, missed** | bench `+test=workload`, commit 5b8b4c3 |
-| across whole output tiles, at least P/(P+1) of peak (227.6 at P = 8) | 244.27 | bench `+test=workload`, commit 5b8b4c3 |
+| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | **tile: -229.3 ps, TNS -0.35 ns, missed** (best WNS so far -67.0 ps at commit 7df59da, with TNS -2.94 ns); top: -41.5 ps, within the 5% placement target | runs `tile-place-final` (commit 7abe2cf), `tile-place-issue`; `top-place-reset-tree` (commit 5b8b4c3) |
+| hold at FF with 8 ps uncertainty | top: +18.5 ps, tile: +0.8 ps, both with ideal clocks and no hold repair yet | `top-place-reset-tree`, `tile-place-final` |
+| latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=latency`, commit 7abe2cf |
+| 256 MACs a cycle for the cluster | **255.30, missed** (listed in `signoff/pending`) | bench `+test=workload`, commit 7abe2cf |
+| 32 MACs a cycle for each tile | **31.57 for the slowest tile, missed** | bench `+test=workload`, commit 7abe2cf |
+| across whole output tiles, at least P/(P+1) of peak (227.6 at P = 8) | 243.43 | bench `+test=workload`, commit 7abe2cf |
 | no SLVT instance at either level | none: the platform copy has no SLVT view; 0 SLVT cells in the tile | `flow/platform.sh`, `make vt-count` |
-| RVT at least 25% of cells | tile: 100% after synthesis and 58,022 of 58,026 cells (100.0%) after placement | `make vt-count`, `tile-place-final` |
+| RVT at least 25% of cells | tile: 100% after synthesis and 58,022 of 58,026 cells (100.0%) after placement | `make vt-count`, `tile-place-final` (commit 5b8b4c3) |
 | tile utilization 56%, about 1:1.5, routed on M1 to M5 | 56%, core 160.38 x 106.92 um (1.50:1), top routing layer M5 | `make floorplan-check`, `tile-place-final` |
 | tile pins on the long edge facing the spine | south edge: fill pins west, drain pins east, clk in the middle | `make floorplan-check` |
 | two rows of four tiles, bottom row mirrored, channels at most 10 um | u_tile0 to u_tile3 R0, u_tile4 to u_tile7 MX, 10 um channels, die 689.5 x 255.7 um | `top-place-reset-tree` |
@@ -49,10 +49,11 @@ the function (see `doc/plan.rst`).
 
 ## What is open
 
-- The tile's placed timing: the sequencer's issue decision reads two of
-  the drain controller's 128 row flags, and the chosen row selects the next
-  lookup (`runs/tile-place-final.rst`). The fix is the same look-ahead
-  register that took the two activation-flag loops out of the cycle.
+- The tile's placed timing: the row-flag lookup now ends at a register,
+  but its address still waits for the issue decision
+  (`runs/tile-place-final.rst`). The next change looks up both possible
+  next rows in parallel and lets the decision pick between the registered
+  results.
 - The sustained rate misses by about one cycle a pass. With no activation
   reuse, the refill of a single-port bank has exactly the 128 cycles of the
   other bank's pass, so any cycle that the broadcast fill loses costs a
