@@ -49,7 +49,12 @@ What a reset of one domain alone does:
   ``clk``-side register (table below) that is pending or starts while the
   ``clk`` side is in reset ends with ``pslverr`` and has no effect. The
   ``pclk``-side registers keep their values, and ``CONFIG`` is sent to
-  the ``clk`` side again once its reset ends.
+  the ``clk`` side again once its reset ends. The ``pclk`` half of the
+  crossing is reset too, however short the ``clk`` reset: the reset
+  raises a flag on ``clk`` that is held, and keeps the ``clk`` half in
+  reset, until the ``pclk`` half has answered that it has been in reset.
+  A toggle held from before the reset is therefore never taken as a new
+  command or status message.
 - ``presetn`` low resets the APB registers to their reset values and the
   ``pclk`` half of the crossing, and, through a synchroniser, the ``clk``
   half of the crossing too. A command that was in the crossing is
@@ -83,7 +88,7 @@ Fill port
      - one bit for each tile that takes the beat; all ones is a broadcast
    * - ``fill_kind[1:0]``
      - in
-     - 0 activations, 1 weights, 2 descriptors, 3 reserved (the beat is taken and dropped)
+     - 0 activations, 1 weights, 2 descriptors, 3 restart (see the fault section)
    * - ``fill_addr[9:0]``
      - in
      - word address of the low word (below)
@@ -140,6 +145,9 @@ Word addresses by kind:
    * - descriptors
      - ignored
      - descriptor queue, low word first
+   * - restart
+     - ignored
+     - none; ``fill_data`` is ignored too
 
 An activation word holds one vector: bits ``[8r+7:8r]`` are the signed
 activation of row ``r``. Weight set ``s`` is weight SRAM words ``4s`` to
@@ -286,9 +294,32 @@ While ``drain_valid`` is 1 and ``drain_ready`` is 0 the outputs hold.
 Rows of one tile leave in the order in which the tile drains them, which
 is ascending row order among the rows waiting at each moment. Rows of
 different tiles interleave round-robin; their order is free. Every row
-written by a pass with last set is drained exactly once. The port
-carries one row a cycle, so all eight tiles can drain without limiting
-the rate when each output tile has at least eight passes.
+written by a pass with last set is drained exactly once.
+
+Rate across output tiles
+------------------------
+
+The sustained rate of 256 MACs a cycle is defined over back-to-back
+adding passes. An output tile also has a first pass and a drain, and
+the drain port bounds the rate across whole output tiles.
+
+The port carries one row a cycle for all eight tiles together, so an
+output tile of ``L`` rows in every tile needs ``8L`` cycles of the port,
+while its ``P`` passes of ``L`` vectors take ``PL`` cycles. A drain read
+also costs a tile at most one issue slot a row. Across output tiles the
+cluster therefore reaches at most the smaller of ``P / (P + 1)`` and
+``P / 8`` of its peak rate, and reaches it only when the drain of one
+output tile overlaps the passes of the next.
+
+A first pass follows the drain of its rows row by row, and with all
+tiles in step the port serves each tile one row in eight cycles. If
+consecutive output tiles use the same rows, the next first pass is held
+to that pace: with ``P = 8`` and ``L = 128`` an output tile then takes
+about 1,900 cycles instead of 1,152. Software should therefore alternate
+consecutive output tiles between two row ranges (for example rows 0 to
+63 and 64 to 127, with passes of 64 vectors), so that one range drains
+while the passes of the next output tile add into the other. Tiles whose
+output tiles are staggered in time can use all 128 rows.
 
 Pipeline and latency
 --------------------
@@ -344,13 +375,30 @@ If the same vector fails again after ``CONFIG.replay_limit`` replays
 uncorrectable fault. The count restarts when that vector commits or
 another vector fails. It then drops its queued and running passes
 and the rows waiting to drain, frees all its activation words and weight
-sets, and takes and drops every fill word, so that the fill path keeps
-serving the other tiles. ``FAULT_CLEAR`` returns it to idle, with every
-activation word and weight set free. The tile acts on the clear only once
-its pipeline is empty, so software writes ``FAULT_CLEAR`` only after it
-has stopped sending to the tile and every word already sent has been
-taken. The partial sums of the rows that the dropped passes wrote are
-undefined.
+sets, and takes and drops every fill beat, so that the fill path keeps
+serving the other tiles. The partial sums of the rows that the dropped
+passes wrote are undefined.
+
+A write to ``FAULT_CLEAR`` ends the fault once it reaches the tile and
+the tile's pipeline is empty. The tile's bit in ``STATUS`` and
+``fault_tile`` then falls, but the tile goes on taking and dropping
+every fill beat until a restart beat (``fill_kind`` 3) addressed to it
+leaves its input buffer. From that beat on the tile is idle, with every
+activation word and weight set free, and takes the beats behind the
+restart beat normally. Because the clear is an APB write and cannot be
+aligned with the fill stream, software recovers a tile as follows:
+
+1. Write ``FAULT_CLEAR`` with the tile's bit set.
+2. Read ``STATUS`` until the tile's uncorrectable bit is 0.
+3. Send a restart beat to the tile, then the reissued work, starting with
+   the activations and weights that it reads.
+
+Fill beats to the tile may continue throughout, as part of broadcasts or
+not, and none of them takes effect before the restart beat. A restart
+beat is taken and dropped by every tile that is not waiting for one,
+including a tile whose fault has not been cleared yet, so a restart beat
+sent before step 2 has ended is lost and must be sent again. A restart
+beat may be broadcast. Its address and data are ignored.
 
 When an adder mismatch and an array mismatch come in the same cycle, the
 adder's vector is the older one, and the replay starts from it. An adder
@@ -420,9 +468,14 @@ Fault outputs
    * - ``fault_uncorrectable``
      - 1 while any tile has an uncorrectable fault
    * - ``fault_tile[7:0]``
-     - bit ``t`` is 1 while tile ``t`` has an uncorrectable fault, and for one cycle when it starts a replay
+     - bit ``t`` is 1 while tile ``t`` has an uncorrectable fault
+   * - ``fault_replay[7:0]``
+     - bit ``t`` is 1 for one cycle when tile ``t`` starts a replay
 
-All three are register outputs on ``clk``.
+All four are register outputs on ``clk``. ``fault_correctable`` is the OR
+of ``fault_replay`` and ``fault_uncorrectable`` the OR of ``fault_tile``,
+in the same cycle, so a safety manager can tell which tile has aborted
+its work even when another tile starts a replay in the same cycle.
 
 APB port and registers
 ----------------------
