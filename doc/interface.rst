@@ -244,8 +244,8 @@ order each tile's stream of words by these rules:
    pass's descriptor, and no descriptor of a releasing pass that reads
    the same word stands between the two.
 2. An activation word is written again only after the descriptor of a
-   pass with release set that reads it. After reset or ``FAULT_CLEAR``
-   every word counts as free.
+   pass with release set that reads it. After reset, and after the
+   restart beat that follows ``FAULT_CLEAR``, every word counts as free.
 3. The weight set that a pass names is written ahead of its descriptor.
 4. A weight set may be written again at any point. Its words wait until
    every pass ahead of them that names the set has committed.
@@ -291,8 +291,10 @@ Drain port
      - the row was written by the last vector of a pass with last set
 
 While ``drain_valid`` is 1 and ``drain_ready`` is 0 the outputs hold.
-Rows of one tile leave in the order in which the tile drains them, which
-is ascending row order among the rows waiting at each moment. Rows of
+Rows of one tile leave in the order in which the tile drains them. A
+tile scans its waiting rows upward from the row after the last one it
+drained, wrapping from row 127 to row 0, so rows that started waiting
+earlier in a range are not overtaken by a lower range. Rows of
 different tiles interleave round-robin; their order is free. Every row
 written by a pass with last set is drained exactly once.
 
@@ -306,10 +308,13 @@ the drain port bounds the rate across whole output tiles.
 The port carries one row a cycle for all eight tiles together, so an
 output tile of ``L`` rows in every tile needs ``8L`` cycles of the port,
 while its ``P`` passes of ``L`` vectors take ``PL`` cycles. A drain read
-also costs a tile at most one issue slot a row. Across output tiles the
-cluster therefore reaches at most the smaller of ``P / (P + 1)`` and
-``P / 8`` of its peak rate, and reaches it only when the drain of one
-output tile overlaps the passes of the next.
+also costs a tile at most one issue slot a row. The port caps the rate
+across output tiles at ``P / 8`` of the peak, and the drain's issue
+slots cost at most one cycle in ``P + 1``. When the drain of one output
+tile overlaps the passes of the next (below), the cluster sustains at
+least the smaller of ``P / (P + 1)`` and ``P / 8`` of its peak rate across
+whole output tiles, less the round-robin's phase of eight cycles at each
+end of a measuring window.
 
 A first pass follows the drain of its rows row by row, and with all
 tiles in step the port serves each tile one row in eight cycles. If
