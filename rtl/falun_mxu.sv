@@ -37,6 +37,7 @@ module falun_mxu (
   output logic         fault_correctable,
   output logic         fault_uncorrectable,
   output logic [7:0]   fault_tile,
+  output logic [7:0]   fault_replay,
 
   // TEST
   input  logic         test_mode,
@@ -306,6 +307,7 @@ module falun_mxu (
     .fault_correctable   (fault_correctable),
     .fault_uncorrectable (fault_uncorrectable),
     .fault_tile          (fault_tile),
+    .fault_replay        (fault_replay),
     .uncorrectable       (uncorrectable),
     .sticky              (sticky),
     .sticky_clear        (sticky_clear),

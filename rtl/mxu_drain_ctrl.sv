@@ -16,9 +16,11 @@ module mxu_drain_ctrl #(
   input  logic                 clear_marks,    // replay
   input  logic                 abort_all,      // uncorrectable fault
 
-  // ROW LOOKUP FOR ISSUE
-  input  logic [6:0]           query_row,
-  output logic                 query_busy,
+  // ROW LOOKUPS FOR ISSUE
+  input  logic [6:0]           query_issue_row,
+  output logic                 query_issue_busy,
+  input  logic [6:0]           query_hold_row,
+  output logic                 query_hold_busy,
 
   // READ SLOT AT STAGE 15
   output logic                 read_valid,
@@ -79,8 +81,11 @@ module mxu_drain_ctrl #(
   end
 
   // A mark in the issue registers is not in the flags yet.
-  assign query_busy = last_issued[query_row] | wait_drain[query_row] |
-                      (mark_valid & (mark_row == query_row));
+  logic [ROWS-1:0] row_held;
+
+  assign row_held = last_issued | wait_drain;
+  assign query_issue_busy = row_held[query_issue_row] | (mark_valid & (mark_row == query_issue_row));
+  assign query_hold_busy = row_held[query_hold_row] | (mark_valid & (mark_row == query_hold_row));
   assign waiting = |wait_drain;
 
   // CREDITS
@@ -111,26 +116,53 @@ module mxu_drain_ctrl #(
   end
 
   // NEXT READ REQUEST
-  // Both candidates come from the registered flags, and the grant picks one at the end.
+  // Rows are scanned upward from the row after the last one read, wrapping, so a
+  // range that started waiting earlier is not overtaken by a lower one. Both
+  // candidates come from registered state, and the grant picks one at the end.
   // A row committed in this cycle is seen one cycle later.
   logic [ROWS-1:0] wait_others;
-  logic [6:0]      lowest;
-  logic [6:0]      lowest_other;
+  logic [6:0]      scan_base;
+  logic [6:0]      after_read;
+  logic [6:0]      first_waiting;
+  logic [6:0]      first_other;
 
   assign wait_others = wait_drain & ~grant_row;
+  assign after_read = read_row + 7'd1;
 
-  always_comb begin
-    lowest = '0;
-    lowest_other = '0;
-    for (int r = ROWS - 1; r >= 0; r--) begin
-      if (wait_drain[r]) begin
-        lowest = 7'(r);
-      end
-      if (wait_others[r]) begin
-        lowest_other = 7'(r);
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_base <= '0;
+    end else if (read_grant) begin
+      scan_base <= after_read;
     end
   end
+
+  function automatic logic [6:0] first_from(input logic [ROWS-1:0] rows, input logic [6:0] base);
+    logic [ROWS-1:0] upper;
+    logic [6:0]      lowest_upper;
+    logic [6:0]      lowest_any;
+    logic            found_upper;
+
+    lowest_upper = '0;
+    lowest_any = '0;
+    found_upper = 1'b0;
+    for (int r = 0; r < ROWS; r++) begin
+      upper[r] = rows[r] & (7'(r) >= base);
+    end
+    for (int r = ROWS - 1; r >= 0; r--) begin
+      if (upper[r]) begin
+        lowest_upper = 7'(r);
+        found_upper = 1'b1;
+      end
+      if (rows[r]) begin
+        lowest_any = 7'(r);
+      end
+    end
+    return found_upper ? lowest_upper : lowest_any;
+  endfunction
+
+  assign first_waiting = first_from(wait_drain, scan_base);
+  assign first_other = first_from(wait_others, after_read);
 
   // Rows waiting, counted up to three from the registered flags.
   logic [1:0] count_node [2*ROWS-1];
@@ -188,7 +220,7 @@ module mxu_drain_ctrl #(
   assign read_valid = rows_ready & credit_free;
 
   always_ff @(posedge clk) begin
-    read_row <= read_grant ? lowest_other : lowest;
+    read_row <= read_grant ? first_other : first_waiting;
   end
 
   // READ DATA TO THE PORT

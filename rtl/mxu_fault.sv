@@ -11,6 +11,7 @@ module mxu_fault (
   output logic             fault_correctable,
   output logic             fault_uncorrectable,
   output logic [7:0]       fault_tile,
+  output logic [7:0]       fault_replay,
 
   // REGISTERS
   output logic [7:0]       uncorrectable,
@@ -45,10 +46,12 @@ module mxu_fault (
       fault_correctable <= 1'b0;
       fault_uncorrectable <= 1'b0;
       fault_tile <= '0;
+      fault_replay <= '0;
     end else begin
       fault_correctable <= |correctable;
       fault_uncorrectable <= |uncorrectable;
-      fault_tile <= correctable | uncorrectable;
+      fault_tile <= uncorrectable;
+      fault_replay <= correctable;
     end
   end
 

@@ -27,7 +27,6 @@ module mxu_fill #(
 
   localparam int BEAT_WIDTH = 148;
   localparam logic [1:0] KIND_DESC = 2'd2;
-  localparam logic [1:0] KIND_RESERVED = 2'd3;
 
   // RESET HOLD
   // fill_ready rises on the fifth clk edge after rst_n rises: two for the
@@ -106,13 +105,12 @@ module mxu_fill #(
   end
 
   // ROOT
-  // Kind 3 and an empty mask are taken from the port and dropped here, and so is a
+  // A beat with an empty mask is taken from the port and dropped here, and so is a
   // descriptor beat whose two words both have valid at 0, so that it costs no cycle of
   // the tree.
   logic drop;
 
-  assign drop = (head_kind == KIND_RESERVED) | (head_dest == 8'd0) |
-                ((head_kind == KIND_DESC) & ~head_data[0] & ~head_data[64]);
+  assign drop = (head_dest == 8'd0) | ((head_kind == KIND_DESC) & ~head_data[0] & ~head_data[64]);
   assign send = head_valid & ~drop & (&credit_ok);
   assign head_pop = head_valid & (drop | send);
 

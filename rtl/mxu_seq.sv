@@ -22,6 +22,7 @@ module mxu_seq #(
   input  logic [1:0]  act_pending,         // activation words staged after this cycle
   input  logic [1:0]  act_held,            // activation words staged now
   input  logic [8:0]  act_held_addr,       // bank and word of the first of them
+  input  logic        restart_beat,        // a restart beat leaves the input buffer
 
   // FEEDER
   output logic        issue_valid,
@@ -42,8 +43,10 @@ module mxu_seq #(
   output logic        free_all,
 
   // ROW FLAGS AND DRAIN
-  output logic [6:0]  query_row,
-  input  logic        row_busy,
+  output logic [6:0]  query_issue_row,     // candidate's next row if this cycle issues
+  input  logic        query_issue_busy,
+  output logic [6:0]  query_hold_row,      // and if it does not
+  input  logic        query_hold_busy,
   output logic        mark_valid,
   output logic [6:0]  mark_row,
   output logic        clear_marks,
@@ -63,6 +66,7 @@ module mxu_seq #(
   // STATUS
   output logic        passes_queued,
   output logic        faulted,
+  output logic        fill_drop,           // every fill beat is taken and dropped
   output logic        correctable,
   output logic [5:0]  latency
 );
@@ -91,13 +95,6 @@ module mxu_seq #(
   logic [2:0] count_next;
   logic [1:0] tail_next;
   logic [SLOTS-1:0] slot_used;
-
-  for (genvar s = 0; s < SLOTS; s++) begin : g_used
-    logic [1:0] distance;
-
-    assign distance = 2'(s) - head;
-    assign slot_used[s] = ({1'b0, distance} < count);
-  end
 
   // A beat pushes its low descriptor and then its high one, and waits until the queue
   // has room for every one with valid set.
@@ -145,10 +142,19 @@ module mxu_seq #(
   // the slot registers would cost an issue cycle at every pass switch.
   logic [SLOTS-1:0] entering;
   logic [SLOTS-1:0] present;
-  logic [SLOTS-1:0] entering_bank;
-  logic [7:0]       entering_start [SLOTS];
-  logic [4:0]       entering_set   [SLOTS];
-  logic [6:0]       entering_base  [SLOTS];
+  logic [4:0]       entering_set [SLOTS];
+
+  // The candidate reads a slot through its view. A slot that is not in use shows the
+  // descriptor that would enter it, and the candidate uses it only once that descriptor
+  // has entered, so the issue lookups do not wait for the push decision. The candidate
+  // only ever views an unused slot at the tail, where the low word enters if it is valid
+  // and the high word otherwise.
+  logic [SLOTS-1:0] view_bank;
+  logic [7:0]       view_start [SLOTS];
+  logic [6:0]       view_base  [SLOTS];
+  logic             fresh_bank;
+  logic [7:0]       fresh_start;
+  logic [6:0]       fresh_base;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_entering
     logic low;
@@ -156,10 +162,25 @@ module mxu_seq #(
     assign low = push_low && tail == 2'(s);
     assign entering[s] = low || (push_high && tail_next == 2'(s));
     assign present[s] = slot_used[s] | entering[s];
-    assign entering_bank[s] = low ? desc_data[1] : desc_data[33];
-    assign entering_start[s] = low ? desc_data[9:2] : desc_data[41:34];
     assign entering_set[s] = low ? desc_data[21:17] : desc_data[53:49];
-    assign entering_base[s] = low ? desc_data[28:22] : desc_data[60:54];
+
+    assign view_bank[s] = slot_used[s] ? slot_bank[s] : fresh_bank;
+    assign view_start[s] = slot_used[s] ? slot_start[s] : fresh_start;
+    assign view_base[s] = slot_used[s] ? slot_base[s] : fresh_base;
+  end
+
+  assign fresh_bank = low_valid ? desc_data[1] : desc_data[33];
+  assign fresh_start = low_valid ? desc_data[9:2] : desc_data[41:34];
+  assign fresh_base = low_valid ? desc_data[28:22] : desc_data[60:54];
+
+  // Slots in use are kept as flags beside the pointers, so that the views and the issue
+  // lookups start from flip-flops.
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort_all) begin
+      slot_used <= '0;
+    end else begin
+      slot_used <= (slot_used & ~(SLOTS'(pop) << head)) | entering;
+    end
   end
 
   // STAGE FENCES
@@ -229,19 +250,60 @@ module mxu_seq #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      faulted <= 1'b0;
       correctable <= 1'b0;
       free_all <= 1'b0;
     end else begin
-      if (abort_all) begin
-        faulted <= 1'b1;
-      end else if (cfg_clear) begin
-        faulted <= 1'b0;
-      end
       correctable <= restart;
       free_all <= abort_all;
     end
   end
+
+  // FAULT CLEAR AND RESTART BEAT
+  // A clear acts once the aborted vectors have left the pipeline. The last of them was
+  // issued before the abort and reaches the commit stage 18 cycles after its issue, so
+  // the clear waits SETTLE cycles and is held if it comes earlier. The tile then drops
+  // fill beats until a restart beat leaves its input buffer, since the clear cannot be
+  // aligned with the fill stream.
+  localparam int SETTLE = 20;
+
+  logic [4:0] settle;
+  logic       clear_pending;
+  logic       clear_done;
+  logic       restart_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= '0;
+    end else if (abort_all) begin
+      settle <= 5'(SETTLE);
+    end else if (settle != 5'd0) begin
+      settle <= settle - 1'b1;
+    end
+  end
+
+  assign clear_done = faulted & (cfg_clear | clear_pending) & (settle == 5'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      faulted <= 1'b0;
+      clear_pending <= 1'b0;
+      restart_wait <= 1'b0;
+    end else begin
+      if (abort_all) begin
+        faulted <= 1'b1;
+      end else if (clear_done) begin
+        faulted <= 1'b0;
+      end
+      clear_pending <= faulted & ~clear_done & (clear_pending | cfg_clear);
+      if (clear_done) begin
+        restart_wait <= 1'b1;
+      end else if (restart_beat) begin
+        restart_wait <= 1'b0;
+      end
+    end
+  end
+
+  assign fill_drop = faulted | restart_wait;
 
   // COMMIT
   logic [6:0] commit_index;
@@ -415,7 +477,8 @@ module mxu_seq #(
   logic        rewind;
   logic [7:0]  candidate_word;
   logic [6:0]  candidate_row;
-  logic [6:0]  candidate_row_next;
+  logic [6:0]  row_if_issue;
+  logic [6:0]  row_if_hold;
   logic        row_busy_ahead;
   logic        candidate_end;
   logic [1:0]  next_slot;
@@ -426,7 +489,6 @@ module mxu_seq #(
 
   assign next_slot = issue_slot + 1'b1;
   assign candidate_end = (issue_index == slot_length[issue_slot]);
-  assign query_row = candidate_row_next;
 
   // FULL FLAG AHEAD
   // word_full is the full flag of the candidate word, looked up in the cycle that the
@@ -441,8 +503,8 @@ module mxu_seq #(
   logic [7:0] start_word;
 
   assign start_slot = candidate ? next_slot : issue_slot;
-  assign start_bank = entering[start_slot] ? entering_bank[start_slot] : slot_bank[start_slot];
-  assign start_word = entering[start_slot] ? entering_start[start_slot] : slot_start[start_slot];
+  assign start_bank = view_bank[start_slot];
+  assign start_word = view_start[start_slot];
 
   always_comb begin
     if (rewind) begin
@@ -461,15 +523,10 @@ module mxu_seq #(
   end
 
   // An issue is held for a drain read when fewer free read slots are on their way than
-  // rows that hold a credit, so every held slot finds a row to drain.
+  // rows that hold a credit, so every held slot finds a row to drain. The free slots in
+  // the line are counted in a register beside it, which keeps the count off the issue
+  // decision.
   logic [3:0] free_count;
-
-  always_comb begin
-    free_count = '0;
-    for (int k = 0; k < FREE_LINE; k++) begin
-      free_count = free_count + 4'(free_line[k]);
-    end
-  end
 
   assign drain_hold = ({2'b00, drain_slots} > free_count);
 
@@ -519,53 +576,58 @@ module mxu_seq #(
   always_ff @(posedge clk) begin
     if (rewind) begin
       candidate_word <= rewind_word;
-    end else if (do_issue && candidate_end && entering[next_slot]) begin
-      candidate_word <= entering_start[next_slot];
     end else if (do_issue && candidate_end) begin
-      candidate_word <= slot_start[next_slot];
+      candidate_word <= view_start[next_slot];
     end else if (do_issue) begin
       candidate_word <= candidate_word + 1'b1;
-    end else if (!candidate && entering[issue_slot]) begin
-      candidate_word <= entering_start[issue_slot];
     end else if (!candidate) begin
-      candidate_word <= slot_start[issue_slot];
+      candidate_word <= view_start[issue_slot];
     end
   end
+
+  // A rewind or an empty candidate never issues, so the row for an issue needs only the
+  // next row of the pass or the base of the next pass.
+  assign row_if_issue = candidate_end ? view_base[next_slot] : candidate_row + 1'b1;
 
   always_comb begin
     if (rewind) begin
-      candidate_row_next = rewind_row;
-    end else if (do_issue && candidate_end && entering[next_slot]) begin
-      candidate_row_next = entering_base[next_slot];
-    end else if (do_issue && candidate_end) begin
-      candidate_row_next = slot_base[next_slot];
-    end else if (do_issue) begin
-      candidate_row_next = candidate_row + 1'b1;
-    end else if (!candidate && entering[issue_slot]) begin
-      candidate_row_next = entering_base[issue_slot];
+      row_if_hold = rewind_row;
     end else if (!candidate) begin
-      candidate_row_next = slot_base[issue_slot];
+      row_if_hold = view_base[issue_slot];
     end else begin
-      candidate_row_next = candidate_row;
+      row_if_hold = candidate_row;
     end
   end
 
   always_ff @(posedge clk) begin
-    candidate_row <= candidate_row_next;
+    candidate_row <= do_issue ? row_if_issue : row_if_hold;
   end
 
   // ROW FLAG AHEAD
-  // The drain controller looks up the row that the candidate will hold next, so the
-  // 128-to-1 lookup ends at a register. A last-pass vector issued in this cycle is not
-  // in its flags or its issue-register bypass yet, so it is added here. A row freed at
+  // The drain controller looks up both rows that the candidate can hold next, and the
+  // registered issue decision picks one result in the next cycle, so neither 128-to-1
+  // lookup waits for do_issue. A last-pass vector issued in this cycle is not in its flags
+  // or its issue-register bypass yet, so it is added to the issue case. A row freed at
   // this edge only waits one cycle more.
+  logic busy_if_issue;
+  logic busy_if_hold;
+
+  assign query_issue_row = row_if_issue;
+  assign query_hold_row = row_if_hold;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row_busy_ahead <= 1'b1;
+      busy_if_hold <= 1'b1;
     end else begin
-      row_busy_ahead <= row_busy | (do_issue & slot_last[issue_slot] & (candidate_row_next == candidate_row));
+      busy_if_hold <= query_hold_busy;
     end
   end
+
+  always_ff @(posedge clk) begin
+    busy_if_issue <= query_issue_busy | (slot_last[issue_slot] & (row_if_issue == candidate_row));
+  end
+
+  assign row_busy_ahead = issue_valid ? busy_if_issue : busy_if_hold;
 
   // The flag is loaded whenever candidate_word is, from the lookup of the same word.
   always_ff @(posedge clk) begin
@@ -585,13 +647,19 @@ module mxu_seq #(
   end
 
   // ISSUE REGISTERS
+  logic free_slot;
+
+  assign free_slot = ~do_issue | slot_first[issue_slot];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
       free_line <= '0;
+      free_count <= '0;
     end else begin
       issue_valid <= do_issue;
-      free_line <= {free_line[FREE_LINE-2:0], ~do_issue | slot_first[issue_slot]};
+      free_line <= {free_line[FREE_LINE-2:0], free_slot};
+      free_count <= free_count + 4'(free_slot) - 4'(free_line[FREE_LINE-1]);
     end
   end
 

@@ -152,7 +152,8 @@ module mxu_tile #(
   // BEAT DISPATCH
   // Beats leave in order. An activation or weight beat moves to its stage in one cycle,
   // and a descriptor or weight beat may leave while the activation stage still writes.
-  logic faulted;
+  logic fill_drop;
+  logic restart_beat;
   logic act_free;
   logic act_take;
   logic weight_free;
@@ -160,16 +161,18 @@ module mxu_tile #(
   logic desc_valid;
   logic desc_ready;
 
-  assign act_take = head_valid & ~faulted & (head_kind == 2'd0) & act_free;
-  assign weight_take = head_valid & ~faulted & (head_kind == 2'd1) & weight_free;
-  assign desc_valid = head_valid & ~faulted & (head_kind == 2'd2);
+  assign act_take = head_valid & ~fill_drop & (head_kind == 2'd0) & act_free;
+  assign weight_take = head_valid & ~fill_drop & (head_kind == 2'd1) & weight_free;
+  assign desc_valid = head_valid & ~fill_drop & (head_kind == 2'd2);
+  assign restart_beat = head_valid & (head_kind == 2'd3);
 
-  // A faulted tile takes and drops every beat so that its credits keep flowing.
-  assign head_pop = head_valid & (faulted |
+  // A faulted tile, and a cleared one until its restart beat, takes and drops every beat
+  // so that its credits keep flowing. A restart beat always leaves at once.
+  assign head_pop = head_valid & (fill_drop |
                                   act_take |
                                   weight_take |
                                   (desc_valid & desc_ready) |
-                                  (head_kind == 2'd3));
+                                  restart_beat);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -194,7 +197,7 @@ module mxu_tile #(
   ) u_act_stage (
     .clk        (clk),
     .rst_n      (reset_n),
-    .flush      (faulted),
+    .flush      (fill_drop),
     .load       (act_take),
     .load_addr  (head_addr[8:0]),
     .load_data  (head_data),
@@ -221,7 +224,7 @@ module mxu_tile #(
   ) u_weight_stage (
     .clk        (clk),
     .rst_n      (reset_n),
-    .flush      (faulted),
+    .flush      (fill_drop),
     .load       (weight_take),
     .load_addr  (head_addr[6:0]),
     .load_data  (head_data),
@@ -282,8 +285,10 @@ module mxu_tile #(
   logic        release_bank;
   logic [7:0]  release_word;
   logic        free_all;
-  logic [6:0]  query_row;
-  logic        row_busy;
+  logic [6:0]  query_issue_row;
+  logic        query_issue_busy;
+  logic [6:0]  query_hold_row;
+  logic        query_hold_busy;
   logic        mark_valid;
   logic [6:0]  mark_row;
   logic        clear_marks;
@@ -319,6 +324,7 @@ module mxu_tile #(
     .act_pending       (act_pending),
     .act_held          (act_held),
     .act_held_addr     (act_addr),
+    .restart_beat      (restart_beat),
     .issue_valid       (issue_valid),
     .issue_bank        (issue_bank),
     .issue_word        (issue_word),
@@ -335,8 +341,10 @@ module mxu_tile #(
     .release_bank      (release_bank),
     .release_word      (release_word),
     .free_all          (free_all),
-    .query_row         (query_row),
-    .row_busy          (row_busy),
+    .query_issue_row   (query_issue_row),
+    .query_issue_busy  (query_issue_busy),
+    .query_hold_row    (query_hold_row),
+    .query_hold_busy   (query_hold_busy),
     .mark_valid        (mark_valid),
     .mark_row          (mark_row),
     .clear_marks       (clear_marks),
@@ -349,12 +357,11 @@ module mxu_tile #(
     .commit_valid      (commit_valid),
     .replay            (replay),
     .passes_queued     (passes_queued),
-    .faulted           (faulted),
+    .faulted           (err_uncorrectable),
+    .fill_drop         (fill_drop),
     .correctable       (err_correctable),
     .latency           (stat_latency)
   );
-
-  assign err_uncorrectable = faulted;
 
   // FEEDER
   logic [63:0] feed_act;
@@ -471,29 +478,31 @@ module mxu_tile #(
   mxu_drain_ctrl #(
     .COLS (COLS)
   ) u_drain (
-    .clk          (clk),
-    .rst_n        (reset_n),
-    .mark_valid   (mark_valid),
-    .mark_row     (mark_row),
-    .commit_valid (commit_valid),
-    .commit_row   (commit_row),
-    .commit_last  (commit_last),
-    .commit_end   (commit_end),
-    .clear_marks  (clear_marks),
-    .abort_all    (abort_all),
-    .query_row    (query_row),
-    .query_busy   (row_busy),
-    .read_valid   (read_valid),
-    .read_row     (read_row),
-    .read_slots   (drain_slots),
-    .read_grant   (read_grant),
-    .read_data    (read_data),
-    .credit_in    (drain_credit),
-    .drain_valid  (drain_valid),
-    .drain_data   (drain_data),
-    .drain_row    (drain_row),
-    .drain_last   (drain_last),
-    .waiting      (rows_waiting)
+    .clk              (clk),
+    .rst_n            (reset_n),
+    .mark_valid       (mark_valid),
+    .mark_row         (mark_row),
+    .commit_valid     (commit_valid),
+    .commit_row       (commit_row),
+    .commit_last      (commit_last),
+    .commit_end       (commit_end),
+    .clear_marks      (clear_marks),
+    .abort_all        (abort_all),
+    .query_issue_row  (query_issue_row),
+    .query_issue_busy (query_issue_busy),
+    .query_hold_row   (query_hold_row),
+    .query_hold_busy  (query_hold_busy),
+    .read_valid       (read_valid),
+    .read_row         (read_row),
+    .read_slots       (drain_slots),
+    .read_grant       (read_grant),
+    .read_data        (read_data),
+    .credit_in        (drain_credit),
+    .drain_valid      (drain_valid),
+    .drain_data       (drain_data),
+    .drain_row        (drain_row),
+    .drain_last       (drain_last),
+    .waiting          (rows_waiting)
   );
 
   // STATUS REGISTERS
