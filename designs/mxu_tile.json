@@ -60,16 +60,17 @@
     "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
       "+test=fill",
       "+test=short",
       "+test=replay",
       "+test=simultaneous",
-      "+test=uncorrectable",
       "+test=weight",
       "+test=wrap",
       "+test=reset_clk",
-      "+test=reset_apb"
+      "+test=reset_apb",
+      "+test=review",
+      "+test=faults",
+      "+test=drain_rate"
     ]
   },
   "spec": "doc/interface.rst",

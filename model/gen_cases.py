@@ -144,9 +144,9 @@ def short_passes(seed, rules):
     for t in range(mxu.TILES):
         program.activations(1 << t, 1, release_base, rng, count=32)
 
-    # Reserved kind and an empty mask are taken and dropped.
+    # A restart beat to tiles that wait for none and an empty mask are taken and dropped.
     program.fill(0x00, mxu.KIND_ACT, 0, rng.getrandbits(128), last=True)
-    program.fill(0xFF, mxu.KIND_RESERVED, rng.getrandbits(10), rng.getrandbits(128), last=True)
+    program.fill(0xFF, mxu.KIND_RESTART, rng.getrandbits(10), rng.getrandbits(128), last=True)
 
     for _ in range(12):
         for t in range(mxu.TILES):

@@ -14,7 +14,7 @@ MASK64 = (1 << 64) - 1
 KIND_ACT = 0
 KIND_WEIGHT = 1
 KIND_DESC = 2
-KIND_RESERVED = 3
+KIND_RESTART = 3
 
 MODE_OFF = 0
 MODE_ONCE = 1
@@ -108,6 +108,17 @@ def fault_outcome(mode, target, replay_limit):
     return replay_limit, 1
 
 
+def fault_ports(replay_mask, uncorrectable_mask):
+    """The four fault outputs in one cycle, from the tiles that start a replay in it
+    and the tiles that hold an uncorrectable fault."""
+    return {
+        "fault_correctable": int(replay_mask & 0xFF != 0),
+        "fault_uncorrectable": int(uncorrectable_mask & 0xFF != 0),
+        "fault_tile": uncorrectable_mask & 0xFF,
+        "fault_replay": replay_mask & 0xFF,
+    }
+
+
 # DESCRIPTORS
 
 def descriptor(bank, start, length, weight_set, base, first=False, last=False, release=False):
@@ -141,6 +152,9 @@ class Tile:
 
     Activation words hold a queue of values: a fill write to a full word waits
     for the release, so a pass reads the oldest value not yet released.
+    From an uncorrectable fault on, the tile drops every beat. FAULT_CLEAR ends
+    the fault, but beats are still dropped until a restart beat that arrives
+    after the clear.
     """
 
     def __init__(self, index):
@@ -154,11 +168,15 @@ class Tile:
         self.replays = 0
         self.uncorrectable = 0
         self.faulted = False
+        self.waiting_restart = False
         self.injection = None
         self.replay_limit = 3
 
+    def dropping(self):
+        return self.faulted or self.waiting_restart
+
     def write_word(self, kind, addr, value):
-        if self.faulted:
+        if self.dropping():
             return
         if kind == KIND_ACT:
             self.activations[(addr >> 8) & 1][addr & 0xFF].append(value & MASK64)
@@ -175,7 +193,7 @@ class Tile:
         self.run()
 
     def run(self):
-        while self.pending and not self.faulted:
+        while self.pending and not self.dropping():
             fields = self.pending[0]
             bank = self.activations[fields["bank"]]
             words = [(fields["start"] + i) % BANK_WORDS for i in range(fields["length"])]
@@ -219,7 +237,20 @@ class Tile:
         return True
 
     def clear_fault(self):
-        self.faulted = False
+        if self.faulted:
+            self.faulted = False
+            self.waiting_restart = True
+
+    def restart(self):
+        """A restart beat; returns whether the tile took it."""
+        if not self.waiting_restart:
+            return False
+        self.waiting_restart = False
+        self.pending.clear()
+        for bank in self.activations:
+            for queue in bank:
+                queue.clear()
+        return True
 
 
 # ORDERING RULES
@@ -270,7 +301,10 @@ class Cluster:
     def fill(self, dest, kind, addr, data, last=False):
         if last:
             self.fill_count = (self.fill_count + 1) & MASK32
-        if kind == KIND_RESERVED:
+        if kind == KIND_RESTART:
+            for t in range(TILES):
+                if dest >> t & 1 and self.tiles[t].restart() and self.rules is not None:
+                    self.rules.reset(t)
             return
         low = data & MASK64
         high = (data >> 64) & MASK64
@@ -282,7 +316,7 @@ class Cluster:
         else:
             addresses = (0, 0)
         for t in range(TILES):
-            if dest >> t & 1:
+            if dest >> t & 1 and not self.tiles[t].dropping():
                 if self.rules is not None:
                     self.rules.word(t, kind, addresses[0], low)
                     self.rules.word(t, kind, addresses[1], high)
@@ -294,6 +328,14 @@ class Cluster:
         tile = self.tiles[(word >> 2) & 7]
         tile.replay_limit = replay_limit
         tile.injection = None if mode in (MODE_OFF, 3) else (mode, (word >> 5) & 3)
+
+    def clear(self, mask):
+        for t in range(TILES):
+            if mask >> t & 1:
+                self.tiles[t].clear_fault()
+
+    def fault_levels(self):
+        return sum(1 << t for t, tile in enumerate(self.tiles) if tile.faulted)
 
     def expected_drains(self):
         return [(t, row, data, last) for t, tile in enumerate(self.tiles) for row, data, last in tile.drains]

@@ -88,6 +88,52 @@ class TileTest(unittest.TestCase):
         self.assertEqual(mxu.fault_outcome(mxu.MODE_ONCE, mxu.TARGET_ADDER, 0), (0, 1))
         self.assertEqual(mxu.fault_outcome(mxu.MODE_ONCE, mxu.TARGET_ADDER, 3), (1, 0))
 
+    def test_restart_after_clear(self):
+        rules = mxu.StreamRules()
+        cluster = mxu.Cluster(rules)
+        tile = cluster.tiles[2]
+        for word in range(0, 4, 2):
+            cluster.fill(0xFF, mxu.KIND_WEIGHT, word, 0)
+        cluster.inject(mxu.inject_word(mxu.MODE_ONCE, 2, mxu.TARGET_ADDER), replay_limit=0)
+        cluster.fill(0x04, mxu.KIND_ACT, 0x000, 1 << 64 | 1)
+        cluster.fill(0x04, mxu.KIND_DESC, 0, mxu.descriptor(0, 0, 2, 0, 0, first=True, last=True))
+        self.assertTrue(tile.faulted)
+        self.assertEqual(cluster.fault_levels(), 0x04)
+
+        # a restart beat ahead of the clear is lost, and beats after the clear are dropped
+        cluster.fill(0xFF, mxu.KIND_RESTART, 0x155, 0)
+        cluster.clear(0x04)
+        self.assertEqual(cluster.fault_levels(), 0)
+        cluster.fill(0xFF, mxu.KIND_ACT, 0x010, 7 << 64 | 7)
+        cluster.fill(0x04, mxu.KIND_DESC, 0, mxu.descriptor(0, 16, 2, 0, 0, first=True, last=True))
+        self.assertEqual((tile.committed, len(tile.drains), len(tile.pending)), (0, 0, 0))
+        self.assertEqual(cluster.tiles[1].activations[0][16][0], 7)
+
+        # from the restart beat on, every word is free and beats are taken
+        cluster.fill(0xFF, mxu.KIND_RESTART, 0, 0, last=True)
+        self.assertFalse(tile.dropping())
+        self.assertFalse(cluster.tiles[1].dropping())
+        with self.assertRaisesRegex(ValueError, "rule 3"):
+            cluster.fill(0x04, mxu.KIND_DESC, 0, mxu.descriptor(0, 0, 2, 0, 0, first=True))
+        for word in range(0, 4, 2):
+            cluster.fill(0x04, mxu.KIND_WEIGHT, word, 0)
+        cluster.fill(0x04, mxu.KIND_ACT, 0x000, 3 << 64 | 2)
+        cluster.fill(0x04, mxu.KIND_DESC, 0, mxu.descriptor(0, 0, 2, 0, 0, first=True, last=True))
+        self.assertEqual(tile.committed, 2)
+        self.assertEqual(cluster.fill_count, 1)
+
+        # restart beats to a tile that waits for none change nothing
+        cluster.fill(0x02, mxu.KIND_RESTART, 0, 0)
+        self.assertEqual(len(cluster.tiles[1].activations[0][16]), 1)
+
+    def test_fault_ports(self):
+        ports = mxu.fault_ports(replay_mask=0x04, uncorrectable_mask=0x20)
+        self.assertEqual(ports, {"fault_correctable": 1, "fault_uncorrectable": 1,
+                                 "fault_tile": 0x20, "fault_replay": 0x04})
+        self.assertEqual(mxu.fault_ports(0, 0), {"fault_correctable": 0, "fault_uncorrectable": 0,
+                                                 "fault_tile": 0, "fault_replay": 0})
+        self.assertEqual(mxu.fault_ports(0x81, 0)["fault_tile"], 0)
+
     def test_stream_rules(self):
         rules = mxu.StreamRules()
         cluster = mxu.Cluster(rules)

@@ -70,6 +70,7 @@ module falun_mxu_tb;
   logic         fault_correctable;
   logic         fault_uncorrectable;
   logic [7:0]   fault_tile;
+  logic [7:0]   fault_replay;
   logic         test_mode = 1'b0;
   logic         scan_en = 1'b0;
   logic [3:0]   scan_in = '0;
@@ -106,6 +107,7 @@ module falun_mxu_tb;
     .fault_correctable   (fault_correctable),
     .fault_uncorrectable (fault_uncorrectable),
     .fault_tile          (fault_tile),
+    .fault_replay        (fault_replay),
     .test_mode           (test_mode),
     .scan_en             (scan_en),
     .scan_in             (scan_in),
@@ -150,6 +152,7 @@ module falun_mxu_tb;
   bit  pclk_reset_seen = 1'b0;
   longint cycles_since_reset = 0;
   bit  monitors_on = 1'b0;
+  int  crossing_accesses = 0;      // clk-side accesses that ended without pslverr since the last reset
 
   function automatic bit clk_side_quiet();
     return (!rst_n && clk_edges_low >= 3) || (rst_n && clk_reset_seen && clk_edges_high < 4);
@@ -181,7 +184,7 @@ module falun_mxu_tb;
     if (fill_dummy) begin
       fill_valid <= 1'b1;
       fill_dest <= 8'h00;
-      fill_kind <= KIND_RESERVED;
+      fill_kind <= KIND_RESTART;
       fill_addr <= 10'h3FF;
       fill_data <= {4{$urandom}};
       fill_last <= 1'b0;
@@ -220,19 +223,54 @@ module falun_mxu_tb;
       fill_drive(fill_taken_at_edge);
 
   // DRAIN MONITOR
+  // A tile scans its waiting rows upward from the row after the one it drained last.
+  // Which rows wait is not visible at the ports, but vectors of a tile commit in
+  // order, so a row whose write committed at least ORDER_MARGIN vectors before a row
+  // already drained was waiting when the tile chose this one. Skipping such a row is
+  // an error. The first drain after a reset or an uncorrectable fault is not judged.
+  localparam int ORDER_MARGIN = 4;
+
   int  drain_ready_pct = 100;
   bit  drain_hold = 1'b0;
   bit  drain_was_stalled = 1'b0;
   logic [138:0] drain_held;
   int  last_pass_drained [TILES];
-  int  last_row_drained [TILES];
+  int  drain_pointer [TILES];        // last row drained by each tile, -1 when unknown
+  longint drained_order [TILES];     // newest commit among the rows each tile has drained
   longint rows_drained = 0;
   longint drain_stalled_cycles = 0;
+  bit     drain_timeline_on = 1'b0;
+  longint drain_first_cycle [int];   // tile 0's drains, by pass
+  longint drain_last_cycle [int];
+
+  function automatic void check_drain_order(int t, int r, longint order);
+    longint newest = (order > drained_order[t]) ? order : drained_order[t];
+    int p = drain_pointer[t];
+    if (model.lenient[t]) begin
+      drain_pointer[t] = -1;
+      return;
+    end
+    if (p >= 0)
+      for (int k = 1; k < PSUM_ROWS; k++) begin
+        int q = (p + k) % PSUM_ROWS;
+        if (q == r)
+          break;
+        if (model.expected[t][q].size() > 0 && model.expected[t][q][0].order + ORDER_MARGIN <= newest) begin
+          fail($sformatf("drain order: tile %0d drained row %0d after row %0d while row %0d was waiting", t, r, p, q));
+          break;
+        end
+      end
+    drain_pointer[t] = r;
+    drained_order[t] = newest;
+  endfunction
 
   always @(posedge clk)
     drain_ready <= !drain_hold && ($urandom_range(99) < drain_ready_pct);
 
   always @(posedge clk) begin
+    for (int t = 0; t < TILES; t++)
+      if (fault_tile[t] === 1'b1)
+        drain_pointer[t] = -1;
     if (monitors_on) begin
       if (drain_was_stalled && rst_n && !clk_side_quiet()) begin
         if (!drain_valid)
@@ -253,11 +291,13 @@ module falun_mxu_tb;
             fail($sformatf("tile %0d row %0d data %h, expected %h", t, r, drain_data, entry.data));
           if (drain_last !== entry.last)
             fail($sformatf("tile %0d row %0d drain_last %0b, expected %0b", t, r, drain_last, entry.last));
-          if (entry.pass_id == last_pass_drained[t] && !entry.wraps && r <= last_row_drained[t])
-            fail($sformatf("tile %0d row %0d drained after row %0d of the same pass", t, r,
-                           last_row_drained[t]));
+          check_drain_order(t, r, entry.order);
           last_pass_drained[t] = entry.pass_id;
-          last_row_drained[t] = r;
+          if (drain_timeline_on && t == 0) begin
+            if (!drain_first_cycle.exists(entry.pass_id))
+              drain_first_cycle[entry.pass_id] = cycles_since_reset;
+            drain_last_cycle[entry.pass_id] = cycles_since_reset;
+          end
         end
       end
       if (drain_valid && !drain_ready)
@@ -271,7 +311,7 @@ module falun_mxu_tb;
   int     replay_pulses [TILES];
   int     uncorrectable_cycles [TILES];
   longint fault_output_cycles = 0;
-  logic [7:0] fault_tile_previous = '0;
+  logic [7:0] fault_replay_previous = '0;
   real    last_clk_rise = 0.0;
 
   always @(posedge clk) begin
@@ -284,29 +324,27 @@ module falun_mxu_tb;
           fail("drain_valid is not 0 while the clk side is in reset");
       end
       if (rst_n) begin
-        if ($isunknown({fill_ready, drain_valid, fault_correctable, fault_uncorrectable, fault_tile}))
+        if ($isunknown({fill_ready, drain_valid, fault_correctable, fault_uncorrectable, fault_tile, fault_replay}))
           fail("unknown value on a clk-side control output");
         if (drain_valid && $isunknown({drain_tile, drain_row, drain_last, drain_data}))
           fail("unknown value on the drain port while drain_valid is 1");
-        if (fault_correctable && fault_tile == 8'h00)
-          fail("fault_correctable without a fault_tile bit");
-        if (fault_uncorrectable && fault_tile == 8'h00)
-          fail("fault_uncorrectable without a fault_tile bit");
-        if (!fault_uncorrectable && fault_tile != 8'h00 && !fault_correctable)
-          fail("fault_tile set with neither fault output");
-        if (!fault_uncorrectable && (fault_tile & fault_tile_previous) != 8'h00)
-          fail("fault_tile held for two cycles without an uncorrectable fault");
+        if (fault_correctable !== |fault_replay)
+          fail($sformatf("fault_correctable %0b is not the OR of fault_replay %b", fault_correctable, fault_replay));
+        if (fault_uncorrectable !== |fault_tile)
+          fail($sformatf("fault_uncorrectable %0b is not the OR of fault_tile %b", fault_uncorrectable, fault_tile));
+        if ((fault_replay & fault_replay_previous) != 8'h00)
+          fail($sformatf("fault_replay %b held for two cycles", fault_replay));
         for (int t = 0; t < TILES; t++) begin
-          if (fault_tile[t] && !fault_tile_previous[t] && fault_correctable)
+          if (fault_replay[t])
             replay_pulses[t]++;
-          if (fault_tile[t] && fault_uncorrectable)
+          if (fault_tile[t])
             uncorrectable_cycles[t]++;
         end
         if (fault_correctable || fault_uncorrectable)
           fault_output_cycles++;
       end
     end
-    fault_tile_previous = rst_n ? fault_tile : 8'h00;
+    fault_replay_previous = rst_n ? fault_replay : 8'h00;
 
     // edge counters, after the checks so that these see the values before this edge
     if (!rst_n) begin
@@ -314,6 +352,7 @@ module falun_mxu_tb;
       clk_edges_high = 0;
       clk_reset_seen = 1'b1;
       cycles_since_reset = 0;
+      crossing_accesses = 0;
     end else begin
       clk_edges_high++;
       clk_edges_low = 0;
@@ -322,7 +361,7 @@ module falun_mxu_tb;
   end
 
   // Register outputs change only at a clk edge, so fill_ready cannot follow fill_valid.
-  always @(fill_ready or drain_valid or fault_tile or fault_correctable or fault_uncorrectable)
+  always @(fill_ready or drain_valid or fault_tile or fault_replay or fault_correctable or fault_uncorrectable)
     if (monitors_on && rst_n && $realtime != last_clk_rise)
       fail("clk-side output changed away from a clk edge");
 
@@ -339,6 +378,8 @@ module falun_mxu_tb;
                          apb_prdata, apb_psel, apb_penable, apb_pready, apb_pwrite));
       end
     end
+    if (!presetn)
+      crossing_accesses = 0;
     if (!presetn) begin
       pclk_edges_low++;
       pclk_edges_high = 0;
@@ -387,6 +428,8 @@ module falun_mxu_tb;
     end
     rdata = apb_aborted ? 32'h0 : apb_prdata;
     error = apb_aborted ? 1'b1 : apb_pslverr;
+    if (!error && addr[11:2] > 10'd1)
+      crossing_accesses++;
     apb_wait_states = waits;
     @(negedge pclk);
     apb_psel = 1'b0;
@@ -543,7 +586,10 @@ module falun_mxu_tb;
       model.committed[t] = 0;
       model.lenient[t] = 1'b0;
       model.dropping[t] = 1'b0;
+      model.cleared[t] = 1'b0;
       last_pass_drained[t] = -1;
+      drain_pointer[t] = -1;
+      drained_order[t] = -1;
     end
   endfunction
 
@@ -814,7 +860,7 @@ module falun_mxu_tb;
 
     // dropped beats and a no-op descriptor
     model.put(8'h00, KIND_WEIGHT, 10'h0, {random_word(), random_word()});
-    model.put(8'hFF, KIND_RESERVED, 10'h155, {random_word(), random_word()});
+    model.put(8'hFF, KIND_RESTART, 10'h155, {random_word(), random_word()});
     model.put_desc(8'hFF, 64'hFFFF_FFFF_FFFF_FFFE, 64'h0);
 
     // release every word of both banks, then refill and read again with wraps
@@ -882,7 +928,7 @@ module falun_mxu_tb;
     reg_check(A_REPLAYS + 12'(4 * t), 32'(replays) | 32'(uncorrectable) << 16, 32'h00FF_FFFF,
               $sformatf("REPLAYS[%0d]", t));
     if (replay_pulses[t] - pulses_before != replays)
-      fail($sformatf("tile %0d: %0d replay pulses on fault_tile, REPLAYS says %0d", t,
+      fail($sformatf("tile %0d: %0d replay pulses on fault_replay, REPLAYS says %0d", t,
                      replay_pulses[t] - pulses_before, replays));
   endtask
 
@@ -919,7 +965,7 @@ module falun_mxu_tb;
       model.put_desc(8'(1 << t), desc(1'b1, 2 * limit, 2, limit, 0, 1'b1, 1'b1, 1'b0));
       wait_fill_empty();
       expect_uncorrectable(t, limit, pulses_before, 1'b0);
-      model.dropping[t] = 1'b1;
+      model.tile_faulted(t);
       reg_write(A_CONFIG, 32'h3);
       recover_tile(t);
       uncorrectable_cycles[t] = 0;
@@ -1119,12 +1165,25 @@ module falun_mxu_tb;
     clear_fault_records(t);
   endtask
 
+  // Clears a tile's fault and waits for the clear in STATUS, before its restart beat is sent.
+  task automatic clear_fault(int t, int polls_allowed = 50);
+    logic [31:0] value;
+    int polls = 0;
+    reg_write(A_FAULT_CLEAR, 32'h1 << t);
+    do begin
+      reg_read(A_STATUS, value);
+      polls++;
+    end while (value[t] && polls < polls_allowed);
+    if (value[t])
+      fail($sformatf("STATUS %h: tile %0d still uncorrectable after FAULT_CLEAR and %0d reads", value, t, polls));
+    model.tile_cleared(t);
+  endtask
+
   // Brings a tile back after an uncorrectable fault and checks that it computes again.
   task automatic recover_tile(int t);
     logic [31:0] value;
     inject(MODE_OFF, t, TARGET_SUM);
-    reg_write(A_FAULT_CLEAR, 32'h1 << t);
-    clk_cycles(10);
+    clear_fault(t);
     if (fault_uncorrectable || fault_tile != 8'h00)
       fail($sformatf("fault outputs still set after FAULT_CLEAR of tile %0d", t));
     reg_check(A_STATUS, 32'h0, 32'h0000_00FF, "STATUS after FAULT_CLEAR");
@@ -1134,9 +1193,9 @@ module falun_mxu_tb;
     reg_write(A_PERF_SNAP, 32'h1);
     reg_read(A_PERF_VECTORS + 12'(4 * t), value);
     model.committed[t] = longint'(value);
-    model.reset_tile(t);
-    model.dropping[t] = 1'b0;
-    model.lenient[t] = 1'b0;
+    model.put_restart(8'(1 << t));
+    if (model.dropping[t])
+      fail($sformatf("bench model: tile %0d still drops beats after its restart beat", t));
     for (int s = 0; s < 4; s++)
       model.put_weights(t, s);
     model.put_acts(8'(1 << t), 1'b0, 0, 32);
@@ -1170,7 +1229,7 @@ module falun_mxu_tb;
     if (value[7:0] != (8'h1 << t))
       fail($sformatf("STATUS[7:0] %b with tile %0d uncorrectable", value[7:0], t));
     if (value[8 + t])
-      fail($sformatf("tile %0d still busy after model.dropping its work", t));
+      fail($sformatf("tile %0d still busy after dropping its work", t));
     reg_read(A_FAULT_STICKY, value);
     if (!value[8 + t] || value[t] != (replays > 0))
       fail($sformatf("FAULT_STICKY %h after an uncorrectable fault of tile %0d", value[15:0], t));
@@ -1194,7 +1253,7 @@ module falun_mxu_tb;
     model.lenient[5] = 1'b1;
     inject(MODE_PERSISTENT, 5, TARGET_SUM, 2, 0, 7);
     wait_marker(model.stream_markers[6]);
-    model.dropping[5] = 1'b1;
+    model.tile_faulted(5);
     wait_fill_empty();
     wait_drained();
     expect_uncorrectable(5, 3, pulses_before, 1'b0);
@@ -1214,7 +1273,7 @@ module falun_mxu_tb;
     model.put_desc(8'h02, desc(1'b0, 200, 4, 0, 0, 1'b1, 1'b1, 1'b0));
     wait_fill_empty();
     expect_uncorrectable(1, 0, pulses_before, 1'b0);
-    model.dropping[1] = 1'b1;
+    model.tile_faulted(1);
     reg_write(A_CONFIG, 32'h3);
     recover_tile(1);
     fault_output_cycles = 0;
@@ -1250,7 +1309,7 @@ module falun_mxu_tb;
     model.put_desc(8'hBF, desc(1'b0, 0, 16, 1, 0, 1'b1, 1'b1, 1'b0));
     wait_fill_empty();
     expect_uncorrectable(6, 3, pulses_before, 1'b1);
-    model.dropping[6] = 1'b1;
+    model.tile_faulted(6);
     wait_drained();
     recover_tile(6);
     fault_output_cycles = 0;
@@ -1386,7 +1445,7 @@ module falun_mxu_tb;
     model.put_desc(8'h04, desc(1'b0, 0, 4, 0, 0, 1'b1, 1'b1, 1'b0));
     wait_fill_empty();
     expect_uncorrectable(2, 0, pulses_before, 1'b0);
-    model.dropping[2] = 1'b1;
+    model.tile_faulted(2);
     reg_write(A_CONFIG, 32'h3);
     recover_tile(2);
     fault_output_cycles = 0;
@@ -1450,25 +1509,571 @@ module falun_mxu_tb;
     model.put_desc(8'h02, desc(1'b0, 0, 6, 1, 0, 1'b1, 1'b1, 1'b0));
     wait_fill_empty();
     expect_uncorrectable(1, 3, pulses_before, 1'b0);
-    model.dropping[1] = 1'b1;
+    model.tile_faulted(1);
     recover_tile(1);
     fault_output_cycles = 0;
     check_quiet(1'b0);
   endtask
 
+  // TEST: REFILL BEHIND A QUEUED READER
+  // P0 reads bank 0 without releasing it, P1 reads bank 1 with release, and P2 reads
+  // bank 0 again with release. The refill of bank 0 follows P2's descriptor at once and
+  // must wait for P2's commits, so P2 adds the old activations and P3 reads the new ones.
+  task automatic test_refill_held();
+    int starts [2] = '{0, 224};
+    int lengths [2] = '{64, 48};
+    for (int t = 0; t < TILES; t++)
+      for (int s = 0; s < 4; s++)
+        model.put_weights(t, s);
+    foreach (starts[k]) begin
+      int start = starts[k];
+      int length = lengths[k];
+      model.put_acts(8'hFF, 1'b0, start, length);
+      model.put_acts(8'hFF, 1'b1, start, length);
+      model.put_desc(8'hFF, desc(1'b0, start, length, 0, 0, 1'b1, 1'b0, 1'b0),
+                     desc(1'b1, start, length, 2, 0, 1'b0, 1'b0, 1'b1));
+      model.put_desc(8'hFF, desc(1'b0, start, length, 1, 0, 1'b0, 1'b1, 1'b1));
+      model.put_acts(8'hFF, 1'b0, start, length);
+      model.put_desc(8'hFF, desc(1'b0, start, length, 3, 64, 1'b1, 1'b1, 1'b1));
+      wait_idle(40000);
+    end
+    check_quiet();
+  endtask
+
+  // TEST: FAULT_CLEAR DURING A BROADCAST
+  // Tile 3 is uncorrectable while a broadcast of a whole bank and its descriptors goes
+  // by, and FAULT_CLEAR reaches it in the middle. The tile must take nothing, not even
+  // a descriptor sent to it alone, until a restart beat that follows the clear.
+  task automatic test_clear_broadcast();
+    int t = 3;
+    int pulses_before = replay_pulses[t];
+    longint broadcast_start;
+    longint broadcast_end;
+    longint taken_at_clear;
+    logic [31:0] value;
+    for (int u = 0; u < TILES; u++)
+      for (int s = 0; s < 4; s++)
+        model.put_weights(u, s);
+    model.put_acts(8'(1 << t), 1'b1, 0, 4);
+    wait_idle();
+
+    // limit 0 and one flip: the first failure is uncorrectable
+    reg_write(A_CONFIG, 32'h0);
+    inject(MODE_ONCE, t, TARGET_SUM, 1, 0, 6);
+    model.lenient[t] = 1'b1;
+    model.put_desc(8'(1 << t), desc(1'b1, 0, 4, 0, 0, 1'b1, 1'b1, 1'b0));
+    wait_fill_empty();
+    expect_uncorrectable(t, 0, pulses_before, 1'b0);
+    model.tile_faulted(t);
+    reg_write(A_CONFIG, 32'h3);
+
+    // A restart beat ahead of the clear is lost. The broadcast runs at a quarter of the
+    // port rate, so that the clear and its STATUS read end in its middle.
+    fill_valid_pct = 25;
+    model.put_restart(8'(1 << t));
+    broadcast_start = model.fill_pushed;
+    model.put_acts(8'hFF, 1'b0, 0, BANK_WORDS);
+    model.put_desc(8'hFF, desc(1'b0, 0, 128, 1, 0, 1'b1, 1'b0, 1'b1), desc(1'b0, 128, 128, 2, 0, 1'b0, 1'b1, 1'b1));
+    broadcast_end = model.fill_pushed;
+    wait_marker(broadcast_start + 24);
+    clear_fault(t);
+    taken_at_clear = fill_taken;
+    $display("FAULT_CLEAR seen in STATUS after beat %0d of the broadcast's %0d", taken_at_clear - broadcast_start,
+             broadcast_end - broadcast_start);
+    if (taken_at_clear >= broadcast_end)
+      fail("the clear was seen only after the broadcast; the run did not place it in the middle");
+    if (fault_uncorrectable || fault_tile != 8'h00)
+      fail($sformatf("fault outputs %0b %b after the clear", fault_uncorrectable, fault_tile));
+
+    // still waiting for the restart beat: a descriptor to tile 3 alone must be dropped
+    model.put_desc(8'(1 << t), desc(1'b0, 0, 8, 0, 100, 1'b1, 1'b1, 1'b0));
+    wait_fill_empty(20000);
+    fill_valid_pct = 100;
+    clk_cycles(100);
+    reg_read(A_STATUS, value);
+    if (value[8 + t]) begin
+      fail($sformatf("STATUS %h: tile %0d took work between FAULT_CLEAR and its restart beat", value[15:0], t));
+      return;
+    end
+
+    // a broadcast restart beat, then the work reissued to tile 3
+    reg_write(A_PERF_SNAP, 32'h1);
+    reg_read(A_PERF_VECTORS + 12'(4 * t), value);
+    model.committed[t] = longint'(value);
+    model.put_restart(8'hFF);
+    if (model.dropping[t])
+      fail("bench model: tile 3 still drops beats after its restart beat");
+    for (int s = 0; s < 4; s++)
+      model.put_weights(t, s);
+    model.put_acts(8'(1 << t), 1'b0, 0, BANK_WORDS);
+    model.put_desc(8'(1 << t), desc(1'b0, 0, 128, 1, 0, 1'b1, 1'b0, 1'b1), desc(1'b0, 128, 128, 2, 0, 1'b0, 1'b1, 1'b1));
+    model.put_acts(8'hFF, 1'b1, 0, 16);
+    model.put_desc(8'hFF, desc(1'b1, 0, 16, 3, 0, 1'b1, 1'b1, 1'b1));
+    wait_idle(30000);
+
+    check_replays(t, 0, 1, pulses_before);
+    reg_check(A_FAULT_STICKY, 32'h100 << t, 32'h0000_FFFF, "FAULT_STICKY: tile 3's fault alone");
+    for (int u = 0; u < TILES; u++) begin
+      if (u != t && (replay_pulses[u] != 0 || uncorrectable_cycles[u] != 0))
+        fail($sformatf("tile %0d: %0d replays and %0d uncorrectable cycles on the fault outputs", u, replay_pulses[u],
+                       uncorrectable_cycles[u]));
+      if (u != t)
+        reg_check(A_REPLAYS + 12'(4 * u), 32'h0, 32'h00FF_FFFF, $sformatf("REPLAYS[%0d]", u));
+    end
+    fault_output_cycles = 0;
+    check_quiet(1'b0);
+  endtask
+
+  // TEST: RST_N FOR FOUR CLK CYCLES BETWEEN TWO PCLK EDGES
+  // The INJECT write is the last access through the crossing before the reset, and an
+  // odd one since the last reset, so the access toggle has moved. Round 1 writes CONFIG
+  // twice, so that its toggle stands at the other value than in round 0.
+  task automatic test_reset_short();
+    logic [31:0] value;
+    bit error;
+    for (int round = 0; round < 2; round++) begin
+      int once_tile = 1 + round;
+      int limit_tile = 5 + round;
+      int pulses_before;
+      int tries;
+      real pclk_rise;
+
+      for (int w = 0; w <= round; w++) begin
+        reg_write(A_CONFIG, 32'h7);
+        repeat (10) @(posedge pclk);
+      end
+      for (int t = 0; t < TILES; t++)
+        for (int s = 0; s < 2; s++)
+          model.put_weights(t, s);
+      model.put_acts(8'hFF, 1'b0, 64 * round, 16);
+      model.put_acts(8'(1 << once_tile), 1'b1, 0, 8);
+      model.put_desc(8'hFF, desc(1'b0, 64 * round, 16, 0, 0, 1'b1, 1'b1, 1'b1));
+      wait_idle();
+      if (crossing_accesses % 2 == 1)
+        reg_read(A_STATUS, value);
+
+      // a once injection that acts before the reset
+      pulses_before = replay_pulses[once_tile];
+      inject(MODE_ONCE, once_tile, TARGET_SUM, 2, 0, 9);
+      model.put_desc(8'(1 << once_tile), desc(1'b1, 0, 8, 1, 32, 1'b1, 1'b1, 1'b1));
+      wait_fill_empty();
+      wait_replays(once_tile, pulses_before + 1);
+      wait_drained();
+      clk_cycles(40);
+
+      @(posedge pclk);
+      pclk_rise = $realtime;
+      @(negedge clk);
+      rst_n = 1'b0;
+      forget_clk_side();
+      repeat (4) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+      if ($realtime >= pclk_rise + pclk_period_ns)
+        fail($sformatf("bench setup: the rst_n pulse after the pclk edge at %0.2f ns reaches the next one", pclk_rise));
+      fault_output_cycles = 0;
+
+      // The crossing may answer pslverr for a while after the release.
+      tries = 0;
+      do begin
+        apb_access(1'b0, A_STATUS, 32'h0, value, error);
+        tries++;
+      end while (error && tries < 50);
+      if (error)
+        fail("clk-side registers still end with pslverr long after the short rst_n");
+      else if (value[15:0] != 16'h0)
+        fail($sformatf("STATUS %h after the short rst_n", value));
+      reg_check(A_CONFIG, 32'h7, 32'h0000_000F, "CONFIG after the short rst_n");
+      reg_check(A_INJECT, 32'h0, 32'hFFFF_FFFF, "INJECT after the short rst_n");
+      reg_check(A_FAULT_STICKY, 32'h0, 32'h0000_FFFF, "FAULT_STICKY after the short rst_n");
+      for (int t = 0; t < TILES; t++)
+        reg_check(A_REPLAYS + 12'(4 * t), 32'h0, 32'h00FF_FFFF, $sformatf("REPLAYS[%0d] after the short rst_n", t));
+
+      // no injection acts again: every tile runs a pass without a replay
+      pulses_before = 0;
+      for (int t = 0; t < TILES; t++)
+        pulses_before += replay_pulses[t];
+      for (int t = 0; t < TILES; t++)
+        for (int s = 0; s < 2; s++)
+          model.put_weights(t, s);
+      model.put_acts(8'hFF, 1'b0, 0, 32);
+      model.put_desc(8'hFF, desc(1'b0, 0, 32, 0, 0, 1'b1, 1'b0, 1'b0), desc(1'b0, 0, 32, 1, 0, 1'b0, 1'b1, 1'b1));
+      wait_idle();
+      for (int t = 0; t < TILES; t++)
+        pulses_before -= replay_pulses[t];
+      if (pulses_before != 0 || fault_output_cycles != 0)
+        fail($sformatf("%0d replays after the short rst_n; an injection acted again", -pulses_before));
+      check_quiet();
+
+      // limit 7 from CONFIG: a persistent flip takes seven replays
+      pulses_before = replay_pulses[limit_tile];
+      inject(MODE_PERSISTENT, limit_tile, TARGET_SUM, 1, 0, 3);
+      model.lenient[limit_tile] = 1'b1;
+      model.put_acts(8'(1 << limit_tile), 1'b1, 32, 4);
+      model.put_desc(8'(1 << limit_tile), desc(1'b1, 32, 4, 1, 64, 1'b1, 1'b1, 1'b0));
+      wait_fill_empty();
+      expect_uncorrectable(limit_tile, 7, pulses_before, 1'b0);
+      model.tile_faulted(limit_tile);
+      recover_tile(limit_tile);
+      fault_output_cycles = 0;
+      check_quiet(1'b0);
+    end
+  endtask
+
+  // TEST: WEIGHT FILL BEHIND A PASS THAT REPLAYS
+  // The pass on set 5 follows the drain of rows written by the pass before it, so the
+  // drain is held to stop it in its middle. New words for set 5 wait in the stream, a
+  // once flip in a weight register of tile 6 then replays the pass, and the reload must
+  // still find the old set. Tile 1 runs the same stream without the flip.
+  task automatic test_weight_reload();
+    int t = 6;
+    logic [7:0] tiles = 8'h42;
+    longint values [TILES + 1];
+    longint committed_before;
+    longint drained_before;
+    int pulses_before = replay_pulses[t];
+    logic [31:0] value;
+    for (int u = 0; u < TILES; u++)
+      if (tiles[u]) begin
+        model.put_weights(u, 4);
+        model.put_weights(u, 5);
+      end
+    model.put_acts(tiles, 1'b0, 0, 128);
+    model.put_acts(tiles, 1'b1, 0, 32);
+    wait_idle();
+    reg_write(A_PERF_SNAP, 32'h1);
+    reg_read(A_PERF_VECTORS + 12'(4 * t), value);
+    committed_before = longint'(value);
+
+    drain_hold = 1'b1;
+    model.put_desc(tiles, desc(1'b0, 0, 128, 4, 0, 1'b1, 1'b1, 1'b0), desc(1'b0, 0, 128, 5, 0, 1'b1, 1'b1, 1'b1));
+    for (int u = 0; u < TILES; u++)
+      if (tiles[u])
+        model.put_weights(u, 5);
+    model.put_desc(tiles, desc(1'b1, 0, 32, 5, 0, 1'b1, 1'b1, 1'b1));
+    wait_fill_empty();
+    clk_cycles(200);
+
+    // about 64 rows of each tile drain, and the pass on set 5 stops at the next one
+    drained_before = rows_drained;
+    drain_hold = 1'b0;
+    while (rows_drained < drained_before + 128)
+      @(posedge clk);
+    drain_hold = 1'b1;
+    clk_cycles(60);
+    inject(MODE_ONCE, t, TARGET_WEIGHT, 2, 5, 4);
+    snapshot(values);
+    $display("tile %0d had committed %0d vectors of the pass on set 5 at the injection", t,
+             values[t] - committed_before - 128);
+    if (values[t] - committed_before <= 128 || values[t] - committed_before >= 255)
+      fail($sformatf("bench setup: tile %0d had committed %0d vectors at the injection, not the middle of the pass",
+                     t, values[t] - committed_before));
+    drain_hold = 1'b0;
+    wait_idle(40000);
+    check_replays(t, 1, 0, pulses_before);
+    clear_fault_records(t);
+    fault_output_cycles = 0;
+    check_quiet();
+  endtask
+
+  // TEST: RATE ACROSS OUTPUT TILES
+  // All tiles run the same passes of 64 vectors on activations that stay in the banks.
+  // The rate is taken between the ends of the drains of two output tiles, with one more
+  // output tile behind the window so that its end is not the stream's tail.
+  longint drain_marks [$];
+  longint drain_mark_from;
+  int     drain_mark_rows = 0;
+
+  always @(posedge clk)
+    if (drain_mark_rows > 0
+        && rows_drained - drain_mark_from >= longint'(drain_mark_rows) * longint'(drain_marks.size() + 1))
+      drain_marks.push_back(cycles_since_reset);
+
+  task automatic wait_drain_marks(int count);
+    int cycles = 0;
+    while (drain_marks.size() < count && cycles < 40000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (drain_marks.size() < count)
+      fail($sformatf("only %0d output tiles drained, %0d expected", drain_marks.size(), count));
+  endtask
+
+  task automatic output_tile_rate(int passes, bit alternate, int output_tiles, int first_mark, int last_mark,
+                                  output real rate, output real perf_rate, output int window);
+    longint start_values [TILES + 1];
+    longint end_values [TILES + 1];
+    longint vectors = 0;
+    string line = "tile 0 drains at cycles";
+    for (int k = 0; k < output_tiles; k++) begin
+      int base = alternate ? 64 * (k % 2) : 0;
+      for (int j = 0; j < passes; j += 2)
+        model.put_desc(8'hFF, desc(1'(j % 2), 64 * (j % 4), 64, j % 8, base, j == 0, 1'b0, 1'b0),
+                       desc(1'((j + 1) % 2), 64 * ((j + 1) % 4), 64, (j + 1) % 8, base, 1'b0, j + 1 == passes - 1,
+                            1'b0));
+    end
+    drain_marks.delete();
+    drain_first_cycle.delete();
+    drain_last_cycle.delete();
+    drain_timeline_on = 1'b1;
+    drain_mark_from = rows_drained;
+    drain_mark_rows = TILES * 64;
+    wait_drain_marks(first_mark + 1);
+    snapshot(start_values);
+    wait_drain_marks(last_mark + 1);
+    snapshot(end_values);
+    wait_idle(40000);
+    drain_mark_rows = 0;
+    drain_timeline_on = 1'b0;
+    foreach (drain_first_cycle[id])
+      line = {line, $sformatf(" %0d-%0d", drain_first_cycle[id], drain_last_cycle[id])};
+    if (drain_marks.size() != output_tiles)
+      fail($sformatf("%0d output tiles drained, %0d sent", drain_marks.size(), output_tiles));
+
+    window = int'(drain_marks[last_mark] - drain_marks[first_mark]);
+    rate = 32.0 * real'(TILES * passes * 64 * (last_mark - first_mark)) / real'(window);
+    for (int t = 0; t < TILES; t++)
+      vectors += end_values[t] - start_values[t];
+    perf_rate = 32.0 * real'(vectors) / real'(end_values[TILES] - start_values[TILES]);
+    $display("%0d passes an output tile, %s rows: every 512 rows drained at cycles %p", passes,
+             alternate ? "alternating" : "the same", drain_marks);
+    $display("%s", line);
+  endtask
+
+  task automatic test_drain_rate();
+    int settings [3][2] = '{'{8, 1}, '{4, 1}, '{8, 0}};
+    string names [3] = '{"p8_alternate", "p4_alternate", "p8_same_rows"};
+    for (int t = 0; t < TILES; t++)
+      for (int s = 0; s < 8; s++)
+        model.put_weights(t, s);
+    model.put_acts(8'hFF, 1'b0, 0, BANK_WORDS);
+    model.put_acts(8'hFF, 1'b1, 0, BANK_WORDS);
+    wait_idle();
+
+    foreach (settings[i]) begin
+      int passes = settings[i][0];
+      bit alternate = settings[i][1];
+      real share = real'(passes) / real'(passes + 1);
+      real bound;
+      real rate;
+      real perf_rate;
+      real allowed;
+      int window;
+      if (real'(passes) / 8.0 < share)
+        share = real'(passes) / 8.0;
+      bound = 256.0 * share;
+      output_tile_rate(passes, alternate, alternate ? 7 : 4, 1, alternate ? 5 : 2, rate, perf_rate, window);
+
+      // The floor holds over the window less the round-robin's phase of eight cycles at
+      // each end. PERF_SNAP counts commits, which may run up to a whole output tile ahead
+      // of the drain, so it is printed but not judged. The same-rows setting has no floor.
+      allowed = bound * real'(window - 16) / real'(window);
+      $display("%s: %0.2f MACs a cycle over %0d cycles (PERF_SNAP %0.2f), bound %0.2f, at least %0.2f required",
+               names[i], rate, window, perf_rate, bound, alternate ? allowed : 0.0);
+      $display("FIGURE drain_rate_%s %0.2f", names[i], rate);
+      if (alternate && rate < allowed)
+        fail($sformatf("%s: rate across output tiles %0.2f MACs a cycle, the floor %0.2f over %0d of %0d cycles gives %0.2f",
+                       names[i], rate, bound, window - 16, window, allowed));
+    end
+    check_quiet();
+  endtask
+
+  // TEST: DRAIN ORDER ACROSS TWO RANGES
+  // A last pass writes rows 64 to 127 on every tile and the next one rows 0 to 63. The
+  // port serves each tile one row in eight cycles, so the lower range has committed
+  // while most of the upper one still waits, and the drain must finish the upper range
+  // before it wraps to row 0.
+  task automatic test_drain_order();
+    for (int t = 0; t < TILES; t++)
+      for (int s = 0; s < 2; s++)
+        model.put_weights(t, s);
+    model.put_acts(8'hFF, 1'b0, 0, 64);
+    wait_idle();
+    model.put_desc(8'hFF, desc(1'b0, 0, 64, 0, 64, 1'b1, 1'b1, 1'b0), desc(1'b0, 0, 64, 1, 0, 1'b1, 1'b1, 1'b1));
+    wait_idle();
+    check_quiet();
+  endtask
+
+  // TEST: REPLAY AND UNCORRECTABLE FAULT IN ONE CYCLE
+  // Tile 5 holds a persistent flip under replay limit 1, so its second failure is
+  // uncorrectable, and tile 2 a once flip. Tile 2's descriptor follows tile 5's behind
+  // empty beats. The first try measures how far tile 2's replay falls ahead of tile 5's
+  // fault, and the next tries move it by that many beats.
+  int     dual_replay_cycle;
+  int     dual_fault_cycle;
+  bit     dual_watch = 1'b0;
+  bit     dual_seen = 1'b0;
+  logic [17:0] dual_outputs;
+  logic   uncorrectable_previous = 1'b0;
+
+  always @(posedge clk) begin
+    if (dual_watch && rst_n) begin
+      if (fault_replay[2] && dual_replay_cycle < 0)
+        dual_replay_cycle = int'(cycles_since_reset);
+      if (fault_uncorrectable && !uncorrectable_previous && dual_fault_cycle < 0) begin
+        dual_fault_cycle = int'(cycles_since_reset);
+        dual_seen = fault_correctable;
+        dual_outputs = {fault_correctable, fault_uncorrectable, fault_tile, fault_replay};
+      end
+    end
+    uncorrectable_previous = rst_n && fault_uncorrectable;
+  end
+
+  task automatic test_dual_fault();
+    int spacers = 0;
+    bit found = 1'b0;
+    model.put_weights(2, 0);
+    model.put_weights(5, 0);
+    model.put_acts(8'h24, 1'b0, 0, 64);
+    wait_idle();
+    reg_write(A_CONFIG, 32'h1);
+
+    for (int try_index = 0; try_index < 5 && !found; try_index++) begin
+      int pulses_2 = replay_pulses[2];
+      int pulses_5 = replay_pulses[5];
+      inject(MODE_ONCE, 2, TARGET_SUM, 1, 0, 5);
+      inject(MODE_PERSISTENT, 5, TARGET_SUM, 3, 0, 8);
+      model.lenient[5] = 1'b1;
+      dual_replay_cycle = -1;
+      dual_fault_cycle = -1;
+      dual_seen = 1'b0;
+      dual_watch = 1'b1;
+      model.put_desc(8'h20, desc(1'b0, 0, 4, 0, 0, 1'b1, 1'b1, 1'b0));
+      model.put_spacers(spacers);
+      model.put_desc(8'h04, desc(1'b0, 8 + 8 * try_index, 8, 0, 16 * try_index, 1'b1, 1'b1, 1'b0));
+      wait_fill_empty();
+      expect_uncorrectable(5, 1, pulses_5, 1'b0);
+      model.tile_faulted(5);
+      wait_idle();
+      dual_watch = 1'b0;
+      $display("try %0d with %0d empty beats: tile 2 replay at cycle %0d, tile 5 fault at cycle %0d", try_index,
+               spacers, dual_replay_cycle, dual_fault_cycle);
+
+      if (dual_seen) begin
+        found = 1'b1;
+        if (dual_outputs[17:16] != 2'b11)
+          fail($sformatf("fault_correctable %0b, fault_uncorrectable %0b in the cycle of both faults",
+                         dual_outputs[17], dual_outputs[16]));
+        if (dual_outputs[15:8] != 8'h20)
+          fail($sformatf("fault_tile %b in the cycle of both faults, expected tile 5 alone", dual_outputs[15:8]));
+        if (dual_outputs[7:0] != 8'h04)
+          fail($sformatf("fault_replay %b in the cycle of both faults, expected tile 2 alone", dual_outputs[7:0]));
+      end else if (dual_replay_cycle < 0 || dual_fault_cycle < 0) begin
+        fail("bench setup: tile 2's replay or tile 5's fault not seen");
+      end else begin
+        spacers += dual_fault_cycle - dual_replay_cycle;
+        if (spacers < 0)
+          spacers = 0;
+      end
+
+      check_replays(2, 1, 0, pulses_2);
+      reg_check(A_FAULT_STICKY, 32'h2024, 32'h0000_FFFF, "FAULT_STICKY after both faults");
+      reg_check(A_STATUS, 32'h20, 32'h0000_FFFF, "STATUS with tile 5 uncorrectable");
+      recover_tile(5);
+      clear_fault_records(2);
+      if (uncorrectable_cycles[2] != 0)
+        fail("tile 2 went uncorrectable");
+    end
+    if (!found)
+      fail("bench setup: no try put tile 2's replay in the cycle of tile 5's fault");
+    reg_write(A_CONFIG, 32'h3);
+    fault_output_cycles = 0;
+    check_quiet(1'b0);
+  endtask
+
+  // SCENARIOS
+  // Scenarios of one run are separated by a reset of both domains, after which the
+  // bench's counters start again as in a run of their own.
+  task automatic scenario_reset();
+    drain_hold = 1'b0;
+    drain_ready_pct = 100;
+    fill_valid_pct = 100;
+    fill_on_negedge = 1'b0;
+    wait_fill_empty();
+    @(negedge pclk);
+    presetn = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b0;
+    forget_clk_side();
+    repeat (6) @(posedge pclk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge pclk);
+    presetn = 1'b1;
+    model.fill_pushed = fill_taken;
+    for (int t = 0; t < TILES; t++) begin
+      replay_pulses[t] = 0;
+      uncorrectable_cycles[t] = 0;
+    end
+    fault_output_cycles = 0;
+    clk_cycles(8);
+    repeat (3) @(posedge pclk);
+  endtask
+
+  task automatic run_scenario(string name);
+    if (name == "workload")
+      test_workload();
+    else if (name == "latency")
+      test_latency();
+    else if (name == "fill")
+      test_fill();
+    else if (name == "short")
+      test_short();
+    else if (name == "replay")
+      test_replay();
+    else if (name == "simultaneous")
+      test_simultaneous();
+    else if (name == "uncorrectable")
+      test_uncorrectable();
+    else if (name == "weight")
+      test_weight();
+    else if (name == "wrap")
+      test_wrap();
+    else if (name == "reset_clk")
+      test_reset_clk();
+    else if (name == "reset_apb")
+      test_reset_apb();
+    else if (name == "refill_held")
+      test_refill_held();
+    else if (name == "clear_broadcast")
+      test_clear_broadcast();
+    else if (name == "reset_short")
+      test_reset_short();
+    else if (name == "weight_reload")
+      test_weight_reload();
+    else if (name == "drain_order")
+      test_drain_order();
+    else if (name == "drain_rate")
+      test_drain_rate();
+    else if (name == "dual_fault")
+      test_dual_fault();
+    else
+      fail($sformatf("unknown test %s", name));
+  endtask
+
   // MAIN
+  real watchdog_end_ns = 0.0;
+
   initial begin
     int seed = 1;
-    real watchdog_us = 400.0;
+    string run_name = "workload";
+    string scenarios [$];
     $timeformat(-9, 1, " ns", 0);
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", run_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
-    if (test_name != "workload")
+    if (run_name == "review")
+      scenarios = '{"latency", "refill_held", "reset_short", "weight_reload", "drain_order"};
+    else if (run_name == "faults")
+      scenarios = '{"uncorrectable", "clear_broadcast", "dual_fault"};
+    else
+      scenarios = '{run_name};
+    test_name = scenarios[0];
+
+    // reset_short places its rst_n pulse against pclk edges that are 10 ns apart
+    if (run_name != "workload" && run_name != "review")
       pclk_period_ns = 10.03;
-    if (test_name == "wrap")
-      watchdog_us = 2500.0;
     for (int t = 0; t < TILES; t++) begin
       model.expected_count[t] = 0;
       model.committed[t] = 0;
@@ -1477,43 +2082,35 @@ module falun_mxu_tb;
       replay_pulses[t] = 0;
       uncorrectable_cycles[t] = 0;
       last_pass_drained[t] = -1;
-      last_row_drained[t] = -1;
+      drain_pointer[t] = -1;
+      drained_order[t] = -1;
     end
+    // Each scenario has 400 us of simulated time, wrap 2500 us.
+    watchdog_end_ns = 400000.0;
     fork
-      begin
-        #(watchdog_us * 1000.0);
-        fail($sformatf("watchdog: %s still running after %0.0f us", test_name, watchdog_us));
-        $display("BENCH FAIL");
-        $finish;
+      forever begin
+        #1000.0;
+        if ($realtime > watchdog_end_ns) begin
+          fail($sformatf("watchdog: %s still running at %0.0f ns", test_name, $realtime));
+          $display("BENCH FAIL");
+          $finish;
+        end
       end
     join_none
 
     initial_reset();
-    check_register_map();
-    if (test_name == "workload")
-      test_workload();
-    else if (test_name == "latency")
-      test_latency();
-    else if (test_name == "fill")
-      test_fill();
-    else if (test_name == "short")
-      test_short();
-    else if (test_name == "replay")
-      test_replay();
-    else if (test_name == "simultaneous")
-      test_simultaneous();
-    else if (test_name == "uncorrectable")
-      test_uncorrectable();
-    else if (test_name == "weight")
-      test_weight();
-    else if (test_name == "wrap")
-      test_wrap();
-    else if (test_name == "reset_clk")
-      test_reset_clk();
-    else if (test_name == "reset_apb")
-      test_reset_apb();
-    else
-      fail($sformatf("unknown test %s", test_name));
+    foreach (scenarios[i]) begin
+      int errors_before;
+      errors_before = errors;
+      if (i > 0)
+        scenario_reset();
+      test_name = scenarios[i];
+      watchdog_end_ns = $realtime + ((test_name == "wrap") ? 2500000.0 : 400000.0);
+      check_register_map();
+      run_scenario(test_name);
+      if (scenarios.size() > 1)
+        $display("scenario %s ended at %t with %0d errors", test_name, $realtime, errors - errors_before);
+    end
 
     $display("%0d rows drained, %0d fill beats taken, %0d clk cycles", rows_drained, fill_taken, cycles_since_reset);
     if (errors == 0) begin

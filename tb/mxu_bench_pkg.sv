@@ -8,7 +8,7 @@ package mxu_bench_pkg;
   localparam logic [1:0] KIND_ACT = 2'd0;
   localparam logic [1:0] KIND_WEIGHT = 2'd1;
   localparam logic [1:0] KIND_DESC = 2'd2;
-  localparam logic [1:0] KIND_RESERVED = 2'd3;
+  localparam logic [1:0] KIND_RESTART = 2'd3;
 
   typedef struct packed {
     logic         last;
@@ -21,8 +21,8 @@ package mxu_bench_pkg;
   typedef struct packed {
     logic [127:0] data;
     logic         last;
-    logic         wraps;
     int           pass_id;
+    longint       order;     // the tile's commit order of the row's write
   } row_t;
 
   typedef struct packed {
@@ -77,8 +77,10 @@ package mxu_bench_pkg;
     row_t        expected [TILES][PSUM_ROWS][$];
     int          expected_count [TILES];
     longint      committed [TILES];
+    longint      commit_order [TILES];
     bit          lenient [TILES];
     bit          dropping [TILES];
+    bit          cleared [TILES];
     int          pass_counter;
     bit          log_rows;
     logged_row_t row_log [$];
@@ -95,8 +97,10 @@ package mxu_bench_pkg;
       for (int t = 0; t < TILES; t++) begin
         expected_count[t] = 0;
         committed[t] = 0;
+        commit_order[t] = 0;
         lenient[t] = 1'b0;
         dropping[t] = 1'b0;
+        cleared[t] = 1'b0;
       end
       pass_counter = 0;
       log_rows = 1'b0;
@@ -128,12 +132,13 @@ package mxu_bench_pkg;
           if (p.release_words)
             void'(act_values[t][p.bank][word].pop_front());
           committed[t]++;
+          commit_order[t]++;
           if (p.last) begin
             row_t entry;
             entry.data = {psum[t][row][3], psum[t][row][2], psum[t][row][1], psum[t][row][0]};
             entry.last = (p.done == p.length - 1);
-            entry.wraps = (int'(p.base) + p.length > PSUM_ROWS);
             entry.pass_id = p.id;
+            entry.order = commit_order[t];
             expected[t][row].push_back(entry);
             expected_count[t]++;
             if (log_rows)
@@ -181,11 +186,36 @@ package mxu_bench_pkg;
         high_addr = int'(b.addr[6:0] + 7'd1);
       end
       for (int t = 0; t < TILES; t++) begin
-        if (b.dest[t] && !dropping[t] && b.kind != KIND_RESERVED) begin
+        if (!b.dest[t])
+          continue;
+        if (b.kind == KIND_RESTART) begin
+          if (dropping[t] && cleared[t])
+            restart_tile(t);
+        end else if (!dropping[t]) begin
           word(t, b.kind, low_addr, b.data[63:0]);
           word(t, b.kind, high_addr, b.data[127:64]);
         end
       end
+    endfunction
+
+    // FAULTS
+    // A tile drops every beat from its uncorrectable fault on. Once the bench has seen
+    // the clear in STATUS, a restart beat makes it idle with every word and set free.
+    function void tile_faulted(int t);
+      dropping[t] = 1'b1;
+      cleared[t] = 1'b0;
+    endfunction
+
+    function void tile_cleared(int t);
+      if (dropping[t])
+        cleared[t] = 1'b1;
+    endfunction
+
+    function void restart_tile(int t);
+      reset_tile(t);
+      dropping[t] = 1'b0;
+      cleared[t] = 1'b0;
+      lenient[t] = 1'b0;
     endfunction
 
     function void reset_tile(int t);
@@ -250,7 +280,7 @@ package mxu_bench_pkg;
     // Rule 4 only allows a weight set to be written again, so no stream can break it.
     function void rules_beat(beat_t b);
       for (int t = 0; t < TILES; t++) begin
-        if (!b.dest[t])
+        if (!b.dest[t] || dropping[t])
           continue;
         case (b.kind)
           KIND_ACT:
@@ -304,6 +334,16 @@ package mxu_bench_pkg;
 
     function void put_desc(logic [7:0] dest, logic [63:0] low, logic [63:0] high = 64'h0);
       put(dest, KIND_DESC, 10'($urandom), {high, low}, 1'b1);
+    endfunction
+
+    function void put_restart(logic [7:0] dest);
+      put(dest, KIND_RESTART, 10'($urandom), {random_word(), random_word()}, 1'b1);
+    endfunction
+
+    // Beats with an empty mask hold back the beats behind them by one port cycle each.
+    function void put_spacers(int count);
+      for (int i = 0; i < count; i++)
+        put(8'h00, KIND_ACT, 10'($urandom), {random_word(), random_word()}, 1'b0);
     endfunction
 
     // Fills a pass's words except the last pair, so that the pass stops before its
