@@ -2,6 +2,8 @@
 # Abstract LEF and one Liberty model a corner of mxu_tile, for the top. They
 # come from the placed tile until it is routed; then give
 # TILE_VIEW_ODB=$(TILE_RESULTS)/6_final.odb, whose SPEF is read beside it.
+# From a routed tile the netlist and SPEF go beside the views, for flat
+# timing of the top.
 TILE_VIEW_ODB     ?= $(TILE_RESULTS)/3_place.odb
 TILE_VIEW_DIR     := $(TILE_WORK)/views
 TILE_VIEW_CORNERS := slow typical fast
@@ -9,7 +11,7 @@ TILE_VIEW_CORNERS := slow typical fast
 .PHONY: tile-views
 tile-views: platform
 	@[ -f $(TILE_VIEW_ODB) ] || { echo "tile-views: no tile database $(TILE_VIEW_ODB)" >&2; exit 1; }
-	rm -f $(TILE_VIEW_DIR)/mxu_tile.lef $(TILE_VIEW_DIR)/mxu_tile_*.lib
+	rm -f $(TILE_VIEW_DIR)/mxu_tile.lef $(TILE_VIEW_DIR)/mxu_tile_*.lib $(TILE_VIEW_DIR)/mxu_tile.v $(TILE_VIEW_DIR)/mxu_tile.spef
 	for corner in $(TILE_VIEW_CORNERS); do \
 	  $(TILE_ORFS) run RUN_SCRIPT=flow/mxu_tile/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    LOG_DIR=$(TILE_VIEW_DIR)/logs TILE_VIEW_CORNER=$$corner \
@@ -18,3 +20,7 @@ tile-views: platform
 	for view in mxu_tile.lef $(foreach corner,$(TILE_VIEW_CORNERS),mxu_tile_$(corner).lib); do \
 	  [ -s $(TILE_VIEW_DIR)/$$view ] || { echo "tile-views: $$view was not written" >&2; exit 1; }; \
 	done
+	if [ -f $(basename $(TILE_VIEW_ODB)).spef ]; then \
+	  cp $(basename $(TILE_VIEW_ODB)).v $(TILE_VIEW_DIR)/mxu_tile.v && \
+	  cp $(basename $(TILE_VIEW_ODB)).spef $(TILE_VIEW_DIR)/mxu_tile.spef; \
+	fi

@@ -120,3 +120,47 @@ decision that followed.
      - not run
      - 7,448 (9,775 with macros)
      - tile-place-final
+   * - tile route, stock hold repair
+     - ab426e3
+     - tile
+     - clock tree, stopped in hold repair
+     - -29.1
+     - -0.03
+     - -20.9 (TNS -1.59 ns, not converging)
+     - not run
+     - not run
+     - not read
+     - tile-route-first
+   * - top with scan and tile trunk
+     - ab426e3, views of the placed tile
+     - top
+     - clock tree
+     - +0.3
+     - 0
+     - +8.3
+     - not run
+     - not run
+     - not read
+     - top-route-placed-views
+   * - top with scan and tile trunk
+     - ab426e3, views of the placed tile
+     - top
+     - global route
+     - -0.14
+     - -0.0001
+     - -7.2
+     - 0
+     - not run
+     - 6,338 (150,771 with tiles)
+     - top-route-placed-views
+   * - tile routed
+     - ab426e3
+     - tile
+     - GDS
+     - +2.0
+     - 0
+     - -1.7
+     - 0
+     - 0 (router)
+     - 7,789 (10,116 with macros)
+     - tile-route-first

@@ -73,6 +73,7 @@ export IO_PLACER_V = M5
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL  = $(TILE_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TILE_FLOW)/cts_post.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 
 # TIMING REPAIR
 export HOLD_SLACK_MARGIN  = 10
@@ -83,3 +84,10 @@ export TNS_END_PERCENT    = 100
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M5
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(TILE_FLOW)/grt_post.tcl
+
+# FINAL REPORT
+# The stock report reads the SPEF for one corner only, so the slow and fast
+# corners are read and reported again here.
+export POST_FINAL_REPORT_TCL = $(TILE_FLOW)/final_report.tcl

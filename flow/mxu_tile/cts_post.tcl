@@ -28,10 +28,14 @@ foreach entry $tile_sram_clocks {
 # TIMING AFTER THE TREE
 # Port budgets now count from the tree's mean arrival, so the constraints
 # are read again before repair.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
-estimate_parasitics -placement
-repair_timing_helper
+
+# Setup by the stock repair, hold by padding (see hold_pad.tcl)
+source [file join [file dirname [info script]] hold_pad.tcl]
+repair_timing_helper -setup
+pad_hold $::env(HOLD_SLACK_MARGIN) 8 -placement
 detailed_placement
 check_placement -verbose
 global_connect

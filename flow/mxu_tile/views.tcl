@@ -63,6 +63,35 @@ if {$stage < 4} {
     error "tile views: $paths clock tree paths in $lib_file, expected 2"
   }
 }
+
+# Once the tree is built, the top balances its own tree against the model's
+# clock tree path, so that path must lie within the registers' arrivals in
+# this session. The model's figures run up to 5% beyond the registers' mean
+# rise and fall arrivals (the SRAM clock pins, slew), so 10% is allowed.
+if {$stage >= 4} {
+  source /opt/signoff/sdc.tcl
+  set arrivals {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict for {name time} $corners {
+      lappend arrivals [sta::time_sta_ui $time]
+    }
+  }
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  puts [format "tile views: register clock arrivals %.1f to %.1f ps" $earliest $latest]
+  foreach side {min max} {
+    set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"}]
+    if {![regexp $pattern $text -> path]} {
+      error "tile views: no $side clock tree path in $lib_file"
+    }
+    puts [format "tile views: %s clock tree path %.1f ps" $side $path]
+    if {$path < 0.9 * $earliest || $path > 1.1 * $latest} {
+      error [format "tile views: %s clock tree path %.1f ps lies outside the register arrivals %.1f to %.1f ps" \
+        $side $path $earliest $latest]
+    }
+  }
+}
+
 set channel [open $lib_file w]
 puts -nonewline $channel $text
 close $channel
