@@ -4,6 +4,8 @@
 # target starts from it.
 
 TOP_CONFIG  := flow/falun_mxu/config.mk
+TOP_WORK    := build/flow/falun_mxu
+TOP_RESULTS := $(TOP_WORK)/results/asap7/falun_mxu/base
 TOP_CORES   ?= 8
 TOP_CPUS    ?= 7-14
 
@@ -12,15 +14,43 @@ TOP_DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFF
 TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) *_ASAP7_75t_L
 
 TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TOP_CONFIG) NUM_CORES=$(TOP_CORES)
+  DESIGN_CONFIG=$(TOP_CONFIG) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-synth top-floorplan top-place
+# Views of the tile that every stage reads
+TOP_VIEWS := $(addprefix $(or $(TILE_VIEWS),build/flow/mxu_tile/views)/,mxu_tile.lef mxu_tile_slow.lib mxu_tile_fast.lib)
 
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+
+# Only the synthesis target may check ORFS's dependencies, as in the tile's flow: the stages below
+# run ORFS's do- steps, each from the previous stage's database.
 top-synth: platform
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' synth
 
-top-floorplan: top-synth
-	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' floorplan
+top-floorplan: top-synth $(TOP_RESULTS)/2_floorplan.odb
 
-top-place: top-floorplan
-	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' place
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_CONFIG) $(TOP_VIEWS) \
+    flow/falun_mxu/floorplan.tcl flow/falun_mxu/pdn.tcl flow/mxu_tile/scan_swap.tcl
+	$(TOP_ORFS) do-floorplan
+
+top-place: top-floorplan $(TOP_RESULTS)/3_place.odb
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/falun_mxu/pins.tcl flow/scan/scan_stitch.tcl \
+    constraints/falun_mxu.func.sdc
+	$(TOP_ORFS) do-place
+
+top-cts: top-place $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/falun_mxu/cts_pre.tcl flow/falun_mxu/cts_post.tcl
+	$(TOP_ORFS) do-cts
+
+# Global route, detailed route and filler; fill and the final report follow in top-final.
+top-route: top-cts $(TOP_RESULTS)/5_route.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-route
+
+top-final: top-route $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/falun_mxu/final_pre.tcl
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds

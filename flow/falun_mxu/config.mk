@@ -65,6 +65,7 @@ TOP_DIE := $(shell echo $(TILE_SIZE) | awk '{printf "%.3f %.3f", 5 + 4 * $$1 + 3
 export DIE_AREA  = 0 0 $(TOP_DIE)
 export CORE_AREA = 0.540 0.540 $(shell echo $(TOP_DIE) | awk '{printf "%.3f %.3f", $$1 - 0.54, $$2 - 0.54}')
 
+export POST_FLOORPLAN_TCL  = flow/mxu_tile/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 1
@@ -73,6 +74,7 @@ export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan/scan_stitch.tcl
 export IO_PLACER_H   = M4
 export IO_PLACER_V   = M5
 export PLACE_DENSITY = 0.55
@@ -80,8 +82,39 @@ export PLACE_DENSITY = 0.55
 # mode cost 19 minutes of global placement for the same wire length and 26 ps less slack.
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# SCAN
+# Chains 0 to 2 on clk and chain 3 on pclk, ending at the west edge beside the test pins.
+export SCAN_CHAINS       = clk 3 pclk 1
+export SCAN_ENDS         = west
+export SCAN_LAST_EXCLUDE = *sync.stage1*
+
+# CLOCK TREE
+# Repair runs in cts_post.tcl, after the constraints are read again with the tree's mean arrival.
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC      = constraints/falun_mxu.func.sdc
+export TOP_TILE_SLOW_LIB = $(TILE_VIEWS)/mxu_tile_slow.lib
+export PRE_CTS_TCL  = $(TOP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
+
+# TIMING REPAIR
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT    = 100
+
 # ROUTING
 # Signals stay on M1 to M7; M8 and M9 carry power only.
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_pre.tcl
+
+# The tile's GDS is merged once the tile is routed. Until then its cell stays empty in the top's GDS.
+TILE_GDS ?= build/flow/mxu_tile/results/asap7/mxu_tile/base/6_final.gds
+ifneq ($(wildcard $(TILE_GDS)),)
+  export ADDITIONAL_GDS  = $(TILE_GDS)
+  export GDS_ALLOW_EMPTY = fake.*
+else
+  export GDS_ALLOW_EMPTY = mxu_tile|fake.*
+endif

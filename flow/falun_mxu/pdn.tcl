@@ -15,7 +15,13 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offse
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0 -extend_to_boundary
+# M9 takes the feeds, one 16 um footprint a rail on a 50 um grid with VSS 25 um
+# from VDD in x. A strap pair every 25 um, VDD centred 1.6 um west of each
+# multiple of 25 um and VSS 1.6 um east of it, puts a strap of the right rail
+# under every footprint. The offset is the first strap's centre, counted from
+# the core's edge at 0.54 um.
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 22.86 -starts_with POWER \
+  -extend_to_boundary
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
