@@ -21,14 +21,22 @@ INSTANCE = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|
 MODULE = re.compile(r"^\s*module\s+(\\\S+|[A-Za-z_][\w$]*)")
 
 
-def read_modules(path):
+def read_modules(paths):
     modules = collections.OrderedDict()
+    for path in paths:
+        read_file(path, modules)
+    return modules
+
+
+def read_file(path, modules):
     current = None
     with open(path) as netlist:
         for line in netlist:
             match = MODULE.match(line)
             if match:
                 current = match.group(1).lstrip("\\")
+                if current in modules:
+                    raise ValueError(f"module {current} is defined twice")
                 modules[current] = collections.Counter()
                 continue
             if current is None:
@@ -39,7 +47,6 @@ def read_modules(path):
             match = INSTANCE.match(line)
             if match and match.group(1) not in KEYWORDS:
                 modules[current][match.group(1).lstrip("\\")] += 1
-    return modules
 
 
 def flatten(modules, top, memo):
@@ -58,14 +65,20 @@ def flatten(modules, top, memo):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("netlist")
+    parser.add_argument("netlist", nargs="+", help="the level's netlist, then those of its hardened blocks")
     parser.add_argument("--top", help="top module (default: the one that no other instantiates)")
     parser.add_argument("--rvt-floor", type=float, default=25.0, help="least RVT share in percent")
+    parser.add_argument("--macros", default="fakeram_256x64,fakeram7_128x64,fakeregfile_128x64,mxu_tile",
+                        help="masters that are neither cells nor modules of the netlists")
     args = parser.parse_args()
 
-    modules = read_modules(args.netlist)
+    try:
+        modules = read_modules(args.netlist)
+    except (OSError, ValueError) as error:
+        print(f"vt_count: {error}")
+        return 1
     if not modules:
-        print(f"vt_count: no module in {args.netlist}")
+        print(f"vt_count: no module in {' '.join(args.netlist)}")
         return 1
     used = {kind for body in modules.values() for kind in body if kind in modules}
     tops = [name for name in modules if name not in used]
@@ -86,10 +99,10 @@ def main():
 
     total = sum(by_flavour.values())
     if total == 0:
-        print(f"vt_count: no standard cell in {args.netlist}")
+        print(f"vt_count: no standard cell in {' '.join(args.netlist)}")
         return 1
 
-    print(f"{args.netlist} ({top})")
+    print(f"{' '.join(args.netlist)} ({top})")
     print(f"{'flavour':8} {'cells':>8} {'share':>7}")
     for flavour in ("RVT", "LVT", "SLVT", "SRAM"):
         count = by_flavour[flavour]
@@ -99,6 +112,10 @@ def main():
         print(f"not counted: {count} x {kind}")
 
     failed = False
+    unknown = sorted(kind for kind in others if kind not in args.macros.split(","))
+    if unknown:
+        print(f"FAIL: {len(unknown)} masters are no cell, module or macro, first {unknown[0]}")
+        failed = True
     if by_flavour["SLVT"]:
         print(f"FAIL: {by_flavour['SLVT']} SLVT cells")
         failed = True
