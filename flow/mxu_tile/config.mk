@@ -76,7 +76,9 @@ export POST_CTS_TCL = $(TILE_FLOW)/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 
 # TIMING REPAIR
-export HOLD_SLACK_MARGIN  = 10
+# The first routed tile missed hold at FF by 1.7 ps at a weight SRAM address pin after
+# padding to 10 ps at global route (run tile-route-first).
+export HOLD_SLACK_MARGIN  = 20
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
 
