@@ -6,7 +6,9 @@ concrete cases through it (area and pin counts against the floorplan, timing
 budgets across levels and corners, the clock and power plans, and the
 design's own hazards) and recomputing its budgets. Each finding below changed
 the plan, and the last column names the test or run that covers the fix.
-Rows 14 to 17 came from runs and models after the first review.
+Rows 14 to 18 came from runs and models after the first review, and rows 19
+to 24 from a second reading of the plan, each worked as a bench scenario on
+the design as it then stood. A scenario runs inside the named run.
 
 Bench runs are named by their plusargs. The Murphi models run under
 ``make model``.
@@ -190,3 +192,65 @@ Bench runs are named by their plusargs. The Murphi models run under
        macros of the requirements give, or a fill path without jitter.
        The miss is listed as pending.
      - ``+test=workload`` (fails)
+   * - 19
+     - Passes P0 and P2 read the same words of bank 0 with different weight
+       sets and P1 reads bank 1. If a word is freed when P0's vector
+       commits, the refill behind P1 overwrites it and P2 multiplies the new
+       activations with every residue check passing.
+     - serious
+     - Already in the specification: a word has a full flag that only a
+       pass with release set clears, so software marks the last reader.
+       The design passed the scenario unchanged.
+     - ``+test=review`` (refill_held, with wrapping word addresses)
+   * - 20
+     - A tile with an uncorrectable fault drops fill beats. A clear that
+       reaches it in the middle of a broadcast lets it take the rest of the
+       activations and the descriptor, and it computes on stale words in
+       the part it dropped, with matching residues.
+     - serious
+     - After the clear the tile keeps dropping beats until a restart beat
+       (``fill_kind`` 3) addressed to it. Software clears, polls
+       ``STATUS``, then sends the restart beat ahead of the reissued work.
+       The scenario failed before the change.
+     - ``+test=faults`` (clear_broadcast)
+   * - 21
+     - A ``rst_n`` pulse of four ``clk`` cycles between two ``pclk`` edges
+       is never sampled by the ``pclk`` half of the crossing, which keeps
+       its toggles; the ``clk`` half then repeats a held command or misses
+       ``CONFIG``.
+     - serious
+     - Already built: each reset raises a flag in its own domain that holds
+       its half of the crossing in reset until the other half has
+       answered. The design passed the scenario unchanged.
+     - ``+test=review`` (reset_short)
+   * - 22
+     - Weight set 5 is refilled while a pass runs with it, then a weight
+       upset forces a replay, which reloads the set from the weight SRAM and
+       would commit the rest of the pass with the new weights.
+     - serious
+     - Already in the specification: fill words to a set wait until every
+       earlier pass naming it has committed. The replay reloaded the
+       original set. The scenario found a different fault, a later pass
+       loading an old word of the set (row 25).
+     - ``+test=review`` (weight_reload)
+   * - 23
+     - One drain port serves eight tiles, so an output tile of ``L`` rows
+       a tile needs ``8L`` port cycles. With the same rows reused, the next
+       first pass follows the drain at one row in eight cycles (141.09 MACs
+       a cycle at ``P = 8``), and with two alternating row ranges a tile
+       still drained its rows lowest first, so a new range overtook the
+       older one (170.78 MACs a cycle).
+     - serious
+     - The specification states the floor as the smaller of ``P / (P + 1)``
+       and ``P / 8`` with alternating row ranges, and a tile drains its
+       rows upward from the last one drained. The alternating workload
+       then gave 237.45 MACs a cycle at ``P = 8`` and 128.00 at ``P = 4``
+       (commit 1d0b1cd).
+     - ``+test=drain_rate``, the drain-order check in every run
+   * - 24
+     - A replay in tile 2 and an uncorrectable fault in tile 5 in one cycle
+       set ``fault_tile`` to 00100100, which cannot tell which tile aborted.
+     - moderate
+     - ``fault_tile`` carries only the uncorrectable level, and the new
+       ``fault_replay[7:0]`` carries each tile's replay pulse.
+     - ``+test=faults`` (dual_fault)

@@ -554,12 +554,14 @@ on M1 to M7.
    * - M9
      - vertical
      - 1.6 um
-     - 20 um
+     - 25 um
 
-The M6 pitch is set by the tile's share of the drop (below). At 20 um for
-each net on M9, a 16 um pad footprint on the 50 um feed grid does not always
-cover a strap of its own rail. The feed map and the M9 pitch must be brought
-together before the IR analysis.
+The M6 pitch is set by the tile's share of the drop (below). The M9 pitch
+follows the feed map. Each rail has a 16 um pad footprint on a 50 um grid,
+with the VSS footprints 25 um from the VDD ones in x. A strap pair every
+25 um, with VDD 1.6 um west of each multiple of 25 um and VSS 1.6 um east of
+it, puts a strap of the right rail under every footprint. At a 20 um pitch
+some footprints covered no strap of their own rail.
 
 Timing
 ------
