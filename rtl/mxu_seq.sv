@@ -15,6 +15,7 @@ module mxu_seq #(
   input  logic [63:0] weight_data,
   output logic        weight_ready,
   input  logic [1:0]  weight_pending,      // weight words staged after this cycle
+  input  logic [1:0]  weight_held,         // weight words staged now
   input  logic        desc_valid,
   input  logic [63:0] desc_data,           // high descriptor in [63:32]
   output logic        desc_ready,
@@ -376,9 +377,10 @@ module mxu_seq #(
   assign load_free = ~loading | (loading_col == 3'(COLS - 1));
   logic [1:0]       load_fence;
 
-  assign load_fence = entering[load_ptr] ? weight_pending : weight_fence[load_ptr];
-  // The last fenced word may be written in the cycle of the decision, since the SRAM is
-  // read one cycle later.
+  // A pass that enters in this cycle is fenced by the words staged now, so the test below
+  // means the same as for a fence register. The last fenced word may be written in the
+  // cycle of the decision, since the SRAM is read one cycle later.
+  assign load_fence = entering[load_ptr] ? weight_held : weight_fence[load_ptr];
   assign load_start = load_free & present[load_ptr] & (load_distance < 2'd2) &
                       ((load_fence == 2'd0) | ((load_fence == 2'd1) & weight_write)) &
                       ~replay_act & ~faulted;

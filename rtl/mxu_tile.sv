@@ -217,6 +217,7 @@ module mxu_tile #(
   logic [6:0]  weight_addr;
   logic [63:0] weight_data;
   logic [1:0]  weight_pending;
+  logic [1:0]  weight_held;
 
   mxu_fill_stage #(
     .ADDR_WIDTH (7),
@@ -236,7 +237,7 @@ module mxu_tile #(
     .pending    (weight_pending),
     /* verilator lint_off PINCONNECTEMPTY */
     .next_addr  (),
-    .held       ()
+    .held       (weight_held)
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
@@ -317,6 +318,7 @@ module mxu_tile #(
     .weight_data       (weight_data),
     .weight_ready      (weight_ready),
     .weight_pending    (weight_pending),
+    .weight_held       (weight_held),
     .desc_valid        (desc_valid),
     .desc_data         ({head_data[95:64], head_data[31:0]}),
     .desc_ready        (desc_ready),
