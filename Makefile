@@ -11,11 +11,15 @@ TILE_GP_ODB := $(TILE_RESULTS)/3_3_place_gp.odb
 TOP_SYNTH_V := build/flow/falun_mxu/results/asap7/falun_mxu/base/1_2_yosys.v
 
 help:
-	@echo "ci          the checks that CI runs (about 30 minutes)"
+	@echo "ci          the checks that CI runs"
 	@echo "sim         the bench in Verilator;  model  the Murphi models (outside CI)"
-	@echo "tile-place  tile flow through global placement;  tile-dplace  through detailed placement"
-	@echo "tile-views  the tile's abstract and timing views;  top-place  top flow through placement"
-	@echo "vt-count floorplan-check model-test"
+	@echo "tile-place  tile flow through global placement;  tile-dplace tile-cts tile-grt tile-route tile-final  later stages"
+	@echo "tile-views  the tile's abstract and timing views (TILE_VIEW_ODB=... for a routed tile)"
+	@echo "top-place top-cts top-route top-final  the top's flow"
+	@echo "checks      the project's own checks on the final databases;  check-selftest  each check on a bad input"
+	@echo "coverage    line and branch coverage of the bench at both levels"
+	@echo "signoff     both levels from a clean flow to GDS, sign-off of both, and the own checks (hours)"
+	@echo "vt-count floorplan-check model-test pictures"
 
 # CI
 # Function checks of both levels, the model's own tests, the tile's flow
@@ -52,4 +56,12 @@ pictures:
 	  openroad -exit -no_init -no_splash flow/picture/dump.tcl
 	python3 flow/picture/draw.py build/picture/falun_mxu.rects runs/falun_mxu_place.png 1200
 
-.PHONY: pictures
+TOP_ROUTE_PICTURE_ODB ?= build/flow/falun_mxu/results/asap7/falun_mxu/base/6_final.odb
+
+top-picture-route:
+	mkdir -p build/picture
+	PICTURE_ODB=$(TOP_ROUTE_PICTURE_ODB) PICTURE_RECTS=build/picture/falun_mxu_route.rects \
+	  openroad -exit -no_init -no_splash flow/picture/dump.tcl
+	python3 flow/picture/draw.py build/picture/falun_mxu_route.rects runs/falun_mxu_route.png 1200
+
+.PHONY: pictures top-picture-route
