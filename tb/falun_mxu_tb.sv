@@ -556,6 +556,31 @@ module falun_mxu_tb;
     end
   endtask
 
+  // Snapshots are taken until tile 0 has committed at least tile0_vectors, and the first
+  // one that has is read whole. write_cycle is where its PERF_SNAP write began.
+  task automatic snapshot_when(longint tile0_vectors, output longint values [TILES + 1], output longint write_cycle);
+    logic [31:0] value;
+    int tries = 0;
+    do begin
+      write_cycle = cycles_since_reset;
+      reg_write(A_PERF_SNAP, 32'h1);
+      reg_read(A_PERF_VECTORS, value);
+      values[0] = longint'(value);
+      tries++;
+    end while (values[0] < tile0_vectors && tries < 1000);
+    if (values[0] < tile0_vectors)
+      fail($sformatf("tile 0 never reached %0d committed vectors (%0d)", tile0_vectors, values[0]));
+    reg_read(A_PERF_CYCLES, value);
+    values[TILES] = longint'(value);
+    if (longint'(value) > cycles_since_reset + 2 || longint'(value) + 8 < write_cycle)
+      fail($sformatf("PERF_CYCLES %0d outside the snapshot write (%0d to %0d cycles since reset)", value,
+                     write_cycle, cycles_since_reset));
+    for (int t = 1; t < TILES; t++) begin
+      reg_read(A_PERF_VECTORS + 12'(4 * t), value);
+      values[t] = longint'(value);
+    end
+  endtask
+
   task automatic check_vectors();
     longint values [TILES + 1];
     snapshot(values);
@@ -727,6 +752,7 @@ module falun_mxu_tb;
   endtask
 
   // TEST: WORKLOAD
+  localparam int PASS_VECTORS = 128;
   longint refill_cycles [$];
 
   task automatic record_refills();
@@ -737,13 +763,39 @@ module falun_mxu_tb;
     end
   endtask
 
+  function automatic string stream_position(longint vectors);
+    return $sformatf("pass %0d vector %0d", vectors / PASS_VECTORS, vectors % PASS_VECTORS);
+  endfunction
+
+  function automatic string lost_cycles(longint from_values [TILES + 1], longint to_values [TILES + 1]);
+    string line = $sformatf("cycles %0d to %0d, cycles lost by tiles 0 to 7:", from_values[TILES], to_values[TILES]);
+    for (int t = 0; t < TILES; t++)
+      line = {line, $sformatf(" %0d", (to_values[TILES] - from_values[TILES]) - (to_values[t] - from_values[t]))};
+    return line;
+  endfunction
+
   task automatic test_workload();
-    int passes = 34;
-    int aligned = 12;
+    int aligned = 14;
+    int passes;
+    longint base [TILES];
     longint add_start [TILES + 1];
     longint add_end [TILES + 1];
+    longint point [TILES + 1];
+    longint previous [TILES + 1];
     longint out_start [TILES + 1];
     longint out_end [TILES + 1];
+    longint window_to;
+    longint start_write;
+    longint end_write;
+    longint point_write;
+    longint readout;
+    longint lead;
+    longint drained_before;
+    longint drained_inside;
+    longint first_low;
+    longint first_high;
+    longint last_low;
+    longint last_high;
     longint vectors;
     longint tile_min;
     real macs;
@@ -757,23 +809,81 @@ module falun_mxu_tb;
     model.put_acts(8'hFF, 1'b1, 0, BANK_WORDS);
     wait_fill_empty();
 
-    // Every tile adds in passes 1 to ALIGNED - 1, and output tiles are staggered after that.
-    model.put_stream(passes, 128, aligned, 8);
+    // The port takes the last set-up beats before the tiles have written them. A tile
+    // still writing would take pass 0's descriptor late and stay a cycle behind the
+    // broadcast, so the set-up is left to land first.
+    clk_cycles(64);
+
+    // Tile t ends its first output tile with pass ALIGNED - 1 + t and then starts one
+    // every eight passes. The adding window is placed by the commit counts, so that it
+    // holds only vectors of passes 1 to ALIGNED - 2, which add on every tile.
+    void'($value$plusargs("aligned=%d", aligned));
+    passes = aligned + 22;
+    for (int t = 0; t < TILES; t++)
+      base[t] = model.committed[t];
+    model.put_stream(passes, PASS_VECTORS, aligned, 8);
     fork
       record_refills();
     join_none
 
-    wait_marker(model.stream_markers[1]);
-    snapshot(add_start);
-    wait_marker(model.stream_markers[10]);
-    if (fill_taken > model.stream_markers[11])
-      fail("adding window overran pass 10; register reads are too slow for the window");
-    snapshot(add_end);
-    wait_marker(model.stream_markers[20]);
+    window_to = PASS_VECTORS * (aligned - 1);
+    drained_before = rows_drained;
+    snapshot_when(base[0] + PASS_VECTORS + 16, add_start, start_write);
+    readout = cycles_since_reset - start_write;
+    lead = 0;
+    for (int t = 0; t < TILES; t++)
+      if (add_start[t] - base[t] > lead)
+        lead = add_start[t] - base[t];
+
+    // A tile commits at most one vector a cycle, and the write's latency varies by up to
+    // one pclk cycle, so a snapshot written by end_write leaves every tile short of window_to.
+    end_write = start_write + (window_to - lead) - 64;
+    previous = add_start;
+    while (cycles_since_reset + readout + 16 < end_write) begin
+      snapshot_when(0, point, point_write);
+      $display("adding window %s", lost_cycles(previous, point));
+      previous = point;
+    end
+    while (cycles_since_reset < end_write)
+      @(posedge clk);
+    drained_inside = rows_drained - drained_before;
+    snapshot_when(0, add_end, point_write);
+    $display("adding window %s", lost_cycles(previous, add_end));
+
+    first_low = -1;
+    last_low = -1;
+    first_high = 0;
+    last_high = 0;
+    for (int t = 0; t < TILES; t++) begin
+      longint first = add_start[t] - base[t];
+      longint last = add_end[t] - base[t];
+      if (first <= PASS_VECTORS)
+        fail($sformatf("tile %0d: adding window starts at %s, ahead of pass 1's first commit", t,
+                       stream_position(first)));
+      if (last > window_to)
+        fail($sformatf("tile %0d: adding window ends at %s, past pass %0d", t, stream_position(last), aligned - 2));
+      if (first_low < 0 || first < first_low)
+        first_low = first;
+      if (last_low < 0 || last < last_low)
+        last_low = last;
+      if (first > first_high)
+        first_high = first;
+      if (last > last_high)
+        last_high = last;
+    end
+    if (add_end[TILES] - add_start[TILES] < 8 * PASS_VECTORS)
+      fail($sformatf("adding window of %0d cycles is shorter than eight passes", add_end[TILES] - add_start[TILES]));
+    if (drained_inside != 0)
+      fail($sformatf("%0d rows drained inside the adding window", drained_inside));
+    $display("adding window from cycle %0d (tiles at %s to %s) to cycle %0d (tiles at %s to %s)", add_start[TILES],
+             stream_position(first_low), stream_position(first_high), add_end[TILES], stream_position(last_low),
+             stream_position(last_high));
+
+    wait_marker(model.stream_markers[aligned + 8]);
     snapshot(out_start);
-    wait_marker(model.stream_markers[28]);
-    if (fill_taken > model.stream_markers[29])
-      fail("output-tile window overran pass 28");
+    wait_marker(model.stream_markers[aligned + 16]);
+    if (fill_taken > model.stream_markers[aligned + 17])
+      fail($sformatf("output-tile window overran pass %0d", aligned + 16));
     snapshot(out_end);
 
     vectors = 0;
@@ -804,7 +914,8 @@ module falun_mxu_tb;
 
     wait_idle();
     begin
-      string line = "cycles between the refills of passes 0 to 29 (one pass apart):";
+      string line = $sformatf("cycles between the refills of passes 0 to %0d (one pass apart):",
+                              refill_cycles.size() - 1);
       for (int k = 1; k < refill_cycles.size(); k++)
         line = {line, $sformatf(" %0d", refill_cycles[k] - refill_cycles[k - 1])};
       $display("%s", line);
