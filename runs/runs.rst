@@ -164,3 +164,36 @@ decision that followed.
      - 0 (router)
      - 7,789 (10,116 with macros)
      - tile-route-first
+   * - tile at 1d0b1cd
+     - 1d0b1cd
+     - tile
+     - detailed placement
+     - -36.1
+     - -0.06
+     - not read
+     - not run
+     - not run
+     - not read
+     - tile-route-1d0b1cd
+   * - tile at 1d0b1cd
+     - 1d0b1cd
+     - tile
+     - global route
+     - -0.4
+     - not read
+     - +20.0
+     - 0
+     - not run
+     - not read
+     - tile-route-1d0b1cd
+   * - top at 1d0b1cd
+     - 1d0b1cd, views of the first routed tile
+     - top
+     - global route
+     - +1.39
+     - 0
+     - +0.20
+     - 0
+     - not run
+     - not read
+     - top-route-1d0b1cd

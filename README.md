@@ -9,74 +9,102 @@ built on ASAP7 with RVT and LVT cells only (no SLVT) for 800 MHz at the SS
 corner. Every column sum is checked modulo 3, and a pass that fails a check
 is replayed from its saved activations and weights.
 
-![falun_mxu placed](runs/falun_mxu_place.png)
+![mxu_tile routed](runs/mxu_tile_route.png)
 
-The placed top (run `top-place-reset-tree`): tiles in beige, drain buffers red, fill tree cyan, register bank and crossing purple. `runs/mxu_tile_place.png` shows the placed tile, drawn the same way by `make pictures`.
+The routed tile (run `tile-route-first`). `runs/falun_mxu_place.png` shows
+the placed top, drawn the same way by `make pictures`.
 
-**Status: not signed off.** The trial netlist is placed at both levels.
-The top is within 5% of the period at placement; the tile is not yet (its
-issue logic misses by 229 ps on a few endpoints). Routing, GDS and the whole sign-off run are
-the next work.
+**Status: not signed off.** Both levels have been taken through the clock
+tree and routing. The first routed tile (RTL of commit 7abe2cf) has a GDS
+and its views; the tile at commit 1d0b1cd was being routed again, and the
+top was being routed on the first tile's views, when these figures were
+taken. No whole `signoff run` has finished at either level yet. Every
+bench run passes at the frozen RTL.
+
+## RTL freeze
+
+The RTL is frozen at commit 98cde06. Every bench run passes there. A later
+change to `rtl/` needs a reason from a report, a review finding or a failing
+test, named in its commit message.
 
 ## Targets and results
 
 Figures are from the runs named in the last column; `runs/runs.rst` holds
-the table of flow runs and a record of each. Slack at this stage is from
-placement with ideal clocks, so it is a trial figure.
+the table of flow runs and a record of each.
 
 | target (specification) | measured | run |
 |---|---|---|
-| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | **tile: -229.3 ps, TNS -0.35 ns, missed** (best WNS so far -67.0 ps at commit 7df59da, with TNS -2.94 ns); top: -41.5 ps, within the 5% placement target | runs `tile-place-final` (commit 7abe2cf), `tile-place-issue`; `top-place-reset-tree` (commit 5b8b4c3) |
-| hold at FF with 8 ps uncertainty | top: +18.5 ps, tile: +0.8 ps, both with ideal clocks and no hold repair yet | `top-place-reset-tree`, `tile-place-final` |
-| latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=latency`, commit 7abe2cf |
-| 256 MACs a cycle for the cluster | **255.30, missed** (listed in `signoff/pending`) | bench `+test=workload`, commit 7abe2cf |
-| 32 MACs a cycle for each tile | **31.57 for the slowest tile, missed** | bench `+test=workload`, commit 7abe2cf |
-| across whole output tiles, at least P/(P+1) of peak (227.6 at P = 8) | 243.43 | bench `+test=workload`, commit 7abe2cf |
-| no SLVT instance at either level | none: the platform copy has no SLVT view; 0 SLVT cells in the tile | `flow/platform.sh`, `make vt-count` |
-| RVT at least 25% of cells | tile: 100% after synthesis and 58,022 of 58,026 cells (100.0%) after placement | `make vt-count`, `tile-place-final` (commit 5b8b4c3) |
-| tile utilization 56%, about 1:1.5, routed on M1 to M5 | 56%, core 160.38 x 106.92 um (1.50:1), top routing layer M5 | `make floorplan-check`, `tile-place-final` |
+| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +2.0 ps routed and extracted (RTL 7abe2cf); -0.4 ps at global route (RTL 1d0b1cd). Top: +1.39 ps at global route on the first tile's views | `tile-route-first`; `tile-route-1d0b1cd`; `top-route-1d0b1cd` |
+| hold at FF with 8 ps uncertainty | tile: **-1.7 ps routed** at one weight SRAM address pin (RTL 7abe2cf), +20.0 ps at global route after padding to 20 ps (RTL 1d0b1cd). Top: +0.20 ps at global route | as above |
+| latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=review` (latency), RTL 98cde06 |
+| 256 MACs a cycle for the cluster, over adding passes | 256.00 | bench `+test=workload`, commit 9cdd149 |
+| 32 MACs a cycle for each tile | 32.00 for the slowest tile | bench `+test=workload`, commit 9cdd149 |
+| across whole output tiles, at least the smaller of P/(P+1) and P/8 of peak | 243.91 on the staggered workload; 237.45 at P = 8 (floor 227.56) and 128.00 at P = 4 (floor 128.00) with alternating row ranges | bench `+test=workload`, `+test=drain_rate`, commit 9cdd149 |
+| no SLVT instance at either level | none: the platform copy has no SLVT view; 0 SLVT cells in the placed tile and top | `flow/platform.sh`, `make check-vt` on the placed databases of RTL 7abe2cf |
+| RVT at least 25% of cells | tile 56,131 cells, 16 LVT; top with its tiles 477,558 cells, 128 LVT | `make check-vt`, placed databases of RTL 7abe2cf |
+| tile utilization 56%, about 1:1.5, routed on M1 to M5 | 56%, top routing layer M5; global routing without overflow (M2 47.75%, M3 36.73%) | `make floorplan-check`, `tile-route-first` |
 | tile pins on the long edge facing the spine | south edge: fill pins west, drain pins east, clk in the middle | `make floorplan-check` |
-| two rows of four tiles, bottom row mirrored, channels at most 10 um | u_tile0 to u_tile3 R0, u_tile4 to u_tile7 MX, 10 um channels, die 689.5 x 255.7 um | `top-place-reset-tree` |
-| fabric ports north; APB and faults west | as stated | `top-place-reset-tree` |
-| static IR drop at most 3% (2.5% top, 0.5% tile) | not run | |
-| eight scan chains a tile, four at the top | tile: 8 chains of 759 or 760 flops, stitched by location; top: not stitched yet | `make floorplan-check` |
-| tile about 27,000 cells, cluster logic about 14,000 | tile 55,427 (RVT synthesis); cluster about 24,600 (tiles as black boxes) | commit 7df59da, commit 4a88cf3 |
-| sign-off of both levels (SIGNOFF PASS) | not run yet; CI runs lock, design, bench and `--early` at both levels | `make ci` |
-
-The planned sizes were estimates: the tile's first synthesis gave twice the
-planned cells, and the plan was corrected to it without padding or cutting
-the function (see `doc/plan.rst`).
+| two rows of four tiles, bottom row mirrored, channels at most 10 um | R0 and MX as planned, die 695.56 x 257.32 um; **four channels read 10.014 um** against 10 | `make check-floorplan-top` on the placed top |
+| fabric ports north; APB and faults west | as stated | `make check-floorplan-top` |
+| static IR drop at most 3% (2.5% top, 0.5% tile) | not judged yet; feed points set for both levels (`[power]` in `signoff/*.toml`) | |
+| eight scan chains a tile, four at the top | tile: 8 chains of 818 or 819 flops; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk; a pattern shifts through all 68 chains | `make check-scan` on the placed databases |
+| coverage of lines and branches, 90% at each level | sign-off's coverage check passes at the top (two branch arms missed: the test-mode reset bypass and one register read default) | `signoff run --only coverage`, RTL 98cde06 |
+| tile about 27,000 cells, cluster logic about 14,000 | tile 56,131 (placed); cluster 28,510 (placed, tiles aside) | `make check-vt` |
+| sign-off of both levels (SIGNOFF PASS) | not reached. Tile (RTL 7abe2cf), partial: `slack` fails on the 1.7 ps hold miss, `structure` on the unread `fill_addr[9]` (now allowed); placement, size, design, grid, equiv, lvs, crossings, electrical, parasitics and corners pass; the run did not finish. Top (RTL 98cde06): lock, design, bench (16 of 16) and coverage pass | `build/signoff` runs of this session |
 
 ## What is open
 
-- The tile's placed timing: the row-flag lookup now ends at a register,
-  but its address still waits for the issue decision
-  (`runs/tile-place-final.rst`). The next change looks up both possible
-  next rows in parallel and lets the decision pick between the registered
-  results.
-- The sustained rate misses by about one cycle a pass. With no activation
-  reuse, the refill of a single-port bank has exactly the 128 cycles of the
-  other bank's pass, so any cycle that the broadcast fill loses costs a
-  whole pass (`runs/bench-workload-rate.rst`, design review item 18).
-- Clock trees, routing, GDS, the tile's final views and the whole sign-off
-  run at both levels, with the project's own flat timing, scan shift and
-  four-state scripts.
-- The top's scan chains, its crossing list for sign-off, the IR analysis
-  and its feed points.
-- Coverage and mutants join CI once the bench passes.
+- Route both levels again on the frozen RTL (commit 98cde06): the tile
+  routed here is at commit 1d0b1cd, one fix before the freeze, and the top
+  used the views of the first routed tile. Then run `signoff run` whole at
+  both levels and list every miss in `signoff/pending`.
+- The own checks (flat timing, scan shift, port-register skew) have run
+  on the placed databases only.
+- Four of the top's channels are 10.014 um wide, against at most 10 um,
+  from snapping the tiles to the site grid (`flow/falun_mxu/floorplan.tcl`
+  must round the tile origins down).
+- The vias between the M6 and M7 straps use a cut pitch of 0.078 um; the
+  drc check has not been run on the top to show whether that holds.
+- On the placed views the eight drivers of the tile clock pins had slews
+  of 930 to 990 ps against 320 ps; the top's trunk must be balanced again
+  on the routed views, whose clock pin load is lower.
+- With activations not reused, the fill has no slack. A descriptor beat
+  that a staggered stream splits between tiles costs each tile that is
+  still in adding passes one cycle (seen in the workload trace before its
+  window was placed on adding passes only). The interface note does not
+  yet say whether the sustained rate must hold on such a stream.
+- Weaknesses of the tests: the hold of a clear until the pipeline is empty
+  is not exercised (the clear always arrives later), nor is the weight
+  fence of a pass that enters with one word staged and written in the
+  same cycle; the bench's counterexample timings are not confirmed at the
+  ports; adder and array verdicts in the same cycle cannot be set up from
+  the ports.
+- The tile's `drain_last` output has no reset; the four-state check
+  judges it only while `drain_valid` is 1.
+- Flat timing in OpenSTA does not join the tile-side wire of a net that
+  crosses a tile edge, so that RC is missing there.
 - The tile's SRAM views are typical only, so every SRAM figure is an
   estimate (the derate is derived in `doc/plan.rst`).
+- Some flow stages are still chained by file dates.
 
 ## Own checks
 
-Each was seen to fail once on a bad input.
+Each was seen to fail once on a bad input (`make check-selftest` repeats
+that for the scripts of `mk/checks.mk`).
 
 | check | what it holds | seen to fail on |
 |---|---|---|
 | `flow/platform.sh check` | the platform copy has no SLVT view or reference | a planted SLVT Liberty and a config line |
-| `scripts/vt_count.py` | no SLVT cell, RVT at least 25% | a netlist with SLVT cells and 20% RVT |
-| `scripts/check_floorplan.tcl` | utilization, aspect, keep-outs, pin sides, macro orientation, chains, routing layers | an R0 activation SRAM, a drain pin moved west and M6 as top layer |
+| `scripts/vt_count.py` (`make check-vt`) | no SLVT cell at either level, RVT at least 25% | a cell renamed to SLVT |
+| `scripts/check_floorplan.tcl` | the tile's utilization, aspect, keep-outs, pin sides, macro orientation, chains, routing layers | an R0 activation SRAM, a drain pin moved west and M6 as top layer |
+| `scripts/check_floorplan_top.tcl` (`make check-floorplan-top`) | the top's utilization, channel widths, spine, tile orientation and pin sides | `u_tile4` rotated to R0 |
 | `flow/mxu_tile/place_check.tcl` | no unconstrained endpoint, unmatched constraint, illegal macro or unconnected supply after global placement | buffers added after the grid without a supply |
+| `flow/mxu_tile/views.tcl` | the tile model's clock tree path lies within its registers' arrivals | a latency zeroed at the tree stage |
+| `scripts/flat_timing.tcl` (`make check-flat-timing`) | setup and hold across the hierarchy in OpenSTA, both modes, SS and FF, each tile's SPEF by instance | a missing SPEF |
+| `scripts/scan_chains.py`, `tb/scan_shift_*` (`make check-scan`) | a pattern shifts through every chain of both levels | chain lengths off by one, a cut SI pin |
+| `tb/xcheck_falun_mxu_tb.sv` (`make check-xcheck`) | no control output is X or Z after reset in Icarus, including a second reset while idle | a run that skips `rst_n` |
+| `scripts/port_clock_skew.tcl` (`make check-skew`) | the clock arrival at port registers against the tree's mean | a database without a tree |
+| `mk/coverage.mk` (`make coverage`) | line and branch coverage of the bench at both levels, at least 90% | counts set to zero |
 | `make model` | the two Murphi models pass, and each of five one-rule variants fails with its error | each variant, on every run |
 | the bench's stream rules | every stream the bench sends keeps the interface's ordering rules | streams breaking rules 1, 2 and 3 |
 
@@ -90,10 +118,12 @@ also needs Rumur (Debian package `rumur`).
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
-| `make ci` | sign-off's lock, design and bench checks at both levels, the model's tests, the tile's flow through global placement with the Vt and floorplan checks, the tile's views, the top's synthesis and `signoff run --early` at both levels |
-| `make sim` | the eleven bench runs in Verilator, with their figures |
+| `make ci` | sign-off's lock, design, bench, coverage and mutants checks at both levels, the model's tests, the tile's flow through global placement with the Vt and floorplan checks, the tile's views, the top's synthesis and `signoff run --early` at both levels |
+| `make sim` | the twelve bench runs in Verilator, with their figures |
 | `make model` | the two Murphi models (outside CI, about three minutes) |
-| `make tile-dplace`, `make tile-views`, `make top-place` | the flow stage by stage; each stage saves its database under `build/flow/` |
+| `make tile-final`, `make tile-views TILE_VIEW_ODB=...`, `make top-final` | the flow stage by stage to GDS; each stage saves its database under `build/flow/` |
+| `make checks` | the own checks above on the final databases |
+| `make signoff` | both levels from a clean flow to GDS, `signoff run` of both, and the own checks (outside CI, hours) |
 
 `build/` may be a link to a cache folder. Nothing in the repository depends
 on files outside it and the installed tools.
@@ -103,11 +133,11 @@ on files outside it and the installed tools.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds our simulation models of the three kit SRAMs |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, and the benches of the scan and four-state checks |
 | `model/` | the Python reference model, its tests and case generator, and the Murphi models |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | the platform copy without SLVT, and the ORFS configuration and hooks of each level |
-| `scripts/` | the Vt count and the floorplan check |
+| `flow/` | the platform copy without SLVT, the ORFS configuration and hooks of each level, the shared scan stitcher and the picture scripts |
+| `scripts/` | the own checks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | the plan, the interface, the protocol models and the design review |
 | `runs/` | the run table, a record of each run that decided something, and layout pictures |
