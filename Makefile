@@ -28,9 +28,10 @@ help:
 ci: ci-function model-test ci-flow ci-early
 	@echo "ci: all steps passed"
 
+# Coverage and mutants joined at the RTL freeze (commit 98cde06).
 ci-function:
-	signoff run signoff/mxu_tile.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/mxu_tile.function
-	signoff run signoff/falun_mxu.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/falun_mxu.function
+	signoff run signoff/mxu_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/ci/mxu_tile.function
+	signoff run signoff/falun_mxu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/ci/falun_mxu.function
 
 ci-flow: tile-place vt-count floorplan-check
 
