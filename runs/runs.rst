@@ -197,3 +197,14 @@ decision that followed.
      - not run
      - not read
      - top-route-1d0b1cd
+   * - tile at 1d0b1cd
+     - 1d0b1cd
+     - tile
+     - GDS
+     - +8.5
+     - 0
+     - +4.5
+     - 0
+     - 0 (router)
+     - 10,579 with macros
+     - tile-route-1d0b1cd

@@ -43,8 +43,25 @@ The 20 ps margin took 3,619 hold buffers at the tree, against 1,540 at
      - not read
      - +20.0
 
-Detailed routing was under way when this record was written; its result,
-the final report and the GDS are not recorded here. This RTL is one commit
-before the freeze: the weight-fence fix of commit 98cde06 changes
-``mxu_seq`` and ``mxu_tile``, so the tile must be routed again for
-sign-off.
+Detailed routing reached no violations in its eighth iteration (18,868
+after the first, then 2,315, 1,673, 46 and 0). With the SPEF read for each
+corner the final report meets setup and hold at both corners, and the hold
+miss of the first routed tile is gone::
+
+   6_final   slow setup +8.5 ps, slow hold +27.2 ps, fast setup +326.0 ps, fast hold +4.5 ps
+   Design area 10579 um^2 59% utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - hold at FF (ps)
+   * - routed and extracted
+     - +8.5
+     - +4.5
+
+This RTL is one commit before the freeze: the weight-fence fix of commit
+98cde06 changes ``mxu_seq`` and ``mxu_tile``, so the tile must be routed
+again for sign-off. The whole sign-off run of this layout had not finished
+when this record was written.

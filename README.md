@@ -11,14 +11,14 @@ is replayed from its saved activations and weights.
 
 ![mxu_tile routed](runs/mxu_tile_route.png)
 
-The routed tile (run `tile-route-first`). `runs/falun_mxu_place.png` shows
+The routed tile at commit 1d0b1cd (run `tile-route-1d0b1cd`): SRAMs in beige. `runs/falun_mxu_place.png` shows
 the placed top, drawn the same way by `make pictures`.
 
 **Status: not signed off.** Both levels have been taken through the clock
-tree and routing. The first routed tile (RTL of commit 7abe2cf) has a GDS
-and its views; the tile at commit 1d0b1cd was being routed again, and the
-top was being routed on the first tile's views, when these figures were
-taken. No whole `signoff run` has finished at either level yet. Every
+tree and routing. The tile has a GDS at commit 1d0b1cd (one fix before the
+RTL freeze) that meets setup and hold at SS and FF in the flow's report,
+and the first routed tile (RTL of commit 7abe2cf) has its views. The top
+was being routed on those views when these figures were taken. No whole `signoff run` has finished at either level yet. Every
 bench run passes at the frozen RTL.
 
 ## RTL freeze
@@ -34,15 +34,15 @@ the table of flow runs and a record of each.
 
 | target (specification) | measured | run |
 |---|---|---|
-| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +2.0 ps routed and extracted (RTL 7abe2cf); -0.4 ps at global route (RTL 1d0b1cd). Top: +1.39 ps at global route on the first tile's views | `tile-route-first`; `tile-route-1d0b1cd`; `top-route-1d0b1cd` |
-| hold at FF with 8 ps uncertainty | tile: **-1.7 ps routed** at one weight SRAM address pin (RTL 7abe2cf), +20.0 ps at global route after padding to 20 ps (RTL 1d0b1cd). Top: +0.20 ps at global route | as above |
+| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +8.5 ps routed and extracted (RTL 1d0b1cd). Top: +1.39 ps at global route on the first tile's views | `tile-route-first`; `tile-route-1d0b1cd`; `top-route-1d0b1cd` |
+| hold at FF with 8 ps uncertainty | tile: +4.5 ps routed and extracted after padding to 20 ps (RTL 1d0b1cd; the first routed tile missed by 1.7 ps). Top: +0.20 ps at global route | as above |
 | latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=review` (latency), RTL 98cde06 |
 | 256 MACs a cycle for the cluster, over adding passes | 256.00 | bench `+test=workload`, commit 9cdd149 |
 | 32 MACs a cycle for each tile | 32.00 for the slowest tile | bench `+test=workload`, commit 9cdd149 |
 | across whole output tiles, at least the smaller of P/(P+1) and P/8 of peak | 243.91 on the staggered workload; 237.45 at P = 8 (floor 227.56) and 128.00 at P = 4 (floor 128.00) with alternating row ranges | bench `+test=workload`, `+test=drain_rate`, commit 9cdd149 |
 | no SLVT instance at either level | none: the platform copy has no SLVT view; 0 SLVT cells in the placed tile and top | `flow/platform.sh`, `make check-vt` on the placed databases of RTL 7abe2cf |
 | RVT at least 25% of cells | tile 56,131 cells, 16 LVT; top with its tiles 477,558 cells, 128 LVT | `make check-vt`, placed databases of RTL 7abe2cf |
-| tile utilization 56%, about 1:1.5, routed on M1 to M5 | 56%, top routing layer M5; global routing without overflow (M2 47.75%, M3 36.73%) | `make floorplan-check`, `tile-route-first` |
+| tile utilization 56%, about 1:1.5, routed on M1 to M5 | 56% at the floorplan, 59% routed with the tree and repair; top routing layer M5; no overflow (M2 48.83%, M3 37.06%) and no router violations | `make floorplan-check`, `tile-route-1d0b1cd` |
 | tile pins on the long edge facing the spine | south edge: fill pins west, drain pins east, clk in the middle | `make floorplan-check` |
 | two rows of four tiles, bottom row mirrored, channels at most 10 um | R0 and MX as planned, die 695.56 x 257.32 um; **four channels read 10.014 um** against 10 | `make check-floorplan-top` on the placed top |
 | fabric ports north; APB and faults west | as stated | `make check-floorplan-top` |
