@@ -73,7 +73,10 @@ for {set index 0} {$index < 8} {incr index} {
   }
   set x [expr {$margin + ($index % 4) * ($tile_width + $channel_limit)}]
   set y [expr {$index < 4 ? $margin + $tile_height + $spine_height : $margin}]
-  if {abs([um [$box xMin]] - $x) > $tolerance || abs([um [$box yMin]] - $y) > $tolerance} {
+  # Snapping to the routing grid keeps each channel at or below its limit, so a tile may sit up
+  # to two sites a column west of the plan, never east of it.
+  set drift [expr {[um [$box xMin]] - $x}]
+  if {$drift > $tolerance || $drift < -(0.12 * ($index % 4) + $tolerance) || abs([um [$box yMin]] - $y) > $tolerance} {
     fail [format "%s at (%.3f, %.3f), planned (%.3f, %.3f)" $name [um [$box xMin]] [um [$box yMin]] $x $y]
   }
 }

@@ -38,12 +38,16 @@ puts [format "Tile %.3f x %.3f um, channel %.3f um, spine %.3f um" $tile_width $
 
 # Tiles 0 to 3 form the top row and 4 to 7 the bottom row, west to east, so that the drain merge
 # pairs each tile with the one across the spine.
+# place_macro snaps each origin to the routing grid, which widened some channels to 10.014 um.
+# Each tile is therefore placed against the east edge of the one to its west and moved back by a
+# site until its channel is at most the limit. place_macro locks what it places.
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 set bottom_y $margin
 set top_y [expr {$margin + $tile_height + $spine}]
+set west_edge {}
 foreach entry $tiles {
   lassign $entry index inst
   set column [expr {$index % 4}]
-  set x [expr {$margin + $column * ($tile_width + $channel)}]
   if {$index < 4} {
     set y $top_y
     set orientation R0
@@ -51,9 +55,31 @@ foreach entry $tiles {
     set y $bottom_y
     set orientation MX
   }
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  if {$column == 0} {
+    set x $margin
+  } else {
+    set x [expr {[lindex $west_edge end] + $channel}]
+  }
+  for {set tries 0} {$tries < 4} {incr tries} {
+    if {$tries > 0} {
+      $inst setPlacementStatus UNPLACED
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set box [$inst getBBox]
+    set x_min [expr {[$box xMin] / double($dbu)}]
+    if {$column == 0 || $x_min - [lindex $west_edge end] <= $max_channel + 1e-6} {
+      break
+    }
+    set x [expr {$x - $site_width}]
+  }
+  if {$column > 0 && $x_min - [lindex $west_edge end] > $max_channel + 1e-6} {
+    error [format "%s: channel of %.3f um to its west neighbour" [$inst getName] [expr {$x_min - [lindex $west_edge end]}]]
+  }
   $inst setPlacementStatus FIRM
-  set box [$inst getBBox]
-  puts [format "%s %s at (%.3f, %.3f)" [$inst getName] $orientation \
-    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  if {$column == 3} {
+    set west_edge {}
+  } else {
+    lappend west_edge [expr {[$box xMax] / double($dbu)}]
+  }
+  puts [format "%s %s at (%.3f, %.3f)" [$inst getName] $orientation $x_min [expr {[$box yMin] / double($dbu)}]]
 }
