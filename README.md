@@ -44,7 +44,7 @@ the table of flow runs and a record of each.
 | RVT at least 25% of cells | tile 56,131 cells, 16 LVT; top with its tiles 477,558 cells, 128 LVT | `make check-vt`, placed databases of RTL 7abe2cf |
 | tile utilization 56%, about 1:1.5, routed on M1 to M5 | 56% at the floorplan, 59% routed with the tree and repair; top routing layer M5; no overflow (M2 48.83%, M3 37.06%) and no router violations | `make floorplan-check`, `tile-route-1d0b1cd` |
 | tile pins on the long edge facing the spine | south edge: fill pins west, drain pins east, clk in the middle | `make floorplan-check` |
-| two rows of four tiles, bottom row mirrored, channels at most 10 um | R0 and MX as planned, die 695.56 x 257.32 um; **four channels read 10.014 um** against 10 | `make check-floorplan-top` on the placed top |
+| two rows of four tiles, bottom row mirrored, channels at most 10 um | R0 and MX as planned, die 694.48 x 257.32 um, channels 9.996 um (top at 1d0b1cd) and 9.948 um with the snapping fix of commit 27b4bb1 (an earlier top read 10.014 um) | `make check-floorplan-top` on the placed top of run `top-route-1d0b1cd` and a floorplan at 27b4bb1 |
 | fabric ports north; APB and faults west | as stated | `make check-floorplan-top` |
 | static IR drop at most 3% (2.5% top, 0.5% tile) | not judged yet; feed points set for both levels (`[power]` in `signoff/*.toml`) | |
 | eight scan chains a tile, four at the top | tile: 8 chains of 818 or 819 flops; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk; a pattern shifts through all 68 chains | `make check-scan` on the placed databases |
@@ -60,9 +60,6 @@ the table of flow runs and a record of each.
   both levels and list every miss in `signoff/pending`.
 - The own checks (flat timing, scan shift, port-register skew) have run
   on the placed databases only.
-- Four of the top's channels are 10.014 um wide, against at most 10 um,
-  from snapping the tiles to the site grid (`flow/falun_mxu/floorplan.tcl`
-  must round the tile origins down).
 - The vias between the M6 and M7 straps use a cut pitch of 0.078 um; the
   drc check has not been run on the top to show whether that holds.
 - On the placed views the eight drivers of the tile clock pins had slews
