@@ -18,7 +18,8 @@ the placed top, drawn the same way by `make pictures`.
 tree and routing. The tile has a GDS at commit 1d0b1cd (one fix before the
 RTL freeze) that meets setup and hold at SS and FF in the flow's report,
 and the first routed tile (RTL of commit 7abe2cf) has its views. The top
-was being routed on those views when these figures were taken. No whole `signoff run` has finished at either level yet. Every
+was being routed on those views when these figures were taken. The tile's whole `signoff run` on that layout passes slack, drc, lvs and equiv and
+fails the clock slew at TT. Every
 bench run passes at the frozen RTL.
 
 ## RTL freeze
@@ -50,7 +51,7 @@ the table of flow runs and a record of each.
 | eight scan chains a tile, four at the top | tile: 8 chains of 818 or 819 flops; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk; a pattern shifts through all 68 chains | `make check-scan` on the placed databases |
 | coverage of lines and branches, 90% at each level | sign-off's coverage check passes at the top (two branch arms missed: the test-mode reset bypass and one register read default) | `signoff run --only coverage`, RTL 98cde06 |
 | tile about 27,000 cells, cluster logic about 14,000 | tile 56,131 (placed); cluster 28,510 (placed, tiles aside) | `make check-vt` |
-| sign-off of both levels (SIGNOFF PASS) | not reached. Tile (RTL 7abe2cf), partial: `slack` fails on the 1.7 ps hold miss, `structure` on the unread `fill_addr[9]` (now allowed); placement, size, design, grid, equiv, lvs, crossings, electrical, parasitics and corners pass; the run did not finish. Top (RTL 98cde06): lock, design, bench (16 of 16) and coverage pass | `build/signoff` runs of this session |
+| sign-off of both levels (SIGNOFF PASS) | not reached. Tile, whole run on the layout of run `tile-route-1d0b1cd`: SIGNOFF FAIL with 19 checks passed, among them slack (36 of 36), drc, lvs, equiv and routing; clocks fails on a 75.1 ps clock slew at TT (limit 60, 23 pins, listed in `signoff/pending`); coverage, mutants, gatesim, power, IR and the rate goal stopped on that commit's workload window, corrected at 9cdd149. Top at 9cdd149: lock, design, bench (16 of 16), coverage and mutants pass; its layout checks wait for its routing | `tile-signoff-1d0b1cd`; `signoff run --only lock,design,bench,coverage,mutants` at 9cdd149 |
 
 ## What is open
 
