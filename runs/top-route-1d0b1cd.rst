@@ -38,6 +38,10 @@ buffer of tile 5. Two nets break the 320 ps slew limit by 2 to 4 ps.
      - +0.20
      - 0
 
-Detailed routing had reached 11,450 violations at 80% of its first pass
-after about an hour when this record was written. It is not converging
-fast on six threads; the result is not recorded here.
+Detailed routing on six threads is slow at the top. Its first pass ended
+with 20,099 violations after about 75 minutes, the second with 3,590 after
+about 2 hours 20 minutes, and the third stood at 2,958 at 40%. The run was
+still going when this record was last updated, so the top has no routed
+database, GDS or sign-off run yet. The next top run should use the views of
+the routed tile at the frozen RTL, and its violations after the first pass
+should be read by layer and region before more threads are spent on it.
