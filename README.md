@@ -71,6 +71,14 @@ the table of flow runs and a record of each.
   still in adding passes one cycle (seen in the workload trace before its
   window was placed on adding passes only). The interface note does not
   yet say whether the sustained rate must hold on such a stream.
+- Mutants: the top's run at 9cdd149 passed its bars but left nine
+  survivors. Checks for six of them are on branch `bench-survivors`, where
+  each was seen to kill its mutant in a scratch build; the branch has not
+  been run in the project's own build yet. Three cannot be seen at the
+  ports: the reset value of the datapath gate's hold count in tile 2, a
+  load pulse of the injection settings at reset (it loads the reset
+  value), and the drain registers' load enable stuck on in tile 1 (they
+  hold the same values whenever `drain_valid` is 1).
 - Weaknesses of the tests: the hold of a clear until the pipeline is empty
   is not exercised (the clear always arrives later), nor is the weight
   fence of a pass that enters with one word staged and written in the
