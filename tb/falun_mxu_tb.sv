@@ -925,9 +925,9 @@ module falun_mxu_tb;
   endtask
 
   // TEST: LATENCY
-  task automatic test_latency();
+  task automatic latency_pass(output int worst);
     logic [31:0] value;
-    int worst = 0;
+    worst = 0;
     for (int t = 0; t < TILES; t++)
       model.put_weights(t, 3);
     model.put_acts(8'hFF, 1'b1, 40, 2);
@@ -943,6 +943,20 @@ module falun_mxu_tb;
         fail($sformatf("LATENCY[%0d] is %0d, the interface gives %0d without contention", t, value[5:0],
                        LATENCY_SPEC));
     end
+  endtask
+
+  task automatic test_latency();
+    int worst;
+    int worst_after_reset;
+    latency_pass(worst);
+    check_quiet();
+
+    // The pass after a reset issues from the same queue slot as the pass measured
+    // before it, and its latency must be measured all the same.
+    scenario_reset();
+    latency_pass(worst_after_reset);
+    if (worst_after_reset > worst)
+      worst = worst_after_reset;
     $display("FIGURE latency_cycles %0d", worst);
     if (worst > LATENCY_LIMIT)
       fail($sformatf("latency %0d cycles, at most %0d allowed", worst, LATENCY_LIMIT));
@@ -1648,7 +1662,28 @@ module falun_mxu_tb;
       model.put_desc(8'hFF, desc(1'b0, start, length, 3, 64, 1'b1, 1'b1, 1'b1));
       wait_idle(40000);
     end
+    staged_refill(7);
     check_quiet();
+  endtask
+
+  // REFILL STILL STAGED WHEN THE NEXT PASS ISSUES
+  // The refill of a releasing pass's last two words follows its descriptor, and the
+  // next pass reads exactly those two words. Its descriptor leaves the input buffer
+  // while the refill waits in the activation stage for the old words' commits, so the
+  // pass must wait for the new words. Three passes a round put the reader in each
+  // of the four queue slots.
+  task automatic staged_refill(int t);
+    logic [7:0] mask = 8'(1 << t);
+    model.put_acts(mask, 1'b1, 64, 128);
+    model.put_acts(mask, 1'b0, 128, 8);
+    for (int round = 0; round < 4; round++) begin
+      int start = 64 + 32 * round;
+      model.put_desc(mask, desc(1'b1, start, 32, 0, 0, 1'b1, 1'b0, 1'b1));
+      model.put_acts(mask, 1'b1, start + 30, 2);
+      model.put_desc(mask, desc(1'b1, start + 30, 2, 1, 96 + 2 * round, 1'b1, 1'b1, 1'b0));
+      model.put_desc(mask, desc(1'b0, 128 + 2 * round, 2, 2, 112 + 2 * round, 1'b1, 1'b1, 1'b0));
+    end
+    wait_idle(40000);
   endtask
 
   // TEST: FAULT_CLEAR DURING A BROADCAST
@@ -2005,6 +2040,122 @@ module falun_mxu_tb;
     check_quiet();
   endtask
 
+  // TEST: DRAINS HELD BACK BY THE PORT
+  // drain_ready is held at 0 while passes commit, so rows wait in the tile until the
+  // port resumes. About seven rows of a tile leave before its credits run out.
+  task automatic held_drain(logic [7:0] mask, logic [63:0] low, logic [63:0] high, int hold_cycles);
+    drain_hold = 1'b1;
+    model.put_desc(mask, low, high);
+    wait_fill_empty();
+    clk_cycles(hold_cycles);
+    drain_hold = 1'b0;
+    wait_idle();
+  endtask
+
+  task automatic test_drain_held();
+    for (int s = 0; s < 4; s++) begin
+      model.put_weights(0, s);
+      model.put_weights(3, s);
+      model.put_weights(6, s);
+    end
+    model.put_acts(8'h49, 1'b0, 0, 128);
+    wait_idle();
+
+    // Tile 6: rows 64 to 127 and then rows 0 to 63 wait. The port takes a row every
+    // cycle from this tile alone, so it reads rows in consecutive cycles, and each read
+    // must still take the next waiting row upward, not the lowest.
+    held_drain(8'h40, desc(1'b0, 0, 64, 0, 64, 1'b1, 1'b1, 1'b0), desc(1'b0, 64, 64, 1, 0, 1'b1, 1'b1, 1'b0), 300);
+
+    // Tile 0: the next pass's first row is the last row of the last pass ahead of it,
+    // and its weights are loaded, so it would issue in the cycle after the last
+    // vector. It must wait for the drain of that row.
+    held_drain(8'h01, desc(1'b0, 0, 32, 0, 10, 1'b1, 1'b1, 1'b0), desc(1'b0, 32, 8, 1, 41, 1'b1, 1'b1, 1'b0), 200);
+
+    // Tile 3: row 42 is the final row of a last pass and drains while a longer pass
+    // commits behind it, then it is an inner row of a last pass and drains after the
+    // pass has ended.
+    held_drain(8'h08, desc(1'b0, 0, 13, 2, 30, 1'b1, 1'b1, 1'b0), desc(1'b0, 16, 64, 3, 64, 1'b1, 1'b0, 1'b0), 40);
+    held_drain(8'h08, desc(1'b0, 80, 18, 1, 30, 1'b1, 1'b1, 1'b0), 64'h0, 100);
+    check_quiet();
+  endtask
+
+  // TEST: WEIGHT FLIP AGAINST A VECTOR IN FLIGHT
+  // A once flip of weight (r, 2) on tile 2 fails vector 0 of a one-vector pass only if
+  // it lands after the pass's weight load and before the vector reaches PE (r, 2). The
+  // INJECT write starts at a fixed pclk edge and the descriptor moves one clk cycle
+  // earlier each try, so the flip lands one cycle later in the vector's path. pclk is
+  // eight clk periods in this run, so every try sees the same crossing delay. Row 1 is
+  // reached four cycles before row 5, so its window must end exactly four tries earlier.
+  localparam int WINDOW_TILE = 2;
+  localparam int WINDOW_LEAD = 96;
+
+  task automatic weight_flip_try(int row, int delay, output bit replayed);
+    int t = WINDOW_TILE;
+    int pulses_before = replay_pulses[t];
+    @(negedge pclk);
+    fork
+      begin
+        repeat (6) @(posedge pclk);
+        inject(MODE_ONCE, t, TARGET_WEIGHT, 2, row, 3);
+      end
+      begin
+        clk_cycles(WINDOW_LEAD - delay);
+        model.put_desc(8'(1 << t), desc(1'b0, 0, 1, 0, 20, 1'b1, 1'b1, 1'b0));
+      end
+    join
+    wait_idle();
+    replayed = (replay_pulses[t] != pulses_before);
+    if (replay_pulses[t] - pulses_before > 1)
+      fail($sformatf("row %0d, delay %0d: %0d replays of a one-vector pass after one flip", row, delay,
+                     replay_pulses[t] - pulses_before));
+  endtask
+
+  task automatic test_weight_window();
+    int t = WINDOW_TILE;
+    int delay = 0;
+    int row5_end;
+    bit replayed = 1'b0;
+    string row1_line = "";
+    logic [31:0] value;
+    model.put_weights(t, 0);
+    model.put_acts(8'(1 << t), 1'b0, 0, 2);
+    wait_idle();
+
+    // row 5: steps of three until a try replays, then single steps to the window's end
+    while (!replayed && delay < WINDOW_LEAD) begin
+      weight_flip_try(5, delay, replayed);
+      if (!replayed)
+        delay += 3;
+    end
+    if (!replayed) begin
+      fail("bench setup: no try of the row 5 flip replayed");
+      return;
+    end
+    while (replayed && delay < WINDOW_LEAD - 1) begin
+      row5_end = delay;
+      delay++;
+      weight_flip_try(5, delay, replayed);
+    end
+
+    // row 1: the try four before row 5's last replay must replay and the four after it not
+    for (int k = 4; k >= 0; k--) begin
+      weight_flip_try(1, row5_end - k, replayed);
+      row1_line = {row1_line, replayed ? "1" : "0"};
+    end
+    $display("weight flip on tile %0d: row 5 window ends at delay %0d, row 1 from four tries before: %s", t,
+             row5_end, row1_line);
+    if (row1_line != "10000")
+      fail($sformatf("tile %0d: tries at weight (1, 2) up to the end of row 5's window replayed as %s, 10000 expected",
+                     t, row1_line));
+
+    reg_read(A_REPLAYS + 12'(4 * t), value);
+    if (int'(value[15:0]) != replay_pulses[t] || value[23:16] != 8'h0)
+      fail($sformatf("REPLAYS[%0d] %h after %0d replay pulses", t, value, replay_pulses[t]));
+    clear_fault_records(t);
+    fault_output_cycles = 0;
+    check_quiet(1'b0);
+  endtask
+
   // TEST: REPLAY AND UNCORRECTABLE FAULT IN ONE CYCLE
   // Tile 5 holds a persistent flip under replay limit 1, so its second failure is
   // uncorrectable, and tile 2 a once flip. Tile 2's descriptor follows tile 5's behind
@@ -2158,6 +2309,10 @@ module falun_mxu_tb;
       test_drain_rate();
     else if (name == "dual_fault")
       test_dual_fault();
+    else if (name == "drain_held")
+      test_drain_held();
+    else if (name == "weight_window")
+      test_weight_window();
     else
       fail($sformatf("unknown test %s", name));
   endtask
@@ -2175,7 +2330,8 @@ module falun_mxu_tb;
     verbose = $test$plusargs("verbose");
     void'($urandom(seed));
     if (run_name == "review")
-      scenarios = '{"latency", "refill_held", "reset_short", "weight_reload", "drain_order"};
+      scenarios = '{"latency", "refill_held", "reset_short", "weight_reload", "drain_order", "drain_held",
+                    "weight_window"};
     else if (run_name == "faults")
       scenarios = '{"uncorrectable", "clear_broadcast", "dual_fault"};
     else
