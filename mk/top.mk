@@ -54,3 +54,17 @@ top-final: top-route $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/falun_mxu/final_pre.tcl
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
+
+# ROUTE PROBE
+# Global routing and two passes of detailed routing on the placed top, or with TOP_PROBE_STAGE=4_cts
+# on its clock tree (flow/falun_mxu/route_probe.tcl), with the violations summarised by type, layer
+# and place. A diagnosis, not a flow stage: it starts from whatever database that stage left.
+TOP_PROBE_STAGE ?= 3_place
+TOP_PROBE_DIR   := $(TOP_WORK)/probe/$(TOP_PROBE_STAGE)
+
+.PHONY: top-route-probe
+top-route-probe:
+	@[ -f $(TOP_RESULTS)/$(TOP_PROBE_STAGE).odb ] || { echo "top-route-probe: no $(TOP_RESULTS)/$(TOP_PROBE_STAGE).odb" >&2; exit 1; }
+	$(TOP_ORFS) run RUN_SCRIPT=flow/falun_mxu/route_probe.tcl RUN_LOG_NAME_STEM=route_probe \
+	  LOG_DIR=$(TOP_PROBE_DIR) TOP_PROBE_DIR=$(TOP_PROBE_DIR) TOP_PROBE_STAGE=$(TOP_PROBE_STAGE)
+	python3 scripts/drc_summary.py $(TOP_PROBE_DIR)/drc_pass1.rpt --bin 20 | tee $(TOP_PROBE_DIR)/drc_summary.txt

@@ -77,7 +77,11 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan/scan_stitch.tcl
 export IO_PLACER_H   = M4
 export IO_PLACER_V   = M5
-export PLACE_DENSITY = 0.55
+# At 0.55 the drain buffers and the fill tree's junction packed the spine to 52 to 56% in 10 um bins,
+# and the detailed router's first two passes left 2,023 violations, 92% of them in the spine, mostly
+# end-of-line keep-outs on M2 and M4 (run top-route-probe, before any hold buffer). The spine has
+# room to spread them.
+export PLACE_DENSITY = 0.35
 # The cluster logic covers about 2% of the die and routes without overflow either way. Routability
 # mode cost 19 minutes of global placement for the same wire length and 26 ps less slack.
 export GPL_ROUTABILITY_DRIVEN = 0
@@ -106,6 +110,8 @@ export TNS_END_PERCENT    = 100
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+# A violation report after every pass of the detailed router, to read where it spends its passes
+export DETAILED_ROUTE_ARGS   = -verbose 1 -drc_report_iter_step 1
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_pre.tcl

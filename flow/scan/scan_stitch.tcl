@@ -7,6 +7,14 @@
 # the east half, so both its ends are near the south edge. With west, the
 # strips run from south to north and the chain goes east and back west.
 # SDFH has only QN, so every stage inverts.
+#
+# Within each run of a chain, the flops of one clock gate follow each other:
+# each gate's flops are ordered by place and the gate takes the place of
+# their mean, among the flops that no gate drives. A shift path between two
+# branches of the tree carries the skew between them, which the top's first
+# tree put at up to 199 ps at SS, and ordered by place alone the chains
+# crossed between the drain buffers' gated entries at most stages (about
+# 9,000 hold buffers, run top-place-views).
 
 set block [ord::get_db_block]
 set chain_plan $::env(SCAN_CHAINS)
@@ -79,6 +87,71 @@ proc clock_source {pin} {
   return ""
 }
 
+# Name of the clock gate whose output reaches a clock pin through buffers and
+# inverters, or "" where no gate does.
+proc clock_gate {pin} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return ""
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set pin [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Entries {along across inst} in chain order along the run: ascending across,
+# or descending with -decreasing, each clock gate's flops together at their
+# mean place.
+proc run_order {entries args} {
+  set sums [dict create]
+  foreach entry $entries {
+    set gate [clock_gate [[lindex $entry 2] findITerm CLK]]
+    if {$gate ne ""} {
+      dict incr sums $gate [lindex $entry 1]
+      dict incr sums "$gate count"
+    }
+  }
+  set keyed {}
+  foreach entry $entries {
+    set gate [clock_gate [[lindex $entry 2] findITerm CLK]]
+    if {$gate eq ""} {
+      set place [lindex $entry 1]
+      set group [[lindex $entry 2] getName]
+    } else {
+      set place [expr {[dict get $sums $gate] / [dict get $sums "$gate count"]}]
+      set group $gate
+    }
+    lappend keyed [list $place $group [lindex $entry 1] $entry]
+  }
+  set keyed [lsort {*}$args -integer -index 2 $keyed]
+  set keyed [lsort {*}$args -dictionary -index 1 $keyed]
+  set keyed [lsort {*}$args -integer -index 0 $keyed]
+  set order {}
+  foreach item $keyed {
+    lappend order [lindex $item 3]
+  }
+  return $order
+}
+
 proc excluded {name patterns} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
@@ -131,8 +204,8 @@ foreach {clock count} $chain_plan {
     set last [expr {($part + 1) * $total / $count - 1}]
     set strip [lrange $members $first $last]
     set half [expr {[llength $strip] / 2}]
-    set order [concat [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
-      [lsort -integer -decreasing -index 1 [lrange $strip $half end]]]
+    set order [concat [run_order [lrange $strip 0 [expr {$half - 1}]]] \
+      [run_order [lrange $strip $half end] -decreasing]]
 
     # A synchroniser's first stage may be metastable, so it never drives a
     # scan output: the nearest other flop takes the last place.
