@@ -89,8 +89,8 @@ floorplan-check: tile-place
 .PHONY: tile-cts tile-grt tile-route tile-final
 
 TILE_CTS_INPUTS   := constraints/mxu_tile.func.sdc /opt/signoff/sdc.tcl \
-  flow/mxu_tile/cts_pre.tcl flow/mxu_tile/cts_post.tcl flow/mxu_tile/hold_pad.tcl
-TILE_GRT_INPUTS   := flow/mxu_tile/grt_post.tcl flow/mxu_tile/hold_pad.tcl
+  flow/mxu_tile/cts_pre.tcl flow/mxu_tile/cts_post.tcl flow/mxu_tile/hold_pad.tcl flow/mxu_tile/clock_slew.tcl
+TILE_GRT_INPUTS   := flow/mxu_tile/grt_post.tcl flow/mxu_tile/hold_pad.tcl flow/mxu_tile/clock_slew.tcl
 TILE_FINAL_INPUTS := flow/mxu_tile/final_report.tcl
 
 $(eval $(call tile_stamp,4_cts,$(TILE_RESULTS)/3_place.odb,$(TILE_RESULTS)/3_place.sdc $(TILE_CTS_INPUTS),ROUTING))

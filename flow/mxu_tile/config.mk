@@ -74,6 +74,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL  = $(TILE_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TILE_FLOW)/cts_post.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+# Clock pins are held to this slew at SS, which keeps them under sign-off's
+# 60 ps at TT (clock_slew.tcl gives the ratio).
+export TILE_CLOCK_SLEW_SS = 85
 
 # TIMING REPAIR
 # The first routed tile missed hold at FF by 1.7 ps at a weight SRAM address pin after

@@ -4,8 +4,10 @@
 # setup is repaired as usual and hold by padding. Each round of changes is
 # legalised and routed again.
 source [file join [file dirname [info script]] hold_pad.tcl]
+source [file join [file dirname [info script]] clock_slew.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+tile_clock_slew_repair $::env(TILE_CLOCK_SLEW_SS) 4 -global_routing
 
 repair_design_helper
 global_route -start_incremental
