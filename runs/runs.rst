@@ -208,3 +208,36 @@ decision that followed.
      - 0 (router)
      - 10,579 with macros
      - tile-route-1d0b1cd
+   * - top route probe
+     - 74cfc23, views of the tile's global placement
+     - top
+     - two detailed-routing passes, no tree
+     - +31.9 placed
+     - 0
+     - not read
+     - 0
+     - 2,023 after the second pass
+     - not read
+     - top-route-probe
+   * - tile at 98cde06
+     - 98cde06 (flow 36c937d)
+     - tile
+     - GDS, SIGNOFF PASS
+     - +4.4
+     - 0
+     - +7.3
+     - 0
+     - 0 (router), drc passes in sign-off
+     - 10,559 with macros (cells 8,172.6 in sign-off)
+     - tile-route-98cde06, tile-signoff-98cde06
+   * - top at 98cde06
+     - 98cde06 (flow f5c1826), views of the routed tile
+     - top
+     - global route, then detailed routing
+     - +0.001
+     - 0
+     - -81.6
+     - 0
+     - in progress
+     - 6,281 (cells)
+     - top-route-98cde06

@@ -168,54 +168,67 @@ sources.VSS = [
   ["M9", 51.600, 92.000], ["M9", 51.600, 96.000], ["M9", 51.600, 100.000], ["M9", 51.600, 104.000], ["M9", 51.600, 108.000],
   ["M9", 51.600, 142.000], ["M9", 51.600, 146.000], ["M9", 51.600, 150.000], ["M9", 51.600, 154.000], ["M9", 51.600, 158.000],
   ["M9", 51.600, 192.000], ["M9", 51.600, 196.000], ["M9", 51.600, 200.000], ["M9", 51.600, 204.000], ["M9", 51.600, 208.000],
+  ["M9", 51.600, 242.000], ["M9", 51.600, 246.000], ["M9", 51.600, 250.000], ["M9", 51.600, 254.000], ["M9", 51.600, 258.000],
   ["M9", 101.600, 42.000], ["M9", 101.600, 46.000], ["M9", 101.600, 50.000], ["M9", 101.600, 54.000], ["M9", 101.600, 58.000],
   ["M9", 101.600, 92.000], ["M9", 101.600, 96.000], ["M9", 101.600, 100.000], ["M9", 101.600, 104.000], ["M9", 101.600, 108.000],
   ["M9", 101.600, 142.000], ["M9", 101.600, 146.000], ["M9", 101.600, 150.000], ["M9", 101.600, 154.000], ["M9", 101.600, 158.000],
   ["M9", 101.600, 192.000], ["M9", 101.600, 196.000], ["M9", 101.600, 200.000], ["M9", 101.600, 204.000], ["M9", 101.600, 208.000],
+  ["M9", 101.600, 242.000], ["M9", 101.600, 246.000], ["M9", 101.600, 250.000], ["M9", 101.600, 254.000], ["M9", 101.600, 258.000],
   ["M9", 151.600, 42.000], ["M9", 151.600, 46.000], ["M9", 151.600, 50.000], ["M9", 151.600, 54.000], ["M9", 151.600, 58.000],
   ["M9", 151.600, 92.000], ["M9", 151.600, 96.000], ["M9", 151.600, 100.000], ["M9", 151.600, 104.000], ["M9", 151.600, 108.000],
   ["M9", 151.600, 142.000], ["M9", 151.600, 146.000], ["M9", 151.600, 150.000], ["M9", 151.600, 154.000], ["M9", 151.600, 158.000],
   ["M9", 151.600, 192.000], ["M9", 151.600, 196.000], ["M9", 151.600, 200.000], ["M9", 151.600, 204.000], ["M9", 151.600, 208.000],
+  ["M9", 151.600, 242.000], ["M9", 151.600, 246.000], ["M9", 151.600, 250.000], ["M9", 151.600, 254.000], ["M9", 151.600, 258.000],
   ["M9", 201.600, 42.000], ["M9", 201.600, 46.000], ["M9", 201.600, 50.000], ["M9", 201.600, 54.000], ["M9", 201.600, 58.000],
   ["M9", 201.600, 92.000], ["M9", 201.600, 96.000], ["M9", 201.600, 100.000], ["M9", 201.600, 104.000], ["M9", 201.600, 108.000],
   ["M9", 201.600, 142.000], ["M9", 201.600, 146.000], ["M9", 201.600, 150.000], ["M9", 201.600, 154.000], ["M9", 201.600, 158.000],
   ["M9", 201.600, 192.000], ["M9", 201.600, 196.000], ["M9", 201.600, 200.000], ["M9", 201.600, 204.000], ["M9", 201.600, 208.000],
+  ["M9", 201.600, 242.000], ["M9", 201.600, 246.000], ["M9", 201.600, 250.000], ["M9", 201.600, 254.000], ["M9", 201.600, 258.000],
   ["M9", 251.600, 42.000], ["M9", 251.600, 46.000], ["M9", 251.600, 50.000], ["M9", 251.600, 54.000], ["M9", 251.600, 58.000],
   ["M9", 251.600, 92.000], ["M9", 251.600, 96.000], ["M9", 251.600, 100.000], ["M9", 251.600, 104.000], ["M9", 251.600, 108.000],
   ["M9", 251.600, 142.000], ["M9", 251.600, 146.000], ["M9", 251.600, 150.000], ["M9", 251.600, 154.000], ["M9", 251.600, 158.000],
   ["M9", 251.600, 192.000], ["M9", 251.600, 196.000], ["M9", 251.600, 200.000], ["M9", 251.600, 204.000], ["M9", 251.600, 208.000],
+  ["M9", 251.600, 242.000], ["M9", 251.600, 246.000], ["M9", 251.600, 250.000], ["M9", 251.600, 254.000], ["M9", 251.600, 258.000],
   ["M9", 301.600, 42.000], ["M9", 301.600, 46.000], ["M9", 301.600, 50.000], ["M9", 301.600, 54.000], ["M9", 301.600, 58.000],
   ["M9", 301.600, 92.000], ["M9", 301.600, 96.000], ["M9", 301.600, 100.000], ["M9", 301.600, 104.000], ["M9", 301.600, 108.000],
   ["M9", 301.600, 142.000], ["M9", 301.600, 146.000], ["M9", 301.600, 150.000], ["M9", 301.600, 154.000], ["M9", 301.600, 158.000],
   ["M9", 301.600, 192.000], ["M9", 301.600, 196.000], ["M9", 301.600, 200.000], ["M9", 301.600, 204.000], ["M9", 301.600, 208.000],
+  ["M9", 301.600, 242.000], ["M9", 301.600, 246.000], ["M9", 301.600, 250.000], ["M9", 301.600, 254.000], ["M9", 301.600, 258.000],
   ["M9", 351.600, 42.000], ["M9", 351.600, 46.000], ["M9", 351.600, 50.000], ["M9", 351.600, 54.000], ["M9", 351.600, 58.000],
   ["M9", 351.600, 92.000], ["M9", 351.600, 96.000], ["M9", 351.600, 100.000], ["M9", 351.600, 104.000], ["M9", 351.600, 108.000],
   ["M9", 351.600, 142.000], ["M9", 351.600, 146.000], ["M9", 351.600, 150.000], ["M9", 351.600, 154.000], ["M9", 351.600, 158.000],
   ["M9", 351.600, 192.000], ["M9", 351.600, 196.000], ["M9", 351.600, 200.000], ["M9", 351.600, 204.000], ["M9", 351.600, 208.000],
+  ["M9", 351.600, 242.000], ["M9", 351.600, 246.000], ["M9", 351.600, 250.000], ["M9", 351.600, 254.000], ["M9", 351.600, 258.000],
   ["M9", 401.600, 42.000], ["M9", 401.600, 46.000], ["M9", 401.600, 50.000], ["M9", 401.600, 54.000], ["M9", 401.600, 58.000],
   ["M9", 401.600, 92.000], ["M9", 401.600, 96.000], ["M9", 401.600, 100.000], ["M9", 401.600, 104.000], ["M9", 401.600, 108.000],
   ["M9", 401.600, 142.000], ["M9", 401.600, 146.000], ["M9", 401.600, 150.000], ["M9", 401.600, 154.000], ["M9", 401.600, 158.000],
   ["M9", 401.600, 192.000], ["M9", 401.600, 196.000], ["M9", 401.600, 200.000], ["M9", 401.600, 204.000], ["M9", 401.600, 208.000],
+  ["M9", 401.600, 242.000], ["M9", 401.600, 246.000], ["M9", 401.600, 250.000], ["M9", 401.600, 254.000], ["M9", 401.600, 258.000],
   ["M9", 451.600, 42.000], ["M9", 451.600, 46.000], ["M9", 451.600, 50.000], ["M9", 451.600, 54.000], ["M9", 451.600, 58.000],
   ["M9", 451.600, 92.000], ["M9", 451.600, 96.000], ["M9", 451.600, 100.000], ["M9", 451.600, 104.000], ["M9", 451.600, 108.000],
   ["M9", 451.600, 142.000], ["M9", 451.600, 146.000], ["M9", 451.600, 150.000], ["M9", 451.600, 154.000], ["M9", 451.600, 158.000],
   ["M9", 451.600, 192.000], ["M9", 451.600, 196.000], ["M9", 451.600, 200.000], ["M9", 451.600, 204.000], ["M9", 451.600, 208.000],
+  ["M9", 451.600, 242.000], ["M9", 451.600, 246.000], ["M9", 451.600, 250.000], ["M9", 451.600, 254.000], ["M9", 451.600, 258.000],
   ["M9", 501.600, 42.000], ["M9", 501.600, 46.000], ["M9", 501.600, 50.000], ["M9", 501.600, 54.000], ["M9", 501.600, 58.000],
   ["M9", 501.600, 92.000], ["M9", 501.600, 96.000], ["M9", 501.600, 100.000], ["M9", 501.600, 104.000], ["M9", 501.600, 108.000],
   ["M9", 501.600, 142.000], ["M9", 501.600, 146.000], ["M9", 501.600, 150.000], ["M9", 501.600, 154.000], ["M9", 501.600, 158.000],
   ["M9", 501.600, 192.000], ["M9", 501.600, 196.000], ["M9", 501.600, 200.000], ["M9", 501.600, 204.000], ["M9", 501.600, 208.000],
+  ["M9", 501.600, 242.000], ["M9", 501.600, 246.000], ["M9", 501.600, 250.000], ["M9", 501.600, 254.000], ["M9", 501.600, 258.000],
   ["M9", 551.600, 42.000], ["M9", 551.600, 46.000], ["M9", 551.600, 50.000], ["M9", 551.600, 54.000], ["M9", 551.600, 58.000],
   ["M9", 551.600, 92.000], ["M9", 551.600, 96.000], ["M9", 551.600, 100.000], ["M9", 551.600, 104.000], ["M9", 551.600, 108.000],
   ["M9", 551.600, 142.000], ["M9", 551.600, 146.000], ["M9", 551.600, 150.000], ["M9", 551.600, 154.000], ["M9", 551.600, 158.000],
   ["M9", 551.600, 192.000], ["M9", 551.600, 196.000], ["M9", 551.600, 200.000], ["M9", 551.600, 204.000], ["M9", 551.600, 208.000],
+  ["M9", 551.600, 242.000], ["M9", 551.600, 246.000], ["M9", 551.600, 250.000], ["M9", 551.600, 254.000], ["M9", 551.600, 258.000],
   ["M9", 601.600, 42.000], ["M9", 601.600, 46.000], ["M9", 601.600, 50.000], ["M9", 601.600, 54.000], ["M9", 601.600, 58.000],
   ["M9", 601.600, 92.000], ["M9", 601.600, 96.000], ["M9", 601.600, 100.000], ["M9", 601.600, 104.000], ["M9", 601.600, 108.000],
   ["M9", 601.600, 142.000], ["M9", 601.600, 146.000], ["M9", 601.600, 150.000], ["M9", 601.600, 154.000], ["M9", 601.600, 158.000],
   ["M9", 601.600, 192.000], ["M9", 601.600, 196.000], ["M9", 601.600, 200.000], ["M9", 601.600, 204.000], ["M9", 601.600, 208.000],
+  ["M9", 601.600, 242.000], ["M9", 601.600, 246.000], ["M9", 601.600, 250.000], ["M9", 601.600, 254.000], ["M9", 601.600, 258.000],
   ["M9", 651.600, 42.000], ["M9", 651.600, 46.000], ["M9", 651.600, 50.000], ["M9", 651.600, 54.000], ["M9", 651.600, 58.000],
   ["M9", 651.600, 92.000], ["M9", 651.600, 96.000], ["M9", 651.600, 100.000], ["M9", 651.600, 104.000], ["M9", 651.600, 108.000],
   ["M9", 651.600, 142.000], ["M9", 651.600, 146.000], ["M9", 651.600, 150.000], ["M9", 651.600, 154.000], ["M9", 651.600, 158.000],
   ["M9", 651.600, 192.000], ["M9", 651.600, 196.000], ["M9", 651.600, 200.000], ["M9", 651.600, 204.000], ["M9", 651.600, 208.000],
+  ["M9", 651.600, 242.000], ["M9", 651.600, 246.000], ["M9", 651.600, 250.000], ["M9", 651.600, 254.000], ["M9", 651.600, 258.000],
 ]
 
 # CROSSINGS

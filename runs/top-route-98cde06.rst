@@ -1,0 +1,57 @@
+Top on the routed tile's views at the frozen RTL
+================================================
+
+``make top-final`` from synthesis, eight threads on cores 0 to 7, with the
+flow of commit f5c1826 (spine density 0.35 and gate-ordered scan chains,
+record top-route-probe) and the views of the tile of run
+tile-route-98cde06. The tile is now 166.43 x 111.78 um, so the die is
+705.71 x 260.56 um.
+
+Placement and tree
+------------------
+
+::
+
+   3_place     worst slack max 38.55, tns max 0.00 (SS, ideal clocks)
+   4_1_cts     Tile insertion delay from the view: 398.6 ps
+               Clock at slow: registers 777.4 ps, tile flops 767.4 ps
+               Tile clock offset after balancing: -10.0 ps
+               setup repair final WNS +0.815 ps
+               Found 4772 endpoints with hold violations.  Inserted 4991 hold buffers.
+
+Global route
+------------
+
+No overflow, 10.73% of the resources in use (M2 25.03%, M4 28.54%), and
+587 mm of wire. Repair with the global route's parasitics then met setup
+(from -122.0 ps at ``u_tile3/cfg_inject_target[1]`` to +0.001 ps), but found
+3,891 hold misses down to -116.7 ps, nearly all on scan shift paths into
+``u_clk_regs`` and ``u_fault``. It took 41 minutes, raised the cell count
+from 40,838 to 50,046, and stopped short::
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   globalroute__timing__hold__ws -81.6 ps, hold TNS -0.65 ns, 21 endpoints
+
+The clock paths of those misses explain them. At FF with the global
+route's parasitics, two neighbouring flops of one chain reach their clock
+through different level-4 branches of the register tree, and one branch
+runs through a repeater that the tree builder's own net repair
+(``-repair_clock_nets``, 17 buffers in 11 nets) put on a long wire after
+balancing::
+
+   27.6  388.1 ^ clkbuf_4_1__f_clk_regs/Y (BUFx24_ASAP7_75t_R)
+  199.8  587.9 ^ wire8919/Y (BUFx24_ASAP7_75t_L)
+   92.1  680.0 ^ clkbuf_leaf_91_clk_regs/Y (BUFx24_ASAP7_75t_R)
+                 against 514.2 ps at the launching flop, through clkbuf_leaf_92
+
+The register tree spans the 700 um spine, and its branch delays on routed
+wires differ from the M5 estimate it was balanced with by up to about
+170 ps. The next top run needs a register tree whose long wires are
+buffered while it is built and balanced (or a trunk of its own along the
+spine, as the tiles have), before the hold repair can be judged.
+
+Detailed route
+--------------
+
+Detailed routing started on the 50,046 cells, with a report after every
+pass. The figures below are from its log at the time of this record.

@@ -11,15 +11,15 @@ is replayed from its saved activations and weights.
 
 ![mxu_tile routed](runs/mxu_tile_route.png)
 
-The routed tile at commit 1d0b1cd (run `tile-route-1d0b1cd`): SRAMs in beige. `runs/falun_mxu_place.png` shows
-the placed top, drawn the same way by `make pictures`.
+The routed tile at the frozen RTL (run `tile-route-98cde06`), SRAMs in beige.
+`runs/falun_mxu_place.png` shows the placed top of an earlier run, drawn the
+same way by `make pictures`.
 
-**Status: not signed off.** Both levels have been taken through the clock
-tree and routing. The tile has a GDS at commit 1d0b1cd (one fix before the
-RTL freeze) that meets setup and hold at SS and FF in the flow's report,
-and the first routed tile (RTL of commit 7abe2cf) has its views. The top
-was being routed on those views when these figures were taken. The tile's whole `signoff run` on that layout passes slack, drc, lvs and equiv and
-fails the clock slew at TT. Every
+**Status: the tile is signed off; the top is not.** The tile at the frozen
+RTL (commit 98cde06) has a GDS, and its whole `signoff run` gives SIGNOFF
+PASS (run `tile-signoff-98cde06`). The top has been taken through the clock
+tree and global routing on that tile's views and was in detailed routing
+when this was written, so it has no GDS and no whole sign-off run yet. Every
 bench run passes at the frozen RTL.
 
 ## RTL freeze
@@ -35,50 +35,60 @@ the table of flow runs and a record of each.
 
 | target (specification) | measured | run |
 |---|---|---|
-| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +8.5 ps routed and extracted (RTL 1d0b1cd). Top: +1.39 ps at global route on the first tile's views | `tile-route-first`; `tile-route-1d0b1cd`; `top-route-1d0b1cd` |
-| hold at FF with 8 ps uncertainty | tile: +4.5 ps routed and extracted after padding to 20 ps (RTL 1d0b1cd; the first routed tile missed by 1.7 ps). Top: +0.20 ps at global route | as above |
+| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +4.4 ps routed and extracted in the flow's report, +4.41 ps in sign-off's slack check. Top: +0.001 ps at global route | `tile-route-98cde06`, `tile-signoff-98cde06`; `top-route-98cde06` |
+| hold at FF with 8 ps uncertainty | tile: +7.3 ps in the flow's report, +9.76 ps in sign-off. Top: -81.6 ps at global route (21 endpoints left by repair, see `runs/top-route-98cde06.rst`) | as above |
 | latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=review` (latency), RTL 98cde06 |
 | 256 MACs a cycle for the cluster, over adding passes | 256.00 | bench `+test=workload`, commit 9cdd149 |
 | 32 MACs a cycle for each tile | 32.00 for the slowest tile | bench `+test=workload`, commit 9cdd149 |
 | across whole output tiles, at least the smaller of P/(P+1) and P/8 of peak | 243.91 on the staggered workload; 237.45 at P = 8 (floor 227.56) and 128.00 at P = 4 (floor 128.00) with alternating row ranges | bench `+test=workload`, `+test=drain_rate`, commit 9cdd149 |
 | no SLVT instance at either level | none: the platform copy has no SLVT view; 0 SLVT cells in the placed tile and top | `flow/platform.sh`, `make check-vt` on the placed databases of RTL 7abe2cf |
 | RVT at least 25% of cells | tile 56,131 cells, 16 LVT; top with its tiles 477,558 cells, 128 LVT | `make check-vt`, placed databases of RTL 7abe2cf |
-| tile utilization 56%, about 1:1.5, routed on M1 to M5 | 56% at the floorplan, 59% routed with the tree and repair; top routing layer M5; no overflow (M2 48.83%, M3 37.06%) and no router violations | `make floorplan-check`, `tile-route-1d0b1cd` |
+| tile utilization 56%, about 1:1.5, routed on M1 to M5 | 56% at the floorplan, 59% routed with the tree and repair; top routing layer M5; no overflow (M2 48.89%, M3 37.05%) and no router violations | `make floorplan-check`, `tile-route-98cde06` |
 | tile pins on the long edge facing the spine | south edge: fill pins west, drain pins east, clk in the middle | `make floorplan-check` |
-| two rows of four tiles, bottom row mirrored, channels at most 10 um | R0 and MX as planned, die 694.48 x 257.32 um, channels 9.996 um (top at 1d0b1cd) and 9.948 um with the snapping fix of commit 27b4bb1 (an earlier top read 10.014 um) | `make check-floorplan-top` on the placed top of run `top-route-1d0b1cd` and a floorplan at 27b4bb1 |
+| two rows of four tiles, bottom row mirrored, channels at most 10 um | R0 and MX as planned, tile 166.43 x 111.78 um, die 705.71 x 260.56 um, every channel 9.972 um, spine 24 um | `make check-floorplan-top CHECK_STAGE=5_1_grt`, run `top-route-98cde06` |
 | fabric ports north; APB and faults west | as stated | `make check-floorplan-top` |
-| static IR drop at most 3% (2.5% top, 0.5% tile) | not judged yet; feed points set for both levels (`[power]` in `signoff/*.toml`) | |
-| eight scan chains a tile, four at the top | tile: 8 chains of 818 or 819 flops; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk; a pattern shifts through all 68 chains | `make check-scan` on the placed databases |
-| coverage of lines and branches, 90% at each level | sign-off's coverage check passes at the top (two branch arms missed: the test-mode reset bypass and one register read default) | `signoff run --only coverage`, RTL 98cde06 |
+| static IR drop at most 3% (2.5% top, 0.5% tile) | tile 0.421% (VDD) and 0.427% (VSS) from the top's M6 strap landings; top not judged yet | `tile-signoff-98cde06` |
+| eight scan chains a tile, four at the top | tile: 8 chains of 821 or 822 flops, and a pattern shifts through all 8 on the routed tile; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk, stitched by clock gate and place (its shift simulation waits for the routed top) | `make check-scan-tile CHECK_STAGE=6_final` on run `tile-route-98cde06`; stitch log of run `top-route-98cde06` |
+| coverage of lines and branches, 90% at each level | tile 100% of 663 lines and 100% of 300 branches; the top's coverage check passes (two branch arms missed: the test-mode reset bypass and one register read default) | `tile-signoff-98cde06`; `signoff run --only coverage` at the top, RTL 98cde06 |
 | tile about 27,000 cells, cluster logic about 14,000 | tile 56,131 (placed); cluster 28,510 (placed, tiles aside) | `make check-vt` |
-| sign-off of both levels (SIGNOFF PASS) | not reached. Tile, whole run on the layout of run `tile-route-1d0b1cd`: SIGNOFF FAIL with 19 checks passed, among them slack (36 of 36), drc, lvs, equiv and routing; clocks fails on a 75.1 ps clock slew at TT (limit 60, 23 pins, listed in `signoff/pending`); coverage, mutants, gatesim, power, IR and the rate goal stopped on that commit's workload window, corrected at 9cdd149. Top at 9cdd149: lock, design, bench (16 of 16), coverage and mutants pass; its layout checks wait for its routing | `tile-signoff-1d0b1cd`; `signoff run --only lock,design,bench,coverage,mutants` at 9cdd149 |
+| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS, 28 checks passed, among them slack (36 of 36), clocks (slew 35.5 ps at TT against 60), drc, lvs, equiv, IR and mutants (26 of 30 and 15 of 20). Top: not reached; lock, design, bench (16 of 16) and mutants (27 of 30 and 19 of 20) pass at commit 74cfc23, and the early run on its global route passes placement, constrained, exceptions and sdc | `tile-signoff-98cde06`; `signoff run --only lock,design,bench,mutants` at 74cfc23; `signoff run --early` on the top's `5_1_grt.odb` |
 
 ## What is open
 
-- Route both levels again on the frozen RTL (commit 98cde06): the tile
-  routed here is at commit 1d0b1cd, one fix before the freeze, and the top
-  used the views of the first routed tile. Then run `signoff run` whole at
-  both levels and list every miss in `signoff/pending`.
-- The own checks (flat timing, scan shift, port-register skew) have run
-  on the placed databases only.
+- The top's register clock tree. On global-route parasitics its branches
+  differ by up to about 170 ps at FF, mostly through repeaters that the tree
+  builder's net repair put on long spine wires after balancing, and hold
+  repair at global route added about 9,200 buffers and still left
+  -81.6 ps (run `top-route-98cde06`). The next top run needs a tree whose
+  long wires are buffered while it is built and balanced, or a trunk of its
+  own along the spine.
+- The top's detailed routing, GDS, whole `signoff run` and pending list,
+  and the own checks on the top's final database (flat timing, the top's
+  scan shift, port-register skew, Vt count).
 - The vias between the M6 and M7 straps use a cut pitch of 0.078 um; the
   drc check has not been run on the top to show whether that holds.
 - On the placed views the eight drivers of the tile clock pins had slews
-  of 930 to 990 ps against 320 ps; the top's trunk must be balanced again
-  on the routed views, whose clock pin load is lower.
+  of 930 to 990 ps against 320 ps. Their slew on the routed views, whose
+  clock pin load is lower, has not been read yet.
+- `make signoff` has not been run from a clean checkout in one piece. This
+  session ran its steps one by one from an empty build folder (tile to
+  GDS, views, sign-off; top to detailed routing).
 - With activations not reused, the fill has no slack. A descriptor beat
   that a staggered stream splits between tiles costs each tile that is
   still in adding passes one cycle (seen in the workload trace before its
   window was placed on adding passes only). The interface note does not
   yet say whether the sustained rate must hold on such a stream.
-- Mutants: the top's run at 9cdd149 passed its bars but left nine
-  survivors. Checks for six of them are on branch `bench-survivors`, where
-  each was seen to kill its mutant in a scratch build; the branch has not
-  been run in the project's own build yet. Three cannot be seen at the
-  ports: the reset value of the datapath gate's hold count in tile 2, a
-  load pulse of the injection settings at reset (it loads the reset
-  value), and the drain registers' load enable stuck on in tile 1 (they
-  hold the same values whenever `drain_valid` is 1).
+- Mutants. At the top (commit 74cfc23) four survive: 29, the drain
+  controller's row scan start inverted in tile 6, which the checks for
+  drains held back by the port did not catch in sign-off's run although
+  they did in a scratch build, and three that cannot be seen at the ports
+  (the reset value of the datapath gate's hold count in tile 2, a load
+  pulse of the injection settings at reset, which loads the reset value,
+  and the drain registers' load enable stuck on in tile 1, which hold the
+  same values whenever `drain_valid` is 1). In the tile's own draw
+  (run `tile-signoff-98cde06`) nine survive: 0, 15, 17 and 25 of the full
+  draw and 90, 95, 97, 99 and 104 of the control draw. Each needs a
+  better test or a written reason why the ports cannot show it.
 - Weaknesses of the tests: the hold of a clear until the pipeline is empty
   is not exercised (the clear always arrives later), nor is the weight
   fence of a pass that enters with one word staged and written in the
