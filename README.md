@@ -108,6 +108,13 @@ the table of flow runs and a record of each.
 Each was seen to fail once on a bad input (`make check-selftest` repeats
 that for the scripts of `mk/checks.mk`).
 
+On the routed tile of run `tile-route-98cde06` the tile's own checks pass:
+the scan shift through all 8 chains (821 or 822 flops, 0 of 256 bits
+wrong), the port registers' clock (311 registers, 372.5 to 402.6 ps,
+15.2 ps from the mean against 30) and the floorplan check on the final
+database. The checks that read the top's final database have not run on
+this session's top.
+
 | check | what it holds | seen to fail on |
 |---|---|---|
 | `flow/platform.sh check` | the platform copy has no SLVT view or reference | a planted SLVT Liberty and a config line |
