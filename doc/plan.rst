@@ -917,6 +917,10 @@ has four, three on ``clk`` and one on ``pclk``, so no chain crosses a clock
 domain. ``tile_scan_in`` is broadcast to all eight tiles and every tile
 chain has its own output. ASAP7's scan flop has only an inverting output, so
 chains may invert. No chain ends on the first stage of a synchroniser.
+At the top, the flops of each clock gate follow each other along a chain,
+so that a shift path crosses between branches of the clock tree once a
+gate. Ordered by place alone, the chains crossed between the drain
+buffers' gated entries at most stages and took about 9,000 hold buffers.
 
 Threshold voltage
 -----------------
