@@ -52,17 +52,19 @@ proc output_net {block inst} {
   return $net
 }
 
-# Clock port that reaches a clock pin, through buffers, inverters and clock
-# gates. An empty result means the pin is driven by anything else.
-proc clock_source {pin} {
+# Clock port that reaches a clock pin through buffers, inverters and clock
+# gates, and the first gate on the way. The port is empty where the pin is
+# driven by anything else, and the gate where no gate drives it.
+proc clock_trace {pin} {
+  set gate ""
   for {set depth 0} {$depth < 32} {incr depth} {
     set net [$pin getNet]
     if {$net eq "NULL"} {
-      return ""
+      break
     }
     set ports [$net getBTerms]
     if {[llength $ports]} {
-      return [[lindex $ports 0] getName]
+      return [list [[lindex $ports 0] getName] $gate]
     }
     set driver ""
     foreach term [$net getITerms] {
@@ -72,50 +74,22 @@ proc clock_source {pin} {
       }
     }
     if {$driver eq ""} {
-      return ""
+      break
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
+      if {$gate eq ""} {
+        set gate [$inst getName]
+      }
       set pin [$inst findITerm CLK]
     } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set pin [$inst findITerm A]
     } else {
-      return ""
+      break
     }
   }
-  return ""
-}
-
-# Name of the clock gate whose output reaches a clock pin through buffers and
-# inverters, or "" where no gate does.
-proc clock_gate {pin} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set net [$pin getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} {
-      return ""
-    }
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver $term
-        break
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$inst getName]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set pin [$inst findITerm A]
-    } else {
-      return ""
-    }
-  }
-  return ""
+  return [list "" $gate]
 }
 
 # Entries {along across inst} in chain order along the run: ascending across,
@@ -124,7 +98,7 @@ proc clock_gate {pin} {
 proc run_order {entries args} {
   set sums [dict create]
   foreach entry $entries {
-    set gate [clock_gate [[lindex $entry 2] findITerm CLK]]
+    set gate [lindex [clock_trace [[lindex $entry 2] findITerm CLK]] 1]
     if {$gate ne ""} {
       dict incr sums $gate [lindex $entry 1]
       dict incr sums "$gate count"
@@ -132,7 +106,7 @@ proc run_order {entries args} {
   }
   set keyed {}
   foreach entry $entries {
-    set gate [clock_gate [[lindex $entry 2] findITerm CLK]]
+    set gate [lindex [clock_trace [[lindex $entry 2] findITerm CLK]] 1]
     if {$gate eq ""} {
       set place [lindex $entry 1]
       set group [[lindex $entry 2] getName]
@@ -173,7 +147,7 @@ foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
-  set clock [clock_source [$inst findITerm CLK]]
+  set clock [lindex [clock_trace [$inst findITerm CLK]] 0]
   if {![dict exists $flops $clock]} {
     utl::warn FLW 933 "[$inst getName] is clocked by '$clock', which has no chain"
     incr foreign
