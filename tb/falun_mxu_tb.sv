@@ -242,6 +242,8 @@ module falun_mxu_tb;
   bit     drain_timeline_on = 1'b0;
   longint drain_first_cycle [int];   // tile 0's drains, by pass
   longint drain_last_cycle [int];
+  int     drain_trace_tile = -1;     // rows of this tile are kept in drain_trace
+  int     drain_trace [$];
 
   function automatic void check_drain_order(int t, int r, longint order);
     longint newest = (order > drained_order[t]) ? order : drained_order[t];
@@ -293,6 +295,8 @@ module falun_mxu_tb;
             fail($sformatf("tile %0d row %0d drain_last %0b, expected %0b", t, r, drain_last, entry.last));
           check_drain_order(t, r, entry.order);
           last_pass_drained[t] = entry.pass_id;
+          if (t == drain_trace_tile)
+            drain_trace.push_back(r);
           if (drain_timeline_on && t == 0) begin
             if (!drain_first_cycle.exists(entry.pass_id))
               drain_first_cycle[entry.pass_id] = cycles_since_reset;
@@ -2052,6 +2056,29 @@ module falun_mxu_tb;
     wait_idle();
   endtask
 
+  // WHOLE DRAIN SEQUENCE OF ONE TILE
+  // The two passes commit rows 64 to 127 and then rows 0 to 63, one row a vector, and
+  // the held port keeps the drain far behind, so every row has committed by the time
+  // the scan wraps past row 127. Scanning upward from the row after the last one
+  // drained then reads every row once in consecutive order from the first row drained.
+  // The order monitor lets a row skip one that committed fewer than ORDER_MARGIN
+  // vectors before it, so it misses a read of row 125 straight after row 123 while
+  // row 124 waits.
+  function automatic void check_drain_sequence(int t);
+    if (drain_trace.size() != PSUM_ROWS) begin
+      fail($sformatf("tile %0d drained %0d rows of the two passes, %0d expected", t, drain_trace.size(), PSUM_ROWS));
+      return;
+    end
+    for (int k = 1; k < PSUM_ROWS; k++) begin
+      int expected_row = (drain_trace[0] + k) % PSUM_ROWS;
+      if (drain_trace[k] != expected_row) begin
+        fail($sformatf("drain order: tile %0d drained row %0d after row %0d, row %0d was next upward", t,
+                       drain_trace[k], drain_trace[k - 1], expected_row));
+        break;
+      end
+    end
+  endfunction
+
   task automatic test_drain_held();
     for (int s = 0; s < 4; s++) begin
       model.put_weights(0, s);
@@ -2064,7 +2091,11 @@ module falun_mxu_tb;
     // Tile 6: rows 64 to 127 and then rows 0 to 63 wait. The port takes a row every
     // cycle from this tile alone, so it reads rows in consecutive cycles, and each read
     // must still take the next waiting row upward, not the lowest.
+    drain_trace.delete();
+    drain_trace_tile = 6;
     held_drain(8'h40, desc(1'b0, 0, 64, 0, 64, 1'b1, 1'b1, 1'b0), desc(1'b0, 64, 64, 1, 0, 1'b1, 1'b1, 1'b0), 300);
+    drain_trace_tile = -1;
+    check_drain_sequence(6);
 
     // Tile 0: the next pass's first row is the last row of the last pass ahead of it,
     // and its weights are loaded, so it would issue in the cycle after the last
