@@ -50,6 +50,15 @@ wires differ from the M5 estimate it was balanced with by up to about
 buffered while it is built and balanced (or a trunk of its own along the
 spine, as the tiles have), before the hold repair can be judged.
 
+One change to the tree was tried on this run's placement, in a work
+folder of its own: the tree builder without its net repair and with a
+buffer at least every 100 um (``CTS_ARGS = -sink_clustering_enable
+-distance_between_buffers 100``). It was worse at once, so it was not
+carried on::
+
+   setup repair after the tree   final WNS -150.6 ps (RSZ-0062), against +0.8 ps
+   hold repair after the tree    5,115 endpoints, WNS -231.9 ps at the start, stopped at 426 buffers
+
 Detailed route
 --------------
 
