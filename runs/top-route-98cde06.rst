@@ -64,3 +64,27 @@ Detailed route
 
 Detailed routing started on the 50,046 cells, with a report after every
 pass. The figures below are from its log at the time of this record.
+
+::
+
+   pass 0   21,906 violations   46 min 0 s (eight threads)
+   pass 1    3,704 violations   52 min 35 s
+
+The second pass's report, by ``scripts/drc_summary.py``::
+
+   668  M4   Lef58EolKeepOut
+   636  M2   Lef58EolKeepOut
+   359  M3   Metal Spacing
+   by row of bins:  2,999 in y 120 to 140 um and 588 in y 100 to 120 um
+                    (the spine lies at 116.8 to 140.8 um)
+   worst bins:      x 500 to 520, 300 to 340 and 140 to 200 um
+
+The violations are still the spine's end-of-line and spacing faults on M2
+to M4, as in run top-route-probe, and after two passes they are about as
+many as in run top-route-1d0b1cd (3,590), whose spine held the same number
+of hold buffers at a higher density. The lower density alone did not make
+room for about 14,000 hold buffers (4,991 at the tree and about 9,200 at
+global route), so the register tree comes first in the next run.
+
+The router was still running its third pass when this record was
+committed, so this run has no routed database, GDS or sign-off run yet.
