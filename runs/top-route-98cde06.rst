@@ -59,6 +59,29 @@ carried on::
    setup repair after the tree   final WNS -150.6 ps (RSZ-0062), against +0.8 ps
    hold repair after the tree    5,115 endpoints, WNS -231.9 ps at the start, stopped at 426 buffers
 
+Two more settings of the tree builder were tried the same way, each from
+this run's placement, after the record's first commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CTS_ARGS``
+     - setup after the tree's repair
+     - hold repair after the tree
+   * - stock (this run)
+     - +0.8 ps
+     - 4,772 endpoints, 4,991 buffers, met to 10 ps
+   * - stock and ``-balance_levels``
+     - +0.8 ps
+     - the same 4,772 endpoints and 4,991 buffers
+   * - stock, register clusters of 16 within 30 um
+     - +2.8 ps
+     - 4,946 endpoints, stopped at 346 buffers with -96.8 ps left
+
+Neither helps, so the next run should give the register tree a trunk of
+its own along the spine, with the tree builder working only below its
+taps, as the tiles' clock pins already have.
+
 Detailed route
 --------------
 
