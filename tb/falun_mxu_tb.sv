@@ -778,6 +778,55 @@ module falun_mxu_tb;
     return line;
   endfunction
 
+  // ISSUE RATE ACROSS PASS SWITCHES
+  // Passes of 32 vectors alternate between bank 0 words 0 to 127 and bank 1 words 128
+  // to 255, and bank 0 words 128 and up are never written. Between two snapshots taken
+  // inside the stream every tile must commit one vector a cycle. The last eight passes
+  // release every word, so that the banks can be filled again. The passes use rows 96
+  // to 127, so that the drain ends on row 127 and the next scan starts at row 0 as it
+  // does after reset.
+  localparam int RATE_PASSES = 40;
+  localparam int RATE_VECTORS = 32;
+
+  function automatic logic [63:0] rate_desc(int j);
+    return desc(1'(j % 2), 128 * (j % 2) + RATE_VECTORS * (j / 2 % 4), RATE_VECTORS, j % 4, 96, j == 0,
+                j == RATE_PASSES - 1, j >= RATE_PASSES - 8);
+  endfunction
+
+  task automatic check_issue_rate();
+    longint base [TILES];
+    longint first [TILES + 1];
+    longint second [TILES + 1];
+    longint write_cycle;
+    for (int t = 0; t < TILES; t++)
+      for (int s = 0; s < 4; s++)
+        model.put_weights(t, s);
+    model.put_acts(8'hFF, 1'b0, 0, 128);
+    model.put_acts(8'hFF, 1'b1, 128, 128);
+    wait_fill_empty();
+    clk_cycles(64);
+
+    for (int t = 0; t < TILES; t++)
+      base[t] = model.committed[t];
+    for (int j = 0; j < RATE_PASSES; j += 2)
+      model.put_desc(8'hFF, rate_desc(j), rate_desc(j + 1));
+    snapshot_when(base[0] + 2 * RATE_VECTORS, first, write_cycle);
+    snapshot_when(0, second, write_cycle);
+    for (int t = 0; t < TILES; t++) begin
+      longint from = first[t] - base[t];
+      longint to = second[t] - base[t];
+      if (from < RATE_VECTORS || to > RATE_VECTORS * (RATE_PASSES - 1))
+        fail($sformatf("bench setup: tile %0d's snapshots at vectors %0d and %0d are not inside the stream", t,
+                       from, to));
+      else if (second[t] - first[t] != second[TILES] - first[TILES])
+        fail($sformatf("tile %0d committed %0d vectors in %0d cycles of %0d-vector passes, one a cycle required", t,
+                       second[t] - first[t], second[TILES] - first[TILES], RATE_VECTORS));
+    end
+    $display("issue rate: vectors %0d to %0d of tile 0 in %0d cycles", first[0] - base[0], second[0] - base[0],
+             second[TILES] - first[TILES]);
+    wait_idle();
+  endtask
+
   task automatic test_workload();
     int aligned = 14;
     int passes;
@@ -806,6 +855,7 @@ module falun_mxu_tb;
     real tile_macs;
     real output_macs;
 
+    check_issue_rate();
     for (int t = 0; t < TILES; t++)
       for (int s = 0; s < 8; s++)
         model.put_weights(t, s);
@@ -1405,8 +1455,49 @@ module falun_mxu_tb;
     model.tile_faulted(1);
     reg_write(A_CONFIG, 32'h3);
     recover_tile(1);
+
+    // FAULT_CLEAR as soon as fault_tile rises
+    reg_write(A_CONFIG, 32'h0);
+    for (int delay = 0; delay < 8; delay++)
+      clear_at_fault(4, delay);
+    reg_write(A_CONFIG, 32'h3);
     fault_output_cycles = 0;
     check_quiet(1'b0);
+  endtask
+
+  // FAULT_CLEAR BEFORE THE PIPELINE HAS EMPTIED
+  // The write starts at the first pclk edge after fault_tile rises, so it may reach the
+  // tile while the aborted vectors are still in flight. The clear must then wait for the
+  // pipeline, not be lost. Each try sends the descriptor one clk cycle later against
+  // pclk, so that the eight tries meet the abort at every phase of the crossing.
+  task automatic clear_at_fault(int t, int delay);
+    int cycles = 0;
+    int start = 64 + 4 * delay;
+    logic [31:0] value;
+    model.put_weights(t, 2);
+    model.put_acts(8'(1 << t), 1'b1, start, 4);
+    wait_fill_empty();
+    inject(MODE_ONCE, t, TARGET_ADDER, 2, 0, 17);
+    model.lenient[t] = 1'b1;
+    @(negedge pclk);
+    clk_cycles(delay);
+    model.put_desc(8'(1 << t), desc(1'b1, start, 4, 2, 0, 1'b1, 1'b1, 1'b0));
+    while (!fault_tile[t] && cycles < 20000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (!fault_tile[t]) begin
+      fail($sformatf("tile %0d never reported an uncorrectable fault (try %0d)", t, delay));
+      return;
+    end
+    model.tile_faulted(t);
+    clear_fault(t);
+
+    // restart with the commit count taken from the register
+    reg_write(A_PERF_SNAP, 32'h1);
+    reg_read(A_PERF_VECTORS + 12'(4 * t), value);
+    model.committed[t] = longint'(value);
+    model.put_restart(8'(1 << t));
   endtask
 
   // TEST: WEIGHT REGISTER
@@ -1424,6 +1515,17 @@ module falun_mxu_tb;
     clk_cycles(60);
     inject(MODE_ONCE, 4, TARGET_WEIGHT, 3, 7, 7);
     model.release_stalled_pass(4, 1'b1, 20, 7);
+    wait_idle();
+    check_replays(4, 1, 0, pulses_before);
+    clear_fault_records(4);
+
+    // once again in the tile's next pass, which runs on the other weight bank
+    pulses_before = replay_pulses[4];
+    model.put_stalled_pass(4, 1'b0, 40, 7, 3, 50);
+    wait_fill_empty();
+    clk_cycles(60);
+    inject(MODE_ONCE, 4, TARGET_WEIGHT, 3, 2, 5);
+    model.release_stalled_pass(4, 1'b0, 40, 7);
     wait_idle();
     check_replays(4, 1, 0, pulses_before);
     clear_fault_records(4);
@@ -2047,11 +2149,20 @@ module falun_mxu_tb;
   // TEST: DRAINS HELD BACK BY THE PORT
   // drain_ready is held at 0 while passes commit, so rows wait in the tile until the
   // port resumes. About seven rows of a tile leave before its credits run out.
-  task automatic held_drain(logic [7:0] mask, logic [63:0] low, logic [63:0] high, int hold_cycles);
+  // With check_busy set, STATUS is read once the passes have reached the tiles, and
+  // the tiles in mask alone must read busy. The hold lasts at least until the read ends.
+  task automatic held_drain(logic [7:0] mask, logic [63:0] low, logic [63:0] high, int hold_cycles,
+                            bit check_busy = 1'b0);
     drain_hold = 1'b1;
     model.put_desc(mask, low, high);
     wait_fill_empty();
-    clk_cycles(hold_cycles);
+    fork
+      clk_cycles(hold_cycles);
+      if (check_busy) begin
+        clk_cycles(40);
+        reg_check(A_STATUS, 32'(mask) << 8, 32'h0000_FFFF, "STATUS while rows wait for the held drain port");
+      end
+    join
     drain_hold = 1'b0;
     wait_idle();
   endtask
@@ -2093,14 +2204,21 @@ module falun_mxu_tb;
     // must still take the next waiting row upward, not the lowest.
     drain_trace.delete();
     drain_trace_tile = 6;
-    held_drain(8'h40, desc(1'b0, 0, 64, 0, 64, 1'b1, 1'b1, 1'b0), desc(1'b0, 64, 64, 1, 0, 1'b1, 1'b1, 1'b0), 300);
+    held_drain(8'h40, desc(1'b0, 0, 64, 0, 64, 1'b1, 1'b1, 1'b0), desc(1'b0, 64, 64, 1, 0, 1'b1, 1'b1, 1'b0), 300,
+               1'b1);
     drain_trace_tile = -1;
     check_drain_sequence(6);
 
     // Tile 0: the next pass's first row is the last row of the last pass ahead of it,
     // and its weights are loaded, so it would issue in the cycle after the last
     // vector. It must wait for the drain of that row.
-    held_drain(8'h01, desc(1'b0, 0, 32, 0, 10, 1'b1, 1'b1, 1'b0), desc(1'b0, 32, 8, 1, 41, 1'b1, 1'b1, 1'b0), 200);
+    held_drain(8'h01, desc(1'b0, 0, 32, 0, 10, 1'b1, 1'b1, 1'b0), desc(1'b0, 32, 8, 1, 41, 1'b1, 1'b1, 1'b0), 200,
+               1'b1);
+
+    // Tile 0 again: an adding pass starts on row 42, the last row of the last pass
+    // ahead of it. It must wait for the drain, so row 42 drains without its sums.
+    held_drain(8'h01, desc(1'b0, 0, 32, 0, 11, 1'b1, 1'b1, 1'b0), desc(1'b0, 32, 7, 1, 42, 1'b0, 1'b0, 1'b0), 200,
+               1'b1);
 
     // Tile 3: row 42 is the final row of a last pass and drains while a longer pass
     // commits behind it, then it is an inner row of a last pass and drains after the
@@ -2166,6 +2284,16 @@ module falun_mxu_tb;
       row5_end = delay;
       delay++;
       weight_flip_try(5, delay, replayed);
+    end
+
+    // One pass without a flip puts the row 1 tries on the other weight bank from the
+    // row 5 tries they are matched with. The window must not depend on the bank.
+    begin
+      int pulses_before = replay_pulses[t];
+      model.put_desc(8'(1 << t), desc(1'b0, 0, 1, 0, 20, 1'b1, 1'b1, 1'b0));
+      wait_idle();
+      if (replay_pulses[t] != pulses_before)
+        fail($sformatf("tile %0d: a pass after the row 5 tries replayed without a flip", t));
     end
 
     // row 1: the try four before row 5's last replay must replay and the four after it not
