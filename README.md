@@ -78,27 +78,23 @@ the table of flow runs and a record of each.
   still in adding passes one cycle (seen in the workload trace before its
   window was placed on adding passes only). The interface note does not
   yet say whether the sustained rate must hold on such a stream.
-- Mutants. At the top (commit 74cfc23) four survived sign-off's draw.
-  Survivor 29 flips the row scan's start test for row 124 alone in tile 6;
-  the whole-sequence check of commit c006600 fails on it in a scratch
-  build with the flip switched on, but sign-off's mutants check has not
-  been run again since. The other three cannot be seen at the ports: the
-  reset value of the datapath gate's hold count in tile 2, a load pulse of
-  the injection settings at reset (it loads the reset value), and the drain
-  registers' load enable stuck on in tile 1 (they hold the same values
-  whenever `drain_valid` is 1). In the tile's own draw (run
-  `tile-signoff-98cde06`) nine survive. Three cannot be seen at the ports:
+- Mutants. Every survivor of the last draws now has a check or a written
+  reason, but sign-off's mutants check has not been run again on the new
+  checks. At the top (commit 74cfc23) four survived. Survivor 29 flips the
+  row scan's start test for row 124 alone in tile 6, and the whole-sequence
+  check of commit c006600 catches it. The other three cannot be seen at the
+  ports: the reset value of the datapath gate's hold count in tile 2, a
+  load pulse of the injection settings at reset (it loads the reset value),
+  and the drain registers' load enable stuck on in tile 1 (they hold the
+  same values whenever `drain_valid` is 1). In the tile's own draw (run
+  `tile-signoff-98cde06`) nine survived. Three cannot be seen at the ports:
   0 (the mutated term never decides, since the candidate slot's fence is
-  clear whenever no activation word is held), 95 (test mode only) and 97
-  (the drain row differs only while `drain_valid` is 0). Six can, and have
-  no check yet: 15 (a weight flip on bank 1 takes effect a cycle earlier;
-  the weight-window test always compares one bank with itself), 17 (one
-  issue cycle lost when a pass starts at a word not yet written in its
-  bank), 25 (a last pass and an adding pass meeting on row 42), 90 (a
-  FAULT_CLEAR within about 18 cycles of the fault is lost), 99 (a weight
-  flip in column 3 on bank 1 is not replayed) and 104 (STATUS busy bits
-  read 0). This split comes from reading the RTL and from single-tile
-  runs of mutated copies in Icarus, not from the project's bench.
+  clear whenever no activation word is held, argued from the RTL and not
+  proved), 95 (test mode only) and 97 (the drain row differs only while
+  `drain_valid` is 0). The checks of commit 8185ead catch the other six
+  (15, 17, 25, 90, 99 and 104). Each new check was seen to fail on a
+  scratch copy of the RTL with its mutation switched on by a plusarg, and
+  all twelve runs pass on the real RTL (23.55 s).
 - Weaknesses of the tests: the hold of a clear until the pipeline is empty
   is not exercised (the clear always arrives later), nor is the weight
   fence of a pass that enters with one word staged and written in the
@@ -152,7 +148,7 @@ also needs Rumur (Debian package `rumur`).
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutants checks at both levels, the model's tests, the tile's flow through global placement with the Vt and floorplan checks, the tile's views, the top's synthesis and `signoff run --early` at both levels |
-| `make sim` | the twelve bench runs in Verilator, with their figures |
+| `make sim` | the twelve bench runs in Verilator, with their figures (23.55 s in all at commit 8185ead, one thread) |
 | `make model` | the two Murphi models (outside CI, about three minutes) |
 | `make tile-final`, `make tile-views TILE_VIEW_ODB=...`, `make top-final` | the flow stage by stage to GDS; each stage saves its database under `build/flow/` |
 | `make checks` | the own checks above on the final databases |
