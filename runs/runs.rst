@@ -233,11 +233,11 @@ decision that followed.
    * - top at 98cde06
      - 98cde06 (flow f5c1826), views of the routed tile
      - top
-     - detailed routing, pass 2 of the router
-     - +0.001 at global route
+     - GDS
+     - -68.2 (+0.001 at global route)
+     - -0.54
+     - -33.5 (-81.6 at global route)
      - 0
-     - -81.6 at global route
-     - 0
-     - 21,906 after the first pass, 3,704 after the second
+     - 0 (router) in the sixth pass
      - 6,281 (cells)
      - top-route-98cde06

@@ -109,5 +109,40 @@ of hold buffers at a higher density. The lower density alone did not make
 room for about 14,000 hold buffers (4,991 at the tree and about 9,200 at
 global route), so the register tree comes first in the next run.
 
-The router was still running its third pass when this record was
-committed, so this run has no routed database, GDS or sign-off run yet.
+The router went on to no violations in its sixth pass (21,906, 3,704,
+2,231, 106, 2, 0), 2 h 33 min in all on eight threads, where the run of
+record top-route-1d0b1cd still had 2,958 in its third. Fill, the final
+report and the GDS, merged with the tile's, followed::
+
+   finish report_wns   wns max -68.16
+   finish report_tns   tns max -543.40
+   finish__timing__hold__ws -33.45 ps, hold TNS -2.03 ns
+   clk period_min = 1318.16 fmax = 758.64
+   Design area 155108 um^2 85% utilization (6,281 um2 of cells)
+
+These are the stock final report's figures, which read the SPEF once for
+both corners. The routed picture is ``runs/falun_mxu_route.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold at FF (ps)
+   * - detailed placement, ideal clocks
+     - +38.6
+     - 0
+     - not read
+   * - after the tree's repair
+     - +0.8
+     - 0
+     - met to 10
+   * - global route, after repair
+     - +0.001
+     - 0
+     - -81.6
+   * - routed and extracted
+     - -68.2
+     - -543
+     - -33.5

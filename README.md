@@ -17,10 +17,11 @@ same way by `make pictures`.
 
 **Status: the tile is signed off; the top is not.** The tile at the frozen
 RTL (commit 98cde06) has a GDS, and its whole `signoff run` gives SIGNOFF
-PASS (run `tile-signoff-98cde06`). The top has been taken through the clock
-tree and global routing on that tile's views and was in detailed routing
-when this was written, so it has no GDS and no whole sign-off run yet. Every
-bench run passes at the frozen RTL.
+PASS (run `tile-signoff-98cde06`). The top, on that tile's views, is routed
+with no router violations and has a GDS, but misses setup by 68.2 ps and
+hold by 33.5 ps in the flow's final report (run `top-route-98cde06`),
+because its register clock tree spreads on routed wires. Every bench run
+passes at the frozen RTL.
 
 ## RTL freeze
 
@@ -35,8 +36,8 @@ the table of flow runs and a record of each.
 
 | target (specification) | measured | run |
 |---|---|---|
-| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +4.4 ps routed and extracted in the flow's report, +4.41 ps in sign-off's slack check. Top: +0.001 ps at global route | `tile-route-98cde06`, `tile-signoff-98cde06`; `top-route-98cde06` |
-| hold at FF with 8 ps uncertainty | tile: +7.3 ps in the flow's report, +9.76 ps in sign-off. Top: -81.6 ps at global route (21 endpoints left by repair, see `runs/top-route-98cde06.rst`) | as above |
+| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +4.4 ps routed and extracted in the flow's report, +4.41 ps in sign-off's slack check. Top: -68.2 ps routed in the flow's final report (+0.001 ps at global route) | `tile-route-98cde06`, `tile-signoff-98cde06`; `top-route-98cde06` |
+| hold at FF with 8 ps uncertainty | tile: +7.3 ps in the flow's report, +9.76 ps in sign-off. Top: -33.5 ps routed in the flow's final report, -81.6 ps at global route (see `runs/top-route-98cde06.rst`) | as above |
 | latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=review` (latency), RTL 98cde06 |
 | 256 MACs a cycle for the cluster, over adding passes | 256.00 | bench `+test=workload`, commit 9cdd149 |
 | 32 MACs a cycle for each tile | 32.00 for the slowest tile | bench `+test=workload`, commit 9cdd149 |
@@ -62,9 +63,9 @@ the table of flow runs and a record of each.
   -81.6 ps (run `top-route-98cde06`). The next top run needs a tree whose
   long wires are buffered while it is built and balanced, or a trunk of its
   own along the spine.
-- The top's detailed routing, GDS, whole `signoff run` and pending list,
-  and the own checks on the top's final database (flat timing, the top's
-  scan shift, port-register skew, Vt count).
+- The top's whole `signoff run` and its pending rows, and the own checks
+  on the top's final database (flat timing, the top's scan shift,
+  port-register skew, Vt count).
 - The vias between the M6 and M7 straps use a cut pitch of 0.078 um; the
   drc check has not been run on the top to show whether that holds.
 - On the placed views the eight drivers of the tile clock pins had slews
