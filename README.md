@@ -12,8 +12,8 @@ is replayed from its saved activations and weights.
 ![mxu_tile routed](runs/mxu_tile_route.png)
 
 The routed tile at the frozen RTL (run `tile-route-98cde06`), SRAMs in beige.
-`runs/falun_mxu_place.png` shows the placed top of an earlier run, drawn the
-same way by `make pictures`.
+`runs/falun_mxu_route.png` shows the routed top of run `top-route-98cde06`,
+drawn the same way by `make top-picture-route`.
 
 **Status: the tile is signed off; the top is not.** The tile at the frozen
 RTL (commit 98cde06) has a GDS, and its whole `signoff run` gives SIGNOFF
