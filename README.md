@@ -20,8 +20,10 @@ RTL (commit 98cde06) has a GDS, and its whole `signoff run` gives SIGNOFF
 PASS (run `tile-signoff-98cde06`). The top, on that tile's views, is routed
 with no router violations and has a GDS, but misses setup by 68.2 ps and
 hold by 33.5 ps in the flow's final report (run `top-route-98cde06`),
-because its register clock tree spreads on routed wires. Every bench run
-passes at the frozen RTL.
+because its register clock tree spreads on routed wires. Its whole
+`signoff run` (run `top-signoff-98cde06`) fails structure, crossings,
+electrical, slack, clocks and IR, each listed in `signoff/pending`. Every
+bench run passes at the frozen RTL.
 
 ## RTL freeze
 
@@ -48,11 +50,11 @@ the table of flow runs and a record of each.
 | tile pins on the long edge facing the spine | south edge: fill pins west, drain pins east, clk in the middle | `make floorplan-check` |
 | two rows of four tiles, bottom row mirrored, channels at most 10 um | R0 and MX as planned, tile 166.43 x 111.78 um, die 705.71 x 260.56 um, every channel 9.972 um, spine 24 um | `make check-floorplan-top CHECK_STAGE=5_1_grt`, run `top-route-98cde06` |
 | fabric ports north; APB and faults west | as stated | `make check-floorplan-top` |
-| static IR drop at most 3% (2.5% top, 0.5% tile) | tile 0.421% (VDD) and 0.427% (VSS) from the top's M6 strap landings; top not judged yet | `tile-signoff-98cde06` |
+| static IR drop at most 3% (2.5% top, 0.5% tile) | tile 0.421% (VDD) and 0.427% (VSS) from the top's M6 strap landings; top 3.79% (VDD) and 4.08% (VSS) from the pad footprints, over its 2.5% | `tile-signoff-98cde06`; `top-signoff-98cde06` |
 | eight scan chains a tile, four at the top | tile: 8 chains of 821 or 822 flops, and a pattern shifts through all 8 on the routed tile; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk, stitched by clock gate and place (its shift simulation waits for the routed top) | `make check-scan-tile CHECK_STAGE=6_final` on run `tile-route-98cde06`; stitch log of run `top-route-98cde06` |
 | coverage of lines and branches, 90% at each level | tile 100% of 663 lines and 100% of 300 branches; the top's coverage check passes (two branch arms missed: the test-mode reset bypass and one register read default) | `tile-signoff-98cde06`; `signoff run --only coverage` at the top, RTL 98cde06 |
 | tile about 27,000 cells, cluster logic about 14,000 | tile 56,131 (placed); cluster 28,510 (placed, tiles aside) | `make check-vt` |
-| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS, 28 checks passed, among them slack (36 of 36), clocks (slew 35.5 ps at TT against 60), drc, lvs, equiv, IR and mutants (26 of 30 and 15 of 20). Top: not reached; lock, design, bench (16 of 16) and mutants (27 of 30 and 19 of 20) pass at commit 74cfc23, and the early run on its global route passes placement, constrained, exceptions and sdc | `tile-signoff-98cde06`; `signoff run --only lock,design,bench,mutants` at 74cfc23; `signoff run --early` on the top's `5_1_grt.odb` |
+| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS, 28 checks passed, among them slack (36 of 36), clocks (slew 35.5 ps at TT against 60), drc, lvs, equiv, IR and mutants (26 of 30 and 15 of 20). Top: not reached; lvs, equiv, bench (16 of 16), gatesim, coverage, power, routing and mutants (survivors 5, 22 and 94 only) pass, and structure, crossings, electrical, slack, clocks and IR fail (rows in `signoff/pending`) | `tile-signoff-98cde06`; `top-signoff-98cde06` |
 
 ## What is open
 
@@ -63,9 +65,14 @@ the table of flow runs and a record of each.
   -81.6 ps (run `top-route-98cde06`). The next top run needs a tree whose
   long wires are buffered while it is built and balanced, or a trunk of its
   own along the spine.
-- The top's whole `signoff run` and its pending rows, and the own checks
-  on the top's final database (flat timing, the top's scan shift,
-  port-register skew, Vt count).
+- The top's sign-off misses in `signoff/pending`: besides the tree's
+  slack and port skew, 17 unread APB inputs need [[allow]] entries,
+  2,786 crossings need [[crossing]] entries, 43 pins break the slew limit,
+  and the IR drop is 3.79% and 4.08% against 2.5%, whose cause has not
+  been read. The top's drc check had not finished when this was written.
+- The own checks on the top's final database: Vt count and floorplan
+  pass, port-register skew fails (129.6 ps from the mean against 30), and
+  flat timing and the top's scan shift had not finished.
 - The vias between the M6 and M7 straps use a cut pitch of 0.078 um; the
   drc check has not been run on the top to show whether that holds.
 - On the placed views the eight drivers of the tile clock pins had slews
