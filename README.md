@@ -71,8 +71,9 @@ the table of flow runs and a record of each.
   and the IR drop is 3.79% and 4.08% against 2.5%, whose cause has not
   been read. The top's drc check had not finished when this was written.
 - The own checks on the top's final database: Vt count and floorplan
-  pass, port-register skew fails (129.6 ps from the mean against 30), and
-  flat timing and the top's scan shift had not finished.
+  pass, port-register skew fails (129.6 ps from the mean against 30),
+  flat timing had not finished when this was written, and the top's scan
+  shift simulation has not been run.
 - The vias between the M6 and M7 straps use a cut pitch of 0.078 um; the
   drc check has not been run on the top to show whether that holds.
 - On the placed views the eight drivers of the tile clock pins had slews
