@@ -71,9 +71,12 @@ the table of flow runs and a record of each.
   and the IR drop is 3.79% and 4.08% against 2.5%, whose cause has not
   been read. The top's drc check had not finished when this was written.
 - The own checks on the top's final database: Vt count and floorplan
-  pass, port-register skew fails (129.6 ps from the mean against 30),
-  flat timing had not finished when this was written, and the top's scan
-  shift simulation has not been run.
+  pass, port-register skew fails (129.6 ps from the mean against 30), and
+  flat timing fails in all four sessions, first because 4,852 loaded
+  drivers have no parasitics (the first is `clkload0/Y`, one of the tree
+  builder's dummy loads), so its slack (-679.2 ps setup at SS) is not yet
+  a reading of the design. The top's scan shift simulation has not been
+  run.
 - The vias between the M6 and M7 straps use a cut pitch of 0.078 um; the
   drc check has not been run on the top to show whether that holds.
 - On the placed views the eight drivers of the tile clock pins had slews
