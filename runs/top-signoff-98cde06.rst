@@ -28,3 +28,9 @@ run's record explains. The project's own port-register check agrees
 from the mean against 30), and ``make check-vt`` and ``make
 check-floorplan-top`` pass on the final database (552,998 cells with the
 tiles, 0.7% LVT, no SLVT; channels 9.972 um).
+
+The drc check was still running 56 minutes into the run, when this record
+was last committed, so the run has no verdict line and the top's drc (with
+the vias between the M6 and M7 straps) is not judged yet. The figures of
+the run's other checks are not in ``runs/signoff.csv``, which the command
+writes at the end of a run.
