@@ -238,6 +238,51 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset is asynchronous at its pin and passes a two-stage synchroniser in its own domain"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.ack_toggle", "u_cdc.config_seen", "u_cdc.config_toggle", "u_cdc.flag_answer", "u_cdc.request_toggle", "u_cdc.reset_flag"]
+reason = "the register crossing's toggles and reset handshake flags, each into a two-stage synchroniser in the other clock's domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.access_index", "u_cdc.access_write", "u_cdc.access_wdata"]
+reason = "an APB access's index, direction and write data are held on pclk from the request until the clk side answers; the clk side takes them only on the access that follows the synchronised request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.response_rdata"]
+to = ["u_regs.apb_prdata"]
+reason = "read data is held on clk from the access until the next request; prdata takes it only when the synchronised acknowledge toggle matches the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.config_held"]
+to = ["u_cdc.replay_limit"]
+reason = "the replay limit is held on pclk while its toggle is in flight; the clk side copies it only when the synchronised configuration toggle changes"
+
+[[crossing]]
+scheme = "static"
+from = ["tile_scan_in"]
+to = ["u_tile*.scan_in"]
+modes = ["func"]
+reason = "with scan_en held at 0 in func mode no flop in a tile takes its scan input; the setup false path leaves these ports to shift mode, where they have an input delay on clk"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32 bits wide at word addresses, and the interface ignores the byte offset (Falun-MXU interface, APB port and registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the register bank starts an access on psel in the setup phase and ends it with pready, so the access phase that penable marks adds nothing to the decode"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register has a field above bit 17 (INJECT uses [17:0])"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
