@@ -86,6 +86,12 @@ export PLACE_DENSITY = 0.35
 # mode cost 19 minutes of global placement for the same wire length and 26 ps less slack.
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# Repair to 20% inside the slew and capacitance limits. Run top-signoff-98cde06 found 43 pins over
+# the 320 ps slew limit on the routed wires, most by up to 60 ps, after repair to the limit itself
+# on estimated wires.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # SCAN
 # Chains 0 to 2 on clk and chain 3 on pclk, ending at the west edge beside the test pins.
 export SCAN_CHAINS       = clk 3 pclk 1
