@@ -104,6 +104,8 @@ check-scan-tile: $(CHECK_SCAN_DIR)/mxu_tile/obj/Vscan_shift_tile_tb
 	  grep -v '^- ' $(CHECK_SCAN_DIR)/mxu_tile.log | tail -n 10; \
 	  [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(CHECK_SCAN_DIR)/mxu_tile.log
 
+# The bench drives pclk from clk, so the shift alone cannot see a chain cross domains. The tracer
+# names each chain's clock and fails a chain that has flops on two.
 check-scan-top: $(CHECK_SCAN_DIR)/falun_mxu/obj/Vscan_shift_top_tb
 	$(CHECK_RUN) python3 scripts/scan_chains.py $(TOP_CHECK_V) $(TILE_CHECK_V) --top falun_mxu \
 	  --inputs scan_in,tile_scan_in --outputs scan_out,tile_scan_out --table $(CHECK_SCAN_DIR)/falun_mxu.chains \
@@ -208,6 +210,10 @@ check-selftest: $(CHECK_XCHECK_DIR)/xcheck.vvp $(CHECK_SCAN_DIR)/mxu_tile/obj/Vs
 	sed '0,/\.SI(/s//.SI_CUT(/' $(TILE_CHECK_V) > $(CHECK_SELFTEST)/cut_chain.v
 	$(call check_must_fail,$(CHECK_RUN) python3 scripts/scan_chains.py $(CHECK_SELFTEST)/cut_chain.v --top mxu_tile \
 	  --inputs scan_in --outputs scan_out --table $(CHECK_SELFTEST)/cut_chain.chains,scan_cut_chain,FAIL)
+	sed '0,/\.SI(/s//.SI_CUT(/' $(TOP_CHECK_V) > $(CHECK_SELFTEST)/cut_top_chain.v
+	$(call check_must_fail,$(CHECK_RUN) python3 scripts/scan_chains.py $(CHECK_SELFTEST)/cut_top_chain.v $(TILE_CHECK_V) \
+	  --top falun_mxu --inputs scan_in$(comma)tile_scan_in --outputs scan_out$(comma)tile_scan_out \
+	  --table $(CHECK_SELFTEST)/cut_top_chain.chains,scan_top_cut_chain,reaches no scan output)
 	$(CHECK_RUN) python3 scripts/scan_chains.py $(TILE_CHECK_V) --top mxu_tile --inputs scan_in --outputs scan_out \
 	  --table $(CHECK_SELFTEST)/good.chains > /dev/null
 	python3 -c "import sys; [print(f'{i} {int(n, 16) + 1:04x} {p}') for i, n, p in (l.split() for l in sys.stdin)]" \

@@ -4,11 +4,13 @@
 import argparse
 import re
 import sys
+from collections import Counter
 
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
+CLOCK_GATE = re.compile(r"^ICG")
 DECLARATION = re.compile(r"^\s*(input|output|inout|wire)\s*(\[(\d+):(\d+)\])?\s*(.+?)\s*;", re.S)
 INSTANCE = re.compile(r"^\s*(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*;\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(")
@@ -180,6 +182,10 @@ class Tracer:
         self.memo = {}
         self.flops = {}
         self.plain = {}
+        self.flop_pins = {}
+        self.drivers = {}
+        self.roots = {}
+        self.instances = {}
 
     def index(self, module):
         if module.name in self.loads:
@@ -187,18 +193,77 @@ class Tracer:
         loads = {}
         flops = set()
         plain = 0
+        flop_pins = {}
+        drivers = {}
         for master, name, pins in module.instances:
             if SCAN_FLOP.match(master):
                 flops.add(name)
+                flop_pins[name] = pins
             elif PLAIN_FLOP.match(master):
                 plain += 1
+            elif (BUFFER.match(master) or INVERTER.match(master)) and "A" in pins and "Y" in pins:
+                drivers[pins["Y"][0]] = pins["A"][0]
+            elif CLOCK_GATE.match(master) and "CLK" in pins and "GCLK" in pins:
+                drivers[pins["GCLK"][0]] = pins["CLK"][0]
             for pin, bits in pins.items():
                 for offset, net in enumerate(bits):
                     loads.setdefault(net, []).append((master, name, pin, offset, pins))
         self.loads[module.name] = loads
         self.flops[module.name] = flops
         self.plain[module.name] = plain
+        self.flop_pins[module.name] = flop_pins
+        self.drivers[module.name] = drivers
         return loads
+
+    def clock_root(self, module_name, net):
+        """Input port bit reached back from a net through buffers, inverters and clock gates."""
+        key = (module_name, net)
+        if key not in self.roots:
+            module = self.modules[module_name]
+            self.index(module)
+            inputs = {bit for name, (direction, _, _) in module.ports.items() if direction == "input"
+                      for bit in module.port_bits(name)}
+            drivers = self.drivers[module_name]
+            seen = set()
+            while net in drivers and net not in seen:
+                seen.add(net)
+                net = drivers[net]
+            if net in inputs:
+                self.roots[key] = net
+            elif net in drivers:
+                self.roots[key] = f"a loop at {net}"
+            else:
+                self.roots[key] = f"net {net}"
+        return self.roots[key]
+
+    def flop_clock(self, top_name, flop):
+        """Clock root at the top for a flop given as (instance, ..., flop name) from the top down."""
+        *instances, name = flop
+        levels = [(top_name, None)]
+        for instance in instances:
+            master, pins = self.named(levels[-1][0])[instance]
+            levels.append((master, pins))
+        pins = self.named(levels[-1][0])[name][1]
+        if "CLK" not in pins:
+            return "no clock pin"
+        root = self.clock_root(levels[-1][0], pins["CLK"][0])
+        for level in range(len(levels) - 1, 0, -1):
+            module_name, instance_pins = levels[level]
+            module = self.modules[module_name]
+            port = re.sub(r"\[\d+\]$", "", root)
+            if port not in module.ports:
+                return root
+            offset = module.port_bits(port).index(root)
+            if port not in instance_pins:
+                return f"{instances[level - 1]}.{port} unconnected"
+            root = self.clock_root(levels[level - 1][0], instance_pins[port][offset])
+        return root
+
+    def named(self, module_name):
+        if module_name not in self.instances:
+            self.instances[module_name] = {name: (master, pins)
+                                           for master, name, pins in self.modules[module_name].instances}
+        return self.instances[module_name]
 
     def trace(self, module_name, start):
         """Endings reached from a net: (output port bit, flops passed, inversions mod 2, flop names)."""
@@ -298,15 +363,21 @@ def main():
             failed = True
 
     with open(args.table, "w") as table:
-        print(f"{'output':22} {'input':22} {'length':>6} {'inverted':>8}")
+        print(f"{'output':22} {'input':22} {'length':>6} {'inverted':>8}  clock")
         for output_index, bit in enumerate(output_bits):
             if bit not in reached:
                 print(f"FAIL: {bit} is reached from no scan input")
                 failed = True
                 table.write("fff 0000 0\n")
                 continue
-            input_index, length, parity, _ = reached[bit]
-            print(f"{bit:22} {input_bits[input_index]:22} {length:6d} {'yes' if parity else 'no':>8}")
+            input_index, length, parity, path = reached[bit]
+            clocks = Counter(tracer.flop_clock(args.top, flop) for flop in path)
+            print(f"{bit:22} {input_bits[input_index]:22} {length:6d} {'yes' if parity else 'no':>8}  "
+                  + ", ".join(clocks))
+            if len(clocks) > 1:
+                print(f"FAIL: {bit} has flops on {len(clocks)} clocks: "
+                      + ", ".join(f"{count} on {clock}" for clock, count in clocks.most_common()))
+                failed = True
             if length == 0:
                 print(f"FAIL: {bit} has no flop on its chain")
                 failed = True
