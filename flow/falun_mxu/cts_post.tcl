@@ -95,6 +95,141 @@ foreach {side first second} {west 0 1 east 2 3} {
   }
 }
 
+# REGISTER BALANCE
+# The tree builder balances each leaf of the register trunk (cts_pre.tcl) on
+# its own, and a clock gate's registers come a gate and a tree later than
+# their neighbours. Each leaf's registers are found by walking up from their
+# clock pins, and delay buffers go in ahead of every leaf whose registers'
+# mean arrival at the slow corner is more than half a buffer before the
+# latest leaf's.
+global register_leaves
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+
+proc clock_leaf {term leaves} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    if {[$net getName] in $leaves} {
+      return [$net getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set term [$inst findITerm CLK]
+    if {$term eq "NULL"} {
+      set term [$inst findITerm A]
+    }
+    if {$term eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Each leaf's mean register arrival at the slow and the fast corner.
+proc leaf_means {leaves} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name pins means
+  set order [lsort -stride 2 -index 1 -real -decreasing $means]
+  set corners [list [lindex $order 0] [lindex $order end-1]]
+  set sums {}
+  set counts {}
+  dict for {pin times} $pins {
+    set leaf [clock_leaf [sta::sta_to_db_pin $pin] $leaves]
+    if {$leaf eq ""} {
+      utl::error FLW 946 "[get_full_name $pin] is on no leaf of the register trunk"
+    }
+    if {![dict exists $sums $leaf]} {
+      dict set sums $leaf {0.0 0.0}
+    }
+    dict incr counts $leaf
+    set sum {}
+    foreach corner $corners total [dict get $sums $leaf] {
+      lappend sum [expr {$total + [sta::time_sta_ui [dict get $times $corner]]}]
+    }
+    dict set sums $leaf $sum
+  }
+  set result {}
+  dict for {leaf sum} $sums {
+    set count [dict get $counts $leaf]
+    dict set result $leaf [list [expr {[lindex $sum 0] / $count}] [expr {[lindex $sum 1] / $count}]]
+  }
+  return $result
+}
+
+# A delay buffer adds about 33 ps at the slow corner and 17 at the fast one
+# (measured again after each round). The leaf that is latest at the slow
+# corner sets the target, and each other leaf's gap is counted in buffers at
+# both corners and averaged, since the trees' wire delay shrinks less from
+# slow to fast than a buffer's does. A leaf more than a buffer early gets as
+# many as fit, and one within a buffer gets one if over half a buffer early.
+# The target stays put, as chasing a leaf that came out late added a buffer
+# to every other leaf in each round.
+set register_delay_cell BUFx4_ASAP7_75t_R
+set steps {35.0 18.0}
+set means [leaf_means $register_leaves]
+set target {}
+dict for {leaf mean} $means {
+  if {$target eq "" || [lindex $mean 0] > [lindex [dict get $means $target] 0]} {
+    set target $leaf
+  }
+}
+set latest [dict get $means $target]
+for {set round 0} {$round < 12} {incr round} {
+  set added {}
+  dict for {leaf mean} $means {
+    puts [format "Register leaf %s: %.1f ps slow, %.1f ps fast" $leaf {*}$mean]
+    set units 0.0
+    foreach time $mean goal $latest step $steps {
+      set units [expr {$units + ($goal - $time) / $step / 2}]
+    }
+    set count [expr {$units > 1 ? int($units) : ($units > 0.5 ? 1 : 0)}]
+    if {$count < 1} {
+      continue
+    }
+    set leaf_inst [[[$block findNet $leaf] getFirstOutput] getInst]
+    set input [$leaf_inst findITerm A]
+    lassign [$leaf_inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      register_trunk_buffer $register_delay_cell [[$input getNet] getName] [get_pins "[$leaf_inst getName]/A"] \
+        [expr {$x / double($dbu) - 2.0 - $index}] [expr {$y / double($dbu)}] ${leaf}_delay${round}_$index
+    }
+    dict set added $leaf $count
+  }
+  if {[dict size $added] == 0} {
+    break
+  }
+  set before $means
+  set means [leaf_means $register_leaves]
+  set new_steps {}
+  foreach corner {0 1} {
+    set sum 0.0
+    set total 0
+    dict for {leaf count} $added {
+      set sum [expr {$sum + [lindex [dict get $means $leaf] $corner] - [lindex [dict get $before $leaf] $corner]}]
+      incr total $count
+    }
+    lappend new_steps [expr {max(3.0, $sum / $total)}]
+  }
+  set steps $new_steps
+  puts [format "Round %d: %d delay buffers, %.1f ps each at the slow corner and %.1f at the fast" \
+    $round $total {*}$steps]
+}
+foreach corner {0 1} name {slow fast} {
+  set times {}
+  dict for {leaf mean} $means {
+    lappend times [lindex $mean $corner]
+  }
+  puts [format "Register leaves after balancing: %.1f to %.1f ps at the %s corner" \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $name]
+}
+
 # TILE BALANCE
 # A tile's flops are clocked at its pin's arrival plus the tile's own
 # insertion delay (the view's max_clock_tree_path). Delay buffers go in ahead
@@ -128,10 +263,7 @@ proc clock_offset {tile_pins insertion} {
   return [expr {$tile_mean - $register_mean}]
 }
 
-# The arrivals are measured as sign-off measures them.
-source /opt/signoff/sdc.tcl
-set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
+# The arrivals are measured as sign-off measures them (sdc.tcl, above).
 set offset [clock_offset $all_pins $tile_insertion]
 set step 15.0
 for {set round 0} {$round < 60 && abs($offset) > $step / 2} {incr round} {

@@ -23,3 +23,186 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "Tile clock pins held out of the tree: [llength $tile_clock_pins]"
+
+# REGISTER TRUNK
+# The top's registers and clock gates all sit in the spine, 700 um long. Built
+# by the tree builder from one root, their tree spread by up to 170 ps on
+# routed wires against its estimate, and hold repair took about 14,000
+# buffers (run top-route-98cde06). Here the register clock gets a trunk of its
+# own: a buffer beside the clk pin, one at the spine's centre, and a binary
+# tree along the spine to eight taps, one in the middle of each eighth of the
+# spine, every tap at the same wire length from the root. Each tap drives two
+# leaves: one for the registers of its eighth, one for the clock gates there.
+# The tree builder then works only below the leaves (-clk_nets), and
+# cts_post.tcl balances the leaves' mean arrivals with delay buffers.
+global register_leaves
+set register_leaves {}
+set dbu [$block getDbUnitsPerMicron]
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set trunk_cell BUFx24_ASAP7_75t_R
+set segments 8
+
+# The loads are OpenSTA pin objects: escaped names in the registers' paths
+# don't survive a round trip through get_pins.
+proc register_trunk_buffer {cell net loads x y name} {
+  set buffer [insert_buffer -buffer_cell $cell -net $net -load_pins $loads \
+    -location [list $x $y] -buffer_name $name -net_name $name]
+  set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 944 "clock buffer $name was not inserted"
+  }
+  return [[[$inst findITerm Y] getNet] getName]
+}
+
+# The spine lies between the south row's tops and the north row's bottoms.
+set spine_bottom 0
+set spine_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mxu_tile"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set spine_bottom [expr {max($spine_bottom, [$box yMax] / double($dbu))}]
+  } else {
+    set spine_top [expr {min($spine_top, [$box yMin] / double($dbu))}]
+  }
+}
+set spine_y [expr {($spine_bottom + $spine_top) / 2}]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set segment_width [expr {[$core dx] / double($dbu) / $segments}]
+
+# Sinks by eighth and kind. Anything else on the net stops the run, so that
+# no sink is left off the trunk unseen.
+set sinks [dict create]
+set sink_x [dict create]
+set all_sinks {}
+foreach pin [get_pins -of_objects [get_nets [$clock_net getName]]] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    set kind gate
+  } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+    set kind reg
+  } else {
+    utl::error FLW 945 "[get_full_name $pin] ($master) is neither a register nor a clock gate"
+  }
+  lassign [$inst getLocation] x y
+  set segment [expr {min($segments - 1, max(0, int(($x / double($dbu) - $core_x0) / $segment_width)))}]
+  dict lappend sinks "$segment $kind" $pin
+  dict set sink_x $pin [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  lappend all_sinks $pin
+}
+proc sinks_between {sinks first last} {
+  set pins {}
+  dict for {key list} $sinks {
+    if {[lindex $key 0] >= $first && [lindex $key 0] <= $last} {
+      lappend pins {*}$list
+    }
+  }
+  return $pins
+}
+
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set root_y [expr {[$port_box yMin] / double($dbu) - 6.0}]
+set center_x [expr {$core_x0 + $segments * $segment_width / 2}]
+set net [register_trunk_buffer $trunk_cell [$clock_net getName] $all_sinks $root_x $root_y clk_reg_root]
+set net [register_trunk_buffer $trunk_cell $net $all_sinks $center_x [expr {$spine_y + 3.0}] clk_reg_spine]
+
+# Each level halves the span: halves, quarters, eighths.
+# An eighth's registers are split into leaves of at most one clock gate's
+# fanout (136), halving each group across its longer side, so that every
+# leaf's tree has about the same depth and wire. The middle channel holds
+# some 600 registers up to 120 um above the spine. Leaves of 17 and 818
+# registers, balanced with delay buffers at the slow corner, were 80 to
+# 180 ps apart at the fast one, since a big tree's wire delay shrinks less
+# than the buffers' delay does. Each leaf's buffer stands at its registers'
+# centre.
+set leaf_size 136
+
+proc register_groups {pins sink_x size} {
+  if {[llength $pins] <= $size} {
+    return [list $pins]
+  }
+  set placed {}
+  foreach pin $pins {
+    lappend placed [concat [dict get $sink_x $pin] [list $pin]]
+  }
+  set spans {}
+  foreach axis {0 1} {
+    set values [lsort -real [lmap entry $placed {lindex $entry $axis}]]
+    lappend spans [expr {[lindex $values end] - [lindex $values 0]}]
+  }
+  set axis [expr {[lindex $spans 1] > [lindex $spans 0] ? 1 : 0}]
+  set sorted [lmap entry [lsort -real -index $axis $placed] {lindex $entry 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [register_groups [lrange $sorted 0 [expr {$half - 1}]] $sink_x $size] \
+    [register_groups [lrange $sorted $half end] $sink_x $size]]
+}
+
+proc register_trunk_level {sinks net first last} {
+  upvar core_x0 core_x0 segment_width segment_width spine_y spine_y trunk_cell trunk_cell \
+    sink_x sink_x leaf_size leaf_size
+  global register_leaves
+  set count [expr {$last - $first + 1}]
+  if {$count == 1} {
+    if {[dict exists $sinks "$first gate"]} {
+      set x [expr {$core_x0 + ($first + 0.5) * $segment_width}]
+      lappend register_leaves [register_trunk_buffer $trunk_cell $net [dict get $sinks "$first gate"] \
+        $x [expr {$spine_y - 3.0}] clk_reg_gate$first]
+    }
+    if {![dict exists $sinks "$first reg"]} {
+      return
+    }
+    set group 0
+    foreach members [register_groups [dict get $sinks "$first reg"] $sink_x $leaf_size] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $members {
+        lassign [dict get $sink_x $pin] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set size [llength $members]
+      lappend register_leaves [register_trunk_buffer $trunk_cell $net $members \
+        [expr {$sum_x / $size}] [expr {$sum_y / $size}] clk_reg_reg${first}_$group]
+      incr group
+    }
+    return
+  }
+  set half [expr {$count / 2}]
+  foreach {from to} [list $first [expr {$first + $half - 1}] [expr {$first + $half}] $last] {
+    set pins [sinks_between $sinks $from $to]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set x [expr {$core_x0 + ($from + $to + 1) / 2.0 * $segment_width}]
+    set branch [register_trunk_buffer $trunk_cell $net $pins $x [expr {$spine_y + 3.0}] clk_reg_${from}_$to]
+    # At an eighth this buffer is the tap, and the next level its leaves.
+    register_trunk_level $sinks $branch $from $to
+  }
+}
+register_trunk_level $sinks $net 0 [expr {$segments - 1}]
+
+# The tree builder works on the leaves, on every clock gate's output and on
+# pclk, and on nothing else.
+set tree_nets $register_leaves
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set out [[$inst findITerm GCLK] getNet]
+    if {$out ne "NULL"} {
+      lappend tree_nets [$out getName]
+    }
+  }
+}
+lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
+# The tree builder splits -clk_nets at white space and looks each name up as
+# it stands, so the names go in as one plain string, not as a Tcl list.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "]]
+puts "Register trunk: [llength $all_sinks] sinks, [llength $register_leaves] leaves, [llength $tree_nets] nets for the tree builder"
