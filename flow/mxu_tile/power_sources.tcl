@@ -2,7 +2,7 @@
 # The tile is fed only where the top's M6 straps cross its M5 supply pins.
 # Each crossing becomes a source in the [power] table of
 # signoff/mxu_tile.toml, between the two marker lines there. The top's M6
-# straps are 0.288 um wide at 4.32 um a net, VSS 0.384 um above VDD, and the
+# straps are 0.288 um wide at 2.16 um a net, VSS 0.384 um above VDD, and the
 # first VDD strap starts 1.504 um from the edge. The tile takes the same
 # offset from its own south edge, since its place in the top moves with
 # every outline.
@@ -10,7 +10,7 @@ read_db $::env(TILE_POWER_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set pitch 4.32
+set pitch 2.16
 set first [dict create VDD [expr {1.504 + 0.144}] VSS [expr {1.504 + 0.384 + 0.144}]]
 
 set lines {}
