@@ -22,7 +22,7 @@ check_libs = $(sort $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_*_RVT_$(1)_*.lib*) \
 comma := ,
 
 .PHONY: checks check-flat-timing check-scan check-scan-tile check-scan-top check-xcheck check-vt \
-  check-floorplan-top check-skew check-skew-tile check-skew-top check-selftest
+  check-floorplan-top check-skew check-skew-tile check-skew-top check-selftest check-selftest-flat
 
 checks: check-xcheck check-vt check-floorplan-top check-scan check-flat-timing check-skew
 
@@ -202,7 +202,8 @@ if [ $$status -ne 0 ] && grep -q '$(3)' $(CHECK_SELFTEST)/$(2).log; then echo "$
 else echo "$(2): did not fail as expected (see $(CHECK_SELFTEST)/$(2).log)"; exit 1; fi
 endef
 
-check-selftest: $(CHECK_XCHECK_DIR)/xcheck.vvp $(CHECK_SCAN_DIR)/mxu_tile/obj/Vscan_shift_tile_tb $(TILE_CHECK_V) $(TILE_CHECK_SPEF) $(TOP_CHECK_V)
+check-selftest: $(CHECK_XCHECK_DIR)/xcheck.vvp $(CHECK_SCAN_DIR)/mxu_tile/obj/Vscan_shift_tile_tb $(TILE_CHECK_V) $(TOP_CHECK_V) \
+  check-selftest-flat
 	mkdir -p $(CHECK_SELFTEST)
 	$(call check_must_fail,$(CHECK_RUN) vvp -n $< +skip_reset=rst_n,xcheck_no_reset,XCHECK FAIL)
 	sed '0,/_ASAP7_75t_R /s//_ASAP7_75t_SL /' $(TILE_CHECK_V) > $(CHECK_SELFTEST)/slvt.v
@@ -219,10 +220,6 @@ check-selftest: $(CHECK_XCHECK_DIR)/xcheck.vvp $(CHECK_SCAN_DIR)/mxu_tile/obj/Vs
 	python3 -c "import sys; [print(f'{i} {int(n, 16) + 1:04x} {p}') for i, n, p in (l.split() for l in sys.stdin)]" \
 	  < $(CHECK_SELFTEST)/good.chains > $(CHECK_SELFTEST)/long.chains
 	$(call check_must_fail,$(CHECK_RUN) $(CHECK_SCAN_DIR)/mxu_tile/obj/Vscan_shift_tile_tb +chains=$(CHECK_SELFTEST)/long.chains,scan_wrong_length,SCAN FAIL: 8 of 8 chains)
-	$(call check_must_fail,FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=constraints/falun_mxu.func.sdc \
-	  FLAT_LIBS="$(call check_libs,SS)" FLAT_TOP_NETLIST=$(TOP_CHECK_V) FLAT_TILE_NETLIST=$(TILE_CHECK_V) \
-	  FLAT_TOP_SPEF=$(CHECK_SELFTEST)/missing.spef FLAT_TILE_SPEF=$(TILE_CHECK_SPEF) FLAT_TILES="$(CHECK_TILES)" \
-	  FLAT_OUT=$(CHECK_SELFTEST)/flat $(CHECK_RUN) sta -no_init -no_splash -exit scripts/flat_timing.tcl,flat_missing_spef,cannot read)
 	printf 'read_db %s\nset tile [[ord::get_db_block] findInst u_tile4]\n$$tile setPlacementStatus PLACED\n$$tile setOrient R0\nwrite_db %s\n' \
 	  $(CHECK_TOP_ODB) $(CHECK_SELFTEST)/rotated.odb > $(CHECK_SELFTEST)/rotate.tcl
 	$(CHECK_RUN) openroad -exit -no_init -no_splash $(CHECK_SELFTEST)/rotate.tcl > $(CHECK_SELFTEST)/rotate.log 2>&1
@@ -237,3 +234,17 @@ check-selftest: $(CHECK_XCHECK_DIR)/xcheck.vvp $(CHECK_SCAN_DIR)/mxu_tile/obj/Vs
 	  $(call check_must_fail,$(CHECK_RUN) python3 scripts/coverage_report.py $(CHECK_SELFTEST)/unreached.dat \
 	    --level falun_mxu=designs/falun_mxu.json --level mxu_tile=designs/mxu_tile.json,coverage_unreached,FAIL: falun_mxu is below); \
 	else echo "coverage_unreached: no merged coverage; run make coverage first"; exit 1; fi
+
+# Flat timing fails on a missing SPEF, and on a tile SPEF read under the wrong instance path, here
+# u_tile6's twice and u_tile7's never, which leaves one tile's nets bare.
+CHECK_FLAT_SELFTEST = FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=constraints/falun_mxu.func.sdc \
+  FLAT_LIBS="$(call check_libs,SS)" FLAT_TOP_NETLIST=$(TOP_CHECK_V) FLAT_TILE_NETLIST=$(TILE_CHECK_V) \
+  FLAT_OUT=$(CHECK_SELFTEST)/flat FLAT_CLOCKS=$(CHECK_CLOCKS) $(1) \
+  $(CHECK_RUN) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl
+
+check-selftest-flat: $(TOP_CHECK_V) $(TOP_CHECK_SPEF) $(TILE_CHECK_V) $(TILE_CHECK_SPEF)
+	mkdir -p $(CHECK_SELFTEST)
+	$(call check_must_fail,$(call CHECK_FLAT_SELFTEST,FLAT_TOP_SPEF=$(CHECK_SELFTEST)/missing.spef \
+	  FLAT_TILE_SPEF=$(TILE_CHECK_SPEF) FLAT_TILES="$(CHECK_TILES)"),flat_missing_spef,cannot read)
+	$(call check_must_fail,$(call CHECK_FLAT_SELFTEST,FLAT_TOP_SPEF=$(TOP_CHECK_SPEF) FLAT_TILE_SPEF=$(TILE_CHECK_SPEF) \
+	  FLAT_TILES="$(filter-out u_tile7,$(CHECK_TILES)) u_tile6"),flat_tile_spef_path,loaded drivers without parasitics$(comma) first u_tile7/)

@@ -29,13 +29,35 @@ read_verilog $::env(FLAT_TOP_NETLIST)
 link_design falun_mxu
 
 # PARASITICS
+# The top's SPEF goes first. A tile's SPEF read after it joins each port net onto the top's network
+# at the tile pin, while a later read of the top's SPEF replaces those nets and drops the tile side.
+read_spef $::env(FLAT_TOP_SPEF)
 foreach tile $::env(FLAT_TILES) {
   read_spef -path $tile $::env(FLAT_TILE_SPEF)
 }
-read_spef $::env(FLAT_TOP_SPEF)
 
 # CONSTRAINTS
+# The top's port budgets count from the mean clock arrival at its own registers, as in the flow and
+# in sign-off, where each tile is a macro. The tiles' registers are kept out of that mean while the
+# SDC is read, and with a built tree the mean is measured on the propagated clocks.
+set propagated [expr {![info exists ::env(FLAT_CLOCKS)] || $::env(FLAT_CLOCKS) ne "ideal"}]
+set ::clock_tree_built $propagated
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+  set kept {}
+  foreach object [::sta::all_registers_flat {*}$args] {
+    if {[lindex [split [get_full_name $object] /] 0] ni $::env(FLAT_TILES)} {
+      lappend kept $object
+    }
+  }
+  return $kept
+}
 source $::env(FLAT_SDC)
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "port budgets: [join [split $key ,] { from }]"
+}
 
 # The tile's SDC scales the typical-only SRAM views to the corner. The top's SDC does not know the
 # SRAMs, so the same derates are set here.
@@ -45,43 +67,76 @@ set_timing_derate -early [lindex $sram_derate 0] -cell_delay $sram_cells
 set_timing_derate -late [lindex $sram_derate 1] -cell_delay $sram_cells
 
 # FLAT_CLOCKS=ideal is for trial runs on a database without a clock tree.
-if {![info exists ::env(FLAT_CLOCKS)] || $::env(FLAT_CLOCKS) ne "ideal"} {
+if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 
 # ANNOTATION
-# Every driver with a load must carry parasitics; a SPEF read under the wrong path leaves a tile's
-# nets bare. Tie cells and unloaded input ports have no wire to extract. A net that crosses a tile's
-# edge is only partly annotated from the driver's side: the tile's SPEF holds its inner part under the
-# tile's port, which OpenSTA does not join to the top's, so those drivers are counted and not failed.
+# Every driver with a load must carry parasitics, on the whole net across the tile edge. A driver
+# with no leaf load has no wire to extract, such as the tree builder's dummy loads, unloaded tie
+# cells and unread input ports.
+proc leaf_loads {pin} {
+  set count 0
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[$other is_leaf] && [$other is_load]} {
+      incr count
+    }
+  }
+  $pins finish
+  return $count
+}
+
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set annotation_file [open $prefix.annotation.rpt w]
 puts $annotation_file $annotation
 close $annotation_file
 set failures {}
-if {![regexp {Found (\d+) unannotated drivers.\n(.*?)Found (\d+) partially unannotated drivers} $annotation \
-        -> unannotated listed partial]} {
-  lappend failures "no parasitic annotation summary"
-  set listed {}
-  set partial 0
+
+# The report lists the unannotated drivers, then the partly annotated ones, each driver on a line
+# of its own with a single space in front and a partly annotated driver's loads below it.
+set section ""
+set sections 0
+set listed {}
+set partly {}
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ (partially )?unannotated drivers} $line -> partial]} {
+    set section [expr {$partial eq "" ? "bare" : "partly"}]
+    incr sections
+  } elseif {$section eq "bare" && [regexp {^ (\S+)$} $line -> name]} {
+    lappend listed $name
+  } elseif {$section eq "partly" && [regexp {^ (\S+)$} $line -> name]} {
+    lappend partly $name
+  }
 }
+if {$sections != 2} {
+  lappend failures "no parasitic annotation summary"
+}
+
 set bare {}
-foreach name [split [string trim $listed] \n] {
-  set name [string trim $name]
-  if {$name eq ""} continue
+set unloaded 0
+foreach name $listed {
   if {[string first / $name] >= 0} {
     set pin [get_pins -quiet $name]
-    if {$pin ne "" && [regexp {^TIE} [get_property [get_cells -of_objects $pin] ref_name]]} continue
   } else {
-    set loads [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction == input"]
-    if {![llength $loads]} continue
+    set port [get_ports -quiet $name]
+    set pin [expr {[llength $port] ? [sta::get_port_pin $port] : ""}]
+  }
+  if {[llength $pin] && ![leaf_loads $pin]} {
+    incr unloaded
+    continue
   }
   lappend bare $name
 }
 if {[llength $bare]} {
   lappend failures "[llength $bare] loaded drivers without parasitics, first [lindex $bare 0]"
 }
-puts "annotation: [llength $bare] loaded drivers without parasitics, $partial partly annotated at tile edges"
+if {[llength $partly]} {
+  lappend failures "[llength $partly] drivers with loads off their parasitic network, first [lindex $partly 0]"
+}
+puts "annotation: [llength $bare] loaded drivers without parasitics, [llength $partly] partly annotated,\
+  $unloaded without a load"
 
 # REPORTS
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $prefix.setup.rpt
