@@ -31,10 +31,11 @@ puts "Tile clock pins held out of the tree: [llength $tile_clock_pins]"
 # buffers (run top-route-98cde06). Here the register clock gets a trunk of its
 # own: a buffer beside the clk pin, one at the spine's centre, and a binary
 # tree along the spine to eight taps, one in the middle of each eighth of the
-# spine, every tap at the same wire length from the root. Each tap drives two
-# leaves: one for the registers of its eighth, one for the clock gates there.
-# The tree builder then works only below the leaves (-clk_nets), and
-# cts_post.tcl balances the leaves' mean arrivals with delay buffers.
+# spine, every tap at the same wire length from the root. Each tap drives a
+# leaf for the clock gates of its eighth and leaves for its registers, below
+# which this script builds the last level too. The tree builder works only on
+# the gated nets and pclk (-clk_nets), and cts_post.tcl balances the leaves'
+# mean arrivals with delay buffers.
 global register_leaves
 set register_leaves {}
 set dbu [$block getDbUnitsPerMicron]
@@ -126,6 +127,14 @@ set net [register_trunk_buffer $trunk_cell $net $all_sinks $center_x [expr {$spi
 # centre.
 set leaf_size 136
 
+# The tree builder takes no net that a buffer drives: of the 73 nets named in
+# -clk_nets it found only the clock gates' and pclk, and left each register
+# leaf driving up to 136 clock pins (slews of 290 to 360 ps at FF). So every
+# register leaf gets a level of its own below it: clusters of at most 16
+# registers, halved the same way, each behind a buffer at its registers'
+# centre, about the fanout of the tree builder's own last level.
+set cluster_size 16
+
 proc register_groups {pins sink_x size} {
   if {[llength $pins] <= $size} {
     return [list $pins]
@@ -146,9 +155,20 @@ proc register_groups {pins sink_x size} {
     [register_groups [lrange $sorted $half end] $sink_x $size]]
 }
 
+proc centre {pins sink_x} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin $pins {
+    lassign [dict get $sink_x $pin] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
 proc register_trunk_level {sinks net first last} {
   upvar core_x0 core_x0 segment_width segment_width spine_y spine_y trunk_cell trunk_cell \
-    sink_x sink_x leaf_size leaf_size
+    sink_x sink_x leaf_size leaf_size cluster_size cluster_size
   global register_leaves
   set count [expr {$last - $first + 1}]
   if {$count == 1} {
@@ -162,16 +182,15 @@ proc register_trunk_level {sinks net first last} {
     }
     set group 0
     foreach members [register_groups [dict get $sinks "$first reg"] $sink_x $leaf_size] {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach pin $members {
-        lassign [dict get $sink_x $pin] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+      set leaf [register_trunk_buffer $trunk_cell $net $members {*}[centre $members $sink_x] \
+        clk_reg_reg${first}_$group]
+      lappend register_leaves $leaf
+      set cluster 0
+      foreach pins [register_groups $members $sink_x $cluster_size] {
+        register_trunk_buffer $trunk_cell $leaf $pins {*}[centre $pins $sink_x] \
+          clk_reg_reg${first}_${group}_$cluster
+        incr cluster
       }
-      set size [llength $members]
-      lappend register_leaves [register_trunk_buffer $trunk_cell $net $members \
-        [expr {$sum_x / $size}] [expr {$sum_y / $size}] clk_reg_reg${first}_$group]
       incr group
     }
     return
@@ -190,9 +209,9 @@ proc register_trunk_level {sinks net first last} {
 }
 register_trunk_level $sinks $net 0 [expr {$segments - 1}]
 
-# The tree builder works on the leaves, on every clock gate's output and on
-# pclk, and on nothing else.
-set tree_nets $register_leaves
+# The tree builder works on every clock gate's output and on pclk, and on
+# nothing else.
+set tree_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set out [[$inst findITerm GCLK] getNet]
