@@ -68,3 +68,23 @@ top-route-probe:
 	$(TOP_ORFS) run RUN_SCRIPT=flow/falun_mxu/route_probe.tcl RUN_LOG_NAME_STEM=route_probe \
 	  LOG_DIR=$(TOP_PROBE_DIR) TOP_PROBE_DIR=$(TOP_PROBE_DIR) TOP_PROBE_STAGE=$(TOP_PROBE_STAGE)
 	python3 scripts/drc_summary.py $(TOP_PROBE_DIR)/drc_pass1.rpt --bin 20 | tee $(TOP_PROBE_DIR)/drc_summary.txt
+
+# TIMING ECO
+# Setup and hold repair on the routed and extracted top (flow/falun_mxu/eco.tcl), as the eco variant
+# of the flow, whose final report and GDS then follow from the flow's own steps.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/falun_mxu/eco
+
+.PHONY: top-eco
+top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/falun_mxu/eco.tcl
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_in.spef
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECO_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/falun_mxu/eco.tcl RUN_LOG_NAME_STEM=6_eco
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb flow/falun_mxu/final_pre.tcl
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
