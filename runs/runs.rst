@@ -241,3 +241,36 @@ decision that followed.
      - 0 (router) in the sixth pass
      - 6,281 (cells)
      - top-route-98cde06
+   * - tile drop at the new landings
+     - 42b0f68, routed tile of run tile-route-98cde06
+     - tile
+     - sign-off ir only
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - tile-ir-39b7737 (in top-route-39b7737)
+   * - top at 39b7737
+     - 39b7737, views of the routed tile
+     - top
+     - GDS
+     - -175.5 (+0.533 at global route)
+     - -1.28
+     - -36.7 (-89.9 at global route)
+     - 0
+     - 0 (router) after 19 passes
+     - not read
+     - top-route-39b7737
+   * - top with leaf clusters
+     - 9adf689, beside run top-route-39b7737
+     - top
+     - global route, stopped
+     - -96.6 at global route
+     - -0.78
+     - -150.9 at global route, before repair
+     - 0
+     - not run
+     - not read
+     - top-route-39b7737
