@@ -12,17 +12,19 @@ is replayed from its saved activations and weights.
 ![mxu_tile routed](runs/mxu_tile_route.png)
 
 The routed tile at the frozen RTL (run `tile-route-98cde06`), SRAMs in beige.
-`runs/falun_mxu_route.png` shows the routed top of run `top-route-98cde06`,
+`runs/falun_mxu_route.png` shows the routed top of run `top-route-39b7737`,
 drawn the same way by `make top-picture-route`.
 
 **Status: the tile is signed off; the top is not.** The tile at the frozen
 RTL (commit 98cde06) has a GDS, and its whole `signoff run` gives SIGNOFF
-PASS (run `tile-signoff-98cde06`). The top, on that tile's views, is routed
-with no router violations and has a GDS, but misses setup by 68.2 ps and
-hold by 33.5 ps in the flow's final report (run `top-route-98cde06`),
-because its register clock tree spreads on routed wires. Its whole
-`signoff run` (run `top-signoff-98cde06`) fails structure, crossings,
-electrical, slack, clocks and IR, each listed in `signoff/pending`. Every
+PASS (run `tile-signoff-98cde06`; its drop, fed where the top's denser M6
+straps now land, passes again in run `tile-ir-39b7737`). The top, on that
+tile's views, is routed with no router violations and has a GDS (run
+`top-route-39b7737`), but misses setup by 175.5 ps and hold by 36.7 ps in
+the flow's final report: its new register clock trunk leaves the
+register leaves unbuffered below the trunk, and the global router routes
+the trunk on M2 and M3. Its sign-off run on that layout is recorded in
+`runs/top-signoff-39b7737.rst`, each miss in `signoff/pending`. Every
 bench run passes at the frozen RTL.
 
 ## RTL freeze
@@ -38,53 +40,62 @@ the table of flow runs and a record of each.
 
 | target (specification) | measured | run |
 |---|---|---|
-| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +4.4 ps routed and extracted in the flow's report, +4.41 ps in sign-off's slack check. Top: -68.2 ps routed in the flow's final report (+0.001 ps at global route) | `tile-route-98cde06`, `tile-signoff-98cde06`; `top-route-98cde06` |
-| hold at FF with 8 ps uncertainty | tile: +7.3 ps in the flow's report, +9.76 ps in sign-off. Top: -33.5 ps routed in the flow's final report, -81.6 ps at global route (see `runs/top-route-98cde06.rst`) | as above |
+| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +4.4 ps routed and extracted in the flow's report, +4.41 ps in sign-off's slack check. Top: -175.5 ps routed in the flow's final report (+0.533 ps at global route); flat timing across the hierarchy -488.4 ps on the same path | `tile-route-98cde06`, `tile-signoff-98cde06`; `top-route-39b7737`, `top-signoff-39b7737` |
+| hold at FF with 8 ps uncertainty | tile: +7.3 ps in the flow's report, +9.76 ps in sign-off. Top: -36.7 ps routed in the flow's final report, -89.9 ps at global route; flat timing -35.8 ps at FF | as above |
 | latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=review` (latency), RTL 98cde06 |
 | 256 MACs a cycle for the cluster, over adding passes | 256.00 | bench `+test=workload`, commit 9cdd149 |
 | 32 MACs a cycle for each tile | 32.00 for the slowest tile | bench `+test=workload`, commit 9cdd149 |
 | across whole output tiles, at least the smaller of P/(P+1) and P/8 of peak | 243.91 on the staggered workload; 237.45 at P = 8 (floor 227.56) and 128.00 at P = 4 (floor 128.00) with alternating row ranges | bench `+test=workload`, `+test=drain_rate`, commit 9cdd149 |
 | no SLVT instance at either level | none: the platform copy has no SLVT view; 0 SLVT cells in the placed tile and top | `flow/platform.sh`, `make check-vt` on the placed databases of RTL 7abe2cf |
-| RVT at least 25% of cells | tile 56,131 cells, 16 LVT; top with its tiles 477,558 cells, 128 LVT | `make check-vt`, placed databases of RTL 7abe2cf |
+| RVT at least 25% of cells | tile 56,131 cells, 16 LVT (placed); top with its tiles 551,481 cells, 4,022 LVT (routed) | `make check-vt`, placed databases of RTL 7abe2cf; routed top of run `top-route-39b7737` |
 | tile utilization 56%, about 1:1.5, routed on M1 to M5 | 56% at the floorplan, 59% routed with the tree and repair; top routing layer M5; no overflow (M2 48.89%, M3 37.05%) and no router violations | `make floorplan-check`, `tile-route-98cde06` |
 | tile pins on the long edge facing the spine | south edge: fill pins west, drain pins east, clk in the middle | `make floorplan-check` |
 | two rows of four tiles, bottom row mirrored, channels at most 10 um | R0 and MX as planned, tile 166.43 x 111.78 um, die 705.71 x 260.56 um, every channel 9.972 um, spine 24 um | `make check-floorplan-top CHECK_STAGE=5_1_grt`, run `top-route-98cde06` |
 | fabric ports north; APB and faults west | as stated | `make check-floorplan-top` |
-| static IR drop at most 3% (2.5% top, 0.5% tile) | tile 0.421% (VDD) and 0.427% (VSS) from the top's M6 strap landings; top 3.79% (VDD) and 4.08% (VSS) from the pad footprints, over its 2.5% | `tile-signoff-98cde06`; `top-signoff-98cde06` |
-| eight scan chains a tile, four at the top | tile: 8 chains of 821 or 822 flops, and a pattern shifts through all 8 on the routed tile; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk, stitched by clock gate and place (its shift simulation waits for the routed top) | `make check-scan-tile CHECK_STAGE=6_final` on run `tile-route-98cde06`; stitch log of run `top-route-98cde06` |
+| static IR drop at most 3% (2.5% top, 0.5% tile) | tile 0.35% (VDD) and 0.35% (VSS) from the top's denser M6 strap landings; top 1.30% (VDD) and 1.23% (VSS) from the pad footprints (3.79% and 4.08% before the straps were made denser) | `tile-ir-39b7737`; `top-signoff-39b7737` |
+| eight scan chains a tile, four at the top | tile: 8 chains of 821 or 822 flops, and a pattern shifts through all 8 on the routed tile; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk, stitched by clock gate and place, and a pattern shifts through all 68 chains (the top's 4 and the tiles' 64) on the routed top of run `top-route-98cde06`, each chain on one clock | `make check-scan-tile CHECK_STAGE=6_final` on run `tile-route-98cde06`; `make check-scan-top` on run `top-route-98cde06` (commit 338046a) |
 | coverage of lines and branches, 90% at each level | tile 100% of 663 lines and 100% of 300 branches; the top's coverage check passes (two branch arms missed: the test-mode reset bypass and one register read default) | `tile-signoff-98cde06`; `signoff run --only coverage` at the top, RTL 98cde06 |
 | tile about 27,000 cells, cluster logic about 14,000 | tile 56,131 (placed); cluster 28,510 (placed, tiles aside) | `make check-vt` |
-| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS, 28 checks passed, among them slack (36 of 36), clocks (slew 35.5 ps at TT against 60), drc, lvs, equiv, IR and mutants (26 of 30 and 15 of 20). Top: not reached; lvs, equiv, bench (16 of 16), gatesim, coverage, power, routing and mutants (survivors 5, 22 and 94 only) pass, and structure, crossings, electrical, slack, clocks and IR fail (rows in `signoff/pending`) | `tile-signoff-98cde06`; `top-signoff-98cde06` |
+| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS, 28 checks passed, among them slack (36 of 36), clocks (slew 35.5 ps at TT against 60), drc, lvs, equiv, IR and mutants (26 of 30 and 15 of 20); its IR passes again at the new landings. Top: not reached; structure, crossings, grid, IR, lvs, equiv, bench (16 of 16), gatesim, coverage, power, routing and the rest that had finished pass, and clocks fails (clock slew 455.6 ps at TT, port skew 97.6 ps); the state of slack, electrical, mutants and drc at the time of writing is in `runs/top-signoff-39b7737.rst` | `tile-signoff-98cde06`, `tile-ir-39b7737`; `top-signoff-39b7737` |
 
 ## What is open
 
-- The top's register clock tree. On global-route parasitics its branches
-  differ by up to about 170 ps at FF, mostly through repeaters that the tree
-  builder's net repair put on long spine wires after balancing, and hold
-  repair at global route added about 9,200 buffers and still left
-  -81.6 ps (run `top-route-98cde06`). The next top run needs a tree whose
-  long wires are buffered while it is built and balanced, or a trunk of its
-  own along the spine.
-- The top's sign-off misses in `signoff/pending`: besides the tree's
-  slack and port skew, 17 unread APB inputs need [[allow]] entries,
-  2,786 crossings need [[crossing]] entries, 43 pins break the slew limit,
-  and the IR drop is 3.79% and 4.08% against 2.5%, whose cause has not
-  been read. The top's drc check had not finished when this was written.
-- The own checks on the top's final database: Vt count and floorplan
-  pass, port-register skew fails (129.6 ps from the mean against 30), and
-  flat timing fails in all four sessions, first because 4,852 loaded
-  drivers have no parasitics (the first is `clkload0/Y`, one of the tree
-  builder's dummy loads), so its slack (-679.2 ps setup at SS) is not yet
-  a reading of the design. The top's scan shift simulation has not been
-  run.
-- The vias between the M6 and M7 straps use a cut pitch of 0.078 um; the
-  drc check has not been run on the top to show whether that holds.
-- On the placed views the eight drivers of the tile clock pins had slews
-  of 930 to 990 ps against 320 ps. Their slew on the routed views, whose
-  clock pin load is lower, has not been read yet.
-- `make signoff` has not been run from a clean checkout in one piece. This
-  session ran its steps one by one from an empty build folder (tile to
-  GDS, views, sign-off; top to detailed routing).
+- The top's clock. Run `top-route-39b7737` gave the top's registers a
+  trunk of their own along the spine (eight taps at equal wire length,
+  leaves of at most 136 registers, delay buffers balancing the leaves on
+  both corners), which cut the hold buffers to about 6,200 at the tree and
+  global route (about 14,200 in run `top-route-98cde06`). Two faults
+  remain, both read in `runs/top-route-39b7737.rst`. The tree builder
+  takes no net that a buffer drives, so its `-clk_nets` built nothing
+  under the 32 register leaves, and each leaf drives up to 136 clock pins
+  itself. And the global router routes the trunk nets on M2 and M3, like
+  signals, while the tree was balanced on M5's resistance: routed slews
+  on the trunk reach 207 ps, and the final report misses setup by
+  175.5 ps and hold by 36.7 ps. Commit 9adf689 builds the leaves' last
+  level in the trunk script; tried beside that run, it met setup after
+  the tree but came out worse at global route (-96.6 ps setup, 5,850
+  hold misses to -150.9 ps before repair), so it was stopped. The next
+  step is to balance on the global route's parasitics, or to keep the
+  trunk nets on M5 and above (`MIN_CLK_ROUTING_LAYER` is read by none of
+  the flow's scripts, and `set_routing_layers -clock` before global
+  routing changed nothing).
+- The timing ECO stage (`make top-eco`, commit 1faf8f5) has not been run
+  to its end: on the routed top of run `top-route-98cde06` its repair met
+  setup and hold on the extracted wires, but the detailed router walked
+  the whole die again (40% of its first pass in 45 minutes on four
+  threads) and the try was stopped.
+- The top's sign-off misses in `signoff/pending` (run `top-signoff-39b7737`).
+- The own checks on the top's final database (run `top-route-39b7737`):
+  Vt count passes (551,481 cells with the tiles, 0.7% LVT); the
+  port-register skew fails (460 clk port registers from 846.6 to
+  1048.5 ps at SS, 119.6 ps from the mean against 30); the flat timing and
+  the scan shift simulation are given in `runs/top-signoff-39b7737.rst`.
+- The top's drop with the denser straps has only sign-off's figure of run
+  `top-signoff-39b7737`; the placement-stage 1.30% in
+  `runs/top-route-39b7737.rst` comes from sign-off's drop script run by
+  hand on the placed database, and is a diagnosis only.
+- `make signoff` has not been run from a clean checkout in one piece.
+  Sessions have run its steps one by one from an empty build folder.
 - With activations not reused, the fill has no slack. A descriptor beat
   that a staggered stream splits between tiles costs each tile that is
   still in adding passes one cycle (seen in the workload trace before its
@@ -115,8 +126,6 @@ the table of flow runs and a record of each.
   the ports.
 - The tile's `drain_last` output has no reset; the four-state check
   judges it only while `drain_valid` is 1.
-- Flat timing in OpenSTA does not join the tile-side wire of a net that
-  crosses a tile edge, so that RC is missing there.
 - The tile's SRAM views are typical only, so every SRAM figure is an
   estimate (the derate is derived in `doc/plan.rst`).
 - Some flow stages are still chained by file dates.
@@ -130,8 +139,8 @@ On the routed tile of run `tile-route-98cde06` the tile's own checks pass:
 the scan shift through all 8 chains (821 or 822 flops, 0 of 256 bits
 wrong), the port registers' clock (311 registers, 372.5 to 402.6 ps,
 15.2 ps from the mean against 30) and the floorplan check on the final
-database. The checks that read the top's final database have not run on
-this session's top.
+database. The top's checks on the routed top of run `top-route-39b7737`
+are given in `runs/top-signoff-39b7737.rst`.
 
 | check | what it holds | seen to fail on |
 |---|---|---|
@@ -141,8 +150,8 @@ this session's top.
 | `scripts/check_floorplan_top.tcl` (`make check-floorplan-top`) | the top's utilization, channel widths, spine, tile orientation and pin sides | `u_tile4` rotated to R0 |
 | `flow/mxu_tile/place_check.tcl` | no unconstrained endpoint, unmatched constraint, illegal macro or unconnected supply after global placement | buffers added after the grid without a supply |
 | `flow/mxu_tile/views.tcl` | the tile model's clock tree path lies within its registers' arrivals | a latency zeroed at the tree stage |
-| `scripts/flat_timing.tcl` (`make check-flat-timing`) | setup and hold across the hierarchy in OpenSTA, both modes, SS and FF, each tile's SPEF by instance | a missing SPEF |
-| `scripts/scan_chains.py`, `tb/scan_shift_*` (`make check-scan`) | a pattern shifts through every chain of both levels | chain lengths off by one, a cut SI pin |
+| `scripts/flat_timing.tcl` (`make check-flat-timing`) | setup and hold across the hierarchy in OpenSTA, both modes, SS and FF, each tile's SPEF by instance after the top's, every loaded driver fully annotated | a missing SPEF, one tile's SPEF read twice and another's not at all |
+| `scripts/scan_chains.py`, `tb/scan_shift_*` (`make check-scan`) | a pattern shifts through every chain of both levels, and each chain stays on one clock | chain lengths off by one, a cut SI pin at each level, a pclk flop moved onto clk |
 | `tb/xcheck_falun_mxu_tb.sv` (`make check-xcheck`) | no control output is X or Z after reset in Icarus, including a second reset while idle | a run that skips `rst_n` |
 | `scripts/port_clock_skew.tcl` (`make check-skew`) | the clock arrival at port registers against the tree's mean | a database without a tree |
 | `mk/coverage.mk` (`make coverage`) | line and branch coverage of the bench at both levels, at least 90% | counts set to zero |
