@@ -21,7 +21,8 @@ Verdicts as the run printed them, in the order they came::
 
 At 04:30 UTC slack, electrical, mutants and drc had printed no verdict
 yet; slack and electrical had written their reports, which are read
-below.
+below. mutants then passed (2 of 2, 2,493 s; survivors 5, 22 and 94 only,
+as in run top-signoff-98cde06).
 
 ir: 1.30% on VDD and 1.23% on VSS against 2.5%, fed at 700 and 650
 points, so the grid of commit becf833 meets the top's share (3.79% and
@@ -67,8 +68,9 @@ Own checks on the same top
                               0 partly annotated
                               func fast: setup -70.8 ps (2 endpoints), hold -35.8 ps
                               (TNS -54.3 ns, 3,534 endpoints)
-                              shift slow and fast, and make check-scan-top: not ended at
-                              the time of writing
+                              shift slow: hold -6.8 ps (1 endpoint), setup met
+                              shift fast: hold -31.2 ps (TNS -783.1 ps, 61 endpoints)
+                              fails in all four sessions on these slacks
 
 The flat setup path is the flow's worst path too, ``u_clk_regs.inject[6]``
 to ``u_tile3/inject_target_q[1]``, where the flow's final report reads
