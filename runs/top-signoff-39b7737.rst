@@ -71,6 +71,8 @@ Own checks on the same top
                               shift slow: hold -6.8 ps (1 endpoint), setup met
                               shift fast: hold -31.2 ps (TNS -783.1 ps, 61 endpoints)
                               fails in all four sessions on these slacks
+   make check-scan-top        PASS: 68 chains, scan_in[0..2] 2635/2636/2636 flops on clk,
+                              scan_in[3] 83 on pclk, 64 tile chains; 0 of 256 bits wrong
 
 The flat setup path is the flow's worst path too, ``u_clk_regs.inject[6]``
 to ``u_tile3/inject_target_q[1]``, where the flow's final report reads

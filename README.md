@@ -53,7 +53,7 @@ the table of flow runs and a record of each.
 | two rows of four tiles, bottom row mirrored, channels at most 10 um | R0 and MX as planned, tile 166.43 x 111.78 um, die 705.71 x 260.56 um, every channel 9.972 um, spine 24 um | `make check-floorplan-top CHECK_STAGE=5_1_grt`, run `top-route-98cde06` |
 | fabric ports north; APB and faults west | as stated | `make check-floorplan-top` |
 | static IR drop at most 3% (2.5% top, 0.5% tile) | tile 0.35% (VDD) and 0.35% (VSS) from the top's denser M6 strap landings; top 1.30% (VDD) and 1.23% (VSS) from the pad footprints (3.79% and 4.08% before the straps were made denser) | `tile-ir-39b7737`; `top-signoff-39b7737` |
-| eight scan chains a tile, four at the top | tile: 8 chains of 821 or 822 flops, and a pattern shifts through all 8 on the routed tile; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk, stitched by clock gate and place, and a pattern shifts through all 68 chains (the top's 4 and the tiles' 64) on the routed top of run `top-route-98cde06`, each chain on one clock | `make check-scan-tile CHECK_STAGE=6_final` on run `tile-route-98cde06`; `make check-scan-top` on run `top-route-98cde06` (commit 338046a) |
+| eight scan chains a tile, four at the top | tile: 8 chains of 821 or 822 flops, and a pattern shifts through all 8 on the routed tile; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk, stitched by clock gate and place, and a pattern shifts through all 68 chains (the top's 4 and the tiles' 64) on the routed tops of runs `top-route-98cde06` and `top-route-39b7737`, each chain on one clock | `make check-scan-tile CHECK_STAGE=6_final` on run `tile-route-98cde06`; `make check-scan-top` on runs `top-route-98cde06` and `top-route-39b7737` |
 | coverage of lines and branches, 90% at each level | tile 100% of 663 lines and 100% of 300 branches; the top's coverage check passes (two branch arms missed: the test-mode reset bypass and one register read default) | `tile-signoff-98cde06`; `signoff run --only coverage` at the top, RTL 98cde06 |
 | tile about 27,000 cells, cluster logic about 14,000 | tile 56,131 (placed); cluster 28,510 (placed, tiles aside) | `make check-vt` |
 | sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS, 28 checks passed, among them slack (36 of 36), clocks (slew 35.5 ps at TT against 60), drc, lvs, equiv, IR and mutants (26 of 30 and 15 of 20); its IR passes again at the new landings. Top: not reached; structure, crossings, grid, IR, lvs, equiv, bench (16 of 16), gatesim, coverage, power, routing and the rest that had finished pass, and clocks fails (clock slew 455.6 ps at TT, port skew 97.6 ps); the state of slack, electrical, mutants and drc at the time of writing is in `runs/top-signoff-39b7737.rst` | `tile-signoff-98cde06`, `tile-ir-39b7737`; `top-signoff-39b7737` |
@@ -88,8 +88,10 @@ the table of flow runs and a record of each.
 - The own checks on the top's final database (run `top-route-39b7737`):
   Vt count passes (551,481 cells with the tiles, 0.7% LVT); the
   port-register skew fails (460 clk port registers from 846.6 to
-  1048.5 ps at SS, 119.6 ps from the mean against 30); the flat timing and
-  the scan shift simulation are given in `runs/top-signoff-39b7737.rst`.
+  1048.5 ps at SS, 119.6 ps from the mean against 30); the scan shift
+  passes through all 68 chains; the flat timing fails in all four sessions
+  (func SS setup -488.4 ps on the configuration path into tile 3, func FF
+  hold -35.8 ps), as given in `runs/top-signoff-39b7737.rst`.
 - The top's drop with the denser straps has only sign-off's figure of run
   `top-signoff-39b7737`; the placement-stage 1.30% in
   `runs/top-route-39b7737.rst` comes from sign-off's drop script run by
