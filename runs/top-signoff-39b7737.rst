@@ -21,8 +21,28 @@ Verdicts as the run printed them, in the order they came::
 
 At 04:30 UTC slack, electrical, mutants and drc had printed no verdict
 yet; slack and electrical had written their reports, which are read
-below. mutants then passed (2 of 2, 2,493 s; survivors 5, 22 and 94 only,
-as in run top-signoff-98cde06).
+below. The run ended at 05:20 UTC::
+
+   PASS  mutants      2 of 2 items passed, 2493 s (survivors 5, 22 and 94 only,
+                      as in run top-signoff-98cde06)
+   PASS  drc          3 of 3 items passed, 5491 s
+         note: the deck ran on 384 of the die's 1917 windows; --seed draws others
+         note: 644417 markers lie in 18 rules that stock blocks break too, and are not judged
+   OPEN  slack        25 of 30 items passed
+         fail setup/func/SS: -0.17551 ns, u_clk_regs.inject[6]$_SDFFE_PN0P_/QN to
+              u_tile3/cfg_inject_target[1]; 104 of 17323 endpoints miss, by 3.473 ns in all
+         fail hold/func/FF: -0.028068 ns, u_tile5/drain_data[123] to
+              u_drain.g_buffer[5].u_buffer.g_entry[3].row[123]$_DFF_P_/D; 2644 of 17379 endpoints miss
+         fail hold/func/TT: -0.016186 ns, 7 of 17379 endpoints miss
+   OPEN  electrical   7 of 13 items passed (89 slew pins at SS, 72 at TT and FF)
+   ERROR record       runs/signoff.csv has no row for falun_mxu: run once with --record, and commit it
+   SIGNOFF FAIL falun_mxu (not signed off): 25 passed; failed: ir, clocks, record;
+         open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+drc passes on its sample of windows with the denser grid, so the vias
+between the M6 and M7 straps (cut pitch 0.078 um) hold there. The record
+check needs a whole run with ``--record``, which at the top takes about as
+long as this one; it is a pending row.
 
 ir: 1.30% on VDD and 1.23% on VSS against 2.5%, fed at 700 and 650
 points, so the grid of commit becf833 meets the top's share (3.79% and

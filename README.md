@@ -21,10 +21,11 @@ PASS (run `tile-signoff-98cde06`; its drop, fed where the top's denser M6
 straps now land, passes again in run `tile-ir-39b7737`). The top, on that
 tile's views, is routed with no router violations and has a GDS (run
 `top-route-39b7737`), but misses setup by 175.5 ps and hold by 36.7 ps in
-the flow's final report: its new register clock trunk leaves the
+the flow's final report (sign-off: -175.5 ps and -28.1 ps): its new register clock trunk leaves the
 register leaves unbuffered below the trunk, and the global router routes
-the trunk on M2 and M3. Its sign-off run on that layout is recorded in
-`runs/top-signoff-39b7737.rst`, each miss in `signoff/pending`. Every
+the trunk on M2 and M3. Its whole sign-off run on that layout (run `top-signoff-39b7737`)
+passes 25 checks, drc and lvs among them, and fails on clocks, slack,
+electrical and the missing record row, each miss in `signoff/pending`. Every
 bench run passes at the frozen RTL.
 
 ## RTL freeze
@@ -56,7 +57,7 @@ the table of flow runs and a record of each.
 | eight scan chains a tile, four at the top | tile: 8 chains of 821 or 822 flops, and a pattern shifts through all 8 on the routed tile; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk, stitched by clock gate and place, and a pattern shifts through all 68 chains (the top's 4 and the tiles' 64) on the routed tops of runs `top-route-98cde06` and `top-route-39b7737`, each chain on one clock | `make check-scan-tile CHECK_STAGE=6_final` on run `tile-route-98cde06`; `make check-scan-top` on runs `top-route-98cde06` and `top-route-39b7737` |
 | coverage of lines and branches, 90% at each level | tile 100% of 663 lines and 100% of 300 branches; the top's coverage check passes (two branch arms missed: the test-mode reset bypass and one register read default) | `tile-signoff-98cde06`; `signoff run --only coverage` at the top, RTL 98cde06 |
 | tile about 27,000 cells, cluster logic about 14,000 | tile 56,131 (placed); cluster 28,510 (placed, tiles aside) | `make check-vt` |
-| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS, 28 checks passed, among them slack (36 of 36), clocks (slew 35.5 ps at TT against 60), drc, lvs, equiv, IR and mutants (26 of 30 and 15 of 20); its IR passes again at the new landings. Top: not reached; structure, crossings, grid, IR, lvs, equiv, bench (16 of 16), gatesim, coverage, power, routing and the rest that had finished pass, and clocks fails (clock slew 455.6 ps at TT, port skew 97.6 ps); the state of slack, electrical, mutants and drc at the time of writing is in `runs/top-signoff-39b7737.rst` | `tile-signoff-98cde06`, `tile-ir-39b7737`; `top-signoff-39b7737` |
+| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS, 28 checks passed, among them slack (36 of 36), clocks (slew 35.5 ps at TT against 60), drc, lvs, equiv, IR and mutants (26 of 30 and 15 of 20); its IR passes again at the new landings. Top: SIGNOFF FAIL, 25 checks passed, among them structure, crossings, grid, IR, drc (on 384 of 1,917 windows, with the denser grid's M6 to M7 vias), lvs, equiv, bench (16 of 16), gatesim, coverage, power, routing and mutants (survivors 5, 22 and 94 only); clocks fails (clock slew 455.6 ps at TT, port skew 97.6 ps), slack (setup -175.5 ps, hold -28.1 ps at FF on 2,644 endpoints) and electrical (89 slew pins) are open, and record has no top row in `runs/signoff.csv` | `tile-signoff-98cde06`, `tile-ir-39b7737`; `top-signoff-39b7737` |
 
 ## What is open
 
@@ -84,7 +85,10 @@ the table of flow runs and a record of each.
   setup and hold on the extracted wires, but the detailed router walked
   the whole die again (40% of its first pass in 45 minutes on four
   threads) and the try was stopped.
-- The top's sign-off misses in `signoff/pending` (run `top-signoff-39b7737`).
+- The top's sign-off misses in `signoff/pending` (run `top-signoff-39b7737`):
+  clock slew and port skew, setup and hold, 89 slew pins (the worst a
+  281 um net that repair left without a repeater), and the record row,
+  which needs a whole run with `--record` (about 1.5 h at the top).
 - The own checks on the top's final database (run `top-route-39b7737`):
   Vt count passes (551,481 cells with the tiles, 0.7% LVT); the
   port-register skew fails (460 clk port registers from 846.6 to
