@@ -183,3 +183,13 @@ hook before global routing left the router's demand unchanged to the
 unit (870,737 both times), so it was taken out again. The next step is to
 balance the leaves and the tiles on the global route's parasitics, or to
 give the trunk nets a rule that keeps them on M5 and above.
+
+One more try, after the sign-off run, in a scratch session on the leaf
+clusters' tree (``4_cts.odb`` of ``build/flow/falun_mxu-next``):
+``set_routing_layers -signal M2-M7 -clock M5-M7`` and then
+``global_route -congestion_iterations 30``, three threads. Here the
+setting took hold: the router found 1,405 clock nets, could not remove
+the overflow in 30 extra iterations (over an hour) and started another
+round, and the try was stopped at 06:20 UTC. Keeping every clock net,
+leaves included, on M5 to M7 overflows the die; the next try should lift
+only the trunk nets, for instance with a non-default rule on them.
