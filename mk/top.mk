@@ -16,6 +16,14 @@ TOP_SYNTH_DONT_USE := $(TOP_DONT_USE) *_ASAP7_75t_L
 TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_CONFIG) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
+# The detailed router is most of the top's run (3 h on eight threads in run top-route-39b7737) and
+# the only stage that scales with threads, so it gets fourteen of its own. Its result depends on the
+# thread count, which is pinned here.
+TOP_ROUTE_CORES ?= 14
+TOP_ROUTE_CPUS  ?= 0-13
+TOP_ORFS_ROUTE = taskset -c $(TOP_ROUTE_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_CONFIG) NUM_CORES=$(TOP_ROUTE_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
+
 # Views of the tile that every stage reads
 TOP_VIEWS := $(addprefix $(or $(TILE_VIEWS),build/flow/mxu_tile/views)/,mxu_tile.lef mxu_tile_slow.lib mxu_tile_fast.lib)
 
@@ -47,7 +55,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/falun_mxu/cts_pre.tcl 
 top-route: top-cts $(TOP_RESULTS)/5_route.odb
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
-	$(TOP_ORFS) do-route
+	$(TOP_ORFS) do-grt
+	$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: top-route $(TOP_RESULTS)/6_final.gds
 

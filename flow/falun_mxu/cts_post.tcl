@@ -95,6 +95,10 @@ foreach {side first second} {west 0 1 east 2 3} {
   }
 }
 
+# The trunk's nets run up to 176 um, and get repeaters as the register
+# trunk's do (cts_pre.tcl).
+repeat_trunk_nets clk_tile $trunk_cell 80.0
+
 # REGISTER BALANCE
 # The tree builder balances each leaf of the register trunk (cts_pre.tcl) on
 # its own, and a clock gate's registers come a gate and a tree later than

@@ -56,6 +56,73 @@ proc register_trunk_buffer {cell net loads x y name} {
   return [[[$inst findITerm Y] getNet] getName]
 }
 
+# Repeaters. A trunk net drives its loads over up to 350 um of the spine,
+# and unrepeated such a net read 418 ps of slew and 140 ps of wire delay at
+# the slow corner on routed wires (run top-route-39b7737), where the tree had
+# been balanced on placement estimates. Every load of a trunk net that lies
+# more than a span from its driver gets a chain of repeaters, evenly spaced
+# on the path that runs first along x from the driver, then along y to the
+# load: along the spine, or down the middle channel. At 80 um on M4 or M5 a
+# segment's wire adds about 12 ps of delay. The symmetric trunks get
+# symmetric chains.
+proc repeat_trunk_nets {prefix cell span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[string match $prefix* [$inst getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend nets $out
+      }
+    }
+  }
+  set total 0
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] - drive_x drive_y
+    set drive_x [expr {$drive_x / double($dbu)}]
+    set drive_y [expr {$drive_y / double($dbu)}]
+    # The loads as OpenSTA pins, as in register_trunk_buffer.
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      set term [sta::sta_to_db_pin $pin]
+      lassign [$term getAvgXY] - load_x load_y
+      set load_x [expr {$load_x / double($dbu)}]
+      set load_y [expr {$load_y / double($dbu)}]
+      set along_x [expr {$load_x - $drive_x}]
+      set along_y [expr {$load_y - $drive_y}]
+      set length [expr {abs($along_x) + abs($along_y)}]
+      set count [expr {int(ceil($length / $span)) - 1}]
+      if {$count < 1} {
+        continue
+      }
+      set load $pin
+      set load_net [$net getName]
+      # From the load back to the driver, each repeater driving the next.
+      for {set index $count} {$index >= 1} {incr index -1} {
+        set distance [expr {$length * $index / ($count + 1)}]
+        if {$distance <= abs($along_x)} {
+          set x [expr {$drive_x + ($along_x < 0 ? -$distance : $distance)}]
+          set y $drive_y
+        } else {
+          set x $load_x
+          set rest [expr {$distance - abs($along_x)}]
+          set y [expr {$drive_y + ($along_y < 0 ? -$rest : $rest)}]
+        }
+        set repeater [insert_buffer -buffer_cell $cell -net $load_net -load_pins $load \
+          -location [list $x $y] -buffer_name ${prefix}_repeat -net_name ${prefix}_repeat]
+        set load [get_pins "[get_full_name $repeater]/A"]
+        incr total
+      }
+    }
+  }
+  puts "Repeaters on the trunk nets of $prefix: $total"
+  return $total
+}
+
 # The spine lies between the south row's tops and the north row's bottoms.
 set spine_bottom 0
 set spine_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
@@ -208,6 +275,7 @@ proc register_trunk_level {sinks net first last} {
   }
 }
 register_trunk_level $sinks $net 0 [expr {$segments - 1}]
+repeat_trunk_nets clk_reg $trunk_cell 80.0
 
 # The tree builder works on every clock gate's output and on pclk, and on
 # nothing else.

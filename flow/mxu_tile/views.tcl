@@ -92,6 +92,17 @@ if {$stage >= 4} {
   }
 }
 
+# The model's setup and hold arcs are scalar, whatever the input's slew, and
+# the tile was signed off with a BUFx2 driving each input. At the top a configuration net to all
+# eight tiles was left with 2 ns of slew at a tile pin (run top-route-39b7737),
+# as the model gave the top's repair no limit there. Each input now carries
+# a limit of 80 ps, so that the top repairs its nets into the tiles.
+set inputs [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : 80.0;" text]
+if {$inputs < 1} {
+  error "tile views: no input pins in $lib_file"
+}
+puts "tile views: a transition limit of 80 ps on $inputs inputs"
+
 set channel [open $lib_file w]
 puts -nonewline $channel $text
 close $channel
