@@ -260,7 +260,7 @@ decision that followed.
      - -1.28
      - -36.7 (-89.9 at global route)
      - 0
-     - 0 (router) after 19 passes
+     - 0 (router) after 8 passes
      - not read
      - top-route-39b7737
    * - top with leaf clusters
@@ -274,3 +274,14 @@ decision that followed.
      - not run
      - not read
      - top-route-39b7737
+   * - top at bc092e6
+     - bc092e6 (final report after 4bb3afb), views of the routed tile with input slew limits
+     - top
+     - GDS
+     - -36.1 (-61.9 at global route)
+     - -0.41
+     - -3.8 (+10.0 against a 10 ps margin at global route)
+     - 0
+     - 0 (router) after 8 passes
+     - not read
+     - top-route-bc092e6
