@@ -12,7 +12,7 @@ is replayed from its saved activations and weights.
 ![mxu_tile routed](runs/mxu_tile_route.png)
 
 The routed tile at the frozen RTL (run `tile-route-98cde06`), SRAMs in beige.
-`runs/falun_mxu_route.png` shows the routed top of run `top-route-39b7737`,
+`runs/falun_mxu_route.png` shows the routed top of run `top-route-bc092e6`,
 drawn the same way by `make top-picture-route`.
 
 **Status: the tile is signed off; the top is not.** The tile at the frozen
@@ -20,13 +20,16 @@ RTL (commit 98cde06) has a GDS, and its whole `signoff run` gives SIGNOFF
 PASS (run `tile-signoff-98cde06`; its drop, fed where the top's denser M6
 straps now land, passes again in run `tile-ir-39b7737`). The top, on that
 tile's views, is routed with no router violations and has a GDS (run
-`top-route-39b7737`), but misses setup by 175.5 ps and hold by 36.7 ps in
-the flow's final report (sign-off: -175.5 ps and -28.1 ps): its new register clock trunk leaves the
-register leaves unbuffered below the trunk, and the global router routes
-the trunk on M2 and M3. Its whole sign-off run on that layout (run `top-signoff-39b7737`)
-passes 25 checks, drc and lvs among them, and fails on clocks, slack,
-electrical and the missing record row, each miss in `signoff/pending`. Every
-bench run passes at the frozen RTL.
+`top-route-bc092e6`, repeated clock trunks and slew limits at the tiles'
+inputs). Its flow's final report misses setup by 36.1 ps and hold by
+3.8 ps, on configuration paths into the far tiles and three short paths
+beside the drain buffers.
+A whole sign-off run on it (run `top-signoff-bc092e6`) was cut off when
+its machine was replaced, during drc; before that its console showed clock
+slew, port skew and hold at TT and FF passing, and setup (-36.1 ps), hold
+at SS (-3.8 ps) and 111 slew pins open. The build folder went with the
+machine, so both levels are being built again from the committed files.
+Every bench run passes at the frozen RTL.
 
 ## RTL freeze
 
@@ -41,67 +44,60 @@ the table of flow runs and a record of each.
 
 | target (specification) | measured | run |
 |---|---|---|
-| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +4.4 ps routed and extracted in the flow's report, +4.41 ps in sign-off's slack check. Top: -175.5 ps routed in the flow's final report (+0.533 ps at global route); flat timing across the hierarchy -488.4 ps on the same path | `tile-route-98cde06`, `tile-signoff-98cde06`; `top-route-39b7737`, `top-signoff-39b7737` |
-| hold at FF with 8 ps uncertainty | tile: +7.3 ps in the flow's report, +9.76 ps in sign-off. Top: -36.7 ps routed in the flow's final report, -89.9 ps at global route; flat timing -35.8 ps at FF | as above |
+| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +4.4 ps routed and extracted in the flow's report, +4.41 ps in sign-off's slack check. Top: -36.1 ps routed in the flow's final report and in sign-off's slack check (-61.9 ps at global route, after repair); flat timing across the hierarchy -126.9 ps on the same configuration paths | `tile-route-98cde06`, `tile-signoff-98cde06`; `top-route-bc092e6`, `top-signoff-bc092e6` |
+| hold at FF with 8 ps uncertainty | tile: +7.3 ps in the flow's report, +9.76 ps in sign-off. Top: -3.8 ps at SS on 3 endpoints routed (flow and sign-off), met at TT and FF in sign-off (console of the cut-off run); flat timing -3.8 ps in func at SS, +0.6 ps at FF | as above |
 | latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=review` (latency), RTL 98cde06 |
 | 256 MACs a cycle for the cluster, over adding passes | 256.00 | bench `+test=workload`, commit 9cdd149 |
 | 32 MACs a cycle for each tile | 32.00 for the slowest tile | bench `+test=workload`, commit 9cdd149 |
 | across whole output tiles, at least the smaller of P/(P+1) and P/8 of peak | 243.91 on the staggered workload; 237.45 at P = 8 (floor 227.56) and 128.00 at P = 4 (floor 128.00) with alternating row ranges | bench `+test=workload`, `+test=drain_rate`, commit 9cdd149 |
 | no SLVT instance at either level | none: the platform copy has no SLVT view; 0 SLVT cells in the placed tile and top | `flow/platform.sh`, `make check-vt` on the placed databases of RTL 7abe2cf |
-| RVT at least 25% of cells | tile 56,131 cells, 16 LVT (placed); top with its tiles 551,481 cells, 4,022 LVT (routed) | `make check-vt`, placed databases of RTL 7abe2cf; routed top of run `top-route-39b7737` |
+| RVT at least 25% of cells | tile 56,131 cells, 16 LVT (placed); top with its tiles 554,044 cells, 4,324 LVT (routed) | `make check-vt`, placed databases of RTL 7abe2cf; routed top of run `top-route-bc092e6` |
 | tile utilization 56%, about 1:1.5, routed on M1 to M5 | 56% at the floorplan, 59% routed with the tree and repair; top routing layer M5; no overflow (M2 48.89%, M3 37.05%) and no router violations | `make floorplan-check`, `tile-route-98cde06` |
 | tile pins on the long edge facing the spine | south edge: fill pins west, drain pins east, clk in the middle | `make floorplan-check` |
 | two rows of four tiles, bottom row mirrored, channels at most 10 um | R0 and MX as planned, tile 166.43 x 111.78 um, die 705.71 x 260.56 um, every channel 9.972 um, spine 24 um | `make check-floorplan-top CHECK_STAGE=5_1_grt`, run `top-route-98cde06` |
 | fabric ports north; APB and faults west | as stated | `make check-floorplan-top` |
 | static IR drop at most 3% (2.5% top, 0.5% tile) | tile 0.35% (VDD) and 0.35% (VSS) from the top's denser M6 strap landings; top 1.30% (VDD) and 1.23% (VSS) from the pad footprints (3.79% and 4.08% before the straps were made denser) | `tile-ir-39b7737`; `top-signoff-39b7737` |
-| eight scan chains a tile, four at the top | tile: 8 chains of 821 or 822 flops, and a pattern shifts through all 8 on the routed tile; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk, stitched by clock gate and place, and a pattern shifts through all 68 chains (the top's 4 and the tiles' 64) on the routed tops of runs `top-route-98cde06` and `top-route-39b7737`, each chain on one clock | `make check-scan-tile CHECK_STAGE=6_final` on run `tile-route-98cde06`; `make check-scan-top` on runs `top-route-98cde06` and `top-route-39b7737` |
+| eight scan chains a tile, four at the top | tile: 8 chains of 821 or 822 flops, and a pattern shifts through all 8 on the routed tile; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk, stitched by clock gate and place, and a pattern shifts through all 68 chains (the top's 4 and the tiles' 64) on the routed tops of runs `top-route-98cde06`, `top-route-39b7737` and `top-route-bc092e6`, each chain on one clock | `make check-scan-tile CHECK_STAGE=6_final` on run `tile-route-98cde06`; `make check-scan-top` on runs `top-route-98cde06`, `top-route-39b7737` and `top-route-bc092e6` |
 | coverage of lines and branches, 90% at each level | tile 100% of 663 lines and 100% of 300 branches; the top's coverage check passes (two branch arms missed: the test-mode reset bypass and one register read default) | `tile-signoff-98cde06`; `signoff run --only coverage` at the top, RTL 98cde06 |
 | tile about 27,000 cells, cluster logic about 14,000 | tile 56,131 (placed); cluster 28,510 (placed, tiles aside) | `make check-vt` |
-| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS, 28 checks passed, among them slack (36 of 36), clocks (slew 35.5 ps at TT against 60), drc, lvs, equiv, IR and mutants (26 of 30 and 15 of 20); its IR passes again at the new landings. Top: SIGNOFF FAIL, 25 checks passed, among them structure, crossings, grid, IR, drc (on 384 of 1,917 windows, with the denser grid's M6 to M7 vias), lvs, equiv, bench (16 of 16), gatesim, coverage, power, routing and mutants (survivors 5, 22 and 94 only); clocks fails (clock slew 455.6 ps at TT, port skew 97.6 ps), slack (setup -175.5 ps, hold -28.1 ps at FF on 2,644 endpoints) and electrical (89 slew pins) are open, and record has no top row in `runs/signoff.csv` | `tile-signoff-98cde06`, `tile-ir-39b7737`; `top-signoff-39b7737` |
+| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS, 28 checks passed, among them slack (36 of 36), clocks (slew 35.5 ps at TT against 60), drc, lvs, equiv, IR and mutants (26 of 30 and 15 of 20); its IR passes again at the new landings. Top: SIGNOFF OPEN on run `top-route-39b7737` with `--record`, 26 checks passed, among them structure, crossings, grid, IR, drc (on 384 of 1,917 windows), lvs, equiv, bench (16 of 16), gatesim, coverage, power, routing, levels and mutants (survivors 5, 22 and 94 only); open on clocks (clock slew 455.6 ps at TT, port skew 97.6 ps), slack (setup -175.5 ps, hold -28.1 ps at FF) and electrical (89 slew pins), each in `signoff/pending`. The run on `top-route-bc092e6` was cut off during drc (above) | `tile-signoff-98cde06`, `tile-ir-39b7737`; `top-signoff-record-39b7737`, `top-signoff-bc092e6` |
 
 ## What is open
 
-- The top's clock. Run `top-route-39b7737` gave the top's registers a
-  trunk of their own along the spine (eight taps at equal wire length,
-  leaves of at most 136 registers, delay buffers balancing the leaves on
-  both corners), which cut the hold buffers to about 6,200 at the tree and
-  global route (about 14,200 in run `top-route-98cde06`). Two faults
-  remain, both read in `runs/top-route-39b7737.rst`. The tree builder
-  takes no net that a buffer drives, so its `-clk_nets` built nothing
-  under the 32 register leaves, and each leaf drives up to 136 clock pins
-  itself. And the global router routes the trunk nets on M2 and M3, like
-  signals, while the tree was balanced on M5's resistance: routed slews
-  on the trunk reach 207 ps, and the final report misses setup by
-  175.5 ps and hold by 36.7 ps. Commit 9adf689 builds the leaves' last
-  level in the trunk script; tried beside that run, it met setup after
-  the tree but came out worse at global route (-96.6 ps setup, 5,850
-  hold misses to -150.9 ps before repair), so it was stopped. The next
-  step is to balance on the global route's parasitics, or to keep the
-  trunk nets on M5 and above (`MIN_CLK_ROUTING_LAYER` is read by none of
-  the flow's scripts, and `set_routing_layers -clock` before global
-  routing changed nothing).
-- The timing ECO stage (`make top-eco`, commit 1faf8f5) has not been run
-  to its end: on the routed top of run `top-route-98cde06` its repair met
-  setup and hold on the extracted wires, but the detailed router walked
-  the whole die again (40% of its first pass in 45 minutes on four
-  threads) and the try was stopped.
-- The top's sign-off misses in `signoff/pending` (run `top-signoff-39b7737`):
-  clock slew and port skew, setup and hold, 89 slew pins (the worst a
-  281 um net that repair left without a repeater), and the record row,
-  which needs a whole run with `--record` (about 1.5 h at the top).
-- The own checks on the top's final database (run `top-route-39b7737`):
-  Vt count passes (551,481 cells with the tiles, 0.7% LVT); the
-  port-register skew fails (460 clk port registers from 846.6 to
-  1048.5 ps at SS, 119.6 ps from the mean against 30); the scan shift
-  passes through all 68 chains; the flat timing fails in all four sessions
-  (func SS setup -488.4 ps on the configuration path into tile 3, func FF
-  hold -35.8 ps), as given in `runs/top-signoff-39b7737.rst`.
-- The top's drop with the denser straps has only sign-off's figure of run
-  `top-signoff-39b7737`; the placement-stage 1.30% in
-  `runs/top-route-39b7737.rst` comes from sign-off's drop script run by
-  hand on the placed database, and is a diagnosis only.
-- `make signoff` has not been run from a clean checkout in one piece.
-  Sessions have run its steps one by one from an empty build folder.
+- The top's timing (run `top-route-bc092e6`, record
+  `runs/top-route-bc092e6.rst`). The clock trunks are repeated every
+  80 um and route on M4 and M5, the register leaves are built down to
+  clusters of 16, and the tiles' views limit input slew to 80 ps; clock
+  slew and port skew now pass in sign-off. What remains: setup -36.1 ps
+  on 40 endpoints, all configuration paths from `u_clk_regs` to the far
+  tiles' `cfg_inject_*` inputs through chains of up to eleven repair
+  buffers (flat timing -126.9 ps on the same paths, as the tiles' inputs
+  see up to 489 ps of slew against the views' 80 ps); hold -3.8 ps at SS
+  on 3 endpoints beside the drain buffers; and 111 slew pins at SS: the 9
+  configuration inputs and 102 cell pins, the worst at the far end of a
+  240 um net behind one BUFx12 (640 ps), where repair judged the net on
+  the global route's estimate. A trial with repair holding every wire
+  under 120 um (`flow/falun_mxu/repair_wire.tcl`) was started on this
+  run's floorplan; it reached no routed result in this session.
+- The timing ECO stage (`make top-eco`) has no routed result. On run
+  `top-route-bc092e6` its repair met setup (+2.6 ps) and hold (+10.0 ps
+  against its margin) on the extracted wires with 19 cells resized and 34
+  hold buffers, and 117 nets to route again; but the detailed router's
+  first pass walked the whole die (10% in 30 minutes on seven cores) and
+  the try was stopped, as on run `top-route-98cde06` before.
+- The own checks on the top's final database (run `top-route-bc092e6`):
+  Vt count passes (554,044 cells with the tiles, 0.8% LVT); the scan
+  shift passes through all 68 chains; the floorplan check passes; the
+  port-register skew fails at 39.9 ps from the mean against its own 30
+  (460 clk port registers from 885.9 to 965.1 ps at SS; sign-off's port
+  skew, at most 62.5 ps, passes); the flat timing passes in three of its
+  four sessions and fails in func at SS (setup -126.9 ps on 72 endpoints,
+  hold -3.8 ps on 3).
+- `make signoff` has not been run from a clean checkout in one piece: the
+  tile's flow, its views, the top's flow (about 4 h of it, 2 h in
+  detailed routing) and both sign-off runs (about 2 h at the top) do not
+  fit in one session. Sessions have run its steps one by one from an
+  empty build folder.
 - With activations not reused, the fill has no slack. A descriptor beat
   that a staggered stream splits between tiles costs each tile that is
   still in adding passes one cycle (seen in the workload trace before its
@@ -145,8 +141,8 @@ On the routed tile of run `tile-route-98cde06` the tile's own checks pass:
 the scan shift through all 8 chains (821 or 822 flops, 0 of 256 bits
 wrong), the port registers' clock (311 registers, 372.5 to 402.6 ps,
 15.2 ps from the mean against 30) and the floorplan check on the final
-database. The top's checks on the routed top of run `top-route-39b7737`
-are given in `runs/top-signoff-39b7737.rst`.
+database. The top's checks on the routed top of run `top-route-bc092e6`
+are given in `runs/top-signoff-bc092e6.rst`.
 
 | check | what it holds | seen to fail on |
 |---|---|---|
