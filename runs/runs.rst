@@ -285,3 +285,25 @@ decision that followed.
      - 0 (router) after 8 passes
      - not read
      - top-route-bc092e6
+   * - top trial, wires up to 120 um
+     - 115ee1b, views of the placed tile
+     - top
+     - global route
+     - +2.0 at global route (-92.6 before repair)
+     - 0
+     - -3.4 at global route
+     - 0
+     - not run
+     - not read
+     - top-trial-placed-views
+   * - top trial, configuration registers fixed at the spine's centre
+     - 115ee1b and uncommitted hooks, views of the placed tile
+     - top
+     - global route, stopped in hold repair
+     - -6.8 at global route (-245.3 before repair)
+     - -0.09
+     - -21.5 after the tree's repair
+     - 0
+     - not run
+     - not read
+     - top-trial-placed-views
