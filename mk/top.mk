@@ -79,9 +79,9 @@ top-route-probe:
 	python3 scripts/drc_summary.py $(TOP_PROBE_DIR)/drc_pass1.rpt --bin 20 | tee $(TOP_PROBE_DIR)/drc_summary.txt
 
 # TIMING ECO
-# Setup and hold repair on the routed and extracted top (flow/falun_mxu/eco.tcl), as the eco variant
-# of the flow, whose final report and GDS then follow from the flow's own steps. Its detailed route
-# walks the whole die, so it runs on the detailed router's fourteen threads.
+# Setup and hold repair on the routed and extracted top by threshold voltage alone
+# (flow/falun_mxu/eco.tcl), as the eco variant of the flow, whose final report and GDS then follow
+# from the flow's own steps. No cell moves and no wire changes, so nothing is routed again.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/falun_mxu/eco
 
 .PHONY: top-eco
@@ -93,7 +93,7 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_fin
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_ECO_RESULTS)/6_eco_in.spef
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECO_RESULTS)/
-	$(TOP_ORFS_ROUTE) FLOW_VARIANT=eco run RUN_SCRIPT=flow/falun_mxu/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/falun_mxu/eco.tcl RUN_LOG_NAME_STEM=6_eco
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb flow/falun_mxu/final_pre.tcl
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report

@@ -1,105 +1,109 @@
-# TIMING ECO ON THE ROUTED TOP
-# Repairs setup and hold on the routed and extracted top, then routes only the
-# nets whose cells were added, resized or moved. Reads the base variant's final
-# database and SPEF (copied in by mk/top.mk as 6_eco_in.*) and writes
-# 6_1_fill.odb of the eco variant, from which the flow's own final report and
-# GDS steps follow.
+# TIMING ECO ON THE ROUTED TOP, WITHOUT NEW WIRES
+# Reads the base variant's final database and SPEF (copied in by mk/top.mk as
+# 6_eco_in.*) and changes only the threshold voltage of cells already placed
+# and routed: RVT to LVT on setup paths, LVT to RVT on hold paths. The kit's
+# LVT and RVT cells share their outline and pins, so no cell moves and no wire
+# changes; the flow's own final report (extraction and timing) and GDS steps
+# follow from the 6_1_fill.odb that this script writes in the eco variant.
+#
+# Why no new wires: an ECO that added hold buffers and routed their nets again
+# (this script's earlier form) sent the detailed router over the whole die on
+# runs top-route-98cde06 and top-route-bc092e6, 10% of its first pass in 30
+# minutes on seven cores, and was stopped both times.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# SNAPSHOT
-proc placement_snapshot {block} {
+set spef $::env(RESULTS_DIR)/6_eco_in.spef
+if {![file exists $spef]} {
+  utl::error FLW 961 "no SPEF at $spef"
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+proc eco_snapshot {block} {
   set snapshot {}
   foreach inst [$block getInsts] {
-    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
   return $snapshot
 }
+set before [eco_snapshot $block]
 
-remove_fillers
-set before [placement_snapshot $block]
+puts "ECO before:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
-# GLOBAL ROUTE
-# The routed database keeps no global route, and the router's database
-# callbacks crash on the resizer's first change without one (signal 11 in
-# GlobalRouter::addDirtyNet). A fresh global route gives every net guides,
-# and the detailed wires stay as they are.
-global_route -congestion_iterations 30
-global_route -start_incremental
+# SETUP
+# RVT to LVT only: every move that buffers, sizes, clones or swaps pins
+# would change the wiring.
+repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down \
+  -skip_last_gasp -verbose
 
-# PARASITICS
-# The flow's SPEF, once for each corner, over a placement estimate for the
-# nets that the repair changes.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_in.spef
+# HOLD
+# Each LVT cell on a failing hold path goes back to RVT where its output keeps
+# 20 ps of setup slack at the slow corner.
+proc rvt_twin {name} {
+  if {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
+    return ${base}_ASAP7_75t_R
+  }
+  return ""
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# REPAIR
-# Setup by sizing, Vt and pin swaps only: the moves that buffer or unbuffer
-# estimate their nets from the global route, and on this database that route
-# misses a pin of some nets (RSZ-0074, or signal 11 in
-# GlobalRouter::getPinGridPositions). Hold repair then adds delay cells,
-# keeping setup.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
-  -skip_buffer_removal -skip_buffering -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# PLACEMENT
-# Only new and resized cells move: the rest are locked around the legaliser.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] &&
-      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+set hold_swaps 0
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set twin [rvt_twin [get_property $cell ref_name]]
+    if {$twin eq "" || [get_property $pin slack_max] < 20.0} {
+      continue
+    }
+    replace_cell [get_full_name $cell] $twin
+    incr hold_swaps
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+puts "ECO hold: LVT cells back to RVT: $hold_swaps"
 
-# WIRES
-# Every net of a cell that is new, resized or moved loses its wires and is
-# routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+# PROOF OF NO NEW WIRES
+# Same instances, same places and orientations; a changed master is the other
+# Vt of the same cell, with the same outline.
+set after [eco_snapshot $block]
+if {[dict size $after] != [dict size $before]} {
+  utl::error FLW 962 "the ECO changed the instance count from [dict size $before] to [dict size $after]"
+}
+set swapped 0
+dict for {name now} $after {
+  if {![dict exists $before $name]} {
+    utl::error FLW 963 "the ECO added $name"
+  }
+  lassign [dict get $before $name] old_master old_location old_orient
+  lassign $now new_master new_location new_orient
+  if {$old_location ne $new_location || $old_orient ne $new_orient} {
+    utl::error FLW 964 "the ECO moved $name"
+  }
+  if {$old_master eq $new_master} {
     continue
   }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
+  regsub {_ASAP7_75t_[RL]$} $old_master {} old_base
+  regsub {_ASAP7_75t_[RL]$} $new_master {} new_base
+  set db [ord::get_db]
+  set old [$db findMaster $old_master]
+  set new [$db findMaster $new_master]
+  if {$old_base ne $new_base || [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    utl::error FLW 965 "$name went from $old_master to $new_master, not its other Vt"
   }
+  incr swapped
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental
-global_connect
-
-# DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+puts "ECO: $swapped cells changed Vt; no instance added, removed or moved"
+puts "ECO after:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
