@@ -21,7 +21,7 @@ falun_mxu,setup_slack_ns,-0.175508
 falun_mxu,synth_cells,28303
 falun_mxu,timed_endpoints,35165
 falun_mxu,wire_length_um,503333
-mxu_tile,bench_cycles,8331
+mxu_tile,bench_cycles,10379
 mxu_tile,bench_drain_rate_p4_alternate,128
 mxu_tile,bench_drain_rate_p8_alternate,237.45
 mxu_tile,bench_drain_rate_p8_same_rows,141.09
@@ -37,7 +37,7 @@ mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,4
 mxu_tile,hold_slack_ns,0.009756
 mxu_tile,period_ns,1.25
-mxu_tile,power_mw,57.5186
+mxu_tile,power_mw,58.1994
 mxu_tile,setup_slack_ns,0.004408
 mxu_tile,synth_cells,59630
 mxu_tile,timed_endpoints,27373
