@@ -113,6 +113,10 @@ export PRE_CTS_TCL  = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 
 # TIMING REPAIR
+# No buffer removal in repair_timing: at global route it took three repeaters out of a 276 um
+# configuration net that the long-wire repair had split, judged on the estimate, and the net's
+# incremental route then cost 542 ps (u_tile7/cfg_inject_bit[0] at -222.3 ps, run top-route-115ee1b).
+export SKIP_BUFFER_REMOVAL = 1
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
