@@ -91,12 +91,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # on estimated wires.
 export SLEW_MARGIN = 20
 export CAP_MARGIN  = 20
-# Repair also keeps every wire under 120 um, at the placement and after the global route
-# (repair_wire.tcl): nets of up to 240 um behind one buffer passed on the estimate and broke the
-# slew limit routed (run top-route-bc092e6).
-export TOP_MAX_WIRE_UM      = 120
-export PRE_RESIZE_TCL       = $(TOP_FLOW)/repair_wire.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/repair_wire.tcl
+# Repair with every wire under 120 um (commit 115ee1b) split the long nets into chains of BUFx2
+# whose routed slews reached 250 to 290 ps: setup after the global route's incremental route fell
+# from -61.9 ps (run top-route-bc092e6) to -222.3 ps, so it was taken out again.
 
 # SCAN
 # Chains 0 to 2 on clk and chain 3 on pclk, ending at the west edge beside the test pins.
