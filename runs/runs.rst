@@ -307,3 +307,25 @@ decision that followed.
      - not run
      - not read
      - top-trial-placed-views
+   * - top at 115ee1b
+     - 115ee1b, views of the rebuilt tile
+     - top
+     - detailed route (database lost before its final report)
+     - -222.3 at global route after the incremental route (+3.0 after repair)
+     - -1.46 at global route
+     - +4.6 at global route
+     - 0
+     - 0 (router) after 9 passes
+     - not read
+     - top-route-115ee1b
+   * - top at 8deb7de
+     - 8deb7de, views of the rebuilt tile
+     - top
+     - global route
+     - -223.6 at global route after the incremental route (+0.1 after repair)
+     - -1.98 at global route
+     - +10.0 at global route
+     - 0
+     - not run
+     - not read
+     - top-route-115ee1b
