@@ -34,33 +34,56 @@ TOP_VIEWS := $(addprefix $(or $(TILE_VIEWS),build/flow/mxu_tile/views)/,mxu_tile
 top-synth: platform
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' synth
 
+# As in the tile's flow (mk/flow.mk), a stage from the floorplan on is redone when the content of
+# its inputs changes, not their dates: each has a stamp of checksums that is rewritten only when a
+# sum differs, and the stage's database depends on the stamp. config.mk is arranged by stage, so a
+# stage counts it only up to the heading of the first section that it does not read. By dates alone,
+# a commit to config.mk during run top-route-115ee1b started its floorplan again and its routed
+# database was lost.
+TOP_STAMPS := $(TOP_WORK)/stamps
+
+define top_stamp
+$(TOP_STAMPS)/$(1).sha1: $(2) tile-stamp-check
+	@mkdir -p $$(@D)
+	@{ sha1sum $(2) $(3); $(if $(4),sed '/^# $(4)/q',cat) $(TOP_CONFIG) | sha1sum; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+TOP_SDC_INPUTS := constraints/falun_mxu.func.sdc /opt/signoff/sdc.tcl
+$(eval $(call top_stamp,2_floorplan,$(TOP_RESULTS)/1_synth.odb,$(TOP_VIEWS) \
+  flow/falun_mxu/floorplan.tcl flow/falun_mxu/pdn.tcl flow/mxu_tile/scan_swap.tcl,PLACEMENT))
+$(eval $(call top_stamp,3_place,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_SDC_INPUTS) \
+  flow/falun_mxu/pins.tcl flow/scan/scan_stitch.tcl,CLOCK TREE))
+$(eval $(call top_stamp,4_cts,$(TOP_RESULTS)/3_place.odb,$(TOP_SDC_INPUTS) \
+  flow/falun_mxu/cts_pre.tcl flow/falun_mxu/cts_post.tcl,ROUTING))
+$(eval $(call top_stamp,5_route,$(TOP_RESULTS)/4_cts.odb,,FINISHING))
+$(eval $(call top_stamp,6_final,$(TOP_RESULTS)/5_route.odb,flow/falun_mxu/final_pre.tcl))
+
 top-floorplan: top-synth $(TOP_RESULTS)/2_floorplan.odb
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_CONFIG) $(TOP_VIEWS) \
-    flow/falun_mxu/floorplan.tcl flow/falun_mxu/pdn.tcl flow/mxu_tile/scan_swap.tcl
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/2_floorplan.sha1
 	$(TOP_ORFS) do-floorplan
 
 top-place: top-floorplan $(TOP_RESULTS)/3_place.odb
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/falun_mxu/pins.tcl flow/scan/scan_stitch.tcl \
-    constraints/falun_mxu.func.sdc
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/3_place.sha1
 	$(TOP_ORFS) do-place
 
 top-cts: top-place $(TOP_RESULTS)/4_cts.odb
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/falun_mxu/cts_pre.tcl flow/falun_mxu/cts_post.tcl
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/4_cts.sha1
 	$(TOP_ORFS) do-cts
 
 # Global route, detailed route and filler; fill and the final report follow in top-final.
 top-route: top-cts $(TOP_RESULTS)/5_route.odb
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/5_route.sha1
 	$(TOP_ORFS) do-grt
 	$(TOP_ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 top-final: top-route $(TOP_RESULTS)/6_final.gds
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb flow/falun_mxu/final_pre.tcl
+$(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/6_final.sha1
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
 
