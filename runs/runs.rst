@@ -319,13 +319,13 @@ decision that followed.
      - not read
      - top-route-115ee1b
    * - top at 8deb7de
-     - 8deb7de, views of the rebuilt tile
+     - 8deb7de (routed at 684904d, same route stages), views of the rebuilt tile
      - top
-     - global route
-     - -223.6 at global route after the incremental route (+0.1 after repair)
-     - -1.98 at global route
-     - +10.0 at global route
+     - GDS
+     - -140.3 (-223.6 at global route after the incremental route)
+     - -2.00
+     - -41.9 at FF (+10.0 at global route)
      - 0
-     - not run
-     - not read
+     - 0 (router) after 9 passes
+     - 155,398 with the tiles
      - top-route-115ee1b

@@ -77,3 +77,25 @@ newer than the floorplan (commit 8deb7de had been made meanwhile), so
 mk/top.mk's date rules started the floorplan again in the same work
 folder, and the run was stopped during the new global route. Its routed
 database is lost; the figures above are from its logs.
+
+Detailed route and final report of run top-route-8deb7de
+--------------------------------------------------------
+
+Its global-route database was routed at commit 684904d, whose changes
+touch no stage from the detailed route on: nine passes (24,333, 4,551,
+3,041, 238, 18, 5, 1, 1, 0 violations), 1 h 09 min on fourteen threads,
+17.3 GB at most. Fill, final report and GDS followed::
+
+   finish report_wns          wns max -140.27 (u_fill.g_column[3].data[35] to u_tile4/fill_data)
+   finish report_tns          tns max -2000.11
+   setup violation count      53
+   worst hold                 -41.92 at FF, fill_data[69] (input port) to u_fill.u_skid.skid_data[69]
+   hold violation count       232
+   max slew violation count   94 (worst u_drain.g_buffer[5]...row[56] SI, 544.2 ps against 320)
+   clk period_min = 1390.27 fmax = 719.29
+   Clock buffer 1570, Timing Repair Buffer 14259
+   Design area 155398 um^2 85% utilization.
+
+Against run top-route-bc092e6 (-36.1 ps setup, -3.8 ps hold, 111 slew
+pins) it is worse in setup and hold, and the long-wire limit cut the slew
+pins by 17 only.
