@@ -1,7 +1,7 @@
 # TIMING ECO ON THE ROUTED TOP, WITHOUT NEW WIRES
 # Reads the base variant's final database and SPEF (copied in by mk/top.mk as
 # 6_eco_in.*) and changes only the threshold voltage of cells already placed
-# and routed: RVT to LVT on setup paths, LVT to RVT on hold paths. The kit's
+# and routed: RVT to LVT on setup paths. The kit's
 # LVT and RVT cells share their outline and pins, so no cell moves and no wire
 # changes; the flow's own final report (extraction and timing) and GDS steps
 # follow from the 6_1_fill.odb that this script writes in the eco variant.
@@ -19,6 +19,14 @@ set spef $::env(RESULTS_DIR)/6_eco_in.spef
 if {![file exists $spef]} {
   utl::error FLW 961 "no SPEF at $spef"
 }
+# The global router watches the database for changed cells, and with no
+# global route in memory its first swap crashes in GlobalRouter::addDirtyNet
+# (signal 11, seen on run top-route-8deb7de, with and without a placement
+# estimate). A fresh global route gives it one; it routes nothing here, and
+# the detailed wires stay as they are. The resizer's own estimate comes from
+# the placement, and the SPEF gives every routed net its wires.
+global_route -congestion_iterations 30
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
@@ -44,31 +52,10 @@ repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) 
   -skip_last_gasp -verbose
 
 # HOLD
-# Each LVT cell on a failing hold path goes back to RVT where its output keeps
-# 20 ps of setup slack at the slow corner.
-proc rvt_twin {name} {
-  if {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
-    return ${base}_ASAP7_75t_R
-  }
-  return ""
-}
-set hold_swaps 0
-foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 2000 -endpoint_path_count 1] {
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} {
-      continue
-    }
-    set cell [get_cells -of_objects $pin]
-    set twin [rvt_twin [get_property $cell ref_name]]
-    if {$twin eq "" || [get_property $pin slack_max] < 20.0} {
-      continue
-    }
-    replace_cell [get_full_name $cell] $twin
-    incr hold_swaps
-  }
-}
-puts "ECO hold: LVT cells back to RVT: $hold_swaps"
+# Not repaired here. A walk of the failing hold paths to put their LVT cells
+# back to RVT stopped in OpenSTA on run top-route-8deb7de (an assertion in
+# sta::Path::prevArc, from get_property on the paths' points, before any
+# swap), and hold needs delay that only new cells and wires give.
 
 # PROOF OF NO NEW WIRES
 # Same instances, same places and orientations; a changed master is the other
