@@ -1,0 +1,39 @@
+Threshold-voltage ECO on run top-route-8deb7de
+==============================================
+
+``make top-eco TOP_CPUS=14`` (one core, eight threads), flow of commit
+07d68c1, on the routed top of run top-route-8deb7de (work folder
+``build/flow/falun_mxu-nb``). ``flow/falun_mxu/eco.tcl`` reads the final
+database and its SPEF for both corners, runs a fresh global route for the
+router's callbacks, swaps cells from RVT to LVT on setup paths with
+``repair_timing -setup -sequence vt_swap`` (every move that would change a
+wire barred), proves that no instance was added, removed or moved and that
+each changed master is the other Vt of the same cell, and writes
+``6_1_fill.odb`` of the eco variant; the flow's own final report and GDS
+steps follow.
+
+Three tries on the way (commits 93ef248 to 07d68c1)::
+
+   no global route:   Signal 11 in grt::GlobalRouter::addDirtyNet from odb::dbInst::swapMaster
+   hold walk:         Assertion '__n < this->size()' failed, sta::Path::prevArc from
+                      sta::Properties::getProperty(PathEnd*), before any swap
+   committed form:    ECO: 57 cells changed Vt; no instance added, removed or moved
+                      worst slack max -140.3 before, 0.2 after (ps, on the flow's SPEF)
+
+The proof was seen to fail once: a copy of the script that sized one buffer
+up (BUFx2 to BUFx4) after the repair stopped with
+``[ERROR FLW-0965] place11292 went from BUFx2_ASAP7_75t_R to BUFx4_ASAP7_75t_R,
+not its other Vt`` (on the global-route database of run
+top-route-115ee1b's trial, views of the placed tile).
+
+The flow's final report on the eco variant, extracted again::
+
+                              base (top-route-8deb7de)   eco
+   wns max                    -140.27                     0.00 (worst path +2.90)
+   setup violation count      53                          0
+   max slew violation count   94                          56
+   hold violation count       232                         232
+   worst hold                 -41.92 at FF                -38.84 at FF
+
+Setup closes with no new cell and no new wire; hold, which needs added
+delay, is untouched. No sign-off run was made on the eco variant.
