@@ -23,8 +23,8 @@ Three tries on the way (commits 93ef248 to 07d68c1)::
 The proof was seen to fail once: a copy of the script that sized one buffer
 up (BUFx2 to BUFx4) after the repair stopped with
 ``[ERROR FLW-0965] place11292 went from BUFx2_ASAP7_75t_R to BUFx4_ASAP7_75t_R,
-not its other Vt`` (on the global-route database of run
-top-route-115ee1b's trial, views of the placed tile).
+not its other Vt`` (on the global-route database of trial 1 of record
+top-trial-placed-views, views of the placed tile).
 
 The flow's final report on the eco variant, extracted again::
 
