@@ -1,10 +1,15 @@
 include = "signoff/falun_mxu.limits.toml"
 design = "designs/falun_mxu.json"
 
+# The flow's variant: base, or eco for the timing ECO on it (make top-eco), whose
+# synthesis is the base's.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/falun_mxu/results/asap7/falun_mxu/base/1_2_yosys.v"
-odb = "build/flow/falun_mxu/results/asap7/falun_mxu/base/6_final.odb"
-gds = "build/flow/falun_mxu/results/asap7/falun_mxu/base/6_final.gds"
+odb = "build/flow/falun_mxu/results/asap7/falun_mxu/$variant/6_final.odb"
+gds = "build/flow/falun_mxu/results/asap7/falun_mxu/$variant/6_final.gds"
 
 # MODES
 [[mode]]
