@@ -110,10 +110,10 @@ export PRE_CTS_TCL  = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 
 # TIMING REPAIR
-# No buffer removal in repair_timing: at global route it took three repeaters out of a 276 um
-# configuration net that the long-wire repair had split, judged on the estimate, and the net's
-# incremental route then cost 542 ps (u_tile7/cfg_inject_bit[0] at -222.3 ps, run top-route-115ee1b).
-export SKIP_BUFFER_REMOVAL = 1
+# Buffer removal stays on. Turned off (commit 8deb7de, against a 276 um net that it had made of
+# a split configuration net in run top-route-115ee1b), it gave -104.9 ps after the global route's
+# incremental route and -125.3 ps at the end (run top-route-684904d), against -61.9 and -36.1 ps with
+# it on (run top-route-bc092e6), from the same clock tree.
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
