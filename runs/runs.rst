@@ -329,3 +329,14 @@ decision that followed.
      - 0 (router) after 9 passes
      - 155,398 with the tiles
      - top-route-115ee1b
+   * - top at 684904d
+     - 684904d, views of the rebuilt tile
+     - top
+     - GDS
+     - -125.3 (-104.9 at global route after the incremental route)
+     - -5.59
+     - -38.8 at FF (+10.0 at global route)
+     - 0
+     - 0 (router) after 8 passes
+     - 155,275 with the tiles
+     - top-route-684904d

@@ -37,3 +37,21 @@ The flow's final report on the eco variant, extracted again::
 
 Setup closes with no new cell and no new wire; hold, which needs added
 delay, is untouched. No sign-off run was made on the eco variant.
+
+The ECO's database had lost wires
+---------------------------------
+
+The same ECO on run top-route-684904d was followed by the flat timing
+check, which stopped on::
+
+   FAIL: func slow: 110 loaded drivers without parasitics, first _27787_/Y
+
+A count on that run's eco ``6_final.odb`` found 110 signal nets with no
+wire (``_00173_``, ``_00737_``, ``_01174_``, ...), against none in its base
+``6_final.odb``: something in the ECO session (the swaps, or the global
+router's callbacks on them) destroyed their wires, and the proof, which
+compared instances only, did not see it. The final report then timed
+those nets without parasitics, and the GDS lacks their wires. This run's own eco
+database was not counted; made by the same script, its figures above
+(setup met, 56 slew pins) are not taken either. The proof now also requires every routed net to keep
+its wire (FLW-0966); why the wires went was not found in this session.

@@ -38,7 +38,18 @@ proc eco_snapshot {block} {
   }
   return $snapshot
 }
+# Routed signal nets: every one must still have its wire at the end.
+proc eco_routed_nets {block} {
+  set routed {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend routed [$net getName]
+    }
+  }
+  return $routed
+}
 set before [eco_snapshot $block]
+set routed_before [eco_routed_nets $block]
 
 puts "ECO before:"
 report_worst_slack -max -digits 1
@@ -59,7 +70,11 @@ repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) 
 
 # PROOF OF NO NEW WIRES
 # Same instances, same places and orientations; a changed master is the other
-# Vt of the same cell, with the same outline.
+# Vt of the same cell, with the same outline; every routed net keeps its wire.
+# The last part came after runs top-route-8deb7de and top-route-684904d, whose
+# ECO databases had lost the wires of 110 nets (found by the flat timing
+# check's count of drivers without parasitics), so their ECO figures stand for
+# nothing.
 set after [eco_snapshot $block]
 if {[dict size $after] != [dict size $before]} {
   utl::error FLW 962 "the ECO changed the instance count from [dict size $before] to [dict size $after]"
@@ -87,7 +102,17 @@ dict for {name now} $after {
   }
   incr swapped
 }
-puts "ECO: $swapped cells changed Vt; no instance added, removed or moved"
+set lost {}
+foreach name $routed_before {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    lappend lost $name
+  }
+}
+if {[llength $lost] > 0} {
+  utl::error FLW 966 "the ECO left [llength $lost] routed nets without their wires, first [lindex $lost 0]"
+}
+puts "ECO: $swapped cells changed Vt; no instance added, removed or moved; [llength $routed_before] routed nets keep their wires"
 puts "ECO after:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
