@@ -1,0 +1,48 @@
+Top's sign-off items and own checks on run top-route-684904d
+============================================================
+
+On the base variant of run top-route-684904d (``build/flow/falun_mxu``
+pointing at ``build/flow/falun_mxu-r``), with the tile's views and report
+of run tile-signoff-rebuild.
+
+Sign-off, timing and electrical only
+------------------------------------
+
+``signoff run signoff/falun_mxu.toml --only slack,clocks,electrical,parasitics
+-j 8`` on cores 7 to 14, first with ``signoff/pending`` as it stood (rows
+of run top-signoff-39b7737), then again with the rows rewritten for this
+run::
+
+   PASS  clocks       16 of 16 items passed (port skew 55.4 ps at SS, 45.4 at TT, 36.7 at FF
+                      against 62.5; clock slew 30.3 ps at TT against 60, 0 of 7,990 pins over)
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        23 of 30 items passed
+         setup/func/SS  -125.26 ps, u_drain.g_half[1].u_node.out_valid to
+                        u_drain.g_buffer[1].u_buffer.out_data[127], 233 of 17,323 endpoints, 6.287 ns in all
+         hold SS -12.6 ps (5 endpoints), TT -30.9 (3), FF -40.1 (23), func and shift alike,
+                        u_drain.g_buffer[5] entry 2 row[70] QN to row[8] SI
+   OPEN  electrical   7 of 13 items passed: slew 65 pins at SS, 14 at TT, 9 at FF, worst
+                      place11719/A at 454.4 ps against 320
+   SIGNOFF PARTIAL falun_mxu (not signed off)
+
+With the old rows the clocks check failed only on them (port skew at
+three corners and clock slew at TT, which now pass): those five rows are
+gone. The rows for hold at SS in both modes are new. The other 29 checks,
+drc and lvs among them, were not run on this layout.
+
+A first pass of the same items on the run's eco variant was made before
+the eco database was found to lack the wires of 110 nets
+(record top-eco-8deb7de); its figures are not used.
+
+Own checks
+----------
+
+::
+
+   make check-vt            PASS: 554,631 cells with the tiles, 550,240 RVT (99.2%), 4,391 LVT, 0 SLVT
+   make check-floorplan-top PASS (on the eco variant, whose placement is the base's)
+   make check-scan-top      SCAN PASS: 68 chains
+   make check-skew-top      FAIL: 460 clk port registers, mean 926.6 ps, 880.8 to 976.8 ps at SS,
+                            50.2 ps from the mean against 30; pclk 68 registers, 7.1 ps from the mean
+   make check-flat-timing   func slow: setup -125.3 ps (255 endpoints, TNS -6,581.3 ps),
+                            hold -12.6 ps (5 endpoints)
