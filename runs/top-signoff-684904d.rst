@@ -44,5 +44,11 @@ Own checks
    make check-scan-top      SCAN PASS: 68 chains
    make check-skew-top      FAIL: 460 clk port registers, mean 926.6 ps, 880.8 to 976.8 ps at SS,
                             50.2 ps from the mean against 30; pclk 68 registers, 7.1 ps from the mean
-   make check-flat-timing   func slow: setup -125.3 ps (255 endpoints, TNS -6,581.3 ps),
-                            hold -12.6 ps (5 endpoints)
+   make check-flat-timing   FAIL in func.slow and func.fast:
+                            func slow   setup -125.3 ps (255 endpoints, TNS -6,581.3 ps), hold -12.6 ps (5)
+                            func fast   setup +242.3 ps, hold -40.1 ps (51 endpoints, TNS -458.6 ps)
+                            shift slow  setup +5,114.5 ps, hold +32.3 ps
+                            shift fast  setup +5,410.3 ps, hold +0.7 ps
+
+Sign-off's hold check fails in shift as in func on the same scan hop,
+while the flat check passes in shift; the two were not compared further.

@@ -12,24 +12,27 @@ is replayed from its saved activations and weights.
 ![mxu_tile routed](runs/mxu_tile_route.png)
 
 The routed tile at the frozen RTL (run `tile-route-98cde06`), SRAMs in beige.
-`runs/falun_mxu_route.png` shows the routed top of run `top-route-bc092e6`,
+`runs/falun_mxu_route.png` shows the routed top of run `top-route-684904d`,
 drawn the same way by `make top-picture-route`.
 
-**Status: the tile is signed off; the top is not.** The tile at the frozen
-RTL (commit 98cde06) has a GDS, and its whole `signoff run` gives SIGNOFF
-PASS (run `tile-signoff-98cde06`; its drop, fed where the top's denser M6
-straps now land, passes again in run `tile-ir-39b7737`). The top, on that
-tile's views, is routed with no router violations and has a GDS (run
-`top-route-bc092e6`, repeated clock trunks and slew limits at the tiles'
-inputs). Its flow's final report misses setup by 36.1 ps and hold by
-3.8 ps, on configuration paths into the far tiles and three short paths
-beside the drain buffers.
-A whole sign-off run on it (run `top-signoff-bc092e6`) was cut off when
-its machine was replaced, during drc; before that its console showed clock
-slew, port skew and hold at TT and FF passing, and setup (-36.1 ps), hold
-at SS (-3.8 ps) and 111 slew pins open. The build folder went with the
-machine, so both levels are being built again from the committed files.
-Every bench run passes at the frozen RTL.
+**Status: the tile is signed off; the top is not.** The build folder was
+lost with the old machine, and both levels were built again from the
+committed files. The tile at the frozen RTL (commit 98cde06) came out
+figure for figure as in run `tile-route-98cde06`, and its whole `signoff
+run` with `--record` gives SIGNOFF PASS (run `tile-signoff-rebuild`; the
+tile's record row had been stale since the bench grew). The top was built
+three times on it. The 120 um wire limit in repair (runs
+`top-route-115ee1b` and `top-route-8deb7de`) and then buffer removal
+turned off (run `top-route-684904d`) each came out worse than run
+`top-route-bc092e6` of the old machine (-36.1 ps setup, -3.8 ps hold),
+and both were taken out again, so the committed flow is again that run's
+(commit 33ab864). Run `top-route-684904d` is the top's layout on this
+machine: routed with no router violations, GDS, -125.3 ps setup and
+-40.1 ps hold at FF in sign-off's slack check, 65 slew pins, clock slew
+and port skew passing (run `top-signoff-684904d`, sign-off's timing and
+electrical checks only). No whole sign-off run of the top was made on it;
+the last one with `--record` is run `top-signoff-record-39b7737` (SIGNOFF
+OPEN). Every bench run passes at the frozen RTL.
 
 ## RTL freeze
 
@@ -44,60 +47,69 @@ the table of flow runs and a record of each.
 
 | target (specification) | measured | run |
 |---|---|---|
-| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +4.4 ps routed and extracted in the flow's report, +4.41 ps in sign-off's slack check. Top: -36.1 ps routed in the flow's final report and in sign-off's slack check (-61.9 ps at global route, after repair); flat timing across the hierarchy -126.9 ps on the same configuration paths | `tile-route-98cde06`, `tile-signoff-98cde06`; `top-route-bc092e6`, `top-signoff-bc092e6` |
-| hold at FF with 8 ps uncertainty | tile: +7.3 ps in the flow's report, +9.76 ps in sign-off. Top: -3.8 ps at SS on 3 endpoints routed (flow and sign-off), met at TT and FF in sign-off (console of the cut-off run); flat timing -3.8 ps in func at SS, +0.6 ps at FF | as above |
+| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +4.4 ps routed and extracted in the flow's report, +4.41 ps in sign-off's slack check (the same on the rebuilt tile). Top on this machine: -125.3 ps in the flow's final report and in sign-off's slack check (233 endpoints, drain control), -104.9 ps at global route after the incremental route; on the old machine -36.1 ps (run `top-route-bc092e6`, whose flow is again the committed one); flat timing across the hierarchy below | `tile-route-98cde06`, `tile-signoff-rebuild`; `top-route-684904d`, `top-signoff-684904d`; `top-route-bc092e6` |
+| hold at FF with 8 ps uncertainty | tile: +7.3 ps in the flow's report, +9.76 ps in sign-off. Top on this machine: -40.1 ps at FF (23 endpoints), -30.9 at TT, -12.6 at SS in sign-off, all on scan hops inside one drain-buffer entry; on the old machine -3.8 ps at SS (run `top-route-bc092e6`) | as above |
 | latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=review` (latency), RTL 98cde06 |
 | 256 MACs a cycle for the cluster, over adding passes | 256.00 | bench `+test=workload`, commit 9cdd149 |
 | 32 MACs a cycle for each tile | 32.00 for the slowest tile | bench `+test=workload`, commit 9cdd149 |
 | across whole output tiles, at least the smaller of P/(P+1) and P/8 of peak | 243.91 on the staggered workload; 237.45 at P = 8 (floor 227.56) and 128.00 at P = 4 (floor 128.00) with alternating row ranges | bench `+test=workload`, `+test=drain_rate`, commit 9cdd149 |
 | no SLVT instance at either level | none: the platform copy has no SLVT view; 0 SLVT cells in the placed tile and top | `flow/platform.sh`, `make check-vt` on the placed databases of RTL 7abe2cf |
-| RVT at least 25% of cells | tile 56,131 cells, 16 LVT (placed); top with its tiles 554,044 cells, 4,324 LVT (routed) | `make check-vt`, placed databases of RTL 7abe2cf; routed top of run `top-route-bc092e6` |
+| RVT at least 25% of cells | tile 56,131 cells, 16 LVT (placed); top with its tiles 554,631 cells, 4,391 LVT (0.8%), routed | `make check-vt`, placed databases of RTL 7abe2cf; routed top of run `top-route-684904d` |
 | tile utilization 56%, about 1:1.5, routed on M1 to M5 | 56% at the floorplan, 59% routed with the tree and repair; top routing layer M5; no overflow (M2 48.89%, M3 37.05%) and no router violations | `make floorplan-check`, `tile-route-98cde06` |
 | tile pins on the long edge facing the spine | south edge: fill pins west, drain pins east, clk in the middle | `make floorplan-check` |
 | two rows of four tiles, bottom row mirrored, channels at most 10 um | R0 and MX as planned, tile 166.43 x 111.78 um, die 705.71 x 260.56 um, every channel 9.972 um, spine 24 um | `make check-floorplan-top CHECK_STAGE=5_1_grt`, run `top-route-98cde06` |
 | fabric ports north; APB and faults west | as stated | `make check-floorplan-top` |
 | static IR drop at most 3% (2.5% top, 0.5% tile) | tile 0.35% (VDD) and 0.35% (VSS) from the top's denser M6 strap landings; top 1.30% (VDD) and 1.23% (VSS) from the pad footprints (3.79% and 4.08% before the straps were made denser) | `tile-ir-39b7737`; `top-signoff-39b7737` |
-| eight scan chains a tile, four at the top | tile: 8 chains of 821 or 822 flops, and a pattern shifts through all 8 on the routed tile; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk, stitched by clock gate and place, and a pattern shifts through all 68 chains (the top's 4 and the tiles' 64) on the routed tops of runs `top-route-98cde06`, `top-route-39b7737` and `top-route-bc092e6`, each chain on one clock | `make check-scan-tile CHECK_STAGE=6_final` on run `tile-route-98cde06`; `make check-scan-top` on runs `top-route-98cde06`, `top-route-39b7737` and `top-route-bc092e6` |
+| eight scan chains a tile, four at the top | tile: 8 chains of 821 or 822 flops, and a pattern shifts through all 8 on the routed tile; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk, stitched by clock gate and place, and a pattern shifts through all 68 chains (the top's 4 and the tiles' 64) on the routed tops of runs `top-route-98cde06`, `top-route-39b7737`, `top-route-bc092e6` and `top-route-684904d`, each chain on one clock | `make check-scan-tile CHECK_STAGE=6_final` on run `tile-route-98cde06`; `make check-scan-top` on runs `top-route-98cde06`, `top-route-39b7737`, `top-route-bc092e6` and `top-route-684904d` |
 | coverage of lines and branches, 90% at each level | tile 100% of 663 lines and 100% of 300 branches; the top's coverage check passes (two branch arms missed: the test-mode reset bypass and one register read default) | `tile-signoff-98cde06`; `signoff run --only coverage` at the top, RTL 98cde06 |
 | tile about 27,000 cells, cluster logic about 14,000 | tile 56,131 (placed); cluster 28,510 (placed, tiles aside) | `make check-vt` |
-| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS, 28 checks passed, among them slack (36 of 36), clocks (slew 35.5 ps at TT against 60), drc, lvs, equiv, IR and mutants (26 of 30 and 15 of 20); its IR passes again at the new landings. Top: SIGNOFF OPEN on run `top-route-39b7737` with `--record`, 26 checks passed, among them structure, crossings, grid, IR, drc (on 384 of 1,917 windows), lvs, equiv, bench (16 of 16), gatesim, coverage, power, routing, levels and mutants (survivors 5, 22 and 94 only); open on clocks (clock slew 455.6 ps at TT, port skew 97.6 ps), slack (setup -175.5 ps, hold -28.1 ps at FF) and electrical (89 slew pins), each in `signoff/pending`. The run on `top-route-bc092e6` was cut off during drc (above) | `tile-signoff-98cde06`, `tile-ir-39b7737`; `top-signoff-record-39b7737`, `top-signoff-bc092e6` |
+| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS with `--record` on the rebuilt tile, 28 checks passed, among them slack (36 of 36), clocks (slew 35.5 ps at TT against 60, port skew 24.0 ps at SS), drc, lvs, equiv, IR (0.35%) and mutants (29 of 30 and 18 of 20). Top: SIGNOFF OPEN on run `top-route-39b7737` with `--record`, 26 checks passed, among them structure, crossings, grid, IR, drc (on 384 of 1,917 windows), lvs, equiv, bench (16 of 16), gatesim, coverage, power, routing, levels and mutants (survivors 5, 22 and 94 only); open on clocks (clock slew 455.6 ps at TT, port skew 97.6 ps), slack (setup -175.5 ps, hold -28.1 ps at FF) and electrical (89 slew pins), each in `signoff/pending`. The run on `top-route-bc092e6` was cut off during drc. On `top-route-684904d` only slack, clocks, electrical and parasitics were run: clocks and parasitics pass, slack and electrical are open on the rows of `signoff/pending` | `tile-signoff-rebuild`; `top-signoff-record-39b7737`, `top-signoff-bc092e6`, `top-signoff-684904d` |
 
 ## What is open
 
-- The top's timing (run `top-route-bc092e6`, record
-  `runs/top-route-bc092e6.rst`). The clock trunks are repeated every
-  80 um and route on M4 and M5, the register leaves are built down to
-  clusters of 16, and the tiles' views limit input slew to 80 ps; clock
-  slew and port skew now pass in sign-off. What remains: setup -36.1 ps
-  on 40 endpoints, all configuration paths from `u_clk_regs` to the far
-  tiles' `cfg_inject_*` inputs through chains of up to eleven repair
-  buffers (flat timing -126.9 ps on the same paths, as the tiles' inputs
-  see up to 489 ps of slew against the views' 80 ps); hold -3.8 ps at SS
-  on 3 endpoints beside the drain buffers; and 111 slew pins at SS: the 9
-  configuration inputs and 102 cell pins, the worst at the far end of a
-  240 um net behind one BUFx12 (640 ps), where repair judged the net on
-  the global route's estimate. A trial with repair holding every wire
-  under 120 um (`flow/falun_mxu/repair_wire.tcl`) was started on this
-  run's floorplan; it reached no routed result in this session.
-- The timing ECO stage (`make top-eco`) has no routed result. On run
-  `top-route-bc092e6` its repair met setup (+2.6 ps) and hold (+10.0 ps
-  against its margin) on the extracted wires with 19 cells resized and 34
-  hold buffers, and 117 nets to route again; but the detailed router's
-  first pass walked the whole die (10% in 30 minutes on seven cores) and
-  the try was stopped, as on run `top-route-98cde06` before.
-- The own checks on the top's final database (run `top-route-bc092e6`):
-  Vt count passes (554,044 cells with the tiles, 0.8% LVT); the scan
-  shift passes through all 68 chains; the floorplan check passes; the
-  port-register skew fails at 39.9 ps from the mean against its own 30
-  (460 clk port registers from 885.9 to 965.1 ps at SS; sign-off's port
-  skew, at most 62.5 ps, passes); the flat timing passes in three of its
-  four sessions and fails in func at SS (setup -126.9 ps on 72 endpoints,
-  hold -3.8 ps on 3).
-- `make signoff` has not been run from a clean checkout in one piece: the
-  tile's flow, its views, the top's flow (about 4 h of it, 2 h in
-  detailed routing) and both sign-off runs (about 2 h at the top) do not
-  fit in one session. Sessions have run its steps one by one from an
-  empty build folder.
+- The top's timing. On this machine the committed flow (that of run
+  `top-route-bc092e6`, commit 33ab864) has not been run yet; its clock tree
+  is known to repeat (run `top-route-684904d` gave the same tree figure for
+  figure). Run `top-route-684904d` misses setup by 125.3 ps on 233
+  endpoints (drain control) and hold by 40.1 ps at FF on scan hops inside
+  one drain-buffer entry, with 65 slew pins over 320 ps at SS; each miss is
+  a row of `signoff/pending`. In every run the global route's repair meets
+  setup and hold on the estimate, and the incremental route of the
+  repaired nets and the detailed route undo it on the spine's long nets
+  (records `runs/top-route-115ee1b.rst` and `runs/top-route-684904d.rst`):
+  a second repair after that incremental route is the next thing to try.
+  Fixing the injection and clear registers at the spine's centre was
+  tried on the placed tile's views and came out worse
+  (`runs/top-trial-placed-views.rst`).
+- The timing ECO stage (`make top-eco`, `flow/falun_mxu/eco.tcl`) has no
+  usable result. It changes only the threshold voltage of placed cells
+  (RVT to LVT on setup paths) and proves that no cell moved or changed
+  outline, so that nothing needs routing again; its earlier form, with
+  hold buffers and a new detailed route, sent the router over the whole
+  die on runs `top-route-98cde06` and `top-route-bc092e6`. On runs
+  `top-route-8deb7de` and `top-route-684904d` its 57 and 41 swaps met setup
+  in the flow's report, but its database had lost the wires of 110 nets
+  (the flat timing check found them without parasitics), so those figures
+  are withdrawn (`runs/top-eco-8deb7de.rst`); the proof now checks every
+  routed net's wire and stops there (FLW-0966). Why the wires go is not
+  found. It repairs no hold: a walk of the failing hold paths stopped in
+  OpenSTA (an assertion in `sta::Path::prevArc`).
+- The own checks on the top's final database (run `top-route-684904d`,
+  `runs/top-signoff-684904d.rst`): Vt count passes (554,631 cells with the
+  tiles, 0.8% LVT); the scan shift passes through all 68 chains; the
+  floorplan check passes; the port-register skew fails at 50.2 ps from the
+  mean against its own 30 (460 clk port registers from 880.8 to 976.8 ps at
+  SS; sign-off's port skew, at most 62.5 ps, passes at 55.4); the flat
+  timing fails in func at SS (setup -125.3 ps on 255 endpoints, hold
+  -12.6 ps on 5) and in func at FF (hold -40.1 ps on 51), and passes in
+  shift at SS and FF (hold +32.3 and +0.7 ps), where sign-off's hold check
+  fails in shift as in func; that difference was not looked into.
+- `make signoff` has not been run from a clean checkout in one piece.
+  Its steps were run one by one from an empty build folder on the new
+  machine: the tile's flow and views took 1 h 37 min, the tile's whole
+  sign-off 25 min, and the top's flow about 2 h 10 min (1 h 05 to 1 h 10
+  of it in detailed routing on fourteen threads), so the whole target,
+  with the top's sign-off, may fit in one session if it is started first.
 - With activations not reused, the fill has no slack. A descriptor beat
   that a staggered stream splits between tiles costs each tile that is
   still in adding passes one cycle (seen in the workload trace before its
@@ -112,7 +124,9 @@ the table of flow runs and a record of each.
   load pulse of the injection settings at reset (it loads the reset value),
   and the drain registers' load enable stuck on in tile 1 (they hold the
   same values whenever `drain_valid` is 1). In the tile's own draw (run
-  `tile-signoff-98cde06`) nine survived. Three cannot be seen at the ports:
+  `tile-signoff-98cde06`) nine survived; in the tile's whole run of
+  `tile-signoff-rebuild`, after those checks, 29 of 30 and 18 of 20 were
+  caught (its survivors were not read one by one). Three cannot be seen at the ports:
   0 (the mutated term never decides, since the candidate slot's fence is
   clear whenever no activation word is held, argued from the RTL and not
   proved), 95 (test mode only) and 97 (the drain row differs only while
@@ -130,7 +144,9 @@ the table of flow runs and a record of each.
   judges it only while `drain_valid` is 1.
 - The tile's SRAM views are typical only, so every SRAM figure is an
   estimate (the derate is derived in `doc/plan.rst`).
-- Some flow stages are still chained by file dates.
+- The top's flow stages are redone on a change of their inputs' content
+  (commit c8172d1), as the tile's are; the tile's views and the timing
+  ECO are still chained by file dates.
 
 ## Own checks
 
@@ -141,8 +157,9 @@ On the routed tile of run `tile-route-98cde06` the tile's own checks pass:
 the scan shift through all 8 chains (821 or 822 flops, 0 of 256 bits
 wrong), the port registers' clock (311 registers, 372.5 to 402.6 ps,
 15.2 ps from the mean against 30) and the floorplan check on the final
-database. The top's checks on the routed top of run `top-route-bc092e6`
-are given in `runs/top-signoff-bc092e6.rst`.
+database; on the tile rebuilt from the committed files they pass again
+with the same figures. The top's checks on the routed top of run
+`top-route-684904d` are given in `runs/top-signoff-684904d.rst`.
 
 | check | what it holds | seen to fail on |
 |---|---|---|
@@ -159,6 +176,7 @@ are given in `runs/top-signoff-bc092e6.rst`.
 | `mk/coverage.mk` (`make coverage`) | line and branch coverage of the bench at both levels, at least 90% | counts set to zero |
 | `make model` | the two Murphi models pass, and each of five one-rule variants fails with its error | each variant, on every run |
 | the bench's stream rules | every stream the bench sends keeps the interface's ordering rules | streams breaking rules 1, 2 and 3 |
+| the proof in `flow/falun_mxu/eco.tcl` (`make top-eco`) | the ECO added, removed and moved no cell, changed each master only to its other Vt, and left every routed net its wire | one buffer sized up (FLW-0965); the real ECO on run `top-route-684904d`, which lost 110 wires (FLW-0966) |
 
 ## Using it
 
