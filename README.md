@@ -116,8 +116,8 @@ the table of flow runs and a record of each.
   window was placed on adding passes only). The interface note does not
   yet say whether the sustained rate must hold on such a stream.
 - Mutants. Every survivor of the last draws now has a check or a written
-  reason, but sign-off's mutants check has not been run again on the new
-  checks. At the top (commit 74cfc23) four survived. Survivor 29 flips the
+  reason, but sign-off's mutants check has not been run again at the top
+  on the new checks. At the top (commit 74cfc23) four survived. Survivor 29 flips the
   row scan's start test for row 124 alone in tile 6, and the whole-sequence
   check of commit c006600 catches it. The other three cannot be seen at the
   ports: the reset value of the datapath gate's hold count in tile 2, a
