@@ -54,4 +54,13 @@ compared instances only, did not see it. The final report then timed
 those nets without parasitics, and the GDS lacks their wires. This run's own eco
 database was not counted; made by the same script, its figures above
 (setup met, 56 slew pins) are not taken either. The proof now also requires every routed net to keep
-its wire (FLW-0966); why the wires went was not found in this session.
+its wire (FLW-0966). A one-cell test on run top-route-684904d's final
+database, in the same kind of session (a fresh global route, a placement
+estimate), swapped one BUFx4 to its LVT twin with ``replace_cell``, and
+both of its nets kept their wires::
+
+   WEXP before clk_reg_2_213441 wire 1
+   WEXP after replace_cell clk_reg_2_213441 wire 1
+
+So the wires are lost inside ``repair_timing``, not by the swap itself;
+which of its steps does it was not found.

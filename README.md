@@ -91,8 +91,11 @@ the table of flow runs and a record of each.
   in the flow's report, but its database had lost the wires of 110 nets
   (the flat timing check found them without parasitics), so those figures
   are withdrawn (`runs/top-eco-8deb7de.rst`); the proof now checks every
-  routed net's wire and stops there (FLW-0966). Why the wires go is not
-  found. It repairs no hold: a walk of the failing hold paths stopped in
+  routed net's wire and stops there (FLW-0966). A one-cell test on run
+  `top-route-684904d` (a fresh global route, then `replace_cell` of a
+  BUFx4 to its LVT twin) kept both nets' wires, so the loss comes from
+  within `repair_timing`; swapping by `replace_cell` along the failing
+  paths is the next try. It repairs no hold: a walk of the failing hold paths stopped in
   OpenSTA (an assertion in `sta::Path::prevArc`).
 - The own checks on the top's final database (run `top-route-684904d`,
   `runs/top-signoff-684904d.rst`): Vt count passes (554,631 cells with the
