@@ -56,11 +56,44 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # SETUP
-# RVT to LVT only: every move that buffers, sizes, clones or swaps pins
-# would change the wiring.
-repair_timing -setup -sequence vt_swap -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
-  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down \
-  -skip_last_gasp -verbose
+# RVT to LVT by replace_cell on the cells of the failing setup paths, round
+# by round. repair_timing -sequence vt_swap did the same job but left 110
+# routed nets without their wires on run top-route-684904d, where a lone
+# replace_cell kept them.
+proc lvt_twin {name} {
+  if {[regexp {^(.*)_ASAP7_75t_R$} $name -> base]} {
+    return ${base}_ASAP7_75t_L
+  }
+  return ""
+}
+set setup_swaps 0
+for {set round 1} {$round <= 10} {incr round} {
+  set paths [find_timing_paths -path_delay max -slack_max $::env(SETUP_SLACK_MARGIN) \
+    -group_path_count 1000 -endpoint_path_count 1]
+  set cells {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set twin [lvt_twin [get_property $cell ref_name]]
+      if {$twin ne ""} {
+        dict set cells [get_full_name $cell] $twin
+      }
+    }
+  }
+  puts "ECO setup round $round: [llength $paths] failing paths, [dict size $cells] RVT cells on them"
+  if {[dict size $cells] == 0} {
+    break
+  }
+  dict for {name twin} $cells {
+    replace_cell $name $twin
+    incr setup_swaps
+  }
+}
+puts "ECO setup: RVT cells swapped to LVT: $setup_swaps"
 
 # HOLD
 # Not repaired here. A walk of the failing hold paths to put their LVT cells
