@@ -57,3 +57,24 @@ of 110 nets (record top-eco-8deb7de, last section), so the final report
 timed them without parasitics. The top's layout of this session is the
 base variant of this run; its own checks and sign-off items are in
 ``runs/top-signoff-684904d.rst``.
+
+ECO by replace_cell (commit c6adf14)
+------------------------------------
+
+``make top-eco TOP_CPUS=7-14`` with the swaps made by ``replace_cell``
+along the failing setup paths, round by round, in place of
+``repair_timing``::
+
+   ECO before: worst slack max -125.3, min -40.1
+   ECO setup round 1: 224 failing paths, 535 RVT cells on them
+   ECO setup round 2: 1 failing paths, 15 RVT cells on them
+   ECO setup round 3: 0 failing paths, 0 RVT cells on them
+   ECO: 550 cells changed Vt; no instance added, removed or moved; 42374 routed nets keep their wires
+   ECO after: worst slack max 1.1, min -40.1
+
+   eco final report (extracted again): wns max 0.00, setup violation count 0,
+                     max slew violation count 53, hold violation count 9
+   nets without a wire in the eco 6_final.odb: 0
+
+The ECO session itself took about a minute, the final report and GDS
+about six more.

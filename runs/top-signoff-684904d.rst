@@ -34,6 +34,16 @@ A first pass of the same items on the run's eco variant was made before
 the eco database was found to lack the wires of 110 nets
 (record top-eco-8deb7de); its figures are not used.
 
+On the eco variant of commit c6adf14 (record top-route-684904d, last
+section), with ``-D variant=eco``::
+
+   PASS  parasitics   3 of 3 items passed
+   OPEN  slack        setup/func/SS -9.431 ps, fill_data[23] to u_fill.u_skid.out_data[23],
+                      9 of 17,323 endpoints, 40 ps in all; hold as on the base variant
+   OPEN  electrical   slew 53 pins at SS (worst place11719/A 454.4 ps), 14 at TT, 9 at FF
+
+The pending rows were written for the eco variant from this pass.
+
 Own checks
 ----------
 

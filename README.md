@@ -28,9 +28,12 @@ turned off (run `top-route-684904d`) each came out worse than run
 and both were taken out again, so the committed flow is again that run's
 (commit 33ab864). Run `top-route-684904d` is the top's layout on this
 machine: routed with no router violations, GDS, -125.3 ps setup and
--40.1 ps hold at FF in sign-off's slack check, 65 slew pins, clock slew
-and port skew passing (run `top-signoff-684904d`, sign-off's timing and
-electrical checks only). No whole sign-off run of the top was made on it;
+-40.1 ps hold at FF in sign-off's slack check. Its timing ECO (`make
+top-eco`, 550 cells from RVT to LVT, no cell moved, no wire changed)
+meets setup in the flow's report and leaves -9.4 ps on 9 fill-port
+endpoints in sign-off's, hold as before, 53 slew pins at SS, clock slew
+and port skew passing (run `top-signoff-684904d`, sign-off's timing,
+electrical and parasitics checks only). No whole sign-off run of the top was made on it;
 the last one with `--record` is run `top-signoff-record-39b7737` (SIGNOFF
 OPEN). Every bench run passes at the frozen RTL.
 
@@ -47,7 +50,7 @@ the table of flow runs and a record of each.
 
 | target (specification) | measured | run |
 |---|---|---|
-| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +4.4 ps routed and extracted in the flow's report, +4.41 ps in sign-off's slack check (the same on the rebuilt tile). Top on this machine: -125.3 ps in the flow's final report and in sign-off's slack check (233 endpoints, drain control), -104.9 ps at global route after the incremental route; on the old machine -36.1 ps (run `top-route-bc092e6`, whose flow is again the committed one); flat timing across the hierarchy below | `tile-route-98cde06`, `tile-signoff-rebuild`; `top-route-684904d`, `top-signoff-684904d`; `top-route-bc092e6` |
+| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +4.4 ps routed and extracted in the flow's report, +4.41 ps in sign-off's slack check (the same on the rebuilt tile). Top on this machine: -125.3 ps in the flow's final report and in sign-off's slack check (233 endpoints, drain control), -104.9 ps at global route after the incremental route; after the threshold-voltage ECO met in the flow's report and -9.4 ps in sign-off's (9 fill-port endpoints); on the old machine -36.1 ps (run `top-route-bc092e6`, whose flow is again the committed one); flat timing across the hierarchy below | `tile-route-98cde06`, `tile-signoff-rebuild`; `top-route-684904d`, `top-signoff-684904d`; `top-route-bc092e6` |
 | hold at FF with 8 ps uncertainty | tile: +7.3 ps in the flow's report, +9.76 ps in sign-off. Top on this machine: -40.1 ps at FF (23 endpoints), -30.9 at TT, -12.6 at SS in sign-off, all on scan hops inside one drain-buffer entry; on the old machine -3.8 ps at SS (run `top-route-bc092e6`) | as above |
 | latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=review` (latency), RTL 98cde06 |
 | 256 MACs a cycle for the cluster, over adding passes | 256.00 | bench `+test=workload`, commit 9cdd149 |
@@ -81,22 +84,22 @@ the table of flow runs and a record of each.
   Fixing the injection and clear registers at the spine's centre was
   tried on the placed tile's views and came out worse
   (`runs/top-trial-placed-views.rst`).
-- The timing ECO stage (`make top-eco`, `flow/falun_mxu/eco.tcl`) has no
-  usable result. It changes only the threshold voltage of placed cells
-  (RVT to LVT on setup paths) and proves that no cell moved or changed
-  outline, so that nothing needs routing again; its earlier form, with
-  hold buffers and a new detailed route, sent the router over the whole
-  die on runs `top-route-98cde06` and `top-route-bc092e6`. On runs
-  `top-route-8deb7de` and `top-route-684904d` its 57 and 41 swaps met setup
-  in the flow's report, but its database had lost the wires of 110 nets
-  (the flat timing check found them without parasitics), so those figures
-  are withdrawn (`runs/top-eco-8deb7de.rst`); the proof now checks every
-  routed net's wire and stops there (FLW-0966). A one-cell test on run
-  `top-route-684904d` (a fresh global route, then `replace_cell` of a
-  BUFx4 to its LVT twin) kept both nets' wires, so the loss comes from
-  within `repair_timing`; swapping by `replace_cell` along the failing
-  paths is the next try. It repairs no hold: a walk of the failing hold paths stopped in
-  OpenSTA (an assertion in `sta::Path::prevArc`).
+- The timing ECO stage (`make top-eco`, `flow/falun_mxu/eco.tcl`) changes
+  only the threshold voltage of placed cells, RVT to LVT by `replace_cell`
+  along the failing setup paths, and proves that no cell was added, moved
+  or changed in outline and that every routed net keeps its wire, so
+  nothing is routed again. On run `top-route-684904d` it swapped 550 cells
+  and met setup in the flow's re-extracted report; sign-off still reads
+  -9.4 ps on 9 fill-port endpoints (`runs/top-route-684904d.rst`). It
+  repairs no hold: that needs delay from new cells and wires, and a walk
+  of the failing hold paths after `repair_timing` stopped in OpenSTA (an
+  assertion in `sta::Path::prevArc`). Its first form with
+  `repair_timing -sequence vt_swap` lost the wires of 110 nets on runs
+  `top-route-8deb7de` and `top-route-684904d`, found by the flat timing
+  check, and those figures are withdrawn (`runs/top-eco-8deb7de.rst`);
+  the form before that, with hold buffers and a new detailed route, sent
+  the router over the whole die and was stopped twice. The whole sign-off
+  has not been run on an ECO database.
 - The own checks on the top's final database (run `top-route-684904d`,
   `runs/top-signoff-684904d.rst`): Vt count passes (554,631 cells with the
   tiles, 0.8% LVT); the scan shift passes through all 68 chains; the
