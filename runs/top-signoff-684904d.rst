@@ -62,3 +62,12 @@ Own checks
 
 Sign-off's hold check fails in shift as in func on the same scan hop,
 while the flat check passes in shift; the two were not compared further.
+
+Own checks on the eco variant (commit c6adf14)::
+
+   make check-flat-timing   FAIL in func.slow and func.fast:
+                            func slow   setup -18.7 ps (30 endpoints, TNS -225.5 ps), hold -12.6 ps (5)
+                            func fast   setup +243.8 ps, hold -40.1 ps (51 endpoints)
+                            shift slow  hold +32.3 ps; shift fast hold +0.7 ps
+                            no driver without parasitics
+   make check-vt            PASS: 554,631 cells with the tiles, 4,941 LVT (0.9%), 0 SLVT

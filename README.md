@@ -109,7 +109,9 @@ the table of flow runs and a record of each.
   timing fails in func at SS (setup -125.3 ps on 255 endpoints, hold
   -12.6 ps on 5) and in func at FF (hold -40.1 ps on 51), and passes in
   shift at SS and FF (hold +32.3 and +0.7 ps), where sign-off's hold check
-  fails in shift as in func; that difference was not looked into.
+  fails in shift as in func; that difference was not looked into. On the
+  eco variant the flat setup at SS is -18.7 ps on 30 endpoints, hold as
+  before, and the Vt count 0.9% LVT.
 - `make signoff` has not been run from a clean checkout in one piece.
   Its steps were run one by one from an empty build folder on the new
   machine: the tile's flow and views took 1 h 37 min, the tile's whole
