@@ -101,6 +101,21 @@ top-route-probe:
 	  LOG_DIR=$(TOP_PROBE_DIR) TOP_PROBE_DIR=$(TOP_PROBE_DIR) TOP_PROBE_STAGE=$(TOP_PROBE_STAGE)
 	python3 scripts/drc_summary.py $(TOP_PROBE_DIR)/drc_pass1.rpt --bin 20 | tee $(TOP_PROBE_DIR)/drc_summary.txt
 
+# GLOBAL ROUTE TRIAL
+# One global route of a stage's database (TOP_GRT_TRIAL_STAGE, 5_1_grt for the repaired one) at
+# the layer adjustment TOP_GRT_ADJUSTMENT (flow/falun_mxu/grt_trial.tcl): estimated slack and the
+# nets sent round crowded regions. A diagnosis, as the route probe; it writes no database.
+TOP_GRT_TRIAL_STAGE ?= 4_cts
+TOP_GRT_TRIAL_DIR   := $(TOP_WORK)/grt_trial/$(TOP_GRT_TRIAL_STAGE)
+
+.PHONY: top-grt-trial
+top-grt-trial:
+	@[ -f $(TOP_RESULTS)/$(TOP_GRT_TRIAL_STAGE).odb ] || { echo "top-grt-trial: no $(TOP_RESULTS)/$(TOP_GRT_TRIAL_STAGE).odb" >&2; exit 1; }
+	$(TOP_ORFS) run RUN_SCRIPT=flow/falun_mxu/grt_trial.tcl \
+	  RUN_LOG_NAME_STEM=grt_trial_$(TOP_GRT_ADJUSTMENT)$(if $(TOP_GRT_TRIAL_SPINE),_spine) LOG_DIR=$(TOP_GRT_TRIAL_DIR) \
+	  TOP_GRT_TRIAL_ODB=$(TOP_GRT_TRIAL_STAGE).odb TOP_GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) \
+	  TOP_GRT_TRIAL_SPINE='$(TOP_GRT_TRIAL_SPINE)'
+
 # TIMING ECO
 # Setup and hold repair on the routed and extracted top by threshold voltage alone
 # (flow/falun_mxu/eco.tcl), as the eco variant of the flow, whose final report and GDS then follow

@@ -119,6 +119,12 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT    = 100
 
 # ROUTING
+# The global router gets 85% of each layer's tracks, not the platform's 75% (flow/falun_mxu/grt_pre.tcl).
+# From the same clock tree (run top-route-5ba647b), the stage ended at -61.9 ps setup with 125 slew pins
+# after its incremental routes, and at +0.3 ps with 2 at 0.15; its repaired nets no longer run round
+# the spine over the tiles (record runs/top-grt-capacity.rst).
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_pre.tcl
+export TOP_GRT_ADJUSTMENT   = 0.15
 # Signals stay on M1 to M7; M8 and M9 carry power only.
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
