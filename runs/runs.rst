@@ -340,3 +340,25 @@ decision that followed.
      - 0 (router) after 8 passes
      - 155,275 with the tiles
      - top-route-684904d
+   * - top at 5ba647b
+     - 5ba647b (the committed flow, as run top-route-bc092e6), ``make signoff`` from a clean checkout
+     - top
+     - detailed route, stopped in its first pass for the run below
+     - -61.93 at global route after the incremental route (+0.9 after repair)
+     - -0.755 at global route
+     - +10.0 at global route
+     - 0
+     - not reached
+     - 155,233 with the tiles
+     - top-grt-capacity
+   * - top at ce637ad
+     - ce637ad (global route at 85% of the tracks), clock tree of run top-route-5ba647b
+     - top
+     - global route; detailed route running
+     - +0.33 at global route after the incremental route
+     - 0 at global route
+     - +10.0 at global route
+     - 0
+     - not reached
+     - 155,133 with the tiles
+     - top-grt-capacity
