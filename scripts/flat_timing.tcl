@@ -52,7 +52,50 @@ proc ::sta::all_registers {args} {
   }
   return $kept
 }
+# CLOCK GATES IN SHIFT
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1 by case analysis. With the
+# shift SDC's scan_en at 1 on its port, every register behind a clock gate had no clock in this
+# check's shift sessions, which then passed on the ungated registers alone: sign-off's hold check
+# read -40.1 ps at FF in shift on a scan hop inside a drain-buffer entry where this check read
+# +0.7 ps (eco variant of run top-route-684904d). While the SDC is read, its case on the scan_en
+# port goes to the scan flip-flops' SE pins instead, so that each takes its scan input and the
+# gates' SE pins stay free and pass the clock. Logic that reads scan_en elsewhere is timed for
+# both values.
+set scan_en_moved 0
+proc flat_scan_se_pins {} {
+  set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*"]
+  set pins {}
+  foreach cell $scan_flops {
+    lappend pins [get_full_name $cell]/SE
+  }
+  return $pins
+}
+rename ::set_case_analysis ::set_case_analysis_flat
+proc ::set_case_analysis {value objects} {
+  set names {}
+  foreach object $objects {
+    lappend names [get_full_name $object]
+  }
+  if {$::mode eq "shift" && $value eq "1" && $names eq "scan_en" && ![info exists ::env(FLAT_KEEP_PORT_CASE)]} {
+    set pins [flat_scan_se_pins]
+    if {[llength $pins] == 0} {
+      puts "flat_timing: no scan flip-flop in the netlist"
+      exit 1
+    }
+    ::set_case_analysis_flat 1 [get_pins $pins]
+    puts "shift: scan_en held at 1 on the SE pins of [llength $pins] scan flip-flops, the clock gates' SE free"
+    set ::scan_en_moved 1
+    return
+  }
+  ::set_case_analysis_flat $value $objects
+}
 source $::env(FLAT_SDC)
+rename ::set_case_analysis {}
+rename ::set_case_analysis_flat ::set_case_analysis
+if {$mode eq "shift" && !$scan_en_moved && ![info exists ::env(FLAT_KEEP_PORT_CASE)]} {
+  puts "flat_timing: the shift SDC does not hold scan_en at 1"
+  exit 1
+}
 rename ::sta::all_registers {}
 rename ::sta::all_registers_flat ::sta::all_registers
 foreach key [lsort [array names ::clock_arrival::chosen]] {
@@ -69,6 +112,20 @@ set_timing_derate -late [lindex $sram_derate 1] -cell_delay $sram_cells
 # FLAT_CLOCKS=ideal is for trial runs on a database without a clock tree.
 if {$propagated} {
   set_propagated_clock [all_clocks]
+}
+
+# CLOCKED REGISTERS
+# Every register's clock pin must see a clock, or its paths are not timed at all. FLAT_KEEP_PORT_CASE
+# leaves scan_en's case on its port, for the self-test alone, where this must fail in shift.
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  if {[llength [get_property $pin clocks]] == 0} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+puts "registers: [llength [all_registers -clock_pins]] clock pins, [llength $unclocked] without a clock"
+if {[llength $unclocked]} {
+  set failures_early [list "[llength $unclocked] register clock pins without a clock, first [lindex $unclocked 0]"]
 }
 
 # ANNOTATION
@@ -93,6 +150,9 @@ set annotation_file [open $prefix.annotation.rpt w]
 puts $annotation_file $annotation
 close $annotation_file
 set failures {}
+if {[info exists failures_early]} {
+  set failures $failures_early
+}
 
 # The report lists the unannotated drivers, then the partly annotated ones, each driver on a line
 # of its own with a single space in front and a partly annotated driver's loads below it.
