@@ -236,8 +236,8 @@ check-selftest: $(CHECK_XCHECK_DIR)/xcheck.vvp $(CHECK_SCAN_DIR)/mxu_tile/obj/Vs
 	else echo "coverage_unreached: no merged coverage; run make coverage first"; exit 1; fi
 
 # Flat timing fails on a missing SPEF, on a tile SPEF read under the wrong instance path, here
-# u_tile6's twice and u_tile7's never, which leaves one tile's nets bare, and in shift on registers
-# without a clock, here with scan_en's case left on its port, which shuts every clock gate in OpenSTA.
+# u_tile6's twice and u_tile7's never, which leaves one tile's nets bare, and in shift on scan inputs
+# left untimed, here with scan_en's case left on its port, which shuts every clock gate in OpenSTA.
 CHECK_FLAT_SELFTEST = FLAT_MODE=$(or $(2),func) FLAT_CORNER=slow FLAT_SDC=constraints/falun_mxu.$(or $(2),func).sdc \
   FLAT_LIBS="$(call check_libs,SS)" FLAT_TOP_NETLIST=$(TOP_CHECK_V) FLAT_TILE_NETLIST=$(TILE_CHECK_V) \
   FLAT_OUT=$(CHECK_SELFTEST)/flat FLAT_CLOCKS=$(CHECK_CLOCKS) $(1) \
@@ -250,4 +250,4 @@ check-selftest-flat: $(TOP_CHECK_V) $(TOP_CHECK_SPEF) $(TILE_CHECK_V) $(TILE_CHE
 	$(call check_must_fail,$(call CHECK_FLAT_SELFTEST,FLAT_TOP_SPEF=$(TOP_CHECK_SPEF) FLAT_TILE_SPEF=$(TILE_CHECK_SPEF) \
 	  FLAT_TILES="$(filter-out u_tile7,$(CHECK_TILES)) u_tile6"),flat_tile_spef_path,loaded drivers without parasitics$(comma) first u_tile7/)
 	$(call check_must_fail,$(call CHECK_FLAT_SELFTEST,FLAT_TOP_SPEF=$(TOP_CHECK_SPEF) FLAT_TILE_SPEF=$(TILE_CHECK_SPEF) \
-	  FLAT_TILES="$(CHECK_TILES)" FLAT_KEEP_PORT_CASE=1,shift),flat_shift_gates_shut,register clock pins without a clock)
+	  FLAT_TILES="$(CHECK_TILES)" FLAT_KEEP_PORT_CASE=1,shift),flat_shift_gates_shut,scan inputs not timed in shift)

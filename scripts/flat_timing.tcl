@@ -114,18 +114,34 @@ if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 
-# CLOCKED REGISTERS
-# Every register's clock pin must see a clock, or its paths are not timed at all. FLAT_KEEP_PORT_CASE
-# leaves scan_en's case on its port, for the self-test alone, where this must fail in shift.
-set unclocked {}
-foreach pin [all_registers -clock_pins] {
-  if {[llength [get_property $pin clocks]] == 0} {
-    lappend unclocked [get_full_name $pin]
+# TIMED SCAN HOPS
+# In shift every scan flip-flop takes its scan input, so each SI pin must be a timed endpoint. With
+# the gates shut (scan_en's case on its port, FLAT_KEEP_PORT_CASE, kept for the self-test alone)
+# 67,337 endpoints were unconstrained on the eco variant of run top-route-684904d, and 129 with
+# the case on the SE pins, none of them an SI pin. A register's clock pin still listed its clock
+# behind a shut gate, so the endpoints are counted and not the clocks.
+if {$mode eq "shift"} {
+  with_output_to_variable unconstrained { check_setup -verbose -unconstrained_endpoints }
+  set listed 0
+  set stated 0
+  set bare_si {}
+  foreach line [split $unconstrained \n] {
+    if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.} $line -> stated]} {
+      continue
+    }
+    if {[regexp {^  (\S+)$} $line -> endpoint]} {
+      incr listed
+      if {[string match */SI $endpoint]} {
+        lappend bare_si $endpoint
+      }
+    }
   }
-}
-puts "registers: [llength [all_registers -clock_pins]] clock pins, [llength $unclocked] without a clock"
-if {[llength $unclocked]} {
-  set failures_early [list "[llength $unclocked] register clock pins without a clock, first [lindex $unclocked 0]"]
+  puts "shift: $listed unconstrained endpoints, [llength $bare_si] of them scan inputs"
+  if {$listed != $stated} {
+    set failures_early [list "check_setup stated $stated unconstrained endpoints and listed $listed"]
+  } elseif {[llength $bare_si]} {
+    set failures_early [list "[llength $bare_si] scan inputs not timed in shift, first [lindex $bare_si 0]"]
+  }
 }
 
 # ANNOTATION
