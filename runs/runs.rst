@@ -351,14 +351,14 @@ decision that followed.
      - not reached
      - 155,233 with the tiles
      - top-grt-capacity
-   * - top at ce637ad
-     - ce637ad (global route at 85% of the tracks), clock tree of run top-route-5ba647b
+   * - top-route-ce637ad
+     - ce637ad (global route at 85% of the tracks), clock tree of run top-route-5ba647b, detailed route on 7 threads
      - top
-     - global route; detailed route running
-     - +0.33 at global route after the incremental route
-     - 0 at global route
-     - +10.0 at global route
+     - GDS, and the eco variant's GDS
+     - -74.6 (49 endpoints); +0.33 at global route after the incremental route; eco variant met
+     - -1.384; 0 at global route
+     - 9 endpoints in the final report; -7.9 at FF in sign-off on the eco variant
      - 0
-     - not reached
+     - 0 (router) after 8 passes
      - 155,133 with the tiles
-     - top-grt-capacity
+     - top-grt-capacity, top-route-ce637ad

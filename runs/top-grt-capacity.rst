@@ -19,10 +19,11 @@ The capture side's 84 ps is the wire into that buffer: in the final DEF
 the net ``clknet_0_u_drain.g_buffer[5].u_buffer.g_entry[2].entry_clk``
 leaves the spine at y = 119.8 um on M7, runs south to y = 44.4 um over the
 bottom row of tiles, east on M6 and back north on M7: 236.5 um of wire for
-a half perimeter of 51.2 um. A count over the final DEF (routed length
-against the half perimeter of the pins' cells) found 148 nets with more
-than 50 um of excess wire, 149 um of M7 on many of them: nets of the spine
-sent over the tiles and back.
+a half perimeter of 51.2 um. A count over the final DEF
+(``scripts/route_detours.py``: routed length against the half perimeter of
+the pins' cells) found 148 nets with more than 50 um of excess wire, 69 of
+them two-pin nets, 149 um of M7 on many of them: nets of the spine sent
+over the tiles and back.
 
 Where the detours come from
 ---------------------------
