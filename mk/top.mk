@@ -136,3 +136,23 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_fin
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb flow/falun_mxu/final_pre.tcl
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
+
+# ROUTING ECO
+# Hold buffers and slew repair on the eco variant, with only the changed cells placed and their
+# nets routed again (flow/falun_mxu/eco_route.tcl), as the ecor variant.
+TOP_ECOR_RESULTS := $(TOP_WORK)/results/asap7/falun_mxu/ecor
+
+.PHONY: top-eco-route
+top-eco-route: $(TOP_ECOR_RESULTS)/6_final.gds
+
+$(TOP_ECOR_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.gds flow/falun_mxu/eco_route.tcl flow/falun_mxu/grt_pre.tcl
+	mkdir -p $(TOP_ECOR_RESULTS)
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECOR_RESULTS)/6_ecor_in.odb
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECOR_RESULTS)/6_ecor_in.sdc
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECOR_RESULTS)/6_ecor_in.spef
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECOR_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=ecor run RUN_SCRIPT=flow/falun_mxu/eco_route.tcl RUN_LOG_NAME_STEM=6_ecor
+
+$(TOP_ECOR_RESULTS)/6_final.gds: $(TOP_ECOR_RESULTS)/6_1_fill.odb flow/falun_mxu/final_pre.tcl
+	$(TOP_ORFS) FLOW_VARIANT=ecor do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=ecor do-gds

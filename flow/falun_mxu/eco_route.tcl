@@ -1,0 +1,165 @@
+# ROUTING ECO ON THE TOP: HOLD AND SLEW
+# Reads the eco variant's final database and SPEF (copied in by mk/top.mk as 6_ecor_in.*), adds
+# hold buffers and repairs slew where sign-off still fails after the threshold-voltage ECO, places
+# only the new and resized cells, and routes again only the nets whose pins were added, moved or
+# changed. The flow's own final report and GDS steps then follow from the 6_1_fill.odb written
+# here in the ecor variant.
+#
+# Hold and slew misses that remain after the threshold-voltage ECO (run top-route-ce637ad: 8 hold
+# endpoints at SS and FF, a scan hop with no cell on it among them, and 4 slew pins on long nets)
+# need new cells or larger drivers, and so new wires.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_ecor_in.odb 6_ecor_in.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+set spef $::env(RESULTS_DIR)/6_ecor_in.spef
+if {![file exists $spef]} {
+  utl::error FLW 981 "no SPEF at $spef"
+}
+
+# Fillers come out so that the new cells find room; they are put back after placement.
+remove_fillers
+
+# The global router needs routes in memory to follow the resizer's changes (eco.tcl); the same
+# adjustment as the flow's global route (grt_pre.tcl).
+source [file join [file dirname [info script]] grt_pre.tcl]
+global_route -congestion_iterations 30
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+proc ecor_snapshot {block} {
+  set snapshot {}
+  foreach inst [$block getInsts] {
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $snapshot
+}
+# Each net's pins, as instance/pin names, so that a net whose pins changed is found afterwards.
+proc ecor_net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set before [ecor_snapshot $block]
+set pins_before [ecor_net_pins $block]
+
+puts "ECO route before:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+global_route -start_incremental
+
+# SLEW, then HOLD
+# repair_design at the flow's margins; repair_timing for hold only, with setup kept at the flow's
+# setup margin.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+
+# PLACEMENT OF THE CHANGED CELLS ONLY
+# Every cell that was there before and kept its master is locked while the new and resized ones are
+# legalised, and set back to PLACED after.
+set after_repair [ecor_snapshot $block]
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  if {[lindex [dict get $before $name] 0] ne [lindex [dict get $after_repair $name] 0]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# NETS TO ROUTE AGAIN
+# A net is routed again when one of its pins is new, gone, or on a cell that moved or changed master.
+set after [ecor_snapshot $block]
+set changed_insts {}
+dict for {name now} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    dict set changed_insts $name 1
+  }
+}
+set pins_after [ecor_net_pins $block]
+set dirty {}
+dict for {net names} $pins_after {
+  set changed [expr {![dict exists $pins_before $net] || [dict get $pins_before $net] ne $names}]
+  if {!$changed} {
+    foreach pin $names {
+      if {[dict exists $changed_insts [file dirname $pin]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    lappend dirty $net
+  }
+}
+foreach net $dirty {
+  set db_net [$block findNet $net]
+  if {[$db_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$db_net getWire]
+  }
+}
+puts "ECO route: [expr {[dict size $after] - [dict size $before]}] instances added, [dict size $changed_insts] added or changed, [llength $dirty] nets to route again"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_ecor_drc.rpt -output_maze $::env(RESULTS_DIR)/ecor_maze.log -verbose 1
+
+# PROOF
+# Every cell that was there before and kept its master stays where it was; the router left no
+# violation; every signal net with pins is routed.
+set moved {}
+dict for {name was} $before {
+  if {![dict exists $after $name]} {
+    continue
+  }
+  lassign $was old_master old_location old_orient
+  lassign [dict get $after $name] new_master new_location new_orient
+  if {$old_master eq $new_master && ($old_location ne $new_location || $old_orient ne $new_orient)} {
+    lappend moved $name
+  }
+}
+if {[llength $moved]} {
+  utl::error FLW 982 "the ECO moved [llength $moved] cells that it did not change, first [lindex $moved 0]"
+}
+set violations [detailed_route_num_drvs]
+if {$violations} {
+  utl::error FLW 983 "the ECO's detailed route left $violations violations ($::env(REPORTS_DIR)/6_ecor_drc.rpt)"
+}
+if {![design_is_routed]} {
+  utl::error FLW 984 "the ECO left unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+puts "ECO route after (placement estimate for the rerouted nets):"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -12,30 +12,31 @@ is replayed from its saved activations and weights.
 ![mxu_tile routed](runs/mxu_tile_route.png)
 
 The routed tile at the frozen RTL (run `tile-route-98cde06`), SRAMs in beige.
-`runs/falun_mxu_route.png` shows the routed top of run `top-route-684904d`,
-drawn the same way by `make top-picture-route`.
+`runs/falun_mxu_route.png` shows the routed top of run `top-route-ce637ad`
+(its eco variant), drawn the same way by `make top-picture-route`.
 
-**Status: the tile is signed off; the top is not.** The build folder was
-lost with the old machine, and both levels were built again from the
-committed files. The tile at the frozen RTL (commit 98cde06) came out
-figure for figure as in run `tile-route-98cde06`, and its whole `signoff
-run` with `--record` gives SIGNOFF PASS (run `tile-signoff-rebuild`; the
-tile's record row had been stale since the bench grew). The top was built
-three times on it. The 120 um wire limit in repair (runs
-`top-route-115ee1b` and `top-route-8deb7de`) and then buffer removal
-turned off (run `top-route-684904d`) each came out worse than run
-`top-route-bc092e6` of the old machine (-36.1 ps setup, -3.8 ps hold),
-and both were taken out again, so the committed flow is again that run's
-(commit 33ab864). Run `top-route-684904d` is the top's layout on this
-machine: routed with no router violations, GDS, -125.3 ps setup and
--40.1 ps hold at FF in sign-off's slack check. Its timing ECO (`make
-top-eco`, 550 cells from RVT to LVT, no cell moved, no wire changed)
-meets setup in the flow's report and leaves -9.4 ps on 9 fill-port
-endpoints in sign-off's, hold as before, 53 slew pins at SS, clock slew
-and port skew passing (run `top-signoff-684904d`, sign-off's timing,
-electrical and parasitics checks only). No whole sign-off run of the top was made on it;
-the last one with `--record` is run `top-signoff-record-39b7737` (SIGNOFF
-OPEN). Every bench run passes at the frozen RTL.
+**Status: the tile is signed off; the top is not.** The tile, rebuilt from
+the committed files on this machine, came out figure for figure as run
+`tile-route-98cde06` and its whole `signoff run` with `--record` gives
+SIGNOFF PASS (run `tile-signoff-rebuild`). The top's timing had fallen
+apart after the global route's repair in every run on this machine: the
+router, left 75% of each layer's tracks by the platform, sent 44 of the
+repaired nets 50 um and more round the spine over the tiles, a
+drain-buffer clock among them (record `runs/top-grt-capacity.rst`). With
+85% (commit ce637ad) none is sent round, the global route stage ends at
++0.33 ps instead of -61.9 ps, and run `top-route-ce637ad` routes with no
+router violation to -74.6 ps on 49 endpoints (-125.3 ps on 233 in run
+`top-route-684904d`). Its timing ECO (`make top-eco`, 251 cells from RVT
+to LVT, no cell moved, no wire changed) meets setup at every corner in
+sign-off's slack check (+0.04 ps at SS) and leaves hold -5.0 ps at SS and
+-7.9 ps at FF on 8 endpoints and 4 slew pins (run `top-signoff-ce637ad`,
+sign-off's timing, electrical and parasitics checks); these need new cells
+and a routing ECO, whose stage (`make top-eco-route`) is written but has
+not yet run to its end. The last whole sign-off of the top is run
+`top-signoff-record-684904d` on the eco variant of run `top-route-684904d`:
+SIGNOFF OPEN, 27 checks passed (drc, lvs, IR 1.32%, clocks and mutants
+among them), open on slack and electrical only. Every bench run passes at
+the frozen RTL.
 
 ## RTL freeze
 
@@ -50,14 +51,14 @@ the table of flow runs and a record of each.
 
 | target (specification) | measured | run |
 |---|---|---|
-| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +4.4 ps routed and extracted in the flow's report, +4.41 ps in sign-off's slack check (the same on the rebuilt tile). Top on this machine: -125.3 ps in the flow's final report and in sign-off's slack check (233 endpoints, drain control), -104.9 ps at global route after the incremental route; after the threshold-voltage ECO met in the flow's report and -9.4 ps in sign-off's (9 fill-port endpoints); on the old machine -36.1 ps (run `top-route-bc092e6`, whose flow is again the committed one); flat timing across the hierarchy below | `tile-route-98cde06`, `tile-signoff-rebuild`; `top-route-684904d`, `top-signoff-684904d`; `top-route-bc092e6` |
-| hold at FF with 8 ps uncertainty | tile: +7.3 ps in the flow's report, +9.76 ps in sign-off. Top on this machine: -40.1 ps at FF (23 endpoints), -30.9 at TT, -12.6 at SS in sign-off, all on scan hops inside one drain-buffer entry; on the old machine -3.8 ps at SS (run `top-route-bc092e6`) | as above |
+| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +4.4 ps routed and extracted in the flow's report, +4.41 ps in sign-off's slack check (the same on the rebuilt tile). Top: met in sign-off's slack check on the eco variant of run `top-route-ce637ad` (+0.04 ps at SS, +157.8 at TT, +239.5 at FF); before the ECO -74.6 ps on 49 endpoints in the flow's final report, +0.33 ps at global route after its incremental route. Run `top-route-684904d`: -125.3 ps (233 endpoints), -9.4 ps after its ECO. Flat timing across the hierarchy on the eco variant of `top-route-ce637ad`: -30.7 ps on 10 endpoints into the tiles (configuration and fill address bits) | `tile-route-98cde06`, `tile-signoff-rebuild`; `top-route-ce637ad`, `top-signoff-ce637ad`; `top-route-684904d`, `top-signoff-record-684904d` |
+| hold at FF with 8 ps uncertainty | tile: +7.3 ps in the flow's report, +9.76 ps in sign-off. Top, eco variant of run `top-route-ce637ad`: -7.9 ps at FF (5 endpoints, fill-port inputs), -5.0 ps at SS (3, a scan hop from the drain buffers to the fill tree), met at TT; run `top-route-684904d`: -40.1 ps at FF from a drain-buffer clock sent round over the tiles | `tile-signoff-rebuild`; `top-signoff-ce637ad`; `top-signoff-record-684904d` |
 | latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=review` (latency), RTL 98cde06 |
 | 256 MACs a cycle for the cluster, over adding passes | 256.00 | bench `+test=workload`, commit 9cdd149 |
 | 32 MACs a cycle for each tile | 32.00 for the slowest tile | bench `+test=workload`, commit 9cdd149 |
 | across whole output tiles, at least the smaller of P/(P+1) and P/8 of peak | 243.91 on the staggered workload; 237.45 at P = 8 (floor 227.56) and 128.00 at P = 4 (floor 128.00) with alternating row ranges | bench `+test=workload`, `+test=drain_rate`, commit 9cdd149 |
 | no SLVT instance at either level | none: the platform copy has no SLVT view; 0 SLVT cells in the placed tile and top | `flow/platform.sh`, `make check-vt` on the placed databases of RTL 7abe2cf |
-| RVT at least 25% of cells | tile 56,131 cells, 16 LVT (placed); top with its tiles 554,631 cells, 4,391 LVT (0.8%), routed | `make check-vt`, placed databases of RTL 7abe2cf; routed top of run `top-route-684904d` |
+| RVT at least 25% of cells | tile 56,131 cells, 16 LVT (placed); top 484 LVT (0.8%), with its tiles 4,561 LVT (0.8%), eco variant of run `top-route-ce637ad` | `make check-vt`, placed databases of RTL 7abe2cf; `make check-vt` on the eco variant of `top-route-ce637ad` |
 | tile utilization 56%, about 1:1.5, routed on M1 to M5 | 56% at the floorplan, 59% routed with the tree and repair; top routing layer M5; no overflow (M2 48.89%, M3 37.05%) and no router violations | `make floorplan-check`, `tile-route-98cde06` |
 | tile pins on the long edge facing the spine | south edge: fill pins west, drain pins east, clk in the middle | `make floorplan-check` |
 | two rows of four tiles, bottom row mirrored, channels at most 10 um | R0 and MX as planned, tile 166.43 x 111.78 um, die 705.71 x 260.56 um, every channel 9.972 um, spine 24 um | `make check-floorplan-top CHECK_STAGE=5_1_grt`, run `top-route-98cde06` |
@@ -66,58 +67,46 @@ the table of flow runs and a record of each.
 | eight scan chains a tile, four at the top | tile: 8 chains of 821 or 822 flops, and a pattern shifts through all 8 on the routed tile; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk, stitched by clock gate and place, and a pattern shifts through all 68 chains (the top's 4 and the tiles' 64) on the routed tops of runs `top-route-98cde06`, `top-route-39b7737`, `top-route-bc092e6` and `top-route-684904d`, each chain on one clock | `make check-scan-tile CHECK_STAGE=6_final` on run `tile-route-98cde06`; `make check-scan-top` on runs `top-route-98cde06`, `top-route-39b7737`, `top-route-bc092e6` and `top-route-684904d` |
 | coverage of lines and branches, 90% at each level | tile 100% of 663 lines and 100% of 300 branches; the top's coverage check passes (two branch arms missed: the test-mode reset bypass and one register read default) | `tile-signoff-98cde06`; `signoff run --only coverage` at the top, RTL 98cde06 |
 | tile about 27,000 cells, cluster logic about 14,000 | tile 56,131 (placed); cluster 28,510 (placed, tiles aside) | `make check-vt` |
-| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS with `--record` on the rebuilt tile, 28 checks passed, among them slack (36 of 36), clocks (slew 35.5 ps at TT against 60, port skew 24.0 ps at SS), drc, lvs, equiv, IR (0.35%) and mutants (29 of 30 and 18 of 20). Top: SIGNOFF OPEN on run `top-route-39b7737` with `--record`, 26 checks passed, among them structure, crossings, grid, IR, drc (on 384 of 1,917 windows), lvs, equiv, bench (16 of 16), gatesim, coverage, power, routing, levels and mutants (survivors 5, 22 and 94 only); open on clocks (clock slew 455.6 ps at TT, port skew 97.6 ps), slack (setup -175.5 ps, hold -28.1 ps at FF) and electrical (89 slew pins), each in `signoff/pending`. The run on `top-route-bc092e6` was cut off during drc. On `top-route-684904d` only slack, clocks, electrical and parasitics were run: clocks and parasitics pass, slack and electrical are open on the rows of `signoff/pending` | `tile-signoff-rebuild`; `top-signoff-record-39b7737`, `top-signoff-bc092e6`, `top-signoff-684904d` |
+| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS with `--record` on the rebuilt tile, 28 checks passed, among them slack (36 of 36), clocks (slew 35.5 ps at TT against 60, port skew 24.0 ps at SS), drc, lvs, equiv, IR (0.35%) and mutants (29 of 30 and 18 of 20). Top: SIGNOFF OPEN with `--record` on the eco variant of run `top-route-684904d`, 27 checks passed, among them drc (0 on 384 of 1,917 windows), lvs, IR (1.32%), clocks (port skew 56.4 ps against 62.5, clock slew 30.3 ps), equiv, bench (16 of 16), gatesim (24 of 24), coverage, power (475.0 mW), routing and mutants (survivors 5, 22 and 94); open on slack (setup -9.4 ps, hold -40.1 ps at FF) and electrical (53 slew pins). On the eco variant of run `top-route-ce637ad` only slack, clocks, electrical and parasitics were run: clocks and parasitics pass, setup is met, hold (8 endpoints) and slew (4 pins) are open, each on a row of `signoff/pending` | `tile-signoff-rebuild`; `top-signoff-record-684904d`, `top-signoff-ce637ad` |
 
 ## What is open
 
-- The top's timing. On this machine the committed flow (that of run
-  `top-route-bc092e6`, commit 33ab864) has not been run yet; its clock tree
-  is known to repeat (run `top-route-684904d` gave the same tree figure for
-  figure). Run `top-route-684904d` misses setup by 125.3 ps on 233
-  endpoints (drain control) and hold by 40.1 ps at FF on scan hops inside
-  one drain-buffer entry, with 65 slew pins over 320 ps at SS; each miss is
-  a row of `signoff/pending`. In every run the global route's repair meets
-  setup and hold on the estimate, and the incremental route of the
-  repaired nets and the detailed route undo it on the spine's long nets
-  (records `runs/top-route-115ee1b.rst` and `runs/top-route-684904d.rst`):
-  a second repair after that incremental route is the next thing to try.
-  Fixing the injection and clear registers at the spine's centre was
-  tried on the placed tile's views and came out worse
-  (`runs/top-trial-placed-views.rst`).
+- The top's timing. On the eco variant of run `top-route-ce637ad` setup
+  is met; hold misses by 7.9 ps at FF on 5 fill-port inputs and by 5.0 ps
+  at SS on a scan hop from a drain buffer to the fill tree, and 4 pins
+  break the slew limits: the reset `clk_rst_n` on its way to the tiles
+  (409.4 ps at `place9911/A` against 320), `u_tile1/cfg_inject_bit[3]`
+  (205.7 ps against the tile view's 80) and two more just over 320 ps.
+  Each is a row of `signoff/pending`. All need new cells, so a routing
+  ECO: `make top-eco-route` (`flow/falun_mxu/eco_route.tcl`) adds hold
+  buffers and repairs slew on the eco variant, places only the changed
+  cells and routes their nets again. Run once on one thread, it added 160
+  cells (104 slew buffers in 89 nets, 31 hold buffers for 58 endpoints at
+  a 10 ps margin) and marked 324 nets to route again; it was stopped in
+  the detailed router's pin access after 30 minutes, before any routing,
+  so whether the router keeps to those nets is not known.
 - The timing ECO stage (`make top-eco`, `flow/falun_mxu/eco.tcl`) changes
   only the threshold voltage of placed cells, RVT to LVT by `replace_cell`
   along the failing setup paths, and proves that no cell was added, moved
-  or changed in outline and that every routed net keeps its wire, so
-  nothing is routed again. On run `top-route-684904d` it swapped 550 cells
-  and met setup in the flow's re-extracted report; sign-off still reads
-  -9.4 ps on 9 fill-port endpoints (`runs/top-route-684904d.rst`). It
-  repairs no hold: that needs delay from new cells and wires, and a walk
-  of the failing hold paths after `repair_timing` stopped in OpenSTA (an
-  assertion in `sta::Path::prevArc`). Its first form with
-  `repair_timing -sequence vt_swap` lost the wires of 110 nets on runs
-  `top-route-8deb7de` and `top-route-684904d`, found by the flat timing
-  check, and those figures are withdrawn (`runs/top-eco-8deb7de.rst`);
-  the form before that, with hold buffers and a new detailed route, sent
-  the router over the whole die and was stopped twice. The whole sign-off
-  has not been run on an ECO database.
-- The own checks on the top's final database (run `top-route-684904d`,
-  `runs/top-signoff-684904d.rst`): Vt count passes (554,631 cells with the
-  tiles, 0.8% LVT); the scan shift passes through all 68 chains; the
-  floorplan check passes; the port-register skew fails at 50.2 ps from the
-  mean against its own 30 (460 clk port registers from 880.8 to 976.8 ps at
-  SS; sign-off's port skew, at most 62.5 ps, passes at 55.4); the flat
-  timing fails in func at SS (setup -125.3 ps on 255 endpoints, hold
-  -12.6 ps on 5) and in func at FF (hold -40.1 ps on 51), and passes in
-  shift at SS and FF (hold +32.3 and +0.7 ps), where sign-off's hold check
-  fails in shift as in func; that difference was not looked into. On the
-  eco variant the flat setup at SS is -18.7 ps on 30 endpoints, hold as
-  before, and the Vt count 0.9% LVT.
-- `make signoff` has not been run from a clean checkout in one piece.
-  Its steps were run one by one from an empty build folder on the new
-  machine: the tile's flow and views took 1 h 37 min, the tile's whole
-  sign-off 25 min, and the top's flow about 2 h 10 min (1 h 05 to 1 h 10
-  of it in detailed routing on fourteen threads), so the whole target,
-  with the top's sign-off, may fit in one session if it is started first.
+  or changed in outline and that every routed net keeps its wire. It
+  repairs no hold. Its first form with `repair_timing -sequence vt_swap`
+  lost the wires of 110 nets (`runs/top-eco-8deb7de.rst`).
+- The own checks on the eco variant of run `top-route-ce637ad`
+  (`runs/top-route-ce637ad.rst`): the Vt count and the top's floorplan
+  pass; the port-register skew fails at 39.8 ps from the mean against its
+  own 30 (sign-off's port skew passes at 48.1 ps against 62.5); the flat
+  timing fails in func at SS on setup (-30.7 ps on 10 endpoints into the
+  tiles, which sign-off's slack check, with the tiles as their Liberty
+  views, passes) and on hold at SS and FF in both modes, as sign-off does. The flat check
+  had timed no register behind a clock gate in shift, as OpenSTA shuts an
+  ICG whose SE is held at 1; since commits eeb364c and 39a7b57 the case
+  goes to the scan flip-flops' SE pins and every session fails on an
+  untimed scan input. The scan shift through every chain was not run on
+  this layout.
+- `make signoff` from a clean checkout was started at commit 5ba647b and
+  stopped in the top's detailed route for the global-route change; it was
+  started again at commit ce637ad; its record follows in `runs/` when it
+  ends.
 - With activations not reused, the fill has no slack. A descriptor beat
   that a staggered stream splits between tiles costs each tile that is
   still in adding passes one cycle (seen in the workload trace before its
