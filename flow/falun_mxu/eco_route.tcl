@@ -62,9 +62,11 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 
 # SLEW, then HOLD
-# repair_design at the flow's margins; repair_timing for hold only, with setup kept at the flow's
-# setup margin.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# repair_design with a margin of 5% here: the flow's 20% allows for routed wires slower than the
+# global route's estimate, but the nets here carry their extracted parasitics. At 20% the first run
+# on run top-route-ce637ad buffered 89 nets where sign-off failed 4 pins. repair_timing for hold
+# only, at the flow's hold margin, with setup kept at the flow's setup margin.
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 
 # PLACEMENT OF THE CHANGED CELLS ONLY
