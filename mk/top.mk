@@ -156,3 +156,24 @@ $(TOP_ECOR_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.gds flow/falun_mxu/
 $(TOP_ECOR_RESULTS)/6_final.gds: $(TOP_ECOR_RESULTS)/6_1_fill.odb flow/falun_mxu/final_pre.tcl
 	$(TOP_ORFS) FLOW_VARIANT=ecor do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=ecor do-gds
+
+# LAST THRESHOLD-VOLTAGE ECO
+# The routing ECO's buffers slow some setup paths again, so the threshold-voltage ECO
+# (flow/falun_mxu/eco.tcl) runs once more on its extracted result, as the ecof variant: the top's
+# final layout.
+TOP_ECOF_RESULTS := $(TOP_WORK)/results/asap7/falun_mxu/ecof
+
+.PHONY: top-eco-final
+top-eco-final: $(TOP_ECOF_RESULTS)/6_final.gds
+
+$(TOP_ECOF_RESULTS)/6_1_fill.odb: $(TOP_ECOR_RESULTS)/6_final.gds flow/falun_mxu/eco.tcl
+	mkdir -p $(TOP_ECOF_RESULTS)
+	cp $(TOP_ECOR_RESULTS)/6_final.odb $(TOP_ECOF_RESULTS)/6_eco_in.odb
+	cp $(TOP_ECOR_RESULTS)/6_1_fill.sdc $(TOP_ECOF_RESULTS)/6_eco_in.sdc
+	cp $(TOP_ECOR_RESULTS)/6_final.spef $(TOP_ECOF_RESULTS)/6_eco_in.spef
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECOF_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=ecof run RUN_SCRIPT=flow/falun_mxu/eco.tcl RUN_LOG_NAME_STEM=6_eco
+
+$(TOP_ECOF_RESULTS)/6_final.gds: $(TOP_ECOF_RESULTS)/6_1_fill.odb flow/falun_mxu/final_pre.tcl
+	$(TOP_ORFS) FLOW_VARIANT=ecof do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=ecof do-gds
