@@ -160,8 +160,12 @@ $(TOP_ECOR_RESULTS)/6_final.gds: $(TOP_ECOR_RESULTS)/6_1_fill.odb flow/falun_mxu
 # LAST THRESHOLD-VOLTAGE ECO
 # The routing ECO's buffers slow some setup paths again, so the threshold-voltage ECO
 # (flow/falun_mxu/eco.tcl) runs once more on its extracted result, as the ecof variant: the top's
-# final layout.
+# final layout. Its margin is 15 ps: at the flow's 0 it met setup in the flow's report (+3.56 ps) and
+# sign-off read -6.5 ps on 6 endpoints from the drain_ready port (run top-route-ce637ad), as it read
+# -9.4 ps on fill ports after the first pass of run top-route-684904d; sign-off's port budgets and
+# derates differ from the flow's by about that much on port paths.
 TOP_ECOF_RESULTS := $(TOP_WORK)/results/asap7/falun_mxu/ecof
+TOP_ECOF_SETUP_MARGIN := 15
 
 .PHONY: top-eco-final
 top-eco-final: $(TOP_ECOF_RESULTS)/6_final.gds
@@ -172,7 +176,8 @@ $(TOP_ECOF_RESULTS)/6_1_fill.odb: $(TOP_ECOR_RESULTS)/6_final.gds flow/falun_mxu
 	cp $(TOP_ECOR_RESULTS)/6_1_fill.sdc $(TOP_ECOF_RESULTS)/6_eco_in.sdc
 	cp $(TOP_ECOR_RESULTS)/6_final.spef $(TOP_ECOF_RESULTS)/6_eco_in.spef
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECOF_RESULTS)/
-	$(TOP_ORFS) FLOW_VARIANT=ecof run RUN_SCRIPT=flow/falun_mxu/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TOP_ORFS) FLOW_VARIANT=ecof TOP_ECO_SETUP_MARGIN=$(TOP_ECOF_SETUP_MARGIN) run RUN_SCRIPT=flow/falun_mxu/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco
 
 $(TOP_ECOF_RESULTS)/6_final.gds: $(TOP_ECOF_RESULTS)/6_1_fill.odb flow/falun_mxu/final_pre.tcl
 	$(TOP_ORFS) FLOW_VARIANT=ecof do-6_report

@@ -66,9 +66,16 @@ proc lvt_twin {name} {
   }
   return ""
 }
+# TOP_ECO_SETUP_MARGIN, when set, replaces the flow's setup margin (mk/top.mk sets it for the last
+# pass, top-eco-final).
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+if {[info exists ::env(TOP_ECO_SETUP_MARGIN)] && $::env(TOP_ECO_SETUP_MARGIN) ne ""} {
+  set setup_margin $::env(TOP_ECO_SETUP_MARGIN)
+}
+puts "ECO setup margin: $setup_margin ps"
 set setup_swaps 0
 for {set round 1} {$round <= 10} {incr round} {
-  set paths [find_timing_paths -path_delay max -slack_max $::env(SETUP_SLACK_MARGIN) \
+  set paths [find_timing_paths -path_delay max -slack_max $setup_margin \
     -group_path_count 1000 -endpoint_path_count 1]
   set cells {}
   foreach path $paths {
