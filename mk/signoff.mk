@@ -2,10 +2,11 @@
 # Both levels from a clean flow to GDS, the sign-off runs of both levels whole, and the project's own
 # checks on the final databases. Outside CI; it takes hours. Every judgement runs even when an
 # earlier one fails, and the target fails at the end with the list.
-# The top's flow ends with its timing ECO (make top-eco), so the top is judged on the eco variant.
+# The top's flow ends with its ECOs (make top-eco, top-eco-route, top-eco-final), so the top is
+# judged on the last one's variant, ecof.
 # SIGNOFF_RUN_ARGS passes more options to both sign-off runs (--record, for one).
 SIGNOFF_OUT      ?= build/signoff
-SIGNOFF_VARIANT  ?= eco
+SIGNOFF_VARIANT  ?= ecof
 SIGNOFF_RUN_ARGS ?=
 SIGNOFF_CHECKS := check-xcheck check-vt check-floorplan-top floorplan-check-final check-scan \
   check-flat-timing check-skew coverage
@@ -20,7 +21,7 @@ signoff:
 # Only the flow's own outputs go; the platform copy is rebuilt by its rule if it is missing.
 signoff-clean:
 	rm -rf $(foreach kind,results logs reports objects,build/flow/mxu_tile/$(kind)/asap7/mxu_tile/base \
-	  build/flow/falun_mxu/$(kind)/asap7/falun_mxu/base build/flow/falun_mxu/$(kind)/asap7/falun_mxu/eco) \
+	  $(foreach variant,base eco ecor ecof,build/flow/falun_mxu/$(kind)/asap7/falun_mxu/$(variant))) \
 	  $(TILE_STAMPS) $(TOP_STAMPS) build/flow/mxu_tile/views
 
 signoff-flow:
@@ -36,6 +37,8 @@ signoff-flow:
 	$(MAKE) --no-print-directory top-route
 	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory top-eco
+	$(MAKE) --no-print-directory top-eco-route
+	$(MAKE) --no-print-directory top-eco-final
 
 signoff-judge:
 	@failed=""; \

@@ -166,6 +166,10 @@ $(TOP_ECOR_RESULTS)/6_final.gds: $(TOP_ECOR_RESULTS)/6_1_fill.odb flow/falun_mxu
 # derates differ from the flow's by about that much on port paths.
 TOP_ECOF_RESULTS := $(TOP_WORK)/results/asap7/falun_mxu/ecof
 TOP_ECOF_SETUP_MARGIN := 15
+# At 15 ps without a guard one swap on the drain_ready port's path left hold at SS 1.3 ps short in
+# sign-off; a guard of 10 ps kept nothing back there (the flow's hold slack on port paths reads
+# about 10 ps above sign-off's), and one of 25 ps kept 2 cells RVT and hold where it was.
+TOP_ECOF_HOLD_GUARD := 25
 
 .PHONY: top-eco-final
 top-eco-final: $(TOP_ECOF_RESULTS)/6_final.gds
@@ -176,7 +180,8 @@ $(TOP_ECOF_RESULTS)/6_1_fill.odb: $(TOP_ECOR_RESULTS)/6_final.gds flow/falun_mxu
 	cp $(TOP_ECOR_RESULTS)/6_1_fill.sdc $(TOP_ECOF_RESULTS)/6_eco_in.sdc
 	cp $(TOP_ECOR_RESULTS)/6_final.spef $(TOP_ECOF_RESULTS)/6_eco_in.spef
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECOF_RESULTS)/
-	$(TOP_ORFS) FLOW_VARIANT=ecof TOP_ECO_SETUP_MARGIN=$(TOP_ECOF_SETUP_MARGIN) run RUN_SCRIPT=flow/falun_mxu/eco.tcl \
+	$(TOP_ORFS) FLOW_VARIANT=ecof TOP_ECO_SETUP_MARGIN=$(TOP_ECOF_SETUP_MARGIN) \
+	  TOP_ECO_HOLD_GUARD=$(TOP_ECOF_HOLD_GUARD) run RUN_SCRIPT=flow/falun_mxu/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_eco
 
 $(TOP_ECOF_RESULTS)/6_final.gds: $(TOP_ECOF_RESULTS)/6_1_fill.odb flow/falun_mxu/final_pre.tcl

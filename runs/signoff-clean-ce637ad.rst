@@ -74,3 +74,10 @@ Own checks (the scripts of commit ce637ad)::
                           whose script reads -5.0 and -7.9 ps there on the same layout)
    check-skew             tile PASS (15.2 ps from the mean); top FAIL, 39.8 ps from the mean
                           against 30 (460 clk port registers, 893.2 to 963.5 ps at SS)
+   coverage               PASS: falun_mxu lines 996/996, branches 370/372 (99.5%);
+                          mxu_tile lines 663/663, branches 244/244
+
+The target ended at 03:10:09 after 4 h 15 min (255 min), with exit 2 and
+``signoff: failed: signoff-run-top check-flat-timing check-skew``; every
+step ran. It is the first ``make signoff`` from a clean checkout run in one
+piece.

@@ -73,11 +73,19 @@ if {[info exists ::env(TOP_ECO_SETUP_MARGIN)] && $::env(TOP_ECO_SETUP_MARGIN) ne
   set setup_margin $::env(TOP_ECO_SETUP_MARGIN)
 }
 puts "ECO setup margin: $setup_margin ps"
+set hold_guard ""
+if {[info exists ::env(TOP_ECO_HOLD_GUARD)] && $::env(TOP_ECO_HOLD_GUARD) ne ""} {
+  set hold_guard $::env(TOP_ECO_HOLD_GUARD)
+  puts "ECO hold guard: no swap on a cell whose output has under $hold_guard ps of hold slack"
+}
+set guarded {}
 set setup_swaps 0
 for {set round 1} {$round <= 10} {incr round} {
   set paths [find_timing_paths -path_delay max -slack_max $setup_margin \
     -group_path_count 1000 -endpoint_path_count 1]
-  set cells {}
+  # The paths' points are read before any other timing query: a hold query in between starts a
+  # search that leaves the remaining points dangling (an assertion in sta::Path::prevArc).
+  set candidates {}
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -87,9 +95,20 @@ for {set round 1} {$round <= 10} {incr round} {
       set cell [get_cells -of_objects $pin]
       set twin [lvt_twin [get_property $cell ref_name]]
       if {$twin ne ""} {
-        dict set cells [get_full_name $cell] $twin
+        dict set candidates [get_full_name $cell] [list [get_full_name $pin] $twin]
       }
     }
+  }
+  # TOP_ECO_HOLD_GUARD, when set, keeps RVT any cell whose output has less hold slack than it (ps):
+  # a faster cell shortens the hold paths through it too.
+  set cells {}
+  dict for {name candidate} $candidates {
+    lassign $candidate pin_name twin
+    if {$hold_guard ne "" && [get_property [get_pins $pin_name] slack_min] < $hold_guard} {
+      dict set guarded $name 1
+      continue
+    }
+    dict set cells $name $twin
   }
   puts "ECO setup round $round: [llength $paths] failing paths, [dict size $cells] RVT cells on them"
   if {[dict size $cells] == 0} {
@@ -100,7 +119,7 @@ for {set round 1} {$round <= 10} {incr round} {
     incr setup_swaps
   }
 }
-puts "ECO setup: RVT cells swapped to LVT: $setup_swaps"
+puts "ECO setup: RVT cells swapped to LVT: $setup_swaps; kept RVT by the hold guard: [dict size $guarded]"
 
 # HOLD
 # Not repaired here. A walk of the failing hold paths to put their LVT cells
