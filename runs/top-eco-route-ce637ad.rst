@@ -55,4 +55,37 @@ met setup (+3.56 ps) with no violation of any kind. Sign-off's slack check
 taken out) read setup -6.5 ps at SS on 6 endpoints from the ``drain_ready``
 port to ``u_drain.u_skid.out_data[126]``; electrical, clocks, parasitics
 and hold passed. The margin of this pass went to 15 ps (commit 45cf270):
-27 failing paths, 67 cells to LVT.
+27 failing paths, 67 cells to LVT, final report +20.25 ps; sign-off then
+read hold -1.3 ps at SS on one endpoint, ``drain_ready`` to
+``u_drain.u_skid.in_ready``, in both modes, everything else passing. A
+guard that keeps RVT any cell with less hold slack at its output was
+added (commit e778ac0). Its first form read the hold slack while walking
+the setup paths' points and stopped OpenROAD (an assertion in
+``sta::Path::prevArc``, as the hold walk of run top-route-8deb7de had); the
+points are now all read first. At 10 ps the guard kept nothing back; at
+25 ps::
+
+   ECO before: worst slack max -10.3, min 9.6
+   ECO setup margin: 15 ps
+   ECO hold guard: no swap on a cell whose output has under 25 ps of hold slack
+   ECO setup round 1: 27 failing paths, 65 RVT cells on them
+   ECO setup round 2: 0 failing paths
+   ECO setup: RVT cells swapped to LVT: 65; kept RVT by the hold guard: 2
+   ECO: 65 cells changed Vt; no instance added, removed or moved; 40553 routed nets keep their wires
+   ECO after: worst slack max 20.2, min 9.6
+
+The ecof variant's final report: setup +20.25 ps, no setup, hold, slew,
+capacitance or fanout violation. Sign-off's timing and electrical checks
+on it (``-D variant=ecof``, run top-signoff-ecof-ce637ad, with no pending
+row for the top's slack or electrical items)::
+
+   PASS  electrical   13 of 13
+   PASS  parasitics   3 of 3
+   PASS  slack        30 of 30
+   PASS  clocks       16 of 16
+   SIGNOFF PARTIAL (the other checks not run)
+
+These three ECO passes ran by hand, stage by stage, in the work folder of
+run top-route-ce637ad; the last two were started with ORFS's own calls as
+``mk/top.mk`` writes them, so that a changed ``eco.tcl`` would not start
+the first two again by file dates. ``make signoff`` now runs all three.

@@ -15,28 +15,28 @@ The routed tile at the frozen RTL (run `tile-route-98cde06`), SRAMs in beige.
 `runs/falun_mxu_route.png` shows the routed top of run `top-route-ce637ad`
 (its eco variant), drawn the same way by `make top-picture-route`.
 
-**Status: the tile is signed off; the top is not.** The tile, rebuilt from
-the committed files on this machine, came out figure for figure as run
-`tile-route-98cde06` and its whole `signoff run` with `--record` gives
-SIGNOFF PASS (run `tile-signoff-rebuild`). The top's timing had fallen
-apart after the global route's repair in every run on this machine: the
-router, left 75% of each layer's tracks by the platform, sent 44 of the
-repaired nets 50 um and more round the spine over the tiles, a
-drain-buffer clock among them (record `runs/top-grt-capacity.rst`). With
-85% (commit ce637ad) none is sent round, the global route stage ends at
-+0.33 ps instead of -61.9 ps, and run `top-route-ce637ad` routes with no
-router violation to -74.6 ps on 49 endpoints (-125.3 ps on 233 in run
-`top-route-684904d`). Its timing ECO (`make top-eco`, 251 cells from RVT
-to LVT, no cell moved, no wire changed) meets setup at every corner in
-sign-off's slack check (+0.04 ps at SS) and leaves hold -5.0 ps at SS and
--7.9 ps at FF on 8 endpoints and 4 slew pins (run `top-signoff-ce637ad`,
-sign-off's timing, electrical and parasitics checks); these need new cells
-and a routing ECO, whose stage (`make top-eco-route`) is written but has
-not yet run to its end. The last whole sign-off of the top is run
-`top-signoff-record-684904d` on the eco variant of run `top-route-684904d`:
-SIGNOFF OPEN, 27 checks passed (drc, lvs, IR 1.32%, clocks and mutants
-among them), open on slack and electrical only. Every bench run passes at
-the frozen RTL.
+**Status: the tile is signed off; the top's sign-off is in the record
+below.** The tile, rebuilt from the committed files on this machine, came
+out figure for figure as run `tile-route-98cde06` and its whole `signoff
+run` gives SIGNOFF PASS (runs `tile-signoff-rebuild` and, from a clean
+checkout, `signoff-clean-ce637ad`). The top's timing had fallen apart
+after the global route's repair in every run on this machine: the router,
+left 75% of each layer's tracks by the platform, sent 44 of the repaired
+nets 50 um and more round the spine over the tiles, a drain-buffer clock
+among them (record `runs/top-grt-capacity.rst`). With 85% (commit ce637ad)
+none is sent round, and run `top-route-ce637ad` routes with no router
+violation to -74.6 ps on 49 endpoints (-125.3 ps on 233 in run
+`top-route-684904d`). Three ECO passes follow it
+(`runs/top-eco-route-ce637ad.rst`): RVT to LVT on the failing setup paths
+(251 cells, `make top-eco`); 8 slew buffers and 30 hold buffers placed
+alone and their 127 nets routed again (`make top-eco-route`); RVT to LVT
+once more at a 15 ps margin, sparing cells short of hold (65 cells, `make
+top-eco-final`). On that last variant, ecof, sign-off's slack (30 of 30),
+electrical (13 of 13), clocks and parasitics checks pass (run
+`top-signoff-ecof-ce637ad`). `make signoff` from a clean checkout ran in
+one piece for the first time at commit ce637ad, before the routing ECO
+existed (4 h 15 min, record `runs/signoff-clean-ce637ad.rst`). Every bench
+run passes at the frozen RTL.
 
 ## RTL freeze
 
@@ -51,14 +51,14 @@ the table of flow runs and a record of each.
 
 | target (specification) | measured | run |
 |---|---|---|
-| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +4.4 ps routed and extracted in the flow's report, +4.41 ps in sign-off's slack check (the same on the rebuilt tile). Top: met in sign-off's slack check on the eco variant of run `top-route-ce637ad` (+0.04 ps at SS, +157.8 at TT, +239.5 at FF); before the ECO -74.6 ps on 49 endpoints in the flow's final report, +0.33 ps at global route after its incremental route. Run `top-route-684904d`: -125.3 ps (233 endpoints), -9.4 ps after its ECO. Flat timing across the hierarchy on the eco variant of `top-route-ce637ad`: -30.7 ps on 10 endpoints into the tiles (configuration and fill address bits) | `tile-route-98cde06`, `tile-signoff-rebuild`; `top-route-ce637ad`, `top-signoff-ce637ad`; `top-route-684904d`, `top-signoff-record-684904d` |
-| hold at FF with 8 ps uncertainty | tile: +7.3 ps in the flow's report, +9.76 ps in sign-off. Top, eco variant of run `top-route-ce637ad`: -7.9 ps at FF (5 endpoints, fill-port inputs), -5.0 ps at SS (3, a scan hop from the drain buffers to the fill tree), met at TT; run `top-route-684904d`: -40.1 ps at FF from a drain-buffer clock sent round over the tiles | `tile-signoff-rebuild`; `top-signoff-ce637ad`; `top-signoff-record-684904d` |
+| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +4.4 ps routed and extracted in the flow's report, +4.41 ps in sign-off's slack check (the same on the rebuilt tile and from the clean checkout). Top: met in sign-off's slack check on the ecof variant of run `top-route-ce637ad` (+20.25 ps in the flow's final report); before the ECOs -74.6 ps on 49 endpoints, +0.33 ps at global route after its incremental route; run `top-route-684904d`: -125.3 ps (233 endpoints). Flat timing across the hierarchy on the ecof variant: -15.2 ps on 8 endpoints into the tiles (fill address and data, injection settings), which the tile's Liberty view passes | `tile-route-98cde06`, `tile-signoff-rebuild`, `signoff-clean-ce637ad`; `top-route-ce637ad`, `top-signoff-ecof-ce637ad` |
+| hold at FF with 8 ps uncertainty | tile: +7.3 ps in the flow's report, +9.76 ps in sign-off. Top: met in sign-off at SS, TT and FF in both modes on the ecof variant of run `top-route-ce637ad` after 30 hold buffers of the routing ECO (-7.9 ps at FF before it); flat timing +0.7 ps at FF | `tile-signoff-rebuild`; `top-signoff-ecof-ce637ad` |
 | latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=review` (latency), RTL 98cde06 |
 | 256 MACs a cycle for the cluster, over adding passes | 256.00 | bench `+test=workload`, commit 9cdd149 |
 | 32 MACs a cycle for each tile | 32.00 for the slowest tile | bench `+test=workload`, commit 9cdd149 |
 | across whole output tiles, at least the smaller of P/(P+1) and P/8 of peak | 243.91 on the staggered workload; 237.45 at P = 8 (floor 227.56) and 128.00 at P = 4 (floor 128.00) with alternating row ranges | bench `+test=workload`, `+test=drain_rate`, commit 9cdd149 |
 | no SLVT instance at either level | none: the platform copy has no SLVT view; 0 SLVT cells in the placed tile and top | `flow/platform.sh`, `make check-vt` on the placed databases of RTL 7abe2cf |
-| RVT at least 25% of cells | tile 56,131 cells, 16 LVT (placed); top 484 LVT (0.8%), with its tiles 4,561 LVT (0.8%), eco variant of run `top-route-ce637ad` | `make check-vt`, placed databases of RTL 7abe2cf; `make check-vt` on the eco variant of `top-route-ce637ad` |
+| RVT at least 25% of cells | tile 484 LVT (0.8%) in the routed netlist; top's cluster logic 38,719 RVT and 755 LVT (1.9%) at the ecof variant of run `top-route-ce637ad`; with its eight tiles 4,627 LVT (0.8%); 0 SLVT | `make check-vt` on the ecof variant of `top-route-ce637ad` |
 | tile utilization 56%, about 1:1.5, routed on M1 to M5 | 56% at the floorplan, 59% routed with the tree and repair; top routing layer M5; no overflow (M2 48.89%, M3 37.05%) and no router violations | `make floorplan-check`, `tile-route-98cde06` |
 | tile pins on the long edge facing the spine | south edge: fill pins west, drain pins east, clk in the middle | `make floorplan-check` |
 | two rows of four tiles, bottom row mirrored, channels at most 10 um | R0 and MX as planned, tile 166.43 x 111.78 um, die 705.71 x 260.56 um, every channel 9.972 um, spine 24 um | `make check-floorplan-top CHECK_STAGE=5_1_grt`, run `top-route-98cde06` |
@@ -71,42 +71,38 @@ the table of flow runs and a record of each.
 
 ## What is open
 
-- The top's timing. On the eco variant of run `top-route-ce637ad` setup
-  is met; hold misses by 7.9 ps at FF on 5 fill-port inputs and by 5.0 ps
-  at SS on a scan hop from a drain buffer to the fill tree, and 4 pins
-  break the slew limits: the reset `clk_rst_n` on its way to the tiles
-  (409.4 ps at `place9911/A` against 320), `u_tile1/cfg_inject_bit[3]`
-  (205.7 ps against the tile view's 80) and two more just over 320 ps.
-  Each is a row of `signoff/pending`. All need new cells, so a routing
-  ECO: `make top-eco-route` (`flow/falun_mxu/eco_route.tcl`) adds hold
-  buffers and repairs slew on the eco variant, places only the changed
-  cells and routes their nets again. Run once on one thread, it added 160
-  cells (104 slew buffers in 89 nets, 31 hold buffers for 58 endpoints at
-  a 10 ps margin) and marked 324 nets to route again; it was stopped in
-  the detailed router's pin access after 30 minutes, before any routing,
-  so whether the router keeps to those nets is not known.
-- The timing ECO stage (`make top-eco`, `flow/falun_mxu/eco.tcl`) changes
-  only the threshold voltage of placed cells, RVT to LVT by `replace_cell`
-  along the failing setup paths, and proves that no cell was added, moved
-  or changed in outline and that every routed net keeps its wire. It
-  repairs no hold. Its first form with `repair_timing -sequence vt_swap`
-  lost the wires of 110 nets (`runs/top-eco-8deb7de.rst`).
-- The own checks on the eco variant of run `top-route-ce637ad`
-  (`runs/top-route-ce637ad.rst`): the Vt count and the top's floorplan
-  pass; the port-register skew fails at 39.8 ps from the mean against its
-  own 30 (sign-off's port skew passes at 48.1 ps against 62.5); the flat
-  timing fails in func at SS on setup (-30.7 ps on 10 endpoints into the
-  tiles, which sign-off's slack check, with the tiles as their Liberty
-  views, passes) and on hold at SS and FF in both modes, as sign-off does. The flat check
-  had timed no register behind a clock gate in shift, as OpenSTA shuts an
-  ICG whose SE is held at 1; since commits eeb364c and 39a7b57 the case
-  goes to the scan flip-flops' SE pins and every session fails on an
-  untimed scan input. The scan shift through every chain was not run on
-  this layout.
-- `make signoff` from a clean checkout was started at commit 5ba647b and
-  stopped in the top's detailed route for the global-route change; it was
-  started again at commit ce637ad; its record follows in `runs/` when it
-  ends.
+- Flat timing across the hierarchy (`make check-flat-timing`) fails on the
+  ecof variant of run `top-route-ce637ad` in func at SS: setup -15.2 ps on
+  8 endpoints into the tiles (fill address and data bits of
+  `u_fill.g_column[3]` into `u_tile0` and `u_tile4`, injection settings
+  into `u_tile3` and `u_tile7`). Sign-off's slack check, which times each
+  tile by its Liberty view, passes those paths: the views' setup arcs at
+  these inputs are that much kinder than the tiles' own netlists and SPEF.
+  Hold passes in all four sessions. The flat check had timed no register
+  behind a clock gate in shift, as OpenSTA shuts an ICG whose SE is held
+  at 1; since commits eeb364c and 39a7b57 the case goes to the scan
+  flip-flops' SE pins and each shift session fails on an untimed scan
+  input. A row of `signoff/pending`.
+- The port-register skew at the top (`make check-skew-top`) is 39.7 ps
+  from the mean against the project's own 30 (sign-off's port skew, at
+  most 62.5 ps, passes). A row of `signoff/pending`.
+- The three ECO passes ran by hand in the work folder of run
+  `top-route-ce637ad` (record `runs/top-eco-route-ce637ad.rst`); `make
+  signoff` runs them since commit e778ac0 but has not been run again from a
+  clean checkout with them. The last pass's 15 ps margin and 25 ps hold
+  guard were set from this one layout. The routing ECO's own log of that
+  run was overwritten when the stage was started again and stopped; its
+  figures were read before.
+- The routing ECO's proof (no unchanged cell moved, no router violation,
+  every net routed) has not yet been seen to fail on a bad input.
+- The threshold-voltage ECO's hold guard reads each cell's output hold
+  slack in the flow's view, which on port paths runs about 10 ps above
+  sign-off's: that is why the guard is 25 ps.
+- `make signoff` from a clean checkout ran in one piece at commit ce637ad
+  (4 h 15 min): tile SIGNOFF PASS; top SIGNOFF FAIL only on three pending
+  rows of that commit with nothing under them any more, the same failures
+  otherwise as run `top-signoff-ce637ad` (record
+  `runs/signoff-clean-ce637ad.rst`).
 - With activations not reused, the fill has no slack. A descriptor beat
   that a staggered stream splits between tiles costs each tile that is
   still in adding passes one cycle (seen in the workload trace before its
@@ -155,8 +151,10 @@ the scan shift through all 8 chains (821 or 822 flops, 0 of 256 bits
 wrong), the port registers' clock (311 registers, 372.5 to 402.6 ps,
 15.2 ps from the mean against 30) and the floorplan check on the final
 database; on the tile rebuilt from the committed files they pass again
-with the same figures. The top's checks on the routed top of run
-`top-route-684904d` are given in `runs/top-signoff-684904d.rst`.
+with the same figures. On the ecof variant of run `top-route-ce637ad` the
+top's Vt count, floorplan check and scan shift (68 chains) pass, and the
+flat timing and port-register skew fail as listed above
+(`runs/top-eco-route-ce637ad.rst`).
 
 | check | what it holds | seen to fail on |
 |---|---|---|
@@ -166,14 +164,15 @@ with the same figures. The top's checks on the routed top of run
 | `scripts/check_floorplan_top.tcl` (`make check-floorplan-top`) | the top's utilization, channel widths, spine, tile orientation and pin sides | `u_tile4` rotated to R0 |
 | `flow/mxu_tile/place_check.tcl` | no unconstrained endpoint, unmatched constraint, illegal macro or unconnected supply after global placement | buffers added after the grid without a supply |
 | `flow/mxu_tile/views.tcl` | the tile model's clock tree path lies within its registers' arrivals | a latency zeroed at the tree stage |
-| `scripts/flat_timing.tcl` (`make check-flat-timing`) | setup and hold across the hierarchy in OpenSTA, both modes, SS and FF, each tile's SPEF by instance after the top's, every loaded driver fully annotated | a missing SPEF, one tile's SPEF read twice and another's not at all |
+| `scripts/flat_timing.tcl` (`make check-flat-timing`) | setup and hold across the hierarchy in OpenSTA, both modes, SS and FF, each tile's SPEF by instance after the top's, every loaded driver fully annotated, every scan input timed in shift | a missing SPEF, one tile's SPEF read twice and another's not at all, scan_en's case left on its port in shift |
 | `scripts/scan_chains.py`, `tb/scan_shift_*` (`make check-scan`) | a pattern shifts through every chain of both levels, and each chain stays on one clock | chain lengths off by one, a cut SI pin at each level, a pclk flop moved onto clk |
 | `tb/xcheck_falun_mxu_tb.sv` (`make check-xcheck`) | no control output is X or Z after reset in Icarus, including a second reset while idle | a run that skips `rst_n` |
 | `scripts/port_clock_skew.tcl` (`make check-skew`) | the clock arrival at port registers against the tree's mean | a database without a tree |
 | `mk/coverage.mk` (`make coverage`) | line and branch coverage of the bench at both levels, at least 90% | counts set to zero |
 | `make model` | the two Murphi models pass, and each of five one-rule variants fails with its error | each variant, on every run |
 | the bench's stream rules | every stream the bench sends keeps the interface's ordering rules | streams breaking rules 1, 2 and 3 |
-| the proof in `flow/falun_mxu/eco.tcl` (`make top-eco`) | the ECO added, removed and moved no cell, changed each master only to its other Vt, and left every routed net its wire | one buffer sized up (FLW-0965); the real ECO on run `top-route-684904d`, which lost 110 wires (FLW-0966) |
+| the proof in `flow/falun_mxu/eco.tcl` (`make top-eco`, `make top-eco-final`) | the ECO added, removed and moved no cell, changed each master only to its other Vt, and left every routed net its wire | one buffer sized up (FLW-0965); the real ECO on run `top-route-684904d`, which lost 110 wires (FLW-0966) |
+| the proof in `flow/falun_mxu/eco_route.tcl` (`make top-eco-route`) | no cell that the routing ECO did not change moved, the router left no violation, every net is routed | not yet seen to fail |
 
 ## Using it
 
