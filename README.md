@@ -13,30 +13,39 @@ is replayed from its saved activations and weights.
 
 The routed tile at the frozen RTL (run `tile-route-98cde06`), SRAMs in beige.
 `runs/falun_mxu_route.png` shows the routed top of run `top-route-ce637ad`
-(its eco variant), drawn the same way by `make top-picture-route`.
+(its ecof variant, after the three ECO passes), drawn the same way by `make top-picture-route`.
 
-**Status: the tile is signed off; the top's sign-off is in the record
-below.** The tile, rebuilt from the committed files on this machine, came
-out figure for figure as run `tile-route-98cde06` and its whole `signoff
-run` gives SIGNOFF PASS (runs `tile-signoff-rebuild` and, from a clean
-checkout, `signoff-clean-ce637ad`). The top's timing had fallen apart
-after the global route's repair in every run on this machine: the router,
-left 75% of each layer's tracks by the platform, sent 44 of the repaired
-nets 50 um and more round the spine over the tiles, a drain-buffer clock
-among them (record `runs/top-grt-capacity.rst`). With 85% (commit ce637ad)
-none is sent round, and run `top-route-ce637ad` routes with no router
-violation to -74.6 ps on 49 endpoints (-125.3 ps on 233 in run
-`top-route-684904d`). Three ECO passes follow it
-(`runs/top-eco-route-ce637ad.rst`): RVT to LVT on the failing setup paths
-(251 cells, `make top-eco`); 8 slew buffers and 30 hold buffers placed
-alone and their 127 nets routed again (`make top-eco-route`); RVT to LVT
-once more at a 15 ps margin, sparing cells short of hold (65 cells, `make
-top-eco-final`). On that last variant, ecof, sign-off's slack (30 of 30),
-electrical (13 of 13), clocks and parasitics checks pass (run
-`top-signoff-ecof-ce637ad`). `make signoff` from a clean checkout ran in
-one piece for the first time at commit ce637ad, before the routing ECO
-existed (4 h 15 min, record `runs/signoff-clean-ce637ad.rst`). Every bench
-run passes at the frozen RTL.
+**Status: both levels give SIGNOFF PASS; two of the project's own checks
+still fail at the top.** The tile, rebuilt from the committed files on
+this machine, came out figure for figure as run `tile-route-98cde06` and
+its whole `signoff run` gives SIGNOFF PASS (runs `tile-signoff-rebuild`
+and, from a clean checkout, `signoff-clean-ce637ad`). The top's whole
+`signoff run` with `--record` gives SIGNOFF PASS, 29 checks passed, on the
+ecof variant of run `top-route-ce637ad` (run
+`top-signoff-record-ecof-ce637ad`, `runs/top-signoff-ecof-ce637ad.rst`):
+setup +20.2 ps at SS, hold +9.6 ps at FF, no slew pin over, drc clean on
+its 384 windows, IR 1.32%.
+
+How it got there. The top's timing had fallen apart after the global
+route's repair in every run on this machine: the router, left 75% of each
+layer's tracks by the platform, sent 44 of the repaired nets 50 um and
+more round the spine over the tiles, a drain-buffer clock among them
+(record `runs/top-grt-capacity.rst`). With 85% (commit ce637ad) none is
+sent round, and run `top-route-ce637ad` routes with no router violation to
+-74.6 ps on 49 endpoints (-125.3 ps on 233 in run `top-route-684904d`).
+Three ECO passes follow it (`runs/top-eco-route-ce637ad.rst`): RVT to LVT
+on the failing setup paths (251 cells, `make top-eco`); 8 slew buffers and
+30 hold buffers placed alone and their 127 nets routed again (`make
+top-eco-route`); RVT to LVT once more at a 15 ps margin, sparing cells
+short of hold (65 cells, `make top-eco-final`).
+
+Still open at the top: the flat timing across the hierarchy fails at SS on
+8 setup endpoints into the tiles (-15.2 ps), which sign-off, timing each
+tile by its Liberty view, passes; the port registers' clock is 39.7 ps
+from the mean against the project's own 30; and `make signoff` has run in
+one piece from a clean checkout only at commit ce637ad, before the ECO
+passes were part of it (4 h 15 min, `runs/signoff-clean-ce637ad.rst`).
+Every bench run passes at the frozen RTL.
 
 ## RTL freeze
 
@@ -51,8 +60,8 @@ the table of flow runs and a record of each.
 
 | target (specification) | measured | run |
 |---|---|---|
-| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +4.4 ps routed and extracted in the flow's report, +4.41 ps in sign-off's slack check (the same on the rebuilt tile and from the clean checkout). Top: met in sign-off's slack check on the ecof variant of run `top-route-ce637ad` (+20.25 ps in the flow's final report); before the ECOs -74.6 ps on 49 endpoints, +0.33 ps at global route after its incremental route; run `top-route-684904d`: -125.3 ps (233 endpoints). Flat timing across the hierarchy on the ecof variant: -15.2 ps on 8 endpoints into the tiles (fill address and data, injection settings), which the tile's Liberty view passes | `tile-route-98cde06`, `tile-signoff-rebuild`, `signoff-clean-ce637ad`; `top-route-ce637ad`, `top-signoff-ecof-ce637ad` |
-| hold at FF with 8 ps uncertainty | tile: +7.3 ps in the flow's report, +9.76 ps in sign-off. Top: met in sign-off at SS, TT and FF in both modes on the ecof variant of run `top-route-ce637ad` after 30 hold buffers of the routing ECO (-7.9 ps at FF before it); flat timing +0.7 ps at FF | `tile-signoff-rebuild`; `top-signoff-ecof-ce637ad` |
+| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +4.4 ps routed and extracted in the flow's report, +4.41 ps in sign-off's slack check (the same on the rebuilt tile and from the clean checkout). Top: +20.2 ps at SS in sign-off's slack check on the ecof variant of run `top-route-ce637ad` (+20.25 ps in the flow's final report); before the ECOs -74.6 ps on 49 endpoints, +0.33 ps at global route after its incremental route; run `top-route-684904d`: -125.3 ps (233 endpoints). Flat timing across the hierarchy on the ecof variant: -15.2 ps on 8 endpoints into the tiles (fill address and data, injection settings), which the tile's Liberty view passes | `tile-route-98cde06`, `tile-signoff-rebuild`, `signoff-clean-ce637ad`; `top-route-ce637ad`, `top-signoff-record-ecof-ce637ad` |
+| hold at FF with 8 ps uncertainty | tile: +7.3 ps in the flow's report, +9.76 ps in sign-off. Top: +9.6 ps at FF, +15.6 at TT, +16.5 at SS in sign-off, both modes, on the ecof variant of run `top-route-ce637ad` after 30 hold buffers of the routing ECO (-7.9 ps at FF before it); flat timing +0.7 ps at FF | `tile-signoff-rebuild`; `top-signoff-record-ecof-ce637ad` |
 | latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=review` (latency), RTL 98cde06 |
 | 256 MACs a cycle for the cluster, over adding passes | 256.00 | bench `+test=workload`, commit 9cdd149 |
 | 32 MACs a cycle for each tile | 32.00 for the slowest tile | bench `+test=workload`, commit 9cdd149 |
@@ -63,11 +72,11 @@ the table of flow runs and a record of each.
 | tile pins on the long edge facing the spine | south edge: fill pins west, drain pins east, clk in the middle | `make floorplan-check` |
 | two rows of four tiles, bottom row mirrored, channels at most 10 um | R0 and MX as planned, tile 166.43 x 111.78 um, die 705.71 x 260.56 um, every channel 9.972 um, spine 24 um | `make check-floorplan-top CHECK_STAGE=5_1_grt`, run `top-route-98cde06` |
 | fabric ports north; APB and faults west | as stated | `make check-floorplan-top` |
-| static IR drop at most 3% (2.5% top, 0.5% tile) | tile 0.35% (VDD) and 0.35% (VSS) from the top's denser M6 strap landings; top 1.30% (VDD) and 1.23% (VSS) from the pad footprints (3.79% and 4.08% before the straps were made denser) | `tile-ir-39b7737`; `top-signoff-39b7737` |
+| static IR drop at most 3% (2.5% top, 0.5% tile) | tile 0.35% (VDD) and 0.35% (VSS) from the top's denser M6 strap landings; top 1.32% (9.2 mV, the larger rail) from the pad footprints on the ecof variant of run `top-route-ce637ad`; 1.30% (VDD) and 1.23% (VSS) on run `top-route-39b7737` (3.79% and 4.08% before the straps were made denser) | `tile-ir-39b7737`; `top-signoff-record-ecof-ce637ad`, `top-signoff-39b7737` |
 | eight scan chains a tile, four at the top | tile: 8 chains of 821 or 822 flops, and a pattern shifts through all 8 on the routed tile; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk, stitched by clock gate and place, and a pattern shifts through all 68 chains (the top's 4 and the tiles' 64) on the routed tops of runs `top-route-98cde06`, `top-route-39b7737`, `top-route-bc092e6` and `top-route-684904d`, each chain on one clock | `make check-scan-tile CHECK_STAGE=6_final` on run `tile-route-98cde06`; `make check-scan-top` on runs `top-route-98cde06`, `top-route-39b7737`, `top-route-bc092e6` and `top-route-684904d` |
 | coverage of lines and branches, 90% at each level | tile 100% of 663 lines and 100% of 300 branches; the top's coverage check passes (two branch arms missed: the test-mode reset bypass and one register read default) | `tile-signoff-98cde06`; `signoff run --only coverage` at the top, RTL 98cde06 |
 | tile about 27,000 cells, cluster logic about 14,000 | tile 56,131 (placed); cluster 28,510 (placed, tiles aside) | `make check-vt` |
-| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS with `--record` on the rebuilt tile, 28 checks passed, among them slack (36 of 36), clocks (slew 35.5 ps at TT against 60, port skew 24.0 ps at SS), drc, lvs, equiv, IR (0.35%) and mutants (29 of 30 and 18 of 20). Top: SIGNOFF OPEN with `--record` on the eco variant of run `top-route-684904d`, 27 checks passed, among them drc (0 on 384 of 1,917 windows), lvs, IR (1.32%), clocks (port skew 56.4 ps against 62.5, clock slew 30.3 ps), equiv, bench (16 of 16), gatesim (24 of 24), coverage, power (475.0 mW), routing and mutants (survivors 5, 22 and 94); open on slack (setup -9.4 ps, hold -40.1 ps at FF) and electrical (53 slew pins). On the eco variant of run `top-route-ce637ad` only slack, clocks, electrical and parasitics were run: clocks and parasitics pass, setup is met, hold (8 endpoints) and slew (4 pins) are open, each on a row of `signoff/pending` | `tile-signoff-rebuild`; `top-signoff-record-684904d`, `top-signoff-ce637ad` |
+| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS with `--record`, 28 checks passed, among them slack (36 of 36), clocks (slew 35.5 ps at TT against 60, port skew 24.0 ps at SS), drc, lvs, equiv, IR (0.35%) and mutants (29 of 30 and 18 of 20); the same from a clean checkout. Top: SIGNOFF PASS with `--record` on the ecof variant of run `top-route-ce637ad`, 29 checks passed, among them slack (30 of 30), electrical (13 of 13), clocks (port skew 47.9 ps against 62.5, clock slew 31.4 ps), drc (0 on 384 of 1,917 windows), lvs (traced to the cells' pins), IR (1.32%), equiv, bench (16 of 16), gatesim (24 of 24), coverage, power (474.8 mW) and mutants (survivors 5, 22 and 94) | `tile-signoff-rebuild`, `signoff-clean-ce637ad`; `top-signoff-record-ecof-ce637ad` |
 
 ## What is open
 
