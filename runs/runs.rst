@@ -362,3 +362,25 @@ decision that followed.
      - 0 (router) after 8 passes
      - 155,133 with the tiles
      - top-grt-capacity, top-route-ce637ad
+   * - top-route-ce637ad, ECO passes
+     - e778ac0 (eco, ecor and ecof variants of run top-route-ce637ad)
+     - top
+     - GDS of each variant
+     - eco met in the flow's report; ecor -10.26 (2 endpoints); ecof +20.25, and +20.2 in sign-off
+     - ecor -0.019; ecof 0
+     - ecor and ecof no hold violation; ecof +9.6 at FF in sign-off
+     - 0
+     - 0 (router) after 5 passes of the routing ECO
+     - 155,133 with the tiles, 64 cells added
+     - top-eco-route-ce637ad, top-signoff-ecof-ce637ad
+   * - top at ce637ad, make signoff
+     - ce637ad, clean checkout
+     - both levels
+     - GDS, eco variant, sign-off of both levels
+     - as top-route-ce637ad, figure for figure (detailed route on 14 threads)
+     - as top-route-ce637ad
+     - as top-route-ce637ad
+     - 0
+     - 0 (router) after 8 passes
+     - 155,133 with the tiles
+     - signoff-clean-ce637ad
