@@ -197,6 +197,7 @@ also needs Rumur (Debian package `rumur`).
 | `make sim` | the twelve bench runs in Verilator, with their figures (23.55 s in all at commit 8185ead, one thread) |
 | `make model` | the two Murphi models (outside CI, about three minutes) |
 | `make tile-final`, `make tile-views TILE_VIEW_ODB=...`, `make top-final` | the flow stage by stage to GDS; each stage saves its database under `build/flow/` |
+| `make top-eco`, `make top-eco-route`, `make top-eco-final` | the top's three ECO passes on the routed top, as the eco, ecor and ecof variants; ecof is the final layout |
 | `make checks` | the own checks above on the final databases |
 | `make signoff` | both levels from a clean flow to GDS, `signoff run` of both, and the own checks (outside CI, hours) |
 
