@@ -125,7 +125,8 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/falun_mxu/eco
 .PHONY: top-eco
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/falun_mxu/eco.tcl
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/falun_mxu/eco.tcl \
+  flow/falun_mxu/eco_common.tcl
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
@@ -145,7 +146,8 @@ TOP_ECOR_RESULTS := $(TOP_WORK)/results/asap7/falun_mxu/ecor
 .PHONY: top-eco-route
 top-eco-route: $(TOP_ECOR_RESULTS)/6_final.gds
 
-$(TOP_ECOR_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.gds flow/falun_mxu/eco_route.tcl flow/falun_mxu/grt_pre.tcl
+$(TOP_ECOR_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.gds flow/falun_mxu/eco_route.tcl flow/falun_mxu/grt_pre.tcl \
+  flow/falun_mxu/eco_common.tcl
 	mkdir -p $(TOP_ECOR_RESULTS)
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECOR_RESULTS)/6_ecor_in.odb
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECOR_RESULTS)/6_ecor_in.sdc
@@ -174,7 +176,7 @@ TOP_ECOF_HOLD_GUARD := 25
 .PHONY: top-eco-final
 top-eco-final: $(TOP_ECOF_RESULTS)/6_final.gds
 
-$(TOP_ECOF_RESULTS)/6_1_fill.odb: $(TOP_ECOR_RESULTS)/6_final.gds flow/falun_mxu/eco.tcl
+$(TOP_ECOF_RESULTS)/6_1_fill.odb: $(TOP_ECOR_RESULTS)/6_final.gds flow/falun_mxu/eco.tcl flow/falun_mxu/eco_common.tcl
 	mkdir -p $(TOP_ECOF_RESULTS)
 	cp $(TOP_ECOR_RESULTS)/6_final.odb $(TOP_ECOF_RESULTS)/6_eco_in.odb
 	cp $(TOP_ECOR_RESULTS)/6_1_fill.sdc $(TOP_ECOF_RESULTS)/6_eco_in.sdc

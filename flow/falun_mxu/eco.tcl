@@ -15,29 +15,9 @@ load_design 6_eco_in.odb 6_eco_in.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-set spef $::env(RESULTS_DIR)/6_eco_in.spef
-if {![file exists $spef]} {
-  utl::error FLW 961 "no SPEF at $spef"
-}
-# The global router watches the database for changed cells, and with no
-# global route in memory its first swap crashes in GlobalRouter::addDirtyNet
-# (signal 11, seen on run top-route-8deb7de, with and without a placement
-# estimate). A fresh global route gives it one; it routes nothing here, and
-# the detailed wires stay as they are. The resizer's own estimate comes from
-# the placement, and the SPEF gives every routed net its wires.
-global_route -congestion_iterations 30
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+source [file join [file dirname [info script]] eco_common.tcl]
+eco_read_parasitics $::env(RESULTS_DIR)/6_eco_in.spef
 
-proc eco_snapshot {block} {
-  set snapshot {}
-  foreach inst [$block getInsts] {
-    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $snapshot
-}
 # Routed signal nets: every one must still have its wire at the end.
 proc eco_routed_nets {block} {
   set routed {}

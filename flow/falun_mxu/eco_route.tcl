@@ -13,30 +13,15 @@ load_design 6_ecor_in.odb 6_ecor_in.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-set spef $::env(RESULTS_DIR)/6_ecor_in.spef
-if {![file exists $spef]} {
-  utl::error FLW 981 "no SPEF at $spef"
-}
-
 # Fillers come out so that the new cells find room; they are put back after placement.
 remove_fillers
 
-# The global router needs routes in memory to follow the resizer's changes (eco.tcl); the same
-# adjustment as the flow's global route (grt_pre.tcl).
+# The same layer adjustment as the flow's global route (grt_pre.tcl) for the router's routes in
+# memory (eco_common.tcl).
 source [file join [file dirname [info script]] grt_pre.tcl]
-global_route -congestion_iterations 30
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
+source [file join [file dirname [info script]] eco_common.tcl]
+eco_read_parasitics $::env(RESULTS_DIR)/6_ecor_in.spef
 
-proc ecor_snapshot {block} {
-  set snapshot {}
-  foreach inst [$block getInsts] {
-    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return $snapshot
-}
 # Each net's pins, as instance/pin names, so that a net whose pins changed is found afterwards.
 proc ecor_net_pins {block} {
   set pins {}
@@ -52,7 +37,7 @@ proc ecor_net_pins {block} {
   }
   return $pins
 }
-set before [ecor_snapshot $block]
+set before [eco_snapshot $block]
 set pins_before [ecor_net_pins $block]
 
 puts "ECO route before:"
@@ -72,7 +57,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(
 # PLACEMENT OF THE CHANGED CELLS ONLY
 # Every cell that was there before and kept its master is locked while the new and resized ones are
 # legalised, and set back to PLACED after.
-set after_repair [ecor_snapshot $block]
+set after_repair [eco_snapshot $block]
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -95,7 +80,7 @@ check_placement -verbose
 
 # NETS TO ROUTE AGAIN
 # A net is routed again when one of its pins is new, gone, or on a cell that moved or changed master.
-set after [ecor_snapshot $block]
+set after [eco_snapshot $block]
 set changed_insts {}
 dict for {name now} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $now} {
