@@ -172,19 +172,40 @@ TOP_ECOF_SETUP_MARGIN := 15
 # sign-off; a guard of 10 ps kept nothing back there (the flow's hold slack on port paths reads
 # about 10 ps above sign-off's), and one of 25 ps kept 2 cells RVT and hold where it was.
 TOP_ECOF_HOLD_GUARD := 25
+# The pass first takes the top's cells on the setup paths that flat timing, with the tiles' own
+# netlists and parasitics, reads under 10 ps at SS in func (scripts/flat_eco_cells.tcl): the
+# tiles' views read some paths into the tiles up to 35 ps better (ecof variant of run
+# top-route-ce637ad, runs/top-flat-eco-ce637ad.rst). Setup at FF and in shift had over 250 ps in
+# flat timing there, so only that session is read.
+TOP_ECOF_FLAT_MARGIN := 10
+TOP_ECOF_FLAT := $(TOP_ECOF_RESULTS)/flat
 
 .PHONY: top-eco-final
 top-eco-final: $(TOP_ECOF_RESULTS)/6_final.gds
 
-$(TOP_ECOF_RESULTS)/6_1_fill.odb: $(TOP_ECOR_RESULTS)/6_final.gds flow/falun_mxu/eco.tcl flow/falun_mxu/eco_common.tcl
+$(TOP_ECOF_FLAT)/cells.txt: $(TOP_ECOR_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.spef \
+  scripts/flat_eco_cells.tcl scripts/flat_load.tcl constraints/falun_mxu.func.sdc
+	mkdir -p $(TOP_ECOF_FLAT)
+	FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=constraints/falun_mxu.func.sdc FLAT_LIBS="$(call check_libs,SS)" \
+	  FLAT_TOP_NETLIST=$(TOP_ECOR_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_ECOR_RESULTS)/6_final.spef \
+	  FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+	  FLAT_TILES="$(CHECK_TILES)" FLAT_OUT=$(TOP_ECOF_FLAT) FLAT_CLOCKS=propagated \
+	  FLAT_ECO_CELLS=$@.new FLAT_ECO_MARGIN_PS=$(TOP_ECOF_FLAT_MARGIN) \
+	  sta -no_init -no_splash -threads 4 -exit scripts/flat_eco_cells.tcl > $(TOP_ECOF_FLAT)/cells.log 2>&1 \
+	  || { tail -5 $(TOP_ECOF_FLAT)/cells.log; exit 1; }
+	grep '^flat_eco_cells' $(TOP_ECOF_FLAT)/cells.log
+	mv $@.new $@
+
+$(TOP_ECOF_RESULTS)/6_1_fill.odb: $(TOP_ECOR_RESULTS)/6_final.gds $(TOP_ECOF_FLAT)/cells.txt flow/falun_mxu/eco.tcl \
+  flow/falun_mxu/eco_common.tcl
 	mkdir -p $(TOP_ECOF_RESULTS)
 	cp $(TOP_ECOR_RESULTS)/6_final.odb $(TOP_ECOF_RESULTS)/6_eco_in.odb
 	cp $(TOP_ECOR_RESULTS)/6_1_fill.sdc $(TOP_ECOF_RESULTS)/6_eco_in.sdc
 	cp $(TOP_ECOR_RESULTS)/6_final.spef $(TOP_ECOF_RESULTS)/6_eco_in.spef
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECOF_RESULTS)/
 	$(TOP_ORFS) FLOW_VARIANT=ecof TOP_ECO_SETUP_MARGIN=$(TOP_ECOF_SETUP_MARGIN) \
-	  TOP_ECO_HOLD_GUARD=$(TOP_ECOF_HOLD_GUARD) run RUN_SCRIPT=flow/falun_mxu/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco
+	  TOP_ECO_HOLD_GUARD=$(TOP_ECOF_HOLD_GUARD) TOP_ECO_CELLS=$(abspath $(TOP_ECOF_FLAT)/cells.txt) \
+	  run RUN_SCRIPT=flow/falun_mxu/eco.tcl RUN_LOG_NAME_STEM=6_eco
 
 $(TOP_ECOF_RESULTS)/6_final.gds: $(TOP_ECOF_RESULTS)/6_1_fill.odb flow/falun_mxu/final_pre.tcl
 	$(TOP_ORFS) FLOW_VARIANT=ecof do-6_report

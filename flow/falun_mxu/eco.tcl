@@ -60,6 +60,52 @@ if {[info exists ::env(TOP_ECO_HOLD_GUARD)] && $::env(TOP_ECO_HOLD_GUARD) ne ""}
 }
 set guarded {}
 set setup_swaps 0
+
+# FLAT TIMING'S CELLS
+# TOP_ECO_CELLS, when set, names a list of the top's cells on setup paths that flat timing reads
+# short (scripts/flat_eco_cells.tcl, run by mk/top.mk for the last pass): the tiles' Liberty views
+# read those paths up to 35 ps better than the tiles' own netlists do. They go to LVT first, under
+# the same hold guard, and the rounds below follow on the views.
+if {[info exists ::env(TOP_ECO_CELLS)] && $::env(TOP_ECO_CELLS) ne ""} {
+  if {![file readable $::env(TOP_ECO_CELLS)]} {
+    utl::error FLW 967 "no cell list at $::env(TOP_ECO_CELLS)"
+  }
+  set channel [open $::env(TOP_ECO_CELLS)]
+  set listed 0
+  set flat_swaps 0
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*(#.*)?$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+) (\S+)$} $line -> name twin]} {
+      utl::error FLW 968 "cell list line not understood: $line"
+    }
+    incr listed
+    set cell [get_cells -quiet $name]
+    if {[llength $cell] != 1} {
+      utl::error FLW 969 "cell list names $name, which the top does not have"
+    }
+    set master [get_property $cell ref_name]
+    if {[lvt_twin $master] ne $twin} {
+      # Already LVT, from an earlier round or pass: nothing to do.
+      if {$master eq $twin} {
+        continue
+      }
+      utl::error FLW 970 "cell list gives $name the master $twin, which is not the LVT twin of $master"
+    }
+    set pin [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if {$hold_guard ne "" && [llength $pin] == 1 && [get_property $pin slack_min] < $hold_guard} {
+      dict set guarded $name 1
+      continue
+    }
+    replace_cell $name $twin
+    incr setup_swaps
+    incr flat_swaps
+  }
+  close $channel
+  puts "ECO flat timing's cells: $listed listed, $flat_swaps swapped to LVT"
+}
+
 for {set round 1} {$round <= 10} {incr round} {
   set paths [find_timing_paths -path_delay max -slack_max $setup_margin \
     -group_path_count 1000 -endpoint_path_count 1]
