@@ -161,10 +161,12 @@ check-floorplan-top:
 	  grep -E '^(tile|die|channel|spine|cells|FAIL|top floorplan)' $(CHECK_DIR)/floorplan_top.log; exit $$status
 
 # PORT CLOCK SKEW
-# From the clock tree on (4_cts.odb or later). The limit around the mean is sign-off's port-skew
-# window for ASAP7 (30 ps), which the plan's clock trunk section names. The tiles' registers may sit
-# up to 140 ps from the spine's, the share that the plan's tile port budgets keep for the difference
-# in clock arrival.
+# From the clock tree on (4_cts.odb or later). The limit around the mean, 30 ps, is the project's
+# own: the tile's port budgets (constraints/mxu_tile.func.sdc) allow 30 ps of skew between a spine
+# register and a tile register. An earlier form of this comment called it sign-off's port-skew
+# window for ASAP7 and said that the plan names it; the plan gives no figure, and sign-off's window
+# is 5% of the period, 62.5 ps (its port_skew items). The tiles' registers may sit up to 140 ps from
+# the spine's, the share that the plan's tile port budgets keep for the difference in clock arrival.
 CHECK_SKEW_STAGE  ?= $(if $(filter 6_final,$(CHECK_STAGE)),6_final,4_cts)
 CHECK_SKEW_LIMIT  := 30
 CHECK_TILE_OFFSET := 140

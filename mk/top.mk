@@ -159,6 +159,25 @@ $(TOP_ECOR_RESULTS)/6_final.gds: $(TOP_ECOR_RESULTS)/6_1_fill.odb flow/falun_mxu
 	$(TOP_ORFS) FLOW_VARIANT=ecor do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=ecor do-gds
 
+# The routing ECO's proof (eco_route_proof in eco_common.tcl) must stop on a moved cell, a net
+# without its wire and a router violation, and pass on the routed ecor database as it is
+# (flow/falun_mxu/eco_proof_selftest.tcl). It reads the ecor variant and changes nothing on disk.
+.PHONY: top-eco-route-selftest
+top-eco-route-selftest:
+	@[ -f $(TOP_ECOR_RESULTS)/6_1_fill.odb ] || { echo "top-eco-route-selftest: no $(TOP_ECOR_RESULTS)/6_1_fill.odb" >&2; exit 1; }
+	mkdir -p $(CHECK_SELFTEST)
+	$(TOP_ORFS) FLOW_VARIANT=ecor ECO_PROOF_CASE=none run RUN_SCRIPT=flow/falun_mxu/eco_proof_selftest.tcl \
+	  RUN_LOG_NAME_STEM=eco_proof_none LOG_DIR=$(abspath $(CHECK_SELFTEST)) > $(CHECK_SELFTEST)/eco_proof_none.out 2>&1 \
+	  && grep -q 'the proof passed on case none' $(CHECK_SELFTEST)/eco_proof_none.out \
+	  || { echo "eco_proof_none: the proof did not pass on the routed database"; exit 1; }
+	@echo "eco_proof_none: passes on the routed database"
+	$(call check_must_fail,$(TOP_ORFS) FLOW_VARIANT=ecor ECO_PROOF_CASE=moved run RUN_SCRIPT=flow/falun_mxu/eco_proof_selftest.tcl \
+	  RUN_LOG_NAME_STEM=eco_proof_moved LOG_DIR=$(abspath $(CHECK_SELFTEST)),eco_proof_moved,FLW-0982)
+	$(call check_must_fail,$(TOP_ORFS) FLOW_VARIANT=ecor ECO_PROOF_CASE=unrouted run RUN_SCRIPT=flow/falun_mxu/eco_proof_selftest.tcl \
+	  RUN_LOG_NAME_STEM=eco_proof_unrouted LOG_DIR=$(abspath $(CHECK_SELFTEST)),eco_proof_unrouted,FLW-0984)
+	$(call check_must_fail,$(TOP_ORFS) FLOW_VARIANT=ecor ECO_PROOF_CASE=violations run RUN_SCRIPT=flow/falun_mxu/eco_proof_selftest.tcl \
+	  RUN_LOG_NAME_STEM=eco_proof_violations LOG_DIR=$(abspath $(CHECK_SELFTEST)),eco_proof_violations,FLW-0983)
+
 # LAST THRESHOLD-VOLTAGE ECO
 # The routing ECO's buffers slow some setup paths again, so the threshold-voltage ECO
 # (flow/falun_mxu/eco.tcl) runs once more on its extracted result, as the ecof variant: the top's

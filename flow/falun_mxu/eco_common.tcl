@@ -25,3 +25,33 @@ proc eco_snapshot {block} {
   }
   return $snapshot
 }
+
+# PROOF OF THE ROUTING ECO (eco_route.tcl)
+# Every cell that was there before and kept its master stays where it was; the router left no
+# violation; every signal net with pins is routed. before is eco_snapshot's record from before the
+# ECO, and violations the detailed router's count. eco_proof_selftest.tcl feeds it a moved cell and
+# a net without its wire, and each must stop it.
+proc eco_route_proof {block before violations drc_report} {
+  set after [eco_snapshot $block]
+  set moved {}
+  dict for {name was} $before {
+    if {![dict exists $after $name]} {
+      continue
+    }
+    lassign $was old_master old_location old_orient
+    lassign [dict get $after $name] new_master new_location new_orient
+    if {$old_master eq $new_master && ($old_location ne $new_location || $old_orient ne $new_orient)} {
+      lappend moved $name
+    }
+  }
+  if {[llength $moved]} {
+    utl::error FLW 982 "the ECO moved [llength $moved] cells that it did not change, first [lindex $moved 0]"
+  }
+  if {$violations} {
+    utl::error FLW 983 "the ECO's detailed route left $violations violations ($drc_report)"
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 984 "the ECO left unrouted nets"
+  }
+  puts "ECO route proof: [dict size $before] cells before, none of the unchanged ones moved; no router violation; every net routed"
+}

@@ -114,30 +114,8 @@ global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_ecor_drc.rpt -output_maze $::env(RESULTS_DIR)/ecor_maze.log -verbose 1
 
-# PROOF
-# Every cell that was there before and kept its master stays where it was; the router left no
-# violation; every signal net with pins is routed.
-set moved {}
-dict for {name was} $before {
-  if {![dict exists $after $name]} {
-    continue
-  }
-  lassign $was old_master old_location old_orient
-  lassign [dict get $after $name] new_master new_location new_orient
-  if {$old_master eq $new_master && ($old_location ne $new_location || $old_orient ne $new_orient)} {
-    lappend moved $name
-  }
-}
-if {[llength $moved]} {
-  utl::error FLW 982 "the ECO moved [llength $moved] cells that it did not change, first [lindex $moved 0]"
-}
-set violations [detailed_route_num_drvs]
-if {$violations} {
-  utl::error FLW 983 "the ECO's detailed route left $violations violations ($::env(REPORTS_DIR)/6_ecor_drc.rpt)"
-}
-if {![design_is_routed]} {
-  utl::error FLW 984 "the ECO left unrouted nets"
-}
+# PROOF (eco_common.tcl)
+eco_route_proof $block $before [detailed_route_num_drvs] $::env(REPORTS_DIR)/6_ecor_drc.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect
