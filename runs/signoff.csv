@@ -16,8 +16,8 @@ falun_mxu,exceptions,18
 falun_mxu,hold_slack_ns,0.009556
 falun_mxu,max_delays_ns,11.25
 falun_mxu,period_ns,1.25
-falun_mxu,power_mw,474.834
-falun_mxu,setup_slack_ns,0.020249
+falun_mxu,power_mw,474.836
+falun_mxu,setup_slack_ns,0.025172
 falun_mxu,synth_cells,28303
 falun_mxu,timed_endpoints,35165
 falun_mxu,wire_length_um,499002

@@ -15,16 +15,18 @@ The routed tile at the frozen RTL (run `tile-route-98cde06`), SRAMs in beige.
 `runs/falun_mxu_route.png` shows the routed top of run `top-route-ce637ad`
 (its ecof variant, after the three ECO passes), drawn the same way by `make top-picture-route`.
 
-**Status: both levels give SIGNOFF PASS; two of the project's own checks
-still fail at the top.** The tile, rebuilt from the committed files on
+**Status: both levels give SIGNOFF PASS; one of the project's own checks,
+the port-register skew, still fails at the top.** The tile, rebuilt from the committed files on
 this machine, came out figure for figure as run `tile-route-98cde06` and
 its whole `signoff run` gives SIGNOFF PASS (runs `tile-signoff-rebuild`
 and, from a clean checkout, `signoff-clean-ce637ad`). The top's whole
 `signoff run` with `--record` gives SIGNOFF PASS, 29 checks passed, on the
-ecof variant of run `top-route-ce637ad` (run
-`top-signoff-record-ecof-ce637ad`, `runs/top-signoff-ecof-ce637ad.rst`):
-setup +20.2 ps at SS, hold +9.6 ps at FF, no slew pin over, drc clean on
-its 384 windows, IR 1.32%.
+ecof variant of run `top-route-ce637ad` as the last ECO pass of commit
+cda7435 makes it (run `top-signoff-record-flat-ce637ad`,
+`runs/top-signoff-flat-ce637ad.rst`): setup +25.2 ps at SS, hold +9.6 ps
+at FF, no slew pin over, drc clean on its 384 windows, IR 1.32%. The
+project's flat timing across the hierarchy passes on it in all four
+sessions.
 
 How it got there. The top's timing had fallen apart after the global
 route's repair in every run on this machine: the router, left 75% of each
@@ -37,14 +39,17 @@ Three ECO passes follow it (`runs/top-eco-route-ce637ad.rst`): RVT to LVT
 on the failing setup paths (251 cells, `make top-eco`); 8 slew buffers and
 30 hold buffers placed alone and their 127 nets routed again (`make
 top-eco-route`); RVT to LVT once more at a 15 ps margin, sparing cells
-short of hold (65 cells, `make top-eco-final`).
+short of hold (`make top-eco-final`). That last pass first takes the top's
+cells on the setup paths that flat timing reads under 10 ps (147 cells):
+the tiles' Liberty views leave out the tiles' own OCV and the slew that the
+top delivers, and read some paths into the tiles 35 ps better than the
+tiles' netlists do (`runs/top-flat-eco-ce637ad.rst`).
 
-Still open at the top: the flat timing across the hierarchy fails at SS on
-8 setup endpoints into the tiles (-15.2 ps), which sign-off, timing each
-tile by its Liberty view, passes; the port registers' clock is 39.7 ps
-from the mean against the project's own 30; and `make signoff` has run in
-one piece from a clean checkout only at commit ce637ad, before the ECO
-passes were part of it (4 h 15 min, `runs/signoff-clean-ce637ad.rst`).
+Still open at the top: the port registers' clock is 39.7 ps from the mean
+against the project's own 30; flat timing reads three pins of the top over
+the Liberty slew limit, on nets from a tile output; and `make signoff` has
+run in one piece from a clean checkout only at commit ce637ad, before the
+ECO passes were part of it (4 h 15 min, `runs/signoff-clean-ce637ad.rst`).
 Every bench run passes at the frozen RTL.
 
 ## RTL freeze
@@ -60,8 +65,8 @@ the table of flow runs and a record of each.
 
 | target (specification) | measured | run |
 |---|---|---|
-| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +4.4 ps routed and extracted in the flow's report, +4.41 ps in sign-off's slack check (the same on the rebuilt tile and from the clean checkout). Top: +20.2 ps at SS in sign-off's slack check on the ecof variant of run `top-route-ce637ad` (+20.25 ps in the flow's final report); before the ECOs -74.6 ps on 49 endpoints, +0.33 ps at global route after its incremental route; run `top-route-684904d`: -125.3 ps (233 endpoints). Flat timing across the hierarchy on the ecof variant: -15.2 ps on 8 endpoints into the tiles (fill address and data, injection settings), which the tile's Liberty view passes | `tile-route-98cde06`, `tile-signoff-rebuild`, `signoff-clean-ce637ad`; `top-route-ce637ad`, `top-signoff-record-ecof-ce637ad` |
-| hold at FF with 8 ps uncertainty | tile: +7.3 ps in the flow's report, +9.76 ps in sign-off. Top: +9.6 ps at FF, +15.6 at TT, +16.5 at SS in sign-off, both modes, on the ecof variant of run `top-route-ce637ad` after 30 hold buffers of the routing ECO (-7.9 ps at FF before it); flat timing +0.7 ps at FF | `tile-signoff-rebuild`; `top-signoff-record-ecof-ce637ad` |
+| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +4.4 ps routed and extracted in the flow's report, +4.41 ps in sign-off's slack check (the same on the rebuilt tile and from the clean checkout). Top: +25.2 ps at SS in sign-off's slack check on the ecof variant of run `top-route-ce637ad` with the flat-timing cells (+35.25 ps in the flow's final report; +20.2 ps in sign-off before them); before the ECOs -74.6 ps on 49 endpoints, +0.33 ps at global route after its incremental route; run `top-route-684904d`: -125.3 ps (233 endpoints). Flat timing across the hierarchy on the same variant: +8.2 ps at SS (-15.2 ps on 8 endpoints into the tiles before the flat-timing cells) | `tile-route-98cde06`, `tile-signoff-rebuild`, `signoff-clean-ce637ad`; `top-route-ce637ad`, `top-signoff-record-flat-ce637ad`, `top-flat-eco-ce637ad` |
+| hold at FF with 8 ps uncertainty | tile: +7.3 ps in the flow's report, +9.76 ps in sign-off. Top: +9.6 ps at FF, +15.6 at TT, +16.5 at SS in sign-off, both modes, on the ecof variant of run `top-route-ce637ad` after 30 hold buffers of the routing ECO (-7.9 ps at FF before it); flat timing +0.7 ps at FF; the same in sign-off after the flat-timing cells | `tile-signoff-rebuild`; `top-signoff-record-ecof-ce637ad`, `top-signoff-record-flat-ce637ad` |
 | latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=review` (latency), RTL 98cde06 |
 | 256 MACs a cycle for the cluster, over adding passes | 256.00 | bench `+test=workload`, commit 9cdd149 |
 | 32 MACs a cycle for each tile | 32.00 for the slowest tile | bench `+test=workload`, commit 9cdd149 |
@@ -72,29 +77,39 @@ the table of flow runs and a record of each.
 | tile pins on the long edge facing the spine | south edge: fill pins west, drain pins east, clk in the middle | `make floorplan-check` |
 | two rows of four tiles, bottom row mirrored, channels at most 10 um | R0 and MX as planned, tile 166.43 x 111.78 um, die 705.71 x 260.56 um, every channel 9.972 um, spine 24 um | `make check-floorplan-top CHECK_STAGE=5_1_grt`, run `top-route-98cde06` |
 | fabric ports north; APB and faults west | as stated | `make check-floorplan-top` |
-| static IR drop at most 3% (2.5% top, 0.5% tile) | tile 0.35% (VDD) and 0.35% (VSS) from the top's denser M6 strap landings; top 1.32% (9.2 mV, the larger rail) from the pad footprints on the ecof variant of run `top-route-ce637ad`; 1.30% (VDD) and 1.23% (VSS) on run `top-route-39b7737` (3.79% and 4.08% before the straps were made denser) | `tile-ir-39b7737`; `top-signoff-record-ecof-ce637ad`, `top-signoff-39b7737` |
+| static IR drop at most 3% (2.5% top, 0.5% tile) | tile 0.35% (VDD) and 0.35% (VSS) from the top's denser M6 strap landings; top 1.32% (9.2 mV, the larger rail) from the pad footprints on the ecof variant of run `top-route-ce637ad`; 1.30% (VDD) and 1.23% (VSS) on run `top-route-39b7737` (3.79% and 4.08% before the straps were made denser) | `tile-ir-39b7737`; `top-signoff-record-ecof-ce637ad`, `top-signoff-record-flat-ce637ad`, `top-signoff-39b7737` |
 | eight scan chains a tile, four at the top | tile: 8 chains of 821 or 822 flops, and a pattern shifts through all 8 on the routed tile; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk, stitched by clock gate and place, and a pattern shifts through all 68 chains (the top's 4 and the tiles' 64) on the routed tops of runs `top-route-98cde06`, `top-route-39b7737`, `top-route-bc092e6` and `top-route-684904d`, each chain on one clock | `make check-scan-tile CHECK_STAGE=6_final` on run `tile-route-98cde06`; `make check-scan-top` on runs `top-route-98cde06`, `top-route-39b7737`, `top-route-bc092e6` and `top-route-684904d` |
 | coverage of lines and branches, 90% at each level | tile 100% of 663 lines and 100% of 300 branches; the top's coverage check passes (two branch arms missed: the test-mode reset bypass and one register read default) | `tile-signoff-98cde06`; `signoff run --only coverage` at the top, RTL 98cde06 |
 | tile about 27,000 cells, cluster logic about 14,000 | tile 56,131 (placed); cluster 28,510 (placed, tiles aside) | `make check-vt` |
-| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS with `--record`, 28 checks passed, among them slack (36 of 36), clocks (slew 35.5 ps at TT against 60, port skew 24.0 ps at SS), drc, lvs, equiv, IR (0.35%) and mutants (29 of 30 and 18 of 20); the same from a clean checkout. Top: SIGNOFF PASS with `--record` on the ecof variant of run `top-route-ce637ad`, 29 checks passed, among them slack (30 of 30), electrical (13 of 13), clocks (port skew 47.9 ps against 62.5, clock slew 31.4 ps), drc (0 on 384 of 1,917 windows), lvs (traced to the cells' pins), IR (1.32%), equiv, bench (16 of 16), gatesim (24 of 24), coverage, power (474.8 mW) and mutants (survivors 5, 22 and 94) | `tile-signoff-rebuild`, `signoff-clean-ce637ad`; `top-signoff-record-ecof-ce637ad` |
+| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS with `--record`, 28 checks passed, among them slack (36 of 36), clocks (slew 35.5 ps at TT against 60, port skew 24.0 ps at SS), drc, lvs, equiv, IR (0.35%) and mutants (29 of 30 and 18 of 20); the same from a clean checkout. Top: SIGNOFF PASS with `--record` on the ecof variant of run `top-route-ce637ad` with the flat-timing cells, 29 checks passed (as before them), among them slack (30 of 30, setup +25.2 ps), electrical (13 of 13), clocks (port skew 47.9 ps against 62.5, clock slew 31.4 ps), drc (0 on 384 of 1,917 windows), lvs (traced to the cells' pins), IR (1.32%), equiv, bench (16 of 16), gatesim (24 of 24), coverage, power (474.8 mW) and mutants (survivors 5, 22 and 94) | `tile-signoff-rebuild`, `signoff-clean-ce637ad`; `top-signoff-record-flat-ce637ad`, `top-signoff-record-ecof-ce637ad` |
 
 ## What is open
 
-- Flat timing across the hierarchy (`make check-flat-timing`) fails on the
-  ecof variant of run `top-route-ce637ad` in func at SS: setup -15.2 ps on
-  8 endpoints into the tiles (fill address and data bits of
-  `u_fill.g_column[3]` into `u_tile0` and `u_tile4`, injection settings
-  into `u_tile3` and `u_tile7`). Sign-off's slack check, which times each
-  tile by its Liberty view, passes those paths: the views' setup arcs at
-  these inputs are that much kinder than the tiles' own netlists and SPEF.
-  Hold passes in all four sessions. The flat check had timed no register
-  behind a clock gate in shift, as OpenSTA shuts an ICG whose SE is held
-  at 1; since commits eeb364c and 39a7b57 the case goes to the scan
-  flip-flops' SE pins and each shift session fails on an untimed scan
-  input. A row of `signoff/pending`.
+- Flat timing across the hierarchy (`make check-flat-timing`) passes on
+  the ecof variant since the last ECO pass reads it (commit cda7435, record
+  `runs/top-flat-eco-ce637ad.rst`); before, it failed at SS on 8 setup
+  endpoints into the tiles (-15.2 ps) that sign-off passed at +20.2. The
+  cause stays in the tile's views: they are written with no OCV derate and
+  an ideal input slew, and their setup arcs are scalar, so at the top they
+  read paths into a tile up to 35 ps better than the tile's own netlist and
+  SPEF do (22 ps of the tile's OCV, 21 ps of input slew on this path).
+  Sign-off times the top by those views. Only the last ECO pass and the
+  flat check see the difference.
+- Flat timing at SS also reads three pins of the top over the Liberty slew
+  limit (`wire13326/A` 380.6 ps against 320; the B pins of `_47125_` and
+  `_47131_` at 346.2 and 343.0 ps), each on the net from a tile's
+  `stat_latency[5]` output, which the tile drives with a BUFx2 into about
+  30 fF of the top's wire. The views' output pins carry no capacitance or
+  transition limit, so neither the top's repair nor sign-off's electrical
+  check sees it. The flat check judges setup and hold only and does not
+  fail on it. A limit on the views' outputs, or a stronger output buffer in
+  the tile, would need the top's flow run again.
 - The port-register skew at the top (`make check-skew-top`) is 39.7 ps
-  from the mean against the project's own 30 (sign-off's port skew, at
-  most 62.5 ps, passes). A row of `signoff/pending`.
+  from the mean against the project's own 30, the skew that the tile's
+  port budgets allow between a spine and a tile register (sign-off's port
+  skew, at most 62.5 ps, passes at 47.9). The check's comment had called
+  30 ps sign-off's window and said that the plan names it; neither was so
+  (corrected in commit 13673ec). A row of `signoff/pending`.
 - The three ECO passes ran by hand in the work folder of run
   `top-route-ce637ad` (record `runs/top-eco-route-ce637ad.rst`); `make
   signoff` runs them since commit e778ac0 but has not been run again from a
@@ -102,8 +117,6 @@ the table of flow runs and a record of each.
   guard were set from this one layout. The routing ECO's own log of that
   run was overwritten when the stage was started again and stopped; its
   figures were read before.
-- The routing ECO's proof (no unchanged cell moved, no router violation,
-  every net routed) has not yet been seen to fail on a bad input.
 - The threshold-voltage ECO's hold guard reads each cell's output hold
   slack in the flow's view, which on port paths runs about 10 ps above
   sign-off's: that is why the guard is 25 ps.
@@ -162,8 +175,9 @@ wrong), the port registers' clock (311 registers, 372.5 to 402.6 ps,
 database; on the tile rebuilt from the committed files they pass again
 with the same figures. On the ecof variant of run `top-route-ce637ad` the
 top's Vt count, floorplan check and scan shift (68 chains) pass, and the
-flat timing and port-register skew fail as listed above
-(`runs/top-eco-route-ce637ad.rst`).
+port-register skew fails as listed above (`runs/top-eco-route-ce637ad.rst`);
+flat timing passes on it once the last pass reads flat timing
+(`runs/top-flat-eco-ce637ad.rst`).
 
 | check | what it holds | seen to fail on |
 |---|---|---|
@@ -181,7 +195,7 @@ flat timing and port-register skew fail as listed above
 | `make model` | the two Murphi models pass, and each of five one-rule variants fails with its error | each variant, on every run |
 | the bench's stream rules | every stream the bench sends keeps the interface's ordering rules | streams breaking rules 1, 2 and 3 |
 | the proof in `flow/falun_mxu/eco.tcl` (`make top-eco`, `make top-eco-final`) | the ECO added, removed and moved no cell, changed each master only to its other Vt, and left every routed net its wire | one buffer sized up (FLW-0965); the real ECO on run `top-route-684904d`, which lost 110 wires (FLW-0966) |
-| the proof in `flow/falun_mxu/eco_route.tcl` (`make top-eco-route`) | no cell that the routing ECO did not change moved, the router left no violation, every net is routed | not yet seen to fail |
+| the proof in `flow/falun_mxu/eco_route.tcl` (`eco_route_proof` in `eco_common.tcl`, `make top-eco-route`) | no cell that the routing ECO did not change moved, the router left no violation, every net is routed | a cell moved by one site (FLW-0982), a net without its wire (FLW-0984), a router count of 1 (FLW-0983, the branch only), each on the ecor database of run `top-route-ce637ad` (`make top-eco-route-selftest`), which passes unchanged |
 
 ## Using it
 
@@ -197,7 +211,8 @@ also needs Rumur (Debian package `rumur`).
 | `make sim` | the twelve bench runs in Verilator, with their figures (23.55 s in all at commit 8185ead, one thread) |
 | `make model` | the two Murphi models (outside CI, about three minutes) |
 | `make tile-final`, `make tile-views TILE_VIEW_ODB=...`, `make top-final` | the flow stage by stage to GDS; each stage saves its database under `build/flow/` |
-| `make top-eco`, `make top-eco-route`, `make top-eco-final` | the top's three ECO passes on the routed top, as the eco, ecor and ecof variants; ecof is the final layout |
+| `make top-eco`, `make top-eco-route`, `make top-eco-final` | the top's three ECO passes on the routed top, as the eco, ecor and ecof variants; ecof is the final layout, and its pass first reads flat timing (`scripts/flat_eco_cells.tcl`) |
+| `make top-eco-route-selftest` | the routing ECO's proof on bad edits of the ecor database |
 | `make checks` | the own checks above on the final databases |
 | `make signoff` | both levels from a clean flow to GDS, `signoff run` of both, and the own checks (outside CI, hours) |
 
