@@ -384,3 +384,14 @@ decision that followed.
      - 0 (router) after 8 passes
      - 155,133 with the tiles
      - signoff-clean-ce637ad
+   * - top-route-ce637ad, flat-timing cells
+     - cda7435 (the ecof variant made again from ecor)
+     - top
+     - GDS of the ecof variant
+     - +35.25 in the flow's report; +25.2 in sign-off; flat timing +8.2 (was -15.2)
+     - 0
+     - no hold violation; +9.6 at FF in sign-off; flat timing +0.7 at FF
+     - 0
+     - 0 (router); 147 cells changed Vt, no wire changed
+     - 155,133 with the tiles
+     - top-flat-eco-ce637ad, top-signoff-flat-ce637ad
