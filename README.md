@@ -109,7 +109,13 @@ the table of flow runs and a record of each.
   port budgets allow between a spine and a tile register (sign-off's port
   skew, at most 62.5 ps, passes at 47.9). The check's comment had called
   30 ps sign-off's window and said that the plan names it; neither was so
-  (corrected in commit 13673ec). A row of `signoff/pending`.
+  (corrected in commit 13673ec). The spread lies between leaf groups of
+  the top's register tree: 57 registers under `clk_reg_reg4_7_*` at 892.8
+  to 895.0 ps, 31 under `clk_reg_reg5_0_*` and `clk_reg_reg4_5_3` at 958.4
+  to 963.1 ps (the drain and fill skid registers). Speeding the late
+  groups' buffers by threshold voltage alone would bring them to within
+  about 0.5 ps of the limit on paper, so this waits for the tree's balance
+  to be redone. A row of `signoff/pending`.
 - The three ECO passes ran by hand in the work folder of run
   `top-route-ce637ad` (record `runs/top-eco-route-ce637ad.rst`); `make
   signoff` runs them since commit e778ac0 but has not been run again from a
