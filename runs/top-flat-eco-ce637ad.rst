@@ -50,6 +50,17 @@ Fix
 ---
 
 The tile's views stay as they are (one corner a session, no driving cell).
+A trial of views that would carry both effects, in a session of the tile
+alone at SS with the views' constraints (diagnosis script outside the
+repository), wrote the timing model three times: as the flow does; with
+the tile's 5% derates (and the SRAM derates) set; and with those and an
+input transition of 80 ps, the limit that the views put on the top. With
+the derates set, ``write_timing_model`` wrote all 346 setup and hold arcs
+the same to the digit, so it does not apply them and the views cannot
+carry the tile's OCV this way. The input transition moved the setup arcs
+by 19.7 to 25.3 ps (median 25.0) and the hold arcs by as much the other
+way, so one scalar arc a pin cannot hold both bounds either.
+
 Instead the top's last threshold-voltage pass, ``make top-eco-final``, now
 reads flat timing first (commit cda7435): ``scripts/flat_eco_cells.tcl``
 loads the flat design with ``scripts/flat_load.tcl`` (the loading part of
