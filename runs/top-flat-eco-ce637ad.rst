@@ -58,8 +58,8 @@ input transition of 80 ps, the limit that the views put on the top. With
 the derates set, ``write_timing_model`` wrote all 346 setup and hold arcs
 the same to the digit, so it does not apply them and the views cannot
 carry the tile's OCV this way. The input transition moved the setup arcs
-by 19.7 to 25.3 ps (median 25.0) and the hold arcs by as much the other
-way, so one scalar arc a pin cannot hold both bounds either.
+(rise and fall) by 19.7 to 26.5 ps (median 25.3) and the hold arcs by 19.8
+to 26.4 ps the other way, so one scalar arc a pin cannot hold both bounds either.
 
 Instead the top's last threshold-voltage pass, ``make top-eco-final``, now
 reads flat timing first (commit cda7435): ``scripts/flat_eco_cells.tcl``
