@@ -395,3 +395,14 @@ decision that followed.
      - 0 (router); 147 cells changed Vt, no wire changed
      - 155,133 with the tiles
      - top-flat-eco-ce637ad, top-signoff-flat-ce637ad
+   * - both levels at cda7435, make signoff
+     - cda7435, clean checkout (moved from 3d66ece during the tile's route)
+     - both levels
+     - GDS of the tile and of the top's ecof variant, sign-off of both levels, own checks
+     - as top-route-ce637ad and its ECO passes, figure for figure; +25.2 in sign-off
+     - 0 after ecof
+     - +9.6 at FF in sign-off
+     - 0
+     - 0 (router), the routing ECO's after 5 passes
+     - 155,133 with the tiles
+     - signoff-clean-cda7435

@@ -47,9 +47,11 @@ tiles' netlists do (`runs/top-flat-eco-ce637ad.rst`).
 
 Still open at the top: the port registers' clock is 39.7 ps from the mean
 against the project's own 30; flat timing reads three pins of the top over
-the Liberty slew limit, on nets from a tile output; and `make signoff` has
-run in one piece from a clean checkout only at commit ce637ad, before the
-ECO passes were part of it (4 h 15 min, `runs/signoff-clean-ce637ad.rst`).
+the Liberty slew limit, on nets from a tile output. `make signoff` from a
+clean checkout, with the three ECO passes, rebuilt the tile's and the top's
+final netlists byte for byte and gave SIGNOFF PASS at both levels and every
+own check but the skew (commit cda7435, 4 h 15 min,
+`runs/signoff-clean-cda7435.rst`).
 Every bench run passes at the frozen RTL.
 
 ## RTL freeze
@@ -81,7 +83,7 @@ the table of flow runs and a record of each.
 | eight scan chains a tile, four at the top | tile: 8 chains of 821 or 822 flops, and a pattern shifts through all 8 on the routed tile; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk, stitched by clock gate and place, and a pattern shifts through all 68 chains (the top's 4 and the tiles' 64) on the routed tops of runs `top-route-98cde06`, `top-route-39b7737`, `top-route-bc092e6` and `top-route-684904d`, each chain on one clock | `make check-scan-tile CHECK_STAGE=6_final` on run `tile-route-98cde06`; `make check-scan-top` on runs `top-route-98cde06`, `top-route-39b7737`, `top-route-bc092e6` and `top-route-684904d` |
 | coverage of lines and branches, 90% at each level | tile 100% of 663 lines and 100% of 300 branches; the top's coverage check passes (two branch arms missed: the test-mode reset bypass and one register read default) | `tile-signoff-98cde06`; `signoff run --only coverage` at the top, RTL 98cde06 |
 | tile about 27,000 cells, cluster logic about 14,000 | tile 56,131 (placed); cluster 28,510 (placed, tiles aside) | `make check-vt` |
-| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS with `--record`, 28 checks passed, among them slack (36 of 36), clocks (slew 35.5 ps at TT against 60, port skew 24.0 ps at SS), drc, lvs, equiv, IR (0.35%) and mutants (29 of 30 and 18 of 20); the same from a clean checkout. Top: SIGNOFF PASS with `--record` on the ecof variant of run `top-route-ce637ad` with the flat-timing cells, 29 checks passed (as before them), among them slack (30 of 30, setup +25.2 ps), electrical (13 of 13), clocks (port skew 47.9 ps against 62.5, clock slew 31.4 ps), drc (0 on 384 of 1,917 windows), lvs (traced to the cells' pins), IR (1.32%), equiv, bench (16 of 16), gatesim (24 of 24), coverage, power (474.8 mW) and mutants (survivors 5, 22 and 94) | `tile-signoff-rebuild`, `signoff-clean-ce637ad`; `top-signoff-record-flat-ce637ad`, `top-signoff-record-ecof-ce637ad` |
+| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS with `--record`, 28 checks passed, among them slack (36 of 36), clocks (slew 35.5 ps at TT against 60, port skew 24.0 ps at SS), drc, lvs, equiv, IR (0.35%) and mutants (29 of 30 and 18 of 20); the same from a clean checkout. Top: SIGNOFF PASS with `--record` on the ecof variant of run `top-route-ce637ad` with the flat-timing cells, 29 checks passed (as before them), among them slack (30 of 30, setup +25.2 ps), electrical (13 of 13), clocks (port skew 47.9 ps against 62.5, clock slew 31.4 ps), drc (0 on 384 of 1,917 windows), lvs (traced to the cells' pins), IR (1.32%), equiv, bench (16 of 16), gatesim (24 of 24), coverage, power (474.8 mW) and mutants (survivors 5, 22 and 94) | `tile-signoff-rebuild`, `signoff-clean-ce637ad`, `signoff-clean-cda7435`; `top-signoff-record-flat-ce637ad`, `signoff-clean-cda7435`, `top-signoff-record-ecof-ce637ad` |
 
 ## What is open
 
@@ -116,21 +118,15 @@ the table of flow runs and a record of each.
   groups' buffers by threshold voltage alone would bring them to within
   about 0.5 ps of the limit on paper, so this waits for the tree's balance
   to be redone. A row of `signoff/pending`.
-- The three ECO passes ran by hand in the work folder of run
-  `top-route-ce637ad` (record `runs/top-eco-route-ce637ad.rst`); `make
-  signoff` runs them since commit e778ac0 but has not been run again from a
-  clean checkout with them. The last pass's 15 ps margin and 25 ps hold
-  guard were set from this one layout. The routing ECO's own log of that
-  run was overwritten when the stage was started again and stopped; its
-  figures were read before.
+- The last pass's 15 ps margin and 25 ps hold guard, and the 10 ps margin
+  of its flat-timing list, were set from this one layout (which the clean
+  run of record `runs/signoff-clean-cda7435.rst` rebuilt unchanged).
 - The threshold-voltage ECO's hold guard reads each cell's output hold
   slack in the flow's view, which on port paths runs about 10 ps above
   sign-off's: that is why the guard is 25 ps.
-- `make signoff` from a clean checkout ran in one piece at commit ce637ad
-  (4 h 15 min): tile SIGNOFF PASS; top SIGNOFF FAIL only on three pending
-  rows of that commit with nothing under them any more, the same failures
-  otherwise as run `top-signoff-ce637ad` (record
-  `runs/signoff-clean-ce637ad.rst`).
+- drc ran on 384 of the top's 1,917 windows in each sign-off run; one more
+  draw (`--only drc --seed 2` on the ecof variant, 0 violations on 384
+  windows) was run; which windows the two draws share is not read.
 - With activations not reused, the fill has no slack. A descriptor beat
   that a staggered stream splits between tiles costs each tile that is
   still in adding passes one cycle (seen in the workload trace before its
