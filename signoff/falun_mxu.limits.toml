@@ -96,3 +96,10 @@ min = 256.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 22
+
+# OUTLINE
+# Frozen with the RTL: two rows of four tiles of 166.43 x 111.78 um, channels
+# of at most 10 um and the spine between the rows, 705.71 x 260.56 um.
+[[goal]]
+figure = "die_area_um2"
+max = 184800

@@ -36,3 +36,10 @@ min = 32.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 22
+
+# OUTLINE
+# Frozen with the RTL: 166.43 x 111.78 um, the outline that 56% utilization
+# of the frozen netlist and its macros gives at an aspect of about 1.5 to 1.
+[[goal]]
+figure = "die_area_um2"
+max = 18700
