@@ -63,6 +63,8 @@ ifneq ($(words $(TILE_SIZE)),2)
 endif
 TOP_DIE := $(shell echo $(TILE_SIZE) | awk '{printf "%.3f %.3f", 5 + 4 * $$1 + 3 * 10 + 5, 5 + 2 * $$2 + 24 + 8}')
 export DIE_AREA  = 0 0 $(TOP_DIE)
+# The outline goal of the locked limits, which floorplan.tcl holds the die to.
+export TOP_DIE_AREA_MAX := $(shell awk '/"die_area_um2"/ {found = 1} found && /^max/ {print $$3; exit}' signoff/falun_mxu.limits.toml)
 export CORE_AREA = 0.540 0.540 $(shell echo $(TOP_DIE) | awk '{printf "%.3f %.3f", $$1 - 0.54, $$2 - 0.54}')
 
 export POST_FLOORPLAN_TCL  = flow/mxu_tile/scan_swap.tcl

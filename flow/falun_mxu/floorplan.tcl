@@ -14,6 +14,15 @@ set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 
+# OUTLINE GOAL
+if {![string is double -strict $::env(TOP_DIE_AREA_MAX)]} {
+  error "top outline: no die area goal in the limits"
+}
+if {$die_width * $die_height > $::env(TOP_DIE_AREA_MAX)} {
+  error [format "top outline: %.2f x %.2f um is %.0f um2, over the goal of %s um2" \
+    $die_width $die_height [expr {$die_width * $die_height}] $::env(TOP_DIE_AREA_MAX)]
+}
+
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "mxu_tile"} {

@@ -43,6 +43,8 @@ export ADDER_MAP_FILE          =
 # utilization, the height from the aspect ratio but never below the stacked
 # activation SRAMs.
 export TILE_UTILIZATION  = 56
+# The outline goal of the locked limits, which floorplan.tcl must not exceed.
+export TILE_DIE_AREA_MAX := $(shell awk '/"die_area_um2"/ {found = 1} found && /^max/ {print $$3; exit}' signoff/mxu_tile.limits.toml)
 export TILE_ASPECT_RATIO = 1.5
 export TILE_STACK_GAP   = 4.0
 export TILE_CORE_MARGIN = 1.0

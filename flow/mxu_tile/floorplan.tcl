@@ -55,6 +55,15 @@ set margin_y [expr {ceil($::env(TILE_CORE_MARGIN) / $row_height - 1e-6) * $row_h
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
+# OUTLINE GOAL
+if {![string is double -strict $::env(TILE_DIE_AREA_MAX)]} {
+  error "tile outline: no die area goal in the limits"
+}
+if {$die_width * $die_height > $::env(TILE_DIE_AREA_MAX)} {
+  error [format "tile outline: %.2f x %.2f um is %.0f um2, over the goal of %s um2" \
+    $die_width $die_height [expr {$die_width * $die_height}] $::env(TILE_DIE_AREA_MAX)]
+}
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
