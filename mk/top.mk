@@ -125,8 +125,12 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/falun_mxu/eco
 .PHONY: top-eco
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef flow/falun_mxu/eco.tcl \
-  flow/falun_mxu/eco_common.tcl
+# The ECO passes are redone when the content of their inputs changes, as the stages are.
+$(eval $(call top_stamp,eco,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef flow/falun_mxu/eco.tcl \
+  flow/falun_mxu/eco_common.tcl))
+$(eval $(call top_stamp,eco_final,$(TOP_ECO_RESULTS)/6_1_fill.odb,flow/falun_mxu/final_pre.tcl))
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/eco.sha1
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_eco_in.odb
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_eco_in.sdc
@@ -134,7 +138,7 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_fin
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECO_RESULTS)/
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/falun_mxu/eco.tcl RUN_LOG_NAME_STEM=6_eco
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb flow/falun_mxu/final_pre.tcl
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco_final.sha1
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
 
@@ -146,8 +150,11 @@ TOP_ECOR_RESULTS := $(TOP_WORK)/results/asap7/falun_mxu/ecor
 .PHONY: top-eco-route
 top-eco-route: $(TOP_ECOR_RESULTS)/6_final.gds
 
-$(TOP_ECOR_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.gds flow/falun_mxu/eco_route.tcl flow/falun_mxu/grt_pre.tcl \
-  flow/falun_mxu/eco_common.tcl
+$(eval $(call top_stamp,ecor,$(TOP_ECO_RESULTS)/6_final.gds,$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef \
+  flow/falun_mxu/eco_route.tcl flow/falun_mxu/grt_pre.tcl flow/falun_mxu/eco_common.tcl))
+$(eval $(call top_stamp,ecor_final,$(TOP_ECOR_RESULTS)/6_1_fill.odb,flow/falun_mxu/final_pre.tcl))
+
+$(TOP_ECOR_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/ecor.sha1
 	mkdir -p $(TOP_ECOR_RESULTS)
 	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECOR_RESULTS)/6_ecor_in.odb
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECOR_RESULTS)/6_ecor_in.sdc
@@ -155,7 +162,7 @@ $(TOP_ECOR_RESULTS)/6_1_fill.odb: $(TOP_ECO_RESULTS)/6_final.gds flow/falun_mxu/
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECOR_RESULTS)/
 	$(TOP_ORFS) FLOW_VARIANT=ecor run RUN_SCRIPT=flow/falun_mxu/eco_route.tcl RUN_LOG_NAME_STEM=6_ecor
 
-$(TOP_ECOR_RESULTS)/6_final.gds: $(TOP_ECOR_RESULTS)/6_1_fill.odb flow/falun_mxu/final_pre.tcl
+$(TOP_ECOR_RESULTS)/6_final.gds: $(TOP_STAMPS)/ecor_final.sha1
 	$(TOP_ORFS) FLOW_VARIANT=ecor do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=ecor do-gds
 
@@ -202,8 +209,14 @@ TOP_ECOF_FLAT := $(TOP_ECOF_RESULTS)/flat
 .PHONY: top-eco-final
 top-eco-final: $(TOP_ECOF_RESULTS)/6_final.gds
 
-$(TOP_ECOF_FLAT)/cells.txt: $(TOP_ECOR_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.spef \
-  scripts/flat_eco_cells.tcl scripts/flat_load.tcl constraints/falun_mxu.func.sdc
+$(eval $(call top_stamp,ecof_flat,$(TOP_ECOR_RESULTS)/6_final.gds,$(TOP_ECOR_RESULTS)/6_final.v \
+  $(TOP_ECOR_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
+  scripts/flat_eco_cells.tcl scripts/flat_load.tcl constraints/falun_mxu.func.sdc))
+$(eval $(call top_stamp,ecof,$(TOP_ECOF_FLAT)/cells.txt,$(TOP_ECOR_RESULTS)/6_final.odb $(TOP_ECOR_RESULTS)/6_final.spef \
+  flow/falun_mxu/eco.tcl flow/falun_mxu/eco_common.tcl))
+$(eval $(call top_stamp,ecof_final,$(TOP_ECOF_RESULTS)/6_1_fill.odb,flow/falun_mxu/final_pre.tcl))
+
+$(TOP_ECOF_FLAT)/cells.txt: $(TOP_STAMPS)/ecof_flat.sha1
 	mkdir -p $(TOP_ECOF_FLAT)
 	FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=constraints/falun_mxu.func.sdc FLAT_LIBS="$(call check_libs,SS)" \
 	  FLAT_TOP_NETLIST=$(TOP_ECOR_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_ECOR_RESULTS)/6_final.spef \
@@ -215,8 +228,7 @@ $(TOP_ECOF_FLAT)/cells.txt: $(TOP_ECOR_RESULTS)/6_final.gds $(TILE_RESULTS)/6_fi
 	grep '^flat_eco_cells' $(TOP_ECOF_FLAT)/cells.log
 	mv $@.new $@
 
-$(TOP_ECOF_RESULTS)/6_1_fill.odb: $(TOP_ECOR_RESULTS)/6_final.gds $(TOP_ECOF_FLAT)/cells.txt flow/falun_mxu/eco.tcl \
-  flow/falun_mxu/eco_common.tcl
+$(TOP_ECOF_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/ecof.sha1
 	mkdir -p $(TOP_ECOF_RESULTS)
 	cp $(TOP_ECOR_RESULTS)/6_final.odb $(TOP_ECOF_RESULTS)/6_eco_in.odb
 	cp $(TOP_ECOR_RESULTS)/6_1_fill.sdc $(TOP_ECOF_RESULTS)/6_eco_in.sdc
@@ -226,6 +238,6 @@ $(TOP_ECOF_RESULTS)/6_1_fill.odb: $(TOP_ECOR_RESULTS)/6_final.gds $(TOP_ECOF_FLA
 	  TOP_ECO_HOLD_GUARD=$(TOP_ECOF_HOLD_GUARD) TOP_ECO_CELLS=$(abspath $(TOP_ECOF_FLAT)/cells.txt) \
 	  run RUN_SCRIPT=flow/falun_mxu/eco.tcl RUN_LOG_NAME_STEM=6_eco
 
-$(TOP_ECOF_RESULTS)/6_final.gds: $(TOP_ECOF_RESULTS)/6_1_fill.odb flow/falun_mxu/final_pre.tcl
+$(TOP_ECOF_RESULTS)/6_final.gds: $(TOP_STAMPS)/ecof_final.sha1
 	$(TOP_ORFS) FLOW_VARIANT=ecof do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=ecof do-gds
