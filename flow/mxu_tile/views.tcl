@@ -31,13 +31,75 @@ if {$stage >= 4} {
 }
 report_clock_latency
 
-# TIMING MODEL
+# TIMING MODELS
 # The source latency would go into every arc, so it is zero here, as the top
-# adds its own.
+# adds its own. write_timing_model gives scalar setup and hold arcs at the
+# session's input transition, so one model is written at each slew of
+# TILE_VIEW_SLEWS and view_tables.py makes tables of them.
 set_clock_latency -source 0 [all_clocks]
-file mkdir $::env(TILE_VIEW_DIR)
-set lib_file $::env(TILE_VIEW_DIR)/mxu_tile_$corner.lib
-write_timing_model -library_name mxu_tile_$corner -cell_name mxu_tile $lib_file
+set view_dir $::env(TILE_VIEW_DIR)
+set raw_dir $view_dir/raw
+file mkdir $raw_dir
+set slews $::env(TILE_VIEW_SLEWS)
+set models {}
+foreach slew $slews {
+  set_input_transition $slew [all_inputs -no_clocks]
+  set raw $raw_dir/mxu_tile_${corner}_$slew.lib
+  write_timing_model -library_name mxu_tile_$corner -cell_name mxu_tile $raw
+  lappend models --model $slew=$raw
+}
+
+# DERATE SHARE
+# The top's derates reach the model's delay arcs but not its setup and hold
+# arcs, and write_timing_model ignores the tile's own. Each input's share is
+# its worst setup and hold slack without the tile's derates less that with
+# them, under the tile's constraints at this corner (their driver and wire
+# load give the inputs their slowest slew for setup and fastest for hold), and
+# view_tables.py adds it to the pin's arcs at every slew.
+set roles [dict create slow slow typical typical fast fast]
+set ::env(SIGNOFF_ROLE) [dict get $roles $corner]
+read_sdc $::env(TILE_SDC)
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
+set inputs [lsort [lmap port [all_inputs -no_clocks] {get_full_name $port}]]
+set slacks [dict create]
+foreach derated {1 0} {
+  if {!$derated} {
+    unset_timing_derate
+  }
+  foreach name $inputs {
+    set port [get_ports $name]
+    foreach check {setup_rising hold_rising} side {max min} {
+      foreach edge {rise fall} {
+        dict set slacks $derated $name $check $edge [get_property $port slack_${side}_$edge]
+      }
+    }
+  }
+}
+set deltas_file $raw_dir/mxu_tile_${corner}_derate.txt
+set deltas [open $deltas_file w]
+set timed 0
+foreach name $inputs {
+  foreach check {setup_rising hold_rising} {
+    foreach edge {rise fall} {
+      set with [dict get $slacks 1 $name $check $edge]
+      set without [dict get $slacks 0 $name $check $edge]
+      if {![string is double -strict $with] || ![string is double -strict $without] || abs($with) > 1e6} {
+        continue
+      }
+      foreach slew $slews {
+        puts $deltas [format "%s %s %s %s %.3f" $slew $name $check $edge [expr {$without - $with}]]
+      }
+      incr timed
+    }
+  }
+}
+close $deltas
+puts "tile views: derate share of $timed input arcs in $deltas_file"
+
+set lib_file $view_dir/mxu_tile_$corner.lib
+puts [exec python3 $::env(TILE_VIEW_TABLES) {*}$models --deltas $deltas_file --out $lib_file]
 
 # The model's area is that of the tile's cells. The top counts the tile by its
 # outline, so the area is replaced by the die's.
@@ -92,16 +154,26 @@ if {$stage >= 4} {
   }
 }
 
-# The model's setup and hold arcs are scalar, whatever the input's slew, and
-# the tile was signed off with a BUFx2 driving each input. At the top a configuration net to all
-# eight tiles was left with 2 ns of slew at a tile pin (run top-route-39b7737),
-# as the model gave the top's repair no limit there. Each input now carries
-# a limit of 80 ps, so that the top repairs its nets into the tiles.
-set inputs [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : 80.0;" text]
+# PIN LIMITS
+# The top must keep each input within the slews of the tables, and load each
+# output with no more than the tile was closed for (set_load -max in the
+# tile's constraints), so that its repair and sign-off see a net beyond them.
+set input_limit [lindex $slews end]
+set inputs [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : $input_limit;" text]
 if {$inputs < 1} {
   error "tile views: no input pins in $lib_file"
 }
-puts "tile views: a transition limit of 80 ps on $inputs inputs"
+set sdc_file [open $::env(TILE_SDC)]
+set sdc_text [read $sdc_file]
+close $sdc_file
+if {![regexp {\nset_load -max ([0-9.]+) \[all_outputs\]} $sdc_text -> output_limit]} {
+  error "tile views: no set_load -max on the outputs in $::env(TILE_SDC)"
+}
+set outputs [regsub -all {(\n(\s*)direction : output;)} $text "\\1\n\\2max_capacitance : $output_limit;" text]
+if {$outputs < 1} {
+  error "tile views: no output pins in $lib_file"
+}
+puts "tile views: a transition limit of $input_limit ps on $inputs inputs, a capacitance limit of $output_limit fF on $outputs outputs"
 
 set channel [open $lib_file w]
 puts -nonewline $channel $text
