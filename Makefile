@@ -25,13 +25,22 @@ help:
 # Function checks of both levels, the model's own tests, the tile's flow
 # through global placement with its Vt and floorplan checks, and the early
 # sign-off of each level on what CI placed or synthesised.
-ci: ci-function model-test ci-flow ci-early
+# The sign-off runs and the flow share the machine as two streams, which
+# keeps CI near its 20 minutes.
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-function ci-build
 	@echo "ci: all steps passed"
 
+ci-build: model-test ci-early
+
 # Coverage and mutants joined at the RTL freeze (commit 98cde06).
+# They run on the cores that the tile's flow leaves free.
+CI_FUNCTION_CPUS ?= 8-14
 ci-function:
-	signoff run signoff/mxu_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/ci/mxu_tile.function
-	signoff run signoff/falun_mxu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/ci/falun_mxu.function
+	taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/mxu_tile.toml --only lock,design,bench,coverage,mutants -j 7 \
+	  --out build/ci/mxu_tile.function
+	taskset -c $(CI_FUNCTION_CPUS) signoff run signoff/falun_mxu.toml --only lock,design,bench,coverage,mutants -j 7 \
+	  --out build/ci/falun_mxu.function
 
 ci-flow: tile-place vt-count floorplan-check
 
@@ -41,7 +50,7 @@ ci-early: ci-flow
 	signoff run signoff/mxu_tile.toml --early $(TILE_GP_ODB) -j $(SIGNOFF_CORES) --out build/ci/mxu_tile.early
 	signoff run signoff/falun_mxu.toml --early $(TOP_SYNTH_V) -j $(SIGNOFF_CORES) --out build/ci/falun_mxu.early
 
-.PHONY: help ci ci-function ci-flow ci-early
+.PHONY: help ci ci-function ci-build ci-flow ci-early
 
 # LAYOUT PICTURES
 # runs/*.png are drawn from the databases by flow/picture/dump.tcl and draw.py.
