@@ -30,9 +30,14 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # PORT ELECTRICAL
+# The top's wire to each input is a lumped load on the driver, which gives
+# the slowest slew that the views let the top deliver. Outputs are closed for
+# the heaviest load that the views allow. Both are derived in the plan.
 set data_inputs [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
-set_load 5.0 [all_outputs]
+set_load -max 14.0 $data_inputs
+set_load -min 5.0 [all_outputs]
+set_load -max 40.0 [all_outputs]
 
 # PORT BUDGETS
 # The same 40% outside share as in the functional mode
