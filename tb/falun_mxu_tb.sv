@@ -369,6 +369,75 @@ module falun_mxu_tb;
     if (monitors_on && rst_n && $realtime != last_clk_rise)
       fail("clk-side output changed away from a clk edge");
 
+  // PORT TIMELINE
+  // The bench sees only the cluster's ports, so the timing that a directed case aims at
+  // is confirmed from when beats were taken, rows left and fault outputs moved. bench_cycle
+  // counts every clk edge and is not cleared by a reset.
+  typedef struct packed {
+    longint       cycle;
+    logic [7:0]   dest;
+    logic [1:0]   kind;
+    logic [127:0] data;
+  } taken_beat_t;
+
+  typedef struct packed {
+    longint       cycle;
+    logic [2:0]   tile;
+    logic [6:0]   row;
+    logic         last;
+  } taken_row_t;
+
+  longint      bench_cycle = 0;
+  bit          timeline_on = 1'b0;
+  taken_beat_t beat_timeline [$];
+  taken_row_t  row_timeline [$];
+  longint      replay_timeline [TILES][$];
+  longint      drain_held_timeline [$];      // cycles with drain_ready at 0
+  longint      fault_rise_cycle [TILES];
+  longint      fault_fall_cycle [TILES];
+  logic [7:0]  fault_tile_previous = '0;
+
+  always @(posedge clk) begin
+    bench_cycle++;
+    if (rst_n) begin
+      for (int t = 0; t < TILES; t++) begin
+        if (fault_tile[t] === 1'b1 && !fault_tile_previous[t])
+          fault_rise_cycle[t] = bench_cycle;
+        if (fault_tile[t] === 1'b0 && fault_tile_previous[t])
+          fault_fall_cycle[t] = bench_cycle;
+      end
+      fault_tile_previous = fault_tile;
+    end else begin
+      fault_tile_previous = '0;
+    end
+    if (timeline_on && rst_n) begin
+      if (fill_valid && fill_ready && !offer_is_dummy && !fill_abandon)
+        beat_timeline.push_back({bench_cycle, fill_dest, fill_kind, fill_data});
+      if (drain_valid && drain_ready)
+        row_timeline.push_back({bench_cycle, drain_tile, drain_row, drain_last});
+      if (!drain_ready)
+        drain_held_timeline.push_back(bench_cycle);
+      for (int t = 0; t < TILES; t++)
+        if (fault_replay[t])
+          replay_timeline[t].push_back(bench_cycle);
+    end
+  end
+
+  function automatic void timeline_clear();
+    beat_timeline.delete();
+    row_timeline.delete();
+    drain_held_timeline.delete();
+    for (int t = 0; t < TILES; t++)
+      replay_timeline[t].delete();
+  endfunction
+
+  // A plusarg that spoils the timing one check aims at, to see that check fail.
+  string perturb = "";
+
+  function automatic bit perturbed(string name);
+    return perturb == name;
+  endfunction
+
   // APB MONITOR
   always @(posedge pclk) begin
     if (monitors_on) begin
@@ -1500,6 +1569,161 @@ module falun_mxu_tb;
     model.put_restart(8'(1 << t));
   endtask
 
+  // TEST: FAULT_CLEAR WHILE THE ABORTED WORK IS IN FLIGHT
+  // Tile 6 aborts on the first vector of a 64-vector pass (limit 0, one adder flip), so
+  // the vectors behind it are still in the pipeline, and tiles 0 and 7 run the same pass
+  // beside it. The FAULT_CLEAR write starts at a fixed pclk edge and the descriptor one
+  // cycle later on each try, so the clear reaches the tile at every point from before the
+  // abort to after the pipeline has emptied. A clear that waits for the pipeline ends the
+  // fault a fixed number of cycles after fault_tile rose, whenever its write started; a
+  // later one ends it a fixed number of cycles after its write. Two tries whose writes
+  // started at least one pclk period apart, relative to the fault, and that end the fault
+  // the same number of cycles after it rose, show the hold at the ports. A clear that
+  // reaches the tile before the abort finds no fault and is lost, so the try writes again.
+  localparam int CLEAR_TILE = 6;
+  localparam int CLEAR_TRIES = 22;
+  localparam int PIPELINE_EMPTY = 16;   // the last aborted vector leaves 18 cycles after its issue, two registers before fault_tile
+
+  task automatic test_clear_in_flight();
+    int t = CLEAR_TILE;
+    logic [7:0] tile_mask = 8'(1 << CLEAR_TILE);
+    logic [7:0] mask = tile_mask | 8'h81;
+    longint start_from_fault [CLEAR_TRIES];
+    longint end_from_fault [CLEAR_TRIES];
+    longint end_from_write [CLEAR_TRIES];
+    bit     lost [CLEAR_TRIES];
+    int     plateau = -1;
+    int     write_delay = -1;
+    int     longest_wait = 0;
+    int     held = 0;
+    int     late = 0;
+    int     lost_tries = 0;
+    logic [31:0] value;
+    for (int u = 0; u < TILES; u++)
+      if (mask[u])
+        model.put_weights(u, 0);
+    wait_idle();
+    reg_write(A_CONFIG, 32'h0);
+
+    for (int k = 0; k < CLEAR_TRIES; k++) begin
+      longint vectors_before;
+      longint write_start;
+      longint write_end;
+      longint try_start;
+      int cycles = 0;
+      int polls = 0;
+      model.put_acts(mask, 1'b0, 0, 64);
+      wait_fill_empty();
+      clk_cycles(40);
+      reg_write(A_PERF_SNAP, 32'h1);
+      reg_read(A_PERF_VECTORS + 12'(4 * t), value);
+      vectors_before = longint'(value);
+      inject(MODE_ONCE, t, TARGET_ADDER, 1, 0, 9);
+      model.lenient[t] = 1'b1;
+      model.tile_faulted(t);
+      try_start = bench_cycle;
+
+      @(negedge pclk);
+      fork
+        begin
+          if (perturbed("clear_in_flight"))
+            repeat (12) @(posedge pclk);
+          repeat (7) @(posedge pclk);
+          write_start = bench_cycle;
+          reg_write(A_FAULT_CLEAR, 32'(tile_mask));
+          write_end = bench_cycle;
+        end
+        begin
+          clk_cycles(2 * k);
+          model.put_desc(mask, desc(1'b0, 0, 64, 0, 64 * (k % 2), 1'b1, 1'b1, 1'b1));
+        end
+      join
+
+      // the fault must rise, and fall once the pipeline is empty
+      while (!(fault_rise_cycle[t] > try_start && fault_fall_cycle[t] > fault_rise_cycle[t]) && cycles < 400) begin
+        @(posedge clk);
+        cycles++;
+      end
+      if (fault_rise_cycle[t] <= try_start) begin
+        fail($sformatf("clear try %0d: tile %0d never reported the abort", k, t));
+        return;
+      end
+      lost[k] = (fault_fall_cycle[t] <= fault_rise_cycle[t]);
+      if (lost[k]) begin
+        reg_write(A_FAULT_CLEAR, 32'(tile_mask));
+        cycles = 0;
+        while (fault_fall_cycle[t] <= fault_rise_cycle[t] && cycles < 400) begin
+          @(posedge clk);
+          cycles++;
+        end
+        lost_tries++;
+      end
+      start_from_fault[k] = write_start - fault_rise_cycle[t];
+      end_from_fault[k] = fault_fall_cycle[t] - fault_rise_cycle[t];
+      end_from_write[k] = fault_fall_cycle[t] - write_start;
+      $display("clear try %0d: write from %0d to %0d cycles after the fault rose, fault fell %0d cycles after it rose%s",
+               k, start_from_fault[k], write_end - fault_rise_cycle[t], end_from_fault[k], lost[k] ? " (first clear lost)" : "");
+      if (end_from_fault[k] < PIPELINE_EMPTY)
+        fail($sformatf("clear try %0d: tile %0d ended its fault %0d cycles after fault_tile rose, before its pipeline was empty",
+                       k, t, end_from_fault[k]));
+
+      // STATUS, then the aborted pass must not have committed a vector
+      do begin
+        reg_read(A_STATUS, value);
+        polls++;
+      end while (value[t] && polls < 50);
+      if (value[t])
+        fail($sformatf("clear try %0d: STATUS %h still shows the fault", k, value));
+      model.tile_cleared(t);
+      reg_write(A_PERF_SNAP, 32'h1);
+      reg_read(A_PERF_VECTORS + 12'(4 * t), value);
+      if (longint'(value) != vectors_before)
+        fail($sformatf("clear try %0d: tile %0d committed %0d vectors of its aborted pass", k, t,
+                       longint'(value) - vectors_before));
+      model.committed[t] = longint'(value);
+      model.put_restart(tile_mask);
+      model.put_weights(t, 0);
+    end
+
+    // A clear that waited ends the fault at the plateau's cycle, and one that came after
+    // the pipeline had emptied ends it later.
+    for (int a = 0; a < CLEAR_TRIES; a++)
+      for (int b = 0; b < CLEAR_TRIES; b++)
+        if (!lost[a] && !lost[b] && end_from_fault[a] == end_from_fault[b]
+            && start_from_fault[b] - start_from_fault[a] >= 8 && (plateau < 0 || end_from_fault[a] < plateau))
+          plateau = int'(end_from_fault[a]);
+
+    // A late clear ends the fault a fixed time after its write starts, and the same time
+    // after a held clear's write would have ended it, so the difference is its wait.
+    for (int k = 0; k < CLEAR_TRIES; k++)
+      if (!lost[k] && plateau >= 0 && end_from_fault[k] > plateau) begin
+        late++;
+        if (write_delay < 0 || end_from_write[k] < write_delay)
+          write_delay = int'(end_from_write[k]);
+      end
+    for (int k = 0; k < CLEAR_TRIES; k++)
+      if (!lost[k] && plateau >= 0 && end_from_fault[k] == plateau) begin
+        held++;
+        if (plateau - (start_from_fault[k] + write_delay) > longest_wait)
+          longest_wait = int'(plateau - (start_from_fault[k] + write_delay));
+      end else if (!lost[k] && plateau >= 0 && end_from_write[k] > write_delay + 1) begin
+        fail($sformatf("clear try %0d: the fault ended %0d cycles after the write started, %0d in the other late tries",
+                       k, end_from_write[k], write_delay));
+      end
+    $display("clear tries: %0d held until the pipeline emptied (fault ends %0d cycles after it rose), %0d later (%0d cycles after the write started), %0d lost before the abort",
+             held, plateau, late, write_delay, lost_tries);
+    $display("FIGURE clear_longest_wait_cycles %0d", longest_wait);
+    if (plateau < 0)
+      fail("no two clears written at least eight cycles apart ended the fault in the same cycle, so none was seen to wait for the pipeline");
+    else if (late == 0)
+      fail("bench setup: no clear came after the pipeline had emptied");
+
+    reg_write(A_CONFIG, 32'h3);
+    wait_idle();
+    fault_output_cycles = 0;
+    check_quiet(1'b0);
+  endtask
+
   // TEST: WEIGHT REGISTER
   task automatic test_weight();
     int pulses_before;
@@ -2468,6 +2692,8 @@ module falun_mxu_tb;
       test_drain_rate();
     else if (name == "dual_fault")
       test_dual_fault();
+    else if (name == "clear_in_flight")
+      test_clear_in_flight();
     else if (name == "drain_held")
       test_drain_held();
     else if (name == "weight_window")
@@ -2487,12 +2713,13 @@ module falun_mxu_tb;
     void'($value$plusargs("test=%s", run_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
+    void'($value$plusargs("perturb=%s", perturb));
     void'($urandom(seed));
     if (run_name == "review")
       scenarios = '{"latency", "refill_held", "reset_short", "weight_reload", "drain_order", "drain_held",
                     "weight_window"};
     else if (run_name == "faults")
-      scenarios = '{"uncorrectable", "clear_broadcast", "dual_fault"};
+      scenarios = '{"uncorrectable", "clear_broadcast", "dual_fault", "clear_in_flight"};
     else
       scenarios = '{run_name};
     test_name = scenarios[0];
