@@ -1771,6 +1771,80 @@ module falun_mxu_tb;
     check_quiet(1'b0);
   endtask
 
+  // TEST: WEIGHT FENCE OF A PASS THAT ENTERS AS ITS LAST WEIGHT WORD IS WRITTEN
+  // Two weight beats rewrite set S of tile 3, column 0 last, as the high word of a beat
+  // addressed at word 4S - 1, and the pass's descriptor follows after s empty beats. The
+  // idle tile takes each beat from its buffer as it comes, and the weight stage writes one
+  // word a cycle, so with s = 2 the descriptor leaves the buffer in the cycle that column
+  // 0 is written. The pass may then start its load at once, since the SRAM is read a cycle
+  // later; one cycle earlier it must wait for that write. So the row drains at the same
+  // cycle after the second weight beat for s = 0, 1 and 2, and one cycle later for each
+  // spacer beyond, and it holds the new column 0 in every try.
+  localparam int FENCE_TILE = 3;
+
+  task automatic test_weight_fence();
+    int t = FENCE_TILE;
+    logic [7:0] tile_mask = 8'(1 << FENCE_TILE);
+    longint after_weights [5];
+    string line = "drain after the second weight beat, for 0 to 4 empty beats:";
+    model.put_acts(tile_mask, 1'b1, 200, 10);
+    for (int s = 0; s < 5; s++)
+      model.put_weights(t, 10 + s);
+    wait_idle();
+    if (perturbed("weight_fence"))
+      fill_valid_pct = 60;
+
+    for (int s = 0; s < 5; s++) begin
+      int weight_set = 10 + s;
+      int row = 100 + s;
+      longint first_weight = -1;
+      longint second_weight = -1;
+      longint descriptor = -1;
+      longint drained = -1;
+      int spacers_seen = 0;
+      timeline_clear();
+      timeline_on = 1'b1;
+      model.put(tile_mask, KIND_WEIGHT, 10'(4 * weight_set + 2), {random_word(), random_word()}, 1'b0);
+      model.put(tile_mask, KIND_WEIGHT, 10'(4 * weight_set - 1), {random_word(), random_word()}, 1'b1);
+      model.put_spacers(s);
+      model.put_desc(tile_mask, desc(1'b1, 200 + 2 * s, 1, weight_set, row, 1'b1, 1'b1, 1'b0));
+      wait_idle();
+      timeline_on = 1'b0;
+
+      foreach (beat_timeline[i])
+        if (beat_timeline[i].dest == tile_mask && beat_timeline[i].kind == KIND_WEIGHT) begin
+          if (first_weight < 0)
+            first_weight = beat_timeline[i].cycle;
+          else
+            second_weight = beat_timeline[i].cycle;
+        end else if (beat_timeline[i].dest == tile_mask && beat_timeline[i].kind == KIND_DESC) begin
+          descriptor = beat_timeline[i].cycle;
+        end else if (beat_timeline[i].dest == 8'h00 && second_weight >= 0 && descriptor < 0) begin
+          spacers_seen++;
+        end
+      foreach (row_timeline[i])
+        if (row_timeline[i].tile == 3'(t) && row_timeline[i].row == 7'(row))
+          drained = row_timeline[i].cycle;
+      if (first_weight < 0 || second_weight < 0 || descriptor < 0 || drained < 0) begin
+        fail($sformatf("weight fence, %0d empty beats: a beat or the drained row is missing from the port timeline", s));
+        return;
+      end
+      if (second_weight != first_weight + 1 || spacers_seen != s || descriptor != second_weight + s + 1)
+        fail($sformatf("weight fence, %0d empty beats: beats taken at cycles %0d, %0d and %0d, not one a cycle",
+                       s, first_weight, second_weight, descriptor));
+      after_weights[s] = drained - second_weight;
+      line = {line, $sformatf(" %0d", after_weights[s])};
+    end
+    fill_valid_pct = 100;
+    $display("%s", line);
+
+    // s = 2 loads with s = 1, held by the weight write, and with s = 3, at the pass's entry
+    if (after_weights[2] != after_weights[1] || after_weights[3] != after_weights[2] + 1
+        || after_weights[4] != after_weights[3] + 1)
+      fail("weight fence: the pass that entered as column 0 was written did not load in that cycle");
+    check_quiet();
+  endtask
+
   // TEST: WRAP
   task automatic test_wrap();
     logic [159:0] file_rows [0:31];
@@ -2672,6 +2746,8 @@ module falun_mxu_tb;
       test_uncorrectable();
     else if (name == "weight")
       test_weight();
+    else if (name == "weight_fence")
+      test_weight_fence();
     else if (name == "wrap")
       test_wrap();
     else if (name == "reset_clk")
@@ -2718,6 +2794,8 @@ module falun_mxu_tb;
     if (run_name == "review")
       scenarios = '{"latency", "refill_held", "reset_short", "weight_reload", "drain_order", "drain_held",
                     "weight_window"};
+    else if (run_name == "weight")
+      scenarios = '{"weight", "weight_fence"};
     else if (run_name == "faults")
       scenarios = '{"uncorrectable", "clear_broadcast", "dual_fault", "clear_in_flight"};
     else
