@@ -64,35 +64,7 @@ proc clock_pin {inst} {
 }
 
 # port registers: {clock {instance latency}}
-# The search walks through combinational cells from the port's net and stops at registers (ASAP7
-# flip-flops and latches) and at macros. OpenSTA's get_fanin crashes on these databases.
-set register_pattern {^(DFF|SDF|DHL|DLL)}
-proc walk {net direction found_name seen_name depth} {
-  upvar $found_name found $seen_name seen
-  set key [get_full_name $net]
-  if {[dict exists $seen $key] || $depth > 40} return
-  dict set seen $key 1
-  foreach pin [get_pins -quiet -of_objects $net] {
-    set pin_direction [get_property $pin direction]
-    if {($direction eq "forward" && $pin_direction ne "input") ||
-        ($direction eq "backward" && $pin_direction ne "output")} continue
-    set inst [$pin instance]
-    set cell [$inst liberty_cell]
-    if {$cell eq "NULL" || [[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
-    if {[regexp $::register_pattern [$cell name]]} {
-      dict set found $inst 1
-      continue
-    }
-    set next [expr {$direction eq "forward" ? "output" : "input"}]
-    foreach other [get_pins -quiet -of_objects $inst] {
-      if {[get_property $other direction] ne $next} continue
-      set other_net [get_nets -quiet -of_objects $other]
-      if {$other_net ne ""} {
-        walk $other_net $direction found seen [expr {$depth + 1}]
-      }
-    }
-  }
-}
+source [file join [file dirname [info script]] port_walk.tcl]
 proc port_registers {objects direction} {
   set registers {}
   foreach object $objects {
@@ -179,6 +151,52 @@ if {![dict size $registers]} {
 }
 set summary [judge "$level ports" $registers $limit]
 
+# LEAF GROUPS
+# Each port register's arrival by the buffer that drives its clock pin and by the leaf of the
+# register trunk above it (a net named clk_reg_reg* or clk_reg_port*), so that a spread can be traced to its group.
+proc clock_driver {inst} {
+  set pin [clock_pin $inst]
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return {}
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$drivers eq ""} {
+    return {}
+  }
+  return [list [get_full_name $net] [[lindex $drivers 0] instance]]
+}
+proc trunk_leaf {inst} {
+  for {set depth 0} {$depth < 12} {incr depth} {
+    lassign [clock_driver $inst] net driver
+    if {$net eq ""} {
+      return ""
+    }
+    if {[regexp {^clk_reg_(reg|port)\d+_\d+$} $net]} {
+      return $net
+    }
+    set inst $driver
+  }
+  return ""
+}
+set groups [dict create]
+if {[dict exists $registers clk]} {
+  dict for {name value} [dict get $registers clk] {
+    set inst [get_cells $name]
+    set leaf [trunk_leaf $inst]
+    if {$leaf eq ""} {
+      continue
+    }
+    dict lappend groups "$leaf [lindex [clock_driver $inst] 0]" $value
+  }
+}
+set group_lines {}
+dict for {key values} $groups {
+  lassign $key leaf net
+  lappend group_lines [list $leaf $net [llength $values] [mean $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
 set all_values {}
 if {[dict exists $registers clk]} {
   set all_values [dict values [dict get $registers clk]]
@@ -189,6 +207,9 @@ foreach line $summary {
 }
 if {[llength $all_values]} {
   puts $out [format "insertion_ps %.1f" [mean $all_values]]
+}
+foreach line [lsort -real -index 3 $group_lines] {
+  puts $out [format "group %s %s: %d port registers, mean %.1f ps, %.1f to %.1f ps" {*}$line]
 }
 
 # TILE PINS

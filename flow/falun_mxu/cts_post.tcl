@@ -176,10 +176,25 @@ proc leaf_means {leaves} {
 # The target stays put, as chasing a leaf that came out late added a buffer
 # to every other leaf in each round.
 set register_delay_cell BUFx4_ASAP7_75t_R
+proc delay_leaf {leaf count cell name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set leaf_inst [[[$block findNet $leaf] getFirstOutput] getInst]
+  set input [$leaf_inst findITerm A]
+  lassign [$leaf_inst getLocation] x y
+  for {set index 0} {$index < $count} {incr index} {
+    register_trunk_buffer $cell [[$input getNet] getName] [get_pins "[$leaf_inst getName]/A"] \
+      [expr {$x / double($dbu) - 2.0 - $index}] [expr {$y / double($dbu)}] ${name}_$index
+  }
+}
+global port_leaves
 set steps {35.0 18.0}
 set means [leaf_means $register_leaves]
 set target {}
 dict for {leaf mean} $means {
+  if {$leaf in $port_leaves} {
+    continue
+  }
   if {$target eq "" || [lindex $mean 0] > [lindex [dict get $means $target] 0]} {
     set target $leaf
   }
@@ -188,6 +203,9 @@ set latest [dict get $means $target]
 for {set round 0} {$round < 12} {incr round} {
   set added {}
   dict for {leaf mean} $means {
+    if {$leaf in $port_leaves} {
+      continue
+    }
     puts [format "Register leaf %s: %.1f ps slow, %.1f ps fast" $leaf {*}$mean]
     set units 0.0
     foreach time $mean goal $latest step $steps {
@@ -197,13 +215,7 @@ for {set round 0} {$round < 12} {incr round} {
     if {$count < 1} {
       continue
     }
-    set leaf_inst [[[$block findNet $leaf] getFirstOutput] getInst]
-    set input [$leaf_inst findITerm A]
-    lassign [$leaf_inst getLocation] x y
-    for {set index 0} {$index < $count} {incr index} {
-      register_trunk_buffer $register_delay_cell [[$input getNet] getName] [get_pins "[$leaf_inst getName]/A"] \
-        [expr {$x / double($dbu) - 2.0 - $index}] [expr {$y / double($dbu)}] ${leaf}_delay${round}_$index
-    }
+    delay_leaf $leaf $count $register_delay_cell ${leaf}_delay$round
     dict set added $leaf $count
   }
   if {[dict size $added] == 0} {
@@ -225,6 +237,41 @@ for {set round 0} {$round < 12} {incr round} {
   puts [format "Round %d: %d delay buffers, %.1f ps each at the slow corner and %.1f at the fast" \
     $round $total {*}$steps]
 }
+# PORT LEAVES
+# The port registers' own leaves are left out of the balance above and are
+# brought to the same target at the slow corner alone, where their budgets
+# and the skew check judge them, each to within half a delay buffer. Weighing
+# in the fast corner, as above, left them 50 ps apart at the slow one.
+set port_target [lindex [dict get $means $target] 0]
+set port_step [lindex $steps 0]
+for {set round 0} {$round < 8 && [llength $port_leaves] > 0} {incr round} {
+  set port_means [dict filter $means key {*}$port_leaves]
+  set slow_means [lmap {leaf mean} $port_means {lindex $mean 0}]
+  puts [format "Port leaves, round %d: %.1f to %.1f ps at the slow corner, target %.1f ps" $round \
+    [tcl::mathfunc::min {*}$slow_means] [tcl::mathfunc::max {*}$slow_means] $port_target]
+  set added {}
+  dict for {leaf mean} $port_means {
+    set units [expr {($port_target - [lindex $mean 0]) / $port_step}]
+    if {$units > 0.5} {
+      set count [expr {max(1, int(round($units)))}]
+      delay_leaf $leaf $count $register_delay_cell ${leaf}_port$round
+      dict set added $leaf $count
+    }
+  }
+  if {[dict size $added] == 0} {
+    break
+  }
+  set before $means
+  set means [leaf_means $register_leaves]
+  set sum 0.0
+  set total 0
+  dict for {leaf count} $added {
+    set sum [expr {$sum + [lindex [dict get $means $leaf] 0] - [lindex [dict get $before $leaf] 0]}]
+    incr total $count
+  }
+  set port_step [expr {max(3.0, $sum / $total)}]
+}
+
 foreach corner {0 1} name {slow fast} {
   set times {}
   dict for {leaf mean} $means {

@@ -142,6 +142,37 @@ set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set segment_width [expr {[$core dx] / double($dbu) / $segments}]
 
+# PORT REGISTERS
+# The registers that drive or sample a port of the cluster (the fabric's skid
+# registers in the north strip, the fault outputs at the west end) are held
+# to one another's clock arrival, as the port budgets assume. Mixed into the
+# eighths' leaves with the registers around them, they were 35.4 ps from
+# their mean at this stage (run top-route-7143c9a), so they get leaves of their own, which
+# cts_post.tcl balances at the slow corner. Ports are the same as the skew
+# check's: no clock, reset or test port.
+source scripts/port_walk.tcl
+global port_leaves
+set port_leaves {}
+set port_registers {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in {clk pclk rst_n presetn test_mode scan_en} || [string match scan_* $name] ||
+      [string match tile_scan_* $name]} {
+    continue
+  }
+  set net [get_nets -quiet $name]
+  if {$net eq ""} {
+    continue
+  }
+  set found {}
+  set seen {}
+  walk $net [expr {[get_property $port direction] eq "input" ? "forward" : "backward"}] found seen 0
+  foreach inst [dict keys $found] {
+    dict set port_registers [[sta::sta_to_db_inst $inst] getName] 1
+  }
+}
+puts "Port registers: [dict size $port_registers]"
+
 # Sinks by eighth and kind. Anything else on the net stops the run, so that
 # no sink is left off the trunk unseen.
 set sinks [dict create]
@@ -156,7 +187,7 @@ foreach pin [get_pins -of_objects [get_nets [$clock_net getName]]] {
   if {[string match ICG* $master]} {
     set kind gate
   } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
-    set kind reg
+    set kind [expr {[dict exists $port_registers [$inst getName]] ? "port" : "reg"}]
   } else {
     utl::error FLW 945 "[get_full_name $pin] ($master) is neither a register nor a clock gate"
   }
@@ -202,6 +233,13 @@ set leaf_size 136
 # centre, about the fanout of the tree builder's own last level.
 set cluster_size 16
 
+# In port leaves of 136 the leaf's wires and the repeaters on far clusters
+# still spread the port registers by 125 ps at this stage (a trial on the
+# placement of run top-route-7143c9a). Their leaves hold 32 and their
+# clusters 8, so each leaf's tree is short and alike: 18 ps from the mean.
+set port_leaf_size 32
+set port_cluster_size 8
+
 proc register_groups {pins sink_x size} {
   if {[llength $pins] <= $size} {
     return [list $pins]
@@ -235,8 +273,9 @@ proc centre {pins sink_x} {
 
 proc register_trunk_level {sinks net first last} {
   upvar core_x0 core_x0 segment_width segment_width spine_y spine_y trunk_cell trunk_cell \
-    sink_x sink_x leaf_size leaf_size cluster_size cluster_size
-  global register_leaves
+    sink_x sink_x leaf_size leaf_size cluster_size cluster_size port_leaf_size port_leaf_size \
+    port_cluster_size port_cluster_size
+  global register_leaves port_leaves
   set count [expr {$last - $first + 1}]
   if {$count == 1} {
     if {[dict exists $sinks "$first gate"]} {
@@ -244,21 +283,28 @@ proc register_trunk_level {sinks net first last} {
       lappend register_leaves [register_trunk_buffer $trunk_cell $net [dict get $sinks "$first gate"] \
         $x [expr {$spine_y - 3.0}] clk_reg_gate$first]
     }
-    if {![dict exists $sinks "$first reg"]} {
-      return
-    }
-    set group 0
-    foreach members [register_groups [dict get $sinks "$first reg"] $sink_x $leaf_size] {
-      set leaf [register_trunk_buffer $trunk_cell $net $members {*}[centre $members $sink_x] \
-        clk_reg_reg${first}_$group]
-      lappend register_leaves $leaf
-      set cluster 0
-      foreach pins [register_groups $members $sink_x $cluster_size] {
-        register_trunk_buffer $trunk_cell $leaf $pins {*}[centre $pins $sink_x] \
-          clk_reg_reg${first}_${group}_$cluster
-        incr cluster
+    foreach kind {reg port} {
+      if {![dict exists $sinks "$first $kind"]} {
+        continue
       }
-      incr group
+      set group 0
+      set size [expr {$kind eq "port" ? $port_leaf_size : $leaf_size}]
+      foreach members [register_groups [dict get $sinks "$first $kind"] $sink_x $size] {
+        set leaf [register_trunk_buffer $trunk_cell $net $members {*}[centre $members $sink_x] \
+          clk_reg_${kind}${first}_$group]
+        lappend register_leaves $leaf
+        if {$kind eq "port"} {
+          lappend port_leaves $leaf
+        }
+        set cluster 0
+        set size [expr {$kind eq "port" ? $port_cluster_size : $cluster_size}]
+        foreach pins [register_groups $members $sink_x $size] {
+          register_trunk_buffer $trunk_cell $leaf $pins {*}[centre $pins $sink_x] \
+            clk_reg_${kind}${first}_${group}_$cluster
+          incr cluster
+        }
+        incr group
+      }
     }
     return
   }
@@ -292,4 +338,4 @@ lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 # The tree builder splits -clk_nets at white space and looks each name up as
 # it stands, so the names go in as one plain string, not as a Tcl list.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "]]
-puts "Register trunk: [llength $all_sinks] sinks, [llength $register_leaves] leaves, [llength $tree_nets] nets for the tree builder"
+puts "Register trunk: [llength $all_sinks] sinks, [llength $register_leaves] leaves ([llength $port_leaves] of port registers), [llength $tree_nets] nets for the tree builder"
