@@ -771,6 +771,49 @@ which is far more than the pin-to-register path needs. Each tile assumes zero
 minimum delay at its ports, so it closes hold on its own side without credit
 from the top, and flat timing checks the boundary.
 
+Tile boundary
+~~~~~~~~~~~~~
+
+A tile is closed on its own with the top's wire modelled at each pin, and its
+views hold the top to the same figures, so that neither level relies on the
+other's repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - tile constraint
+     - view limit
+     - derivation
+   * - data inputs
+     - BUFx2 driver with 14 fF of lumped wire (``set_load -max``), no wire
+       at the minimum
+     - 80 ps ``max_transition``
+     - The placed top of the design at commit 7143c9a gives at most 71.8 ps
+       at a tile input (``u_tile0/cfg_inject_col[0]``), because its repair
+       holds every tile input to the views' 80 ps. A BUFx2 needs 14 fF to
+       reach 80 ps on its slower edge (84 ps fall, 115 ps rise at SS on the
+       placed tile), so the tile closes setup at or beyond every slew the top
+       may deliver and hold at the fastest (about 11 ps).
+   * - outputs
+     - 40 fF at most, 5 fF at least
+     - 40 fF ``max_capacitance``
+     - The same placed top loads a tile output with at most 31.3 fF
+       (``u_tile4/stat_latency[5]``, a status output) and a
+       drain output with at most 22.6 fF. 40 fF leaves about 28% over the
+       worst. A heavier net is a violation at the top, which its repair
+       buffers.
+
+The views are written from the routed tile at 10, 45 and 80 ps of input slew
+and merged into tables over the constrained pin's transition, so the top
+reads each setup and hold arc at the slew that it delivers. Each arc is also
+raised by its pin's share of the tile's own 5% OCV and SRAM derates, which is
+the pin's worst slack without the tile's derates less that with them, in the
+tile's own constraints at that corner. The top's derates apply to the views'
+delay arcs but not to their constraint arcs, and ``write_timing_model``
+ignores the derates of its session, so this share was missing before (22 ps on
+``fill_addr[4]`` at SS in run ``top-flat-eco-ce637ad``).
+
 Placement results
 ~~~~~~~~~~~~~~~~~
 

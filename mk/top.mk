@@ -241,3 +241,23 @@ $(TOP_ECOF_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/ecof.sha1
 $(TOP_ECOF_RESULTS)/6_final.gds: $(TOP_STAMPS)/ecof_final.sha1
 	$(TOP_ORFS) FLOW_VARIANT=ecof do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=ecof do-gds
+
+# TILE BOUNDARY
+# Slew at every tile input and load on every tile output of a top database (TOP_BOUNDARY_STAGE),
+# at SS, from its SPEF once routed, else from the global route or placement estimate
+# (scripts/tile_boundary.tcl). The tile's port constraints and its views' limits are derived from
+# these figures in the plan.
+TOP_BOUNDARY_STAGE   ?= 6_final
+TOP_BOUNDARY_RESULTS ?= $(TOP_RESULTS)
+TOP_BOUNDARY_OUT     := $(TOP_WORK)/boundary
+
+.PHONY: top-tile-boundary
+top-tile-boundary:
+	mkdir -p $(TOP_BOUNDARY_OUT)
+	BOUNDARY_ODB=$(TOP_BOUNDARY_RESULTS)/$(TOP_BOUNDARY_STAGE).odb \
+	  BOUNDARY_SPEF=$(if $(filter 6_final,$(TOP_BOUNDARY_STAGE)),$(TOP_BOUNDARY_RESULTS)/6_final.spef) \
+	  BOUNDARY_LIBS="$(call check_libs,SS) $(CHECK_TILE_VIEWS)/mxu_tile_slow.lib" BOUNDARY_SDC=constraints/falun_mxu.func.sdc \
+	  BOUNDARY_OUT=$(TOP_BOUNDARY_OUT)/$(TOP_BOUNDARY_STAGE).txt PLATFORM_DIR=$(CHECK_PLATFORM) SIGNOFF_MODE=func SIGNOFF_ROLE=slow \
+	  $(CHECK_RUN) openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/tile_boundary.tcl \
+	  > $(TOP_BOUNDARY_OUT)/$(TOP_BOUNDARY_STAGE).log 2>&1; status=$$?; \
+	  grep -E '^(input|output|tile_boundary)' $(TOP_BOUNDARY_OUT)/$(TOP_BOUNDARY_STAGE).log; exit $$status
