@@ -262,13 +262,23 @@ Counterexamples as testbench cases
 ----------------------------------
 
 Each trace below became a case for the top-level testbench. Rows and words
-are the model's, and the bench may use any bank, set and row.
+are the model's, and the bench may use any bank, set and row. The bench
+sees only the ports of ``falun_mxu``, because sign-off's bench may not reach
+inside the design. Each case is judged by the drained rows, the ``REPLAYS``
+registers and the pulses on ``fault_replay``, and the last column says how
+the bench confirms from the ports that the case reached the cycle
+relationship that its trace needs. A case whose relationship is not
+reached fails. The bench records the cycle at which each beat was taken,
+each row left the drain port and each fault output moved, and
+``+perturb=NAME`` spoils the stimulus of one case so that its check is
+seen to fail.
 
 .. list-table::
    :header-rows: 1
 
    * - model trace
      - testbench case
+     - timing confirmed at the ports
    * - A pass that adds to row 0 and a last pass on row 0 are both issued.
        The older vector fails, and the mark of the dropped last-pass vector
        blocks its replay (deadlock).
@@ -277,6 +287,11 @@ are the model's, and the bench may use any bank, set and row.
        replays, R holds A + B and drains once. Case ``short_01`` of the
        ``short`` run plays this on tiles 1 and 4 and expects one replay on
        each.
+     - A and B arrive in one beat, and the tile's replay pulse falls between
+       that beat and the only drain of R. That B issues before A's verdict
+       is not visible at the ports. A scratch copy of the bench with
+       internal probes saw B issue 4 cycles after A and 13 cycles before
+       A's array verdict.
    * - A last pass and the following pass on the same row, with the row
        marked at commit. The second write lands on a row waiting to drain.
      - Last pass of length 1 on row R followed at once by another pass on
@@ -285,6 +300,15 @@ are the model's, and the bench may use any bank, set and row.
        later last pass. Case ``short_02`` plays both forms on tiles 2 and
        6, once with the drain port taking every row and once with it
        ready one cycle in ten.
+     - Not reached, so ``short_02`` fails. The second pass could write R
+       before the drain reads it only if R waited in the tile longer than
+       that pass needs to commit. The ports show this when the drain port
+       takes nothing for 60 cycles after the beat and at least five rows of
+       the tile leave ahead of R, since only five wait in the cluster's
+       buffer. In ``short_02`` no row of the tile is ahead of R, and the
+       probes saw R read two cycles after its commit, before the second
+       pass could have written it. The held drains of tile 0 in the
+       ``review`` run reach the relationship and pass the same check.
    * - Activation word 0 is written twice with no release between (rule 2
        broken, deadlock).
      - Not run as a case, because the outcome is a hang. The bench's
@@ -294,6 +318,7 @@ are the model's, and the bench may use any bank, set and row.
        or 3 of the interface in any run, and only the passes that the
        directed replay sequences hold for their last words may precede
        those words.
+     - Not applicable.
    * - A pass aborts after the replay limit, ``FAULT_CLEAR``, then a new
        pass loads its weights into the wrong array bank.
      - Replay limit 1 and a persistent column-sum error on the first pass
@@ -302,6 +327,9 @@ are the model's, and the bench may use any bank, set and row.
        sets and check both results. The ``replay`` run does this first on
        tile 7 with limit 1 and on tile 6 with limit 2, and then checks the
        passes on weight sets 0 to 3 that follow the clear.
+     - The number of replays before ``fault_tile`` rises is counted on
+       ``fault_replay`` and in ``REPLAYS``, which gives the number of bank
+       loads.
    * - Adding passes of length 1 on one row back to back. Without the
        forwarding paths the adder uses a stale sum.
      - Adding passes of length 1 on row R with 0, 1, 2 and 3 idle cycles
@@ -309,22 +337,40 @@ are the model's, and the bench may use any bank, set and row.
        behind the drain of R and moves the second descriptor by 0 to 29
        spacer beats, and the ``short`` run checks the drained value of R
        after each pair.
+     - Not visible for ``short_03`` itself, because neither adding pass
+       drains its row. The ``short`` run then plays the same stream with
+       the second adding pass made the last one, so that R drains after
+       each adding pass. The distance between the two drains stays the
+       same for the first 24 spacer counts and then grows by one a beat,
+       so the adding vectors were 0, 1, 2 and 3 idle cycles apart, each
+       at least once. The probes saw the same gaps in ``short_03``.
    * - An adder error on vector v and an array error on v + 1 in the same
        cycle. If v + 1 wins, v is lost.
      - Inject the adder output of v and the column sum of v + 1 so that
        both verdicts fall in one cycle. Every vector commits once, in
        order, and the sums are right. With the adder check at stage 18
-       the pair is v and v + 2, and it cannot be set up from the ports,
-       because ``INJECT`` holds one setting, a weight flip reaches both
-       array banks and a replay reloads both, so no run covers it yet. The
-       ``simultaneous`` run sends passes meant to make the adder verdict
-       join a replay started one cycle before, and checks the drained sums
-       and the replay counts.
+       the pair is v and v + 2. The ``simultaneous`` run checks the
+       drained sums and the replay counts of a stalled last vector that
+       fails in the array and then in the adder on each replay.
+     - Not covered. The pair cannot be set up from the ports, because
+       ``INJECT`` holds one setting, a weight flip reaches both array
+       banks and a replay reloads both. Nor can an adder verdict on v that
+       joins a replay started a cycle earlier by v + 1: the write that
+       arms the adder flip replaces the weight setting, and by then v has
+       passed the flipped weight. The probes saw the ``simultaneous`` run
+       fail v in the array and then in the adder, never the join.
    * - A last pass of length 1 and a drain read two cycles later in a free
        slot. The drain misses the add.
      - Last passes of length 1 and 2 followed by idle cycles and a drain.
        Each drained row holds every pass. Case ``short_04`` plays this on
        tiles 0 and 7 with 0, 1, 2, 3, 5 and 8 idle cycles.
+     - The first and the last pass arrive in one beat, and the drain port
+       takes a row every cycle from that beat to the drain of the last
+       row, so only the commit holds the drain. The free read slot between
+       the last vector's read and its write is not visible at the ports.
+       The probes saw the read slots between each last vector's read and
+       its write left free, and the drain read two cycles after the
+       commit.
    * - An array error on v + 1 while v, a last-pass vector, is in stage 17.
        Comparing the epoch at the write dropped v, and clearing every mark
        on replay left v's row unmarked.
@@ -333,16 +379,8 @@ are the model's, and the bench may use any bank, set and row.
        pass on tile 2 one cycle earlier on each of 48 tries, so that the
        flip moves across both vectors, and checks every try that replays
        for one replay and two correct rows drained once.
-
-The testbench sees only the ports of ``falun_mxu``. Every case above is
-judged by the drained rows, the ``REPLAYS`` registers and the pulses on
-``fault_correctable``, and a case that misses the internal timing it was
-written for still passes. The following timing is not confirmed by any run:
-
-- the gaps of 0 to 3 idle cycles between the adding vectors of ``short_03``
-- the cycle in which the second pass of ``short_02`` writes its row and the
-  free drain slot that ``short_04`` aims at
-- the vector that takes the flip in the tile 2 sequence of the ``replay``
-  run, so the error on the second vector of a last pass may never occur
-- the cycle in which the adder verdict joins a replay in the
-  ``simultaneous`` run
+     - A replayed vector commits at least 18 cycles after the replay
+       starts, so a first row that drains sooner after the replay pulse
+       committed before it, and the flip took the second vector. One of
+       the 14 tries that replay does so (its first row drains 2 cycles
+       after the pulse), and the run fails if none does.

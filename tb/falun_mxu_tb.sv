@@ -782,12 +782,23 @@ module falun_mxu_tb;
     model.log_rows = 1'b1;
     for (int t = 0; t < TILES; t++)
       case_pulses[t] = replay_pulses[t];
+    timeline_clear();
+    timeline_on = 1'b1;
+    if (perturbed(name) && name == "short_04")
+      drain_ready_pct = 30;
     for (int i = 0; i < 16384; i++) begin
       logic [159:0] op = case_program[i];
       if (op[159:156] == OP_END)
         break;
       case (op[159:156])
-        OP_FILL: model.put(op[147:140], op[139:138], op[137:128], op[127:0], op[148]);
+        OP_FILL:
+          if (perturbed(name) && name == "short_01" && op[139:138] == KIND_DESC && op[0] && op[64]) begin
+            model.put(op[147:140], KIND_DESC, op[137:128], {64'h0, op[63:0]}, 1'b0);
+            model.put_spacers(20);
+            model.put(op[147:140], KIND_DESC, op[137:128], {64'h0, op[127:64]}, op[148]);
+          end else begin
+            model.put(op[147:140], op[139:138], op[137:128], op[127:0], op[148]);
+          end
         OP_WAIT: begin
           wait_fill_empty();
           clk_cycles(int'(op[31:0]));
@@ -822,7 +833,127 @@ module falun_mxu_tb;
     model.log_rows = 1'b0;
     compare_log_with_file(expect_path);
     wait_idle();
+    timeline_on = 1'b0;
+    drain_ready_pct = 100;
+    check_case_timing(name);
   endtask
+
+  // CASE TIMING
+  // Each protocol-model case needs a cycle relationship inside a tile, which the bench
+  // confirms from the port timeline where the ports show it.
+  localparam int ROW_WAIT = 60;   // well past the commit of a pass that enters with the last pass ahead of it
+
+  function automatic bit pass_fields(logic [63:0] word, output int base, output int length, output bit first,
+                                     output bit last);
+    base = int'(word[28:22]);
+    length = int'(word[16:10]) + 1;
+    first = word[29];
+    last = word[30];
+    return word[0];
+  endfunction
+
+  function automatic longint first_row_after(int t, int row, longint from);
+    foreach (row_timeline[i])
+      if (row_timeline[i].cycle > from && row_timeline[i].tile == 3'(t) && row_timeline[i].row == 7'(row))
+        return row_timeline[i].cycle;
+    return -1;
+  endfunction
+
+  function automatic int held_cycles(longint from, longint to);
+    int count = 0;
+    foreach (drain_held_timeline[i])
+      if (drain_held_timeline[i] >= from && drain_held_timeline[i] <= to)
+        count++;
+    return count;
+  endfunction
+
+  // A row waited in its tile for ROW_WAIT cycles after beat_cycle if the drain port took
+  // nothing in that time and at least five rows of the tile left ahead of it afterwards:
+  // rows of a tile leave in the order the tile drains them, and only five can wait in the
+  // cluster's buffer, so the row had not left the tile when the hold ended.
+  function automatic bit row_waited(int t, int row, longint beat_cycle, output int held, output int ahead);
+    longint drained = first_row_after(t, row, beat_cycle);
+    held = held_cycles(beat_cycle, beat_cycle + ROW_WAIT);
+    ahead = 0;
+    foreach (row_timeline[i])
+      if (row_timeline[i].cycle > beat_cycle && row_timeline[i].cycle < drained && row_timeline[i].tile == 3'(t))
+        ahead++;
+    return drained > 0 && held == ROW_WAIT + 1 && ahead >= 5;
+  endfunction
+
+  function automatic void check_case_timing(string name);
+    int tiles [2];
+    if (name == "short_01")
+      tiles = '{1, 4};
+    else if (name == "short_02")
+      tiles = '{2, 6};
+    else if (name == "short_04")
+      tiles = '{0, 7};
+    else
+      return;
+    foreach (tiles[k]) begin
+      int t = tiles[k];
+      int found = 0;
+      int reached = 0;
+      foreach (beat_timeline[i]) begin
+        taken_beat_t b = beat_timeline[i];
+        int low_base, low_length, high_base, high_length;
+        bit low_first, low_last, high_first, high_last;
+        bit low_valid = pass_fields(b.data[63:0], low_base, low_length, low_first, low_last);
+        bit high_valid = pass_fields(b.data[127:64], high_base, high_length, high_first, high_last);
+        if (b.dest != 8'(1 << t) || b.kind != KIND_DESC || !low_valid || !high_valid || low_base != high_base)
+          continue;
+
+        // short_01: the last pass on the adding pass's row follows it at once, and the
+        // adding pass replays between that beat and the row's only drain
+        if (name == "short_01" && !low_first && !low_last && !high_first && high_last && low_length == 1
+            && high_length == 1) begin
+          longint replayed = -1;
+          longint drained = first_row_after(t, low_base, b.cycle);
+          found++;
+          foreach (replay_timeline[t][j])
+            if (replayed < 0 && replay_timeline[t][j] > b.cycle)
+              replayed = replay_timeline[t][j];
+          if (replayed > 0 && drained > replayed)
+            reached++;
+          else
+            fail($sformatf("short_01: tile %0d replay at cycle %0d, row %0d drained at %0d, after the beat at %0d", t,
+                           replayed, low_base, drained, b.cycle));
+        end
+
+        // short_02: the pass behind a last pass on its row is ready while the row waits
+        // in the tile to drain, for longer than that pass needs to write the row
+        if (name == "short_02" && low_first && low_last && low_length == 1 && !high_last) begin
+          int held;
+          int ahead;
+          found++;
+          if (row_waited(t, low_base, b.cycle, held, ahead))
+            reached++;
+          else
+            $display("short_02: tile %0d row %0d: drain port held %0d of %0d cycles after the beat, %0d rows of the tile drained ahead of it",
+                     t, low_base, held, ROW_WAIT + 1, ahead);
+        end
+
+        // short_04: nothing holds the drain of a last pass's rows but their commit, so the
+        // drain takes the first free read slot after it
+        if (name == "short_04" && low_first && !low_last && !high_first && high_last && low_length == high_length) begin
+          longint drained = first_row_after(t, high_base + high_length - 1, b.cycle);
+          found++;
+          if (drained > 0 && held_cycles(b.cycle, drained) == 0)
+            reached++;
+          else
+            fail($sformatf("short_04: tile %0d row %0d: the drain port was held %0d cycles between the beat at %0d and its drain at %0d",
+                           t, high_base, held_cycles(b.cycle, drained), b.cycle, drained));
+        end
+      end
+      $display("%s: tile %0d reached the case's timing in %0d of %0d descriptor beats", name, t, reached, found);
+      if (found == 0)
+        fail($sformatf("%s: no descriptor beat to tile %0d has the case's pair of passes", name, t));
+      else if (name == "short_02" && reached == 0)
+        fail($sformatf("short_02: no row of tile %0d waited in the tile while the pass behind its last pass was ready, so the second write never met a row waiting to drain",
+                       t));
+    end
+  endfunction
 
   // TEST: WORKLOAD
   localparam int PASS_VECTORS = 128;
@@ -1169,7 +1300,68 @@ module falun_mxu_tb;
       fail("tests/cases/short_count.hex names no case");
     for (int i = 0; i < cases; i++)
       play_case($sformatf("short_%02d", i));
+    forwarding_gaps();
     check_quiet();
+  endtask
+
+  // FORWARDING DISTANCES SEEN AT THE PORTS
+  // The stream of short_03 with its second adding pass made the last one, so that the row
+  // drains once after the pass that holds both adding passes and once after the second of
+  // them. The first adding vector issues as soon as the first drain has read the row, so
+  // the cycles between the two drains are a constant plus the gap between the adding
+  // vectors. With few empty beats the second vector follows the first at once, and more
+  // empty beats must move it by one, two and three idle cycles as well.
+  task automatic forwarding_gaps();
+    int t = 3;
+    int row = 90;
+    int offset = perturbed("forwarding") ? 40 : 0;
+    longint between [30];
+    longint shortest = -1;
+    int seen [1:4] = '{0, 0, 0, 0};
+    string line = "cycles between the two drains of the row, for 0 to 29 empty beats:";
+    for (int s = 12; s < 15; s++)
+      model.put_weights(t, s);
+    model.put_acts(8'(1 << t), 1'b0, 220, 2);
+    model.put_acts(8'(1 << t), 1'b1, 220, 2);
+    wait_idle();
+    for (int k = 0; k < 30; k++) begin
+      longint first_drain;
+      longint second_drain;
+      timeline_clear();
+      timeline_on = 1'b1;
+      model.put_desc(8'(1 << t), desc(1'b0, 220, 1, 12, row, 1'b1, 1'b1, 1'b0), desc(1'b1, 220, 1, 13, row, 1'b0, 1'b0, 1'b0));
+      model.put_spacers(k + offset);
+      model.put_desc(8'(1 << t), desc(1'b1, 221, 1, 14, row, 1'b0, 1'b1, 1'b0));
+      wait_idle();
+      timeline_on = 1'b0;
+      first_drain = first_row_after(t, row, 0);
+      second_drain = first_row_after(t, row, first_drain);
+      if (first_drain < 0 || second_drain < 0) begin
+        fail($sformatf("forwarding, %0d empty beats: row %0d of tile %0d did not drain twice", k, row, t));
+        return;
+      end
+      between[k] = second_drain - first_drain;
+      if (shortest < 0 || between[k] < shortest)
+        shortest = between[k];
+      line = {line, $sformatf(" %0d", between[k])};
+    end
+    $display("%s", line);
+
+    // While the drains stay the same distance apart, the second adding vector is not held
+    // by its own descriptor, so it issues in the cycle after the first.
+    if (between[0] != shortest || between[1] != shortest)
+      fail("forwarding: the first two tries differ, so the second adding vector was not seen to follow the first at once");
+    for (int k = 1; k < 30; k++)
+      if (between[k] < between[k - 1] || between[k] > between[k - 1] + 1)
+        fail($sformatf("forwarding: one more empty beat moved the second drain by %0d cycles", between[k] - between[k - 1]));
+    for (int k = 0; k < 30; k++)
+      if (between[k] - shortest < 4)
+        seen[int'(between[k] - shortest) + 1]++;
+    $display("forwarding: adding vectors 0, 1, 2 and 3 idle cycles apart in %0d, %0d, %0d and %0d tries", seen[1], seen[2],
+             seen[3], seen[4]);
+    for (int gap = 1; gap <= 4; gap++)
+      if (seen[gap] == 0)
+        fail($sformatf("forwarding: no try put %0d idle cycles between the two adding vectors", gap - 1));
   endtask
 
   task automatic check_replays(int t, int replays, int uncorrectable, int pulses_before);
@@ -1290,11 +1482,16 @@ module falun_mxu_tb;
   // LAST PASS OF LENGTH 2 WITH A REPLAY
   // The INJECT write starts at a fixed pclk edge, and each try sends the last pass's
   // descriptor one clk cycle earlier, so the once flip moves across the pass and past
-  // it. Which vector takes the flip is not visible at the ports and is not checked.
-  // Every try that replays must show exactly one replay in REPLAYS and one
-  // fault_correctable pulse, and both rows must drain once with the right sums.
+  // it. Every try that replays must show exactly one replay in REPLAYS and one
+  // fault_correctable pulse, and both rows must drain once with the right sums. The case
+  // needs the flip on the second vector while the first is one stage ahead. A replayed
+  // vector commits no earlier than 18 cycles after the replay starts, so a first row that
+  // drains sooner after the replay pulse committed before it, and the flip took the
+  // second vector, the only one behind it.
   task automatic last_pass_replays(int t);
     int replayed = 0;
+    int second_vector = 0;
+    int last_length = perturbed("last_pass") ? 1 : 2;
     model.put_weights(t, 6);
     model.put_weights(t, 7);
     for (int delay = 0; delay < 48; delay++) begin
@@ -1305,6 +1502,8 @@ module falun_mxu_tb;
       model.put_acts(8'(1 << t), 1'b1, word, 2);
       model.put_desc(8'(1 << t), desc(1'b1, word, 2, 6, base, 1'b1, 1'b0, 1'b0));
       wait_idle();
+      timeline_clear();
+      timeline_on = 1'b1;
       @(negedge pclk);
       fork
         begin
@@ -1313,30 +1512,44 @@ module falun_mxu_tb;
         end
         begin
           clk_cycles(48 - delay);
-          model.put_desc(8'(1 << t), desc(1'b0, word, 2, 7, base, 1'b0, 1'b1, 1'b0));
+          model.put_desc(8'(1 << t), desc(1'b0, word, last_length, 7, base, 1'b0, 1'b1, 1'b0));
         end
       join
       wait_idle();
+      timeline_on = 1'b0;
       if (replay_pulses[t] == pulses_before) begin
         inject(MODE_OFF, t, TARGET_SUM);
         check_replays(t, 0, 0, pulses_before);
       end else begin
+        longint drained = first_row_after(t, base, 0);
         check_replays(t, 1, 0, pulses_before);
         clear_fault_records(t);
         replayed++;
+        if (replay_timeline[t].size() == 1 && drained > 0 && drained < replay_timeline[t][0] + 18) begin
+          second_vector++;
+          $display("last pass try %0d: row %0d drained %0d cycles after the replay pulse, so the flip took the second vector",
+                   delay, base, drained - replay_timeline[t][0]);
+        end
       end
     end
     $display("FIGURE last_pass_tries_with_replay %0d", replayed);
+    $display("FIGURE last_pass_second_vector_tries %0d", second_vector);
     if (replayed == 0)
       fail($sformatf("tile %0d: no try of the last pass replayed", t));
+    if (second_vector == 0)
+      fail($sformatf("tile %0d: no try put the flip on the second vector of the last pass while the first committed", t));
   endtask
 
   // TEST: SIMULTANEOUS MISMATCHES
-  // The weight flip stays in the next pass's bank, and a replay reloads only the
-  // failing pass's set. With the adder check at stage 18 the next pass's first vector
-  // should fail in the array one cycle before v fails in the adder, so that the adder
-  // verdict joins the replay started the cycle before. That cycle is not seen at the
-  // ports, and the run judges only the drained sums and the replay counts.
+  // The stalled pass's last vector v meets a once weight flip and a persistent adder flip,
+  // and the next pass waits behind it. The flip is in both array banks, so v fails in the
+  // array first; the replay reloads both passes' sets, and the adder then fails v again
+  // on every replay until the flip is switched off. The run judges the drained sums and
+  // the replay counts. An adder verdict on v joining a replay that the vector behind it
+  // started a cycle earlier cannot be set up from the ports: the INJECT write that arms
+  // the adder flip replaces the weight setting, a weight flip that lands between v and
+  // the vector behind it leaves v already past PE (r, c) before the next write can arm the
+  // adder, and a replay clears a flip from both banks.
   task automatic test_simultaneous();
     int tiles [2] = '{2, 6};
     logic [31:0] value;
@@ -1378,11 +1591,10 @@ module falun_mxu_tb;
 
   // ADDER FAILURE WITH THE NEXT PASS BEHIND IT
   // Pass A is held before its fourth vector v with the weight flip in place and the
-  // adder injection on, and pass B follows. The sequence is written so that the adder
-  // fails v while B waits for its reload, but the cycle of each verdict is not visible
-  // at the ports. The run checks that both passes add to rows written before and drain
-  // with the right sums, so a vector committed twice shows there, and that REPLAYS
-  // matches the fault_correctable pulses.
+  // adder injection on, and pass B follows. v fails in the array and then in the adder
+  // on each replay while B waits behind it. The run checks that both passes add to rows
+  // written before and drain with the right sums, so a vector committed twice shows
+  // there, and that REPLAYS matches the fault_correctable pulses.
   // An adder verdict on v and an array verdict on v + 2 in one cycle cannot be set up
   // from the ports: INJECT holds one setting, the weight flip reaches both array banks,
   // and a replay reloads both.
@@ -2450,10 +2662,19 @@ module falun_mxu_tb;
   // With check_busy set, STATUS is read once the passes have reached the tiles, and
   // the tiles in mask alone must read busy. The hold lasts at least until the read ends.
   task automatic held_drain(logic [7:0] mask, logic [63:0] low, logic [63:0] high, int hold_cycles,
-                            bit check_busy = 1'b0);
+                            bit check_busy = 1'b0, int waiting_row = -1);
+    longint beat_cycle = -1;
+    int held;
+    int ahead;
+    timeline_clear();
+    timeline_on = 1'b1;
     drain_hold = 1'b1;
     model.put_desc(mask, low, high);
     wait_fill_empty();
+    if (perturbed("drain_held")) begin
+      hold_cycles = 10;
+      check_busy = 1'b0;
+    end
     fork
       clk_cycles(hold_cycles);
       if (check_busy) begin
@@ -2463,6 +2684,20 @@ module falun_mxu_tb;
     join
     drain_hold = 1'b0;
     wait_idle();
+    timeline_on = 1'b0;
+
+    // the row that the second pass starts on must have waited in the tile (as in short_02)
+    if (waiting_row >= 0) begin
+      int t = 0;
+      while (!mask[t])
+        t++;
+      foreach (beat_timeline[i])
+        if (beat_timeline[i].dest == mask && beat_timeline[i].kind == KIND_DESC)
+          beat_cycle = beat_timeline[i].cycle;
+      if (!row_waited(t, waiting_row, beat_cycle, held, ahead))
+        fail($sformatf("held drain: tile %0d row %0d did not wait in the tile (drain port held %0d of %0d cycles after the beat, %0d rows ahead of it)",
+                       t, waiting_row, held, ROW_WAIT + 1, ahead));
+    end
   endtask
 
   // WHOLE DRAIN SEQUENCE OF ONE TILE
@@ -2511,12 +2746,12 @@ module falun_mxu_tb;
     // and its weights are loaded, so it would issue in the cycle after the last
     // vector. It must wait for the drain of that row.
     held_drain(8'h01, desc(1'b0, 0, 32, 0, 10, 1'b1, 1'b1, 1'b0), desc(1'b0, 32, 8, 1, 41, 1'b1, 1'b1, 1'b0), 200,
-               1'b1);
+               1'b1, 41);
 
     // Tile 0 again: an adding pass starts on row 42, the last row of the last pass
     // ahead of it. It must wait for the drain, so row 42 drains without its sums.
     held_drain(8'h01, desc(1'b0, 0, 32, 0, 11, 1'b1, 1'b1, 1'b0), desc(1'b0, 32, 7, 1, 42, 1'b0, 1'b0, 1'b0), 200,
-               1'b1);
+               1'b1, 42);
 
     // Tile 3: row 42 is the final row of a last pass and drains while a longer pass
     // commits behind it, then it is an inner row of a last pass and drains after the
