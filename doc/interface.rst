@@ -326,6 +326,40 @@ consecutive output tiles between two row ranges (for example rows 0 to
 while the passes of the next output tile add into the other. Tiles whose
 output tiles are staggered in time can use all 128 rows.
 
+Stream rule for the sustained rate
+----------------------------------
+
+A tile issues a vector in every cycle across a switch from one adding pass
+to the next when the next pass's weight set and words are written, passes
+are at least 24 vectors long, and the next pass's descriptor has left the
+tile's input buffer no later than the cycle in which the tile issues the
+last vector of the pass before it. With the fill tree idle, a beat taken at
+the fill port leaves an empty tile buffer six cycles later. Each cycle by
+which the descriptor is later costs the tile one issue cycle.
+
+A descriptor must follow the refill of the words that its pass reads (rule
+1), so how early it arrives depends on the fill:
+
+- When every tile has the same first and last flags on every pass, each
+  pass needs one descriptor beat, broadcast behind its refill, and every
+  tile keeps 32 MACs a cycle over adding passes without activation reuse.
+- When output tiles are staggered in time, a pass needs one descriptor beat
+  for each group of tiles that share its flags (three when one tile starts
+  an output tile and another ends one). The tree sends these beats one a
+  cycle, each to its own tiles, in any order after the refill. A tile
+  whose first pass waits for the drain of its rows also falls behind the
+  others, and because every refill beat is a broadcast, it holds the refill
+  and so the descriptors of every tile. Such a stream keeps 32 MACs a cycle
+  on every tile over its adding passes only when each activation vector
+  serves at least two consecutive passes of the tile (the first without
+  release, the last with it). The refill of a bank then has two passes'
+  time, and descriptors arrive a pass ahead.
+
+A staggered stream in which each activation vector serves one pass keeps
+the ordering rules but not the sustained rate, because its descriptors
+arrive after the last vector of the pass before them. This falls short of
+the 256 MACs a cycle of the specification and is listed as a miss.
+
 Pipeline and latency
 --------------------
 

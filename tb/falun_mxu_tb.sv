@@ -1178,6 +1178,98 @@ module falun_mxu_tb;
     $display("FIGURE cycles %0d", cycles_since_reset);
   endtask
 
+  // TEST: STAGGERED OUTPUT TILES
+  // Tile t starts an output tile of eight 128-vector passes at pass STAGGER_FROM + t and
+  // every eight passes after, so most passes need three descriptor beats (the tile that
+  // starts, the tile that ends and the rest). Snapshots are taken one after the other
+  // through the stream. For each tile and each of its output tiles, the first and the
+  // last snapshot that find it between vector 16 of its first adding pass and the end of
+  // its last pass give an adding window, and the tile's rate is taken over its windows.
+  // The cluster figure is the sum of the tiles' rates. With reuse 2 every activation
+  // vector serves two passes, as the stream rule for the sustained rate asks; with reuse
+  // 1 the stream keeps the ordering rules but not that rule.
+  localparam int STAGGER_FROM = 4;
+  localparam int STAGGER_TILES = 5;     // output tiles measured on each tile
+
+  task automatic test_stagger(int reuse);
+    int passes = STAGGER_FROM + 8 * (STAGGER_TILES + 1);
+    longint base [TILES];
+    longint snap_cycle [$];
+    longint snap_vectors [TILES][$];
+    longint values [TILES + 1];
+    longint beats_before;
+    bit streaming = 1'b1;
+    real macs = 0.0;
+    real slowest = -1.0;
+    for (int t = 0; t < TILES; t++)
+      for (int s = 0; s < 8; s++)
+        model.put_weights(t, s);
+    model.put_acts(8'hFF, 1'b0, 0, BANK_WORDS);
+    model.put_acts(8'hFF, 1'b1, 0, BANK_WORDS);
+    wait_fill_empty();
+    clk_cycles(64);
+
+    for (int t = 0; t < TILES; t++)
+      base[t] = model.committed[t];
+    beats_before = model.fill_pushed;
+    model.put_stream(passes, PASS_VECTORS, STAGGER_FROM, 8, 8, reuse);
+    $display("staggered stream, reuse %0d: %0d passes in %0d beats", reuse, passes, model.fill_pushed - beats_before);
+    while (streaming) begin
+      snapshot(values);
+      snap_cycle.push_back(values[TILES]);
+      streaming = 1'b0;
+      for (int t = 0; t < TILES; t++) begin
+        snap_vectors[t].push_back(values[t] - base[t]);
+        if (values[t] - base[t] < longint'(PASS_VECTORS) * longint'(passes - 1))
+          streaming = 1'b1;
+      end
+    end
+
+    for (int t = 0; t < TILES; t++) begin
+      longint vectors = 0;
+      longint cycles = 0;
+      int windows = 0;
+      real rate;
+      for (int k = 0; k < STAGGER_TILES; k++) begin
+        int first_pass = STAGGER_FROM + t + 8 * k;
+        longint from = longint'(PASS_VECTORS) * (first_pass + 1) + 16;
+        longint to = longint'(PASS_VECTORS) * (first_pass + 8) - 1;
+        int a = -1;
+        int b = -1;
+        foreach (snap_cycle[i])
+          if (snap_vectors[t][i] >= from && snap_vectors[t][i] <= to) begin
+            if (a < 0)
+              a = i;
+            b = i;
+          end
+        if (a >= 0 && b > a) begin
+          vectors += snap_vectors[t][b] - snap_vectors[t][a];
+          cycles += snap_cycle[b] - snap_cycle[a];
+          windows++;
+        end
+      end
+      if (windows < 2 || cycles < 900) begin
+        fail($sformatf("bench setup: tile %0d has %0d adding windows of %0d cycles in all", t, windows, cycles));
+        continue;
+      end
+      rate = 32.0 * real'(vectors) / real'(cycles);
+      macs += rate;
+      if (slowest < 0.0 || rate < slowest)
+        slowest = rate;
+      $display("tile %0d: %0d vectors in %0d cycles of %0d adding windows, %0d cycles lost, %0.2f MACs a cycle", t,
+               vectors, cycles, windows, cycles - vectors, rate);
+    end
+    $display("FIGURE stagger_macs_per_cycle %0.2f", macs);
+    $display("FIGURE stagger_tile_macs_per_cycle %0.2f", slowest);
+    if (macs < 256.0)
+      fail($sformatf("staggered stream with reuse %0d: %0.2f MACs a cycle over adding passes, 256 required", reuse, macs));
+    if (slowest < 32.0)
+      fail($sformatf("staggered stream with reuse %0d: slowest tile %0.2f MACs a cycle over adding passes, 32 required", reuse,
+                     slowest));
+    wait_idle();
+    check_quiet();
+  endtask
+
   // TEST: LATENCY
   task automatic latency_pass(output int worst);
     logic [31:0] value;
@@ -2969,6 +3061,10 @@ module falun_mxu_tb;
       test_workload();
     else if (name == "latency")
       test_latency();
+    else if (name == "stagger")
+      test_stagger(2);
+    else if (name == "stagger_noreuse")
+      test_stagger(1);
     else if (name == "fill")
       test_fill();
     else if (name == "short")

@@ -363,6 +363,8 @@ package mxu_bench_pkg;
     // Passes alternate banks and halves, so pass j + 4 reads the words that pass j
     // released. Each refill follows the descriptor three passes later, and tile t
     // starts an output tile at pass 0 and every group_length passes from stagger_from + t.
+    // With reuse above 1, each group of reuse passes reads the same words with different
+    // weight sets, and only the last pass of a group releases them.
     function bit stream_first(int j, int t, int stagger_from, int group_length);
       if (j == 0)
         return 1'b1;
@@ -371,15 +373,16 @@ package mxu_bench_pkg;
       return j >= stagger_from + t && ((j - stagger_from - t) % group_length) == 0;
     endfunction
 
-    function void put_stream(int passes, int length, int stagger_from, int group_length, int sets = 8);
+    function void put_stream(int passes, int length, int stagger_from, int group_length, int sets = 8, int reuse = 1);
       stream_markers.delete();
       for (int j = 0; j < passes; j++) begin
+        int g = j / reuse;
         bit first_flags [TILES];
         bit last_flags [TILES];
         bit done [TILES];
-        if (j >= 4) begin
+        if (g >= 4 && j % reuse == 0) begin
           stream_markers.push_back(fill_pushed);
-          put_acts(8'hFF, 1'((j - 4) % 2), ((j - 4) / 2 % 2) * length, length);
+          put_acts(8'hFF, 1'((g - 4) % 2), ((g - 4) / 2 % 2) * length, length);
         end
         for (int t = 0; t < TILES; t++) begin
           first_flags[t] = stream_first(j, t, stagger_from, group_length);
@@ -394,8 +397,8 @@ package mxu_bench_pkg;
                 mask[u] = 1'b1;
                 done[u] = 1'b1;
               end
-            put_desc(mask, desc(1'(j % 2), (j / 2 % 2) * length, length, j % sets, 0, first_flags[t],
-                                last_flags[t], 1'b1));
+            put_desc(mask, desc(1'(g % 2), (g / 2 % 2) * length, length, j % sets, 0, first_flags[t],
+                                last_flags[t], j % reuse == reuse - 1));
           end
         end
       end
