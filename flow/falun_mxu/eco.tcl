@@ -202,5 +202,9 @@ puts "ECO after:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# The session's worst setup path, with each net's load and slew, so that a figure here that
+# the final report does not repeat can be traced.
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
