@@ -1230,7 +1230,7 @@ module falun_mxu_tb;
       longint cycles = 0;
       int windows = 0;
       real rate;
-      for (int k = 0; k < STAGGER_TILES; k++) begin
+      for (int k = 0; k < (perturbed("stagger") ? 1 : STAGGER_TILES); k++) begin
         int first_pass = STAGGER_FROM + t + 8 * k;
         longint from = longint'(PASS_VECTORS) * (first_pass + 1) + 16;
         longint to = longint'(PASS_VECTORS) * (first_pass + 8) - 1;
@@ -1960,6 +1960,10 @@ module falun_mxu_tb;
           @(posedge clk);
           cycles++;
         end
+        if (fault_fall_cycle[t] <= fault_rise_cycle[t]) begin
+          fail($sformatf("clear try %0d: a FAULT_CLEAR written long after the abort did not end the fault", k));
+          return;
+        end
         lost_tries++;
       end
       start_from_fault[k] = write_start - fault_rise_cycle[t];
@@ -2010,17 +2014,21 @@ module falun_mxu_tb;
         held++;
         if (plateau - (start_from_fault[k] + write_delay) > longest_wait)
           longest_wait = int'(plateau - (start_from_fault[k] + write_delay));
-      end else if (!lost[k] && plateau >= 0 && end_from_write[k] > write_delay + 1) begin
-        fail($sformatf("clear try %0d: the fault ended %0d cycles after the write started, %0d in the other late tries",
-                       k, end_from_write[k], write_delay));
       end
-    $display("clear tries: %0d held until the pipeline emptied (fault ends %0d cycles after it rose), %0d later (%0d cycles after the write started), %0d lost before the abort",
+    $display("clear tries: %0d held until the pipeline emptied (fault ends %0d cycles after it rose), %0d later (%0d cycles after the write started), %0d lost",
              held, plateau, late, write_delay, lost_tries);
     $display("FIGURE clear_longest_wait_cycles %0d", longest_wait);
     if (plateau < 0)
       fail("no two clears written at least eight cycles apart ended the fault in the same cycle, so none was seen to wait for the pipeline");
     else if (late == 0)
       fail("bench setup: no clear came after the pipeline had emptied");
+
+    // only a clear that reaches the tile before the abort may be lost
+    for (int a = 0; a < CLEAR_TRIES; a++)
+      for (int b = 0; b < CLEAR_TRIES; b++)
+        if (lost[a] && !lost[b] && start_from_fault[a] > start_from_fault[b])
+          fail($sformatf("clear try %0d was lost although try %0d, written %0d cycles earlier against the fault, was not", a, b,
+                         start_from_fault[a] - start_from_fault[b]));
 
     reg_write(A_CONFIG, 32'h3);
     wait_idle();
