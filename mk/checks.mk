@@ -78,7 +78,7 @@ $(CHECK_FLAT_SESSIONS:%=check-flat-%): check-flat-%: $(TOP_CHECK_V) $(TOP_CHECK_
 	  FLAT_TILES="$(CHECK_TILES)" FLAT_OUT=$(CHECK_DIR)/flat FLAT_CLOCKS=$(CHECK_CLOCKS) \
 	  $(CHECK_RUN) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl \
 	  > $(CHECK_DIR)/flat/$*.log 2>&1; status=$$?; \
-	  grep -E '^(flat_timing|FAIL)' $(CHECK_DIR)/flat/$*.log; \
+	  grep -E '^(flat_timing|flat_electrical|FAIL)' $(CHECK_DIR)/flat/$*.log; \
 	  if [ $$status -ne 0 ] || [ ! -s $(CHECK_DIR)/flat/$*.summary ]; then \
 	    echo "flat timing $*: FAIL (see $(CHECK_DIR)/flat/$*.log)"; exit 1; fi
 
@@ -238,8 +238,10 @@ check-selftest: $(CHECK_XCHECK_DIR)/xcheck.vvp $(CHECK_SCAN_DIR)/mxu_tile/obj/Vs
 	else echo "coverage_unreached: no merged coverage; run make coverage first"; exit 1; fi
 
 # Flat timing fails on a missing SPEF, on a tile SPEF read under the wrong instance path, here
-# u_tile6's twice and u_tile7's never, which leaves one tile's nets bare, and in shift on scan inputs
-# left untimed, here with scan_en's case left on its port, which shuts every clock gate in OpenSTA.
+# u_tile6's twice and u_tile7's never, which leaves one tile's nets bare, in shift on scan inputs
+# left untimed, here with scan_en's case left on its port, which shuts every clock gate in OpenSTA,
+# and on a slew over the limit on a net across a tile's edge, here with a limit of 20 ps on the
+# whole design, so that the case still fails on a layout that meets the Liberty limits.
 CHECK_FLAT_SELFTEST = FLAT_MODE=$(or $(2),func) FLAT_CORNER=slow FLAT_SDC=constraints/falun_mxu.$(or $(2),func).sdc \
   FLAT_LIBS="$(call check_libs,SS)" FLAT_TOP_NETLIST=$(TOP_CHECK_V) FLAT_TILE_NETLIST=$(TILE_CHECK_V) \
   FLAT_OUT=$(CHECK_SELFTEST)/flat FLAT_CLOCKS=$(CHECK_CLOCKS) $(1) \
@@ -253,3 +255,5 @@ check-selftest-flat: $(TOP_CHECK_V) $(TOP_CHECK_SPEF) $(TILE_CHECK_V) $(TILE_CHE
 	  FLAT_TILES="$(filter-out u_tile7,$(CHECK_TILES)) u_tile6"),flat_tile_spef_path,loaded drivers without parasitics$(comma) first u_tile7/)
 	$(call check_must_fail,$(call CHECK_FLAT_SELFTEST,FLAT_TOP_SPEF=$(TOP_CHECK_SPEF) FLAT_TILE_SPEF=$(TILE_CHECK_SPEF) \
 	  FLAT_TILES="$(CHECK_TILES)" FLAT_KEEP_PORT_CASE=1,shift),flat_shift_gates_shut,scan inputs not timed in shift)
+	$(call check_must_fail,$(call CHECK_FLAT_SELFTEST,FLAT_TOP_SPEF=$(TOP_CHECK_SPEF) FLAT_TILE_SPEF=$(TILE_CHECK_SPEF) \
+	  FLAT_TILES="$(CHECK_TILES)" FLAT_MAX_TRANSITION_PS=20),flat_boundary_slew,boundary pins over their slew limit$(comma) worst .* against 20.0)

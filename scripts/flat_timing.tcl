@@ -126,6 +126,136 @@ dict for {place slack} $worst_hold {
 close $hold_file
 report_check_types -violators > $prefix.violators.rpt
 
+# BOUNDARY NETS
+# Slew at every pin and load on every driver of the nets that cross a tile's edge, judged flat.
+# Sign-off's electrical check sees each tile as its view, whose output pins carry no limit: on the
+# ecof variant of run top-route-ce637ad three pins of the top on nets from a tile's stat_latency[5]
+# read up to 380.6 ps against 320 here, which neither the flow's repair nor sign-off saw. The
+# self-test sets FLAT_MAX_TRANSITION_PS, a limit on the whole design, to see the check fail on a
+# layout that meets the Liberty limits.
+if {[info exists ::env(FLAT_MAX_TRANSITION_PS)]} {
+  set_max_transition $::env(FLAT_MAX_TRANSITION_PS) [current_design]
+}
+
+set boundary {}
+foreach tile $::env(FLAT_TILES) {
+  foreach net [get_nets -quiet -of_objects [get_pins -quiet $tile/*]] {
+    dict set boundary [get_full_name $net] $net
+  }
+}
+
+# OpenSTA checks a net's own pins, so each net is read in its pieces: the top's and one inside
+# every tile that it enters. with_output_to_variable runs its body in a frame of its own and hides
+# an error, so the command is built first and a piece that reports nothing leaves its pins unchecked.
+set pieces {}
+set piece_nets {}
+set leaf_pins {}
+set drivers {}
+dict for {name net} $boundary {
+  foreach pin [sta::net_driver_pins $net] {
+    if {![$pin is_top_level_port]} {
+      dict set drivers [get_full_name $pin] $pin
+    }
+  }
+  foreach pin [concat [sta::net_driver_pins $net] [sta::net_load_pins $net]] {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    dict set leaf_pins [get_full_name $pin] $pin
+    set piece [$pin net]
+    dict set piece_nets [get_full_name $piece] $piece
+    dict incr pieces [get_full_name $piece]
+  }
+}
+
+set slew {}
+set load {}
+dict for {piece count} $pieces {
+  set command [list report_check_types -max_slew -max_capacitance -net [dict get $piece_nets $piece] \
+    -max_count [expr {$count + 1}] -no_line_splits]
+  with_output_to_variable checks $command
+  set section ""
+  foreach line [split $checks \n] {
+    if {$line eq "max slew"} {
+      set section slew
+    } elseif {$line eq "max capacitance"} {
+      set section load
+    } elseif {$section ne "" && [regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $line -> pin limit value slack]} {
+      dict set $section $pin [list $slack $value $limit]
+    }
+  }
+}
+
+# A driver held constant has no load check in OpenSTA, a pin on an ideal clock (a trial before the
+# tree) no slew check, and a port has no Liberty limit.
+set unchecked {}
+set ideal 0
+dict for {name pin} $leaf_pins {
+  if {[sta::is_ideal_clock $pin]} {
+    incr ideal
+  } elseif {![dict exists $slew $name]} {
+    lappend unchecked $name
+  }
+}
+set constant 0
+dict for {name pin} $drivers {
+  if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    incr constant
+  } elseif {![dict exists $load $name]} {
+    lappend unchecked $name
+  }
+}
+
+proc worst_limit {checks} {
+  set worst {none - - -}
+  set over 0
+  dict for {pin figures} $checks {
+    if {[lindex $figures 0] < 0} {
+      incr over
+    }
+    if {[lindex $worst 0] eq "none" || [lindex $figures 0] < [lindex $worst 1]} {
+      set worst [list $pin {*}$figures]
+    }
+  }
+  return [list $worst $over]
+}
+lassign [worst_limit $slew] worst_slew slew_over
+lassign [worst_limit $load] worst_load load_over
+
+set boundary_file [open $prefix.boundary.rpt w]
+puts $boundary_file [format "%-70s %8s %8s %8s" pin limit value slack]
+foreach {kind checks} [list slew $slew load $load] {
+  set rows {}
+  dict for {pin figures} $checks {
+    lappend rows [list $pin {*}$figures]
+  }
+  foreach row [lrange [lsort -real -index 1 $rows] 0 49] {
+    lassign $row pin slack value limit
+    puts $boundary_file [format "%-70s %8.1f %8.1f %8.1f %s" $pin $limit $value $slack $kind]
+  }
+}
+close $boundary_file
+
+if {[dict size $boundary] == 0} {
+  lappend failures "no net crosses a tile's boundary"
+} elseif {[dict size $slew] == 0 || [dict size $load] == 0} {
+  lappend failures "no slew or load check on the [dict size $boundary] boundary nets"
+}
+if {[llength $unchecked]} {
+  lappend failures "[llength $unchecked] pins on boundary nets without a limit check, first [lindex $unchecked 0]"
+}
+foreach {kind worst over unit} [list slew $worst_slew $slew_over ps load $worst_load $load_over fF] {
+  if {$over} {
+    lassign $worst pin slack value limit
+    lappend failures [format "%d boundary pins over their %s limit, worst %s %.1f %s against %.1f" \
+      $over $kind $pin $value $unit $limit]
+  }
+}
+set electrical [format "flat_electrical %s %s boundary_nets %d pins %d slew_worst_ps %s slew_limit_ps %s slew_pin %s slew_over %d\
+  load_worst_ff %s load_limit_ff %s load_pin %s load_over %d constant_drivers %d ideal_clock_pins %d" $mode $corner \
+  [dict size $boundary] [dict size $leaf_pins] [lindex $worst_slew 2] [lindex $worst_slew 3] [lindex $worst_slew 0] $slew_over \
+  [lindex $worst_load 2] [lindex $worst_load 3] [lindex $worst_load 0] $load_over $constant $ideal]
+
 # SLACK
 # Slack in ps. No constrained path reads as a huge slack, which is an error and not a pass.
 set summary {}
@@ -142,8 +272,10 @@ foreach {check side} {setup max hold min} {
 }
 set line "flat_timing $mode $corner [join $summary { }]"
 puts $line
+puts $electrical
 set summary_file [open $prefix.summary w]
 puts $summary_file $line
+puts $summary_file $electrical
 foreach failure $failures {
   puts "FAIL: $mode $corner: $failure"
   puts $summary_file "FAIL: $failure"
