@@ -82,6 +82,33 @@ $(CHECK_FLAT_SESSIONS:%=check-flat-%): check-flat-%: $(TOP_CHECK_V) $(TOP_CHECK_
 	  if [ $$status -ne 0 ] || [ ! -s $(CHECK_DIR)/flat/$*.summary ]; then \
 	    echo "flat timing $*: FAIL (see $(CHECK_DIR)/flat/$*.log)"; exit 1; fi
 
+# VIEW AGAINST FLAT
+# The slack at every tile pin with each tile as its Liberty view, as sign-off times the top, and
+# with each tile flat, in func at SS and FF under the flat check's constraints. The check fails where
+# a view reads more than CHECK_VIEW_FLAT_LIMIT ps more slack than the tile's own netlist.
+CHECK_VIEW_FLAT_DIR      := $(CHECK_DIR)/view_flat
+CHECK_VIEW_FLAT_LIMIT    ?= 5
+CHECK_VIEW_FLAT_SESSIONS := views.slow views.fast flat.slow flat.fast
+
+.PHONY: check-view-flat $(CHECK_VIEW_FLAT_SESSIONS:%=check-view-flat-%)
+check-view-flat: $(CHECK_VIEW_FLAT_SESSIONS:%=check-view-flat-%)
+	$(CHECK_RUN) python3 scripts/view_flat_compare.py --views $(CHECK_VIEW_FLAT_DIR)/views --flat $(CHECK_VIEW_FLAT_DIR)/flat \
+	  --limit $(CHECK_VIEW_FLAT_LIMIT) --report $(CHECK_VIEW_FLAT_DIR)/view_flat.rpt
+
+$(CHECK_VIEW_FLAT_SESSIONS:%=check-view-flat-%): check-view-flat-%: $(TOP_CHECK_V) $(TOP_CHECK_SPEF) $(TILE_CHECK_V) $(TILE_CHECK_SPEF)
+	mkdir -p $(CHECK_VIEW_FLAT_DIR)/$(basename $*)
+	rm -f $(CHECK_VIEW_FLAT_DIR)/$(basename $*)/func$(suffix $*).tile_pins
+	FLAT_MODE=func FLAT_CORNER=$(subst .,,$(suffix $*)) FLAT_SDC=constraints/falun_mxu.func.sdc \
+	  FLAT_LIBS="$(call check_libs,$(if $(filter %.slow,$*),SS,FF))" FLAT_TOP_NETLIST=$(TOP_CHECK_V) FLAT_TOP_SPEF=$(TOP_CHECK_SPEF) \
+	  $(if $(filter views.%,$*),FLAT_TILE_VIEW=$(CHECK_TILE_VIEWS)/mxu_tile$(subst .,_,$(suffix $*)).lib,\
+	  FLAT_TILE_NETLIST=$(TILE_CHECK_V) FLAT_TILE_SPEF=$(TILE_CHECK_SPEF)) \
+	  FLAT_TILES="$(CHECK_TILES)" FLAT_OUT=$(CHECK_VIEW_FLAT_DIR)/$(basename $*) FLAT_CLOCKS=$(CHECK_CLOCKS) \
+	  $(CHECK_RUN) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/view_flat_slacks.tcl \
+	  > $(CHECK_VIEW_FLAT_DIR)/$*.log 2>&1; status=$$?; \
+	  grep -E '^(view_flat|flat_timing)' $(CHECK_VIEW_FLAT_DIR)/$*.log; \
+	  if [ $$status -ne 0 ] || [ ! -s $(CHECK_VIEW_FLAT_DIR)/$(basename $*)/func$(suffix $*).tile_pins ]; then \
+	    echo "view against flat $*: FAIL (see $(CHECK_VIEW_FLAT_DIR)/$*.log)"; exit 1; fi
+
 # SCAN SHIFT
 # Cell models come from the run-time platform's Liberty; the clock gates from tb/scan_icg_cells.sv.
 CHECK_SCAN_DIR := $(CHECK_DIR)/scan

@@ -1,10 +1,15 @@
 # The flat design of falun_mxu for one mode and one corner: the top's netlist with every tile as its
 # own netlist and parasitics, the mode's constraints and propagated clocks. Sourced by flat_timing.tcl
-# (the own flat timing check) and flat_eco_cells.tcl (the top's last ECO); the settings come from the
-# environment.
+# (the own flat timing check), flat_eco_cells.tcl (the top's last ECO) and view_flat_slacks.tcl; the
+# settings come from the environment. With FLAT_TILE_VIEW each tile is that Liberty view instead, as
+# sign-off times the top, under the same constraints.
 
-foreach name {FLAT_MODE FLAT_CORNER FLAT_SDC FLAT_LIBS FLAT_TOP_NETLIST FLAT_TILE_NETLIST
-              FLAT_TOP_SPEF FLAT_TILE_SPEF FLAT_TILES FLAT_OUT} {
+set tile_view [expr {[info exists ::env(FLAT_TILE_VIEW)] ? $::env(FLAT_TILE_VIEW) : ""}]
+set required {FLAT_MODE FLAT_CORNER FLAT_SDC FLAT_LIBS FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_TILES FLAT_OUT}
+if {$tile_view eq ""} {
+  lappend required FLAT_TILE_NETLIST FLAT_TILE_SPEF
+}
+foreach name $required {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "flat_timing: $name is not set"
     exit 1
@@ -12,8 +17,12 @@ foreach name {FLAT_MODE FLAT_CORNER FLAT_SDC FLAT_LIBS FLAT_TOP_NETLIST FLAT_TIL
 }
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
-foreach path [concat $::env(FLAT_LIBS) $::env(FLAT_SDC) $::env(FLAT_TOP_NETLIST) $::env(FLAT_TILE_NETLIST) \
-                $::env(FLAT_TOP_SPEF) $::env(FLAT_TILE_SPEF)] {
+if {$tile_view eq ""} {
+  set tile_files [list $::env(FLAT_TILE_NETLIST) $::env(FLAT_TILE_SPEF)]
+} else {
+  set tile_files [list $tile_view]
+}
+foreach path [concat $::env(FLAT_LIBS) $::env(FLAT_SDC) $::env(FLAT_TOP_NETLIST) $::env(FLAT_TOP_SPEF) $tile_files] {
   if {![file readable $path]} {
     puts "flat_timing: cannot read $path"
     exit 1
@@ -26,7 +35,11 @@ set prefix $::env(FLAT_OUT)/$mode.$corner
 foreach lib $::env(FLAT_LIBS) {
   read_liberty $lib
 }
-read_verilog $::env(FLAT_TILE_NETLIST)
+if {$tile_view eq ""} {
+  read_verilog $::env(FLAT_TILE_NETLIST)
+} else {
+  read_liberty $tile_view
+}
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design falun_mxu
 
@@ -34,8 +47,10 @@ link_design falun_mxu
 # The top's SPEF goes first. A tile's SPEF read after it joins each port net onto the top's network
 # at the tile pin, while a later read of the top's SPEF replaces those nets and drops the tile side.
 read_spef $::env(FLAT_TOP_SPEF)
-foreach tile $::env(FLAT_TILES) {
-  read_spef -path $tile $::env(FLAT_TILE_SPEF)
+if {$tile_view eq ""} {
+  foreach tile $::env(FLAT_TILES) {
+    read_spef -path $tile $::env(FLAT_TILE_SPEF)
+  }
 }
 
 # CONSTRAINTS
