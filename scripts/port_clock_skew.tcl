@@ -208,6 +208,12 @@ foreach line $summary {
 if {[llength $all_values]} {
   puts $out [format "insertion_ps %.1f" [mean $all_values]]
 }
+if {[dict exists $registers clk]} {
+  dict for {name value} [dict get $registers clk] {
+    set inst [get_cells $name]
+    puts $out [format "register %s %.1f %s %s" $name $value [lindex [clock_driver $inst] 0] [trunk_leaf $inst]]
+  }
+}
 foreach line [lsort -real -index 3 $group_lines] {
   puts $out [format "group %s %s: %d port registers, mean %.1f ps, %.1f to %.1f ps" {*}$line]
 }
