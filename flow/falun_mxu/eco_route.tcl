@@ -112,7 +112,40 @@ foreach net $dirty {
 puts "ECO route: [expr {[dict size $after] - [dict size $before]}] instances added, [dict size $changed_insts] added or changed, [llength $dirty] nets to route again"
 global_route -end_incremental
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_ecor_drc.rpt -output_maze $::env(RESULTS_DIR)/ecor_maze.log -verbose 1
+# The router can stop at its first pass with DRT-1231 (a pin without access point) on a net that
+# was not touched (u_drain.g_buffer[0].u_buffer.out_data[115]'s SE on run top-route-2583fe0). The
+# pins are read from the log, their nets lose their wires too, and the route starts again.
+set log_file $::env(LOG_DIR)/6_ecor.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_ecor_drc.rpt \
+                 -output_maze $::env(RESULTS_DIR)/ecor_maze.log -verbose 1} message]} {
+    break
+  }
+  if {$attempt > 3 || ![file readable $log_file]} {
+    error $message
+  }
+  set channel [open $log_file]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  set nets {}
+  foreach {- pin} $pins {
+    set pin [string map {\\ {}} $pin]
+    set inst [$block findInst [file dirname $pin]]
+    set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+      error "ECO route: DRT-1231 on $pin, which names no connected pin"
+    }
+    set net [$term getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend nets [$net getName]
+    }
+  }
+  if {[llength $nets] == 0} {
+    error $message
+  }
+  puts "ECO route: attempt $attempt stopped on pins without access; [llength $nets] more nets lose their wires: $nets"
+}
 
 # PROOF (eco_common.tcl)
 eco_route_proof $block $before [detailed_route_num_drvs] $::env(REPORTS_DIR)/6_ecor_drc.rpt
