@@ -129,8 +129,11 @@ for {set attempt 1} {1} {incr attempt} {
   close $channel
   set nets {}
   foreach {- pin} $pins {
-    set pin [string map {\\ {}} $pin]
+    # The database keeps the escapes of the log's names; a name without them is tried as well.
     set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+    }
     set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
     if {$term eq "NULL" || [$term getNet] eq "NULL"} {
       error "ECO route: DRT-1231 on $pin, which names no connected pin"
