@@ -298,17 +298,17 @@ seen to fail.
        R, once a first pass and once an adding pass. The drained value of
        R excludes the second pass, and R drains once more only after a
        later last pass. Case ``short_02`` plays both forms on tiles 2 and
-       6, once with the drain port taking every row and once with it
-       ready one cycle in ten.
-     - Not reached, so ``short_02`` fails. The second pass could write R
-       before the drain reads it only if R waited in the tile longer than
-       that pass needs to commit. The ports show this when the drain port
-       takes nothing for 60 cycles after the beat and at least five rows of
-       the tile leave ahead of R, since only five wait in the cluster's
-       buffer. In ``short_02`` no row of the tile is ahead of R, and the
-       probes saw R read two cycles after its commit, before the second
-       pass could have written it. The held drains of tile 0 in the
-       ``review`` run reach the relationship and pass the same check.
+       6 (rows 24, 48, 72 and 96). The drain port is held from before a
+       12-row last pass on the rows just below R until 100 cycles after
+       the beat, and then takes every row for R at 24 and 48, or is ready
+       one cycle in ten for R at 72 and 96.
+     - The second pass could write R before the drain reads it only if R
+       waited in the tile longer than that pass needs to commit. The ports
+       show this when the drain port takes nothing for 60 cycles after the
+       beat and at least five rows of the tile leave ahead of R, since
+       only five wait in the cluster's buffer. Every beat of ``short_02``
+       reaches it, with the 12 filler rows ahead of R. The held drains of
+       tile 0 in the ``review`` run pass the same check.
    * - Activation word 0 is written twice with no release between (rule 2
        broken, deadlock).
      - Not run as a case, because the outcome is a hang. The bench's

@@ -120,11 +120,11 @@ class WordPool:
     def __init__(self, first_word):
         self.next = [first_word, first_word]
 
-    def take(self, bank):
+    def take(self, bank, count=2):
         word = self.next[bank]
-        if word + 2 > mxu.BANK_WORDS:
-            raise ValueError(f"bank {bank} has no unused word pair left")
-        self.next[bank] += 2
+        if word + count > mxu.BANK_WORDS:
+            raise ValueError(f"bank {bank} has no {count} unused words left")
+        self.next[bank] += count
         return word
 
 
@@ -200,21 +200,33 @@ def replay_before_last(rules, pool, rng):
     return program
 
 
-def pass_after_last(rules, pool, rng):
-    """A pass on a row that is waiting to drain, once first and once adding."""
+def pass_after_last(rules, pool, rng, filler_rows=12, hold=100):
+    """A pass on a row that is waiting to drain, once first and once adding.
+
+    The drain port is held from before a filler pass on the rows just below R until
+    hold cycles after the beat. The filler rows fill the cluster's drain buffer and
+    drain ahead of R, so R waits in the tile while the pass behind it is ready. The
+    port then takes every row, or is ready one cycle in ten.
+    """
     program = Program(rules)
     for t in (2, 6):
         for weight_set in range(8, 11):
             program.weights(t, weight_set, rng)
-        for drain_percent in (100, 10):
-            program.drain_ready(drain_percent)
-            for row, first in ((10, True), (11, False)):
+        filler = pool.take(1, filler_rows)
+        program.activations(1 << t, 1, filler, rng, count=filler_rows)
+        for drain_percent, rows in ((100, (24, 48)), (10, (72, 96))):
+            for row, first in zip(rows, (True, False)):
                 words = [program.pair(t, pool, bank, rng) for bank in (0, 1, 0)]
+                program.drain_ready(0)
+                program.descriptors(t, mxu.descriptor(1, filler, filler_rows, 8, row - filler_rows, first=True,
+                                                      last=True))
                 program.descriptors(t, mxu.descriptor(0, words[0], 1, 8, row, first=True, last=True),
                                     mxu.descriptor(1, words[1], 1, 9, row, first=first))
+                program.wait(hold)
+                program.drain_ready(drain_percent)
                 program.wait(40)
                 program.descriptors(t, mxu.descriptor(0, words[2], 1, 10, row, last=True))
-            program.wait_idle()
+                program.wait_idle()
     program.drain_ready(100)
     program.end()
     return program

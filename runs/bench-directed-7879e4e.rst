@@ -94,6 +94,45 @@ written it, so the case would pass with rows marked at commit too. The
 ``tests/cases`` must hold the drain port with at least five rows of the
 tile ahead of R to reach it, as the review run's held drains do.
 
+A later change to ``model/gen_cases.py`` makes ``short_02`` reach its
+trace without touching the check. Each of its four beats on a tile now
+follows a 12-row last pass on the rows just below R (R is 24, 48, 72 or
+96), and the case sets the drain port's ready rate to 0 from before that
+pass until 100 cycles after the beat. The filler rows take the cluster's
+buffer and drain ahead of R, so R waits in the tile while the pass behind
+it is ready. The port then takes every row (R at 24 and 48) or is ready
+one cycle in ten (R at 72 and 96). ``+perturb=short_02`` drops the hold,
+and the check fails again::
+
+   short_02: tile 2 row 24: drain port held 0 of 61 cycles after the beat, 12 rows of the tile drained ahead of it
+   short_02: no row of tile 2 waited in the tile while the pass behind its last pass was ready, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``short`` run (sign-off bench, ``-O1``)
+     - before
+     - after
+   * - ``short_02``, tile 2
+     - 0 of 4 beats
+     - 4 of 4 beats
+   * - ``short_02``, tile 6
+     - 0 of 4 beats
+     - 4 of 4 beats
+   * - ``short_01``, ``short_04``
+     - 1 of 1, 12 of 12
+     - 1 of 1, 12 of 12
+   * - ``short_03`` idle cycles 0 to 3
+     - 24, 1, 1, 1 tries
+     - 24, 1, 1, 1 tries
+   * - sign-off bench
+     - 15 of 16
+     - 16 of 16
+
+The filler words shift the activation words of ``short_03`` and
+``short_04``, so their streams were regenerated with new data. The
+internal cycle at which R was read was not probed again.
+
 The probes also saw the ``simultaneous`` run fail v in the array first
 and then in the adder on each replay. The join of an adder verdict with a
 replay started a cycle earlier never happens, and no port stimulus can
