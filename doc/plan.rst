@@ -515,10 +515,19 @@ each other across the spine, so every tile clock pin has the same wire length
 from the root. The spine's registers hang on the same trunk. ``pclk`` serves
 only the west end.
 
-Sign-off holds the clock arrivals of the registers on ``clk`` ports (the north
-strip and the fault outputs at the west end) to its port-skew window around
-their mean (for ASAP7, 5% of the period or 30 ps), so the tree balances these
-two groups against each other.
+The registers on the cluster's own ``clk`` ports (the fabric's skid
+registers in the north strip and the fault outputs at the west end) are held
+to within 30 ps of their mean, the skew that the tile's port budgets allow
+between a spine register and a tile register (sign-off's own port-skew
+window is 5% of the period, 62.5 ps). They get leaves of their own below the
+eighths' taps, 32 registers a leaf in clusters of 8, and after the
+two-corner balance of the other leaves they are brought to its target with
+delay buffers at the slow corner alone. At the tree stage this left them
+25.4 ps from their mean (17.6 ps with the last refinement, a trial), against
+35.4 ps with mixed leaves. Routed, the leaves moved by -22.5 to +24.3 ps
+from the placement estimate that the balance used, and the port registers
+read 43.5 ps from their mean (run ``top-route-2583fe0``), so this balance
+must be made on routed parasitics.
 
 Power grid
 ~~~~~~~~~~
