@@ -8,7 +8,8 @@ design's own hazards) and recomputing its budgets. Each finding below changed
 the plan, and the last column names the test or run that covers the fix.
 Rows 14 to 18 came from runs and models after the first review, and rows 19
 to 24 from a second reading of the plan, each worked as a bench scenario on
-the design as it then stood. A scenario runs inside the named run.
+the design as it then stood, and rows 25 to 28 from the closure of both
+levels' own checks. A scenario runs inside the named run.
 
 Bench runs are named by their plusargs. The Murphi models run under
 ``make model``.
@@ -254,3 +255,55 @@ Bench runs are named by their plusargs. The Murphi models run under
      - ``fault_tile`` carries only the uncorrectable level, and the new
        ``fault_replay[7:0]`` carries each tile's replay pulse.
      - ``+test=faults`` (dual_fault)
+   * - 25
+     - The port registers of the top were balanced with their neighbours in
+       leaves of up to 136 registers, weighing the slow and fast corners
+       together, on placement estimates. Routed, they spread 39.8 ps from
+       their mean against the 30 ps that the tile's port budgets allow
+       (rebuild of commit 7143c9a).
+     - moderate
+     - Port registers get leaves of their own (32 registers, clusters of
+       8), balanced at the slow corner alone: 25.4 ps at the tree stage.
+       Routed, the leaves moved -22.5 to +24.3 ps from the estimate and the
+       spread grew to 43.5 ps, so the balance must be made on routed
+       parasitics. Still open.
+     - ``make check-skew-top``, run ``top-route-2583fe0``
+   * - 26
+     - The tile was closed with a BUFx2 and no wire on each input and 5 fF on
+       each output, and its views gave the top no output limit. The top
+       loads a status output with 31.4 fF, and flat timing reads 380.6 ps
+       of slew at SS on a top pin of that net (``wire13326/A``), which
+       neither the top's repair nor sign-off saw.
+     - serious
+     - The tile carries 14 fF of the top's wire on each input and closes
+       its outputs for 40 fF, and the views carry 40 fF as each output's
+       ``max_capacitance`` (derived in the plan). Flat timing now judges
+       slew and load on every net across a tile's edge.
+     - ``make check-flat-timing``, ``make top-tile-boundary``, run
+       ``tile-route-27a6a56``
+   * - 27
+     - The tile's views had scalar setup and hold arcs at an ideal input
+       slew and none of the tile's own derates, so the top read paths into
+       a tile up to 64.6 ps better than flat timing in setup at SS and
+       30.7 ps better in hold.
+     - serious
+     - Views are written at 10, 45 and 80 ps of input slew and merged into
+       tables, and each arc carries its pin's share of the tile's derates.
+       Into the tiles the views now read up to 27.9 ps worse than flat in
+       setup and at most 14.2 ps better in hold at SS (0.6 ps at FF). Out of
+       the tiles they still read up to 13.3 ps better in setup and 32.0 ps
+       in hold at SS. Still open for the outputs.
+     - ``make check-view-flat``, runs ``top-route-7143c9a`` and
+       ``top-route-2583fe0`` (base variants)
+   * - 28
+     - On a stream whose output tiles are staggered in time and whose
+       activation vectors each serve one pass, the descriptors of a pass
+       arrive after the last vector of the pass before, because the
+       broadcast refill is held by a tile whose first pass waits for its
+       drained row.
+     - serious
+     - The interface states the stream rule under which each tile keeps 32
+       MACs a cycle (each vector serves two passes when output tiles are
+       staggered). Without reuse the cluster reaches 245.04 MACs a cycle
+       (slowest tile 30.44), a miss against 256 that needs an RTL change.
+     - ``+test=stagger``, ``+test=stagger_noreuse``
