@@ -1,0 +1,109 @@
+Run top-route-2583fe0: the top on the new tile boundary and port-register leaves
+================================================================================
+
+This session's machine came with an empty cache, so the design of commit
+7143c9a was first rebuilt from its committed files in a clone (run
+top-route-7143c9a, tile and top to the routed base variant, 13:21 to 15:39).
+It came out figure for figure as run top-route-ce637ad: -74.60 ps and TNS
+-1.384 ns in the final report. Its ECO passes were not run; the figures
+called "before" below are from its base variant.
+
+The top was then rebuilt in ``/work/main`` from synthesis on the tile of
+run tile-route-27a6a56 and its new views, with the port registers on leaves
+of their own (commit ee74c3c) and the ECO's path report (commit 2583fe0),
+on the committed thread counts (8, and 14 for the detailed route).
+
+Port-register skew
+------------------
+
+``make check-skew-top`` now lists every port register with its clock net
+and trunk leaf. On the placement of this run the port leaves came out at
+the tree stage as follows (slow corner, flow's placement estimate):
+
+::
+
+   tree                                   tree stage         routed (6_final)
+   mixed leaves (run top-route-7143c9a)   35.4 ps            39.8 ps
+   port leaves, rounded count (this run)  25.4 ps            43.5 ps
+   port leaves, floor then single steps   17.6 ps (trial)    not routed
+
+Routed, each port leaf moved by -22.5 to +24.3 ps from the estimate that
+its balance used (per leaf, mean of its registers):
+
+::
+
+   leaf              regs  tree stage   routed    shift
+   clk_reg_port4_6     32      881.6     863.9    -17.7
+   clk_reg_port4_7     32      894.5     872.0    -22.5
+   clk_reg_port4_5     32      883.1     872.9    -10.2
+   clk_reg_port3_5     20      894.6     918.9    +24.3
+   clk_reg_port4_3     32      913.8     934.3    +20.5
+   clk_reg_port0_0     18      919.1     940.4    +21.3
+
+Inside a leaf the registers lie within 1 to 3 ps of each other (one leaf
+within 28 ps), so the spread is between leaves, and it comes from the
+difference between the placement estimate and the routed clock wires. The
+third attempt has to balance the leaves on routed parasitics (a clock ECO
+that adds or removes a delay buffer ahead of a leaf). With one buffer of
+about 35 ps per step, the routed leaf means of this run would come within
+about 15 ps of their mean. It was not built in this session. The trial of
+the second form was stopped in its detailed route to free the cores.
+
+Tile boundary
+-------------
+
+``make top-tile-boundary`` on the rebuilt top of commit 7143c9a gave the
+figures from which the tile's port loads were set (record
+tile-route-27a6a56).
+
+Views against flat timing
+-------------------------
+
+``make check-view-flat`` (SS setup, SS and FF hold, func), on the base
+variants, worst view minus flat slack per class (positive: the view is
+optimistic):
+
+::
+
+   class           setup SS          hold SS           hold FF
+                   before   after    before   after    before   after
+   fill              43.7   -27.3      28.4    14.2      14.3    -2.6
+   cfg               64.6   -27.5      28.0     7.2      14.0     0.6
+   drain_credit      38.4   -27.9      23.5   -10.2      12.6    -6.7
+   rst_n             36.7   -27.8      20.5   -12.3      10.7    -7.3
+   test and scan  untimed untimed      30.7    -9.8      14.9    -6.1
+   drain             13.3    13.3      20.5    22.3       9.7    10.5
+   fill_credit        7.0     6.5      13.6    13.6       6.8     6.7
+   stat              41.4     7.0      14.3    14.3       7.2     7.6
+   err               21.4     7.1      29.4    32.0      10.5    16.0
+   scan_out       untimed untimed      21.4    25.3       9.9    11.4
+
+Into the tiles the views are now conservative in setup (by the derate of the
+BUFx2 and wire that the share also counts) and within 14.2 ps in hold at SS
+and 0.6 ps at FF. Out of the tiles nothing changed: the output arcs still
+read up to 13.3 ps better in setup and 32.0 ps in hold. The top's derates do
+reach those arcs, so the cause is elsewhere and was not found in this
+session. The check fails and flat timing stays the authority.
+
+Routing ECO
+-----------
+
+The routing ECO stopped in its first pass with ``[ERROR DRT-1231] Pin
+u_drain.g_buffer\[0\].u_buffer.out_data\[115\]$_DFF_P_/SE does not have
+access point``, a scan flop next to the new buffers whose net was not among
+the 314 to route again. ``eco_route.tcl`` now reads such pins from its log,
+takes their nets' wires too and routes again (commits d2ca9d5 and e736719);
+the second attempt went on with 315 nets.
+
+Figures
+-------
+
+::
+
+   stage                               top-route-2583fe0       top-route-7143c9a
+   final report, setup at SS           -92.56 ps, TNS -1.444   -74.60 ps, TNS -1.384
+   detailed route, violations          21,972 3,871 2,474      as top-route-ce637ad
+                                       112 1 0
+   eco: cells to LVT                   254 (59 paths)          not run
+   eco: session worst setup after      +0.9 ps                 not run
+   ecor: cells added, nets routed      162, 315                not run
