@@ -24,7 +24,7 @@ comma := ,
 .PHONY: checks check-flat-timing check-scan check-scan-tile check-scan-top check-xcheck check-vt \
   check-floorplan-top check-skew check-skew-tile check-skew-top check-selftest check-selftest-flat
 
-checks: check-xcheck check-vt check-floorplan-top check-scan check-flat-timing check-skew
+checks: check-xcheck check-vt check-floorplan-top check-scan check-flat-timing check-view-flat check-skew
 
 # INPUTS
 # The flow's final netlist and SPEF, or for an earlier stage the same written from its database.

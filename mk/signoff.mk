@@ -9,7 +9,7 @@ SIGNOFF_OUT      ?= build/signoff
 SIGNOFF_VARIANT  ?= ecof
 SIGNOFF_RUN_ARGS ?=
 SIGNOFF_CHECKS := check-xcheck check-vt check-floorplan-top floorplan-check-final check-scan \
-  check-flat-timing check-skew coverage
+  check-flat-timing check-view-flat check-skew coverage
 
 .PHONY: signoff signoff-clean signoff-flow signoff-judge signoff-run-tile signoff-run-top floorplan-check-final
 

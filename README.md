@@ -11,48 +11,37 @@ is replayed from its saved activations and weights.
 
 ![mxu_tile routed](runs/mxu_tile_route.png)
 
-The routed tile at the frozen RTL (run `tile-route-98cde06`), SRAMs in beige.
+The routed tile of run `tile-route-27a6a56` (frozen RTL, tile boundary of this session), SRAMs in beige.
 `runs/falun_mxu_route.png` shows the routed top of run `top-route-ce637ad`
 (its ecof variant, after the three ECO passes), drawn the same way by `make top-picture-route`.
 
-**Status: both levels give SIGNOFF PASS; one of the project's own checks,
-the port-register skew, still fails at the top.** The tile, rebuilt from the committed files on
-this machine, came out figure for figure as run `tile-route-98cde06` and
-its whole `signoff run` gives SIGNOFF PASS (runs `tile-signoff-rebuild`
-and, from a clean checkout, `signoff-clean-ce637ad`). The top's whole
-`signoff run` with `--record` gives SIGNOFF PASS, 29 checks passed, on the
-ecof variant of run `top-route-ce637ad` as the last ECO pass of commit
-cda7435 makes it (run `top-signoff-record-flat-ce637ad`,
-`runs/top-signoff-flat-ce637ad.rst`): setup +25.2 ps at SS, hold +9.6 ps
-at FF, no slew pin over, drc clean on its 384 windows, IR 1.32%. The
-project's flat timing across the hierarchy passes on it in all four
-sessions.
+**Status: not signed off at the current commit.** The last design that
+gave SIGNOFF PASS at both levels, with every own check passing but the
+top's port-register skew, is commit cda7435 (`make signoff` from a clean
+checkout, `runs/signoff-clean-cda7435.rst`). Since then the tile boundary
+and the tile's views were rebuilt at their cause, and both levels were run
+again:
 
-How it got there. The top's timing had fallen apart after the global
-route's repair in every run on this machine: the router, left 75% of each
-layer's tracks by the platform, sent 44 of the repaired nets 50 um and
-more round the spine over the tiles, a drain-buffer clock among them
-(record `runs/top-grt-capacity.rst`). With 85% (commit ce637ad) none is
-sent round, and run `top-route-ce637ad` routes with no router violation to
--74.6 ps on 49 endpoints (-125.3 ps on 233 in run `top-route-684904d`).
-Three ECO passes follow it (`runs/top-eco-route-ce637ad.rst`): RVT to LVT
-on the failing setup paths (251 cells, `make top-eco`); 8 slew buffers and
-30 hold buffers placed alone and their 127 nets routed again (`make
-top-eco-route`); RVT to LVT once more at a 15 ps margin, sparing cells
-short of hold (`make top-eco-final`). That last pass first takes the top's
-cells on the setup paths that flat timing reads under 10 ps (147 cells):
-the tiles' Liberty views leave out the tiles' own OCV and the slew that the
-top delivers, and read some paths into the tiles 35 ps better than the
-tiles' netlists do (`runs/top-flat-eco-ce637ad.rst`).
+- The tile is now closed with the top's wire at its pins (14 fF on each
+  input's BUFx2, outputs closed for 40 fF), derived in the plan from what
+  the top builds there (`make top-tile-boundary`). Run `tile-route-27a6a56`:
+  setup +11.5 ps at SS, hold +9.1 ps at FF, 10,553 um2
+  (`runs/tile-route-27a6a56.rst`).
+- The tile's views carry setup and hold tables over the input slew, each arc
+  raised by its pin's share of the tile's own derates, and a 40 fF limit on
+  every output. Into the tiles they now read conservatively against flat
+  timing; out of the tiles they still read up to 13.3 ps (setup) and
+  32.0 ps (hold at SS) better (`make check-view-flat`,
+  `runs/top-route-2583fe0.rst`).
+- The top's port registers got leaves of their own (run `top-route-2583fe0`).
+  That tightened them at the tree stage but not routed (43.5 ps from their
+  mean against 30), since the balance works on placement estimates that the
+  routed leaves miss by up to 24 ps.
 
-Still open at the top: the port registers' clock is 39.7 ps from the mean
-against the project's own 30; flat timing reads three pins of the top over
-the Liberty slew limit, on nets from a tile output. `make signoff` from a
-clean checkout, with the three ECO passes, rebuilt the tile's and the top's
-final netlists byte for byte and gave SIGNOFF PASS at both levels and every
-own check but the skew (commit cda7435, 4 h 15 min,
-`runs/signoff-clean-cda7435.rst`).
-Every bench run passes at the frozen RTL.
+Sign-off figures of this session's runs are in the targets table and in
+`runs/`, each with its run. The outline is a locked goal at both levels
+(18,603 um2 for the tile, 183,882 um2 for the top) and the floorplan
+scripts stop beyond it.
 
 ## RTL freeze
 
@@ -87,83 +76,55 @@ the table of flow runs and a record of each.
 
 ## What is open
 
-- Flat timing across the hierarchy (`make check-flat-timing`) passes on
-  the ecof variant since the last ECO pass reads it (commit cda7435, record
-  `runs/top-flat-eco-ce637ad.rst`); before, it failed at SS on 8 setup
-  endpoints into the tiles (-15.2 ps) that sign-off passed at +20.2. The
-  cause stays in the tile's views: they are written with no OCV derate and
-  an ideal input slew, and their setup arcs are scalar, so at the top they
-  read paths into a tile up to 35 ps better than the tile's own netlist and
-  SPEF do (22 ps of the tile's OCV, 21 ps of input slew on this path).
-  Sign-off times the top by those views. Only the last ECO pass and the
-  flat check see the difference.
-- Flat timing at SS also reads three pins of the top over the Liberty slew
-  limit (`wire13326/A` 380.6 ps against 320; the B pins of `_47125_` and
-  `_47131_` at 346.2 and 343.0 ps), each on the net from a tile's
-  `stat_latency[5]` output, which the tile drives with a BUFx2 into about
-  30 fF of the top's wire. The views' output pins carry no capacitance or
-  transition limit, so neither the top's repair nor sign-off's electrical
-  check sees it. The flat check judges setup and hold only and does not
-  fail on it. A limit on the views' outputs, or a stronger output buffer in
-  the tile, would need the top's flow run again.
-- The port-register skew at the top (`make check-skew-top`) is 39.7 ps
-  from the mean against the project's own 30, the skew that the tile's
-  port budgets allow between a spine and a tile register (sign-off's port
-  skew, at most 62.5 ps, passes at 47.9). The check's comment had called
-  30 ps sign-off's window and said that the plan names it; neither was so
-  (corrected in commit 13673ec). The spread lies between leaf groups of
-  the top's register tree: 57 registers under `clk_reg_reg4_7_*` at 892.8
-  to 895.0 ps, 31 under `clk_reg_reg5_0_*` and `clk_reg_reg4_5_3` at 958.4
-  to 963.1 ps (the drain and fill skid registers). Speeding the late
-  groups' buffers by threshold voltage alone would bring them to within
-  about 0.5 ps of the limit on paper, so this waits for the tree's balance
-  to be redone. A row of `signoff/pending`.
-- The last pass's 15 ps margin and 25 ps hold guard, and the 10 ps margin
-  of its flat-timing list, were set from this one layout (which the clean
-  run of record `runs/signoff-clean-cda7435.rst` rebuilt unchanged).
-- The threshold-voltage ECO's hold guard reads each cell's output hold
-  slack in the flow's view, which on port paths runs about 10 ps above
-  sign-off's: that is why the guard is 25 ps.
-- drc ran on 384 of the top's 1,917 windows in each sign-off run; one more
-  draw (`--only drc --seed 2` on the ecof variant, 0 violations on 384
-  windows) was run; which windows the two draws share is not read.
-- With activations not reused, the fill has no slack. A descriptor beat
-  that a staggered stream splits between tiles costs each tile that is
-  still in adding passes one cycle (seen in the workload trace before its
-  window was placed on adding passes only). The interface note does not
-  yet say whether the sustained rate must hold on such a stream.
-- Mutants. Every survivor of the last draws now has a check or a written
-  reason, but sign-off's mutants check has not been run again at the top
-  on the new checks. At the top (commit 74cfc23) four survived. Survivor 29 flips the
-  row scan's start test for row 124 alone in tile 6, and the whole-sequence
-  check of commit c006600 catches it. The other three cannot be seen at the
-  ports: the reset value of the datapath gate's hold count in tile 2, a
-  load pulse of the injection settings at reset (it loads the reset value),
-  and the drain registers' load enable stuck on in tile 1 (they hold the
-  same values whenever `drain_valid` is 1). In the tile's own draw (run
-  `tile-signoff-98cde06`) nine survived; in the tile's whole run of
-  `tile-signoff-rebuild`, after those checks, 29 of 30 and 18 of 20 were
-  caught (its survivors were not read one by one). Three cannot be seen at the ports:
-  0 (the mutated term never decides, since the candidate slot's fence is
-  clear whenever no activation word is held, argued from the RTL and not
-  proved), 95 (test mode only) and 97 (the drain row differs only while
-  `drain_valid` is 0). The checks of commit 8185ead catch the other six
-  (15, 17, 25, 90, 99 and 104). Each new check was seen to fail on a
-  scratch copy of the RTL with its mutation switched on by a plusarg, and
-  all twelve runs pass on the real RTL (23.55 s).
-- Weaknesses of the tests: the hold of a clear until the pipeline is empty
-  is not exercised (the clear always arrives later), nor is the weight
-  fence of a pass that enters with one word staged and written in the
-  same cycle; the bench's counterexample timings are not confirmed at the
-  ports; adder and array verdicts in the same cycle cannot be set up from
-  the ports.
-- The tile's `drain_last` output has no reset; the four-state check
-  judges it only while `drain_valid` is 1.
+- Port-register skew at the top (`make check-skew-top`, own limit 30 ps):
+  39.8 ps from the mean on the rebuilt design of commit 7143c9a, 43.5 ps
+  on run `top-route-2583fe0` with the port registers on leaves of their
+  own (25.4 ps at the tree stage; 17.6 ps there with the refined balance
+  of the second attempt, a trial not routed). The leaves are tight inside
+  (1 to 3 ps), and routing moves each leaf by -22.5 to +24.3 ps from the
+  placement estimate that the balance reads. The next attempt balances the
+  leaves on routed parasitics. Sign-off's own port skew (62.5 ps) passed
+  at 47.9 ps on the design of commit cda7435. Row `check-skew-top` of
+  `signoff/pending`.
+- The views against flat timing (`make check-view-flat`, 5 ps): into the
+  tiles they now read up to 27.9 ps worse than flat in setup and at most
+  14.2 ps better in hold at SS (0.6 ps at FF); out of the tiles they read up
+  to 13.3 ps better in setup (drain outputs) and 32.0 ps in hold at SS
+  (`err_uncorrectable`), as before the change. The cause on the output side
+  was not found. Flat timing (`make check-flat-timing`) stays the authority
+  for paths across a tile's edge. Row `check-view-flat`.
+- The sustained rate on a staggered stream (doc/interface.rst, stream rule
+  for the sustained rate): with each activation vector serving two passes
+  the cluster keeps 256.00 MACs a cycle (`+test=stagger`); with each
+  serving one, 245.04 (slowest tile 30.44, `+test=stagger_noreuse`, a
+  listed miss in `make sim`). A first pass held by its drain holds the
+  broadcast refill of every tile, and a descriptor beat to some tiles costs
+  a cycle of the tree; the fix is in the RTL and was not made. Row
+  `bench-stagger-noreuse`.
+- A possible mismatch, not checked by the bench: after `short_01` tile 1's
+  `LATENCY` stayed at 18, where the interface's definition (from the latest
+  pass's first read, replays included) would give about 40.
+- The bench confirms each protocol-model case's timing at the cluster's
+  ports, except two that only a probe of a scratch copy saw (B issuing
+  before A's verdict in `short_01`, the free read slot in `short_04`), and
+  two that cannot be set up from the ports (an adder verdict on v and an
+  array verdict on v + 2 in one cycle, an adder verdict joining a replay a
+  cycle old) (`runs/bench-directed-7879e4e.rst`).
+- Mutants: sign-off's check passes at both levels on the current bench
+  (top 28 of 30 and 19 of 20, tile 29 of 30 and 18 of 20). The six
+  survivors are each argued not to be visible at the ports, from the RTL
+  and not proved (`runs/mutants-5b9c047.rst`).
+- The ECO margins (15 ps setup, 25 ps hold guard, 10 ps flat list) are
+  those set on run `top-route-ce637ad`; what the new run needed is in
+  `runs/top-route-2583fe0.rst`.
+- drc runs on 384 of the top's 1,917 windows in each sign-off run.
+- The tile's `drain_last` output has no reset; the four-state check judges
+  it only while `drain_valid` is 1.
 - The tile's SRAM views are typical only, so every SRAM figure is an
   estimate (the derate is derived in `doc/plan.rst`).
-- The top's flow stages are redone on a change of their inputs' content
-  (commit c8172d1), as the tile's are; the tile's views and the timing
-  ECO are still chained by file dates.
+- `make sim` now builds the bench's C++ at -O1; its build time at -O1 was
+  not measured (sign-off's own -O1 build of the same bench takes about
+  3 minutes).
 
 ## Own checks
 
@@ -189,7 +150,9 @@ flat timing passes on it once the last pass reads flat timing
 | `scripts/check_floorplan_top.tcl` (`make check-floorplan-top`) | the top's utilization, channel widths, spine, tile orientation and pin sides | `u_tile4` rotated to R0 |
 | `flow/mxu_tile/place_check.tcl` | no unconstrained endpoint, unmatched constraint, illegal macro or unconnected supply after global placement | buffers added after the grid without a supply |
 | `flow/mxu_tile/views.tcl` | the tile model's clock tree path lies within its registers' arrivals | a latency zeroed at the tree stage |
-| `scripts/flat_timing.tcl` (`make check-flat-timing`) | setup and hold across the hierarchy in OpenSTA, both modes, SS and FF, each tile's SPEF by instance after the top's, every loaded driver fully annotated, every scan input timed in shift | a missing SPEF, one tile's SPEF read twice and another's not at all, scan_en's case left on its port in shift |
+| `scripts/flat_timing.tcl` (`make check-flat-timing`) | setup and hold across the hierarchy in OpenSTA, both modes, SS and FF, each tile's SPEF by instance after the top's, every loaded driver fully annotated, every scan input timed in shift; slew and load against their Liberty limits on every pin of every net across a tile's edge | a missing SPEF, one tile's SPEF read twice and another's not at all, scan_en's case left on its port in shift, a 20 ps slew limit (`flat_boundary_slew`); the base variant of the rebuilt design of commit 7143c9a, with three pins over 320 ps at SS |
+| `scripts/view_flat_slacks.tcl`, `scripts/view_flat_compare.py` (`make check-view-flat`) | at every tile pin, the slack that the top reads with the tile's views is at most 5 ps above flat timing's, setup at SS and hold at SS and FF | a table with one pin removed; the base variant of the rebuilt design of commit 7143c9a (views up to 64.6 ps optimistic) |
+| the outline goal in `flow/*/floorplan.tcl` | each level's die within the die-area goal of its locked limits | the tile's floorplan with the goal set to 10,000 um2 |
 | `scripts/scan_chains.py`, `tb/scan_shift_*` (`make check-scan`) | a pattern shifts through every chain of both levels, and each chain stays on one clock | chain lengths off by one, a cut SI pin at each level, a pclk flop moved onto clk |
 | `tb/xcheck_falun_mxu_tb.sv` (`make check-xcheck`) | no control output is X or Z after reset in Icarus, including a second reset while idle | a run that skips `rst_n` |
 | `scripts/port_clock_skew.tcl` (`make check-skew`) | the clock arrival at port registers against the tree's mean | a database without a tree |
@@ -216,6 +179,7 @@ also needs Rumur (Debian package `rumur`).
 | `make top-eco`, `make top-eco-route`, `make top-eco-final` | the top's three ECO passes on the routed top, as the eco, ecor and ecof variants; ecof is the final layout, and its pass first reads flat timing (`scripts/flat_eco_cells.tcl`) |
 | `make top-eco-route-selftest` | the routing ECO's proof on bad edits of the ecor database |
 | `make checks` | the own checks above on the final databases |
+| `make top-tile-boundary` | the slew at every tile input and the load on every tile output of the top (`TOP_BOUNDARY_STAGE`), from which the tile's port loads are derived |
 | `make signoff` | both levels from a clean flow to GDS, `signoff run` of both, and the own checks (outside CI, hours) |
 
 `build/` may be a link to a cache folder. Nothing in the repository depends
