@@ -406,3 +406,36 @@ decision that followed.
      - 0 (router), the routing ECO's after 5 passes
      - 155,133 with the tiles
      - signoff-clean-cda7435
+   * - top-route-7143c9a
+     - 7143c9a, a clone on this session's empty cache
+     - both levels
+     - routed base variant of the top (ECO passes not run)
+     - -74.60 (as top-route-ce637ad)
+     - -1.384
+     - not read
+     - 0
+     - 0 (router)
+     - as top-route-ce637ad
+     - top-route-2583fe0, tile-route-27a6a56
+   * - tile-route-27a6a56
+     - 27a6a56 (14 fF on each input's driver, 40 fF outputs), views of adcc1f5
+     - tile
+     - GDS and views
+     - +11.5
+     - 0
+     - +9.1 at FF
+     - 0
+     - 0 (router) after 7 passes
+     - 10,553
+     - tile-route-27a6a56
+   * - top-route-2583fe0
+     - 2583fe0 (port-register leaves), tile of tile-route-27a6a56
+     - top
+     - routed base variant, then the ECO passes
+     - -92.56 (base variant)
+     - -1.444
+     - see record
+     - 0
+     - 0 (router) after 6 passes
+     - see record
+     - top-route-2583fe0
