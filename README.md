@@ -56,14 +56,14 @@ the table of flow runs and a record of each.
 
 | target (specification) | measured | run |
 |---|---|---|
-| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +4.4 ps routed and extracted in the flow's report, +4.41 ps in sign-off's slack check (the same on the rebuilt tile and from the clean checkout). Top: +25.2 ps at SS in sign-off's slack check on the ecof variant of run `top-route-ce637ad` with the flat-timing cells (+35.25 ps in the flow's final report; +20.2 ps in sign-off before them); before the ECOs -74.6 ps on 49 endpoints, +0.33 ps at global route after its incremental route; run `top-route-684904d`: -125.3 ps (233 endpoints). Flat timing across the hierarchy on the same variant: +8.2 ps at SS (-15.2 ps on 8 endpoints into the tiles before the flat-timing cells) | `tile-route-98cde06`, `tile-signoff-rebuild`, `signoff-clean-ce637ad`; `top-route-ce637ad`, `top-signoff-record-flat-ce637ad`, `top-flat-eco-ce637ad` |
-| hold at FF with 8 ps uncertainty | tile: +7.3 ps in the flow's report, +9.76 ps in sign-off. Top: +9.6 ps at FF, +15.6 at TT, +16.5 at SS in sign-off, both modes, on the ecof variant of run `top-route-ce637ad` after 30 hold buffers of the routing ECO (-7.9 ps at FF before it); flat timing +0.7 ps at FF; the same in sign-off after the flat-timing cells | `tile-signoff-rebuild`; `top-signoff-record-ecof-ce637ad`, `top-signoff-record-flat-ce637ad` |
+| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +11.5 ps in the flow's report and in sign-off's slack check on run `tile-route-27a6a56` (closed with the top's wire at its pins); +4.4 ps before (run `tile-route-98cde06`). Top (design of commit cda7435): +25.2 ps at SS in sign-off's slack check on the ecof variant of run `top-route-ce637ad` with the flat-timing cells (+35.25 ps in the flow's final report; +20.2 ps in sign-off before them); before the ECOs -74.6 ps on 49 endpoints, +0.33 ps at global route after its incremental route; run `top-route-684904d`: -125.3 ps (233 endpoints). Flat timing across the hierarchy on the same variant: +8.2 ps at SS (-15.2 ps on 8 endpoints into the tiles before the flat-timing cells) | `tile-route-27a6a56`, `tile-signoff-27a6a56`, `tile-route-98cde06`; `top-route-ce637ad`, `top-signoff-record-flat-ce637ad`, `top-flat-eco-ce637ad` |
+| hold at FF with 8 ps uncertainty | tile: +9.1 ps in the flow's report and in sign-off (run `tile-route-27a6a56`; +7.3 and +9.76 ps before). Top (design of commit cda7435): +9.6 ps at FF, +15.6 at TT, +16.5 at SS in sign-off, both modes, on the ecof variant of run `top-route-ce637ad` after 30 hold buffers of the routing ECO (-7.9 ps at FF before it); flat timing +0.7 ps at FF; the same in sign-off after the flat-timing cells | `tile-signoff-27a6a56`; `top-signoff-record-ecof-ce637ad`, `top-signoff-record-flat-ce637ad` |
 | latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=review` (latency), RTL 98cde06 |
 | 256 MACs a cycle for the cluster, over adding passes | 256.00 | bench `+test=workload`, commit 9cdd149 |
 | 32 MACs a cycle for each tile | 32.00 for the slowest tile | bench `+test=workload`, commit 9cdd149 |
 | across whole output tiles, at least the smaller of P/(P+1) and P/8 of peak | 243.91 on the staggered workload; 237.45 at P = 8 (floor 227.56) and 128.00 at P = 4 (floor 128.00) with alternating row ranges | bench `+test=workload`, `+test=drain_rate`, commit 9cdd149 |
 | no SLVT instance at either level | none: the platform copy has no SLVT view; 0 SLVT cells in the placed tile and top | `flow/platform.sh`, `make check-vt` on the placed databases of RTL 7abe2cf |
-| RVT at least 25% of cells | tile 484 LVT (0.8%) in the routed netlist; top's cluster logic 38,719 RVT and 755 LVT (1.9%) at the ecof variant of run `top-route-ce637ad`; with its eight tiles 4,627 LVT (0.8%); 0 SLVT | `make check-vt` on the ecof variant of `top-route-ce637ad` |
+| RVT at least 25% of cells | tile 461 LVT of 64,097 cells (0.7%) in the routed netlist of run `tile-route-27a6a56` (484 before); top's cluster logic 38,719 RVT and 755 LVT (1.9%) at the ecof variant of run `top-route-ce637ad`; with its eight tiles 4,627 LVT (0.8%); 0 SLVT | `make check-vt` on the ecof variant of `top-route-ce637ad` |
 | tile utilization 56%, about 1:1.5, routed on M1 to M5 | 56% at the floorplan, 59% routed with the tree and repair; top routing layer M5; no overflow (M2 48.89%, M3 37.05%) and no router violations | `make floorplan-check`, `tile-route-98cde06` |
 | tile pins on the long edge facing the spine | south edge: fill pins west, drain pins east, clk in the middle | `make floorplan-check` |
 | two rows of four tiles, bottom row mirrored, channels at most 10 um | R0 and MX as planned, tile 166.43 x 111.78 um, die 705.71 x 260.56 um, every channel 9.972 um, spine 24 um | `make check-floorplan-top CHECK_STAGE=5_1_grt`, run `top-route-98cde06` |
@@ -72,7 +72,7 @@ the table of flow runs and a record of each.
 | eight scan chains a tile, four at the top | tile: 8 chains of 821 or 822 flops, and a pattern shifts through all 8 on the routed tile; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk, stitched by clock gate and place, and a pattern shifts through all 68 chains (the top's 4 and the tiles' 64) on the routed tops of runs `top-route-98cde06`, `top-route-39b7737`, `top-route-bc092e6` and `top-route-684904d`, each chain on one clock | `make check-scan-tile CHECK_STAGE=6_final` on run `tile-route-98cde06`; `make check-scan-top` on runs `top-route-98cde06`, `top-route-39b7737`, `top-route-bc092e6` and `top-route-684904d` |
 | coverage of lines and branches, 90% at each level | tile 100% of 663 lines and 100% of 300 branches; the top's coverage check passes (two branch arms missed: the test-mode reset bypass and one register read default) | `tile-signoff-98cde06`; `signoff run --only coverage` at the top, RTL 98cde06 |
 | tile about 27,000 cells, cluster logic about 14,000 | tile 56,131 (placed); cluster 28,510 (placed, tiles aside) | `make check-vt` |
-| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS with `--record`, 28 checks passed, among them slack (36 of 36), clocks (slew 35.5 ps at TT against 60, port skew 24.0 ps at SS), drc, lvs, equiv, IR (0.35%) and mutants (29 of 30 and 18 of 20); the same from a clean checkout. Top: SIGNOFF PASS with `--record` on the ecof variant of run `top-route-ce637ad` with the flat-timing cells, 29 checks passed (as before them), among them slack (30 of 30, setup +25.2 ps), electrical (13 of 13), clocks (port skew 47.9 ps against 62.5, clock slew 31.4 ps), drc (0 on 384 of 1,917 windows), lvs (traced to the cells' pins), IR (1.32%), equiv, bench (16 of 16), gatesim (24 of 24), coverage, power (474.8 mW) and mutants (survivors 5, 22 and 94) | `tile-signoff-rebuild`, `signoff-clean-ce637ad`, `signoff-clean-cda7435`; `top-signoff-record-flat-ce637ad`, `signoff-clean-cda7435`, `top-signoff-record-ecof-ce637ad` |
+| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS with `--record` on run `tile-route-27a6a56`, 28 checks passed, among them slack (36 of 36, +11.5 ps), clocks (slew 36.7 ps against 60, port skew 24.1 ps), drc, lvs, equiv, IR (0.35%), bench (15 of 15), gatesim (24 of 24) and mutants (29 of 30 and 18 of 20). Top, on the design of commit cda7435: SIGNOFF PASS with `--record` on the ecof variant of run `top-route-ce637ad` with the flat-timing cells, 29 checks passed (as before them), among them slack (30 of 30, setup +25.2 ps), electrical (13 of 13), clocks (port skew 47.9 ps against 62.5, clock slew 31.4 ps), drc (0 on 384 of 1,917 windows), lvs (traced to the cells' pins), IR (1.32%), equiv, bench (16 of 16), gatesim (24 of 24), coverage, power (474.8 mW) and mutants (survivors 5, 22 and 94) | `tile-signoff-27a6a56`; `top-signoff-record-flat-ce637ad`, `signoff-clean-cda7435`, `top-signoff-record-ecof-ce637ad` |
 
 ## What is open
 
