@@ -31,7 +31,9 @@ ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=recurse ci-function ci-build
 	@echo "ci: all steps passed"
 
-ci-build: model-test ci-early
+# Serial inside: with -j2 the tile's stages would start before synthesis.
+ci-build:
+	$(MAKE) --no-print-directory -j1 model-test ci-early
 
 # Coverage and mutants joined at the RTL freeze (commit 98cde06).
 # They run on the cores that the tile's flow leaves free.
