@@ -93,7 +93,17 @@ u_drain.g_buffer\[0\].u_buffer.out_data\[115\]$_DFF_P_/SE does not have
 access point``, a scan flop next to the new buffers whose net was not among
 the 314 to route again. ``eco_route.tcl`` now reads such pins from its log,
 takes their nets' wires too and routes again (commits d2ca9d5 and e736719);
-the second attempt went on with 315 nets.
+the second attempt went on with 315 nets. It stopped again in its third
+pass on the SI pin of ``out_data[118]`` beside the first, and the third
+attempt in its second pass on a third flop of the same buffer row (nets
+``net12810``, ``_06408_`` and ``_03717_``): each restart finds one more pin
+that the new buffers, placed against that row of drain-buffer flops, leave
+without access. Taking one net at a time does not converge, and each
+attempt costs 20 to 30 minutes. The fix for the next run is at the cause:
+the new cells are to be placed with a site of padding on each side, so
+that they cannot close a neighbour's pin. The fourth attempt was left
+running at the end of the session; the ecof variant and the top's sign-off
+of this run were not reached.
 
 Figures
 -------
@@ -106,4 +116,8 @@ Figures
                                        112 1 0
    eco: cells to LVT                   254 (59 paths)          not run
    eco: session worst setup after      +0.9 ps                 not run
-   ecor: cells added, nets routed      162, 315                not run
+   eco: final report                   +0.86 ps, TNS 0         not run
+   eco: hold in the ECO session        -10.9 ps                not run
+   ecor: cells added, nets routed      162, 314 + 1 a restart  not run
+   ecor: detailed route                stopped by DRT-1231     not run
+                                       three times
