@@ -38,6 +38,12 @@ again:
   mean against 30), since the balance works on placement estimates that the
   routed leaves miss by up to 24 ps.
 
+The top of run `top-route-2583fe0` reached its eco variant (+0.86 ps setup
+in the final report, hold still short by 10.9 ps in the ECO session); the
+routing ECO stopped three times on flops whose pins its new buffers had
+closed (DRT-1231), so that run has no ecof variant and no sign-off. The
+top's figures in the targets table are still those of commit cda7435.
+
 Sign-off figures of this session's runs are in the targets table and in
 `runs/`, each with its run. The outline is a locked goal at both levels
 (18,603 um2 for the tile, 183,882 um2 for the top) and the floorplan
@@ -114,6 +120,12 @@ the table of flow runs and a record of each.
   (top 28 of 30 and 19 of 20, tile 29 of 30 and 18 of 20). The six
   survivors are each argued not to be visible at the ports, from the RTL
   and not proved (`runs/mutants-5b9c047.rst`).
+- The routing ECO (`make top-eco-route`) stopped three times with DRT-1231
+  on run `top-route-2583fe0`, each time on another flop of the row of drain
+  buffers beside its new cells; taking each named pin's net again does not
+  converge. The new cells are to be placed with padding. Until then the
+  top of the current commit has no final variant and no sign-off. Row
+  `top-eco-route`.
 - The ECO margins (15 ps setup, 25 ps hold guard, 10 ps flat list) are
   those set on run `top-route-ce637ad`; what the new run needed is in
   `runs/top-route-2583fe0.rst`.
