@@ -121,3 +121,24 @@ Figures
    ecor: cells added, nets routed      162, 314 + 1 a restart  not run
    ecor: detailed route                stopped by DRT-1231     not run
                                        three times
+
+Flat timing on the eco variant
+------------------------------
+
+``make check-flat-func.slow`` on the eco variant (before the routing ECO,
+which is where the top's slew repair runs):
+
+::
+
+   flat_timing func slow setup_wns_ps 4.1 setup_tns_ps 0.0 setup_failing 0 hold_wns_ps -1.6 hold_tns_ps -1.6 hold_failing 1
+   flat_electrical func slow boundary_nets 2251 pins 5592 slew_worst_ps 532.20 slew_limit_ps 320.00 slew_pin place10148/A slew_over 5
+   FAIL: func slow: 5 boundary pins over their slew limit, worst place10148/A 532.2 ps against 320.0
+
+Setup across the hierarchy is +4.1 ps at SS (-106.8 ps on the base variant
+of the rebuild of commit 7143c9a, where the views read up to 64.6 ps
+optimistic). No net from a tile output is over its limit any more: the
+three pins of the stat_latency[5] nets (380.6 ps before) are gone, since
+the tile drives its outputs for 40 fF. The five pins over are on top nets
+into the tiles (``u_tile1/input518/A`` at 338.2 ps, and buffers of the top
+on the way), the kind that the routing ECO's slew repair takes, which did
+not run to its end here. The FF session was not read.
