@@ -129,6 +129,11 @@ the table of flow runs and a record of each.
 - The ECO margins (15 ps setup, 25 ps hold guard, 10 ps flat list) are
   those set on run `top-route-ce637ad`; what the new run needed is in
   `runs/top-route-2583fe0.rst`.
+- CI: `.ci/run` from a fresh clone with an empty HOME passed at commit
+  3613bb9 in 31 min (1,865 s), with the sign-off runs and the flow as two
+  parallel streams, while the routing ECO and a flat-timing session held
+  eight of the machine's cores. The top's mutants check alone took 20 min
+  of it. That it stays under 20 min on an idle machine was not measured.
 - drc runs on 384 of the top's 1,917 windows in each sign-off run.
 - The tile's `drain_last` output has no reset; the four-state check judges
   it only while `drain_valid` is 1.
