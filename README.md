@@ -134,6 +134,10 @@ the table of flow runs and a record of each.
   parallel streams, while the routing ECO and a flat-timing session held
   eight of the machine's cores. The top's mutants check alone took 20 min
   of it. That it stays under 20 min on an idle machine was not measured.
+- The -2924.2 ps that the last threshold-voltage pass of commit cda7435
+  printed is not explained yet: that pass now prints its worst path
+  (commit 2583fe0), but this session's run did not reach it. The first
+  pass printed +0.9 ps, and its final report read +0.86 ps.
 - drc runs on 384 of the top's 1,917 windows in each sign-off run.
 - The tile's `drain_last` output has no reset; the four-state check judges
   it only while `drain_valid` is 1.
