@@ -101,9 +101,9 @@ that the new buffers, placed against that row of drain-buffer flops, leave
 without access. Taking one net at a time does not converge, and each
 attempt costs 20 to 30 minutes. The fix for the next run is at the cause:
 the new cells are to be placed with a site of padding on each side, so
-that they cannot close a neighbour's pin. The fourth attempt was left
-running at the end of the session; the ecof variant and the top's sign-off
-of this run were not reached.
+that they cannot close a neighbour's pin. The fourth attempt stopped the
+same way in its second pass, and the script then gave up as written; the
+ecof variant and the top's sign-off of this run were not reached.
 
 Figures
 -------
@@ -120,7 +120,7 @@ Figures
    eco: hold in the ECO session        -10.9 ps                not run
    ecor: cells added, nets routed      162, 314 + 1 a restart  not run
    ecor: detailed route                stopped by DRT-1231     not run
-                                       three times
+                                       four times
 
 Flat timing on the eco variant
 ------------------------------

@@ -40,7 +40,7 @@ again:
 
 The top of run `top-route-2583fe0` reached its eco variant (+0.86 ps setup
 in the final report, hold still short by 10.9 ps in the ECO session); the
-routing ECO stopped three times on flops whose pins its new buffers had
+routing ECO stopped four times on flops whose pins its new buffers had
 closed (DRT-1231), so that run has no ecof variant and no sign-off. The
 top's figures in the targets table are still those of commit cda7435.
 
@@ -120,7 +120,7 @@ the table of flow runs and a record of each.
   (top 28 of 30 and 19 of 20, tile 29 of 30 and 18 of 20). The six
   survivors are each argued not to be visible at the ports, from the RTL
   and not proved (`runs/mutants-5b9c047.rst`).
-- The routing ECO (`make top-eco-route`) stopped three times with DRT-1231
+- The routing ECO (`make top-eco-route`) stopped four times with DRT-1231
   on run `top-route-2583fe0`, each time on another flop of the row of drain
   buffers beside its new cells; taking each named pin's net again does not
   converge. The new cells are to be placed with padding. Until then the
