@@ -101,8 +101,8 @@ that the new buffers, placed against that row of drain-buffer flops, leave
 without access. Taking one net at a time does not converge, and each
 attempt costs 20 to 30 minutes. The fix for the next run is at the cause:
 the new cells are to be placed with a site of padding on each side, so
-that they cannot close a neighbour's pin. The fourth attempt stopped the
-same way in its second pass, and the script then gave up as written; the
+that they cannot close a neighbour's pin. The fourth attempt stopped in its
+second pass on a tile pin, ``u_tile0/fill_data[124]``, and the script then gave up as written; the
 ecof variant and the top's sign-off of this run were not reached.
 
 Figures
