@@ -292,7 +292,13 @@ Bench runs are named by their plusargs. The Murphi models run under
        Into the tiles the views now read up to 27.9 ps worse than flat in
        setup and at most 14.2 ps better in hold at SS (0.6 ps at FF). Out of
        the tiles they still read up to 13.3 ps better in setup and 32.0 ps
-       in hold at SS. Still open for the outputs.
+       in hold at SS. On the hold side a view has one delay table for each
+       output arc, filled from the late analysis, while the tile's early
+       arrival is up to 6.3% sooner. OpenSTA does not apply an
+       ``ocv_derate`` group in the view, and one early derate on the tile
+       instances in the top's SDC (0.89) reads the eco variant's worst FF
+       hold as -19.8 ps where flat timing reads -1.6 ps. Flat timing stays
+       the authority out of the tiles; still open.
      - ``make check-view-flat``, runs ``top-route-7143c9a`` and
        ``top-route-2583fe0`` (base variants)
    * - 28
