@@ -19,6 +19,7 @@ help:
 	@echo "checks      the project's own checks on the final databases;  check-selftest  each check on a bad input"
 	@echo "coverage    line and branch coverage of the bench at both levels"
 	@echo "signoff     both levels from a clean flow to GDS, sign-off of both, and the own checks (hours)"
+	@echo "handoff     both levels' GDS, LEF, Liberty, netlists, SPEF, SDC and reports for chip integration;  handoff-selftest  it on bad inputs"
 	@echo "vt-count floorplan-check model-test pictures"
 
 # CI
