@@ -20,6 +20,7 @@ help:
 	@echo "coverage    line and branch coverage of the bench at both levels"
 	@echo "signoff     both levels from a clean flow to GDS, sign-off of both, and the own checks (hours)"
 	@echo "handoff     both levels' GDS, LEF, Liberty, netlists, SPEF, SDC and reports for chip integration;  handoff-selftest  it on bad inputs"
+	@echo "pin-map     the cluster's outline, tile placement and pins by bus as doc/pin_map.rst, from the top's database"
 	@echo "vt-count floorplan-check model-test pictures"
 
 # CI
