@@ -112,42 +112,35 @@ foreach net $dirty {
 puts "ECO route: [expr {[dict size $after] - [dict size $before]}] instances added, [dict size $changed_insts] added or changed, [llength $dirty] nets to route again"
 global_route -end_incremental
 
-# The router can stop at its first pass with DRT-1231 (a pin without access point) on a net that
-# was not touched (u_drain.g_buffer[0].u_buffer.out_data[115]'s SE on run top-route-2583fe0). The
-# pins are read from the log, their nets lose their wires too, and the route starts again.
+# The router can stop with DRT-1231 (a pin without access point) on a net that was not touched:
+# on run top-route-2583fe0 it stopped four times, each on a new pin once the last one's net had lost
+# its wires (u_drain.g_buffer[0].u_buffer.out_data[115]'s SE first, then [118]'s SI, a net of the
+# drain and a tile pin), about 30 minutes a try. The same first stop came with the new cells placed
+# a site apart from their neighbours, so it is not their abutment. After one stop, every signal
+# net loses its wires and keeps its guides, and the router routes them all again; the clock nets
+# keep theirs, so that the tree's routed latencies stay as the port registers were balanced.
 set log_file $::env(LOG_DIR)/6_ecor.log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_ecor_drc.rpt \
-                 -output_maze $::env(RESULTS_DIR)/ecor_maze.log -verbose 1} message]} {
-    break
-  }
-  if {$attempt > 3 || ![file readable $log_file]} {
+proc ecor_route {} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_ecor_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/ecor_maze.log -verbose 1
+}
+if {[catch ecor_route message]} {
+  if {![string match *DRT-1231* $message]} {
     error $message
   }
   set channel [open $log_file]
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
   close $channel
-  set nets {}
-  foreach {- pin} $pins {
-    # The database keeps the escapes of the log's names; a name without them is tried as well.
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
     }
-    set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
-    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-      error "ECO route: DRT-1231 on $pin, which names no connected pin"
-    }
-    set net [$term getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend nets [$net getName]
-    }
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
-  if {[llength $nets] == 0} {
-    error $message
-  }
-  puts "ECO route: attempt $attempt stopped on pins without access; [llength $nets] more nets lose their wires: $nets"
+  puts "ECO route: stopped on pins without access ([lmap {- pin} $pins {set pin}]); all $rerouted routed signal nets lose their wires and are routed again from their guides"
+  ecor_route
 }
 
 # PROOF (eco_common.tcl)
