@@ -224,6 +224,8 @@ The tile's outline follows from the netlist at 56% utilization, counted as
 standard cells and macros over the core, and a 1.5 to 1 aspect ratio. The
 floorplan step counts every flop at the size of the scan flop that replaces
 it right after the floorplan. The macro sizes are from the kit's LEF files.
+The figures below are those of the tile of run tile-route-27a6a56
+(``2_1_floorplan`` log and synthesised netlist).
 
 .. list-table::
    :header-rows: 1
@@ -231,12 +233,12 @@ it right after the floorplan. The macro sizes are from the kit's LEF files.
    * - item
      - size
      - area (um2)
-   * - standard cells, 55,427 (commit 7df59da)
+   * - standard cells, 59,630 with 6,592 flops (commit 27a6a56)
      -
-     - 6,764
+     - 7,282
    * - the same, flops at scan size
      -
-     - 7,274
+     - 7,763
    * - 2 x fakeram_256x64 (activation banks)
      - 16.72 x 42.0 um
      - 1,404
@@ -248,29 +250,34 @@ it right after the floorplan. The macro sizes are from the kit's LEF files.
      - 562
    * - total with scan flops
      -
-     - 9,601
+     - 10,090
    * - core at 56%
      -
-     - 17,145
+     - 18,018
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - core height, sqrt(17,145 / 1.5) rounded up to 396 rows of 0.27 um
-     - 106.92 um
-   * - core width, 17,145 / 106.92 rounded up to 2,970 sites of 0.054 um
-     - 160.38 um
-   * - utilization, 9,601 / (160.38 x 106.92)
+   * - core height, sqrt(18,018 / 1.5) rounded up to 406 rows of 0.27 um
+     - 109.62 um
+   * - core width, 18,018 / 109.62 rounded up to 3,044 sites of 0.054 um
+     - 164.376 um
+   * - utilization, 10,090 / (164.376 x 109.62)
      - 56.0%
-   * - die in the abstract that the top reads (commit d43b4c0)
-     - about 162.4 x 109.35 um
+   * - die, with 19 sites (1.026 um) west and east of the core and 4 rows
+       (1.08 um) south and north of it
+     - 166.428 x 111.78 um
+   * - die area, against the outline goal of 18,700 um2 in the locked limits
+     - 18,603 um2
 
-At 55,000 cells the aspect ratio sets the height, and the stacked activation
-SRAMs no longer do. The two are about 23 um apart (43.1 um and 66.0 um from
-the die's south edge), and feeder logic fills the gap. The outline is
-recomputed from every netlist, so it moves by a row or a site between runs.
+The aspect ratio sets the height. The stacked activation SRAMs with their
+4 um gap would need only 88 um. The two are about 25.6 um apart (43.1 um and
+68.7 um from the die's south edge), and feeder logic fills the gap. The
+outline is recomputed from every netlist, so it moves by a row or a site
+between runs, and the floorplan step stops if the die exceeds the outline
+goal.
 
 The SRAMs may not abut. Each has full-width M4 supply stripes along its
 north and south edges (VSS at 0 to 0.096 um, VDD at 41.856 to 41.952 um), so
@@ -349,8 +356,8 @@ their hold bands, and the rest of the edge is split in three.
    * - ``fill_*`` (141 in, ``fill_credit`` out)
      - 142
      - west part
-     - 54.5 um
-     - 1,134
+     - 56.5 um
+     - 1,176
    * - ``rst_n``, ``test_mode``, ``scan_en``, ``cfg_*`` (21)
      - 24
      - middle
@@ -364,8 +371,8 @@ their hold bands, and the rest of the edge is split in three.
    * - ``drain_*`` (137 out, ``drain_credit`` in), ``stat_*`` (8), ``err_*`` (2)
      - 148
      - east part
-     - 62.8 um
-     - 1,309
+     - 64.8 um
+     - 1,350
    * - ``scan_in``, ``scan_out``
      - 16
      - anywhere between the corners, near its chain
@@ -415,50 +422,69 @@ Top floorplan
 
 The top has two rows of four tiles around a central spine. The top row is
 placed R0 and the bottom row MX, so that all tile pins face the spine. Plain
-channels of 10 um separate the tiles in a row. The die follows from the tile's
-abstract.
+channels of at most 10 um separate the tiles in a row. The die follows from
+the tile's abstract (``flow/falun_mxu/config.mk``), and the floorplan script
+stops if it exceeds the outline goal of the locked limits (184,800 um2).
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - tile die (abstract, commit d43b4c0)
-     - 162.38 x 109.35 um
-   * - width, 5 + 4 x 162.38 + 3 x 10 + 5
-     - 689.5 um
-   * - height, 5 + 109.35 + 24 (spine) + 109.35 + 8 (north strip)
-     - 255.7 um
+   * - tile die (abstract of run tile-route-27a6a56)
+     - 166.428 x 111.78 um
+   * - width, 5 + 4 x 166.428 + 3 x 10 + 5
+     - 705.712 um
+   * - height, 5 + 111.78 + 24 (spine) + 111.78 + 8 (north strip)
+     - 260.56 um
    * - die area
-     - 0.176 mm2
+     - 183,880 um2
    * - tile x origins
-     - 5.00, 177.38, 349.76, 522.13 um
+     - 5.040, 181.440, 357.840, 534.240 um
+   * - channels between tiles, east margin
+     - 9.972 um, 5.044 um
    * - middle channel
-     - 339.76 to 349.76 um
+     - 347.868 to 357.840 um
    * - spine
-     - 114.35 to 138.35 um
+     - 116.78 to 140.78 um
+
+``place_macro`` snaps each tile's origin to the routing grid, which put the
+west tiles at 5.04 um and widened the channels past 10 um (10.020 um west of
+``u_tile1`` on run top-route-2583fe0). The script therefore places each tile
+against the east edge of its west neighbour and moves it back by a site until
+the channel is at most 10 um, which gives 9.972 um.
 
 The spine height is set by the wires along it. At its busiest point it
 carries two drain buses (2 x 140 wires), a fill beat with its address, kind
 and mask (149) and the tiles' side and scan wires toward the west end (about
 150), so about 580 wires. M4 and M6 give 500 + 375 = 875 horizontal tracks in
-24 um, about 66% used before the M6 straps. The cluster logic (about 24,600
-cells, commit 4a88cf3, some 3,000 um2 at the tile's mean cell size) covers
-about 2% of the die and fits the spine and channels easily.
+24 um, about 66% used before the M6 straps. The built M6 straps (a pair every
+2.16 um) block about 12 of every 34 M6 tracks, which leaves about 740 tracks
+and puts the use near 78% (estimate). The cluster logic (about 24,600 cells,
+commit 4a88cf3, some 3,000 um2 at the tile's mean cell size) covers about 2%
+of the die and fits the spine and channels easily.
 
-The north strip holds the fabric port buffers and skid registers. About 600
-port and skid flops with their muxes (about 300 um2, estimate) sit under the
-north pins at about 50% in an 8 um strip. Fill and drain reach the spine
-centre over the top row on M6 and M7, or through the middle channel. The
-west end of the spine holds the APB bank, the crossing, the reset
-synchronisers and the fault logic, beside their pins.
+The north strip was meant for the fabric port buffers and skid registers,
+about 600 flops under the north pins. The placer put them elsewhere, next to
+the pins that it had placed beside their logic (Top pins, below). On the eco
+variant of run top-route-2583fe0 the fill skid and the fill tree's stages
+sit mostly in the middle channel, from the spine up to the north strip
+(x = 349 to 470 um), and the drain port registers in the spine east of
+the middle channel (x = 355 to 457 um). The north strip holds 107 flops and
+the middle channel 648. Fill reaches the spine through the middle channel,
+and drain reaches its pins over ``u_tile2`` on M6 and M7 or up the middle
+channel. The west end of the spine holds the APB bank, the crossing, the
+reset synchronisers and the fault logic, beside their pins.
 
 Top pins
 ~~~~~~~~
 
-North pins are on M5 and west pins on M4, both at a 48 nm pitch. ``clk``
-sits within 1 um of the middle of the north edge, above the middle channel.
-The west pins are placed around the middle of the spine (y = 126.35 um).
+North pins are on M5 and west pins on M4, both with tracks at a 48 nm pitch.
+``flow/falun_mxu/pins.tcl`` gives each group a region of its edge, with
+``clk`` within 1 um of the middle of the north edge, above the middle
+channel, and the west groups around the middle of the spine (y = 128.78 um).
+The placed spans below are from ``doc/pin_map.rst``, which
+``scripts/pin_map.tcl`` writes from the eco variant of run top-route-2583fe0.
 
 .. list-table::
    :header-rows: 1
@@ -466,68 +492,142 @@ The west pins are placed around the middle of the spine (y = 126.35 um).
    * - edge
      - ports
      - pins
-     - place
-     - tracks for each pin
+     - region in ``pins.tcl`` (um)
+     - placed span (um)
+     - tracks for each pin, region and placed
    * - north
      - ``clk``
      - 1
-     - middle, x = 344.76 um
+     - 351.86 to 353.86 (the middle, 352.86, +/- 1)
+     - 353.772
      -
    * - north
      - ``fill_*``
      - 151
-     - 136 um west of the middle, from 4 um out
-     - 18
+     - 212.86 to 348.86 (136 um west of the middle, from 4 um out)
+     - 334.380 to 348.780
+     - 18, 2
    * - north
      - ``drain_*``
      - 141
-     - 136 um east of the middle, from 4 um out
-     - 20
+     - 356.86 to 492.86 (136 um east of the middle, from 4 um out)
+     - 401.676 to 450.924
+     - 20, 7
    * - west
      - ``apb_*`` (81), ``pclk``, ``presetn``
      - 83
-     - 36 um above the spine's middle
-     - 9
+     - 128.78 to 164.78 (36 um above the spine's middle)
+     - 128.844 to 164.748
+     - 9, 9
    * - west
-     - ``rst_n``, ``fault_*`` (10)
-     - 11
-     - 8 um below the spine's middle
-     - 15
+     - ``rst_n``, ``fault_*`` (18)
+     - 19
+     - 120.78 to 128.78 (8 um below the spine's middle)
+     - 120.876 to 128.748
+     - 8, 8
    * - west
      - test (82)
      - 82
-     - the 40 um below those
-     - 10
+     - 80.78 to 120.78 (the 40 um below those)
+     - 113.004 to 120.780
+     - 10, 2
 
-The 689.5 um north edge has about 14,360 tracks and the pins use 272 um of it.
-The west pins use 84 um of the 255.7 um edge.
+The script's intent and the result differ on the north edge and for the test
+pins. ``place_pins`` runs in the flow's I/O placement step
+(``3_2_place_iop``), after a global placement that ignores the pins, with only
+the layers and these regions. Inside a region it assigns each pin to the slot
+that keeps its net shortest, at its default minimum distance of two tracks
+(96 nm). The regions bound the pins but do not spread them. At that step the fill
+skid registers stood in the spine east of the middle (x = 418 to 577 um in
+``3_1_place_gp_skip_io`` of run top-route-2583fe0), so all 151 fill pins were
+packed against the east end of their region, two tracks apart, in 14.4 um. The
+drain pins landed above the drain port registers, in 49.2 um, and the test
+pins at the top end of their region, in 7.8 um. The next global placement then
+pulled the fill registers up the middle channel under their pins. The chip's
+fabric wiring must fan out from these spans.
+
+The 705.712 um north edge has about 14,700 M5 tracks. The regions take
+272 um of it, and the placed pins 63.6 um. The west regions take 84 um of the
+260.56 um edge, and the placed pins lie between 113.0 and 164.8 um.
 
 Clock trunk
 ~~~~~~~~~~~
 
-``clk`` enters at the middle of the north edge (x = 344.76 um). Its trunk runs
-down the middle channel into the spine, then east and west. It splits at
-x = 344.76 +/- 172.38 um and again 86.19 um either side of those points, which
-puts the final taps at the tile centres (86.19, 258.57, 430.95 and 603.32 um),
-where each tile has its clock pin on the middle of its spine edge. Each final
-tap drives the clock pins of the top and bottom tile of its column, which face
-each other across the spine, so every tile clock pin has the same wire length
-from the root. The spine's registers hang on the same trunk. ``pclk`` serves
-only the west end.
+``clk`` enters on the north edge at x = 353.772 um, 0.9 um east of the
+middle, above the middle channel. It drives two trunks, each from a BUFx24
+beside the pin: one for the eight tile clock pins and one for the top's own
+registers and clock gates. Both are built by ``flow/falun_mxu/cts_pre.tcl``
+and ``cts_post.tcl`` around the tree builder, which works only on the 40
+clock gates' outputs and ``pclk``. ``pclk`` serves only the west end. The
+tile clock pins are taken off the net while the tree builder runs. Left on,
+they joined the clock gates on one tree, and their load of about 1 pF each
+put them 3.5 ns late.
 
-The registers on the cluster's own ``clk`` ports (the fabric's skid
-registers in the north strip and the fault outputs at the west end) are held
-to within 30 ps of their mean, the skew that the tile's port budgets allow
-between a spine register and a tile register (sign-off's own port-skew
-window is 5% of the period, 62.5 ps). They get leaves of their own below the
-eighths' taps, 32 registers a leaf in clusters of 8, and after the
-two-corner balance of the other leaves they are brought to its target with
-delay buffers at the slow corner alone. At the tree stage this left them
-25.4 ps from their mean (17.6 ps with the last refinement, a trial), against
-35.4 ps with mixed leaves. Routed, the leaves moved by -22.5 to +24.3 ps
-from the placement estimate that the balance used, and the port registers
-read 43.5 ps from their mean (run ``top-route-2583fe0``), so this balance
-must be made on routed parasitics.
+The tile trunk is an H-tree of BUFx24 buffers. It runs down the middle
+channel to the spine's middle (y = 128.79 um), splits to the middle of each
+half (x = 176.42 and 529.25 um) and again to a tap under each column's clock
+pins (x = 88.24, 264.65, 441.02 and 617.44 um). Each tile has its clock pin
+on the M5 track nearest the middle of its spine edge. A tap drives the top
+and bottom tile of its column, which face each other across the spine,
+through a driver 3 um from each pin. The wire from the root to each tile pin
+is the same to within 2 um, since the root sits 0.9 um east of the tree's
+axis.
+
+The register trunk serves the top's 2,507 registers and clock gates (run
+top-route-2583fe0), all outside the tiles. A buffer 6 um below the pin drives
+one at the spine's centre (x = 352.84 um, 3 um above the spine's middle), and
+a binary tree along the spine splits to halves, quarters and eighths of the
+core width (88.08 um each). Each eighth's tap, in its middle, drives a leaf
+for the eighth's clock gates and leaves for its registers, every tap at the
+same wire length from the root. A register leaf holds at most 136 registers
+(one clock gate's fanout), halved across the longer side of their spread, and
+below it the script builds clusters of at most 16 registers, each behind a
+buffer at their centre. On run top-route-2583fe0 the trunk had 47 leaves (3 of
+clock gates, 26 of registers and 18 of port registers), and the eastmost
+eighth had no sinks and no tap.
+
+Trunk nets longer than 80 um get BUFx24 repeaters evenly spaced along their
+path, along the spine or down the middle channel (26 on the register trunk
+and 9 on the tile trunk on run top-route-2583fe0). Unrepeated, a trunk net
+read 418 ps of slew and 140 ps of wire delay at SS on routed wires (run
+top-route-39b7737).
+
+The leaves are balanced on the placement estimate with BUFx4 delay buffers
+ahead of a leaf. The target is the latest leaf's mean register arrival at
+SS. Each other leaf's gap is counted in buffers at SS and at FF and the two
+are averaged, because a tree's wire delay shrinks less from slow to fast
+than a buffer's does. A leaf gets as many buffers as fit, or one if it is
+more than half a buffer early, and the target stays put between rounds. A
+buffer added 31.9 ps at SS and 16.0 ps at FF in the first round of run
+top-route-2583fe0, where 134 went in over two rounds. With the port leaves'
+balance below, all 47 leaves ended between 721.9 and 775.4 ps at SS and
+between 453.7 and 486.1 ps at FF, on the placement estimate.
+
+Last, the tiles are balanced against the top's registers. A tile's flops see
+the arrival at its pin plus the tile's own insertion delay, which the top
+reads from the view's ``max_clock_tree_path`` (379.6 ps at SS for the tile of
+run tile-route-27a6a56). BUFx4 delay buffers go in at the root ahead of
+whichever trunk is early, until the two means at SS are within half a step of
+each other or change order. On run top-route-2583fe0 three went ahead of the
+register trunk, and the tiles' flops ended 6.2 ps ahead of the top's registers
+at the tree stage.
+
+The registers on the cluster's own ``clk`` ports (the fabric's skid and port
+registers, placed in the middle channel and the spine east of it, and the
+fault outputs at the west end) are held to within 30 ps of their mean, the
+skew that the tile's port budgets allow between a spine register and a tile
+register (sign-off's own port-skew window is 5% of the period, 62.5 ps). They
+get leaves of their own below the eighths' taps, 32 registers a leaf in
+clusters of 8, and after the two-corner balance of the other leaves they are
+brought to its target with delay buffers at the slow corner alone, each to
+within half a buffer. On run top-route-2583fe0 the 18 port leaves took 58
+delay buffers in one round. At the tree stage this left them 25.4 ps from
+their mean (17.6 ps with the last refinement, a trial), against 35.4 ps with
+mixed leaves. Routed, the leaves moved by -22.5 to +24.3 ps from the placement
+estimate that the balance used, and the port registers read 43.5 ps from their
+mean (run ``top-route-2583fe0``), so this balance must be made on routed
+parasitics. On that run's routed base variant the port registers see ``clk``
+863.3 to 946.0 ps after the pin at SS.
 
 Power grid
 ~~~~~~~~~~
@@ -551,26 +651,40 @@ on M1 to M7.
    * - M6
      - horizontal
      - 0.288 um
-     - 4.32 um
+     - 2.16 um
    * - M7
      - vertical
      - 0.544 um
-     - 10.8 um
+     - 5.4 um
    * - M8
      - horizontal
      - 1.6 um
-     - 20 um
+     - 8.0 um
    * - M9
      - vertical
      - 1.6 um
-     - 25 um
+     - 8.333 um
 
-The M6 pitch is set by the tile's share of the drop (below). The M9 pitch
-follows the feed map. Each rail has a 16 um pad footprint on a 50 um grid,
-with the VSS footprints 25 um from the VDD ones in x. A strap pair every
-25 um, with VDD 1.6 um west of each multiple of 25 um and VSS 1.6 um east of
-it, puts a strap of the right rail under every footprint. At a 20 um pitch
-some footprints covered no strap of their own rail.
+The grid is made by ``flow/falun_mxu/pdn.tcl``, and the pitches above are
+those of the eco variant of run top-route-2583fe0. The first grid had the
+same widths at 4.32 um (M6), 10.8 um (M7), 20 um (M8) and 25 um (M9), and
+sign-off read 3.79% of drop on VDD and 4.08% on VSS on it (run
+top-signoff-98cde06), over the top's 2.5%. Read again with one group of
+layers made nearly lossless at a time, the drop fell to 1.44% with M6 and M7,
+to 2.31% with M8 and M9 and to 3.45% with the vias V4 to V8 (run
+top-route-39b7737). Each rail had only 5 to 8% of each layer from M6 up, so
+the straps now come twice (M6, M7), two and a half (M8) and three (M9) times
+as often. The grid then read 1.30% on VDD and 1.23% on VSS (run
+top-signoff-39b7737). The M6 pitch is therefore set by the top's drop, and
+the tile's share is met with room to spare (Power and IR drop, below).
+
+The M9 pitch also follows the feed map. Each rail has a 16 um pad footprint
+on a 50 um grid, with the VSS footprints 25 um from the VDD ones in x and y.
+A strap pair every 25/3 um, with VDD centred 1.6 um west of each multiple of
+25 um and VSS 1.6 um east of it, puts two straps of the right rail under
+every footprint (VDD at 23.399 and 31.732 um under the footprint at
+x = 25 um). The first grid's pair every 25 um put one strap under each, and
+at a 20 um pitch some footprints covered no strap of their own rail.
 
 Timing
 ------
@@ -590,6 +704,22 @@ Timing
      - 5% early and late on cells and nets
    * - placement target
      - within 5% of the period at SS, with scan flops, clock gates, OCV and uncertainty
+   * - repair margins, setup and hold
+     - 0 and 20 ps in the tile, 0 and 10 ps at the top
+   * - repair inside the slew and capacitance limits, top
+     - 20%
+   * - clock pin slew in the tile, at SS
+     - 85 ps
+
+The margins are set in each level's ``config.mk``. The tile repairs hold to
+20 ps, because the first routed tile, padded to 10 ps, missed hold at FF by
+1.7 ps at a weight SRAM address pin (run tile-route-first). The top repairs
+to 20% inside its limits, because run top-signoff-98cde06 found 43 pins over
+the 320 ps slew limit on routed wires after repair to the limit itself on
+estimated wires. Sign-off holds every clock pin to 60 ps at TT, which the
+flow does not time. ICGx1's output slew is 1.61 times as long at SS as at TT
+in the kit's Liberty, so a tile clock pin held to 85 ps at SS stays under
+60 ps at TT.
 
 SRAM derate
 ~~~~~~~~~~~
@@ -728,8 +858,11 @@ the data mux is on the read path.
 Port budgets
 ~~~~~~~~~~~~
 
-Every top port is registered at the edge, so each budget covers one register
-and the wire to the pin.
+Every top port is registered in the cluster, so each budget covers one
+register and the wire to the pin. Each budget counts from the mean clock
+arrival at the cluster's own registers, not from the ``clk`` pin (the SDC
+takes the register nearest that mean as the reference pin, with
+``at_mean_arrival``).
 
 .. list-table::
    :header-rows: 1
@@ -749,12 +882,29 @@ and the wire to the pin.
    * - ``apb_*``, on ``pclk``
      - 4.0 ns input and output
      - 10 - 4 - 0.3 = 5.7 ns
+   * - ``scan_*``, ``tile_scan_*``, in ``shift`` (setup is a false path in
+       ``func``)
+     - 2.5 ns input and output
+     - 10 - 2.5 - 0.03 = 7.47 ns
 
-The fill tree is registered at the north strip, at the spine centre, at
-x = 344.76 +/- 172.38 um and at each tile column, so no stage spans more than
-about 175 um of wire. The drain merge tree uses the same stages in the other
-direction. The tile's port budgets follow from the last stage, a spine
-register within 50 um of the tile pins.
+As planned, the fill tree is registered at the north-edge skid, at the spine
+centre, halfway along each half (x = 352.86 +/- 176.4 um) and at each tile
+column, so that no stage spans more than about 175 um of wire. The drain
+merge tree uses the same stages in the other direction.
+
+The built fill tree does not keep that bound. Synthesis merges registers that
+hold the same value, so the two half registers and the four column registers
+of the fill data, address and kind are one register each (140 flops a stage).
+The valid bits and credit returns keep their own registers. The placer put
+about 85% of the skid's and the three data stages' flops in the middle
+channel, and the rest in the spine and the north strip east of it (x = 349 to
+470 um). Each bit's column register drives its pin on all eight tiles through
+repair buffers, and the farthest of those pins is 309 to 486 um away
+(Manhattan, median 369 um, eco variant of run top-route-2583fe0).
+
+The tile's port budgets follow from the last stage, a register on the spine
+that drives or samples the tile pin. ``constraints/mxu_tile.func.sdc`` gives
+the outside 40% of the period.
 
 .. list-table::
    :header-rows: 1
@@ -763,22 +913,30 @@ register within 50 um of the tile pins.
      - budget
      - derivation
    * - inputs
-     - 375 ps input delay (30%), 0 minimum
-     - spine register clock to output 122, driver 70, 50 um of wire 30, OCV 11,
-       so 233 ps, plus 140 ps for the difference between the spine's and the
-       tile's clock arrival
+     - 500 ps input delay (40%), 0 minimum
+     - spine register clock to output at SS about 80 ps, up to about 200 um
+       of buffered spine wire to the tile edge about 300 ps, and 30 ps of
+       skew between the spine's and the tile's registers, so about 410 ps,
+       and the rest as margin
    * - outputs
-     - 375 ps output delay (30%), 0 minimum
-     - 50 um of wire 30, buffer 70, spine register setup 25, OCV 6, so 131 ps,
-       plus the same 140 ps, and the rest kept at the top
+     - 500 ps output delay (40%), 0 minimum
+     - the same
    * - scan ports in ``shift``
-     - 3.0 ns (30% of 10 ns)
-     - as above at the shift period
+     - 4.0 ns (40% of 10 ns)
+     - the same share at the shift period
 
-With 375 ps outside, a tile has 845 ps from an input pin to its first register,
-which is far more than the pin-to-register path needs. Each tile assumes zero
-minimum delay at its ports, so it closes hold on its own side without credit
-from the top, and flat timing checks the boundary.
+The minimum is 0, since a spine register may sit at the tile's edge. With
+500 ps outside, a tile has 1250 - 500 - 30 = 720 ps from an input pin to its
+first register, which is far more than the pin-to-register path needs. Each
+tile assumes zero minimum delay at its ports, so it closes hold on its own
+side without credit from the top, and flat timing checks the boundary.
+
+The fill inputs' wire is longer than the 200 um of this derivation (above),
+so those paths may take more than the outside share. Their delay from the
+column register to the tile pin was not measured. The top is timed against
+the tile's views and flat, not against the 40% split, and flat timing on the
+eco variant of run top-route-2583fe0 reads +4.1 ps of setup at SS across the
+hierarchy but fails on 5 boundary pins over their slew limit.
 
 Tile boundary
 ~~~~~~~~~~~~~
@@ -905,27 +1063,43 @@ at 800 MHz and 0.70 V. The clock pin of DFFHQNx1 takes about 0.5 fJ on each
 edge in the TT Liberty (29 mW), the clock net about 1.5 fF a flop (22 mW), and
 data nodes toggle 20% of cycles at about 0.9 fJ each (33 mW), so 84 mW in all.
 We scale it by cell count to the synthesised 8 x 55,427 + 24,600 cells. The
-cluster then draws 403 mW over 0.176 mm2, about 2.3 W/mm2, or 0.58 A in each
-rail. A tile draws about 49 mW (70 mA). The workload run's activity will
-replace these figures.
+cluster then draws 403 mW over the 0.184 mm2 die, about 2.2 W/mm2, or 0.58 A
+in each rail. A tile draws about 49 mW (70 mA). Sign-off's power check read
+about 18% more, 474.8 mW for the cluster (run top-signoff-record-flat-ce637ad,
+design of commit cda7435) and 58.2 mW for a tile (run tile-signoff-27a6a56),
+which is about 2.6 W/mm2, or 0.68 A in each rail.
 
 The top is fed where the chip's grid lands on the cluster's M9 straps, taken
 as one 16 um pad footprint for each rail on a 50 um grid, never along whole
 straps. We take VDD at (25 + 50i, 25 + 50j) um and VSS 25 um further in x and
-y, which on the 689.5 x 255.7 um die gives 70 VDD and 52 VSS footprints, 8 to
-11 mA each. The sign-off command's notes on ASAP7 grids record 1.3% of drop
-for such feeds at 1.6 W/mm2, which scales to about 1.9% at 2.3 W/mm2
-(estimate). That is inside the 2.5% share, and the feed map is given to chip
-integration as a requirement.
+y. Footprints that would cross the die's edge are left out, so the
+705.712 x 260.56 um die has 70 VDD footprints (14 x 5) and 65 VSS footprints
+(13 x 5). Each covers two M9 straps of its rail, fed at five points 4 um
+apart, so sign-off's sources (``[power]`` in ``signoff/falun_mxu.toml``,
+written by ``flow/falun_mxu/feeds.tcl``) are 700 VDD and 650 VSS points. A
+footprint carries 8.2 mA (VDD) or 8.9 mA (VSS) at the estimate above, and
+9.7 or 10.4 mA at sign-off's 474.8 mW.
+
+The sign-off command's notes on ASAP7 grids record 1.3% of drop for such
+feeds at 1.6 W/mm2, which scales to about 1.8% at 2.2 W/mm2 (estimate). The
+estimate did not hold. The first grid read 3.79% on VDD and 4.08% on VSS
+(run top-signoff-98cde06), and its straps were made denser (Power grid,
+above). The built grid reads 1.32% on VDD (9.21 mV, at ``u_tile7``) and
+1.25% on VSS (run top-signoff-record-flat-ce637ad, design of commit
+cda7435), inside the 2.5% share. The drop of the current top (run
+top-route-2583fe0) was not measured, because that run has no final variant.
+The feed map is given to chip integration as a requirement.
 
 A tile is fed only where the top's M6 straps land on its M5 pins, so that no
 part of the path is left out of both analyses. A 1R1W macro draws 10 mA over
 33.6 um, through at least two M5 straps of each net. The straps are 0.12 um
 wide, so 3.86 ohm/um, taking M5 at 19.3 ohm/um for its 24 nm minimum width in
-the platform's RC settings. With M6 feeds every 4.32 um, the worst strap
-segment drops (5 mA / 33.6 um) x 3.86 ohm/um x 4.32^2 / 8 = 1.3 mV. At twice
-that pitch it would be 5.4 mV, more than the 3.5 mV share. The logic rails add
-well under 0.1 mV.
+the platform's RC settings. With M6 feeds every 2.16 um, as built, the worst
+strap segment drops (5 mA / 33.6 um) x 3.86 ohm/um x 2.16^2 / 8 = 0.34 mV.
+The first grid took 4.32 um, which gives 1.3 mV, and at 8.64 um it would be
+5.4 mV, more than the 3.5 mV share. The logic rails add well under 0.1 mV.
+The tile's sign-off reads 0.35% (2.47 mV) on run tile-signoff-27a6a56, inside
+the share.
 
 Clocks, reset and test
 ----------------------
