@@ -313,3 +313,16 @@ Bench runs are named by their plusargs. The Murphi models run under
        staggered). Without reuse the cluster reaches 245.04 MACs a cycle
        (slowest tile 30.44), a miss against 256 that needs an RTL change.
      - ``+test=stagger``, ``+test=stagger_noreuse``
+   * - 29
+     - Synthesis merges registers that hold the same value, so the fill
+       tree's two half registers and four column registers of data,
+       address and kind are one register each, and each column register
+       drives its pin on all eight tiles, 309 to 486 um away (eco variant
+       of run ``top-route-2583fe0``). The plan's stage bound of about
+       175 um does not hold, and flat timing found five pins on those nets
+       over their slew limit before the routing ECO.
+     - serious
+     - Open. The stage registers are to be kept apart in synthesis (a keep
+       on them, or no register merging at the top), which needs a new
+       synthesis and layout of the top.
+     - the plan (fill tree), ``make check-flat-timing``
