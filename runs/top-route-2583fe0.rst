@@ -142,3 +142,52 @@ the tile drives its outputs for 40 fF. The five pins over are on top nets
 into the tiles (``u_tile1/input518/A`` at 338.2 ps, and buffers of the top
 on the way), the kind that the routing ECO's slew repair takes, which did
 not run to its end here. The FF session was not read.
+
+Routing ECO again, and the last pass
+------------------------------------
+
+The routing ECO was run again on the same eco variant in the next session.
+With the new and resized cells placed a site apart from their neighbours,
+the router stopped at once on the same pin as before
+(``u_drain.g_buffer[0].u_buffer.out_data[115]$_DFF_P_/SE``), so abutment was
+not the cause, and that trial was stopped. ``flow/falun_mxu/eco_route.tcl``
+now takes one stop as enough: every signal net loses its wires and keeps its
+guides, the clock nets keep theirs, and the router routes all of them again.
+That routed clean in 65 minutes on 8 threads, with the proof passing
+(50,753 cells before, none of the unchanged ones moved).
+
+::
+
+   [INFO RSZ-0038] Inserted 27 buffers in 19 nets.
+   [INFO RSZ-0032] Inserted 113 hold buffers.
+   ECO route: stopped on pins without access (...out_data\[115\]$_DFF_P_/SE); all 39727 routed signal nets lose their wires and are routed again from their guides
+   [INFO DRT-0199]   Number of violations = 0.
+   ECO route proof: 50753 cells before, none of the unchanged ones moved; no router violation; every net routed
+
+The rerouted top lost 16.6 ps of setup against the eco variant (the help
+of the sign-off command gives about 7 ps for a block whose wires were all
+routed again; this top's paths into the tiles are longer). The last
+threshold-voltage pass read flat timing first and then closed it:
+
+::
+
+   flat_eco_cells: func slow worst 3.5 ps; 16 endpoints under 10 ps, 0 of them on paths inside a tile alone; 58 RVT cells of the top listed
+   ECO setup: RVT cells swapped to LVT: 126; kept RVT by the hold guard: 0
+   ECO after:
+   worst slack max 15.0
+   worst slack min 5.5
+
+::
+
+   stage                               this session
+   ecor: cells added                   27 slew buffers (19 nets), 113 hold buffers
+   ecor: detailed route                every signal net again, 0 violations, 65 min
+   ecor: final report                  setup -15.78 ps (TNS -42.5 ps), hold +3.44 ps at FF
+   ecof: cells to LVT                  126 (58 from flat timing)
+   ecof: final report                  setup +15.04 ps, TNS 0; hold +3.44 ps at FF
+
+The -2924.2 ps that the last pass printed on run ``top-route-ce637ad`` did
+not come back: both passes of this run print a worst slack next to
+``report_checks`` (eco -92.6 then +0.9 ps, ecof -15.8 then +15.0 ps), and
+they agree. The figure of that run stays unexplained, since its database
+is gone.
