@@ -52,7 +52,46 @@ global_route -start_incremental
 # on run top-route-ce637ad buffered 89 nets where sign-off failed 4 pins. repair_timing for hold
 # only, at the flow's hold margin, with setup kept at the flow's setup margin.
 repair_design -slew_margin 5 -cap_margin 5
+
+# A tile's view has one delay table for each output arc, from the late analysis, so hold on a path
+# out of a tile reads up to 6.3% of the arc better than the tile's own early arrival (scan_out[1] at
+# SS, tile of run tile-route-27a6a56). Flat timing then failed 30 such endpoints at FF by up to
+# 3.7 ps on the ecof variant of run top-route-2583fe0, where the views passed. The hold repair
+# takes the tiles' arcs 0.95 x 0.937 = 0.89 early; sign-off's constraints stay as they are.
+set tile_cells [get_cells -filter "ref_name == mxu_tile" *]
+set_timing_derate -early 0.89 -cell_delay $tile_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+set_timing_derate -early 0.95 -cell_delay $tile_cells
+
+# CLOCK SINKS ON A LONG WIRE
+# The port registers' leaves (cts_pre.tcl) cluster by the register tree's order, and one leaf of
+# run top-route-2583fe0 took a drain skid flop far from its seven fill skid neighbours
+# (u_drain.u_skid.out_data[38], 78.7 ps of clock slew at TT against sign-off's 60). A buffer
+# halfway along the wire splits it.
+set clock_slew_limit 60.0
+set clock_splits 0
+foreach pin [get_pins -hierarchical */CLK] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    continue
+  }
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= $clock_slew_limit} {
+    continue
+  }
+  set sink [sta::sta_to_db_pin $pin]
+  set driver [[$sink getNet] getFirstOutput]
+  lassign [$sink getAvgXY] - sink_x sink_y
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {($sink_x + $driver_x) / 2.0 / $dbu}]
+  set y [expr {($sink_y + $driver_y) / 2.0 / $dbu}]
+  puts [format "ECO route: clock pin %s at %.1f ps, a buffer at (%.2f, %.2f) um" [get_full_name $pin] $slew $x $y]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$sink getNet] getName] -load_pins [list $pin] \
+    -location [list $x $y] -buffer_name clk_split$clock_splits -net_name clk_split_net$clock_splits
+  incr clock_splits
+}
+puts "ECO route: $clock_splits clock pins over $clock_slew_limit ps split"
 
 # PLACEMENT OF THE CHANGED CELLS ONLY
 # Every cell that was there before and kept its master is locked while the new and resized ones are
