@@ -981,6 +981,18 @@ delay arcs but not to their constraint arcs, and ``write_timing_model``
 ignores the derates of its session, so this share was missing before (22 ps on
 ``fill_addr[4]`` at SS in run ``top-flat-eco-ce637ad``).
 
+The outputs have no such correction. A view has one delay table for each
+clock-to-output arc and edge, which ``write_timing_model`` fills from the late
+analysis, so the top's hold checks read each tile output as late as its setup
+checks do. In the tile alone, under the views' own constraints, the early
+arrival at an output is 2 to 6.3% below the late one (``scan_out[1]`` at SS:
+478.1 against 510.2 ps, ratio 0.937; 0.947 at FF). OpenSTA reads a Liberty
+``ocv_derate`` group in the view but does not apply it, and sign-off takes one
+view a corner, so the view cannot carry both. The routing ECO therefore
+repairs hold with an early derate of 0.95 x 0.937 = 0.89 on the tiles' arcs,
+which covers the worst output at every corner, and flat timing stays the
+authority for hold out of a tile.
+
 Placement results
 ~~~~~~~~~~~~~~~~~
 
