@@ -42,6 +42,6 @@ The port-register skew reads 37.7 ps from the mean against 30 (877.0 to
 949.3 ps). The shift session at FF was stopped before it ended.
 
 Both misses go back to the routing ECO: it now repairs hold with the tiles'
-arcs taken 0.89 early (the views' spread, derived in the record of
-the tile views), and splits the wire of any register clock pin over 60 ps
+arcs taken 0.89 early (the views' spread, derived in the plan's section
+on the tile views), and splits the wire of any register clock pin over 60 ps
 with a buffer halfway along it.
