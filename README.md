@@ -9,51 +9,17 @@ built on ASAP7 with RVT and LVT cells only (no SLVT) for 800 MHz at the SS
 corner. Every column sum is checked modulo 3, and a pass that fails a check
 is replayed from its saved activations and weights.
 
-![mxu_tile routed](runs/mxu_tile_route.png)
+![falun_mxu routed](runs/falun_mxu_route.png)
 
-The routed tile of run `tile-route-27a6a56` (frozen RTL, tile boundary of this session), SRAMs in beige.
-`runs/falun_mxu_route.png` shows the routed top of run `top-route-ce637ad`
-(its ecof variant, after the three ECO passes), drawn the same way by `make top-picture-route`.
+The routed cluster (ecof variant of run `top-route-2583fe0`): eight tiles in
+beige around the spine of cluster logic, drawn by `make top-picture-route`.
+`runs/mxu_tile_route.png` shows one routed tile (run `tile-route-27a6a56`).
 
-**Status: not signed off at the current commit.** The last design that
-gave SIGNOFF PASS at both levels, with every own check passing but the
-top's port-register skew, is commit cda7435 (`make signoff` from a clean
-checkout, `runs/signoff-clean-cda7435.rst`). Since then the tile boundary
-and the tile's views were rebuilt at their cause, and both levels were run
-again:
-
-- The tile is now closed with the top's wire at its pins (14 fF on each
-  input's BUFx2, outputs closed for 40 fF), derived in the plan from what
-  the top builds there (`make top-tile-boundary`). Run `tile-route-27a6a56`:
-  setup +11.5 ps at SS, hold +9.1 ps at FF, 10,553 um2
-  (`runs/tile-route-27a6a56.rst`).
-- The tile's views carry setup and hold tables over the input slew, each arc
-  raised by its pin's share of the tile's own derates, and a 40 fF limit on
-  every output. Into the tiles they now read conservatively against flat
-  timing; out of the tiles they still read up to 13.3 ps (setup) and
-  32.0 ps (hold at SS) better (`make check-view-flat`,
-  `runs/top-route-2583fe0.rst`).
-- The top's port registers got leaves of their own (run `top-route-2583fe0`).
-  That tightened them at the tree stage but not routed (43.5 ps from their
-  mean against 30), since the balance works on placement estimates that the
-  routed leaves miss by up to 24 ps.
-
-The top of run `top-route-2583fe0` reached its eco variant (+0.86 ps setup
-in the final report, hold still short by 10.9 ps in the ECO session); the
-routing ECO stopped four times on flops whose pins its new buffers had
-closed (DRT-1231), so that run has no ecof variant and no sign-off. The
-top's figures in the targets table are still those of commit cda7435.
-
-Sign-off figures of this session's runs are in the targets table and in
-`runs/`, each with its run. The outline is a locked goal at both levels
-(18,603 um2 for the tile, 183,882 um2 for the top) and the floorplan
-scripts stop beyond it.
-
-## RTL freeze
-
-The RTL is frozen at commit 98cde06. Every bench run passes there. A later
-change to `rtl/` needs a reason from a report, a review finding or a failing
-test, named in its commit message.
+The project needs the machine's `signoff` command (version 1.6d): it judges
+what the flow built, at each level, and only its last line SIGNOFF PASS means
+that a level is signed off. SIGNOFF OPEN, PARTIAL or FAIL do not. Where
+`signoff` cannot judge something, the project's own checks below stand in,
+and `signoff/pending` lists what is open with its reason.
 
 ## Targets and results
 
@@ -80,72 +46,89 @@ the table of flow runs and a record of each.
 | tile about 27,000 cells, cluster logic about 14,000 | tile 56,131 (placed); cluster 28,510 (placed, tiles aside) | `make check-vt` |
 | sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS with `--record` on run `tile-route-27a6a56`, 28 checks passed, among them slack (36 of 36, +11.5 ps), clocks (slew 36.7 ps against 60, port skew 24.1 ps), drc, lvs, equiv, IR (0.35%), bench (15 of 15), gatesim (24 of 24) and mutants (29 of 30 and 18 of 20). Top, on the design of commit cda7435: SIGNOFF PASS with `--record` on the ecof variant of run `top-route-ce637ad` with the flat-timing cells, 29 checks passed (as before them), among them slack (30 of 30, setup +25.2 ps), electrical (13 of 13), clocks (port skew 47.9 ps against 62.5, clock slew 31.4 ps), drc (0 on 384 of 1,917 windows), lvs (traced to the cells' pins), IR (1.32%), equiv, bench (16 of 16), gatesim (24 of 24), coverage, power (474.8 mW) and mutants (survivors 5, 22 and 94) | `tile-signoff-27a6a56`; `top-signoff-record-flat-ce637ad`, `signoff-clean-cda7435`, `top-signoff-record-ecof-ce637ad` |
 
+## Status
+
+**The top is not signed off at the current commit; the tile is.** The tile
+of run `tile-route-27a6a56` gave SIGNOFF PASS with `--record` (run
+`tile-signoff-27a6a56`). The top of run `top-route-2583fe0` (port-register
+leaves, the tile of that run) gave SIGNOFF FAIL on its ecof variant on one
+clock pin's slew, every other check passing (`runs/top-signoff-ecof-2583fe0.rst`);
+the routing ECO that fixes it is being run again. The last design that gave
+SIGNOFF PASS at both levels is commit cda7435 (`make signoff` from a clean
+checkout, `runs/signoff-clean-cda7435.rst`).
+
+Closed since then, each at its cause:
+
+- The tile is closed with the top's wire at its pins (14 fF on each input's
+  BUFx2, outputs closed for 40 fF), derived in the plan from what the top
+  builds there (`make top-tile-boundary`).
+- The tile's views carry setup and hold tables over the input slew, each arc
+  raised by its pin's share of the tile's derates, and a 40 fF limit on every
+  output. Into the tiles they read conservatively against flat timing.
+- Flat timing judges slew and load on every net across a tile's edge; on the
+  ecof variant no such pin is over its limit.
+- The routing ECO routes clean: after one stop on a pin without access
+  (DRT-1231) it routes every signal net again from its guides.
+- The outline is a locked goal at both levels (18,603 um2 for the tile,
+  183,880 um2 for the top), and the floorplan scripts stop beyond it.
+- `make handoff` builds the hand-off folder of both levels, and
+  `doc/integration.rst` holds the integration notes.
+
 ## What is open
 
 - Port-register skew at the top (`make check-skew-top`, own limit 30 ps):
-  39.8 ps from the mean on the rebuilt design of commit 7143c9a, 43.5 ps
-  on run `top-route-2583fe0` with the port registers on leaves of their
-  own (25.4 ps at the tree stage; 17.6 ps there with the refined balance
-  of the second attempt, a trial not routed). The leaves are tight inside
-  (1 to 3 ps), and routing moves each leaf by -22.5 to +24.3 ps from the
-  placement estimate that the balance reads. The next attempt balances the
-  leaves on routed parasitics. Sign-off's own port skew (62.5 ps) passed
-  at 47.9 ps on the design of commit cda7435. Row `check-skew-top` of
-  `signoff/pending`.
+  37.7 ps from the mean on the ecof variant of run `top-route-2583fe0`
+  (877.0 to 949.3 ps, 460 registers), 43.5 ps on its base variant. The port
+  registers have leaves of their own, 1 to 3 ps apart inside a leaf, but the
+  balance at the tree stage reads placement estimates that the routed
+  leaves miss by -22.5 to +24.3 ps. Two attempts missed (leaves of their
+  own; a refined balance, 17.6 ps at the tree stage as a trial); the third,
+  a balance on global-route parasitics, was not built. Sign-off's own port
+  skew passes (40.5 ps against 62.5). Row `check-skew-top`.
 - The views against flat timing (`make check-view-flat`, 5 ps): into the
-  tiles they now read up to 27.9 ps worse than flat in setup and at most
-  14.2 ps better in hold at SS (0.6 ps at FF); out of the tiles they read up
-  to 13.3 ps better in setup (drain outputs) and 32.0 ps in hold at SS
-  (`err_uncorrectable`), as before the change. The cause on the output side
-  was not found. Flat timing (`make check-flat-timing`) stays the authority
-  for paths across a tile's edge. Row `check-view-flat`.
-- The sustained rate on a staggered stream (doc/interface.rst, stream rule
-  for the sustained rate): with each activation vector serving two passes
-  the cluster keeps 256.00 MACs a cycle (`+test=stagger`); with each
-  serving one, 245.04 (slowest tile 30.44, `+test=stagger_noreuse`, a
-  listed miss in `make sim`). A first pass held by its drain holds the
-  broadcast refill of every tile, and a descriptor beat to some tiles costs
-  a cycle of the tree; the fix is in the RTL and was not made. Row
-  `bench-stagger-noreuse`.
+  tiles they read conservatively in setup and at most 14.2 ps better in hold
+  at SS; out of the tiles up to 12.9 ps better in setup (drain outputs, cause
+  not found) and 32.0 ps in hold at SS (`err_uncorrectable`). The hold side's
+  cause is known (one late delay table for each output arc, derived in the
+  plan) and cannot be carried in a view with the installed OpenSTA, so the
+  routing ECO repairs hold with a guard and flat timing stays the authority
+  across a tile's edge. Row `check-view-flat`.
+- The sustained rate on a staggered stream without reuse: 245.04 MACs a
+  cycle (`+test=stagger_noreuse`, a listed miss in `make sim`; 256.00 with
+  reuse). The fix is in the RTL and was not made. Row `bench-stagger-noreuse`.
+- The fill tree's stage registers are merged by synthesis, so one column
+  register drives all eight tiles' pins up to 486 um away, and the plan's
+  stage bound does not hold (design review row 29). The top needs a new
+  synthesis with those registers kept.
+- The top's pin placer packs the fill pins into 14.4 um and the drain pins
+  into 49.2 um of the 136 um that `pins.tcl` gives each (the plan's top pins).
 - A possible mismatch, not checked by the bench: after `short_01` tile 1's
   `LATENCY` stayed at 18, where the interface's definition (from the latest
   pass's first read, replays included) would give about 40.
 - The bench confirms each protocol-model case's timing at the cluster's
-  ports, except two that only a probe of a scratch copy saw (B issuing
-  before A's verdict in `short_01`, the free read slot in `short_04`), and
-  two that cannot be set up from the ports (an adder verdict on v and an
-  array verdict on v + 2 in one cycle, an adder verdict joining a replay a
-  cycle old) (`runs/bench-directed-7879e4e.rst`).
-- Mutants: sign-off's check passes at both levels on the current bench
-  (top 28 of 30 and 19 of 20, tile 29 of 30 and 18 of 20). The six
-  survivors are each argued not to be visible at the ports, from the RTL
-  and not proved (`runs/mutants-5b9c047.rst`).
-- The routing ECO (`make top-eco-route`) stopped four times with DRT-1231
-  on run `top-route-2583fe0`, each time on another flop of the row of drain
-  buffers beside its new cells; taking each named pin's net again does not
-  converge. The new cells are to be placed with padding. Until then the
-  top of the current commit has no final variant and no sign-off. Row
-  `top-eco-route`.
-- The ECO margins (15 ps setup, 25 ps hold guard, 10 ps flat list) are
-  those set on run `top-route-ce637ad`; what the new run needed is in
-  `runs/top-route-2583fe0.rst`.
-- CI: `.ci/run` from a fresh clone with an empty HOME passed at commit
-  3613bb9 in 31 min (1,865 s), with the sign-off runs and the flow as two
-  parallel streams, while the routing ECO and a flat-timing session held
-  eight of the machine's cores. The top's mutants check alone took 20 min
-  of it. That it stays under 20 min on an idle machine was not measured.
+  ports, except two that only a probe of a scratch copy saw and two that
+  cannot be set up from the ports (`runs/bench-directed-7879e4e.rst`).
+- Mutants: sign-off's check passes at both levels; the six survivors are
+  each argued not to be visible at the ports, from the RTL and not proved
+  (`runs/mutants-5b9c047.rst`).
 - The -2924.2 ps that the last threshold-voltage pass of commit cda7435
-  printed is not explained yet: that pass now prints its worst path
-  (commit 2583fe0), but this session's run did not reach it. The first
-  pass printed +0.9 ps, and its final report read +0.86 ps.
+  printed is not explained. Both passes of run `top-route-2583fe0` print a
+  worst slack next to `report_checks`, and they agree there.
+- `make signoff` from a clean checkout was not run at the current commit,
+  and the release 1.0 waits for it.
+- CI: the last landed CI passed in 1,207 s, 7 s over the 20-minute aim.
 - drc runs on 384 of the top's 1,917 windows in each sign-off run.
 - The tile's `drain_last` output has no reset; the four-state check judges
   it only while `drain_valid` is 1.
 - The tile's SRAM views are typical only, so every SRAM figure is an
   estimate (the derate is derived in `doc/plan.rst`).
-- `make sim` now builds the bench's C++ at -O1; its build time at -O1 was
-  not measured (sign-off's own -O1 build of the same bench takes about
-  3 minutes).
+- `make sim` builds the bench's C++ at -O1; its build time was not measured.
+
+## RTL freeze
+
+The RTL is frozen at commit 98cde06. Every bench run passes there. A later
+change to `rtl/` needs a reason from a report, a review finding or a failing
+test, named in its commit message.
 
 ## Own checks
 
@@ -202,6 +185,8 @@ also needs Rumur (Debian package `rumur`).
 | `make checks` | the own checks above on the final databases |
 | `make top-tile-boundary` | the slew at every tile input and the load on every tile output of the top (`TOP_BOUNDARY_STAGE`), from which the tile's port loads are derived |
 | `make signoff` | both levels from a clean flow to GDS, `signoff run` of both, and the own checks (outside CI, hours) |
+| `make handoff` | the hand-off folder of both levels in `build/handoff` (GDS, abstracts, Liberty, netlists, sign-off's SPEF and SDC, timing, IR and Vt reports, a manifest); it stops on a view that is missing, empty or older than its database (`make handoff-selftest`) |
+| `make pin-map` | `doc/pin_map.rst`, the cluster's outline, tiles and pins by bus, from the top's final database |
 
 `build/` may be a link to a cache folder. Nothing in the repository depends
 on files outside it and the installed tools.
@@ -217,5 +202,5 @@ on files outside it and the installed tools.
 | `flow/` | the platform copy without SLVT, the ORFS configuration and hooks of each level, the shared scan stitcher and the picture scripts |
 | `scripts/` | the own checks |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | the plan, the interface, the protocol models and the design review |
+| `doc/` | the plan, the interface, the integration notes with the generated pin map, the protocol models and the design review |
 | `runs/` | the run table, a record of each run that decided something, and layout pictures |
