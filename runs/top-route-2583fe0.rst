@@ -191,3 +191,31 @@ not come back: both passes of this run print a worst slack next to
 ``report_checks`` (eco -92.6 then +0.9 ps, ecof -15.8 then +15.0 ps), and
 they agree. The figure of that run stays unexplained, since its database
 is gone.
+
+Port-register arrivals: estimates against routed
+-------------------------------------------------
+
+``scripts/port_skew_estimates.tcl`` (through ORFS's run target on the base
+variant's ``4_cts.odb``) reads the clock arrival of each of the 460 clk port
+registers from the placement estimate and, after a global route in the same
+session, from the global route's estimate, next to the routed arrival that
+``make check-skew-top`` listed on the ecof variant of the first routing ECO
+(877.0 to 949.3 ps, 37.7 ps from the mean). The routing ECOs keep the clock
+nets' wires, so these are the base variant's routed clock wires.
+
+::
+
+   port_skew_estimates: placement, 460 registers
+   port_skew_estimates: global_route, 460 registers
+
+::
+
+   estimate        spread of the estimate         routed less estimate, about its mean
+   placement       880.9 to 924.5 ps (25.4)       -30.5 to +16.5 ps, sd 13.4 ps (mean 15.6)
+   global route    849.9 to 932.7 ps (42.0)       -10.1 to +20.1 ps, sd 7.5 ps (mean 24.0)
+
+The tree's balance reads the placement estimate, on which the port leaves
+were within 25.4 ps of their mean. The global route's estimate already
+shows most of the routed spread and misses each register by half as much,
+so a balance of the port leaves after the global route is the founded third
+attempt. It was not built this session.
