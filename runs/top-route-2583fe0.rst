@@ -219,3 +219,36 @@ were within 25.4 ps of their mean. The global route's estimate already
 shows most of the routed spread and misses each register by half as much,
 so a balance of the port leaves after the global route is the founded third
 attempt. It was not built this session.
+
+Routing ECO with the hold guard and the clock split
+---------------------------------------------------
+
+After the first sign-off (``runs/top-signoff-ecof-2583fe0.rst``) the routing
+ECO was run again from the same eco variant with two changes in
+``flow/falun_mxu/eco_route.tcl``: the hold repair takes the tiles' arcs 0.89
+early (derived in the plan's section on the tile views), and a register clock
+pin over 60 ps of slew gets a buffer halfway along its wire.
+
+::
+
+   [INFO RSZ-0046] Found 2608 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 596 hold buffers.
+   ECO route: clock pin u_drain.u_skid.out_data[38]$_SDFFE_PN0P_/CLK at 80.8 ps, a buffer at (387.19, 145.13) um
+   ECO route: 910 instances added, 910 added or changed, 1795 nets to route again
+   ECO route: stopped on pins without access (...out_data\[115\]$_DFF_P_/SE); all 38995 routed signal nets lose their wires and are routed again from their guides
+   ECO route proof: 50753 cells before, none of the unchanged ones moved; no router violation; every net routed
+
+The guard is one figure for every tile output, so it repairs far more than
+flat timing asked for (30 endpoints): 596 hold buffers against 113 without
+it. The router again stopped once on the same pin and then routed every
+signal net clean, in 80 minutes. The new route cost setup on the
+configuration paths into the tiles (-67.0 ps, from ``u_clk_regs.inject`` to
+``u_tile7``), which the last pass took back with 120 cells to LVT.
+
+::
+
+   stage                         first routing ECO        with guard and split
+   ecor: cells added             27 slew, 113 hold        27 slew, 596 hold, 1 clock
+   ecor: final report            -15.78 ps, hold +3.44    -67.01 ps (TNS -175.1), hold +3.97
+   ecof: flat cells, LVT swaps   58 listed, 126 swapped   52 listed, 120 swapped
+   ecof: final report            +15.04 ps, hold +3.44    +15.52 ps, hold +3.96
