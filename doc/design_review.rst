@@ -265,8 +265,12 @@ Bench runs are named by their plusargs. The Murphi models run under
      - Port registers get leaves of their own (32 registers, clusters of
        8), balanced at the slow corner alone: 25.4 ps at the tree stage.
        Routed, the leaves moved -22.5 to +24.3 ps from the estimate and the
-       spread grew to 43.5 ps, so the balance must be made on routed
-       parasitics. Still open.
+       spread grew to 43.5 ps (37.7 ps on the ecof variant). The global
+       route's estimate misses each routed register by -10.1 to +20.1 ps
+       against -30.5 to +16.5 for placement's, so the balance is to be made
+       after the global route. Still open. The same leaves put one far drain
+       skid flop on a leaf of fill skid flops, whose wire the routing ECO
+       now splits (78.7 ps of clock slew at TT before).
      - ``make check-skew-top``, run ``top-route-2583fe0``
    * - 26
      - The tile was closed with a BUFx2 and no wire on each input and 5 fF on
