@@ -213,7 +213,8 @@ def timing_summary(args, report):
             for check in ("setup", "hold"):
                 path = os.path.join(args.out, "reports", "timing", f"{mode}_{corner}_{check}.rpt")
                 paths = read_paths(path)
-                start, end, slack = paths[0]
+                # A report lists each path group in turn, so the worst path may come later.
+                start, end, slack = min(paths, key=lambda path: path[2])
                 figure = figures.get(f"{check}_slack_{mode}_{corner}_ns")
                 if figure is None:
                     raise Failed(f"the sign-off report has no {check}_slack_{mode}_{corner}_ns")

@@ -28,34 +28,37 @@ the table of flow runs and a record of each.
 
 | target (specification) | measured | run |
 |---|---|---|
-| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +11.5 ps in the flow's report and in sign-off's slack check on run `tile-route-27a6a56` (closed with the top's wire at its pins); +4.4 ps before (run `tile-route-98cde06`). Top (design of commit cda7435): +25.2 ps at SS in sign-off's slack check on the ecof variant of run `top-route-ce637ad` with the flat-timing cells (+35.25 ps in the flow's final report; +20.2 ps in sign-off before them); before the ECOs -74.6 ps on 49 endpoints, +0.33 ps at global route after its incremental route; run `top-route-684904d`: -125.3 ps (233 endpoints). Flat timing across the hierarchy on the same variant: +8.2 ps at SS (-15.2 ps on 8 endpoints into the tiles before the flat-timing cells) | `tile-route-27a6a56`, `tile-signoff-27a6a56`, `tile-route-98cde06`; `top-route-ce637ad`, `top-signoff-record-flat-ce637ad`, `top-flat-eco-ce637ad` |
-| hold at FF with 8 ps uncertainty | tile: +9.1 ps in the flow's report and in sign-off (run `tile-route-27a6a56`; +7.3 and +9.76 ps before). Top (design of commit cda7435): +9.6 ps at FF, +15.6 at TT, +16.5 at SS in sign-off, both modes, on the ecof variant of run `top-route-ce637ad` after 30 hold buffers of the routing ECO (-7.9 ps at FF before it); flat timing +0.7 ps at FF; the same in sign-off after the flat-timing cells | `tile-signoff-27a6a56`; `top-signoff-record-ecof-ce637ad`, `top-signoff-record-flat-ce637ad` |
+| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +11.5 ps in the flow's report and in sign-off's slack check on run `tile-route-27a6a56`. Top (current commit): +15.52 ps in sign-off's slack check on the ecof variant of run `top-route-2583fe0` after its second routing ECO (+15.52 ps in the flow's report; -67.0 ps before the last pass, -92.56 ps on the base variant); flat timing across the hierarchy +11.5 ps at SS. The design of commit cda7435: +25.2 ps | `tile-signoff-27a6a56`; `top-route-2583fe0`, `top-signoff-ecof-2583fe0` |
+| hold at FF with 8 ps uncertainty | tile: +9.1 ps in the flow's report and in sign-off (run `tile-route-27a6a56`). Top: +7.29 ps at FF in sign-off on the same ecof variant, both modes; flat timing +7.3 ps at FF and +12.2 ps at SS in both modes (-3.7 ps at FF on 30 tile-output endpoints after the first routing ECO, whose repair did not guard the views' late output arcs) | `tile-signoff-27a6a56`; `top-signoff-ecof-2583fe0` |
 | latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=review` (latency), RTL 98cde06 |
 | 256 MACs a cycle for the cluster, over adding passes | 256.00 | bench `+test=workload`, commit 9cdd149 |
 | 32 MACs a cycle for each tile | 32.00 for the slowest tile | bench `+test=workload`, commit 9cdd149 |
 | across whole output tiles, at least the smaller of P/(P+1) and P/8 of peak | 243.91 on the staggered workload; 237.45 at P = 8 (floor 227.56) and 128.00 at P = 4 (floor 128.00) with alternating row ranges | bench `+test=workload`, `+test=drain_rate`, commit 9cdd149 |
 | no SLVT instance at either level | none: the platform copy has no SLVT view; 0 SLVT cells in the placed tile and top | `flow/platform.sh`, `make check-vt` on the placed databases of RTL 7abe2cf |
-| RVT at least 25% of cells | tile 461 LVT of 64,097 cells (0.7%) in the routed netlist of run `tile-route-27a6a56` (484 before); top's cluster logic 38,719 RVT and 755 LVT (1.9%) at the ecof variant of run `top-route-ce637ad`; with its eight tiles 4,627 LVT (0.8%); 0 SLVT | `make check-vt` on the ecof variant of `top-route-ce637ad` |
+| RVT at least 25% of cells | tile 461 LVT of 64,097 cells (0.7%) in the routed netlist of run `tile-route-27a6a56`; top's cluster logic 40,469 RVT and 802 LVT (1.9%) on the ecof variant of run `top-route-2583fe0`; with its eight tiles 4,490 LVT (0.8%); 0 SLVT | `make check-vt` on that variant |
 | tile utilization 56%, about 1:1.5, routed on M1 to M5 | 56% at the floorplan, 59% routed with the tree and repair; top routing layer M5; no overflow (M2 48.89%, M3 37.05%) and no router violations | `make floorplan-check`, `tile-route-98cde06` |
 | tile pins on the long edge facing the spine | south edge: fill pins west, drain pins east, clk in the middle | `make floorplan-check` |
 | two rows of four tiles, bottom row mirrored, channels at most 10 um | R0 and MX as planned, tile 166.43 x 111.78 um, die 705.71 x 260.56 um, every channel 9.972 um, spine 24 um | `make check-floorplan-top CHECK_STAGE=5_1_grt`, run `top-route-98cde06` |
 | fabric ports north; APB and faults west | as stated | `make check-floorplan-top` |
-| static IR drop at most 3% (2.5% top, 0.5% tile) | tile 0.35% (VDD) and 0.35% (VSS) from the top's denser M6 strap landings; top 1.32% (9.2 mV, the larger rail) from the pad footprints on the ecof variant of run `top-route-ce637ad`; 1.30% (VDD) and 1.23% (VSS) on run `top-route-39b7737` (3.79% and 4.08% before the straps were made denser) | `tile-ir-39b7737`; `top-signoff-record-ecof-ce637ad`, `top-signoff-record-flat-ce637ad`, `top-signoff-39b7737` |
+| static IR drop at most 3% (2.5% top, 0.5% tile) | tile 0.35% (VDD) and 0.35% (VSS); top 1.316% on VDD (9.21 mV at `u_tile7`) and 1.249% on VSS from the pad footprints, on the ecof variant of run `top-route-2583fe0` | `tile-signoff-27a6a56`; `top-signoff-ecof-2583fe0` |
 | eight scan chains a tile, four at the top | tile: 8 chains of 821 or 822 flops, and a pattern shifts through all 8 on the routed tile; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk, stitched by clock gate and place, and a pattern shifts through all 68 chains (the top's 4 and the tiles' 64) on the routed tops of runs `top-route-98cde06`, `top-route-39b7737`, `top-route-bc092e6` and `top-route-684904d`, each chain on one clock | `make check-scan-tile CHECK_STAGE=6_final` on run `tile-route-98cde06`; `make check-scan-top` on runs `top-route-98cde06`, `top-route-39b7737`, `top-route-bc092e6` and `top-route-684904d` |
 | coverage of lines and branches, 90% at each level | tile 100% of 663 lines and 100% of 300 branches; the top's coverage check passes (two branch arms missed: the test-mode reset bypass and one register read default) | `tile-signoff-98cde06`; `signoff run --only coverage` at the top, RTL 98cde06 |
 | tile about 27,000 cells, cluster logic about 14,000 | tile 56,131 (placed); cluster 28,510 (placed, tiles aside) | `make check-vt` |
-| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS with `--record` on run `tile-route-27a6a56`, 28 checks passed, among them slack (36 of 36, +11.5 ps), clocks (slew 36.7 ps against 60, port skew 24.1 ps), drc, lvs, equiv, IR (0.35%), bench (15 of 15), gatesim (24 of 24) and mutants (29 of 30 and 18 of 20). Top, on the design of commit cda7435: SIGNOFF PASS with `--record` on the ecof variant of run `top-route-ce637ad` with the flat-timing cells, 29 checks passed (as before them), among them slack (30 of 30, setup +25.2 ps), electrical (13 of 13), clocks (port skew 47.9 ps against 62.5, clock slew 31.4 ps), drc (0 on 384 of 1,917 windows), lvs (traced to the cells' pins), IR (1.32%), equiv, bench (16 of 16), gatesim (24 of 24), coverage, power (474.8 mW) and mutants (survivors 5, 22 and 94) | `tile-signoff-27a6a56`; `top-signoff-record-flat-ce637ad`, `signoff-clean-cda7435`, `top-signoff-record-ecof-ce637ad` |
+| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS with `--record` on run `tile-route-27a6a56`, 28 checks passed, among them slack (+11.5 ps), clocks (slew 36.7 ps against 60, port skew 24.1 ps), drc, lvs, equiv, IR (0.35%), bench (15 of 15), gatesim (24 of 24) and mutants (29 of 30 and 18 of 20). Top, current commit: SIGNOFF FAIL with `--record` on the ecof variant of run `top-route-2583fe0`, 28 checks passed and electrical failed on one pin's slew (`place11843/A`, 384 ps against 320, row `falun_mxu:electrical:slew/*`); among those passed slack (30 of 30), clocks (port skew 57.1 ps against 62.5, clock slew 39.0 ps), drc (0 on 384 of 1,917 windows), lvs (traced to the cells' pins), IR (1.316%), equiv, bench (16 of 16), gatesim (24 of 24), coverage, power (475.8 mW) and mutants (28 of 30, 19 of 20). The first sign-off of that run failed on one clock pin's slew instead. The last top SIGNOFF PASS is the design of commit cda7435 | `tile-signoff-27a6a56`; `top-signoff-ecof-2583fe0`, `signoff-clean-cda7435` |
 
 ## Status
 
 **The top is not signed off at the current commit; the tile is.** The tile
 of run `tile-route-27a6a56` gave SIGNOFF PASS with `--record` (run
 `tile-signoff-27a6a56`). The top of run `top-route-2583fe0` (port-register
-leaves, the tile of that run) gave SIGNOFF FAIL on its ecof variant on one
-clock pin's slew, every other check passing (`runs/top-signoff-ecof-2583fe0.rst`);
-the routing ECO that fixes it is being run again. The last design that gave
-SIGNOFF PASS at both levels is commit cda7435 (`make signoff` from a clean
-checkout, `runs/signoff-clean-cda7435.rst`).
+leaves, the tile of that run) gave SIGNOFF FAIL twice on its ecof variant,
+each time on one pin with every other check passing: first on a clock pin's
+slew, which the routing ECO now mends, then on one data pin's slew from a
+net that the ECO's full reroute laid too long (`runs/top-signoff-ecof-2583fe0.rst`,
+row `falun_mxu:electrical:slew/*`). Flat timing across the hierarchy passes
+on that layout in all four sessions. The last design that gave SIGNOFF PASS
+at both levels is commit cda7435 (`make signoff` from a clean checkout,
+`runs/signoff-clean-cda7435.rst`).
 
 Closed since then, each at its cause:
 
@@ -68,7 +71,9 @@ Closed since then, each at its cause:
 - Flat timing judges slew and load on every net across a tile's edge; on the
   ecof variant no such pin is over its limit.
 - The routing ECO routes clean: after one stop on a pin without access
-  (DRT-1231) it routes every signal net again from its guides.
+  (DRT-1231) it routes every signal net again from its guides. Its hold
+  repair covers the views' missing early output arcs, and it splits a
+  register clock wire over 60 ps.
 - The outline is a locked goal at both levels (18,603 um2 for the tile,
   183,880 um2 for the top), and the floorplan scripts stop beyond it.
 - `make handoff` builds the hand-off folder of both levels, and
@@ -76,15 +81,22 @@ Closed since then, each at its cause:
 
 ## What is open
 
+- The top's one slew pin after the second routing ECO (`place11843/A`,
+  384 ps against 320 at SS): the router, stopped once by DRT-1231 on the
+  same flop's pin in every try, routes every signal net again, and that
+  reroute laid the net from one of the ECO's own slew buffers too long. The
+  buffer it needs waits for an incremental routing ECO that completes. Row
+  `falun_mxu:electrical:slew/*`.
 - Port-register skew at the top (`make check-skew-top`, own limit 30 ps):
-  37.7 ps from the mean on the ecof variant of run `top-route-2583fe0`
-  (877.0 to 949.3 ps, 460 registers), 43.5 ps on its base variant. The port
+  54.4 ps from the mean on the final ecof variant of run `top-route-2583fe0`,
+  where the clock split put `u_drain.u_skid.out_data[38]` at 969.1 ps
+  (37.7 ps after the first routing ECO, 43.5 ps on the base variant). The port
   registers have leaves of their own, 1 to 3 ps apart inside a leaf, but the
   balance at the tree stage reads placement estimates that the routed
   leaves miss by -22.5 to +24.3 ps. Two attempts missed (leaves of their
   own; a refined balance, 17.6 ps at the tree stage as a trial); the third,
   a balance on global-route parasitics, was not built. Sign-off's own port
-  skew passes (40.5 ps against 62.5). Row `check-skew-top`.
+  skew passes (57.1 ps against 62.5). Row `check-skew-top`.
 - The views against flat timing (`make check-view-flat`, 5 ps): into the
   tiles they read conservatively in setup and at most 14.2 ps better in hold
   at SS; out of the tiles up to 12.9 ps better in setup (drain outputs, cause
