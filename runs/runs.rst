@@ -429,13 +429,13 @@ decision that followed.
      - 10,553
      - tile-route-27a6a56
    * - top-route-2583fe0
-     - 2583fe0 (port-register leaves), tile of tile-route-27a6a56
+     - 2583fe0 (port-register leaves), tile of tile-route-27a6a56; routing ECO of 041b443 and then a916039
      - top
-     - routed base variant, then the ECO passes
-     - -92.56 (base variant)
-     - -1.444
-     - see record
+     - routed base variant, the ECO passes, two ecof variants, sign-off of each
+     - -92.56 (base variant); +15.52 after the last ECO; +15.52 in sign-off
+     - -1.444; 0
+     - +7.29 at FF in sign-off; flat +7.3
      - 0
-     - 0 (router) after 6 passes
-     - see record
-     - top-route-2583fe0
+     - 0 (router), every signal net routed again by each routing ECO
+     - 6,196.6 (cluster logic, sign-off)
+     - top-route-2583fe0, top-signoff-ecof-2583fe0, handoff-2583fe0
