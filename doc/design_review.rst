@@ -330,3 +330,16 @@ Bench runs are named by their plusargs. The Murphi models run under
        on them, or no register merging at the top), which needs a new
        synthesis and layout of the top.
      - the plan (fill tree), ``make check-flat-timing``
+   * - 30
+     - The routing ECO's detailed route stops with DRT-1231 on the same flop
+       pin (``u_drain.g_buffer[0].u_buffer.out_data[115]``, SE) in every try,
+       placed with padding or not, so each routing ECO routes every signal
+       net again (65 to 80 minutes). Each full reroute moves setup (-16.6 and
+       -67.0 ps, taken back by the last pass) and can lay a new net too long:
+       after the second, one pin read 384 ps of slew against 320.
+     - serious
+     - Open. The incremental route must be made to complete (the cause of the
+       missing access point is not found), so that a fix of a few cells
+       reroutes only their nets.
+     - ``make top-eco-route``, ``runs/top-route-2583fe0.rst``,
+       ``runs/top-signoff-ecof-2583fe0.rst``
