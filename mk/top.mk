@@ -242,6 +242,75 @@ $(TOP_ECOF_RESULTS)/6_final.gds: $(TOP_STAMPS)/ecof_final.sha1
 	$(TOP_ORFS) FLOW_VARIANT=ecof do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=ecof do-gds
 
+# BALANCE AND REPAIR ON THE FINAL LAYOUT
+# The routing ECO above starts from the flow's own routed database, which the detailed router cannot
+# take up again: on run top-route-2583fe0 a plain detailed_route on base 5_2_route.odb, base
+# 6_final.odb or the eco variant, with no change at all, stopped at its first iteration with DRT-1231
+# on u_drain.g_buffer[0].u_buffer.out_data[115]'s SE, so that pass routes every signal net again.
+# The ecof variant, routed in the ECO session from its guides, passed that point. So a second routing
+# ECO starts from it, as the ecob variant: the port leaves of the register tree are balanced on the
+# extracted parasitics (flow/falun_mxu/eco_balance.tcl), then slew and hold are repaired as in the
+# ecor variant and only the changed nets are routed. The threshold-voltage ECO then runs on its
+# result as in the ecof variant, as the ecobf variant: the top's final layout.
+TOP_ECOB_RESULTS := $(TOP_WORK)/results/asap7/falun_mxu/ecob
+TOP_ECOBF_RESULTS := $(TOP_WORK)/results/asap7/falun_mxu/ecobf
+TOP_ECOBF_FLAT := $(TOP_ECOBF_RESULTS)/flat
+
+.PHONY: top-eco-balance top-eco-balance-final
+top-eco-balance: $(TOP_ECOB_RESULTS)/6_final.gds
+top-eco-balance-final: $(TOP_ECOBF_RESULTS)/6_final.gds
+
+$(eval $(call top_stamp,ecob,$(TOP_ECOF_RESULTS)/6_final.gds,$(TOP_ECOF_RESULTS)/6_final.odb $(TOP_ECOF_RESULTS)/6_final.spef \
+  flow/falun_mxu/eco_route.tcl flow/falun_mxu/eco_balance.tcl scripts/port_walk.tcl flow/falun_mxu/grt_pre.tcl \
+  flow/falun_mxu/eco_common.tcl))
+$(eval $(call top_stamp,ecob_final,$(TOP_ECOB_RESULTS)/6_1_fill.odb,flow/falun_mxu/final_pre.tcl))
+
+$(TOP_ECOB_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/ecob.sha1
+	mkdir -p $(TOP_ECOB_RESULTS)
+	cp $(TOP_ECOF_RESULTS)/6_final.odb $(TOP_ECOB_RESULTS)/6_ecob_in.odb
+	cp $(TOP_ECOF_RESULTS)/6_1_fill.sdc $(TOP_ECOB_RESULTS)/6_ecob_in.sdc
+	cp $(TOP_ECOF_RESULTS)/6_final.spef $(TOP_ECOB_RESULTS)/6_ecob_in.spef
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECOB_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=ecob ECO_ROUTE_STEM=ecob ECO_ROUTE_BALANCE=1 run RUN_SCRIPT=flow/falun_mxu/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_ecob
+
+$(TOP_ECOB_RESULTS)/6_final.gds: $(TOP_STAMPS)/ecob_final.sha1
+	$(TOP_ORFS) FLOW_VARIANT=ecob do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=ecob do-gds
+
+$(eval $(call top_stamp,ecobf_flat,$(TOP_ECOB_RESULTS)/6_final.gds,$(TOP_ECOB_RESULTS)/6_final.v \
+  $(TOP_ECOB_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
+  scripts/flat_eco_cells.tcl scripts/flat_load.tcl constraints/falun_mxu.func.sdc))
+$(eval $(call top_stamp,ecobf,$(TOP_ECOBF_FLAT)/cells.txt,$(TOP_ECOB_RESULTS)/6_final.odb $(TOP_ECOB_RESULTS)/6_final.spef \
+  flow/falun_mxu/eco.tcl flow/falun_mxu/eco_common.tcl))
+$(eval $(call top_stamp,ecobf_final,$(TOP_ECOBF_RESULTS)/6_1_fill.odb,flow/falun_mxu/final_pre.tcl))
+
+$(TOP_ECOBF_FLAT)/cells.txt: $(TOP_STAMPS)/ecobf_flat.sha1
+	mkdir -p $(TOP_ECOBF_FLAT)
+	FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=constraints/falun_mxu.func.sdc FLAT_LIBS="$(call check_libs,SS)" \
+	  FLAT_TOP_NETLIST=$(TOP_ECOB_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_ECOB_RESULTS)/6_final.spef \
+	  FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+	  FLAT_TILES="$(CHECK_TILES)" FLAT_OUT=$(TOP_ECOBF_FLAT) FLAT_CLOCKS=propagated \
+	  FLAT_ECO_CELLS=$@.new FLAT_ECO_MARGIN_PS=$(TOP_ECOF_FLAT_MARGIN) \
+	  sta -no_init -no_splash -threads 4 -exit scripts/flat_eco_cells.tcl > $(TOP_ECOBF_FLAT)/cells.log 2>&1 \
+	  || { tail -5 $(TOP_ECOBF_FLAT)/cells.log; exit 1; }
+	grep '^flat_eco_cells' $(TOP_ECOBF_FLAT)/cells.log
+	mv $@.new $@
+
+$(TOP_ECOBF_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/ecobf.sha1
+	mkdir -p $(TOP_ECOBF_RESULTS)
+	cp $(TOP_ECOB_RESULTS)/6_final.odb $(TOP_ECOBF_RESULTS)/6_eco_in.odb
+	cp $(TOP_ECOB_RESULTS)/6_1_fill.sdc $(TOP_ECOBF_RESULTS)/6_eco_in.sdc
+	cp $(TOP_ECOB_RESULTS)/6_final.spef $(TOP_ECOBF_RESULTS)/6_eco_in.spef
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECOBF_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=ecobf TOP_ECO_SETUP_MARGIN=$(TOP_ECOF_SETUP_MARGIN) \
+	  TOP_ECO_HOLD_GUARD=$(TOP_ECOF_HOLD_GUARD) TOP_ECO_CELLS=$(abspath $(TOP_ECOBF_FLAT)/cells.txt) \
+	  run RUN_SCRIPT=flow/falun_mxu/eco.tcl RUN_LOG_NAME_STEM=6_eco
+
+$(TOP_ECOBF_RESULTS)/6_final.gds: $(TOP_STAMPS)/ecobf_final.sha1
+	$(TOP_ORFS) FLOW_VARIANT=ecobf do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=ecobf do-gds
+
 # TILE BOUNDARY
 # Slew at every tile input and load on every tile output of a top database (TOP_BOUNDARY_STAGE),
 # at SS, from its SPEF once routed, else from the global route or placement estimate

@@ -1,11 +1,11 @@
 include = "signoff/falun_mxu.limits.toml"
 design = "designs/falun_mxu.json"
 
-# The flow's variant: ecof, the top's final layout after its three ECO passes (make top-eco,
-# top-eco-route, top-eco-final), or base, eco or ecor for the stages before it. Every variant's
-# synthesis is the base's.
+# The flow's variant: ecobf, the top's final layout after its five ECO passes (make top-eco,
+# top-eco-route, top-eco-final, top-eco-balance, top-eco-balance-final), or base, eco, ecor, ecof
+# or ecob for the stages before it. Every variant's synthesis is the base's.
 [vars]
-variant = "ecof"
+variant = "ecobf"
 
 [files]
 synth = "build/flow/falun_mxu/results/asap7/falun_mxu/base/1_2_yosys.v"

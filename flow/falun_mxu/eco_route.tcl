@@ -5,11 +5,17 @@
 # changed. The flow's own final report and GDS steps then follow from the 6_1_fill.odb written
 # here in the ecor variant.
 #
+# The same script serves the ecob variant, which starts from the ecof variant's routed result
+# (6_ecob_in.*): ECO_ROUTE_STEM names the variant's files, and ECO_ROUTE_BALANCE = 1 balances the
+# port leaves of the register tree on the extracted parasitics first (eco_balance.tcl).
+#
 # Hold and slew misses that remain after the threshold-voltage ECO (run top-route-ce637ad: 8 hold
 # endpoints at SS and FF, a scan hop with no cell on it among them, and 4 slew pins on long nets)
 # need new cells or larger drivers, and so new wires.
+set stem [expr {[info exists ::env(ECO_ROUTE_STEM)] ? $::env(ECO_ROUTE_STEM) : "ecor"}]
+set balance [expr {[info exists ::env(ECO_ROUTE_BALANCE)] && $::env(ECO_ROUTE_BALANCE)}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_ecor_in.odb 6_ecor_in.sdc
+load_design 6_${stem}_in.odb 6_${stem}_in.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -20,7 +26,7 @@ remove_fillers
 # memory (eco_common.tcl).
 source [file join [file dirname [info script]] grt_pre.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
-eco_read_parasitics $::env(RESULTS_DIR)/6_ecor_in.spef
+eco_read_parasitics $::env(RESULTS_DIR)/6_${stem}_in.spef
 
 # Each net's pins, as instance/pin names, so that a net whose pins changed is found afterwards.
 proc ecor_net_pins {block} {
@@ -46,6 +52,11 @@ report_worst_slack -min -digits 1
 
 global_route -start_incremental
 
+# PORT LEAF BALANCE (ecob variant)
+if {$balance} {
+  source [file join [file dirname [info script]] eco_balance.tcl]
+}
+
 # SLEW, then HOLD
 # repair_design with a margin of 5% here: the flow's 20% allows for routed wires slower than the
 # global route's estimate, but the nets here carry their extracted parasitics. At 20% the first run
@@ -62,6 +73,10 @@ set tile_cells [get_cells -filter "ref_name == mxu_tile" *]
 set_timing_derate -early 0.89 -cell_delay $tile_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 set_timing_derate -early 0.95 -cell_delay $tile_cells
+if {$balance} {
+  # the changed clock nets carry the resizer's placement estimate here, the others their SPEF
+  balance_report after $balance_registers
+}
 
 # CLOCK SINKS ON A LONG WIRE
 # The port registers' leaves (cts_pre.tcl) cluster by the register tree's order, and one leaf of
@@ -150,6 +165,9 @@ foreach net $dirty {
 }
 puts "ECO route: [expr {[dict size $after] - [dict size $before]}] instances added, [dict size $changed_insts] added or changed, [llength $dirty] nets to route again"
 global_route -end_incremental
+if {$balance} {
+  balance_remove_floating
+}
 
 # The router can stop with DRT-1231 (a pin without access point) on a net that was not touched:
 # on run top-route-2583fe0 it stopped four times, each on a new pin once the last one's net had lost
@@ -158,10 +176,11 @@ global_route -end_incremental
 # a site apart from their neighbours, so it is not their abutment. After one stop, every signal
 # net loses its wires and keeps its guides, and the router routes them all again; the clock nets
 # keep theirs, so that the tree's routed latencies stay as the port registers were balanced.
-set log_file $::env(LOG_DIR)/6_ecor.log
+set log_file $::env(LOG_DIR)/6_${stem}.log
 proc ecor_route {} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_ecor_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/ecor_maze.log -verbose 1
+  global stem
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_${stem}_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/${stem}_maze.log -verbose 1
 }
 if {[catch ecor_route message]} {
   if {![string match *DRT-1231* $message]} {
@@ -183,7 +202,7 @@ if {[catch ecor_route message]} {
 }
 
 # PROOF (eco_common.tcl)
-eco_route_proof $block $before [detailed_route_num_drvs] $::env(REPORTS_DIR)/6_ecor_drc.rpt
+eco_route_proof $block $before [detailed_route_num_drvs] $::env(REPORTS_DIR)/6_${stem}_drc.rpt
 
 filler_placement $::env(FILL_CELLS)
 global_connect
