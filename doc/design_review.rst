@@ -8,7 +8,7 @@ design's own hazards) and recomputing its budgets. Each finding below changed
 the plan, and the last column names the test or run that covers the fix.
 Rows 14 to 18 came from runs and models after the first review, and rows 19
 to 24 from a second reading of the plan, each worked as a bench scenario on
-the design as it then stood, and rows 25 to 28 from the closure of both
+the design as it then stood, and rows 25 to 31 from the closure of both
 levels' own checks. A scenario runs inside the named run.
 
 Bench runs are named by their plusargs. The Murphi models run under
@@ -338,8 +338,30 @@ Bench runs are named by their plusargs. The Murphi models run under
        -67.0 ps, taken back by the last pass) and can lay a new net too long:
        after the second, one pin read 384 ps of slew against 320.
      - serious
-     - Open. The incremental route must be made to complete (the cause of the
-       missing access point is not found), so that a fix of a few cells
-       reroutes only their nets.
-     - ``make top-eco-route``, ``runs/top-route-2583fe0.rst``,
-       ``runs/top-signoff-ecof-2583fe0.rst``
+     - The stop does not come from the ECO. A plain ``detailed_route`` with
+       no change at all stops the same way, at its first iteration, on the
+       flow's own routed top (``5_2_route.odb`` and ``6_final.odb`` of the
+       base variant, and the eco variant), while the ecof variant, which the
+       ECO session routed again from its guides, goes past that point. The
+       second routing ECO (ecob) therefore starts from the ecof variant,
+       and its incremental route completed: 552 nets in about 25 minutes,
+       no violation. Why the router cannot take up the flow's own route is
+       not known, so the first routing ECO still routes every signal net
+       again.
+     - ``make top-eco-route``, ``make top-eco-balance``,
+       ``runs/top-eco-balance-2583fe0.rst``
+   * - 31
+     - Out of a tile the views read setup up to 26.2 ps better than flat
+       timing at SS (``u_tile2/drain_data[116]`` on the ecof variant of run
+       ``top-route-2583fe0``, 12.9 ps before its second routing ECO). The
+       tile's output buffers on the drain pins stand far from their pins,
+       with up to 1.9 kOhm of tile wire behind them (``drain_data[124]``,
+       7.7 fF; 39 of the 156 outputs over 1 kOhm). A view's output arc
+       gives the buffer's own slew at the pin (68.2 ps there), while the
+       tile's wire makes it 109.1 ps at the top's first cell, a hold buffer
+       that is then 15 ps slower, and the arc itself reads 12 ps short.
+     - moderate
+     - Open. The tile's output buffers are to be placed at their pins, so
+       that no tile wire stands between an output's driver and its pin.
+       Until that rebuild flat timing is the authority out of the tiles.
+     - ``make check-view-flat``, ``runs/top-eco-balance-2583fe0.rst``

@@ -21,8 +21,9 @@ proc walk {net direction found_name seen_name depth} {
     set next [expr {$direction eq "forward" ? "output" : "input"}]
     foreach other [get_pins -quiet -of_objects $inst] {
       if {[get_property $other direction] ne $next} continue
+      # an unconnected pin gives NULL here, not an empty list
       set other_net [get_nets -quiet -of_objects $other]
-      if {$other_net ne ""} {
+      if {$other_net ne "" && $other_net ne "NULL"} {
         walk $other_net $direction found seen [expr {$depth + 1}]
       }
     }
