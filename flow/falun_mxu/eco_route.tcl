@@ -50,6 +50,31 @@ puts "ECO route before:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# DATA PINS OVER THEIR SLEW LIMIT
+# repair_design judges a net on the placement estimate of its wire, which a routed net can exceed.
+# On run top-route-2583fe0 place11843/A read 384 ps at SS against 320 on the extracted wire from
+# the ECO buffer wire21952 (38.3 fF), and the ecob pass's repair_design did not see it. Each data
+# pin over its limit on the extracted parasitics, read here before any change, gets a buffer halfway
+# along its driver's wire after the repairs, unless they gave its net another driver.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set long_wires {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq "" || [get_property $pin is_clock]} {
+    continue
+  }
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    dict set long_wires $name [[$driver getInst] getName]
+  }
+}
+puts "ECO route: [dict size $long_wires] data pins over their slew limit on the extracted wires"
+
 global_route -start_incremental
 
 # PORT LEAF BALANCE (ecob variant)
@@ -77,6 +102,27 @@ if {$balance} {
   # the changed clock nets carry the resizer's placement estimate here, the others their SPEF
   balance_report after $balance_registers
 }
+
+# DATA PINS ON A LONG WIRE
+set wire_splits 0
+dict for {name driver_name} $long_wires {
+  set sink [sta::sta_to_db_pin [get_pins $name]]
+  set driver [[$sink getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getName] ne $driver_name} {
+    puts "ECO route: $name has a new driver after the repair and is left as it is"
+    continue
+  }
+  lassign [$sink getAvgXY] - sink_x sink_y
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {($sink_x + $driver_x) / 2.0 / $dbu}]
+  set y [expr {($sink_y + $driver_y) / 2.0 / $dbu}]
+  puts [format "ECO route: data pin %s from %s, a buffer at (%.2f, %.2f) um" $name $driver_name $x $y]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$sink getNet] getName] -load_pins [list [get_pins $name]] \
+    -location [list $x $y] -buffer_name wire_split$wire_splits -net_name wire_split_net$wire_splits
+  incr wire_splits
+}
+puts "ECO route: $wire_splits data pins over their slew limit split"
 
 # CLOCK SINKS ON A LONG WIRE
 # The port registers' leaves (cts_pre.tcl) cluster by the register tree's order, and one leaf of
