@@ -439,3 +439,14 @@ decision that followed.
      - 0 (router), every signal net routed again by each routing ECO
      - 6,196.6 (cluster logic, sign-off)
      - top-route-2583fe0, top-signoff-ecof-2583fe0, handoff-2583fe0
+   * - top-eco-balance-2583fe0
+     - c9cf5a6 and b749b43 (second routing ECO with the port-leaf balance and the wire split) on the ecof variant of top-route-2583fe0
+     - top
+     - ecob and ecobf variants, sign-off
+     - +5.23 after the routing ECO; +15.26 after the last pass; +15.77 in sign-off
+     - 0
+     - +9.69 at FF in sign-off; flat +9.1
+     - 0
+     - 0 (router), 552 nets routed again incrementally
+     - 6,223.8 (cluster logic, sign-off)
+     - top-eco-balance-2583fe0, top-signoff-ecobf-2583fe0

@@ -10,19 +10,19 @@ falun_mxu,bench_latency_cycles,18
 falun_mxu,bench_macs_per_cycle,256
 falun_mxu,bench_output_tile_macs_per_cycle,243.91
 falun_mxu,bench_tile_macs_per_cycle,32
-falun_mxu,cell_area_um2,6196.59
+falun_mxu,cell_area_um2,6223.76
 falun_mxu,core_area_um2,182820
 falun_mxu,die_area_um2,183880
 falun_mxu,excepted_endpoints,3012
 falun_mxu,exceptions,18
-falun_mxu,hold_slack_ns,0.00729
+falun_mxu,hold_slack_ns,0.009688
 falun_mxu,max_delays_ns,11.25
 falun_mxu,period_ns,1.25
-falun_mxu,power_mw,475.814
-falun_mxu,setup_slack_ns,0.015517
+falun_mxu,power_mw,475.817
+falun_mxu,setup_slack_ns,0.015771
 falun_mxu,synth_cells,28303
 falun_mxu,timed_endpoints,35165
-falun_mxu,wire_length_um,505093
+falun_mxu,wire_length_um,506127
 mxu_tile,bench_clear_longest_wait_cycles,19
 mxu_tile,bench_cycles,10379
 mxu_tile,bench_drain_rate_p4_alternate,128
