@@ -629,6 +629,18 @@ mean (run ``top-route-2583fe0``), so this balance must be made on routed
 parasitics. On that run's routed base variant the port registers see ``clk``
 863.3 to 946.0 ps after the pin at SS.
 
+The second routing ECO makes it there (``flow/falun_mxu/eco_balance.tcl``).
+On the extracted parasitics of the routed top it moves each port leaf by
+whole delay buffers towards the mean of all port registers, adding a BUFx4
+ahead of an early leaf or cutting out the tree stage's buffer next to a late
+one. The step is the routed stage delay of those buffers, 35.5 ps at SS on
+run ``top-eco-balance-2583fe0``, so a leaf ends within about 18 ps of the
+mean and the leaves' own spread (1 to 3 ps) stays. There seven leaves moved
+one buffer, and the port registers ended 900.1 to 931.7 ps after the pin,
+18.1 ps from their mean. The top registers on the tiles' pins hang on the
+other leaves and are not balanced this way, and they lie up to 70.3 ps from
+their mean.
+
 Power grid
 ~~~~~~~~~~
 

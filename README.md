@@ -11,7 +11,7 @@ is replayed from its saved activations and weights.
 
 ![falun_mxu routed](runs/falun_mxu_route.png)
 
-The routed cluster (ecof variant of run `top-route-2583fe0`): eight tiles in
+The routed cluster (ecobf variant of run `top-eco-balance-2583fe0`): eight tiles in
 beige around the spine of cluster logic, drawn by `make top-picture-route`.
 `runs/mxu_tile_route.png` shows one routed tile (run `tile-route-27a6a56`).
 
@@ -28,52 +28,58 @@ the table of flow runs and a record of each.
 
 | target (specification) | measured | run |
 |---|---|---|
-| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +11.5 ps in the flow's report and in sign-off's slack check on run `tile-route-27a6a56`. Top (current commit): +15.52 ps in sign-off's slack check on the ecof variant of run `top-route-2583fe0` after its second routing ECO (+15.52 ps in the flow's report; -67.0 ps before the last pass, -92.56 ps on the base variant); flat timing across the hierarchy +11.5 ps at SS. The design of commit cda7435: +25.2 ps | `tile-signoff-27a6a56`; `top-route-2583fe0`, `top-signoff-ecof-2583fe0` |
-| hold at FF with 8 ps uncertainty | tile: +9.1 ps in the flow's report and in sign-off (run `tile-route-27a6a56`). Top: +7.29 ps at FF in sign-off on the same ecof variant, both modes; flat timing +7.3 ps at FF and +12.2 ps at SS in both modes (-3.7 ps at FF on 30 tile-output endpoints after the first routing ECO, whose repair did not guard the views' late output arcs) | `tile-signoff-27a6a56`; `top-signoff-ecof-2583fe0` |
+| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +11.5 ps in the flow's report and in sign-off's slack check on run `tile-route-27a6a56`. Top (current commit): +15.77 ps in sign-off's slack check on the ecobf variant of run `top-eco-balance-2583fe0` (+15.26 ps in the flow's report; +5.23 ps before the last pass, -92.56 ps on the base variant of run `top-route-2583fe0`); flat timing across the hierarchy +11.5 ps at SS | `tile-signoff-27a6a56`; `top-eco-balance-2583fe0`, `top-signoff-ecobf-2583fe0` |
+| hold at FF with 8 ps uncertainty | tile: +9.1 ps in the flow's report and in sign-off (run `tile-route-27a6a56`). Top: +9.69 ps at FF in sign-off on the same ecobf variant, both modes; flat timing +9.1 ps at FF and +12.1 ps at SS in both modes | `tile-signoff-27a6a56`; `top-signoff-ecobf-2583fe0` |
 | latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=review` (latency), RTL 98cde06 |
 | 256 MACs a cycle for the cluster, over adding passes | 256.00 | bench `+test=workload`, commit 9cdd149 |
 | 32 MACs a cycle for each tile | 32.00 for the slowest tile | bench `+test=workload`, commit 9cdd149 |
 | across whole output tiles, at least the smaller of P/(P+1) and P/8 of peak | 243.91 on the staggered workload; 237.45 at P = 8 (floor 227.56) and 128.00 at P = 4 (floor 128.00) with alternating row ranges | bench `+test=workload`, `+test=drain_rate`, commit 9cdd149 |
 | no SLVT instance at either level | none: the platform copy has no SLVT view; 0 SLVT cells in the placed tile and top | `flow/platform.sh`, `make check-vt` on the placed databases of RTL 7abe2cf |
-| RVT at least 25% of cells | tile 461 LVT of 64,097 cells (0.7%) in the routed netlist of run `tile-route-27a6a56`; top's cluster logic 40,469 RVT and 802 LVT (1.9%) on the ecof variant of run `top-route-2583fe0`; with its eight tiles 4,490 LVT (0.8%); 0 SLVT | `make check-vt` on that variant |
+| RVT at least 25% of cells | tile 461 LVT of 64,097 cells (0.7%) in the routed netlist of run `tile-route-27a6a56`; top's cluster logic 40,667 RVT and 870 LVT (2.1%) on the ecobf variant of run `top-eco-balance-2583fe0`; with its eight tiles 4,558 LVT (0.8%); 0 SLVT | `make check-vt` on that variant |
 | tile utilization 56%, about 1:1.5, routed on M1 to M5 | 56% at the floorplan, 59% routed with the tree and repair; top routing layer M5; no overflow (M2 48.89%, M3 37.05%) and no router violations | `make floorplan-check`, `tile-route-98cde06` |
 | tile pins on the long edge facing the spine | south edge: fill pins west, drain pins east, clk in the middle | `make floorplan-check` |
 | two rows of four tiles, bottom row mirrored, channels at most 10 um | R0 and MX as planned, tile 166.43 x 111.78 um, die 705.71 x 260.56 um, every channel 9.972 um, spine 24 um | `make check-floorplan-top CHECK_STAGE=5_1_grt`, run `top-route-98cde06` |
 | fabric ports north; APB and faults west | as stated | `make check-floorplan-top` |
-| static IR drop at most 3% (2.5% top, 0.5% tile) | tile 0.35% (VDD) and 0.35% (VSS); top 1.316% on VDD (9.21 mV at `u_tile7`) and 1.249% on VSS from the pad footprints, on the ecof variant of run `top-route-2583fe0` | `tile-signoff-27a6a56`; `top-signoff-ecof-2583fe0` |
+| static IR drop at most 3% (2.5% top, 0.5% tile) | tile 0.35% (VDD) and 0.35% (VSS); top 1.316% on VDD (9.21 mV at `u_tile7`) and 1.249% on VSS from the pad footprints, on the ecobf variant of run `top-eco-balance-2583fe0` | `tile-signoff-27a6a56`; `top-signoff-ecobf-2583fe0` |
 | eight scan chains a tile, four at the top | tile: 8 chains of 821 or 822 flops, and a pattern shifts through all 8 on the routed tile; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk, stitched by clock gate and place, and a pattern shifts through all 68 chains (the top's 4 and the tiles' 64) on the routed tops of runs `top-route-98cde06`, `top-route-39b7737`, `top-route-bc092e6` and `top-route-684904d`, each chain on one clock | `make check-scan-tile CHECK_STAGE=6_final` on run `tile-route-98cde06`; `make check-scan-top` on runs `top-route-98cde06`, `top-route-39b7737`, `top-route-bc092e6` and `top-route-684904d` |
 | coverage of lines and branches, 90% at each level | tile 100% of 663 lines and 100% of 300 branches; the top's coverage check passes (two branch arms missed: the test-mode reset bypass and one register read default) | `tile-signoff-98cde06`; `signoff run --only coverage` at the top, RTL 98cde06 |
 | tile about 27,000 cells, cluster logic about 14,000 | tile 56,131 (placed); cluster 28,510 (placed, tiles aside) | `make check-vt` |
-| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS with `--record` on run `tile-route-27a6a56`, 28 checks passed, among them slack (+11.5 ps), clocks (slew 36.7 ps against 60, port skew 24.1 ps), drc, lvs, equiv, IR (0.35%), bench (15 of 15), gatesim (24 of 24) and mutants (29 of 30 and 18 of 20). Top, current commit: SIGNOFF FAIL with `--record` on the ecof variant of run `top-route-2583fe0`, 28 checks passed and electrical failed on one pin's slew (`place11843/A`, 384 ps against 320, row `falun_mxu:electrical:slew/*`); among those passed slack (30 of 30), clocks (port skew 57.1 ps against 62.5, clock slew 39.0 ps), drc (0 on 384 of 1,917 windows), lvs (traced to the cells' pins), IR (1.316%), equiv, bench (16 of 16), gatesim (24 of 24), coverage, power (475.8 mW) and mutants (28 of 30, 19 of 20). The first sign-off of that run failed on one clock pin's slew instead. The last top SIGNOFF PASS is the design of commit cda7435 | `tile-signoff-27a6a56`; `top-signoff-ecof-2583fe0`, `signoff-clean-cda7435` |
+| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS with `--record` on run `tile-route-27a6a56`, 28 checks passed, among them slack (+11.5 ps), clocks (slew 36.7 ps against 60, port skew 24.1 ps), drc, lvs, equiv, IR (0.35%), bench (15 of 15), gatesim (24 of 24) and mutants (29 of 30 and 18 of 20). Top, current commit: SIGNOFF PASS with `--record` on the ecobf variant of run `top-eco-balance-2583fe0`, 29 checks passed, among them slack (30 of 30), electrical (13 of 13), clocks (port skew 22.5 ps against 62.5, clock slew 39.1 ps), drc (0 on 384 of 1,917 windows), lvs (traced to the cells' pins), IR (1.316%), equiv, bench (16 of 16), gatesim (24 of 24), coverage, power (475.8 mW) and mutants (28 of 30, 19 of 20). Not from a clean `make signoff`: the last clean run was at commit cda7435 | `tile-signoff-27a6a56`; `top-signoff-ecobf-2583fe0`, `signoff-clean-cda7435` |
 
 ## Status
 
-**The top is not signed off at the current commit; the tile is.** The tile
-of run `tile-route-27a6a56` gave SIGNOFF PASS with `--record` (run
-`tile-signoff-27a6a56`). The top of run `top-route-2583fe0` (port-register
-leaves, the tile of that run) gave SIGNOFF FAIL twice on its ecof variant,
-each time on one pin with every other check passing: first on a clock pin's
-slew, which the routing ECO now mends, then on one data pin's slew from a
-net that the ECO's full reroute laid too long (`runs/top-signoff-ecof-2583fe0.rst`,
-row `falun_mxu:electrical:slew/*`). Flat timing across the hierarchy passes
-on that layout in all four sessions. The last design that gave SIGNOFF PASS
-at both levels is commit cda7435 (`make signoff` from a clean checkout,
-`runs/signoff-clean-cda7435.rst`).
+**Both levels give SIGNOFF PASS on their final layouts of the current
+design, and two of the project's own checks fail at the top.** The tile of
+run `tile-route-27a6a56` gave SIGNOFF PASS with `--record` (run
+`tile-signoff-27a6a56`). The top gave SIGNOFF PASS with `--record` on the
+ecobf variant of run `top-eco-balance-2583fe0`, a second routing ECO on the
+final layout of run `top-route-2583fe0` (`runs/top-signoff-ecobf-2583fe0.rst`).
+Flat timing across the hierarchy passes on that layout in all four
+sessions, and so do the scan, four-state, Vt and floorplan checks. The view
+check and the top's port-skew check fail (below). These passes come from
+the build in this checkout, not from a clean `make signoff`, which last ran
+at commit cda7435 (`runs/signoff-clean-cda7435.rst`), so the release 1.0 is
+not made.
 
 Closed since then, each at its cause:
 
+- The routing ECO's incremental route. The router cannot take up the flow's
+  own routed top (DRT-1231 with no change at all), but it can take up the
+  top that the first routing ECO routed again, so the second routing ECO
+  starts there and routes only the nets it changed (552 nets, 40 minutes).
+- The cluster's port-register skew: the port leaves are balanced again on
+  the routed tree's extracted parasitics, in whole delay buffers, and the
+  one register that a clock split had taken off its cluster is hung on its
+  nearest cluster: 18.1 ps from the mean (54.4 ps before).
+- Slew on routed wires: a data pin over its limit on the extracted wire gets
+  a buffer halfway along it, since the resizer judges nets on placement
+  estimates (`place11843/A`, 384 ps before).
 - The tile is closed with the top's wire at its pins (14 fF on each input's
   BUFx2, outputs closed for 40 fF), derived in the plan from what the top
   builds there (`make top-tile-boundary`).
 - The tile's views carry setup and hold tables over the input slew, each arc
   raised by its pin's share of the tile's derates, and a 40 fF limit on every
   output. Into the tiles they read conservatively against flat timing.
-- Flat timing judges slew and load on every net across a tile's edge; on the
-  ecof variant no such pin is over its limit.
-- The routing ECO routes clean: after one stop on a pin without access
-  (DRT-1231) it routes every signal net again from its guides. Its hold
-  repair covers the views' missing early output arcs, and it splits a
-  register clock wire over 60 ps.
 - The outline is a locked goal at both levels (18,603 um2 for the tile,
   183,880 um2 for the top), and the floorplan scripts stop beyond it.
 - `make handoff` builds the hand-off folder of both levels, and
@@ -81,30 +87,25 @@ Closed since then, each at its cause:
 
 ## What is open
 
-- The top's one slew pin after the second routing ECO (`place11843/A`,
-  384 ps against 320 at SS): the router, stopped once by DRT-1231 on the
-  same flop's pin in every try, routes every signal net again, and that
-  reroute laid the net from one of the ECO's own slew buffers too long. The
-  buffer it needs waits for an incremental routing ECO that completes. Row
-  `falun_mxu:electrical:slew/*`.
-- Port-register skew at the top (`make check-skew-top`, own limit 30 ps):
-  54.4 ps from the mean on the final ecof variant of run `top-route-2583fe0`,
-  where the clock split put `u_drain.u_skid.out_data[38]` at 969.1 ps
-  (37.7 ps after the first routing ECO, 43.5 ps on the base variant). The port
-  registers have leaves of their own, 1 to 3 ps apart inside a leaf, but the
-  balance at the tree stage reads placement estimates that the routed
-  leaves miss by -22.5 to +24.3 ps. Two attempts missed (leaves of their
-  own; a refined balance, 17.6 ps at the tree stage as a trial); the third,
-  a balance on global-route parasitics, was not built. Sign-off's own port
-  skew passes (57.1 ps against 62.5). Row `check-skew-top`.
+- The top's port-register skew check (`make check-skew-top`, own limit
+  30 ps) fails in its second half. The cluster's 460 port registers now lie
+  18.1 ps from their mean, but the top registers that drive or sample each
+  tile's pins (860 a tile, on the general register tree) lie 52.5 to
+  70.3 ps from theirs, on the ecobf variant of run `top-eco-balance-2583fe0`.
+  That half of the check had never run before: a NULL net in the port walk
+  stopped it in every earlier run. Those registers need leaves of their
+  own, balanced as the port leaves are. Sign-off's own port skew passes
+  (22.5 ps against 62.5), and flat timing passes. Row `check-skew-top`.
 - The views against flat timing (`make check-view-flat`, 5 ps): into the
-  tiles they read conservatively in setup and at most 14.2 ps better in hold
-  at SS; out of the tiles up to 12.9 ps better in setup (drain outputs, cause
-  not found) and 32.0 ps in hold at SS (`err_uncorrectable`). The hold side's
-  cause is known (one late delay table for each output arc, derived in the
-  plan) and cannot be carried in a view with the installed OpenSTA, so the
-  routing ECO repairs hold with a guard and flat timing stays the authority
-  across a tile's edge. Row `check-view-flat`.
+  tiles they read conservatively; out of the tiles up to 26.2 ps better in
+  setup at SS (`drain_data[116]`) and 32.0 ps in hold at SS
+  (`err_uncorrectable`). Both causes are found. The tile's drain outputs
+  are driven through up to 1.9 kOhm of the tile's own wire, whose slew the
+  views leave out, so the tile's output buffers must stand at their pins
+  (a rebuild of both levels). A view has one late delay table for each
+  output arc, which the installed OpenSTA cannot widen, so the routing ECO
+  repairs hold with a guard. Flat timing stays the authority across a
+  tile's edge. Row `check-view-flat`, design review rows 27 and 31.
 - The sustained rate on a staggered stream without reuse: 245.04 MACs a
   cycle (`+test=stagger_noreuse`, a listed miss in `make sim`; 256.00 with
   reuse). The fix is in the RTL and was not made. Row `bench-stagger-noreuse`.
@@ -127,8 +128,12 @@ Closed since then, each at its cause:
   printed is not explained. Both passes of run `top-route-2583fe0` print a
   worst slack next to `report_checks`, and they agree there.
 - `make signoff` from a clean checkout was not run at the current commit,
-  and the release 1.0 waits for it.
-- CI: the last landed CI passed in 1,207 s, 7 s over the 20-minute aim.
+  and the release 1.0 waits for it. It now takes about six hours (the
+  first routing ECO alone routes every signal net again for 80 minutes),
+  more than a session leaves beside other work.
+- The first routing ECO still routes every signal net again, since the
+  router cannot take up the flow's own routed top (design review row 30).
+- CI: the last landed CI passed in 1,156 s.
 - drc runs on 384 of the top's 1,917 windows in each sign-off run.
 - The tile's `drain_last` output has no reset; the four-state check judges
   it only while `drain_valid` is 1.
@@ -156,7 +161,11 @@ with the same figures. On the ecof variant of run `top-route-ce637ad` the
 top's Vt count, floorplan check and scan shift (68 chains) pass, and the
 port-register skew fails as listed above (`runs/top-eco-route-ce637ad.rst`);
 flat timing passes on it once the last pass reads flat timing
-(`runs/top-flat-eco-ce637ad.rst`).
+(`runs/top-flat-eco-ce637ad.rst`). On the ecobf variant of run
+`top-eco-balance-2583fe0` (the current final layout) the four-state, Vt,
+floorplan, scan (68 chains) and flat timing checks pass, and the view and
+the top's port-skew checks fail as listed above
+(`runs/top-signoff-ecobf-2583fe0.rst`).
 
 | check | what it holds | seen to fail on |
 |---|---|---|
@@ -192,7 +201,8 @@ also needs Rumur (Debian package `rumur`).
 | `make sim` | the twelve bench runs in Verilator, with their figures (23.55 s in all at commit 8185ead, one thread) |
 | `make model` | the two Murphi models (outside CI, about three minutes) |
 | `make tile-final`, `make tile-views TILE_VIEW_ODB=...`, `make top-final` | the flow stage by stage to GDS; each stage saves its database under `build/flow/` |
-| `make top-eco`, `make top-eco-route`, `make top-eco-final` | the top's three ECO passes on the routed top, as the eco, ecor and ecof variants; ecof is the final layout, and its pass first reads flat timing (`scripts/flat_eco_cells.tcl`) |
+| `make top-eco`, `make top-eco-route`, `make top-eco-final` | the top's first three ECO passes on the routed top, as the eco, ecor and ecof variants; the ecof pass first reads flat timing (`scripts/flat_eco_cells.tcl`) |
+| `make top-eco-balance`, `make top-eco-balance-final` | a second routing ECO on the ecof variant (port-leaf balance on the routed tree, slew on routed wires, hold, an incremental route) and the threshold-voltage pass after it, as the ecob and ecobf variants; ecobf is the final layout |
 | `make top-eco-route-selftest` | the routing ECO's proof on bad edits of the ecor database |
 | `make checks` | the own checks above on the final databases |
 | `make top-tile-boundary` | the slew at every tile input and the load on every tile output of the top (`TOP_BOUNDARY_STAGE`), from which the tile's port loads are derived |
