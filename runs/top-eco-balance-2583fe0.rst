@@ -129,7 +129,12 @@ tile section for the first time, and that section fails: each tile's 860
 facing registers lie 52.5 to 70.3 ps from their mean (857.1 to 980.2 ps),
 against the same 30 ps. The tiles' offsets, -27.0 to -62.0 ps against 140,
 pass. Those registers are balanced by the general register tree, not by
-port leaves.
+port leaves. In every tile the earliest is ``u_fill.g_column[3].addr[0]``
+(857.1 ps) and the latest a register of the same column,
+``u_fill.g_column[3].data[35]`` (956.4 ps), or a status register that
+samples the tiles (``status_busy[1]``, ``status_latency[34]``, 980.2 ps):
+the fill tree's column registers drive all eight tiles since synthesis
+merged them (design review row 29).
 
 Views against flat timing, out of a tile
 ----------------------------------------
