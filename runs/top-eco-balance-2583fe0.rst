@@ -111,6 +111,12 @@ Figures
    ecobf: cells to LVT                      68 (7 paths)
    ecobf: final report                      setup +15.26 ps, TNS 0; no hold, slew, cap or fanout violation
 
+The last pass ran with the settings of the ecof passes (setup margin
+15 ps, hold guard 25 ps, flat list under 10 ps). Flat timing listed no cell,
+since its worst endpoint read 11.5 ps; 68 cells went to LVT, the guard kept
+none, and sign-off read +15.77 ps of setup and +9.69 ps of hold at FF, so
+the same settings closed this layout too.
+
 The ECO session's own figure after routing (-87.9 ps setup, -49.7 ps hold)
 is on placement estimates for every net and is not a result.
 
