@@ -449,4 +449,4 @@ decision that followed.
      - 0
      - 0 (router), 552 nets routed again incrementally
      - 6,223.8 (cluster logic, sign-off)
-     - top-eco-balance-2583fe0, top-signoff-ecobf-2583fe0
+     - top-eco-balance-2583fe0, top-signoff-ecobf-2583fe0, handoff-784cfe9
