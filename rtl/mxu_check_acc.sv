@@ -37,6 +37,7 @@ module mxu_check_acc #(
   output logic [6:0]           commit_row,
   output logic                 commit_last,
   output logic                 commit_end,
+  output logic [32*COLS-1:0]   commit_data,
   output logic                 replay
 );
 
@@ -387,5 +388,6 @@ module mxu_check_acc #(
   assign commit_row = row18;
   assign commit_last = last18;
   assign commit_end = end18;
+  assign commit_data = wdata[32*COLS-1:0];
 
 endmodule

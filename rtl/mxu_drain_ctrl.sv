@@ -13,6 +13,7 @@ module mxu_drain_ctrl #(
   input  logic [6:0]           commit_row,
   input  logic                 commit_last,    // vector of a pass with last set
   input  logic                 commit_end,     // final vector of its pass
+  input  logic [32*COLS-1:0]   commit_data,    // the row as written at commit
   input  logic                 clear_marks,    // replay
   input  logic                 abort_all,      // uncorrectable fault
 
@@ -50,6 +51,8 @@ module mxu_drain_ctrl #(
   logic [ROWS-1:0] grant_row;
   logic [ROWS-1:0] commit_hit;
   logic [ROWS-1:0] mark_hit;
+  logic            take_ok;
+  logic            take;
 
   for (genvar r = 0; r < ROWS; r++) begin : g_decode
     assign grant_row[r] = (read_row == 7'(r));
@@ -58,7 +61,7 @@ module mxu_drain_ctrl #(
     assign mark_hit[r] = mark_valid & (mark_row == 7'(r));
   end
 
-  assign wait_next = abort_all ? '0 : ((wait_drain & ~grant_hit) | commit_hit);
+  assign wait_next = abort_all ? '0 : ((wait_drain & ~grant_hit) | (commit_hit & ~{ROWS{take_ok}}));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,7 +108,7 @@ module mxu_drain_ctrl #(
   end
 
   assign credit_free = (credits != 3'd0) | credit_q;
-  assign credits_next = credits + 3'(credit_q) - 3'(read_grant);
+  assign credits_next = credits + 3'(credit_q) - 3'(read_grant) - 3'(take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -134,6 +137,8 @@ module mxu_drain_ctrl #(
       scan_base <= '0;
     end else if (read_grant) begin
       scan_base <= after_read;
+    end else if (take) begin
+      scan_base <= commit_row + 7'd1;
     end
   end
 
@@ -223,8 +228,17 @@ module mxu_drain_ctrl #(
     read_row <= read_grant ? first_other : first_waiting;
   end
 
+  // ROWS TAKEN AT COMMIT
+  // A last-pass row leaves from its write when no row waits, no read is on its way and a
+  // credit is free, so a first pass right behind the last one finds its rows free. Once a
+  // row waits, the rest leave by reads in scan order. take_ok uses no commit signal, so the
+  // late commit verdict gates only the valid bit, the credit and the scan base.
+  logic reading;
+
+  assign take_ok = ~waiting & ~reading & credit_free & ~abort_all;
+  assign take = commit_valid & commit_last & take_ok;
+
   // READ DATA TO THE PORT
-  logic       reading;
   logic [6:0] reading_row;
   logic       reading_last;
 
@@ -234,10 +248,12 @@ module mxu_drain_ctrl #(
       drain_valid <= 1'b0;
     end else begin
       reading <= read_grant;
-      drain_valid <= reading;
+      drain_valid <= reading | take;
     end
   end
 
+  // The data registers load for any last-pass row that could be taken, so their enable
+  // does not wait for the commit verdict.
   always_ff @(posedge clk) begin
     if (read_grant) begin
       reading_row <= read_row;
@@ -247,6 +263,10 @@ module mxu_drain_ctrl #(
       drain_data <= read_data;
       drain_row <= reading_row;
       drain_last <= reading_last;
+    end else if (commit_last && take_ok) begin
+      drain_data <= commit_data;
+      drain_row <= commit_row;
+      drain_last <= commit_end;
     end
   end
 

@@ -303,6 +303,7 @@ module mxu_tile #(
   logic [6:0]  commit_row;
   logic        commit_last;
   logic        commit_end;
+  logic [32*COLS-1:0] commit_data;
   logic        replay;
 
   mxu_seq #(
@@ -473,6 +474,7 @@ module mxu_tile #(
     .commit_row       (commit_row),
     .commit_last      (commit_last),
     .commit_end       (commit_end),
+    .commit_data      (commit_data),
     .replay           (replay)
   );
 
@@ -488,6 +490,7 @@ module mxu_tile #(
     .commit_row       (commit_row),
     .commit_last      (commit_last),
     .commit_end       (commit_end),
+    .commit_data      (commit_data),
     .clear_marks      (clear_marks),
     .abort_all        (abort_all),
     .query_issue_row  (query_issue_row),
