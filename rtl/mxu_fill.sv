@@ -1,6 +1,6 @@
 // Fill path from the fabric port to the eight tiles, with per-tile credits.
 module mxu_fill #(
-  parameter int CREDITS = 5
+  parameter int CREDITS = 6
 ) (
   input  logic                  clk,
   input  logic                  rst_n,        // north strip and spine centre
@@ -80,8 +80,9 @@ module mxu_fill #(
   // CREDITS
   // Returns are registered at each tile column (below) and counted here. A credit is
   // used again eight cycles after its send, so a tile taking one beat every two cycles
-  // needs four credits for the activations alone. The fifth covers the descriptor beat
-  // of each pass, which the tile takes between two activation beats.
+  // needs four credits for the activations alone. The other two keep the tile a beat
+  // further ahead, so that the descriptor beats of a pass, up to three when output tiles
+  // are staggered, reach it before its last refill word is written.
   logic [7:0]      credit_return;
   logic [7:0][3:0] credit;
   logic [7:0]      credit_ok;

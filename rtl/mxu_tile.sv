@@ -119,9 +119,10 @@ module mxu_tile #(
   end
 
   // INPUT BUFFER
-  // Five beats, one more than the eight-cycle credit loop needs at one beat every two
-  // cycles, so that the descriptor beat of a pass does not hold up the activations.
-  localparam int FILL_DEPTH = 5;
+  // Six beats, two more than the eight-cycle credit loop needs at one beat every two
+  // cycles. With no activation reuse the last refill word of a pass lands in the cycle of
+  // the pass's last vector, and the descriptor beats right behind it must already be here.
+  localparam int FILL_DEPTH = 6;
 
   logic         head_valid;
   logic [139:0] head_beat;
