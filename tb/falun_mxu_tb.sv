@@ -1272,6 +1272,59 @@ module falun_mxu_tb;
     check_quiet();
   endtask
 
+  // TEST: FIRST PASS BEHIND A LAST PASS
+  // Tile 0 alone runs output tiles of four 64-vector passes, all on rows 0 to 63, on
+  // activations that stay in the banks, so each first pass follows the last pass of the
+  // output tile before on the same rows. With the drain port free, every last-pass row
+  // leaves at its commit and the tile keeps one vector a cycle across output tiles. With
+  // drain_ready at 1 in ten cycles the credits run out, rows wait for read slots, and the
+  // first passes follow the drain, so the tile must fall behind.
+  localparam int BEHIND_PASSES = 4;
+  localparam int BEHIND_OUTPUT_TILES = 6;
+
+  task automatic behind_rate(int ready_pct, output real rate);
+    longint vectors = 64 * BEHIND_PASSES;
+    longint base = model.committed[0];
+    longint start_values [TILES + 1];
+    longint end_values [TILES + 1];
+    longint write_cycle;
+    drain_ready_pct = ready_pct;
+    for (int k = 0; k < BEHIND_OUTPUT_TILES; k++)
+      for (int j = 0; j < BEHIND_PASSES; j += 2)
+        model.put_desc(8'h01, desc(1'b0, 64 * j, 64, j, 0, j == 0, 1'b0, 1'b0),
+                       desc(1'b1, 64 * j, 64, j + 1, 0, 1'b0, j + 1 == BEHIND_PASSES - 1, 1'b0));
+    snapshot_when(base + vectors + 16, start_values, write_cycle);
+    snapshot_when(base + vectors * (BEHIND_OUTPUT_TILES - 1) + 16, end_values, write_cycle);
+    if (end_values[0] - base >= vectors * BEHIND_OUTPUT_TILES)
+      fail($sformatf("bench setup: tile 0 ended its stream before the last snapshot (%0d vectors)",
+                     end_values[0] - base));
+    rate = 32.0 * real'(end_values[0] - start_values[0]) / real'(end_values[TILES] - start_values[TILES]);
+    $display("drain_ready at %0d%%: tile 0 committed %0d vectors in %0d cycles across output tiles, %0.2f MACs a cycle",
+             ready_pct, end_values[0] - start_values[0], end_values[TILES] - start_values[TILES], rate);
+    wait_idle();
+    drain_ready_pct = 100;
+  endtask
+
+  task automatic test_first_behind_last();
+    real rate_free;
+    real rate_slow;
+    for (int s = 0; s < BEHIND_PASSES; s++)
+      model.put_weights(0, s);
+    model.put_acts(8'h01, 1'b0, 0, BANK_WORDS);
+    model.put_acts(8'h01, 1'b1, 0, BANK_WORDS);
+    wait_idle();
+    behind_rate(100, rate_free);
+    behind_rate(10, rate_slow);
+    $display("FIGURE first_behind_last_macs_per_cycle %0.2f", rate_free);
+    $display("FIGURE first_behind_last_slow_drain_macs_per_cycle %0.2f", rate_slow);
+    if (rate_free < 32.0)
+      fail($sformatf("first pass behind a last pass on the same rows: %0.2f MACs a cycle with the drain port free, 32 required",
+                     rate_free));
+    if (rate_slow >= 32.0)
+      fail($sformatf("first pass behind a last pass kept %0.2f MACs a cycle with drain_ready at 1 in 10 cycles", rate_slow));
+    check_quiet();
+  endtask
+
   // TEST: LATENCY
   task automatic latency_pass(output int worst);
     logic [31:0] value;
@@ -3115,6 +3168,8 @@ module falun_mxu_tb;
       test_drain_held();
     else if (name == "weight_window")
       test_weight_window();
+    else if (name == "first_behind_last")
+      test_first_behind_last();
     else
       fail($sformatf("unknown test %s", name));
   endtask
@@ -3134,7 +3189,7 @@ module falun_mxu_tb;
     void'($urandom(seed));
     if (run_name == "review")
       scenarios = '{"latency", "refill_held", "reset_short", "weight_reload", "drain_order", "drain_held",
-                    "weight_window"};
+                    "weight_window", "first_behind_last"};
     else if (run_name == "weight")
       scenarios = '{"weight", "weight_fence"};
     else if (run_name == "faults")
