@@ -312,11 +312,21 @@ Bench runs are named by their plusargs. The Murphi models run under
        broadcast refill is held by a tile whose first pass waits for its
        drained row.
      - serious
-     - The interface states the stream rule under which each tile keeps 32
-       MACs a cycle (each vector serves two passes when output tiles are
-       staggered). Without reuse the cluster reaches 245.04 MACs a cycle
-       (slowest tile 30.44), a miss against 256 that needs an RTL change.
-     - ``+test=stagger``, ``+test=stagger_noreuse``
+     - The first pass waited about 18 cycles, as a last-pass row drained
+       only through a free read slot and the first free slot came 15 cycles
+       after issue stopped. A last-pass row is now taken from its write
+       at commit when no row of the tile waits, no read is under way and a
+       drain credit is free, so the first pass follows without a gap (253.91
+       MACs a cycle). The descriptor beats then came a cycle after the last
+       vector of each pass. A sixth fill credit and buffer beat for each
+       tile (142 registers a tile, none at the cluster) bring them in time:
+       256.00 MACs a cycle, slowest tile 32.00 (commit fe84ace). A deeper
+       buffer alone needed 15 beats a tile, and the fill bench's
+       backpressure case then no longer filled it. The same-rows drain rate rose from
+       141.09 to 150.83 and the alternating one fell from 237.45 to 234.79,
+       above its floor of 225.93.
+     - ``+test=stagger``, ``+test=stagger_noreuse``, ``+test=review``
+       (first_behind_last), ``+test=drain_rate``
    * - 29
      - Synthesis merges registers that hold the same value, so the fill
        tree's two half registers and four column registers of data,

@@ -104,7 +104,7 @@ Each beat goes whole, with its kind, address and destination mask, over
 a registered tree to the tiles that ``fill_dest`` names. The tree moves at
 most one beat a cycle, shared by all tiles. A descriptor beat whose two
 words both have valid at 0 is taken and dropped at the port and uses no
-cycle of the tree. Each tile has a five-beat input buffer, and the
+cycle of the tree. Each tile has a six-beat input buffer, and the
 cluster keeps a credit count for each tile and sends a beat only when
 every addressed tile has a credit.
 
@@ -229,11 +229,11 @@ Ownership and order where requests meet
    * - two passes writing the same row
      - the later pass sees the earlier one's result (forwarding in the accumulator), whatever their lengths
    * - a drain read and a pass that adds to rows
-     - the drain read takes a read cycle that no adding vector uses; once a row has waited 127 cycles without a drain read, the sequencer holds back issue slots until no row waits; a drain costs at most one issue slot for each drained row and never stalls the array
+     - the drain read takes a read cycle that no adding vector uses; once a row has waited 127 cycles without a drain read, the sequencer holds back issue slots until no row waits; a drain costs at most one issue slot for each drained row and never stalls the array; a row taken at its commit (below) needs no read
    * - a drain read and the row's last-pass write
      - a row can be drained only after its last-pass write has committed
    * - a pass and an undrained row
-     - a row waits to drain from the issue of its last-pass vector until the drain has read it, and no pass issues a vector for a waiting row, so a first pass follows the drain row by row
+     - a row is held from the issue of its last-pass vector until the drain has taken it, and no pass issues a vector for a held row; at its commit the row is taken straight from its write if no row of the tile waits, no drain read is under way and the tile has a drain credit, and otherwise it waits for a drain read, so a first pass follows the drain row by row
    * - an adder mismatch of vector ``v`` (stage 18) and an array mismatch of a younger vector (stage 16) in one cycle
      - the older vector (``v``) wins: the pass replays from ``v``
 
@@ -294,9 +294,10 @@ While ``drain_valid`` is 1 and ``drain_ready`` is 0 the outputs hold.
 Rows of one tile leave in the order in which the tile drains them. A
 tile scans its waiting rows upward from the row after the last one it
 drained, wrapping from row 127 to row 0, so rows that started waiting
-earlier in a range are not overtaken by a lower range. Rows of
-different tiles interleave round-robin; their order is free. Every row
-written by a pass with last set is drained exactly once.
+earlier in a range are not overtaken by a lower range. A row taken at its
+commit leaves only when no row of the tile waits, so it overtakes none.
+Rows of different tiles interleave round-robin; their order is free.
+Every row written by a pass with last set is drained exactly once.
 
 Rate across output tiles
 ------------------------
@@ -317,14 +318,18 @@ whole output tiles, less the round-robin's phase of eight cycles at each
 end of a measuring window.
 
 A first pass follows the drain of its rows row by row, and with all
-tiles in step the port serves each tile one row in eight cycles. If
-consecutive output tiles use the same rows, the next first pass is held
-to that pace: with ``P = 8`` and ``L = 128`` an output tile then takes
-about 1,900 cycles instead of 1,152. Software should therefore alternate
-consecutive output tiles between two row ranges (for example rows 0 to
-63 and 64 to 127, with passes of 64 vectors), so that one range drains
-while the passes of the next output tile add into the other. Tiles whose
-output tiles are staggered in time can use all 128 rows.
+tiles in step the port serves each tile one row in eight cycles, so a
+tile's drain credits run out after its first few rows and the rest wait
+for drain reads. If consecutive output tiles use the same rows, the next
+first pass is held to that pace: with ``P = 8`` and ``L = 128`` an
+output tile then takes about 1,900 cycles instead of 1,152. Software
+should therefore alternate consecutive output tiles between two row
+ranges (for example rows 0 to 63 and 64 to 127, with passes of 64
+vectors), so that one range drains while the passes of the next output
+tile add into the other. Tiles whose output tiles are staggered in time
+can use all 128 rows: the port then carries one tile's rows at a time,
+each row is taken at its commit, and a first pass right behind the last
+pass on the same rows is not held.
 
 Stream rule for the sustained rate
 ----------------------------------
@@ -338,27 +343,32 @@ the fill port leaves an empty tile buffer six cycles later. Each cycle by
 which the descriptor is later costs the tile one issue cycle.
 
 A descriptor must follow the refill of the words that its pass reads (rule
-1), so how early it arrives depends on the fill:
+1), so how early it arrives depends on the fill. With no activation reuse
+the last refill word of a pass is written in the cycle of the last vector
+of the pass before, so the descriptor beats right behind it must already
+be in the tile's buffer. The six-beat buffers and their credits keep each
+tile one beat further ahead than a steady stream of activation beats
+needs, which covers both of these:
 
 - When every tile has the same first and last flags on every pass, each
-  pass needs one descriptor beat, broadcast behind its refill, and every
-  tile keeps 32 MACs a cycle over adding passes without activation reuse.
+  pass needs one descriptor beat, broadcast behind its refill.
 - When output tiles are staggered in time, a pass needs one descriptor beat
   for each group of tiles that share its flags (three when one tile starts
   an output tile and another ends one). The tree sends these beats one a
-  cycle, each to its own tiles, in any order after the refill. A tile
-  whose first pass waits for the drain of its rows also falls behind the
-  others, and because every refill beat is a broadcast, it holds the refill
-  and so the descriptors of every tile. Such a stream keeps 32 MACs a cycle
-  on every tile over its adding passes only when each activation vector
-  serves at least two consecutive passes of the tile (the first without
-  release, the last with it). The refill of a bank then has two passes'
-  time, and descriptors arrive a pass ahead.
+  cycle, each to its own tiles, in any order after the refill.
 
-A staggered stream in which each activation vector serves one pass keeps
-the ordering rules but not the sustained rate, because its descriptors
-arrive after the last vector of the pass before them. This falls short of
-the 256 MACs a cycle of the specification and is listed as a miss.
+Every tile then keeps 32 MACs a cycle over its adding passes, with or
+without activation reuse, while no tile falls behind the others. Because
+every refill beat is a broadcast, a tile that falls behind holds the refill
+and so the descriptors of every tile. A first pass right behind the last
+pass on the same rows stays in step when the drain port carries one tile's
+rows at a time, as with staggered output tiles, because each row is then
+taken at its commit. When rows wait for drain reads instead, because the
+port is busy with other tiles or held, the first pass follows the drain and
+its tile falls behind. The others then keep their rate if each activation
+vector serves at least two consecutive passes of the tile (the first
+without release, the last with it), which gives the refill of a bank two
+passes' time.
 
 Pipeline and latency
 --------------------
@@ -645,7 +655,7 @@ Every tile port is registered inside the tile. Ports of ``mxu_tile``:
      - one beat as taken at the port, the low word at ``fill_addr`` and the high word at ``fill_addr + 1`` with the kind's wrap
    * - ``fill_credit``
      - out
-     - one-cycle pulse for each beat that leaves the five-beat input buffer
+     - one-cycle pulse for each beat that leaves the six-beat input buffer
    * - ``drain_valid``, ``drain_data[127:0]``, ``drain_row[6:0]``, ``drain_last``
      - out
      - one row, sent only when the tile holds a drain credit

@@ -144,9 +144,13 @@ stage writes, so those beats cost no write cycle. A pass records the staged
 words ahead of its descriptor and waits for them, so words still take effect
 in stream order.
 
-Each tile has a five-beat input buffer and five credits. The credit loop is
+Each tile has a six-beat input buffer and six credits. The credit loop is
 eight cycles, and at one activation beat every two cycles a tile needs four
-beats in flight, which leaves one credit for a descriptor or weight beat.
+beats in flight. The other two keep a tile one beat further ahead, so that
+without activation reuse the descriptor beats of a pass, three when output
+tiles are staggered, reach it before the last refill word of the pass before
+is written. With five credits they came a cycle late at each pass (*Falun-MXU
+design review*, row 28).
 
 With the tree carrying one 64-bit word a cycle, as first built, a pass needed
 129 words in 128 cycles and the cluster topped out at 254 MACs a cycle (run
@@ -163,11 +167,13 @@ least eight passes per output tile.
 
 Each tile sends a row only against a drain credit. The cluster keeps a
 five-row buffer for each tile, which holds five credits, and the credit loop
-is five cycles, so a tile can drain one row a cycle. A drain read takes a
-free read slot of the 1R1W macros, and the sequencer holds back issue slots
-only once a row has waited 127 cycles without a drain read. With two credits
-over a six-cycle loop, as first built, a first pass that followed a drain was
-held to one row in three cycles (run bench-workload-rate).
+is five cycles, so a tile can drain one row a cycle. A last-pass row is taken
+from its write at commit when no row of the tile waits and a credit is free.
+Any other row waits for a drain read, which takes a free read slot of the
+1R1W macros, and the sequencer holds back issue slots only once a row has
+waited 127 cycles without a drain read. With two credits over a six-cycle
+loop, as first built, a first pass that followed a drain was held to one row
+in three cycles (run bench-workload-rate).
 
 Adder check and 32-bit wrap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
