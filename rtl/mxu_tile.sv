@@ -119,9 +119,10 @@ module mxu_tile #(
   end
 
   // INPUT BUFFER
-  // Five beats, one more than the eight-cycle credit loop needs at one beat every two
-  // cycles, so that the descriptor beat of a pass does not hold up the activations.
-  localparam int FILL_DEPTH = 5;
+  // Six beats, two more than the eight-cycle credit loop needs at one beat every two
+  // cycles. With no activation reuse the last refill word of a pass lands in the cycle of
+  // the pass's last vector, and the descriptor beats right behind it must already be here.
+  localparam int FILL_DEPTH = 6;
 
   logic         head_valid;
   logic [139:0] head_beat;
@@ -303,6 +304,7 @@ module mxu_tile #(
   logic [6:0]  commit_row;
   logic        commit_last;
   logic        commit_end;
+  logic [32*COLS-1:0] commit_data;
   logic        replay;
 
   mxu_seq #(
@@ -473,6 +475,7 @@ module mxu_tile #(
     .commit_row       (commit_row),
     .commit_last      (commit_last),
     .commit_end       (commit_end),
+    .commit_data      (commit_data),
     .replay           (replay)
   );
 
@@ -488,6 +491,7 @@ module mxu_tile #(
     .commit_row       (commit_row),
     .commit_last      (commit_last),
     .commit_end       (commit_end),
+    .commit_data      (commit_data),
     .clear_marks      (clear_marks),
     .abort_all        (abort_all),
     .query_issue_row  (query_issue_row),
