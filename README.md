@@ -33,7 +33,7 @@ the table of flow runs and a record of each.
 | latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=review` (latency), RTL 98cde06 |
 | 256 MACs a cycle for the cluster, over adding passes | 256.00 | bench `+test=workload`, commit 9cdd149 |
 | 32 MACs a cycle for each tile | 32.00 for the slowest tile | bench `+test=workload`, commit 9cdd149 |
-| across whole output tiles, at least the smaller of P/(P+1) and P/8 of peak | 243.91 on the staggered workload; 237.45 at P = 8 (floor 227.56) and 128.00 at P = 4 (floor 128.00) with alternating row ranges | bench `+test=workload`, `+test=drain_rate`, commit 9cdd149 |
+| across whole output tiles, at least the smaller of P/(P+1) and P/8 of peak | 256.00 on the staggered workload; 234.79 at P = 8 (floor 225.93) and 128.00 at P = 4 (floor 128.00) with alternating row ranges; a staggered stream without activation reuse 256.00 (slowest tile 32.00). The RTL of the built layouts (98cde06) read 243.91, 237.45 and 245.04 | bench `+test=workload`, `+test=drain_rate`, `+test=stagger_noreuse`, commit ad8196d |
 | no SLVT instance at either level | none: the platform copy has no SLVT view; 0 SLVT cells in the placed tile and top | `flow/platform.sh`, `make check-vt` on the placed databases of RTL 7abe2cf |
 | RVT at least 25% of cells | tile 461 LVT of 64,097 cells (0.7%) in the routed netlist of run `tile-route-27a6a56`; top's cluster logic 40,667 RVT and 870 LVT (2.1%) on the ecobf variant of run `top-eco-balance-2583fe0`; with its eight tiles 4,558 LVT (0.8%); 0 SLVT | `make check-vt` on that variant |
 | tile utilization 56%, about 1:1.5, routed on M1 to M5 | 56% at the floorplan, 59% routed with the tree and repair; top routing layer M5; no overflow (M2 48.89%, M3 37.05%) and no router violations | `make floorplan-check`, `tile-route-98cde06` |
@@ -48,8 +48,10 @@ the table of flow runs and a record of each.
 
 ## Status
 
-**Both levels give SIGNOFF PASS on their final layouts of the current
-design, and two of the project's own checks fail at the top.** The tile of
+**Both levels give SIGNOFF PASS on their final layouts of the RTL frozen at
+98cde06, and two of the project's own checks fail at the top. The RTL at
+the current commit is ahead of those layouts** by the staggered-stream fix
+(below), which has not been synthesised or laid out yet. The tile of
 run `tile-route-27a6a56` gave SIGNOFF PASS with `--record` (run
 `tile-signoff-27a6a56`). The top gave SIGNOFF PASS with `--record` on the
 ecobf variant of run `top-eco-balance-2583fe0`, a second routing ECO on the
@@ -106,9 +108,15 @@ Closed since then, each at its cause:
   output arc, which the installed OpenSTA cannot widen, so the routing ECO
   repairs hold with a guard. Flat timing stays the authority across a
   tile's edge. Row `check-view-flat`, design review rows 27 and 31.
-- The sustained rate on a staggered stream without reuse: 245.04 MACs a
-  cycle (`+test=stagger_noreuse`, a listed miss in `make sim`; 256.00 with
-  reuse). The fix is in the RTL and was not made. Row `bench-stagger-noreuse`.
+- The staggered-stream fix (commit ad8196d, merged from branch
+  `stagger-fix`) is in the RTL and the bench only: a last-pass row drains
+  from its write at commit when the tile is idle on the drain side, and each
+  tile has six fill credits and a six-beat input buffer (142 registers a
+  tile). Every `make sim` run passes, and sign-off's design, bench, coverage
+  and mutants checks pass at both levels on it, but both levels must be
+  built again and signed off before the layouts match the RTL. Its new path
+  from the commit verdict into the drain valid and credit count has not
+  been timed.
 - The fill tree's stage registers are merged by synthesis, so one column
   register drives all eight tiles' pins up to 486 um away, and the plan's
   stage bound does not hold (design review row 29). The top needs a new
@@ -145,7 +153,10 @@ Closed since then, each at its cause:
 
 The RTL is frozen at commit 98cde06. Every bench run passes there. A later
 change to `rtl/` needs a reason from a report, a review finding or a failing
-test, named in its commit message.
+test, named in its commit message. One such change followed: the
+staggered-stream fix of commit ad8196d, for the failing bench run
+`stagger_noreuse` (design review row 28). The layouts in `runs/` are of
+98cde06.
 
 ## Own checks
 
@@ -198,7 +209,7 @@ also needs Rumur (Debian package `rumur`).
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutants checks at both levels, the model's tests, the tile's flow through global placement with the Vt and floorplan checks, the tile's views, the top's synthesis and `signoff run --early` at both levels |
-| `make sim` | the twelve bench runs in Verilator, with their figures (23.55 s in all at commit 8185ead, one thread) |
+| `make sim` | the fourteen bench runs in Verilator, with their figures (the twelve of commit 8185ead took 23.55 s in all on one thread) |
 | `make model` | the two Murphi models (outside CI, about three minutes) |
 | `make tile-final`, `make tile-views TILE_VIEW_ODB=...`, `make top-final` | the flow stage by stage to GDS; each stage saves its database under `build/flow/` |
 | `make top-eco`, `make top-eco-route`, `make top-eco-final` | the top's first three ECO passes on the routed top, as the eco, ecor and ecof variants; the ecof pass first reads flat timing (`scripts/flat_eco_cells.tcl`) |
