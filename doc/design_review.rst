@@ -267,11 +267,15 @@ Bench runs are named by their plusargs. The Murphi models run under
        Routed, the leaves moved -22.5 to +24.3 ps from the estimate and the
        spread grew to 43.5 ps (37.7 ps on the ecof variant). The global
        route's estimate misses each routed register by -10.1 to +20.1 ps
-       against -30.5 to +16.5 for placement's, so the balance is to be made
-       after the global route. Still open. The same leaves put one far drain
-       skid flop on a leaf of fill skid flops, whose wire the routing ECO
-       now splits (78.7 ps of clock slew at TT before).
-     - ``make check-skew-top``, run ``top-route-2583fe0``
+       against -30.5 to +16.5 for placement's. The second routing ECO
+       balances the port leaves on the routed tree's extracted parasitics,
+       in whole delay buffers of 35.5 ps, and hangs the one far drain skid
+       flop (split off its cluster before, 969.1 ps) on its nearest
+       cluster: 18.1 ps from the mean. The check's second half, run for the
+       first time, finds the top registers on each tile's pins 52.5 to
+       70.3 ps from their mean, still open.
+     - ``make check-skew-top``, runs ``top-route-2583fe0`` and
+       ``top-eco-balance-2583fe0``
    * - 26
      - The tile was closed with a BUFx2 and no wire on each input and 5 fF on
        each output, and its views gave the top no output limit. The top
