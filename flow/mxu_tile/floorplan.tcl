@@ -59,9 +59,23 @@ set die_height [expr {$core_height + 2 * $margin_y}]
 if {![string is double -strict $::env(TILE_DIE_AREA_MAX)]} {
   error "tile outline: no die area goal in the limits"
 }
-if {$die_width * $die_height > $::env(TILE_DIE_AREA_MAX)} {
-  error [format "tile outline: %.2f x %.2f um is %.0f um2, over the goal of %s um2" \
-    $die_width $die_height [expr {$die_width * $die_height}] $::env(TILE_DIE_AREA_MAX)]
+# A netlist that has grown since the goal was set is packed tighter, up to one
+# point of utilization over the plan's, rather than let the outline pass the
+# goal. The core shrinks a site or a row at a time, keeping the aspect ratio.
+set goal $::env(TILE_DIE_AREA_MAX)
+while {$die_width * $die_height > $goal} {
+  if {$core_width / $core_height > $::env(TILE_ASPECT_RATIO) || $core_height - $row_height < $stack_height} {
+    set core_width [expr {$core_width - $site_width}]
+  } else {
+    set core_height [expr {$core_height - $row_height}]
+  }
+  set die_width [expr {$core_width + 2 * $margin_x}]
+  set die_height [expr {$core_height + 2 * $margin_y}]
+}
+set packed [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$packed > $::env(TILE_UTILIZATION) + 1.0} {
+  error [format "tile outline: the goal of %s um2 leaves %.2f x %.2f um of core, %.1f%% utilization" \
+    $goal $core_width $core_height $packed]
 }
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
