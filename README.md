@@ -116,7 +116,8 @@ Closed since then, each at its cause:
   and mutants checks pass at both levels on it, but both levels must be
   built again and signed off before the layouts match the RTL. Its new path
   from the commit verdict into the drain valid and credit count has not
-  been timed.
+  been timed, and the tile's floorplan fits the locked outline goal only
+  at 56.4% utilization (166.86 x 112.05 um), where the built tile had 56%.
 - The fill tree's stage registers are merged by synthesis, so one column
   register drives all eight tiles' pins up to 486 um away, and the plan's
   stage bound does not hold (design review row 29). The top needs a new
