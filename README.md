@@ -142,7 +142,7 @@ Closed since then, each at its cause:
   more than a session leaves beside other work.
 - The first routing ECO still routes every signal net again, since the
   router cannot take up the flow's own routed top (design review row 30).
-- CI: the last landed CI passed in 1,156 s.
+- CI: the last landed CI passed in 1,156 s; `bash .ci/run` in a clone of commit 5337443 with an empty HOME passed in 1,233 s, 33 s over the 20-minute aim.
 - drc runs on 384 of the top's 1,917 windows in each sign-off run.
 - The tile's `drain_last` output has no reset; the four-state check judges
   it only while `drain_valid` is 1.
