@@ -78,4 +78,6 @@ tree. The script now packs a grown netlist tighter instead, up to one point
 over the plan's utilization: the tile's floorplan of the merged RTL is
 166.86 x 112.05 um (18,697 um2) at 56.4% (the built tile, 166.43 x
 111.78 um). The top's outline follows from the tile's and was not rebuilt.
-
+With the goal set to 10,000 um2 the script still stops (``the goal of 10000
+um2 leaves 108.81 x 88.02 um of core, 106.6% utilization``), as the README's
+table of own checks says.
