@@ -44,7 +44,7 @@ the table of flow runs and a record of each.
 | eight scan chains a tile, four at the top | tile: 8 chains of 821 or 822 flops, and a pattern shifts through all 8 on the routed tile; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk, stitched by clock gate and place, and a pattern shifts through all 68 chains (the top's 4 and the tiles' 64) on the routed tops of runs `top-route-98cde06`, `top-route-39b7737`, `top-route-bc092e6` and `top-route-684904d`, each chain on one clock | `make check-scan-tile CHECK_STAGE=6_final` on run `tile-route-98cde06`; `make check-scan-top` on runs `top-route-98cde06`, `top-route-39b7737`, `top-route-bc092e6` and `top-route-684904d` |
 | coverage of lines and branches, 90% at each level | tile 100% of 663 lines and 100% of 300 branches; the top's coverage check passes (two branch arms missed: the test-mode reset bypass and one register read default) | `tile-signoff-98cde06`; `signoff run --only coverage` at the top, RTL 98cde06 |
 | tile about 27,000 cells, cluster logic about 14,000 | tile 56,131 (placed); cluster 28,510 (placed, tiles aside) | `make check-vt` |
-| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS with `--record` on run `tile-route-27a6a56`, 28 checks passed, among them slack (+11.5 ps), clocks (slew 36.7 ps against 60, port skew 24.1 ps), drc, lvs, equiv, IR (0.35%), bench (15 of 15), gatesim (24 of 24) and mutants (29 of 30 and 18 of 20). Top, current commit: SIGNOFF PASS with `--record` on the ecobf variant of run `top-eco-balance-2583fe0`, 29 checks passed, among them slack (30 of 30), electrical (13 of 13), clocks (port skew 22.5 ps against 62.5, clock slew 39.1 ps), drc (0 on 384 of 1,917 windows), lvs (traced to the cells' pins), IR (1.316%), equiv, bench (16 of 16), gatesim (24 of 24), coverage, power (475.8 mW) and mutants (28 of 30, 19 of 20). Not from a clean `make signoff`: the last clean run was at commit cda7435 | `tile-signoff-27a6a56`; `top-signoff-ecobf-2583fe0`, `signoff-clean-cda7435` |
+| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS with `--record` on run `tile-route-27a6a56`, 28 checks passed, among them slack (+11.5 ps), clocks (slew 36.7 ps against 60, port skew 24.1 ps), drc, lvs, equiv, IR (0.35%), bench (15 of 15), gatesim (24 of 24) and mutants (29 of 30 and 18 of 20). Top, RTL 98cde06 (flow of commit a12a27c): SIGNOFF PASS with `--record` on the ecobf variant of run `top-eco-balance-2583fe0`, 29 checks passed, among them slack (30 of 30), electrical (13 of 13), clocks (port skew 22.5 ps against 62.5, clock slew 39.1 ps), drc (0 on 384 of 1,917 windows), lvs (traced to the cells' pins), IR (1.316%), equiv, bench (16 of 16), gatesim (24 of 24), coverage, power (475.8 mW) and mutants (28 of 30, 19 of 20). Not from a clean `make signoff`: the last clean run was at commit cda7435 | `tile-signoff-27a6a56`; `top-signoff-ecobf-2583fe0`, `signoff-clean-cda7435` |
 
 ## Status
 
@@ -83,7 +83,9 @@ Closed since then, each at its cause:
   raised by its pin's share of the tile's derates, and a 40 fF limit on every
   output. Into the tiles they read conservatively against flat timing.
 - The outline is a locked goal at both levels (18,603 um2 for the tile,
-  183,880 um2 for the top), and the floorplan scripts stop beyond it.
+  183,880 um2 for the top, as built). The top's floorplan script stops
+  beyond it, and the tile's packs a grown netlist up to one point over 56%
+  before it stops.
 - `make handoff` builds the hand-off folder of both levels, and
   `doc/integration.rst` holds the integration notes.
 
