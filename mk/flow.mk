@@ -48,7 +48,7 @@ endef
 tile-stamp-check:
 
 TILE_PLACE_INPUTS := constraints/mxu_tile.func.sdc /opt/signoff/sdc.tcl \
-  $(addprefix flow/mxu_tile/,floorplan.tcl io.tcl macro_place.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl supply.tcl)
+  $(addprefix flow/mxu_tile/,floorplan.tcl io.tcl macro_place.tcl pdn.tcl scan_swap.tcl scan_stitch.tcl supply.tcl port_buffers.tcl)
 $(eval $(call tile_stamp,2_floorplan,$(TILE_RESULTS)/1_synth.odb,$(TILE_PLACE_INPUTS),CLOCK TREE))
 
 tile-synth: platform

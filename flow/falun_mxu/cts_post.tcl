@@ -238,7 +238,7 @@ for {set round 0} {$round < 12} {incr round} {
     $round $total {*}$steps]
 }
 # PORT LEAVES
-# The port registers' own leaves are left out of the balance above and are
+# The leaves of the port and tile-facing registers are left out of the balance above and are
 # brought to the same target at the slow corner alone, where their budgets
 # and the skew check judge them, each to within half a delay buffer. Weighing
 # in the fast corner, as above, left them 50 ps apart at the slow one.

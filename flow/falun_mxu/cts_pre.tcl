@@ -173,6 +173,39 @@ foreach port [get_ports *] {
 }
 puts "Port registers: [dict size $port_registers]"
 
+# TILE-FACING REGISTERS
+# The registers that drive or sample a tile pin are held within 30 ps of
+# their mean, tile by tile, by the tile's port budgets. On the eighths' leaves
+# they lay 52.5 to 70.3 ps from it (run top-eco-balance-2583fe0), the fill
+# tree's merged column registers and the status registers furthest, so they
+# get leaves of their own too, balanced with the port leaves.
+set tile_registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mxu_tile"} {
+    continue
+  }
+  foreach pin [get_pins [$inst getName]/*] {
+    set name [get_property $pin lib_pin_name]
+    if {$name in {clk rst_n test_mode scan_en} || [string match scan_* $name]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} {
+      continue
+    }
+    set found {}
+    set seen {}
+    walk $net [expr {[get_property $pin direction] eq "input" ? "backward" : "forward"}] found seen 0
+    foreach register [dict keys $found] {
+      set register_name [[sta::sta_to_db_inst $register] getName]
+      if {![dict exists $port_registers $register_name]} {
+        dict set tile_registers $register_name 1
+      }
+    }
+  }
+}
+puts "Tile-facing registers: [dict size $tile_registers]"
+
 # Sinks by eighth and kind. Anything else on the net stops the run, so that
 # no sink is left off the trunk unseen.
 set sinks [dict create]
@@ -187,7 +220,12 @@ foreach pin [get_pins -of_objects [get_nets [$clock_net getName]]] {
   if {[string match ICG* $master]} {
     set kind gate
   } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
-    set kind [expr {[dict exists $port_registers [$inst getName]] ? "port" : "reg"}]
+    set kind reg
+    if {[dict exists $port_registers [$inst getName]]} {
+      set kind port
+    } elseif {[dict exists $tile_registers [$inst getName]]} {
+      set kind tile
+    }
   } else {
     utl::error FLW 945 "[get_full_name $pin] ($master) is neither a register nor a clock gate"
   }
@@ -240,6 +278,11 @@ set cluster_size 16
 set port_leaf_size 32
 set port_cluster_size 8
 
+# Tile-facing registers lie along the spine beside their tile's pins, so
+# their leaves can be larger than the port leaves.
+set tile_leaf_size 64
+set tile_cluster_size 16
+
 proc register_groups {pins sink_x size} {
   if {[llength $pins] <= $size} {
     return [list $pins]
@@ -274,7 +317,7 @@ proc centre {pins sink_x} {
 proc register_trunk_level {sinks net first last} {
   upvar core_x0 core_x0 segment_width segment_width spine_y spine_y trunk_cell trunk_cell \
     sink_x sink_x leaf_size leaf_size cluster_size cluster_size port_leaf_size port_leaf_size \
-    port_cluster_size port_cluster_size
+    port_cluster_size port_cluster_size tile_leaf_size tile_leaf_size tile_cluster_size tile_cluster_size
   global register_leaves port_leaves
   set count [expr {$last - $first + 1}]
   if {$count == 1} {
@@ -283,21 +326,21 @@ proc register_trunk_level {sinks net first last} {
       lappend register_leaves [register_trunk_buffer $trunk_cell $net [dict get $sinks "$first gate"] \
         $x [expr {$spine_y - 3.0}] clk_reg_gate$first]
     }
-    foreach kind {reg port} {
+    foreach kind {reg port tile} {
       if {![dict exists $sinks "$first $kind"]} {
         continue
       }
       set group 0
-      set size [expr {$kind eq "port" ? $port_leaf_size : $leaf_size}]
+      set size [dict get [dict create reg $leaf_size port $port_leaf_size tile $tile_leaf_size] $kind]
       foreach members [register_groups [dict get $sinks "$first $kind"] $sink_x $size] {
         set leaf [register_trunk_buffer $trunk_cell $net $members {*}[centre $members $sink_x] \
           clk_reg_${kind}${first}_$group]
         lappend register_leaves $leaf
-        if {$kind eq "port"} {
+        if {$kind ne "reg"} {
           lappend port_leaves $leaf
         }
         set cluster 0
-        set size [expr {$kind eq "port" ? $port_cluster_size : $cluster_size}]
+        set size [dict get [dict create reg $cluster_size port $port_cluster_size tile $tile_cluster_size] $kind]
         foreach pins [register_groups $members $sink_x $size] {
           register_trunk_buffer $trunk_cell $leaf $pins {*}[centre $pins $sink_x] \
             clk_reg_${kind}${first}_${group}_$cluster
@@ -338,4 +381,4 @@ lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 # The tree builder splits -clk_nets at white space and looks each name up as
 # it stands, so the names go in as one plain string, not as a Tcl list.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets [join $tree_nets " "]]
-puts "Register trunk: [llength $all_sinks] sinks, [llength $register_leaves] leaves ([llength $port_leaves] of port registers), [llength $tree_nets] nets for the tree builder"
+puts "Register trunk: [llength $all_sinks] sinks, [llength $register_leaves] leaves ([llength $port_leaves] of port and tile-facing registers), [llength $tree_nets] nets for the tree builder"

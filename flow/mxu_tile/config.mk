@@ -63,7 +63,7 @@ export PDN_TCL             = $(TILE_FLOW)/pdn.tcl
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TILE_FLOW)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/supply.tcl
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/port_buffers.tcl
 export POST_RESIZE_TCL       = $(TILE_FLOW)/supply.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/supply.tcl
 export IO_PLACER_H = M4
