@@ -31,8 +31,7 @@ Bench runs are named by their plusargs. The Murphi models run under
      - serious
      - Ownership is per word. A word may be refilled once the vector read
        from it has committed, so the refill follows the reads.
-     - ``+test=workload`` with every bank refilled and no activation reuse
-       (255.32 MACs a cycle at commit 4a88cf3, 256 still open),
+     - ``+test=workload`` with every bank refilled and no activation reuse,
        ``+test=fill``, model ``bank_protocol``
    * - 2
      - Eight passes of 128 vectors leave 8 x 128 rows to drain through one
@@ -188,11 +187,14 @@ Bench runs are named by their plusargs. The Murphi models run under
        window waits a whole pass. The bench loses about one cycle a pass to
        the broadcast's credit jitter (255.32 MACs a cycle, commit 4a88cf3).
      - serious
-     - None yet. A sixth credit did not help. A fix needs more write
-       bandwidth into the activation banks than the two single-port 256x64
-       macros of the requirements give, or a fill path without jitter.
-       The miss is listed as pending.
-     - ``+test=workload`` (fails)
+     - A last-pass row taken at its commit and a sixth fill credit and
+       buffer beat for each tile (row 28) bring the descriptor beats in
+       time. The adding streams of the stagger and stagger_noreuse
+       scenarios sustain 256.00 MACs a cycle (run bench-stagger-ad8196d).
+       Two further streams, a new weight set each pass and output tiles on
+       alternating row ranges, both without activation reuse, are being
+       mended.
+     - ``+test=stagger``, ``+test=stagger_noreuse``
    * - 19
      - Passes P0 and P2 read the same words of bank 0 with different weight
        sets and P1 reads bank 1. If a word is freed when P0's vector

@@ -293,8 +293,7 @@ Drain port
 While ``drain_valid`` is 1 and ``drain_ready`` is 0 the outputs hold.
 Rows of one tile leave in the order in which the tile drains them. A
 tile scans its waiting rows upward from the row after the last one it
-drained, wrapping from row 127 to row 0, so rows that started waiting
-earlier in a range are not overtaken by a lower range. A row taken at its
+drained, wrapping from row 127 to row 0. A row taken at its
 commit leaves only when no row of the tile waits, so it overtakes none.
 Rows of different tiles interleave round-robin; their order is free.
 Every row written by a pass with last set is drained exactly once.

@@ -46,7 +46,7 @@ full, or a commit that is not the oldest vector.
      - 4
    * - input buffer
      - 1 word
-     - 8 words
+     - 6 beats (12 words)
    * - vectors between issue and verdict
      - 2
      - about 16
@@ -212,10 +212,10 @@ Sequencer:
 - An abort toggles the epoch, so that vectors still in the array are
   dropped, and restarts the weight-bank alternation at bank 0.
 - The tile acts on ``FAULT_CLEAR`` only when no vector of the aborted work
-  is left in its pipeline. Software writes ``FAULT_CLEAR`` only after it
-  has stopped sending to the tile and every word already sent has been
-  taken. After the clear every activation word and weight set counts as
-  empty and must be sent again.
+  is left in its pipeline. Fill beats to the tile may continue throughout
+  its recovery, and it drops them until its restart beat. After the
+  restart beat every activation word and weight set counts as empty and
+  must be sent again.
 
 Accumulator:
 
