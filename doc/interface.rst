@@ -29,6 +29,9 @@ Clocks and resets
      - in
      - reset of the ``pclk`` domain, active low, asynchronous at the pin
 
+``pclk`` may stop while no APB access is under way. The fill, drain and
+fault ports need only ``clk``.
+
 Each reset passes a two-stage synchroniser in its own domain and is then
 used as a synchronous reset. A reset must be held low for at least four
 cycles of its own clock. While ``test_mode`` is 1 the synchronisers are
@@ -42,26 +45,34 @@ What a reset of one domain alone does:
 - ``rst_n`` low clears everything on ``clk``: the tiles, their queues,
   ownership bits and partial-sum row flags, the fill and drain paths,
   fault state, counters and the ``clk`` half of the crossing. Work in
-  flight is lost. The SRAM contents are kept but no longer owned, so a
-  new fill is needed. ``fill_ready`` and ``drain_valid`` are 0 from the
-  first edge on which the synchronised reset is seen until the fifth
-  ``clk`` cycle after ``rst_n`` rises. On the APB side, an access to a
-  ``clk``-side register (table below) that is pending or starts while the
-  ``clk`` side is in reset ends with ``pslverr`` and has no effect. The
-  ``pclk``-side registers keep their values, and ``CONFIG`` is sent to
-  the ``clk`` side again once its reset ends. The ``pclk`` half of the
-  crossing is reset too, however short the ``clk`` reset: the reset
-  raises a flag on ``clk`` that is held, and keeps the ``clk`` half in
-  reset, until the ``pclk`` half has answered that it has been in reset.
-  A toggle held from before the reset is therefore never taken as a new
-  command or status message.
-- ``presetn`` low resets the APB registers to their reset values and the
-  ``pclk`` half of the crossing, and, through a synchroniser, the ``clk``
-  half of the crossing too. A command that was in the crossing is
-  dropped, never executed twice. ``pready`` is 0 while the ``pclk`` side
-  is in reset. The tiles, the fill and drain traffic and the fault state
-  on ``clk`` carry on. After the reset ends, ``CONFIG`` (now its reset
-  value) is sent to the ``clk`` side again.
+  flight is lost. The SRAM contents are kept but no longer owned, so a new
+  fill is needed. ``fill_ready`` and ``drain_valid`` are 0 from the first
+  edge on which the synchronised reset is seen, and ``fill_ready`` can be
+  1 from the fifth ``clk`` edge after ``rst_n`` rises. On the APB side, an
+  access to a ``clk``-side register (table below) that is pending or
+  starts while the ``clk`` side is in reset ends with ``pslverr`` and has
+  no effect. A ``clk``-side access that starts up to seven ``pclk`` cycles
+  after ``rst_n`` rises may still end with ``pslverr``, in both modes. An
+  access that the ``clk`` side answered more than one ``pclk`` cycle
+  before its reset ends without ``pslverr``, and one answered closer to
+  the reset can end either way. The effect of a write that the ``clk``
+  side answered is cleared with the rest of the ``clk`` side. The
+  ``pclk``-side registers keep their values, and ``CONFIG`` is sent to the
+  ``clk`` side again once its reset has ended and ``pclk`` runs. Until it
+  arrives the tiles use a replay limit of 3. The ``pclk`` half of the
+  crossing is reset too, however short the ``clk`` reset: the reset raises
+  a flag on ``clk`` that is held, and keeps the ``clk`` half in reset,
+  until the ``pclk`` half has answered that it has been in reset. A toggle
+  held from before the reset is therefore never taken as a new command or
+  status message.
+- ``presetn`` low resets the ``pclk``-side registers to their reset values
+  and the ``pclk`` half of the crossing, and, through a synchroniser, the
+  ``clk`` half of the crossing too. The ``clk``-side registers keep their
+  values. A command that was in the crossing is dropped, never executed
+  twice. ``pready`` is 0 while the ``pclk`` side is in reset. The tiles,
+  the fill and drain traffic and the fault state on ``clk`` carry on.
+  After the reset ends, ``CONFIG`` (now its reset value) is sent to the
+  ``clk`` side again.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -113,12 +124,13 @@ cycle into a two-word stage, which writes the low word and then the high
 word, one a cycle. A word waits in the stage while its target is full or
 its bank is being read. While that stage holds words, the next beat may
 leave if it is a descriptor or weight beat. Its valid descriptors enter
-the queue together, low word first, and a weight beat moves to a
-two-word weight stage of its own. Words still take effect in stream
-order: a pass never reads a word or loads a weight that is still staged
-ahead of its descriptor. Each weight or descriptor beat to a tile must
-follow an activation beat to it. A beat that waits holds back the beats
-behind it, so one busy tile holds back a broadcast to the others.
+the queue together, low word first, and a weight beat moves to a two-word
+weight stage of its own. Words still take effect in stream order: a pass
+never reads a word or loads a weight that is still staged ahead of its
+descriptor. Weight and descriptor beats may stand anywhere in a tile's
+stream, and rules 1 to 4 (below) order it. A beat that waits holds back
+the beats behind it, so one busy tile holds back a broadcast to the
+others.
 
 A bank that is being read cannot be written, so with no activation reuse
 the refill of a bank has exactly the 128 cycles of the other bank's pass
