@@ -212,9 +212,10 @@ Bench runs are named by their plusargs. The Murphi models run under
        the part it dropped, with matching residues.
      - serious
      - After the clear the tile keeps dropping beats until a restart beat
-       (``fill_kind`` 3) addressed to it. Software clears, polls
-       ``STATUS``, then sends the restart beat ahead of the reissued work.
-       The scenario failed before the change.
+       (``fill_kind`` 3) taken at the fill port after the clear took
+       effect. Software clears, polls ``STATUS``, then sends the restart
+       beat ahead of the reissued work. The scenario failed before the
+       change.
      - ``+test=faults`` (clear_broadcast)
    * - 21
      - A ``rst_n`` pulse of four ``clk`` cycles between two ``pclk`` edges

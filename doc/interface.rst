@@ -257,7 +257,7 @@ order each tile's stream of words by these rules:
    the same word stands between the two.
 2. An activation word is written again only after the descriptor of a
    pass with release set that reads it. After reset, and after the
-   restart beat that follows ``FAULT_CLEAR``, every word counts as free.
+   restart beat that ends a recovery, every word counts as free.
 3. The weight set that a pass names is written ahead of its descriptor.
 4. A weight set may be written again at any point. Its words wait until
    every pass ahead of them that names the set has committed.
@@ -424,29 +424,34 @@ The accumulator checks its adder too: with ``old + S = new + k * 2^32``
 in unsigned 32-bit arithmetic, where ``k`` is the carry out, it checks
 ``new = old + S - k`` modulo 3, so a wrap is no error.
 
-A vector that fails any check is not committed. Its tile replays the
-pass from that vector: every later vector already in the array is
-dropped, the pass's weight set is loaded again from the weight SRAM, and
-issue restarts at the failing vector. Each replay is a correctable
-fault. A replay also clears the drain marks of the last-pass vectors
-that it drops, and they are set again when those vectors issue again.
-If the same vector fails again after ``CONFIG.replay_limit`` replays
-(default 3; 0 makes the first failure uncorrectable), the tile has an
-uncorrectable fault. The count restarts when that vector commits or
-another vector fails. It then drops its queued and running passes
-and the rows waiting to drain, frees all its activation words and weight
-sets, and takes and drops every fill beat, so that the fill path keeps
-serving the other tiles. The partial sums of the rows that the dropped
-passes wrote are undefined.
+A vector that fails any check is not committed. Its tile replays the pass
+from that vector: every later vector already in the array is dropped, the
+pass's weight set is loaded again from the weight SRAM, and issue restarts
+at the failing vector. Each replay is a correctable fault. A replay also
+clears the drain marks of the last-pass vectors that it drops, and they
+are set again when those vectors issue again. A failure is uncorrectable
+once the replays already made for that vector reach or pass
+``CONFIG.replay_limit`` (default 3, and 0 makes the first failure
+uncorrectable). Each failure is judged against the limit in force at that
+failure. The count restarts when that vector commits or another vector
+fails. On an uncorrectable fault the tile drops its queued and running
+passes and the rows waiting to drain, frees all its activation words and
+weight sets, and takes and drops every fill beat, so that the fill path
+keeps serving the other tiles. The partial sums of the rows that the
+dropped passes wrote are undefined.
 
 A write to ``FAULT_CLEAR`` ends the fault once it reaches the tile and
 the tile's pipeline is empty. The tile's bit in ``STATUS`` and
 ``fault_tile`` then falls, but the tile goes on taking and dropping
-every fill beat until a restart beat (``fill_kind`` 3) addressed to it
-leaves its input buffer. From that beat on the tile is idle, with every
-activation word and weight set free, and takes the beats behind the
-restart beat normally. Because the clear is an APB write and cannot be
-aligned with the fill stream, software recovers a tile as follows:
+every fill beat until its restart beat (``fill_kind`` 3). A restart beat
+ends a tile's recovery only if it was taken at the fill port after the
+tile's clear took effect. One taken before ``FAULT_CLEAR`` is written is
+dropped for that tile wherever it waits in the fill path, and one taken
+after ``STATUS`` first shows the tile's uncorrectable bit at 0 counts.
+From that beat on the tile is idle, with every activation word and weight
+set free, and takes the beats behind the restart beat normally. Because
+the clear is an APB write and cannot be aligned with the fill stream,
+software recovers a tile as follows:
 
 1. Write ``FAULT_CLEAR`` with the tile's bit set.
 2. Read ``STATUS`` until the tile's uncorrectable bit is 0.
@@ -455,10 +460,9 @@ aligned with the fill stream, software recovers a tile as follows:
 
 Fill beats to the tile may continue throughout, as part of broadcasts or
 not, and none of them takes effect before the restart beat. A restart
-beat is taken and dropped by every tile that is not waiting for one,
-including a tile whose fault has not been cleared yet, so a restart beat
-sent before step 2 has ended is lost and must be sent again. A restart
-beat may be broadcast. Its address and data are ignored.
+beat that ends no recovery is taken and dropped. One sent before step 2
+has ended may be lost or may count, so software sends it only after step
+2. A restart beat may be broadcast. Its address and data are ignored.
 
 When an adder mismatch and an array mismatch come in the same cycle, the
 adder's vector is the older one, and the replay starts from it. An adder

@@ -186,9 +186,9 @@ Software ordering rule. In the word stream of each tile:
 1. every activation word that a pass reads is written by a fill word
    ahead of the pass's descriptor, and no descriptor of a pass with
    ``release`` that reads the same word stands between them;
-2. an activation word that has been written since reset or the last
-   ``FAULT_CLEAR`` is written again only after the descriptor of a pass
-   with ``release`` that reads it;
+2. an activation word that has been written since reset or the end of
+   the tile's last recovery is written again only after the descriptor
+   of a pass with ``release`` that reads it;
 3. the weight set that a pass names is written ahead of its descriptor.
 
 A weight set may be written again at any point of the stream. Its words
