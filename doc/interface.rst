@@ -241,7 +241,7 @@ Ownership and order where requests meet
    * - two passes writing the same row
      - the later pass sees the earlier one's result (forwarding in the accumulator), whatever their lengths
    * - a drain read and a pass that adds to rows
-     - the drain read takes a read cycle that no adding vector uses; once a row has waited 127 cycles without a drain read, the sequencer holds back issue slots until no row waits; a drain costs at most one issue slot for each drained row and never stalls the array; a row taken at its commit (below) needs no read
+     - The drain read takes a read cycle that no adding vector uses. Once a row has waited 127 cycles without a drain read, and from then until no row waits, the sequencer holds back one issue slot for each waiting row that has a drain credit, up to three at a time and none while no credit is free (drain port held). A lone tile with an adding stream then drains three rows in 16 cycles. A drain costs at most one issue slot for each drained row and never stalls the array, and a row taken at its commit (below) needs no read.
    * - a drain read and the row's last-pass write
      - a row can be drained only after its last-pass write has committed
    * - a pass and an undrained row
@@ -495,10 +495,16 @@ What the residues detect and miss:
 Fault injection
 ---------------
 
-``INJECT`` flips one bit, once or persistently, at one point of one
-tile. Once means in the next vector of that tile that passes the point,
-after which the injection ends. Persistent means in every vector until
-``INJECT`` is written with mode off.
+``INJECT`` flips one bit, once or persistently, at one point of a tile.
+Once means in the next vector of that tile that passes the point, after
+which the injection ends. For a weight register (target 2) that is the
+weight which the next vector through that PE uses, also when the setting
+is written while the tile is idle or before a weight load. Persistent
+means in every vector until the setting is replaced. Each tile keeps its
+own setting. A write replaces the setting of the tile that it names (so a
+once write ends a persistent one), and mode 0 or 3 ends only that tile's
+injection. A field that names no point (``col`` 4 to 7, or a ``bit``
+beyond the target's range below) injects nothing.
 
 .. list-table::
    :header-rows: 1
@@ -548,9 +554,10 @@ APB port and registers
 ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready`` and
 ``apb_pslverr`` form an APB slave on ``pclk``. ``apb_paddr[1:0]`` are
 ignored. An address not in the table ends with ``pslverr``, reads 0 and
-has no effect. Registers on the ``pclk`` side answer in the first access
-cycle. Registers on the ``clk`` side are reached through the crossing and
-add wait states. ``prdata`` is 0 except in the cycle that ends a read.
+has no effect. A write to a read-only register is ignored. Registers on
+the ``pclk`` side answer in the first access cycle. Registers on the
+``clk`` side are reached through the crossing and add wait states.
+``prdata`` is 0 except in the cycle that ends a read.
 
 .. list-table::
    :header-rows: 1
@@ -574,7 +581,7 @@ add wait states. ``prdata`` is 0 except in the cycle that ends a read.
      - ``INJECT``
      - clk
      - RW
-     - ``[1:0]`` mode (0 off, 1 once, 2 persistent, 3 off), ``[4:2]`` tile, ``[6:5]`` target, ``[9:7]`` col, ``[12:10]`` row, ``[17:13]`` bit; reads the last value written
+     - ``[1:0]`` mode (0 off, 1 once, 2 persistent, 3 off), ``[4:2]`` tile, ``[6:5]`` target, ``[9:7]`` col, ``[12:10]`` row, ``[17:13]`` bit; reads bits ``[17:0]`` of the last value written and 0 above, not every tile's setting
    * - 0x00C
      - ``FAULT_CLEAR``
      - clk
@@ -584,17 +591,17 @@ add wait states. ``prdata`` is 0 except in the cycle that ends a read.
      - ``STATUS``
      - clk
      - RO
-     - ``[7:0]`` uncorrectable fault now, ``[15:8]`` tile busy (a pass queued or running, or a row waiting to drain)
+     - ``[7:0]`` uncorrectable fault now, ``[15:8]`` tile busy (a pass queued or running, or a row waiting to drain in the tile). Beats still in the fill path and rows in the cluster's drain buffer (up to five a tile) do not count.
    * - 0x014
      - ``FAULT_STICKY``
      - clk
      - RW1C
-     - ``[7:0]`` a correctable fault was seen, ``[15:8]`` an uncorrectable fault was seen
+     - ``[7:0]`` a correctable fault was seen, ``[15:8]`` an uncorrectable fault was seen; an uncorrectable bit cannot be cleared while that tile's fault stands
    * - 0x018
      - ``PERF_SNAP``
      - clk
      - WO
-     - writing any value copies ``PERF_CYCLES`` and every ``PERF_VECTORS`` at one ``clk`` edge
+     - writing any value copies ``PERF_CYCLES`` and every ``PERF_VECTORS`` at one ``clk`` edge; reads 0
    * - 0x01C
      - ``PERF_CYCLES``
      - clk
@@ -614,7 +621,7 @@ add wait states. ``prdata`` is 0 except in the cycle that ends a read.
      - ``LATENCY[t]``
      - clk
      - RO
-     - ``[5:0]`` latency of the first vector of tile ``t``'s latest pass, in ``clk`` cycles
+     - ``[5:0]`` latency of the first vector of tile ``t``'s latest pass, in ``clk`` cycles; saturates at 63
    * - 0x080
      - ``FILL_COUNT``
      - clk
@@ -688,7 +695,7 @@ Every tile port is registered inside the tile. Ports of ``mxu_tile``:
      - one-cycle pulse that clears the uncorrectable fault
    * - ``stat_busy``
      - out
-     - a pass queued or running, or a row waiting to drain
+     - as ``STATUS`` busy
    * - ``stat_commit``
      - out
      - one-cycle pulse for each committed vector

@@ -353,7 +353,7 @@ seen to fail.
        drained sums and the replay counts of a stalled last vector that
        fails in the array and then in the adder on each replay.
      - Not covered. The pair cannot be set up from the ports, because
-       ``INJECT`` holds one setting, a weight flip reaches both array
+       a tile holds one injection setting, a weight flip reaches both array
        banks and a replay reloads both. Nor can an adder verdict on v that
        joins a replay started a cycle earlier by v + 1: the write that
        arms the adder flip replaces the weight setting, and by then v has
