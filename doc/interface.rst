@@ -29,6 +29,9 @@ Clocks and resets
      - in
      - reset of the ``pclk`` domain, active low, asynchronous at the pin
 
+``pclk`` may stop while no APB access is under way. The fill, drain and
+fault ports need only ``clk``.
+
 Each reset passes a two-stage synchroniser in its own domain and is then
 used as a synchronous reset. A reset must be held low for at least four
 cycles of its own clock. While ``test_mode`` is 1 the synchronisers are
@@ -42,26 +45,34 @@ What a reset of one domain alone does:
 - ``rst_n`` low clears everything on ``clk``: the tiles, their queues,
   ownership bits and partial-sum row flags, the fill and drain paths,
   fault state, counters and the ``clk`` half of the crossing. Work in
-  flight is lost. The SRAM contents are kept but no longer owned, so a
-  new fill is needed. ``fill_ready`` and ``drain_valid`` are 0 from the
-  first edge on which the synchronised reset is seen until the fifth
-  ``clk`` cycle after ``rst_n`` rises. On the APB side, an access to a
-  ``clk``-side register (table below) that is pending or starts while the
-  ``clk`` side is in reset ends with ``pslverr`` and has no effect. The
-  ``pclk``-side registers keep their values, and ``CONFIG`` is sent to
-  the ``clk`` side again once its reset ends. The ``pclk`` half of the
-  crossing is reset too, however short the ``clk`` reset: the reset
-  raises a flag on ``clk`` that is held, and keeps the ``clk`` half in
-  reset, until the ``pclk`` half has answered that it has been in reset.
-  A toggle held from before the reset is therefore never taken as a new
-  command or status message.
-- ``presetn`` low resets the APB registers to their reset values and the
-  ``pclk`` half of the crossing, and, through a synchroniser, the ``clk``
-  half of the crossing too. A command that was in the crossing is
-  dropped, never executed twice. ``pready`` is 0 while the ``pclk`` side
-  is in reset. The tiles, the fill and drain traffic and the fault state
-  on ``clk`` carry on. After the reset ends, ``CONFIG`` (now its reset
-  value) is sent to the ``clk`` side again.
+  flight is lost. The SRAM contents are kept but no longer owned, so a new
+  fill is needed. ``fill_ready`` and ``drain_valid`` are 0 from the first
+  edge on which the synchronised reset is seen, and ``fill_ready`` can be
+  1 from the fifth ``clk`` edge after ``rst_n`` rises. On the APB side, an
+  access to a ``clk``-side register (table below) that is pending or
+  starts while the ``clk`` side is in reset ends with ``pslverr`` and has
+  no effect. A ``clk``-side access that starts up to seven ``pclk`` cycles
+  after ``rst_n`` rises may still end with ``pslverr``, in both modes. An
+  access that the ``clk`` side answered more than one ``pclk`` cycle
+  before its reset ends without ``pslverr``, and one answered closer to
+  the reset can end either way. The effect of a write that the ``clk``
+  side answered is cleared with the rest of the ``clk`` side. The
+  ``pclk``-side registers keep their values, and ``CONFIG`` is sent to the
+  ``clk`` side again once its reset has ended and ``pclk`` runs. Until it
+  arrives the tiles use a replay limit of 3. The ``pclk`` half of the
+  crossing is reset too, however short the ``clk`` reset: the reset raises
+  a flag on ``clk`` that is held, and keeps the ``clk`` half in reset,
+  until the ``pclk`` half has answered that it has been in reset. A toggle
+  held from before the reset is therefore never taken as a new command or
+  status message.
+- ``presetn`` low resets the ``pclk``-side registers to their reset values
+  and the ``pclk`` half of the crossing, and, through a synchroniser, the
+  ``clk`` half of the crossing too. The ``clk``-side registers keep their
+  values. A command that was in the crossing is dropped, never executed
+  twice. ``pready`` is 0 while the ``pclk`` side is in reset. The tiles,
+  the fill and drain traffic and the fault state on ``clk`` carry on.
+  After the reset ends, ``CONFIG`` (now its reset value) is sent to the
+  ``clk`` side again.
 
 No port accepts a transfer while the logic behind it is in reset.
 
@@ -113,12 +124,13 @@ cycle into a two-word stage, which writes the low word and then the high
 word, one a cycle. A word waits in the stage while its target is full or
 its bank is being read. While that stage holds words, the next beat may
 leave if it is a descriptor or weight beat. Its valid descriptors enter
-the queue together, low word first, and a weight beat moves to a
-two-word weight stage of its own. Words still take effect in stream
-order: a pass never reads a word or loads a weight that is still staged
-ahead of its descriptor. Each weight or descriptor beat to a tile must
-follow an activation beat to it. A beat that waits holds back the beats
-behind it, so one busy tile holds back a broadcast to the others.
+the queue together, low word first, and a weight beat moves to a two-word
+weight stage of its own. Words still take effect in stream order: a pass
+never reads a word or loads a weight that is still staged ahead of its
+descriptor. Weight and descriptor beats may stand anywhere in a tile's
+stream, and rules 1 to 4 (below) order it. A beat that waits holds back
+the beats behind it, so one busy tile holds back a broadcast to the
+others.
 
 A bank that is being read cannot be written, so with no activation reuse
 the refill of a bank has exactly the 128 cycles of the other bank's pass
@@ -229,7 +241,7 @@ Ownership and order where requests meet
    * - two passes writing the same row
      - the later pass sees the earlier one's result (forwarding in the accumulator), whatever their lengths
    * - a drain read and a pass that adds to rows
-     - the drain read takes a read cycle that no adding vector uses; once a row has waited 127 cycles without a drain read, the sequencer holds back issue slots until no row waits; a drain costs at most one issue slot for each drained row and never stalls the array; a row taken at its commit (below) needs no read
+     - The drain read takes a read cycle that no adding vector uses. Once a row has waited 127 cycles without a drain read, and from then until no row waits, the sequencer holds back one issue slot for each waiting row that has a drain credit, up to three at a time and none while no credit is free (drain port held). A lone tile with an adding stream then drains three rows in 16 cycles. A drain costs at most one issue slot for each drained row and never stalls the array, and a row taken at its commit (below) needs no read.
    * - a drain read and the row's last-pass write
      - a row can be drained only after its last-pass write has committed
    * - a pass and an undrained row
@@ -245,7 +257,7 @@ order each tile's stream of words by these rules:
    the same word stands between the two.
 2. An activation word is written again only after the descriptor of a
    pass with release set that reads it. After reset, and after the
-   restart beat that follows ``FAULT_CLEAR``, every word counts as free.
+   restart beat that ends a recovery, every word counts as free.
 3. The weight set that a pass names is written ahead of its descriptor.
 4. A weight set may be written again at any point. Its words wait until
    every pass ahead of them that names the set has committed.
@@ -293,8 +305,7 @@ Drain port
 While ``drain_valid`` is 1 and ``drain_ready`` is 0 the outputs hold.
 Rows of one tile leave in the order in which the tile drains them. A
 tile scans its waiting rows upward from the row after the last one it
-drained, wrapping from row 127 to row 0, so rows that started waiting
-earlier in a range are not overtaken by a lower range. A row taken at its
+drained, wrapping from row 127 to row 0. A row taken at its
 commit leaves only when no row of the tile waits, so it overtakes none.
 Rows of different tiles interleave round-robin; their order is free.
 Every row written by a pass with last set is drained exactly once.
@@ -413,29 +424,34 @@ The accumulator checks its adder too: with ``old + S = new + k * 2^32``
 in unsigned 32-bit arithmetic, where ``k`` is the carry out, it checks
 ``new = old + S - k`` modulo 3, so a wrap is no error.
 
-A vector that fails any check is not committed. Its tile replays the
-pass from that vector: every later vector already in the array is
-dropped, the pass's weight set is loaded again from the weight SRAM, and
-issue restarts at the failing vector. Each replay is a correctable
-fault. A replay also clears the drain marks of the last-pass vectors
-that it drops, and they are set again when those vectors issue again.
-If the same vector fails again after ``CONFIG.replay_limit`` replays
-(default 3; 0 makes the first failure uncorrectable), the tile has an
-uncorrectable fault. The count restarts when that vector commits or
-another vector fails. It then drops its queued and running passes
-and the rows waiting to drain, frees all its activation words and weight
-sets, and takes and drops every fill beat, so that the fill path keeps
-serving the other tiles. The partial sums of the rows that the dropped
-passes wrote are undefined.
+A vector that fails any check is not committed. Its tile replays the pass
+from that vector: every later vector already in the array is dropped, the
+pass's weight set is loaded again from the weight SRAM, and issue restarts
+at the failing vector. Each replay is a correctable fault. A replay also
+clears the drain marks of the last-pass vectors that it drops, and they
+are set again when those vectors issue again. A failure is uncorrectable
+once the replays already made for that vector reach or pass
+``CONFIG.replay_limit`` (default 3, and 0 makes the first failure
+uncorrectable). Each failure is judged against the limit in force at that
+failure. The count restarts when that vector commits or another vector
+fails. On an uncorrectable fault the tile drops its queued and running
+passes and the rows waiting to drain, frees all its activation words and
+weight sets, and takes and drops every fill beat, so that the fill path
+keeps serving the other tiles. The partial sums of the rows that the
+dropped passes wrote are undefined.
 
 A write to ``FAULT_CLEAR`` ends the fault once it reaches the tile and
 the tile's pipeline is empty. The tile's bit in ``STATUS`` and
 ``fault_tile`` then falls, but the tile goes on taking and dropping
-every fill beat until a restart beat (``fill_kind`` 3) addressed to it
-leaves its input buffer. From that beat on the tile is idle, with every
-activation word and weight set free, and takes the beats behind the
-restart beat normally. Because the clear is an APB write and cannot be
-aligned with the fill stream, software recovers a tile as follows:
+every fill beat until its restart beat (``fill_kind`` 3). A restart beat
+ends a tile's recovery only if it was taken at the fill port after the
+tile's clear took effect. One taken before ``FAULT_CLEAR`` is written is
+dropped for that tile wherever it waits in the fill path, and one taken
+after ``STATUS`` first shows the tile's uncorrectable bit at 0 counts.
+From that beat on the tile is idle, with every activation word and weight
+set free, and takes the beats behind the restart beat normally. Because
+the clear is an APB write and cannot be aligned with the fill stream,
+software recovers a tile as follows:
 
 1. Write ``FAULT_CLEAR`` with the tile's bit set.
 2. Read ``STATUS`` until the tile's uncorrectable bit is 0.
@@ -444,10 +460,9 @@ aligned with the fill stream, software recovers a tile as follows:
 
 Fill beats to the tile may continue throughout, as part of broadcasts or
 not, and none of them takes effect before the restart beat. A restart
-beat is taken and dropped by every tile that is not waiting for one,
-including a tile whose fault has not been cleared yet, so a restart beat
-sent before step 2 has ended is lost and must be sent again. A restart
-beat may be broadcast. Its address and data are ignored.
+beat that ends no recovery is taken and dropped. One sent before step 2
+has ended may be lost or may count, so software sends it only after step
+2. A restart beat may be broadcast. Its address and data are ignored.
 
 When an adder mismatch and an array mismatch come in the same cycle, the
 adder's vector is the older one, and the replay starts from it. An adder
@@ -480,10 +495,16 @@ What the residues detect and miss:
 Fault injection
 ---------------
 
-``INJECT`` flips one bit, once or persistently, at one point of one
-tile. Once means in the next vector of that tile that passes the point,
-after which the injection ends. Persistent means in every vector until
-``INJECT`` is written with mode off.
+``INJECT`` flips one bit, once or persistently, at one point of a tile.
+Once means in the next vector of that tile that passes the point, after
+which the injection ends. For a weight register (target 2) that is the
+weight which the next vector through that PE uses, also when the setting
+is written while the tile is idle or before a weight load. Persistent
+means in every vector until the setting is replaced. Each tile keeps its
+own setting. A write replaces the setting of the tile that it names (so a
+once write ends a persistent one), and mode 0 or 3 ends only that tile's
+injection. A field that names no point (``col`` 4 to 7, or a ``bit``
+beyond the target's range below) injects nothing.
 
 .. list-table::
    :header-rows: 1
@@ -533,9 +554,10 @@ APB port and registers
 ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready`` and
 ``apb_pslverr`` form an APB slave on ``pclk``. ``apb_paddr[1:0]`` are
 ignored. An address not in the table ends with ``pslverr``, reads 0 and
-has no effect. Registers on the ``pclk`` side answer in the first access
-cycle. Registers on the ``clk`` side are reached through the crossing and
-add wait states. ``prdata`` is 0 except in the cycle that ends a read.
+has no effect. A write to a read-only register is ignored. Registers on
+the ``pclk`` side answer in the first access cycle. Registers on the
+``clk`` side are reached through the crossing and add wait states.
+``prdata`` is 0 except in the cycle that ends a read.
 
 .. list-table::
    :header-rows: 1
@@ -559,7 +581,7 @@ add wait states. ``prdata`` is 0 except in the cycle that ends a read.
      - ``INJECT``
      - clk
      - RW
-     - ``[1:0]`` mode (0 off, 1 once, 2 persistent, 3 off), ``[4:2]`` tile, ``[6:5]`` target, ``[9:7]`` col, ``[12:10]`` row, ``[17:13]`` bit; reads the last value written
+     - ``[1:0]`` mode (0 off, 1 once, 2 persistent, 3 off), ``[4:2]`` tile, ``[6:5]`` target, ``[9:7]`` col, ``[12:10]`` row, ``[17:13]`` bit; reads bits ``[17:0]`` of the last value written and 0 above, not every tile's setting
    * - 0x00C
      - ``FAULT_CLEAR``
      - clk
@@ -569,17 +591,17 @@ add wait states. ``prdata`` is 0 except in the cycle that ends a read.
      - ``STATUS``
      - clk
      - RO
-     - ``[7:0]`` uncorrectable fault now, ``[15:8]`` tile busy (a pass queued or running, or a row waiting to drain)
+     - ``[7:0]`` uncorrectable fault now, ``[15:8]`` tile busy (a pass queued or running, or a row waiting to drain in the tile). Beats still in the fill path and rows in the cluster's drain buffer (up to five a tile) do not count.
    * - 0x014
      - ``FAULT_STICKY``
      - clk
      - RW1C
-     - ``[7:0]`` a correctable fault was seen, ``[15:8]`` an uncorrectable fault was seen
+     - ``[7:0]`` a correctable fault was seen, ``[15:8]`` an uncorrectable fault was seen; an uncorrectable bit cannot be cleared while that tile's fault stands
    * - 0x018
      - ``PERF_SNAP``
      - clk
      - WO
-     - writing any value copies ``PERF_CYCLES`` and every ``PERF_VECTORS`` at one ``clk`` edge
+     - writing any value copies ``PERF_CYCLES`` and every ``PERF_VECTORS`` at one ``clk`` edge; reads 0
    * - 0x01C
      - ``PERF_CYCLES``
      - clk
@@ -599,7 +621,7 @@ add wait states. ``prdata`` is 0 except in the cycle that ends a read.
      - ``LATENCY[t]``
      - clk
      - RO
-     - ``[5:0]`` latency of the first vector of tile ``t``'s latest pass, in ``clk`` cycles
+     - ``[5:0]`` latency of the first vector of tile ``t``'s latest pass, in ``clk`` cycles; saturates at 63
    * - 0x080
      - ``FILL_COUNT``
      - clk
@@ -673,7 +695,7 @@ Every tile port is registered inside the tile. Ports of ``mxu_tile``:
      - one-cycle pulse that clears the uncorrectable fault
    * - ``stat_busy``
      - out
-     - a pass queued or running, or a row waiting to drain
+     - as ``STATUS`` busy
    * - ``stat_commit``
      - out
      - one-cycle pulse for each committed vector

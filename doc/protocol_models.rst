@@ -46,7 +46,7 @@ full, or a commit that is not the oldest vector.
      - 4
    * - input buffer
      - 1 word
-     - 8 words
+     - 6 beats (12 words)
    * - vectors between issue and verdict
      - 2
      - about 16
@@ -186,9 +186,9 @@ Software ordering rule. In the word stream of each tile:
 1. every activation word that a pass reads is written by a fill word
    ahead of the pass's descriptor, and no descriptor of a pass with
    ``release`` that reads the same word stands between them;
-2. an activation word that has been written since reset or the last
-   ``FAULT_CLEAR`` is written again only after the descriptor of a pass
-   with ``release`` that reads it;
+2. an activation word that has been written since reset or the end of
+   the tile's last recovery is written again only after the descriptor
+   of a pass with ``release`` that reads it;
 3. the weight set that a pass names is written ahead of its descriptor.
 
 A weight set may be written again at any point of the stream. Its words
@@ -212,10 +212,10 @@ Sequencer:
 - An abort toggles the epoch, so that vectors still in the array are
   dropped, and restarts the weight-bank alternation at bank 0.
 - The tile acts on ``FAULT_CLEAR`` only when no vector of the aborted work
-  is left in its pipeline. Software writes ``FAULT_CLEAR`` only after it
-  has stopped sending to the tile and every word already sent has been
-  taken. After the clear every activation word and weight set counts as
-  empty and must be sent again.
+  is left in its pipeline. Fill beats to the tile may continue throughout
+  its recovery, and it drops them until its restart beat. After the
+  restart beat every activation word and weight set counts as empty and
+  must be sent again.
 
 Accumulator:
 
@@ -353,7 +353,7 @@ seen to fail.
        drained sums and the replay counts of a stalled last vector that
        fails in the array and then in the adder on each replay.
      - Not covered. The pair cannot be set up from the ports, because
-       ``INJECT`` holds one setting, a weight flip reaches both array
+       a tile holds one injection setting, a weight flip reaches both array
        banks and a replay reloads both. Nor can an adder verdict on v that
        joins a replay started a cycle earlier by v + 1: the write that
        arms the adder flip replaces the weight setting, and by then v has
