@@ -443,12 +443,13 @@ dropped passes wrote are undefined.
 A write to ``FAULT_CLEAR`` ends the fault once it reaches the tile and
 the tile's pipeline is empty. The tile's bit in ``STATUS`` and
 ``fault_tile`` then falls, but the tile goes on taking and dropping
-every fill beat until its restart beat (``fill_kind`` 3). A restart beat
-ends a tile's recovery only if it was taken at the fill port after the
-tile's clear took effect. One taken before ``FAULT_CLEAR`` is written is
-dropped for that tile wherever it waits in the fill path, and one taken
-after ``STATUS`` first shows the tile's uncorrectable bit at 0 counts.
-From that beat on the tile is idle, with every activation word and weight
+every fill beat until its restart beat (``fill_kind`` 3). That is the
+first restart beat to the tile that is taken at the fill port in a ``clk``
+cycle in which ``STATUS`` already shows the tile's uncorrectable bit at 0.
+Every restart beat taken earlier is lost for that tile wherever it waits
+in the fill path, so one taken before the ``FAULT_CLEAR`` write never
+counts, and one sent after a ``STATUS`` read that returned the bit at 0
+always does. From that beat on the tile is idle, with every activation word and weight
 set free, and takes the beats behind the restart beat normally. Because
 the clear is an APB write and cannot be aligned with the fill stream,
 software recovers a tile as follows:
