@@ -179,7 +179,8 @@ module falun_mxu (
     .tile_kind    (tile_fill_kind),
     .tile_addr    (tile_fill_addr),
     .tile_data    (tile_fill_data),
-    .tile_credit  (tile_fill_credit)
+    .tile_credit  (tile_fill_credit),
+    .tile_fault   (status_uncorrectable)
   );
 
   // DRAIN PATH

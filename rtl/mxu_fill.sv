@@ -22,11 +22,13 @@ module mxu_fill #(
   output logic [7:0][1:0]       tile_kind,
   output logic [7:0][9:0]       tile_addr,
   output logic [7:0][127:0]     tile_data,
-  input  logic [7:0]            tile_credit
+  input  logic [7:0]            tile_credit,
+  input  logic [7:0]            tile_fault    // uncorrectable, from the stage that STATUS takes
 );
 
   localparam int BEAT_WIDTH = 148;
   localparam logic [1:0] KIND_DESC = 2'd2;
+  localparam logic [1:0] KIND_RESTART = 2'd3;
 
   // RESET HOLD
   // fill_ready rises on the fifth clk edge after rst_n rises: two for the
@@ -77,6 +79,62 @@ module mxu_fill #(
     end
   end
 
+  // RESTART BEATS
+  // A restart beat may end a tile's recovery only if it was taken after STATUS could show
+  // the fault at 0, yet a beat held here can reach the tile long after the clear. So a
+  // restart beat that waits here in any cycle in which a tile is seen faulted loses that
+  // tile for good. Waiting restart beats are counted in order, and each tile counts how
+  // many of the oldest it has lost. faulted is registered from the spine stage that STATUS
+  // is registered from, so both fall on one edge. A beat sent on before faulted rose has
+  // left the tile's buffer within 12 cycles of the fault, and a clear acts 21 cycles after
+  // it at the earliest, so the tile drops that beat itself.
+  logic [7:0]      faulted;
+  logic [1:0]      restart_held;      // restart beats in the skid buffer
+  logic [1:0]      restart_held_next;
+  logic [7:0][1:0] restart_lost;      // of them, the oldest ones that no longer go to the tile
+  logic [7:0]      lost_now;
+  logic            restart_taken;
+  logic            restart_sent;
+  logic            head_restart;
+  logic [7:0]      dest;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      faulted <= '0;
+    end else begin
+      faulted <= tile_fault;
+    end
+  end
+
+  assign head_restart = head_valid & (head_kind == KIND_RESTART);
+  assign restart_taken = fill_valid & fill_ready & (fill_kind == KIND_RESTART);
+  assign restart_sent = head_pop & (head_kind == KIND_RESTART);
+  assign restart_held_next = restart_held + 2'(restart_taken) - 2'(restart_sent);
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
+      restart_held <= '0;
+    end else begin
+      restart_held <= restart_held_next;
+    end
+  end
+
+  for (genvar t = 0; t < 8; t++) begin : g_restart
+    assign lost_now[t] = faulted[t] | (restart_lost[t] != 2'd0);
+
+    always_ff @(posedge clk) begin
+      if (!port_rst_n) begin
+        restart_lost[t] <= '0;
+      end else if (faulted[t]) begin
+        restart_lost[t] <= restart_held_next;
+      end else if (restart_sent && restart_lost[t] != 2'd0) begin
+        restart_lost[t] <= restart_lost[t] - 2'd1;
+      end
+    end
+  end
+
+  assign dest = head_restart ? (head_dest & ~lost_now) : head_dest;
+
   // CREDITS
   // Returns are registered at each tile column (below) and counted here. A credit is
   // used again eight cycles after its send, so a tile taking one beat every two cycles
@@ -91,8 +149,8 @@ module mxu_fill #(
   for (genvar t = 0; t < 8; t++) begin : g_credit
     logic taken;
 
-    assign taken = send & head_dest[t];
-    assign credit_ok[t] = ~head_dest[t] | (credit[t] != 4'd0);
+    assign taken = send & dest[t];
+    assign credit_ok[t] = ~dest[t] | (credit[t] != 4'd0);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -108,10 +166,10 @@ module mxu_fill #(
   // ROOT
   // A beat with an empty mask is taken from the port and dropped here, and so is a
   // descriptor beat whose two words both have valid at 0, so that it costs no cycle of
-  // the tree.
+  // the tree. A restart beat that has lost every tile is dropped too.
   logic drop;
 
-  assign drop = (head_dest == 8'd0) | ((head_kind == KIND_DESC) & ~head_data[0] & ~head_data[64]);
+  assign drop = (dest == 8'd0) | ((head_kind == KIND_DESC) & ~head_data[0] & ~head_data[64]);
   assign send = head_valid & ~drop & (&credit_ok);
   assign head_pop = head_valid & (drop | send);
 
@@ -136,7 +194,7 @@ module mxu_fill #(
     if (!rst_n) begin
       root_valid <= '0;
     end else begin
-      root_valid <= send ? head_dest : 8'd0;
+      root_valid <= send ? dest : 8'd0;
     end
   end
 
