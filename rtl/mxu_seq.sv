@@ -218,7 +218,9 @@ module mxu_seq #(
 
   // REPLAY DECISION
   // The accumulator's replay flag is registered once more here, so that the commit of
-  // the vector ahead of the failing one has been counted.
+  // the vector ahead of the failing one has been counted. The limit is a bound, not a
+  // value to meet, because CONFIG can lower it below the replays already made. The count
+  // then stops at the limit and never wraps.
   logic       replay_seen;
   logic       replay_act;
   logic [3:0] replay_count;
@@ -234,7 +236,7 @@ module mxu_seq #(
   end
 
   assign replay_act = replay_seen & ~faulted;
-  assign replay_limit_hit = (replay_count == cfg_replay_limit);
+  assign replay_limit_hit = (replay_count >= cfg_replay_limit);
   assign restart = replay_act & ~replay_limit_hit;
   assign abort_all = replay_act & replay_limit_hit;
   assign clear_marks = restart;
