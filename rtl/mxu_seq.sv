@@ -684,14 +684,17 @@ module mxu_seq #(
 
   // LATENCY
   // Counted from the first read of vector 0 of the latest pass to its commit, so a replay
-  // of that vector adds to it.
+  // of that vector adds to it. A replay issues vector 0 of the older passes again, so only
+  // a pass behind the tracked one, by distance from the head, takes the tracking.
   logic       track;
   logic [1:0] track_slot;
   logic [5:0] track_count;
   logic       track_start;
   logic       track_done;
+  logic       issue_newer;
 
-  assign track_start = do_issue & (issue_index == 7'd0) & ~(track & (track_slot == issue_slot));
+  assign issue_newer = 2'(issue_slot - head) > 2'(track_slot - head);
+  assign track_start = do_issue & (issue_index == 7'd0) & (~track | issue_newer);
   assign track_done = track & commit_valid & (commit_index == 7'd0) & (track_slot == head);
 
   always_ff @(posedge clk) begin
