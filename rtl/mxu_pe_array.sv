@@ -58,9 +58,14 @@ module mxu_pe_array #(
   end
 
   // INJECTION SETTING
+  // A weight flip lands in both banks of the PE one cycle after the setting, and a once
+  // flip stays armed until a vector has met it there. While armed, every weight loaded
+  // into the PE is flipped as well, because a load ahead of the next vector would
+  // otherwise erase the flip.
   logic       inject_once;
   logic       inject_persist;
   logic       inject_weight_pending;
+  logic       weight_hit;
   logic [1:0] target;
   logic [2:0] target_col;
   logic [2:0] target_row;
@@ -83,7 +88,7 @@ module mxu_pe_array #(
       inject_weight_pending <= (inject_mode == 2'd1 || inject_mode == 2'd2) && (inject_target == 2'd2);
     end else begin
       inject_weight_pending <= 1'b0;
-      if (inject_weight_pending | sum_hit_any | pred_hit_any) begin
+      if (weight_hit | sum_hit_any | pred_hit_any) begin
         inject_once <= 1'b0;
       end
     end
@@ -115,6 +120,7 @@ module mxu_pe_array #(
   logic        epoch_act [COLS];   // beside row 7
   logic [COLS-1:0] sum_hit;
   logic [COLS-1:0] pred_hit;
+  logic [ROWS*COLS-1:0] weight_met;
 
   for (genvar c = 0; c < COLS; c++) begin : g_col
     logic gclk_bank0;
@@ -173,6 +179,7 @@ module mxu_pe_array #(
       end
 
       assign here = (target_row == 3'(r)) & (target_col == 3'(c));
+      assign weight_met[ROWS*c + r] = here & valid[r][c];
 
       mxu_pe u_pe (
         .clk           (clk),
@@ -183,7 +190,7 @@ module mxu_pe_array #(
         .load_bank1    (load_hit1[c]),
         .load_weight   (load_data[8*r +: 8]),
         .inject_flip   (inject_weight_pending & here),
-        .inject_reload (inject_persist & ~inject_weight_pending & (target == 2'd2) & here),
+        .inject_reload ((inject_once | inject_persist) & ~inject_weight_pending & (target == 2'd2) & here),
         .inject_mask   (weight_mask),
         .act_in        (act_in),
         .bank_in       (bank_in),
@@ -261,5 +268,8 @@ module mxu_pe_array #(
 
   assign sum_hit_any = |sum_hit;
   assign pred_hit_any = |pred_hit;
+
+  // A vector in the PE's activation stage meets the flip once it has landed.
+  assign weight_hit = inject_once & (target == 2'd2) & ~inject_weight_pending & (|weight_met);
 
 endmodule
