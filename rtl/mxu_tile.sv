@@ -133,6 +133,7 @@ module mxu_tile #(
   logic [127:0] head_data;
   logic         head_pop;
   logic         buffer_empty;
+  logic         weight_bypass;
 
   mxu_fill_buffer #(
     .WIDTH (140),
@@ -140,7 +141,7 @@ module mxu_tile #(
   ) u_buffer (
     .clk        (clk),
     .rst_n      (reset_n),
-    .push       (fill_valid_q),
+    .push       (fill_valid_q & ~weight_bypass),
     .push_data  ({fill_kind_q, fill_addr_q, fill_data_q}),
     .head_valid (head_valid),
     .head_data  (head_beat),
@@ -175,11 +176,33 @@ module mxu_tile #(
                                   (desc_valid & desc_ready) |
                                   restart_beat);
 
+  // WEIGHT BYPASS
+  // A weight beat goes from the input register straight to a free weight stage while the
+  // buffer holds activation beats only. It then overtakes nothing but activation words, and
+  // it neither holds a credit nor costs the descriptor behind it a cycle at the head.
+  logic [2:0] buffered_other;          // weight, descriptor and restart beats in the buffer
+  logic       credit_owed;
+
+  assign weight_bypass = fill_valid_q & (fill_kind_q == 2'd1) & (buffered_other == 3'd0) & ~fill_drop &
+                         weight_free & ~credit_owed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      buffered_other <= '0;
+    end else begin
+      buffered_other <= buffered_other + 3'(fill_valid_q & ~weight_bypass & (fill_kind_q != 2'd0))
+                                       - 3'(head_pop & (head_kind != 2'd0));
+    end
+  end
+
+  // A bypass and a pop in one cycle return one credit a cycle later.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       fill_credit <= 1'b0;
+      credit_owed <= 1'b0;
     end else begin
-      fill_credit <= head_pop;
+      fill_credit <= head_pop | weight_bypass | credit_owed;
+      credit_owed <= head_pop & (weight_bypass | credit_owed);
     end
   end
 
@@ -227,9 +250,9 @@ module mxu_tile #(
     .clk        (clk),
     .rst_n      (reset_n),
     .flush      (fill_drop),
-    .load       (weight_take),
-    .load_addr  (head_addr[6:0]),
-    .load_data  (head_data),
+    .load       (weight_take | weight_bypass),
+    .load_addr  (weight_bypass ? fill_addr_q[6:0] : head_addr[6:0]),
+    .load_data  (weight_bypass ? fill_data_q : head_data),
     .free       (weight_free),
     .word_valid (weight_valid),
     .word_addr  (weight_addr),
