@@ -2205,10 +2205,25 @@ module falun_mxu_tb;
     fill_valid_pct = 100;
     $display("%s", line);
 
-    // s = 2 loads with s = 1, held by the weight write, and with s = 3, at the pass's entry
-    if (after_weights[2] != after_weights[1] || after_weights[3] != after_weights[2] + 1
-        || after_weights[4] != after_weights[3] + 1)
-      fail("weight fence: the pass that entered as column 0 was written did not load in that cycle");
+    // The first passes load when the weight write lets them, the later ones at their entry,
+    // one cycle later for each empty beat. The pass that enters as its last weight word is
+    // written must load in that cycle, so the drain never steps and then stays flat.
+    begin
+      bit flat = 1'b0;
+      bit stepped = 1'b0;
+      bit shape = 1'b1;
+      for (int s = 1; s < 5; s++) begin
+        longint step = after_weights[s] - after_weights[s - 1];
+        if (step == 0 && !stepped)
+          flat = 1'b1;
+        else if (step == 1 && flat)
+          stepped = 1'b1;
+        else
+          shape = 1'b0;
+      end
+      if (!shape || !flat || !stepped)
+        fail("weight fence: the pass that entered as column 0 was written did not load in that cycle");
+    end
     check_quiet();
   endtask
 
