@@ -2091,6 +2091,312 @@ module falun_mxu_tb;
     check_quiet(1'b0);
   endtask
 
+  // TEST: RESTART BEAT TAKEN BEFORE FAULT_CLEAR
+  // Tile 5 has no fill credit: its drain is held, a first pass waits behind the rows of
+  // the pass before, and its queue and input buffer are full. Restart beats to tiles 2
+  // and 5 are then offered until one is taken at the port and waits in the fill path,
+  // and tile 2's fault is cleared while it waits. That beat was taken before the clear,
+  // so tile 2 must drop it, drop the pass sent after the clear, and take only the pass
+  // behind the next restart beat.
+  task automatic test_restart_before_clear();
+    int t = 2;
+    int u = 5;
+    logic [7:0] pair = 8'(1 << t) | 8'(1 << u);
+    int pulses_before = replay_pulses[t];
+    int offered = 0;
+    int early_rows = 0;
+    int restart_rows = 0;
+    int other_rows = 0;
+    longint held_cycle = -1;
+    longint clear_start;
+    bit clearing;
+    bit ready_seen = 1'b0;
+    logic [31:0] value;
+    model.put_weights(t, 0);
+    for (int s = 0; s < 6; s++)
+      model.put_weights(u, s);
+    model.put_acts(8'(1 << t), 1'b0, 0, 4);
+    model.put_acts(8'(1 << u), 1'b0, 0, 16);
+    model.put_acts(8'(1 << u), 1'b1, 0, 16);
+    wait_idle();
+
+    // uncorrectable fault of tile 2
+    reg_write(A_CONFIG, 32'h0);
+    inject(MODE_PERSISTENT, t, TARGET_SUM, 1, 0, 4);
+    model.lenient[t] = 1'b1;
+    model.put_desc(8'(1 << t), desc(1'b0, 0, 4, 0, 0, 1'b1, 1'b1, 1'b0));
+    wait_fill_empty();
+    expect_uncorrectable(t, 0, pulses_before, 1'b0);
+    model.tile_faulted(t);
+    inject(MODE_OFF, t, TARGET_SUM);
+    reg_write(A_CONFIG, 32'h3);
+
+    // tile 5 without fill credit
+    drain_hold = 1'b1;
+    model.put_desc(8'(1 << u), desc(1'b0, 0, 16, 0, 0, 1'b1, 1'b1, 1'b0));
+    model.put_desc(8'(1 << u), desc(1'b0, 0, 16, 1, 0, 1'b1, 1'b1, 1'b0));
+    for (int k = 0; k < 4; k++)
+      model.put_desc(8'(1 << u), desc(1'b1, 4 * k, 4, 2 + k, 32 + 4 * k, 1'b1, 1'b1, 1'b0));
+    wait_fill_empty();
+    clk_cycles(100);
+
+    // restart beats, each 30 cycles after the last was taken, until fill_ready stays 0
+    timeline_clear();
+    timeline_on = 1'b1;
+    while (held_cycle < 0 && offered < 12) begin
+      int quiet = 0;
+      model.put_restart(pair);
+      offered++;
+      wait_fill_empty(2000);
+      for (int c = 0; c < 30; c++) begin
+        @(posedge clk);
+        if (!fill_ready)
+          quiet++;
+      end
+      if (quiet == 30)
+        held_cycle = beat_timeline[beat_timeline.size() - 1].cycle;
+    end
+    if (held_cycle < 0) begin
+      fail($sformatf("bench setup: fill_ready did not stay 0 after any of %0d restart beats to tiles %0d and %0d", offered,
+                     t, u));
+      drain_hold = 1'b0;
+      wait_idle(20000);
+      return;
+    end
+
+    // FAULT_CLEAR while that beat waits
+    clear_start = bench_cycle;
+    clearing = 1'b1;
+    fork
+      begin
+        clear_fault(t);
+        clearing = 1'b0;
+      end
+      while (clearing) begin
+        @(posedge clk);
+        if (fill_ready)
+          ready_seen = 1'b1;
+      end
+    join
+    $display("restart beat %0d taken at cycle %0d and held; FAULT_CLEAR written from cycle %0d, seen in STATUS at %0d",
+             offered, held_cycle, clear_start, bench_cycle);
+    if (ready_seen)
+      fail("bench setup: fill_ready rose before the clear was seen in STATUS, so the restart beat did not wait across it");
+    reg_write(A_PERF_SNAP, 32'h1);
+    reg_read(A_PERF_VECTORS + 12'(4 * t), value);
+    model.committed[t] = longint'(value);
+
+    // a pass before the restart beat, which must be dropped, and one behind it
+    model.put_weights(t, 1);
+    model.put_acts(8'(1 << t), 1'b0, 100, 8);
+    model.put_desc(8'(1 << t), desc(1'b0, 100, 8, 1, 100, 1'b1, 1'b1, 1'b0));
+    model.put_restart(pair);
+    if (model.dropping[t])
+      fail("bench model: tile 2 still drops beats after its restart beat");
+    model.put_weights(t, 2);
+    model.put_acts(8'(1 << t), 1'b1, 110, 8);
+    model.put_desc(8'(1 << t), desc(1'b1, 110, 8, 2, 110, 1'b1, 1'b1, 1'b0));
+    clk_cycles(50);
+    drain_hold = 1'b0;
+    wait_idle(20000);
+    timeline_on = 1'b0;
+
+    foreach (row_timeline[i])
+      if (row_timeline[i].tile == 3'(t)) begin
+        if (row_timeline[i].row >= 100 && row_timeline[i].row <= 107)
+          early_rows++;
+        else if (row_timeline[i].row >= 110 && row_timeline[i].row <= 117)
+          restart_rows++;
+        else
+          other_rows++;
+      end
+    $display("tile %0d drained %0d of rows 100 to 107, %0d of rows 110 to 117 and %0d others", t, early_rows,
+             restart_rows, other_rows);
+    if (early_rows != 0)
+      fail($sformatf("tile %0d drained %0d of rows 100 to 107, whose pass came after FAULT_CLEAR and before the restart beat, so a restart beat taken before the clear restarted it; only rows 110 to 117 expected",
+                     t, early_rows));
+    if (restart_rows != 8 || other_rows != 0)
+      fail($sformatf("tile %0d drained %0d of rows 110 to 117 and %0d other rows, rows 110 to 117 once each expected", t,
+                     restart_rows, other_rows));
+    fault_output_cycles = 0;
+    check_quiet(1'b0);
+  endtask
+
+  // TEST: REPLAY LIMIT LOWERED DURING REPLAYS
+  // A persistent flip makes the first vector of a 128-vector pass fail on every replay.
+  // After some replays CONFIG is lowered below them, or presetn sends its reset value 3
+  // before CONFIG is written again. The fault must come at the first failure once the
+  // replays made reach the limit in force, and the bench cannot see when the new limit
+  // reaches the tile, so it checks that the tile made no more replays than the limit it
+  // started with.
+  task automatic lowered_limit(int t, int from_limit, int after, int to_limit, bit apb_reset);
+    int pulses_before = replay_pulses[t];
+    int at_write;
+    int cycles = 0;
+    int replays;
+    string how = apb_reset ? $sformatf("presetn after replay %0d, then CONFIG %0d once the replays passed it", after, to_limit)
+                           : $sformatf("CONFIG %0d after replay %0d", to_limit, after);
+    logic [31:0] value;
+    reg_write(A_CONFIG, 32'(from_limit));
+    inject(MODE_PERSISTENT, t, TARGET_SUM, 1, 0, 9);
+    model.lenient[t] = 1'b1;
+    model.put_desc(8'(1 << t), desc(1'b0, 0, 128, 0, 0, 1'b1, 1'b1, 1'b0));
+    wait_replays(t, pulses_before + after);
+    // After presetn, CONFIG is written again once the replays have passed it, unless the fault comes first.
+    if (apb_reset) begin
+      @(negedge pclk);
+      presetn = 1'b0;
+      repeat (6) @(posedge pclk);
+      @(negedge pclk);
+      presetn = 1'b1;
+      while (!fault_tile[t] && replay_pulses[t] - pulses_before <= to_limit && cycles < 20000) begin
+        @(posedge clk);
+        cycles++;
+      end
+      cycles = 0;
+    end
+    reg_write(A_CONFIG, 32'(to_limit));
+    at_write = replay_pulses[t] - pulses_before;
+    while (!fault_tile[t] && cycles < 20000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (!fault_tile[t]) begin
+      fail($sformatf("tile %0d never reported an uncorrectable fault under a persistent flip", t));
+      return;
+    end
+    model.tile_faulted(t);
+    clk_cycles(20);
+    reg_read(A_REPLAYS + 12'(4 * t), value);
+    replays = int'(value[15:0]);
+    $display("limit %0d, %s: %0d replays when the write ended, %0d in all", from_limit, how, at_write, replays);
+    if (value[23:16] != 8'd1)
+      fail($sformatf("REPLAYS[%0d] %h: one uncorrectable fault expected", t, value));
+    if (replays != replay_pulses[t] - pulses_before)
+      fail($sformatf("tile %0d: REPLAYS %0d, %0d pulses on fault_replay", t, replays, replay_pulses[t] - pulses_before));
+    if (replays > from_limit)
+      fail($sformatf("tile %0d: limit %0d, %s: %0d replays before the uncorrectable fault, at most %0d expected", t,
+                     from_limit, how, replays, from_limit));
+
+    inject(MODE_OFF, t, TARGET_SUM);
+    clear_fault(t);
+    reg_write(A_PERF_SNAP, 32'h1);
+    reg_read(A_PERF_VECTORS + 12'(4 * t), value);
+    model.committed[t] = longint'(value);
+    model.put_restart(8'(1 << t));
+    reg_write(A_CONFIG, 32'h3);
+  endtask
+
+  task automatic test_replay_limit_lowered();
+    for (int t = 3; t <= 5; t++) begin
+      model.put_weights(t, 0);
+      model.put_acts(8'(1 << t), 1'b0, 0, 128);
+    end
+    wait_idle();
+    lowered_limit(3, 12, 6, 2, 1'b0);
+    lowered_limit(4, 8, 5, 5, 1'b0);
+    lowered_limit(5, 6, 3, 6, 1'b1);
+    wait_idle();
+    fault_output_cycles = 0;
+    check_quiet(1'b0);
+  endtask
+
+  // TEST: ONCE WEIGHT FLIP WRITTEN TO AN IDLE TILE
+  // The flip must land in the weight that the next vector through PE (row, col) uses, so
+  // the pass sent 50 cycles after the write replays exactly once and drains the right
+  // sums. Tile 3 has run a pass before, the other two have not.
+  task automatic test_inject_weight_idle();
+    int settings [3][4] = '{'{0, 0, 0, 0}, '{3, 2, 5, 7}, '{7, 3, 7, 3}};    // tile, col, row, bit
+    logic [31:0] value;
+    for (int i = 0; i < 3; i++) begin
+      model.put_weights(settings[i][0], 0);
+      model.put_weights(settings[i][0], 1);
+      model.put_acts(8'(1 << settings[i][0]), 1'b0, 0, 32);
+    end
+    model.put_desc(8'h08, desc(1'b0, 0, 32, 1, 64, 1'b1, 1'b1, 1'b0));
+    wait_idle();
+
+    for (int i = 0; i < 3; i++) begin
+      int t = settings[i][0];
+      int pulses_before = replay_pulses[t];
+      inject(MODE_ONCE, t, TARGET_WEIGHT, settings[i][1], settings[i][2], settings[i][3]);
+      clk_cycles(50);
+      model.put_desc(8'(1 << t), desc(1'b0, 0, 32, 0, 0, 1'b1, 1'b1, 1'b0));
+      wait_idle(20000);
+      reg_read(A_REPLAYS + 12'(4 * t), value);
+      $display("tile %0d, once flip of weight (%0d, %0d) bit %0d: %0d replay pulses, REPLAYS %h", t, settings[i][2],
+               settings[i][1], settings[i][3], replay_pulses[t] - pulses_before, value[23:0]);
+      if (replay_pulses[t] - pulses_before != 1 || value[23:0] != 24'h1)
+        fail($sformatf("tile %0d: once flip of weight (%0d, %0d) bit %0d written while idle: %0d replays on fault_replay and REPLAYS %h, exactly one replay expected",
+                       t, settings[i][2], settings[i][1], settings[i][3], replay_pulses[t] - pulses_before, value[23:0]));
+      reg_check(A_FAULT_STICKY, 32'h1 << t, 32'h0000_FFFF, "FAULT_STICKY after a once weight flip");
+      clear_fault_records(t);
+    end
+    fault_output_cycles = 0;
+    check_quiet(1'b0);
+  endtask
+
+  // TEST: LATENCY AFTER A REPLAY OF THE PASS BEFORE
+  // One descriptor beat holds pass A (one vector, row 0) and pass C (24 vectors, rows 8
+  // to 31, with last set), both on set 5. A once flip fails A's vector, and the replay
+  // drops C's first vector, which is read again behind A's. Up to the replay the tile
+  // runs as it does without the flip, so C's first vector is first read in the same
+  // cycle in both runs, and row 8 is taken at its commit in both. LATENCY must therefore
+  // read 18 plus the cycles by which row 8 drains later with the flip.
+  task automatic latency_try(int t, bit flip, output longint drained, output int latency);
+    logic [31:0] value;
+    longint beat_cycle = -1;
+    int pulses_before = replay_pulses[t];
+    timeline_clear();
+    timeline_on = 1'b1;
+    if (flip)
+      inject(MODE_ONCE, t, TARGET_SUM, 2, 0, 6);
+    clk_cycles(40);
+    while (bench_cycle % 8 != 0)
+      @(posedge clk);
+    model.put_desc(8'(1 << t), desc(1'b0, 0, 1, 5, 0, 1'b1, 1'b0, 1'b0), desc(1'b0, 1, 24, 5, 8, 1'b1, 1'b1, 1'b0));
+    wait_idle(20000);
+    timeline_on = 1'b0;
+    foreach (beat_timeline[i])
+      if (beat_timeline[i].kind == KIND_DESC)
+        beat_cycle = beat_timeline[i].cycle;
+    drained = first_row_after(t, 8, beat_cycle) - beat_cycle;
+    reg_read(A_LATENCY + 12'(4 * t), value);
+    latency = int'(value[5:0]);
+    if (replay_pulses[t] - pulses_before != int'(flip))
+      fail($sformatf("tile %0d: %0d replays with %0d once flips", t, replay_pulses[t] - pulses_before, flip));
+  endtask
+
+  task automatic test_latency_older_replay();
+    int t = 4;
+    longint drained_plain;
+    longint drained_flip;
+    int latency_plain;
+    int latency_flip;
+    int expected;
+    model.put_weights(t, 5);
+    model.put_acts(8'(1 << t), 1'b0, 0, 26);
+    wait_idle();
+    latency_try(t, 1'b0, drained_plain, latency_plain);
+    latency_try(t, 1'b1, drained_flip, latency_flip);
+    expected = LATENCY_SPEC + int'(drained_flip - drained_plain);
+    $display("row 8 drained %0d cycles after the beat without the flip and %0d with it; LATENCY %0d and %0d", drained_plain,
+             drained_flip, latency_plain, latency_flip);
+    $display("FIGURE latency_after_older_replay_cycles %0d", latency_flip);
+    if (latency_plain != LATENCY_SPEC)
+      fail($sformatf("bench setup: LATENCY[%0d] %0d without the flip, %0d expected", t, latency_plain, LATENCY_SPEC));
+    if (drained_flip - drained_plain < LATENCY_SPEC)
+      fail($sformatf("bench setup: row 8 drained only %0d cycles later with the flip, so the replay did not drop C's first vector",
+                     drained_flip - drained_plain));
+    if (latency_flip != expected)
+      fail($sformatf("LATENCY[%0d] %0d after pass A's replay dropped pass C's first vector; row 8 drained %0d cycles later than without the flip, so %0d expected",
+                     t, latency_flip, drained_flip - drained_plain, expected));
+    check_replays(t, 1, 0, 0);
+    clear_fault_records(t);
+    fault_output_cycles = 0;
+    check_quiet(1'b0);
+  endtask
+
   // TEST: WEIGHT REGISTER
   task automatic test_weight();
     int pulses_before;
@@ -3170,6 +3476,14 @@ module falun_mxu_tb;
       test_weight_window();
     else if (name == "first_behind_last")
       test_first_behind_last();
+    else if (name == "restart_before_clear")
+      test_restart_before_clear();
+    else if (name == "replay_limit_lowered")
+      test_replay_limit_lowered();
+    else if (name == "inject_weight_idle")
+      test_inject_weight_idle();
+    else if (name == "latency_older_replay")
+      test_latency_older_replay();
     else
       fail($sformatf("unknown test %s", name));
   endtask
@@ -3193,7 +3507,8 @@ module falun_mxu_tb;
     else if (run_name == "weight")
       scenarios = '{"weight", "weight_fence"};
     else if (run_name == "faults")
-      scenarios = '{"uncorrectable", "clear_broadcast", "dual_fault", "clear_in_flight"};
+      scenarios = '{"uncorrectable", "clear_broadcast", "dual_fault", "clear_in_flight", "restart_before_clear",
+                    "replay_limit_lowered", "inject_weight_idle", "latency_older_replay"};
     else
       scenarios = '{run_name};
     test_name = scenarios[0];
