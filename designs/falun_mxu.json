@@ -81,7 +81,8 @@
       "+test=reset_apb",
       "+test=review",
       "+test=faults",
-      "+test=drain_rate"
+      "+test=drain_rate",
+      "+test=rates"
     ]
   },
   "spec": "doc/interface.rst",

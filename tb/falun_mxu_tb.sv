@@ -3101,6 +3101,112 @@ module falun_mxu_tb;
     check_quiet();
   endtask
 
+  // TEST: RATE WITH A NEW WEIGHT SET EVERY PASS
+  // Adding passes of 128 vectors without activation reuse, each behind the broadcast
+  // refill of its bank and each tile's two beats of the pass's weight set. Every tile
+  // must commit one vector a cycle between the snapshots taken at two passes'
+  // descriptors. The first stream spreads the weight beats among the refill beats, and
+  // shorter streams put them behind the first or the last refill beat, in one burst
+  // ahead of the refill and among the refill of the pass before.
+  task automatic weight_stream_rate(int placement, int passes, int from_pass, int to_pass, string name);
+    longint base [TILES];
+    longint first [TILES + 1];
+    longint second [TILES + 1];
+    longint cycles;
+    longint slowest = -1;
+    longint vectors = 0;
+    string line = "";
+    for (int t = 0; t < TILES; t++)
+      base[t] = model.committed[t];
+    model.put_weight_stream(passes, placement);
+    wait_marker(model.pass_markers[from_pass]);
+    snapshot(first);
+    wait_marker(model.pass_markers[to_pass]);
+    snapshot(second);
+    cycles = second[TILES] - first[TILES];
+    for (int t = 0; t < TILES; t++) begin
+      longint from = first[t] - base[t];
+      longint to = second[t] - base[t];
+      if (from < PASS_VECTORS || to > PASS_VECTORS * (passes - 1))
+        fail($sformatf("bench setup: %s: tile %0d's snapshots at vectors %0d and %0d are not inside the adding passes",
+                       name, t, from, to));
+      vectors += second[t] - first[t];
+      if (slowest < 0 || second[t] - first[t] < slowest)
+        slowest = second[t] - first[t];
+      line = {line, $sformatf(" %0d", cycles - (second[t] - first[t]))};
+    end
+    $display("%s: %0d cycles from pass %0d's descriptor to pass %0d's, cycles lost by tiles 0 to 7:%s", name, cycles,
+             from_pass, to_pass, line);
+    $display("FIGURE rate_new_weights_%s_macs_per_cycle %0.2f", name, 32.0 * real'(vectors) / real'(cycles));
+    $display("FIGURE rate_new_weights_%s_tile_macs_per_cycle %0.2f", name, 32.0 * real'(slowest) / real'(cycles));
+    if (slowest != cycles)
+      fail($sformatf("%s: the slowest tile committed %0d vectors in %0d cycles (%0.2f MACs a cycle, cluster %0.2f), one vector a cycle in every tile (256.00) required",
+                     name, slowest, cycles, 32.0 * real'(slowest) / real'(cycles), 32.0 * real'(vectors) / real'(cycles)));
+    wait_idle(40000);
+  endtask
+
+  task automatic test_rate_new_weights();
+    weight_stream_rate(PLACE_SPREAD, 40, 6, 36, "spread");
+    weight_stream_rate(PLACE_FIRST_BEATS, 16, 4, 14, "first_beats");
+    weight_stream_rate(PLACE_LAST_BEATS, 16, 4, 14, "last_beats");
+    weight_stream_rate(PLACE_EARLY, 16, 4, 14, "early");
+    weight_stream_rate(PLACE_AHEAD, 16, 4, 14, "ahead");
+    check_quiet();
+  endtask
+
+  // TEST: RATE ACROSS OUTPUT TILES WITHOUT ACTIVATION REUSE
+  // Ten output tiles of eight 64-vector passes, each pass broadcast, alternate between
+  // rows 0 to 63 and 64 to 127. Every pass reads the words that the pass four before it
+  // released, refilled behind that pass's descriptor, and names its own set of the 32
+  // written up front. The window runs from the descriptor of output tile 1's first pass
+  // to output tile 8's, and the cluster's rate over it must reach the floor less the
+  // round-robin's phase of eight cycles at each end.
+  localparam int NOREUSE_PASSES = 8;
+  localparam int NOREUSE_OUTPUT_TILES = 10;
+
+  task automatic test_rate_output_tiles();
+    longint start_values [TILES + 1];
+    longint end_values [TILES + 1];
+    longint window;
+    longint vectors = 0;
+    longint slowest = -1;
+    real share = real'(NOREUSE_PASSES) / real'(NOREUSE_PASSES + 1);
+    real rate;
+    real allowed;
+    for (int t = 0; t < TILES; t++)
+      for (int s = 0; s < 32; s++)
+        model.put_weights(t, s);
+    model.put_acts(8'hFF, 1'b0, 0, 128);
+    model.put_acts(8'hFF, 1'b1, 0, 128);
+    wait_fill_empty();
+    clk_cycles(64);
+
+    model.put_stream(NOREUSE_OUTPUT_TILES * NOREUSE_PASSES, 64, -1, NOREUSE_PASSES, 32, 1, 1'b1);
+    wait_marker(model.pass_markers[NOREUSE_PASSES]);
+    snapshot(start_values);
+    wait_marker(model.pass_markers[8 * NOREUSE_PASSES]);
+    snapshot(end_values);
+    window = end_values[TILES] - start_values[TILES];
+    for (int t = 0; t < TILES; t++) begin
+      vectors += end_values[t] - start_values[t];
+      if (slowest < 0 || end_values[t] - start_values[t] < slowest)
+        slowest = end_values[t] - start_values[t];
+    end
+    if (real'(NOREUSE_PASSES) / 8.0 < share)
+      share = real'(NOREUSE_PASSES) / 8.0;
+    rate = 32.0 * real'(vectors) / real'(window);
+    allowed = 256.0 * share * real'(window - 16) / real'(window);
+    $display("output tiles 1 to 8 without reuse: %0d vectors in %0d cycles, slowest tile %0.2f MACs a cycle, at least %0.2f required",
+             vectors, window, 32.0 * real'(slowest) / real'(window), allowed);
+    $display("FIGURE rate_output_tiles_macs_per_cycle %0.2f", rate);
+    $display("FIGURE rate_output_tiles_tile_macs_per_cycle %0.2f", 32.0 * real'(slowest) / real'(window));
+    if (rate < allowed)
+      fail($sformatf("rate across output tiles without reuse %0.2f MACs a cycle, the floor %0.2f over %0d of %0d cycles gives %0.2f",
+                     rate, 256.0 * share, window - 16, window, allowed));
+    wait_idle(40000);
+    check_quiet();
+  endtask
+
   // TEST: DRAIN ORDER ACROSS TWO RANGES
   // A last pass writes rows 64 to 127 on every tile and the next one rows 0 to 63. The
   // port serves each tile one row in eight cycles, so the lower range has committed
@@ -3484,6 +3590,10 @@ module falun_mxu_tb;
       test_inject_weight_idle();
     else if (name == "latency_older_replay")
       test_latency_older_replay();
+    else if (name == "rate_new_weights")
+      test_rate_new_weights();
+    else if (name == "rate_output_tiles")
+      test_rate_output_tiles();
     else
       fail($sformatf("unknown test %s", name));
   endtask
@@ -3504,6 +3614,8 @@ module falun_mxu_tb;
     if (run_name == "review")
       scenarios = '{"latency", "refill_held", "reset_short", "weight_reload", "drain_order", "drain_held",
                     "weight_window", "first_behind_last"};
+    else if (run_name == "rates")
+      scenarios = '{"rate_new_weights", "rate_output_tiles"};
     else if (run_name == "weight")
       scenarios = '{"weight", "weight_fence"};
     else if (run_name == "faults")

@@ -10,6 +10,13 @@ package mxu_bench_pkg;
   localparam logic [1:0] KIND_DESC = 2'd2;
   localparam logic [1:0] KIND_RESTART = 2'd3;
 
+  // placements of the weight beats in put_weight_stream
+  localparam int PLACE_SPREAD = 0;
+  localparam int PLACE_FIRST_BEATS = 1;
+  localparam int PLACE_LAST_BEATS = 2;
+  localparam int PLACE_AHEAD = 3;
+  localparam int PLACE_EARLY = 4;
+
   typedef struct packed {
     logic         last;
     logic [7:0]   dest;
@@ -37,6 +44,12 @@ package mxu_bench_pkg;
     int           id;
     int           done;
   } pass_t;
+
+  typedef struct {
+    int tile;
+    int weight_set;
+    int half;
+  } weight_beat_t;
 
   typedef struct packed {
     logic [2:0]   tile;
@@ -87,6 +100,7 @@ package mxu_bench_pkg;
     beat_t       fill_queue [$];
     longint      fill_pushed;
     longint      stream_markers [$];
+    longint      pass_markers [$];     // fill_pushed at each pass's first descriptor beat
 
     // ordering rules of the word stream, per tile
     bit          rule_full [TILES][2][BANK_WORDS];
@@ -319,10 +333,14 @@ package mxu_bench_pkg;
       beat(b);
     endfunction
 
+    function void put_weight_beat(int t, int weight_set, int half);
+      logic [9:0] addr = {3'($urandom), 7'(4 * weight_set + 2 * half)};
+      put(8'(1 << t), KIND_WEIGHT, addr, {random_word(), random_word()}, 1'(half));
+    endfunction
+
     function void put_weights(int t, int weight_set);
-      logic [9:0] addr = {3'($urandom), 7'(4 * weight_set)};
-      put(8'(1 << t), KIND_WEIGHT, addr, {random_word(), random_word()}, 1'b0);
-      put(8'(1 << t), KIND_WEIGHT, addr + 10'd2, {random_word(), random_word()}, 1'b1);
+      put_weight_beat(t, weight_set, 0);
+      put_weight_beat(t, weight_set, 1);
     endfunction
 
     function void put_acts(logic [7:0] dest, bit bank, int first_word, int count);
@@ -373,8 +391,12 @@ package mxu_bench_pkg;
       return j >= stagger_from + t && ((j - stagger_from - t) % group_length) == 0;
     endfunction
 
-    function void put_stream(int passes, int length, int stagger_from, int group_length, int sets = 8, int reuse = 1);
+    // With alternate_rows set, output tiles of a stream without stagger alternate between
+    // rows 0 to 63 and 64 to 127.
+    function void put_stream(int passes, int length, int stagger_from, int group_length, int sets = 8, int reuse = 1,
+                             bit alternate_rows = 1'b0);
       stream_markers.delete();
+      pass_markers.delete();
       for (int j = 0; j < passes; j++) begin
         int g = j / reuse;
         bit first_flags [TILES];
@@ -389,6 +411,7 @@ package mxu_bench_pkg;
           last_flags[t] = (j == passes - 1) || stream_first(j + 1, t, stagger_from, group_length);
           done[t] = 1'b0;
         end
+        pass_markers.push_back(fill_pushed);
         for (int t = 0; t < TILES; t++) begin
           if (!done[t]) begin
             logic [7:0] mask = '0;
@@ -397,11 +420,57 @@ package mxu_bench_pkg;
                 mask[u] = 1'b1;
                 done[u] = 1'b1;
               end
-            put_desc(mask, desc(1'(g % 2), (g / 2 % 2) * length, length, j % sets, 0, first_flags[t],
-                                last_flags[t], j % reuse == reuse - 1));
+            put_desc(mask, desc(1'(g % 2), (g / 2 % 2) * length, length, j % sets,
+                                alternate_rows ? 64 * (j / group_length % 2) : 0, first_flags[t], last_flags[t],
+                                j % reuse == reuse - 1));
           end
         end
       end
+    endfunction
+
+    // Pass k reads bank k mod 2, words 0 to 127, with release, behind the 64 broadcast
+    // beats that refill the bank and the two beats of each tile's weight set. The weight
+    // beats of set k mod 4 go one after every fourth refill beat (PLACE_SPREAD), one after
+    // each of the first or the last 16 refill beats, in one burst ahead of the refill, or
+    // spread among the refill of the pass before (PLACE_EARLY). Pass 0 has its weights
+    // spread, so that every tile's first beat is an activation beat.
+    function void put_weight_stream(int passes, int placement);
+      pass_markers.delete();
+      for (int k = 0; k < passes; k++) begin
+        int sets [$];
+        weight_beat_t beats [$];
+        int spacing;
+        int place = (k == 0 && placement != PLACE_EARLY) ? PLACE_SPREAD : placement;
+        if (placement != PLACE_EARLY)
+          sets.push_back(k % 4);
+        else if (k == 0)
+          sets = '{0, 1};
+        else if (k + 1 < passes)
+          sets.push_back((k + 1) % 4);
+        foreach (sets[i])
+          for (int t = 0; t < TILES; t++)
+            for (int half = 0; half < 2; half++)
+              beats.push_back('{t, sets[i], half});
+        spacing = (beats.size() > 0) ? 64 / beats.size() : 64;
+
+        while (place == PLACE_AHEAD && beats.size() > 0)
+          put_next_weight(beats);
+        for (int i = 0; i < 64; i++) begin
+          bit spread = (place == PLACE_SPREAD || place == PLACE_EARLY) && (i + 1) % spacing == 0;
+          bit first_beats = place == PLACE_FIRST_BEATS;
+          bit last_beats = place == PLACE_LAST_BEATS && i >= 64 - TILES * 2;
+          put_acts(8'hFF, 1'(k % 2), 2 * i, 2);
+          if ((spread || first_beats || last_beats) && beats.size() > 0)
+            put_next_weight(beats);
+        end
+        pass_markers.push_back(fill_pushed);
+        put_desc(8'hFF, desc(1'(k % 2), 0, 128, k % 4, 0, k == 0, k == passes - 1, 1'b1));
+      end
+    endfunction
+
+    function void put_next_weight(ref weight_beat_t beats [$]);
+      weight_beat_t next = beats.pop_front();
+      put_weight_beat(next.tile, next.weight_set, next.half);
     endfunction
 
   endclass

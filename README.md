@@ -212,7 +212,7 @@ also needs Rumur (Debian package `rumur`).
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutants checks at both levels, the model's tests, the tile's flow through global placement with the Vt and floorplan checks, the tile's views, the top's synthesis and `signoff run --early` at both levels |
-| `make sim` | the fourteen bench runs in Verilator, with their figures (the twelve of commit 8185ead took 23.55 s in all on one thread) |
+| `make sim` | the fifteen bench runs in Verilator, with their figures (the twelve of commit 8185ead took 23.55 s in all on one thread) |
 | `make model` | the two Murphi models (outside CI, about three minutes) |
 | `make tile-final`, `make tile-views TILE_VIEW_ODB=...`, `make top-final` | the flow stage by stage to GDS; each stage saves its database under `build/flow/` |
 | `make top-eco`, `make top-eco-route`, `make top-eco-final` | the top's first three ECO passes on the routed top, as the eco, ecor and ecof variants; the ecof pass first reads flat timing (`scripts/flat_eco_cells.tcl`) |
