@@ -532,7 +532,22 @@ module mxu_seq #(
   // decision.
   logic [3:0] free_count;
 
-  assign drain_hold = ({2'b00, drain_slots} > free_count);
+  // Held slots are taken only when this count wraps. Every tile leaves reset in the same
+  // cycle, so the count runs in step across the cluster and tiles that drain together hold
+  // the same cycles. A tile that held alone would fall a cycle behind the broadcast refill
+  // and cost every other tile that cycle too. Eight is the port's round-robin over the
+  // tiles, so one held slot in eight cycles keeps up with a tile's share of the port.
+  logic [2:0] hold_phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_phase <= '0;
+    end else begin
+      hold_phase <= hold_phase + 1'b1;
+    end
+  end
+
+  assign drain_hold = (hold_phase == 3'd0) & ({2'b00, drain_slots} > free_count);
 
   // While its fence is up, every word of the pass has been written except those still in
   // the activation stage, so only a vector that reads one of those waits. This keeps the
