@@ -157,7 +157,12 @@ is five cycles, so a tile can drain one row a cycle. A last-pass row is taken
 from its write at commit when no row of the tile waits and a credit is free.
 Any other row waits for a drain read, which takes a free read slot of the
 1R1W macros, and the sequencer holds back issue slots only once a row has
-waited 127 cycles without a drain read. With two credits over a six-cycle
+waited 127 cycles without a drain read. A held slot falls in the one cycle of
+every eight that a 3-bit count from reset marks in every tile alike. Tiles
+fed by one broadcast refill have no spare bank cycle without reuse, so a tile
+that held a slot alone fell a cycle behind the refill and held up the next
+descriptor of every other tile. With the held slots in common cycles the
+cluster pays for them once. With two credits over a six-cycle
 loop, as first built, a first pass that followed a drain was held to one row
 in three cycles (run bench-workload-rate).
 
