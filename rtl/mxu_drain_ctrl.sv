@@ -119,8 +119,7 @@ module mxu_drain_ctrl #(
   end
 
   // NEXT READ REQUEST
-  // Rows are scanned upward from the row after the last one read, wrapping, so a
-  // range that started waiting earlier is not overtaken by a lower one. Both
+  // Rows are scanned upward from the row after the last one read, wrapping. Both
   // candidates come from registered state, and the grant picks one at the end.
   // A row committed in this cycle is seen one cycle later.
   logic [ROWS-1:0] wait_others;
