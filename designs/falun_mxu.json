@@ -81,7 +81,6 @@
       "+test=reset_apb",
       "+test=review",
       "+test=faults",
-      "+test=drain_rate",
       "+test=rates"
     ]
   },
