@@ -3351,16 +3351,29 @@ module falun_mxu_tb;
   endtask
 
   // TEST: WEIGHT FLIP AGAINST A VECTOR IN FLIGHT
-  // A once flip of weight (r, 2) on tile 2 fails vector 0 of a one-vector pass only if
-  // it lands after the pass's weight load and before the vector reaches PE (r, 2). The
-  // INJECT write starts at a fixed pclk edge and the descriptor moves one clk cycle
-  // earlier each try, so the flip lands one cycle later in the vector's path. pclk is
-  // eight clk periods in this run, so every try sees the same crossing delay. Row 1 is
-  // reached four cycles before row 5, so its window must end exactly four tries earlier.
+  // A once flip of weight (r, 2) on tile 2 must be met by the first vector through PE
+  // (r, 2) after it lands. Each try is a one-vector pass with the flip and then one
+  // without, and exactly one of the two must replay: the try's own pass if the flip lands
+  // before its vector reaches the PE, the next pass if it lands after. The INJECT write
+  // starts at a fixed pclk edge and the descriptor moves one clk cycle earlier each try,
+  // so the flip lands one cycle later in the vector's path. pclk is eight clk periods in
+  // this run, so every try sees the same crossing delay. Row 1 is reached four cycles
+  // before row 5, so its window must end exactly four tries earlier.
   localparam int WINDOW_TILE = 2;
   localparam int WINDOW_LEAD = 96;
 
-  task automatic weight_flip_try(int row, int delay, output bit replayed);
+  function automatic logic [63:0] window_desc();
+    return desc(1'b0, 0, 1, 0, 20, 1'b1, 1'b1, 1'b0);
+  endfunction
+
+  task automatic window_pass(output int replays);
+    int pulses_before = replay_pulses[WINDOW_TILE];
+    model.put_desc(8'(1 << WINDOW_TILE), window_desc());
+    wait_idle();
+    replays = replay_pulses[WINDOW_TILE] - pulses_before;
+  endtask
+
+  task automatic weight_flip_try(int row, int delay, output int own, output int next);
     int t = WINDOW_TILE;
     int pulses_before = replay_pulses[t];
     @(negedge pclk);
@@ -3371,67 +3384,86 @@ module falun_mxu_tb;
       end
       begin
         clk_cycles(WINDOW_LEAD - delay);
-        model.put_desc(8'(1 << t), desc(1'b0, 0, 1, 0, 20, 1'b1, 1'b1, 1'b0));
+        model.put_desc(8'(1 << t), window_desc());
       end
     join
     wait_idle();
-    replayed = (replay_pulses[t] != pulses_before);
-    if (replay_pulses[t] - pulses_before > 1)
-      fail($sformatf("row %0d, delay %0d: %0d replays of a one-vector pass after one flip", row, delay,
-                     replay_pulses[t] - pulses_before));
+    own = replay_pulses[t] - pulses_before;
+    window_pass(next);
+    if (own + next != 1)
+      fail($sformatf("row %0d, delay %0d: %0d replays in the try's own pass and %0d in the next, exactly one expected",
+                     row, delay, own, next));
   endtask
 
   task automatic test_weight_window();
     int t = WINDOW_TILE;
     int delay = 0;
-    int row5_end;
-    bit replayed = 1'b0;
+    int tries = 0;
+    int row5_end = -1;
+    int own;
+    int next;
+    int replays;
     string row1_line = "";
+    string row1_next = "";
     logic [31:0] value;
     model.put_weights(t, 0);
     model.put_acts(8'(1 << t), 1'b0, 0, 2);
     wait_idle();
 
-    // row 5: steps of three until a try replays, then single steps to the window's end
-    while (!replayed && delay < WINDOW_LEAD) begin
-      weight_flip_try(5, delay, replayed);
-      if (!replayed)
-        delay += 3;
+    // row 5: steps of three from delay 0 until the own pass misses, then single steps
+    // Short delays land the flip ahead of the pass's weight load, which must carry it.
+    weight_flip_try(5, delay, own, next);
+    tries++;
+    while (own > 0 && delay + 3 < WINDOW_LEAD) begin
+      row5_end = delay;
+      delay += 3;
+      weight_flip_try(5, delay, own, next);
+      tries++;
     end
-    if (!replayed) begin
-      fail("bench setup: no try of the row 5 flip replayed");
+    if (own > 0) begin
+      fail("bench setup: every row 5 flip landed before its own vector");
       return;
     end
-    while (replayed && delay < WINDOW_LEAD - 1) begin
+    if (row5_end < 0) begin
+      fail($sformatf("tile %0d: the row 5 flip at delay 0 landed ahead of the pass and its own pass did not replay", t));
+      return;
+    end
+    for (delay = row5_end + 1; delay < row5_end + 3; delay++) begin
+      weight_flip_try(5, delay, own, next);
+      tries++;
+      if (own == 0)
+        break;
       row5_end = delay;
-      delay++;
-      weight_flip_try(5, delay, replayed);
     end
 
     // One pass without a flip puts the row 1 tries on the other weight bank from the
     // row 5 tries they are matched with. The window must not depend on the bank.
-    begin
-      int pulses_before = replay_pulses[t];
-      model.put_desc(8'(1 << t), desc(1'b0, 0, 1, 0, 20, 1'b1, 1'b1, 1'b0));
-      wait_idle();
-      if (replay_pulses[t] != pulses_before)
-        fail($sformatf("tile %0d: a pass after the row 5 tries replayed without a flip", t));
-    end
+    window_pass(replays);
+    if (replays != 0)
+      fail($sformatf("tile %0d: a pass after the row 5 tries replayed %0d times without a flip", t, replays));
 
-    // row 1: the try four before row 5's last replay must replay and the four after it not
+    // row 1: the try four before row 5's last own replay must replay and the four after it not
     for (int k = 4; k >= 0; k--) begin
-      weight_flip_try(1, row5_end - k, replayed);
-      row1_line = {row1_line, replayed ? "1" : "0"};
+      weight_flip_try(1, row5_end - k, own, next);
+      tries++;
+      row1_line = {row1_line, (own > 0) ? "1" : "0"};
+      row1_next = {row1_next, (next > 0) ? "1" : "0"};
     end
-    $display("weight flip on tile %0d: row 5 window ends at delay %0d, row 1 from four tries before: %s", t,
-             row5_end, row1_line);
+    $display("weight flip on tile %0d: row 5 window ends at delay %0d, row 1 from four tries before: %s, next pass %s (%0d tries, %0d replays)",
+             t, row5_end, row1_line, row1_next, tries, replay_pulses[t]);
     if (row1_line != "10000")
       fail($sformatf("tile %0d: tries at weight (1, 2) up to the end of row 5's window replayed as %s, 10000 expected",
                      t, row1_line));
 
+    window_pass(replays);
+    if (replays != 0)
+      fail($sformatf("tile %0d: a pass after the row 1 tries replayed %0d times without a flip", t, replays));
+
     reg_read(A_REPLAYS + 12'(4 * t), value);
     if (int'(value[15:0]) != replay_pulses[t] || value[23:16] != 8'h0)
       fail($sformatf("REPLAYS[%0d] %h after %0d replay pulses", t, value, replay_pulses[t]));
+    if (replay_pulses[t] != tries)
+      fail($sformatf("tile %0d: %0d replays after %0d tries, one each expected", t, replay_pulses[t], tries));
     clear_fault_records(t);
     fault_output_cycles = 0;
     check_quiet(1'b0);
