@@ -1,7 +1,7 @@
 # BENCH BUILD AND RUNS
-# The bench's C++ is compiled at -O1 and split into functions of at most 1,000 statements, as
-# sign-off builds it. Unsplit, the testbench's coroutines came out as one 16 MB file that gcc took
-# over 45 minutes on at -O1.
+# The bench's C++ is compiled at -O0. Verilator writes the testbench's coroutines as one 16 MB
+# file, which gcc had not finished at -O1 after 45 minutes on this machine (at -Os, about an
+# hour). At -O0 the build takes minutes and the runs about ten times longer than at -O1.
 # The kit's clock-gate model is timing-annotated and does not build in Verilator,
 # so our own runs use the behavioural one in tb/; signoff brings its own cell models.
 SIM_DIR      ?= build/sim
@@ -19,8 +19,7 @@ sim-build: $(SIM_BIN)
 
 $(SIM_BIN): $(SIM_RTL) $(SIM_CELLS) $(SIM_BENCH)
 	mkdir -p $(SIM_DIR)
-	verilator --binary --timing -j $(SIM_THREADS) --top-module falun_mxu_tb -MAKEFLAGS "OPT_FAST=-O1" \
-	  --output-split-cfuncs 1000 \
+	verilator --binary --timing -j $(SIM_THREADS) --top-module falun_mxu_tb -MAKEFLAGS "OPT_FAST=-O0" \
 	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --x-assign unique --x-initial unique \
 	  -Mdir $(SIM_DIR)/obj $(SIM_CELLS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
