@@ -191,9 +191,12 @@ Bench runs are named by their plusargs. The Murphi models run under
        buffer beat for each tile (row 28) bring the descriptor beats in
        time. The adding streams of the stagger and stagger_noreuse
        scenarios sustain 256.00 MACs a cycle (run bench-stagger-ad8196d).
-       Two further streams, a new weight set each pass and output tiles on
-       alternating row ranges, both without activation reuse, are being
-       mended.
+       A weight beat now bypasses the tile's buffer while the buffer holds
+       activation beats only, and held drain slots fall in cycles common to
+       all tiles, so a new weight set each pass (weight beats spread or a
+       pass early) also gives 256.00, and output tiles on alternating row
+       ranges 234.56 against a floor of 226.70 (run bench-faults-732dbca).
+       Bunched weight beats still miss (252.06 and 229.13, pending).
      - ``+test=stagger``, ``+test=stagger_noreuse``
    * - 19
      - Passes P0 and P2 read the same words of bank 0 with different weight

@@ -65,9 +65,13 @@ the whole output tile.
 
 Over adding passes, the streams of the testbench's stagger and stagger_noreuse
 scenarios sustain 256.00 MACs a cycle, slowest tile 32.00 (run
-bench-stagger-ad8196d). Two further streams, a new weight set each
-pass and output tiles on alternating row ranges, both without activation
-reuse, are being mended.
+bench-stagger-ad8196d). With a new weight set each pass and no reuse, the
+rates run holds 256.00 when the weight beats are spread among the refill
+beats or sent a pass early, and output tiles on alternating row ranges
+without reuse reach 234.56 against their floor of 226.70 (run
+bench-faults-732dbca). Weight beats bunched behind the first or last refill
+beats give 252.06, and a burst of 16 ahead of the refill 229.13, since a
+tile's buffer holds too little lead for them. That miss stays open.
 
 Minimum pass length
 ~~~~~~~~~~~~~~~~~~~

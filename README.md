@@ -30,10 +30,10 @@ the table of flow runs and a record of each.
 |---|---|---|
 | main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +11.5 ps in the flow's report and in sign-off's slack check on run `tile-route-27a6a56`. Top (current commit): +15.77 ps in sign-off's slack check on the ecobf variant of run `top-eco-balance-2583fe0` (+15.26 ps in the flow's report; +5.23 ps before the last pass, -92.56 ps on the base variant of run `top-route-2583fe0`); flat timing across the hierarchy +11.5 ps at SS | `tile-signoff-27a6a56`; `top-eco-balance-2583fe0`, `top-signoff-ecobf-2583fe0` |
 | hold at FF with 8 ps uncertainty | tile: +9.1 ps in the flow's report and in sign-off (run `tile-route-27a6a56`). Top: +9.69 ps at FF in sign-off on the same ecobf variant, both modes; flat timing +9.1 ps at FF and +12.1 ps at SS in both modes | `tile-signoff-27a6a56`; `top-signoff-ecobf-2583fe0` |
-| latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=review` (latency), RTL 98cde06 |
-| 256 MACs a cycle for the cluster, over adding passes | 256.00 on the adding streams of the `stagger` and `stagger_noreuse` runs. Two further streams, a new weight set each pass and output tiles on alternating row ranges, both without activation reuse, are being mended | bench `+test=stagger`, `+test=stagger_noreuse`, run `bench-stagger-ad8196d` (`runs/bench-stagger-ad8196d.rst`) |
+| latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=review` (latency), run `bench-faults-732dbca` |
+| 256 MACs a cycle for the cluster, over adding passes | 256.00 on the adding streams of the `stagger` and `stagger_noreuse` runs, and with a new weight set each pass and no reuse when the weight beats are spread among the refill beats or sent a pass early. Bunched weight beats miss: 252.06 behind the first or last refill beats, 229.13 in one burst ahead of the refill (pending row `bench-weight-placement`) | bench `+test=stagger`, `+test=stagger_noreuse`, `+test=rates`, `+test=rate_weight_placement`, run `bench-faults-732dbca` |
 | 32 MACs a cycle for each tile | 32.00 for the slowest tile on the same streams | the same |
-| across whole output tiles, at least the smaller of P/(P+1) and P/8 of peak | 256.00 on the staggered workload; 234.79 at P = 8 (floor 225.93) and 128.00 at P = 4 (floor 128.00) with alternating row ranges; a staggered stream without activation reuse 256.00 (slowest tile 32.00). The RTL of the built layouts (98cde06) read 243.91, 237.45 and 245.04 | bench `+test=workload`, `+test=drain_rate`, `+test=stagger_noreuse`, commit ad8196d |
+| across whole output tiles, at least the smaller of P/(P+1) and P/8 of peak | 256.00 on the staggered workload; 238.42 at P = 8 (floor 225.93) and 128.00 at P = 4 (floor 128.00) with alternating row ranges; without activation reuse 234.56 on alternating row ranges (floor 226.70) and 256.00 on a staggered stream (slowest tile 32.00). The RTL of the built layouts (98cde06) read 243.91, 237.45 and 245.04 | bench `+test=workload`, `+test=rates`, `+test=stagger_noreuse`, run `bench-faults-732dbca` |
 | no SLVT instance at either level | none: the platform copy has no SLVT view; 0 SLVT cells in the placed tile and top | `flow/platform.sh`, `make check-vt` on the placed databases of RTL 7abe2cf |
 | RVT at least 25% of cells | tile 461 LVT of 64,097 cells (0.7%) in the routed netlist of run `tile-route-27a6a56`; top's cluster logic 40,667 RVT and 870 LVT (2.1%) on the ecobf variant of run `top-eco-balance-2583fe0`; with its eight tiles 4,558 LVT (0.8%); 0 SLVT | `make check-vt` on that variant |
 | tile utilization 56%, about 1:1.5, routed on M1 to M5 | 56% at the floorplan, 59% routed with the tree and repair; top routing layer M5; no overflow (M2 48.89%, M3 37.05%) and no router violations | `make floorplan-check`, `tile-route-98cde06` |
