@@ -6,7 +6,8 @@
 
 CHECK_DIR          ?= build/checks
 CHECK_STAGE        ?= 6_final
-CHECK_TILE_RESULTS ?= build/flow/mxu_tile/results/asap7/mxu_tile/base
+# The routed tile's final layout is its eco variant (make tile-eco); earlier stages are the base's.
+CHECK_TILE_RESULTS ?= build/flow/mxu_tile/results/asap7/mxu_tile/$(if $(filter 6_final,$(CHECK_STAGE)),eco,base)
 CHECK_TOP_RESULTS  ?= build/flow/falun_mxu/results/asap7/falun_mxu/base
 CHECK_TILE_VIEWS   ?= build/flow/mxu_tile/views
 CHECK_CPUS         ?= 12-14
@@ -254,7 +255,7 @@ check-selftest: $(CHECK_XCHECK_DIR)/xcheck.vvp $(CHECK_SCAN_DIR)/mxu_tile/obj/Vs
 	$(CHECK_RUN) openroad -exit -no_init -no_splash $(CHECK_SELFTEST)/rotate.tcl > $(CHECK_SELFTEST)/rotate.log 2>&1
 	$(call check_must_fail,TOP_CHECK_ODB=$(CHECK_SELFTEST)/rotated.odb TOP_PLACE_DENSITY=$(CHECK_TOP_DENSITY) \
 	  $(CHECK_RUN) openroad -exit -no_init -no_splash scripts/check_floorplan_top.tcl,floorplan_rotated_tile,u_tile4 is R0$(comma) not MX)
-	$(call check_must_fail,SKEW_ODB=$(CHECK_TILE_RESULTS)/3_place.odb SKEW_LIBS="$(call check_libs,SS)" \
+	$(call check_must_fail,SKEW_ODB=$(TILE_RESULTS)/3_place.odb SKEW_LIBS="$(call check_libs,SS)" \
 	  SKEW_SDC=constraints/mxu_tile.func.sdc SIGNOFF_MODE=func SIGNOFF_ROLE=slow SKEW_LEVEL=mxu_tile \
 	  SKEW_OUT=$(CHECK_SELFTEST)/skew.txt SKEW_LIMIT_PS=$(CHECK_SKEW_LIMIT) SKEW_EXCLUDE="test_mode scan_en scan_in* scan_out*" \
 	  PLATFORM_DIR=$(CHECK_PLATFORM) $(CHECK_RUN) openroad -exit -no_init -no_splash scripts/port_clock_skew.tcl,skew_no_tree,from the mean)

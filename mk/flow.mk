@@ -125,6 +125,35 @@ $(TILE_RESULTS)/6_final.odb: $(TILE_STAMPS)/6_final.sha1
 	  [ -s $(TILE_RESULTS)/$$result ] || { echo "tile-final: $$result was not written" >&2; exit 1; }; \
 	done
 
+# TIMING ECO
+# RVT to LVT on the routed tile's failing setup paths, with no cell moved and no wire changed, by
+# the top's script (flow/falun_mxu/eco.tcl), as the eco variant, the tile's final layout. Cells
+# with less hold slack than the guard (ps) stay RVT: the rebuilt tile of commit 5fcdf59 missed
+# setup by 7.5 ps on one endpoint and had 7.2 ps of hold at FF in sign-off.
+.PHONY: tile-eco
+TILE_ECO_RESULTS    := $(TILE_WORK)/results/asap7/mxu_tile/eco
+TILE_ECO_HOLD_GUARD ?= 10
+
+$(eval $(call tile_stamp,eco,$(TILE_RESULTS)/6_final.odb,$(TILE_RESULTS)/6_final.spef flow/falun_mxu/eco.tcl \
+  flow/falun_mxu/eco_common.tcl $(TILE_FINAL_INPUTS)))
+
+tile-eco: tile-final $(TILE_ECO_RESULTS)/6_final.odb
+
+$(TILE_ECO_RESULTS)/6_final.odb: $(TILE_STAMPS)/eco.sha1
+	mkdir -p $(TILE_ECO_RESULTS)
+	rm -f $(TILE_ECO_RESULTS)/6_final.*
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/6_eco_in.odb
+	cp $(TILE_RESULTS)/6_final.sdc $(TILE_ECO_RESULTS)/6_eco_in.sdc
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_ECO_RESULTS)/6_eco_in.spef
+	cp $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_synth.sdc $(TILE_ECO_RESULTS)/
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' FLOW_VARIANT=eco run RUN_SCRIPT=flow/falun_mxu/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco TOP_ECO_HOLD_GUARD=$(TILE_ECO_HOLD_GUARD)
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' FLOW_VARIANT=eco do-6_report
+	$(TILE_ORFS) DONT_USE_CELLS='$(TILE_DONT_USE)' FLOW_VARIANT=eco do-gds
+	for result in 6_final.odb 6_final.spef 6_final.v 6_final.gds; do \
+	  [ -s $(TILE_ECO_RESULTS)/$$result ] || { echo "tile-eco: $$result was not written" >&2; exit 1; }; \
+	done
+
 # Picture of the placed tile, from the DEF that write_netlist.tcl leaves
 TILE_LEFS = $(addprefix $(CURDIR)/build/platform/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef fakeram_256x64.lef fakeram7_128x64.lef fakeregfile_128x64.lef)

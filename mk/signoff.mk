@@ -20,7 +20,7 @@ signoff:
 
 # Only the flow's own outputs go; the platform copy is rebuilt by its rule if it is missing.
 signoff-clean:
-	rm -rf $(foreach kind,results logs reports objects,build/flow/mxu_tile/$(kind)/asap7/mxu_tile/base \
+	rm -rf $(foreach kind,results logs reports objects,build/flow/mxu_tile/$(kind)/asap7/mxu_tile/base build/flow/mxu_tile/$(kind)/asap7/mxu_tile/eco \
 	  $(foreach variant,base eco ecor ecof ecob ecobf,build/flow/falun_mxu/$(kind)/asap7/falun_mxu/$(variant))) \
 	  $(TILE_STAMPS) $(TOP_STAMPS) build/flow/mxu_tile/views
 
@@ -30,7 +30,8 @@ signoff-flow:
 	$(MAKE) --no-print-directory tile-cts
 	$(MAKE) --no-print-directory tile-route
 	$(MAKE) --no-print-directory tile-final
-	$(MAKE) --no-print-directory tile-views TILE_VIEW_ODB=$(TILE_RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory tile-eco
+	$(MAKE) --no-print-directory tile-views TILE_VIEW_ODB=$(TILE_ECO_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory top-synth
 	$(MAKE) --no-print-directory top-place
 	$(MAKE) --no-print-directory top-cts

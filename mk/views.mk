@@ -1,7 +1,7 @@
 # TILE VIEWS
 # Abstract LEF and one Liberty model a corner of mxu_tile, for the top. They
 # come from the placed tile until it is routed; then give
-# TILE_VIEW_ODB=$(TILE_RESULTS)/6_final.odb, whose SPEF is read beside it.
+# TILE_VIEW_ODB=$(TILE_ECO_RESULTS)/6_final.odb (the tile's final layout), whose SPEF is read beside it.
 # From a routed tile the netlist and SPEF go beside the views, for flat
 # timing of the top.
 TILE_VIEW_ODB     ?= $(TILE_RESULTS)/3_place.odb

@@ -25,7 +25,7 @@ sdc = ["constraints/falun_mxu.shift.sdc"]
 [[macro]]
 name = "mxu_tile"
 lef = "build/flow/mxu_tile/views/mxu_tile.lef"
-gds = "build/flow/mxu_tile/results/asap7/mxu_tile/base/6_final.gds"
+gds = "build/flow/mxu_tile/results/asap7/mxu_tile/eco/6_final.gds"
 lib = { slow = "build/flow/mxu_tile/views/mxu_tile_slow.lib", typical = "build/flow/mxu_tile/views/mxu_tile_typical.lib", fast = "build/flow/mxu_tile/views/mxu_tile_fast.lib" }
 report = "build/signoff/mxu_tile/report.json"
 

@@ -138,7 +138,7 @@ export DETAILED_ROUTE_ARGS   = -verbose 1 -drc_report_iter_step 1
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_pre.tcl
 
 # The tile's GDS is merged once the tile is routed. Until then its cell stays empty in the top's GDS.
-TILE_GDS ?= build/flow/mxu_tile/results/asap7/mxu_tile/base/6_final.gds
+TILE_GDS ?= build/flow/mxu_tile/results/asap7/mxu_tile/eco/6_final.gds
 ifneq ($(wildcard $(TILE_GDS)),)
   export ADDITIONAL_GDS  = $(TILE_GDS)
   export GDS_ALLOW_EMPTY = fake.*
