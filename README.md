@@ -48,117 +48,104 @@ the table of flow runs and a record of each.
 
 ## Status
 
-**Both levels give SIGNOFF PASS on their final layouts of the RTL frozen at
-98cde06, and two of the project's own checks fail at the top. The RTL at
-the current commit is ahead of those layouts** by the staggered-stream fix
-(below), which has not been synthesised or laid out yet. The tile of
-run `tile-route-27a6a56` gave SIGNOFF PASS with `--record` (run
-`tile-signoff-27a6a56`). The top gave SIGNOFF PASS with `--record` on the
-ecobf variant of run `top-eco-balance-2583fe0`, a second routing ECO on the
-final layout of run `top-route-2583fe0` (`runs/top-signoff-ecobf-2583fe0.rst`).
-Flat timing across the hierarchy passes on that layout in all four
-sessions, and so do the scan, four-state, Vt and floorplan checks. The view
-check and the top's port-skew check fail (below). These passes come from
-the build in this checkout, not from a clean `make signoff`, which last ran
-at commit cda7435 (`runs/signoff-clean-cda7435.rst`), so the release 1.0 is
-not made.
+**No level is signed off at the current commit.** Both levels gave SIGNOFF
+PASS with `--record` on their final layouts of RTL 98cde06 (runs
+`tile-signoff-27a6a56` and `top-signoff-ecobf-2583fe0`), and the RTL has
+changed since: the staggered-stream fix (commit ad8196d) and the fixes of
+six design faults seen at the cluster's ports (run `bench-faults-732dbca`).
+Both levels are being built again on the current RTL from a clean clone
+(run `rebuild-49b7cc0`, `runs/rebuild-49b7cc0.rst`):
 
-Closed since then, each at its cause:
+- The tile, with its output buffers now beside their pins, routed with
+  -7.5 ps of setup at SS on one endpoint, and a threshold-voltage ECO on the
+  routed database (`make tile-eco`, 17 cells to LVT, no new wire) brought it
+  to +9.6 ps. Its sign-off on that eco variant is given in the run record.
+- The top reached its clock tree (7,517 hold buffers). Its routing, its five
+  ECO passes, its sign-off and the own checks on it were not run in this
+  session, so the release 1.0 is not made.
 
-- The routing ECO's incremental route. The router cannot take up the flow's
-  own routed top (DRT-1231 with no change at all), but it can take up the
-  top that the first routing ECO routed again, so the second routing ECO
-  starts there and routes only the nets it changed (552 nets, 40 minutes).
-- The cluster's port-register skew: the port leaves are balanced again on
-  the routed tree's extracted parasitics, in whole delay buffers, and the
-  one register that a clock split had taken off its cluster is hung on its
-  nearest cluster: 18.1 ps from the mean (54.4 ps before).
-- Slew on routed wires: a data pin over its limit on the extracted wire gets
-  a buffer halfway along it, since the resizer judges nets on placement
-  estimates (`place11843/A`, 384 ps before).
-- The tile is closed with the top's wire at its pins (14 fF on each input's
-  BUFx2, outputs closed for 40 fF), derived in the plan from what the top
-  builds there (`make top-tile-boundary`).
-- The tile's views carry setup and hold tables over the input slew, each arc
-  raised by its pin's share of the tile's derates, and a 40 fF limit on every
-  output. Into the tiles they read conservatively against flat timing.
-- The outline is a locked goal at both levels (18,603 um2 for the tile,
-  183,880 um2 for the top, as built). The top's floorplan script stops
-  beyond it, and the tile's packs a grown netlist up to one point over 56%
-  before it stops.
-- `make handoff` builds the hand-off folder of both levels, and
-  `doc/integration.rst` holds the integration notes.
+Closed since the last sign-off, each at its cause and each with a bench
+scenario that failed before its fix (`runs/bench-faults-732dbca.rst`):
+
+- A restart beat taken before `FAULT_CLEAR` and held in the fill path no
+  longer restarts the tile after its clear: the fill root drops it for every
+  tile that it saw faulted while the beat waited.
+- A replay limit lowered below the replays already made ends the replays at
+  the next failure (`>=` in place of `==`).
+- A once weight flip stays armed until a vector meets it, so a weight load
+  ahead of that vector no longer erases it.
+- `LATENCY` is no longer taken over by an older pass's replay (39 cycles on
+  the case that read 18).
+- A new weight set each pass without reuse: 254.01 to 256.00 MACs a cycle,
+  since a weight beat bypasses a tile buffer that holds activation beats
+  only.
+- Output tiles on alternating row ranges without reuse: 223.30 to 234.56
+  against a floor of 226.70, since the tiles' held drain slots now fall in
+  common cycles.
 
 ## What is open
 
+- The top's rebuild on the current RTL: routing, the ECO passes, sign-off
+  and the own checks. The tile's views used by the top were written from
+  the tile's base variant, before its ECO, which changed no cell on a path
+  to a tile pin. The first routing ECO still routes every signal net again
+  (design review row 30), so the whole top takes about six hours.
+- Weight beats bunched behind the first or last refill beats, or sent in
+  one burst ahead of the refill, keep a tile below one vector a cycle
+  (252.06, 252.06 and 229.13 MACs a cycle, `make sim` run
+  `rate_weight_placement`). A tile's six-beat buffer holds too little lead
+  for them. Row `bench-weight-placement`.
 - The top's port-register skew check (`make check-skew-top`, own limit
-  30 ps) fails in its second half. The cluster's 460 port registers now lie
-  18.1 ps from their mean, but the top registers that drive or sample each
-  tile's pins (860 a tile, on the general register tree) lie 52.5 to
-  70.3 ps from theirs, on the ecobf variant of run `top-eco-balance-2583fe0`.
-  That half of the check had never run before: a NULL net in the port walk
-  stopped it in every earlier run. Those registers need leaves of their
-  own, balanced as the port leaves are. Sign-off's own port skew passes
-  (22.5 ps against 62.5), and flat timing passes. Row `check-skew-top`.
-- The views against flat timing (`make check-view-flat`, 5 ps): into the
-  tiles they read conservatively; out of the tiles up to 26.2 ps better in
-  setup at SS (`drain_data[116]`) and 32.0 ps in hold at SS
-  (`err_uncorrectable`). Both causes are found. The tile's drain outputs
-  are driven through up to 1.9 kOhm of the tile's own wire, whose slew the
-  views leave out, so the tile's output buffers must stand at their pins
-  (a rebuild of both levels). A view has one late delay table for each
-  output arc, which the installed OpenSTA cannot widen, so the routing ECO
-  repairs hold with a guard. Flat timing stays the authority across a
-  tile's edge. Row `check-view-flat`, design review rows 27 and 31.
-- The staggered-stream fix (commit ad8196d, merged from branch
-  `stagger-fix`) is in the RTL and the bench only: a last-pass row drains
-  from its write at commit when the tile is idle on the drain side, and each
-  tile has six fill credits and a six-beat input buffer (142 registers a
-  tile). Every `make sim` run passes, and sign-off's design, bench, coverage
-  and mutants checks pass at both levels on it, but both levels must be
-  built again and signed off before the layouts match the RTL. Its new path
-  from the commit verdict into the drain valid and credit count has not
-  been timed, and the tile's floorplan fits the locked outline goal only
-  at 56.4% utilization (166.86 x 112.05 um), where the built tile had 56%.
+  30 ps) fails in its second half. The tile-facing registers now have
+  leaves of their own, but at the rebuilt top's clock tree stage they still
+  lie 52.0 to 75.7 ps from their mean, and both extremes are fill column
+  registers that synthesis merged across the tiles
+  (`u_fill.g_column[0].data[101]` at 921.3 ps, `data[63]` at 1014.5 ps).
+  The cluster's port registers lie 20.3 ps from theirs there. Row
+  `check-skew-top`.
 - The fill tree's stage registers are merged by synthesis, so one column
   register drives all eight tiles' pins up to 486 um away, and the plan's
   stage bound does not hold (design review row 29). The top needs a new
-  synthesis with those registers kept.
+  synthesis with those registers kept, which would also mend the skew above.
+- The views against flat timing (`make check-view-flat`, 5 ps) failed on
+  the last routed top (26.2 ps in setup out of the tiles, 32.0 ps in hold).
+  The setup cause, output buffers far from their pins, is mended in the
+  tile's flow (`flow/mxu_tile/port_buffers.tcl`, 156 buffers moved by up to
+  63.0 um in run `rebuild-49b7cc0`), but not yet measured on a routed top. A view has one late delay
+  table for each output arc, which the installed OpenSTA cannot widen, so
+  the routing ECO repairs hold with a guard. Row `check-view-flat`.
 - The top's pin placer packs the fill pins into 14.4 um and the drain pins
   into 49.2 um of the 136 um that `pins.tcl` gives each (the plan's top pins).
-- A possible mismatch, not checked by the bench: after `short_01` tile 1's
-  `LATENCY` stayed at 18, where the interface's definition (from the latest
-  pass's first read, replays included) would give about 40.
 - The bench confirms each protocol-model case's timing at the cluster's
   ports, except two that only a probe of a scratch copy saw and two that
   cannot be set up from the ports (`runs/bench-directed-7879e4e.rst`).
-- Mutants: sign-off's check passes at both levels; the six survivors are
-  each argued not to be visible at the ports, from the RTL and not proved
-  (`runs/mutants-5b9c047.rst`).
+- Mutants: sign-off's check passes at both levels at the current commit
+  (tile survivors 0 and 96, top survivors 5 and 22), each argued not to be
+  visible at the ports, from the RTL and not proved.
+- The bench's replay-limit scenario checks the limit that a tile started
+  with, since a new `CONFIG` value's arrival at the tile cannot be seen at
+  the ports; no test writes a once setting while an earlier weight flip is
+  still armed.
 - The -2924.2 ps that the last threshold-voltage pass of commit cda7435
-  printed is not explained. Both passes of run `top-route-2583fe0` print a
-  worst slack next to `report_checks`, and they agree there.
-- `make signoff` from a clean checkout was not run at the current commit,
-  and the release 1.0 waits for it. It now takes about six hours (the
-  first routing ECO alone routes every signal net again for 80 minutes),
-  more than a session leaves beside other work.
-- The first routing ECO still routes every signal net again, since the
-  router cannot take up the flow's own routed top (design review row 30).
-- CI: the last landed CI passed in 1,156 s; `bash .ci/run` in a clone of commit 5337443 with an empty HOME passed in 1,233 s, 33 s over the 20-minute aim.
+  printed is not explained.
+- CI: the last landed CI passed in 1,168 s. At the current commit the
+  function checks of both levels pass (`signoff run --only
+  lock,design,bench,coverage,mutants`), but `bash .ci/run` as a whole was
+  not run in a clean clone.
 - drc runs on 384 of the top's 1,917 windows in each sign-off run.
 - The tile's `drain_last` output has no reset; the four-state check judges
   it only while `drain_valid` is 1.
 - The tile's SRAM views are typical only, so every SRAM figure is an
   estimate (the derate is derived in `doc/plan.rst`).
-- `make sim` builds the bench's C++ at -O1; its build time was not measured.
 
 ## RTL freeze
 
-The RTL is frozen at commit 98cde06. Every bench run passes there. A later
-change to `rtl/` needs a reason from a report, a review finding or a failing
-test, named in its commit message. One such change followed: the
-staggered-stream fix of commit ad8196d, for the failing bench run
-`stagger_noreuse` (design review row 28). The layouts in `runs/` are of
+The RTL was frozen at commit 98cde06. A later change to `rtl/` needs a
+reason from a report, a review finding or a failing test, named in its
+commit message. Such changes followed: the staggered-stream fix of commit
+ad8196d, for the failing bench run `stagger_noreuse` (design review row
+28), and the fixes of six design faults, each for a failing bench scenario
+(run `bench-faults-732dbca`). The signed-off layouts in `runs/` are of
 98cde06.
 
 ## Own checks
@@ -212,9 +199,10 @@ also needs Rumur (Debian package `rumur`).
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutants checks at both levels, the model's tests, the tile's flow through global placement with the Vt and floorplan checks, the tile's views, the top's synthesis and `signoff run --early` at both levels |
-| `make sim` | the fifteen bench runs in Verilator, with their figures (the twelve of commit 8185ead took 23.55 s in all on one thread) |
+| `make sim` | the fifteen bench runs in Verilator, with their figures; the bench is built at -O0 (at commit 732dbca about 4 minutes to build and 148 s of runs), and `rate_weight_placement` fails (pending row `bench-weight-placement`) |
 | `make model` | the two Murphi models (outside CI, about three minutes) |
 | `make tile-final`, `make tile-views TILE_VIEW_ODB=...`, `make top-final` | the flow stage by stage to GDS; each stage saves its database under `build/flow/` |
+| `make tile-eco` | the tile's threshold-voltage ECO on its routed database (RVT to LVT on failing setup paths, no new wire), as the eco variant, the tile's final layout |
 | `make top-eco`, `make top-eco-route`, `make top-eco-final` | the top's first three ECO passes on the routed top, as the eco, ecor and ecof variants; the ecof pass first reads flat timing (`scripts/flat_eco_cells.tcl`) |
 | `make top-eco-balance`, `make top-eco-balance-final` | a second routing ECO on the ecof variant (port-leaf balance on the routed tree, slew on routed wires, hold, an incremental route) and the threshold-voltage pass after it, as the ecob and ecobf variants; ecobf is the final layout |
 | `make top-eco-route-selftest` | the routing ECO's proof on bad edits of the ecor database |
