@@ -348,7 +348,10 @@ Bench runs are named by their plusargs. The Murphi models run under
      - serious
      - Open. The stage registers are to be kept apart in synthesis (a keep
        on them, or no register merging at the top), which needs a new
-       synthesis and layout of the top.
+       synthesis and layout of the top. They are also the extremes of the
+       tile-facing registers' clock skew on the rebuilt top's tree, 52.0 to
+       75.7 ps from their mean against 30, though those registers now have
+       leaves of their own (run rebuild-49b7cc0).
      - the plan (fill tree), ``make check-flat-timing``
    * - 30
      - The routing ECO's detailed route stops with DRT-1231 on the same flop
@@ -381,7 +384,10 @@ Bench runs are named by their plusargs. The Murphi models run under
        tile's wire makes it 109.1 ps at the top's first cell, a hold buffer
        that is then 15 ps slower, and the arc itself reads 12 ps short.
      - moderate
-     - Open. The tile's output buffers are to be placed at their pins, so
-       that no tile wire stands between an output's driver and its pin.
-       Until that rebuild flat timing is the authority out of the tiles.
+     - The tile's flow now moves each output buffer into the rows above its
+       pin after global placement (``flow/mxu_tile/port_buffers.tcl``; 156
+       buffers, up to 63.0 um, run rebuild-49b7cc0), so the tile's long wire
+       stands on the buffer's input. Open until a top routed on such a tile
+       has been compared; until then flat timing is the authority out of
+       the tiles.
      - ``make check-view-flat``, ``runs/top-eco-balance-2583fe0.rst``

@@ -450,3 +450,25 @@ decision that followed.
      - 0 (router), 552 nets routed again incrementally
      - 6,223.8 (cluster logic, sign-off)
      - top-eco-balance-2583fe0, top-signoff-ecobf-2583fe0, handoff-784cfe9
+   * - rebuild-49b7cc0
+     - 49b7cc0 (current RTL), tile ECO of ba11e4a
+     - tile
+     - routed base variant, eco variant, sign-off
+     - -7.5 (base); +9.6 after the ECO
+     - -0.0075 (base); 0
+     - +3.7 at FF (flow); +7.19 in sign-off's slack check
+     - 0
+     - 0 (router)
+     - 10,723 (design area with the SRAMs)
+     - rebuild-49b7cc0
+   * - rebuild-49b7cc0
+     - 49b7cc0 (current RTL), tile of the same run
+     - top
+     - clock tree (global route running at the session's end)
+     - -85.3 after repair at the tree stage, 284 endpoints
+     - -13.39 (endpoints)
+     - not read (7,517 hold buffers)
+     - not reached
+     - not reached
+     - not read
+     - rebuild-49b7cc0

@@ -1,0 +1,85 @@
+Run rebuild-49b7cc0: both levels again on the current RTL, from a clean clone
+==============================================================================
+
+The session's machine came with an empty build cache. Both levels were
+built again with ``make signoff-flow`` in a clone of commit 49b7cc0, whose
+RTL is that of the current commit: the staggered-stream fix and the fixes
+of the six design faults (run bench-faults-732dbca). The tile's ECO and
+sign-off followed on the flow of commit ba11e4a, pulled into the clone while
+the top ran. The session ended with the top in its global route, so the
+top's routing, its ECO passes, its sign-off and the own checks on it were
+not run.
+
+A probe before it, in a clone of commit 6fb697e (the staggered RTL without
+the six fixes, with the tile's output buffers moved to their pins), routed the tile at +2.6 ps of setup and +11.7 ps
+of hold at FF in the flow's report. On that tile's views the top of commit
+032a7ee (with four of the six fixes, not the tile's weight bypass or the
+held-slot phase) reached its clock tree stage at +0.06 ps after repair.
+
+Tile
+----
+
+Synthesis to GDS took 61 minutes on eight threads. The floorplan script
+packed the grown netlist to 56.5% (core 164.81 x 109.89 um) inside the
+locked outline goal. ``port_buffers.tcl`` moved the 156 output buffers to
+their pins, the furthest by 63.0 um.
+
+::
+
+   stage              setup SS    hold SS    hold FF
+   global route        +0.7        +41.7      +20.0
+   routed (base)       -7.5        +15.2       +3.7     TNS -7.5 ps, 1 endpoint
+   sign-off, base      -7.46                   +7.19    slack check only
+
+The one path runs from ``u_seq/issue_bank`` to
+``u_feeder/fill_target_full``, with its capture clock 90 ps earlier than its
+launch (438.7 against 348.4 ps). ``make tile-eco`` (commit ba11e4a) runs
+the top's no-new-wire ECO on the routed tile with a 10 ps hold guard:
+
+::
+
+   ECO setup round 1: 1 failing paths, 17 RVT cells on them
+   ECO: 17 cells changed Vt; no instance added, removed or moved; 65203 routed nets keep their wires
+   worst slack max 9.6
+   worst slack min 3.7
+
+The router left no violation and no antenna violation. The tile's sign-off
+on the eco variant is given below.
+
+Top
+---
+
+Synthesis on the cluster RTL of 49b7cc0, placement and the clock tree with
+the tile-facing registers on leaves of their own (commit 6fb697e):
+
+::
+
+   Port registers: 546
+   Tile-facing registers: 5767
+   Register trunk: 2533 sinks, 51 leaves (30 of port and tile-facing registers), 41 nets for the tree builder
+   Port leaves, round 2: 739.4 to 780.5 ps at the slow corner, target 754.0 ps
+   Tile clock offset after balancing: -8.8 ps
+   [INFO RSZ-0032] Inserted 7517 hold buffers.
+
+Setup repair after the tree ended at -85.3 ps on 284 endpoints (worst
+``u_fill.u_skid.out_data[34]``), where the probe's top on the RTL without
+the tile's weight bypass and the held-slot phase, and with a tile whose
+port registers sat at 384.3 ps of insertion instead of 437.8 ps, ended at
++0.06 ps on the same kind of endpoint. The cause was not traced in this
+session.
+
+``make check-skew-top CHECK_STAGE=4_cts`` on that tree: the cluster's port
+registers lie 20.3 ps from their mean, the tiles' offsets are -10.8 to
+-56.5 ps (limit 140), and the tile-facing registers lie 52.0 to 75.7 ps
+from their mean against 30. In every tile's set both extremes are merged
+fill column registers (``u_fill.g_column[0].data[101]`` at 921.3 ps,
+``data[63]`` at 1014.5 ps). On the probe's tree the same check read 29.8
+to 50.2 ps. Leaves of their own are not enough while synthesis merges one
+column register across all eight tiles.
+
+Not run
+-------
+
+The top's detailed route, ECO passes and sign-off, ``make checks`` on the
+rebuilt top, ``make check-view-flat`` on a tile with its output buffers at
+its pins, and the hand-off.

@@ -13,7 +13,8 @@ is replayed from its saved activations and weights.
 
 The routed cluster (ecobf variant of run `top-eco-balance-2583fe0`): eight tiles in
 beige around the spine of cluster logic, drawn by `make top-picture-route`.
-`runs/mxu_tile_route.png` shows one routed tile (run `tile-route-27a6a56`).
+`runs/mxu_tile_route.png` shows one routed tile of the current RTL (run
+`rebuild-49b7cc0`). The top's picture is of RTL 98cde06.
 
 The project needs the machine's `signoff` command (version 1.6d): it judges
 what the flow built, at each level, and only its last line SIGNOFF PASS means
