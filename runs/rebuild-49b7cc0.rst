@@ -43,8 +43,24 @@ the top's no-new-wire ECO on the routed tile with a 10 ps hold guard:
    worst slack max 9.6
    worst slack min 3.7
 
-The router left no violation and no antenna violation. The tile's sign-off
-on the eco variant is given below.
+The router left no violation and no antenna violation.
+
+``signoff run signoff/mxu_tile.toml --record`` on the eco variant gave
+SIGNOFF PASS, 28 checks passed (frozen, antenna, rebuilt, levels, faults
+and record not applicable), in 36 minutes on seven threads:
+
+::
+
+   setup slack   +9.56 ps at SS (func and shift)     hold +7.19 ps at FF
+   clock slew    37.7 ps                            port skew 32.8 ps
+   IR drop       0.38% (2.67 mV)                    power 58.6 mW (42.1 mW in the SRAMs)
+   drc           0 (19,062 stock markers)           lvs, equiv, crossings, gatesim 24 of 24
+   bench         15 of 15                           coverage 100% of lines and branches
+   mutants       96.7% and 95.0% (survivors 0 and 96)
+   die           166.86 x 112.05 um (18,696.7 um2)  cells 65,265 placed, 8,336.5 um2, 59.2%
+
+The own checks on it: the port registers' clock (``make check-skew-tile``)
+311 registers, 424.0 to 457.7 ps, 20.0 ps from the mean against 30, PASS.
 
 Top
 ---
@@ -65,8 +81,26 @@ Setup repair after the tree ended at -85.3 ps on 284 endpoints (worst
 ``u_fill.u_skid.out_data[34]``), where the probe's top on the RTL without
 the tile's weight bypass and the held-slot phase, and with a tile whose
 port registers sat at 384.3 ps of insertion instead of 437.8 ps, ended at
-+0.06 ps on the same kind of endpoint. The cause was not traced in this
-session.
++0.06 ps on the same kind of endpoint. A timing report on the tree
+stage's database (placement parasitics) shows where: the fabric inputs'
+budgets count from the registers' mean clock arrival, 948.6 ps, while the
+fill skid's registers that sample them are clocked at 811.6 ps, so a path
+from ``fill_valid`` through the skid's load enable misses by 91.0 ps:
+
+::
+
+   Startpoint: fill_valid (input port clocked by clk)
+   Endpoint: u_fill.u_skid.out_data[22]$_DFFE_PP_
+                         948.6  948.6   clock network delay (propagated)
+                         625.0 1573.6 ^ input external delay
+                               2087.0 ^ u_fill.u_skid.out_data[22]$_DFFE_PP_/D
+                         811.6 2061.6   clock network delay (propagated)
+                                -91.0   slack (VIOLATED)
+
+The port leaves were balanced to the latest trunk leaf (754.0 ps at that
+point), not to the mean of all registers that the budgets use, which the
+gated registers' trees pull later. Why the two lie 137 ps apart here was
+not traced further in this session.
 
 ``make check-skew-top CHECK_STAGE=4_cts`` on that tree: the cluster's port
 registers lie 20.3 ps from their mean, the tiles' offsets are -10.8 to

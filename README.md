@@ -29,8 +29,8 @@ the table of flow runs and a record of each.
 
 | target (specification) | measured | run |
 |---|---|---|
-| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile: +11.5 ps in the flow's report and in sign-off's slack check on run `tile-route-27a6a56`. Top (current commit): +15.77 ps in sign-off's slack check on the ecobf variant of run `top-eco-balance-2583fe0` (+15.26 ps in the flow's report; +5.23 ps before the last pass, -92.56 ps on the base variant of run `top-route-2583fe0`); flat timing across the hierarchy +11.5 ps at SS | `tile-signoff-27a6a56`; `top-eco-balance-2583fe0`, `top-signoff-ecobf-2583fe0` |
-| hold at FF with 8 ps uncertainty | tile: +9.1 ps in the flow's report and in sign-off (run `tile-route-27a6a56`). Top: +9.69 ps at FF in sign-off on the same ecobf variant, both modes; flat timing +9.1 ps at FF and +12.1 ps at SS in both modes | `tile-signoff-27a6a56`; `top-signoff-ecobf-2583fe0` |
+| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile at the current RTL: -7.5 ps routed, +9.6 ps after its ECO, +9.56 ps in sign-off (run `rebuild-49b7cc0`); at RTL 98cde06 +11.5 ps in the flow's report and in sign-off's slack check on run `tile-route-27a6a56`. Top (current commit): +15.77 ps in sign-off's slack check on the ecobf variant of run `top-eco-balance-2583fe0` (+15.26 ps in the flow's report; +5.23 ps before the last pass, -92.56 ps on the base variant of run `top-route-2583fe0`); flat timing across the hierarchy +11.5 ps at SS | `tile-signoff-27a6a56`; `top-eco-balance-2583fe0`, `top-signoff-ecobf-2583fe0` |
+| hold at FF with 8 ps uncertainty | tile at the current RTL: +7.19 ps in sign-off (run `rebuild-49b7cc0`); at RTL 98cde06 +9.1 ps in the flow's report and in sign-off (run `tile-route-27a6a56`). Top: +9.69 ps at FF in sign-off on the same ecobf variant, both modes; flat timing +9.1 ps at FF and +12.1 ps at SS in both modes | `tile-signoff-27a6a56`; `top-signoff-ecobf-2583fe0` |
 | latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=review` (latency), run `bench-faults-732dbca` |
 | 256 MACs a cycle for the cluster, over adding passes | 256.00 on the adding streams of the `stagger` and `stagger_noreuse` runs, and with a new weight set each pass and no reuse when the weight beats are spread among the refill beats or sent a pass early. Bunched weight beats miss: 252.06 behind the first or last refill beats, 229.13 in one burst ahead of the refill (pending row `bench-weight-placement`) | bench `+test=stagger`, `+test=stagger_noreuse`, `+test=rates`, `+test=rate_weight_placement`, run `bench-faults-732dbca` |
 | 32 MACs a cycle for each tile | 32.00 for the slowest tile on the same streams | the same |
@@ -41,15 +41,15 @@ the table of flow runs and a record of each.
 | tile pins on the long edge facing the spine | south edge: fill pins west, drain pins east, clk in the middle | `make floorplan-check` |
 | two rows of four tiles, bottom row mirrored, channels at most 10 um | R0 and MX as planned, tile 166.43 x 111.78 um, die 705.71 x 260.56 um, every channel 9.972 um, spine 24 um | `make check-floorplan-top CHECK_STAGE=5_1_grt`, run `top-route-98cde06` |
 | fabric ports north; APB and faults west | as stated | `make check-floorplan-top` |
-| static IR drop at most 3% (2.5% top, 0.5% tile) | tile 0.35% (VDD) and 0.35% (VSS); top 1.316% on VDD (9.21 mV at `u_tile7`) and 1.249% on VSS from the pad footprints, on the ecobf variant of run `top-eco-balance-2583fe0` | `tile-signoff-27a6a56`; `top-signoff-ecobf-2583fe0` |
+| static IR drop at most 3% (2.5% top, 0.5% tile) | tile 0.38% at the current RTL (run `rebuild-49b7cc0`), 0.35% (VDD) and 0.35% (VSS) at RTL 98cde06; top 1.316% on VDD (9.21 mV at `u_tile7`) and 1.249% on VSS from the pad footprints, on the ecobf variant of run `top-eco-balance-2583fe0` | `tile-signoff-27a6a56`; `top-signoff-ecobf-2583fe0` |
 | eight scan chains a tile, four at the top | tile: 8 chains of 821 or 822 flops, and a pattern shifts through all 8 on the routed tile; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk, stitched by clock gate and place, and a pattern shifts through all 68 chains (the top's 4 and the tiles' 64) on the routed tops of runs `top-route-98cde06`, `top-route-39b7737`, `top-route-bc092e6` and `top-route-684904d`, each chain on one clock | `make check-scan-tile CHECK_STAGE=6_final` on run `tile-route-98cde06`; `make check-scan-top` on runs `top-route-98cde06`, `top-route-39b7737`, `top-route-bc092e6` and `top-route-684904d` |
 | coverage of lines and branches, 90% at each level | tile 100% of 663 lines and 100% of 300 branches; the top's coverage check passes (two branch arms missed: the test-mode reset bypass and one register read default) | `tile-signoff-98cde06`; `signoff run --only coverage` at the top, RTL 98cde06 |
 | tile about 27,000 cells, cluster logic about 14,000 | tile 56,131 (placed); cluster 28,510 (placed, tiles aside) | `make check-vt` |
-| sign-off of both levels (SIGNOFF PASS) | tile: SIGNOFF PASS with `--record` on run `tile-route-27a6a56`, 28 checks passed, among them slack (+11.5 ps), clocks (slew 36.7 ps against 60, port skew 24.1 ps), drc, lvs, equiv, IR (0.35%), bench (15 of 15), gatesim (24 of 24) and mutants (29 of 30 and 18 of 20). Top, RTL 98cde06 (flow of commit a12a27c): SIGNOFF PASS with `--record` on the ecobf variant of run `top-eco-balance-2583fe0`, 29 checks passed, among them slack (30 of 30), electrical (13 of 13), clocks (port skew 22.5 ps against 62.5, clock slew 39.1 ps), drc (0 on 384 of 1,917 windows), lvs (traced to the cells' pins), IR (1.316%), equiv, bench (16 of 16), gatesim (24 of 24), coverage, power (475.8 mW) and mutants (28 of 30, 19 of 20). Not from a clean `make signoff`: the last clean run was at commit cda7435 | `tile-signoff-27a6a56`; `top-signoff-ecobf-2583fe0`, `signoff-clean-cda7435` |
+| sign-off of both levels (SIGNOFF PASS) | tile at the current RTL: SIGNOFF PASS with `--record` on the eco variant of run `rebuild-49b7cc0`, 28 checks passed (setup +9.56 ps, hold +7.19 ps, port skew 32.8 ps, drc 0, mutants 29 of 30 and 19 of 20). Tile at RTL 98cde06: SIGNOFF PASS with `--record` on run `tile-route-27a6a56`, 28 checks passed, among them slack (+11.5 ps), clocks (slew 36.7 ps against 60, port skew 24.1 ps), drc, lvs, equiv, IR (0.35%), bench (15 of 15), gatesim (24 of 24) and mutants (29 of 30 and 18 of 20). Top, RTL 98cde06 (flow of commit a12a27c): SIGNOFF PASS with `--record` on the ecobf variant of run `top-eco-balance-2583fe0`, 29 checks passed, among them slack (30 of 30), electrical (13 of 13), clocks (port skew 22.5 ps against 62.5, clock slew 39.1 ps), drc (0 on 384 of 1,917 windows), lvs (traced to the cells' pins), IR (1.316%), equiv, bench (16 of 16), gatesim (24 of 24), coverage, power (475.8 mW) and mutants (28 of 30, 19 of 20). Not from a clean `make signoff`: the last clean run was at commit cda7435 | `rebuild-49b7cc0`; `tile-signoff-27a6a56`; `top-signoff-ecobf-2583fe0`, `signoff-clean-cda7435` |
 
 ## Status
 
-**No level is signed off at the current commit.** Both levels gave SIGNOFF
+**The tile is signed off at the current RTL; the top is not.** Both levels gave SIGNOFF
 PASS with `--record` on their final layouts of RTL 98cde06 (runs
 `tile-signoff-27a6a56` and `top-signoff-ecobf-2583fe0`), and the RTL has
 changed since: the staggered-stream fix (commit ad8196d) and the fixes of
@@ -60,7 +60,10 @@ Both levels are being built again on the current RTL from a clean clone
 - The tile, with its output buffers now beside their pins, routed with
   -7.5 ps of setup at SS on one endpoint, and a threshold-voltage ECO on the
   routed database (`make tile-eco`, 17 cells to LVT, no new wire) brought it
-  to +9.6 ps. Its sign-off on that eco variant is given in the run record.
+  to +9.6 ps. On that eco variant it gave SIGNOFF PASS with `--record`
+  (28 checks passed; setup +9.56 ps, hold +7.19 ps at FF, port skew
+  32.8 ps, clock slew 37.7 ps, IR 0.38%, drc 0, mutants 29 of 30 and 19 of
+  20).
 - The top reached its clock tree (7,517 hold buffers). Its routing, its five
   ECO passes, its sign-off and the own checks on it were not run in this
   session, so the release 1.0 is not made.
