@@ -60,7 +60,10 @@ and record not applicable), in 36 minutes on seven threads:
    die           166.86 x 112.05 um (18,696.7 um2)  cells 65,265 placed, 8,336.5 um2, 59.2%
 
 The own checks on it: the port registers' clock (``make check-skew-tile``)
-311 registers, 424.0 to 457.7 ps, 20.0 ps from the mean against 30, PASS.
+311 registers, 424.0 to 457.7 ps, 20.0 ps from the mean against 30, PASS;
+the scan shift through all 8 chains of the routed netlist (``make
+check-scan-tile``), SCAN PASS; the floorplan check on the final database,
+56.55% at the floorplan, chains of 840 or 841 flops, PASS.
 
 Top
 ---
