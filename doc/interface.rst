@@ -678,7 +678,7 @@ Every tile port is registered inside the tile. Ports of ``mxu_tile``:
      - one beat as taken at the port, the low word at ``fill_addr`` and the high word at ``fill_addr + 1`` with the kind's wrap
    * - ``fill_credit``
      - out
-     - one-cycle pulse for each beat that leaves the six-beat input buffer
+     - one-cycle pulse for each beat that leaves the six-beat input buffer, and for each weight beat that goes straight to the weight stage while the buffer holds activation beats only; at most one pulse a cycle
    * - ``drain_valid``, ``drain_data[127:0]``, ``drain_row[6:0]``, ``drain_last``
      - out
      - one row, sent only when the tile holds a drain credit

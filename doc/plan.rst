@@ -130,7 +130,13 @@ The tree is therefore busy 81 cycles in 128 (63%, estimate). The limit is in
 the tile. An activation beat moves into a two-word stage, which writes one
 word a cycle, so 64 beats keep the stage writing for all 128 cycles of the
 pass. The tile takes a descriptor or weight beat out of its buffer while the
-stage writes, so those beats cost no write cycle. A pass records the staged
+stage writes, so those beats cost no write cycle as long as the buffer holds
+a lead. A weight beat that arrives while the buffer holds activation beats
+only goes straight to a free weight stage and returns its credit at once, so
+it neither waits behind the refill nor holds a credit that the broadcast
+needs. Weight beats bunched behind the first or last refill beats, or in one
+burst ahead of the refill, still cost a tile cycles that its six beats of
+lead cannot cover (pending row bench-weight-placement). A pass records the staged
 words ahead of its descriptor and waits for them, so words still take effect
 in stream order.
 
