@@ -132,10 +132,11 @@ scenario that failed before its fix (`runs/bench-faults-732dbca.rst`):
   still armed.
 - The -2924.2 ps that the last threshold-voltage pass of commit cda7435
   printed is not explained.
-- CI: the last landed CI passed in 1,168 s. At the current commit the
-  function checks of both levels pass (`signoff run --only
-  lock,design,bench,coverage,mutants`), but `bash .ci/run` as a whole was
-  not run in a clean clone.
+- CI: the last landed CI passed in 1,168 s. `bash .ci/run` in a clean
+  clone of commit eeab30d with an empty HOME passed in 2,224 s, while the
+  rebuild's detailed route and the tile's checks shared the machine, so that
+  time is not comparable with the 20-minute aim. Later commits change
+  documents and run records only.
 - drc runs on 384 of the top's 1,917 windows in each sign-off run.
 - The tile's `drain_last` output has no reset; the four-state check judges
   it only while `drain_valid` is 1.
