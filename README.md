@@ -64,9 +64,12 @@ Both levels are being built again on the current RTL from a clean clone
   (28 checks passed; setup +9.56 ps, hold +7.19 ps at FF, port skew
   32.8 ps, clock slew 37.7 ps, IR 0.38%, drc 0, mutants 29 of 30 and 19 of
   20).
-- The top reached its clock tree (7,517 hold buffers). Its routing, its five
-  ECO passes, its sign-off and the own checks on it were not run in this
-  session, so the release 1.0 is not made.
+- The top reached its clock tree (7,517 hold buffers), where setup repair
+  ended at -85.3 ps on 284 endpoints. The fill skid registers that sample
+  the fabric inputs are clocked 137 ps before the registers' mean that the
+  port budgets count from (`fill_valid`, -91.0 ps). Its routing, its five
+  ECO passes, its sign-off and the own checks on it were not finished in
+  this session, so the release 1.0 is not made.
 
 Closed since the last sign-off, each at its cause and each with a bench
 scenario that failed before its fix (`runs/bench-faults-732dbca.rst`):
@@ -91,8 +94,10 @@ scenario that failed before its fix (`runs/bench-faults-732dbca.rst`):
 
 - The top's rebuild on the current RTL: routing, the ECO passes, sign-off
   and the own checks. The tile's views used by the top were written from
-  the tile's base variant, before its ECO, which changed no cell on a path
-  to a tile pin. The first routing ECO still routes every signal net again
+  the tile's base variant, before its ECO. The ECO's 17 cells lie on one
+  register-to-register path inside the tile; whether any of them is also on
+  a path to a tile pin was not checked, so the views are to be written again
+  from the eco variant. The first routing ECO still routes every signal net again
   (design review row 30), so the whole top takes about six hours.
 - Weight beats bunched behind the first or last refill beats, or sent in
   one burst ahead of the refill, keep a tile below one vector a cycle
