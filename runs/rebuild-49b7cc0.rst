@@ -6,9 +6,10 @@ built again with ``make signoff-flow`` in a clone of commit 49b7cc0, whose
 RTL is that of the current commit: the staggered-stream fix and the fixes
 of the six design faults (run bench-faults-732dbca). The tile's ECO and
 sign-off followed on the flow of commit ba11e4a, pulled into the clone while
-the top ran. The session ended with the top in its global route, so the
-top's routing, its ECO passes, its sign-off and the own checks on it were
-not run.
+the top ran. The top's global route ended with no overflow and -73.3 ps of setup, and
+its detailed route, which ``make signoff-flow`` started on its own, was
+stopped in its second iteration, since timing was not near. The top's ECO
+passes, its sign-off and the own checks on it were not run.
 
 A probe before it, in a clone of commit 6fb697e (the staggered RTL without
 the six fixes, with the tile's output buffers moved to their pins), routed the tile at +2.6 ps of setup and +11.7 ps
@@ -114,9 +115,16 @@ fill column registers (``u_fill.g_column[0].data[101]`` at 921.3 ps,
 to 50.2 ps. Leaves of their own are not enough while synthesis merges one
 column register across all eight tiles.
 
+Global route (no overflow on any layer, M2 23.1% and M4 25.7% used; 637 hold
+buffers more):
+
+::
+
+   final |      42 |     167 |       37 |      7 |    10 |    +0.0% |  -73.283 |   -70432.7 |    -6259.2 |    196 | u_fill.u_skid.out_data\[63\]$_DFFE_PP_/D
+
 Not run
 -------
 
-The top's detailed route, ECO passes and sign-off, ``make checks`` on the
+The top's detailed route (stopped), ECO passes and sign-off, ``make checks`` on the
 rebuilt top, ``make check-view-flat`` on a tile with its output buffers at
 its pins, and the hand-off.

@@ -464,11 +464,11 @@ decision that followed.
    * - rebuild-49b7cc0
      - 49b7cc0 (current RTL), tile of the same run
      - top
-     - clock tree (global route running at the session's end)
-     - -85.3 after repair at the tree stage, 284 endpoints
-     - -13.39 (endpoints)
-     - not read (7,517 hold buffers)
-     - not reached
+     - global route; detailed route stopped in its second iteration
+     - -85.3 after repair at the tree stage (284 endpoints); -73.3 after global route (196)
+     - -13.39 and -6.26 (endpoints)
+     - not read (7,517 and 637 hold buffers)
+     - 0
      - not reached
      - not read
      - rebuild-49b7cc0

@@ -67,9 +67,10 @@ Both levels are being built again on the current RTL from a clean clone
 - The top reached its clock tree (7,517 hold buffers), where setup repair
   ended at -85.3 ps on 284 endpoints. The fill skid registers that sample
   the fabric inputs are clocked 137 ps before the registers' mean that the
-  port budgets count from (`fill_valid`, -91.0 ps). Its routing, its five
-  ECO passes, its sign-off and the own checks on it were not finished in
-  this session, so the release 1.0 is not made.
+  port budgets count from (`fill_valid`, -91.0 ps). Its global route ended
+  with no overflow at -73.3 ps on 196 endpoints, and its detailed route was
+  stopped, since timing was not near. Its ECO passes, its sign-off and the
+  own checks on it were not run, so the release 1.0 is not made.
 
 Closed since the last sign-off, each at its cause and each with a bench
 scenario that failed before its fix (`runs/bench-faults-732dbca.rst`):
