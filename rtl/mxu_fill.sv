@@ -52,8 +52,13 @@ module mxu_fill #(
   logic [1:0]            head_kind;
   logic [9:0]            head_addr;
 
+  // fill_valid is a port with half a cycle of budget, and gating the 148 data
+  // registers' load with it missed by 91 ps (run rebuild-49b7cc0, after the clock
+  // tree), so the head follows the port whenever it advances empty. Everything
+  // below reads head only with head_valid.
   mxu_skid #(
-    .WIDTH (BEAT_WIDTH)
+    .WIDTH     (BEAT_WIDTH),
+    .LOAD_IDLE (1'b1)
   ) u_skid (
     .clk       (clk),
     .rst_n     (port_rst_n),
@@ -219,9 +224,18 @@ module mxu_fill #(
     root_kind <= head_kind;
     root_addr <= head_addr;
     root_data <= head_data;
+  end
+
+  // The half and column registers hold the same words, and synthesis merged them into
+  // one register per bit that drove all eight tiles from the spine (design review,
+  // row 29). keep holds each copy apart, beside the tiles that it serves.
+  (* keep *) always_ff @(posedge clk) begin
     west_kind <= root_kind;
     west_addr <= root_addr;
     west_data <= root_data;
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
     east_kind <= root_kind;
     east_addr <= root_addr;
     east_data <= root_data;
@@ -262,7 +276,7 @@ module mxu_fill #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
       kind <= half_kind;
       addr <= half_addr;
       data <= half_data;

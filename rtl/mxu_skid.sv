@@ -1,7 +1,11 @@
 // Two-register skid buffer with a registered ready towards the sender.
 module mxu_skid #(
   parameter int WIDTH      = 8,
-  parameter bit CLEAR_DATA = 1'b0   // reset the output data to 0
+  parameter bit CLEAR_DATA = 1'b0,  // reset the output data to 0
+  // 1: the output register also follows the input while it advances with nothing
+  // taken, so that in_valid reaches only the control registers. The output data is
+  // then not held while out_valid is 0, and the receiver must not read it then.
+  parameter bit LOAD_IDLE  = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -63,7 +67,7 @@ module mxu_skid #(
       out_data <= '0;
     end else if (advance && skid_valid) begin
       out_data <= skid_data;
-    end else if (advance && take) begin
+    end else if (advance && (take || LOAD_IDLE)) begin
       out_data <= in_data;
     end
   end
