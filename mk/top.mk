@@ -53,7 +53,8 @@ TOP_SDC_INPUTS := constraints/falun_mxu.func.sdc /opt/signoff/sdc.tcl
 $(eval $(call top_stamp,2_floorplan,$(TOP_RESULTS)/1_synth.odb,$(TOP_VIEWS) \
   flow/falun_mxu/floorplan.tcl flow/falun_mxu/pdn.tcl flow/mxu_tile/scan_swap.tcl,PLACEMENT))
 $(eval $(call top_stamp,3_place,$(TOP_RESULTS)/2_floorplan.odb,$(TOP_SDC_INPUTS) \
-  flow/falun_mxu/pins.tcl flow/scan/scan_stitch.tcl,CLOCK TREE))
+  flow/falun_mxu/pins.tcl flow/scan/scan_stitch.tcl flow/falun_mxu/port_registers.tcl \
+  flow/falun_mxu/port_registers_release.tcl scripts/port_walk.tcl,CLOCK TREE))
 $(eval $(call top_stamp,4_cts,$(TOP_RESULTS)/3_place.odb,$(TOP_SDC_INPUTS) \
   flow/falun_mxu/cts_pre.tcl flow/falun_mxu/cts_post.tcl,ROUTING))
 $(eval $(call top_stamp,5_route,$(TOP_RESULTS)/4_cts.odb,,FINISHING))

@@ -77,6 +77,9 @@ export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 # PLACEMENT
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan/scan_stitch.tcl
+# The north ports' registers are fixed beside their pins for global placement (port_registers.tcl).
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/port_registers_release.tcl
 export IO_PLACER_H   = M4
 export IO_PLACER_V   = M5
 # At 0.55 the drain buffers and the fill tree's junction packed the spine to 52 to 56% in 10 um bins,
