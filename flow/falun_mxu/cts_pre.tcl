@@ -283,8 +283,18 @@ set port_cluster_size 8
 set tile_leaf_size 64
 set tile_cluster_size 16
 
-proc register_groups {pins sink_x size} {
-  if {[llength $pins] <= $size} {
+# Longest side of a leaf's and of a cluster's registers (um), by kind.
+set leaf_span [dict create reg 1e9 port 30.0 tile 40.0]
+set cluster_span [dict create reg 1e9 port 10.0 tile 15.0]
+
+# A group is halved while it has more than size registers or, for the port and
+# tile-facing kinds, while its longer side exceeds span um. By count alone, one
+# port leaf of 32 held the fault registers and fill skid registers 100 um
+# apart, and its two clusters came 185 ps apart behind one leaf buffer (run
+# top-cts-82b9b44 of this session's rebuild, the north port registers at their
+# pins): 122.5 ps from the port registers' mean.
+proc register_groups {pins sink_x size {span 1e9}} {
+  if {[llength $pins] <= 1} {
     return [list $pins]
   }
   set placed {}
@@ -296,11 +306,14 @@ proc register_groups {pins sink_x size} {
     set values [lsort -real [lmap entry $placed {lindex $entry $axis}]]
     lappend spans [expr {[lindex $values end] - [lindex $values 0]}]
   }
+  if {[llength $pins] <= $size && [tcl::mathfunc::max {*}$spans] <= $span} {
+    return [list $pins]
+  }
   set axis [expr {[lindex $spans 1] > [lindex $spans 0] ? 1 : 0}]
   set sorted [lmap entry [lsort -real -index $axis $placed] {lindex $entry 2}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [register_groups [lrange $sorted 0 [expr {$half - 1}]] $sink_x $size] \
-    [register_groups [lrange $sorted $half end] $sink_x $size]]
+  return [concat [register_groups [lrange $sorted 0 [expr {$half - 1}]] $sink_x $size $span] \
+    [register_groups [lrange $sorted $half end] $sink_x $size $span]]
 }
 
 proc centre {pins sink_x} {
@@ -317,7 +330,8 @@ proc centre {pins sink_x} {
 proc register_trunk_level {sinks net first last} {
   upvar core_x0 core_x0 segment_width segment_width spine_y spine_y trunk_cell trunk_cell \
     sink_x sink_x leaf_size leaf_size cluster_size cluster_size port_leaf_size port_leaf_size \
-    port_cluster_size port_cluster_size tile_leaf_size tile_leaf_size tile_cluster_size tile_cluster_size
+    port_cluster_size port_cluster_size tile_leaf_size tile_leaf_size tile_cluster_size tile_cluster_size \
+    leaf_span leaf_span cluster_span cluster_span
   global register_leaves port_leaves
   set count [expr {$last - $first + 1}]
   if {$count == 1} {
@@ -332,7 +346,8 @@ proc register_trunk_level {sinks net first last} {
       }
       set group 0
       set size [dict get [dict create reg $leaf_size port $port_leaf_size tile $tile_leaf_size] $kind]
-      foreach members [register_groups [dict get $sinks "$first $kind"] $sink_x $size] {
+      foreach members [register_groups [dict get $sinks "$first $kind"] $sink_x $size \
+        [dict get $leaf_span $kind]] {
         set leaf [register_trunk_buffer $trunk_cell $net $members {*}[centre $members $sink_x] \
           clk_reg_${kind}${first}_$group]
         lappend register_leaves $leaf
@@ -341,7 +356,7 @@ proc register_trunk_level {sinks net first last} {
         }
         set cluster 0
         set size [dict get [dict create reg $cluster_size port $port_cluster_size tile $tile_cluster_size] $kind]
-        foreach pins [register_groups $members $sink_x $size] {
+        foreach pins [register_groups $members $sink_x $size [dict get $cluster_span $kind]] {
           register_trunk_buffer $trunk_cell $leaf $pins {*}[centre $pins $sink_x] \
             clk_reg_${kind}${first}_${group}_$cluster
           incr cluster
