@@ -283,9 +283,13 @@ set port_cluster_size 8
 set tile_leaf_size 64
 set tile_cluster_size 16
 
-# Longest side of a leaf's and of a cluster's registers (um), by kind.
-set leaf_span [dict create reg 1e9 port 30.0 tile 40.0]
-set cluster_span [dict create reg 1e9 port 10.0 tile 15.0]
+# Longest side of a leaf's and of a cluster's registers (um), by kind. With
+# no bound on the other registers' leaves, two of them that reached from the
+# spine into the channels read 862.0 and 804.2 ps slow against 598.4 and
+# 551.3 fast, and the balance, which weighs both corners, left the leaves
+# 838.6 to 955.7 ps apart at the slow corner (run top-cts-1 of this session).
+set leaf_span [dict create reg 60.0 port 30.0 tile 40.0]
+set cluster_span [dict create reg 20.0 port 10.0 tile 15.0]
 
 # A group is halved while it has more than size registers or, for the port and
 # tile-facing kinds, while its longer side exceeds span um. By count alone, one
