@@ -287,7 +287,7 @@ set tile_cluster_size 16
 # no bound on the other registers' leaves, two of them that reached from the
 # spine into the channels read 862.0 and 804.2 ps slow against 598.4 and
 # 551.3 fast, and the balance, which weighs both corners, left the leaves
-# 838.6 to 955.7 ps apart at the slow corner (run top-cts-1 of this session).
+# 838.6 to 955.7 ps apart at the slow corner (run top-cts-deb9910).
 set leaf_span [dict create reg 60.0 port 30.0 tile 40.0]
 set cluster_span [dict create reg 20.0 port 10.0 tile 15.0]
 
@@ -295,8 +295,8 @@ set cluster_span [dict create reg 20.0 port 10.0 tile 15.0]
 # tile-facing kinds, while its longer side exceeds span um. By count alone, one
 # port leaf of 32 held the fault registers and fill skid registers 100 um
 # apart, and its two clusters came 185 ps apart behind one leaf buffer (run
-# top-cts-82b9b44 of this session's rebuild, the north port registers at their
-# pins): 122.5 ps from the port registers' mean.
+# top-cts-a000cc1, the north port registers at their pins): 122.5 ps from the
+# port registers' mean.
 proc register_groups {pins sink_x size {span 1e9}} {
   if {[llength $pins] <= 1} {
     return [list $pins]

@@ -2,13 +2,13 @@
 # The fabric ports are on the north edge, above an 8 um strip, and global
 # placement spread their registers from that strip down the channels to the
 # spine, pulled by the fill and drain trees' roots: the drain port's 139
-# output registers lay over 75 x 126 um, and drain_ready, which selects each of
-# them, missed by 119.4 ps after the clock tree (run top-cts-82b9b44 of this
-# session's rebuild). The budget of a port counts from its pin, so each
-# register that samples or drives a north port is set in the strip's top rows
-# beside its pins, fixed while global placement places the logic around it,
-# and released afterwards (port_registers_release.tcl) for the legalizer. The
-# path on into the cluster keeps its whole cycle.
+# output registers lay over 75 x 126 um, and drain_ready, which selects each
+# of them, missed by 119.4 ps after the clock tree (run top-cts-82b9b44). The
+# budget of a port counts from its pin, so each register that samples or
+# drives a north port is set in the strip's top rows beside its pins, fixed
+# while global placement places the logic around it, and released afterwards
+# (port_registers_release.tcl) for the legalizer. The path on into the
+# cluster keeps its whole cycle.
 source scripts/port_walk.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
