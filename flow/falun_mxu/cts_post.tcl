@@ -199,6 +199,25 @@ dict for {leaf mean} $means {
     set target $leaf
   }
 }
+# The north strip's trunk (cts_pre.tcl) comes straight from the root, so its
+# leaves start some 400 ps early. A chain of delay buffers ahead of its first
+# buffer takes up all but about a buffer of the gap of its earliest leaf, and
+# the rounds below do the rest leaf by leaf.
+global north_net
+if {$north_net ne ""} {
+  set north_means [dict filter $means script {leaf mean} {regexp {^clk_reg_(reg|port|tile)n_} $leaf}]
+  if {[dict size $north_means] == 0} {
+    utl::error FLW 947 "the north trunk $north_net has no leaf"
+  }
+  set north_first [tcl::mathfunc::min {*}[lmap {leaf mean} $north_means {lindex $mean 0}]]
+  set count [expr {int(([lindex [dict get $means $target] 0] - $north_first) / [lindex $steps 0]) - 1}]
+  puts [format "North trunk: %d leaves, earliest %.1f ps slow against the target's %.1f; %d delay buffers" \
+    [dict size $north_means] $north_first [lindex [dict get $means $target] 0] [expr {max(0, $count)}]]
+  if {$count > 0} {
+    delay_leaf $north_net $count $register_delay_cell clk_reg_north_delay
+    set means [leaf_means $register_leaves]
+  }
+}
 set latest [dict get $means $target]
 for {set round 0} {$round < 12} {incr round} {
   set added {}

@@ -208,6 +208,26 @@ puts "Tile-facing registers: [dict size $tile_registers]"
 
 # Sinks by eighth and kind. Anything else on the net stops the run, so that
 # no sink is left off the trunk unseen.
+#
+# NORTH STRIP
+# The north ports' registers stand in the strip above the north tiles
+# (port_registers.tcl), and so do some of their neighbours. Hung from the
+# spine's taps, a leaf there was reached by 130 um of wire up a channel, and
+# such leaves read 857 to 880 ps slow against 590 to 606 fast where the
+# spine's leaves read about 0.6 as much fast as slow, so the balance, which
+# weighs both corners, left the leaves 842 to 971 ps apart at the slow corner
+# (run top-cts-3af1edc). The strip's registers get a trunk of their own from
+# the root, which stands in the strip under the clk pin, and their leaves are
+# brought to the others' arrival by delay buffers, as the spine's are.
+set north_bottom 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mxu_tile"} {
+    set north_bottom [expr {max($north_bottom, [[$inst getBBox] yMax] / double($dbu))}]
+  }
+}
+set north_sinks [dict create]
+set north_pins {}
+set spine_pins {}
 set sinks [dict create]
 set sink_x [dict create]
 set all_sinks {}
@@ -231,7 +251,13 @@ foreach pin [get_pins -of_objects [get_nets [$clock_net getName]]] {
   }
   lassign [$inst getLocation] x y
   set segment [expr {min($segments - 1, max(0, int(($x / double($dbu) - $core_x0) / $segment_width)))}]
-  dict lappend sinks "$segment $kind" $pin
+  if {$kind ne "gate" && $y / double($dbu) >= $north_bottom} {
+    dict lappend north_sinks "n $kind" $pin
+    lappend north_pins $pin
+  } else {
+    dict lappend sinks "$segment $kind" $pin
+    lappend spine_pins $pin
+  }
   dict set sink_x $pin [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   lappend all_sinks $pin
 }
@@ -249,8 +275,14 @@ set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set root_y [expr {[$port_box yMin] / double($dbu) - 6.0}]
 set center_x [expr {$core_x0 + $segments * $segment_width / 2}]
-set net [register_trunk_buffer $trunk_cell [$clock_net getName] $all_sinks $root_x $root_y clk_reg_root]
-set net [register_trunk_buffer $trunk_cell $net $all_sinks $center_x [expr {$spine_y + 3.0}] clk_reg_spine]
+set root_net [register_trunk_buffer $trunk_cell [$clock_net getName] $all_sinks $root_x $root_y clk_reg_root]
+global north_net
+set north_net ""
+if {[llength $north_pins]} {
+  set north_net [register_trunk_buffer $trunk_cell $root_net $north_pins [expr {$root_x + 2.0}] $root_y \
+    clk_reg_north]
+}
+set net [register_trunk_buffer $trunk_cell $root_net $spine_pins $center_x [expr {$spine_y + 3.0}] clk_reg_spine]
 
 # Each level halves the span: halves, quarters, eighths.
 # An eighth's registers are split into leaves of at most one clock gate's
@@ -331,6 +363,39 @@ proc centre {pins sink_x} {
   return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
 }
 
+# The leaves of one eighth (label: its index) or of the north strip (n), by
+# kind, each with its clusters below it, driven from net.
+proc register_leaves_of {sinks net first} {
+  upvar trunk_cell trunk_cell sink_x sink_x leaf_size leaf_size cluster_size cluster_size \
+    port_leaf_size port_leaf_size port_cluster_size port_cluster_size tile_leaf_size tile_leaf_size \
+    tile_cluster_size tile_cluster_size leaf_span leaf_span cluster_span cluster_span
+  global register_leaves port_leaves
+  foreach kind {reg port tile} {
+    if {![dict exists $sinks "$first $kind"]} {
+      continue
+    }
+    set group 0
+    set size [dict get [dict create reg $leaf_size port $port_leaf_size tile $tile_leaf_size] $kind]
+    foreach members [register_groups [dict get $sinks "$first $kind"] $sink_x $size \
+      [dict get $leaf_span $kind]] {
+      set leaf [register_trunk_buffer $trunk_cell $net $members {*}[centre $members $sink_x] \
+        clk_reg_${kind}${first}_$group]
+      lappend register_leaves $leaf
+      if {$kind ne "reg"} {
+        lappend port_leaves $leaf
+      }
+      set cluster 0
+      set size [dict get [dict create reg $cluster_size port $port_cluster_size tile $tile_cluster_size] $kind]
+      foreach pins [register_groups $members $sink_x $size [dict get $cluster_span $kind]] {
+        register_trunk_buffer $trunk_cell $leaf $pins {*}[centre $pins $sink_x] \
+          clk_reg_${kind}${first}_${group}_$cluster
+        incr cluster
+      }
+      incr group
+    }
+  }
+}
+
 proc register_trunk_level {sinks net first last} {
   upvar core_x0 core_x0 segment_width segment_width spine_y spine_y trunk_cell trunk_cell \
     sink_x sink_x leaf_size leaf_size cluster_size cluster_size port_leaf_size port_leaf_size \
@@ -344,30 +409,7 @@ proc register_trunk_level {sinks net first last} {
       lappend register_leaves [register_trunk_buffer $trunk_cell $net [dict get $sinks "$first gate"] \
         $x [expr {$spine_y - 3.0}] clk_reg_gate$first]
     }
-    foreach kind {reg port tile} {
-      if {![dict exists $sinks "$first $kind"]} {
-        continue
-      }
-      set group 0
-      set size [dict get [dict create reg $leaf_size port $port_leaf_size tile $tile_leaf_size] $kind]
-      foreach members [register_groups [dict get $sinks "$first $kind"] $sink_x $size \
-        [dict get $leaf_span $kind]] {
-        set leaf [register_trunk_buffer $trunk_cell $net $members {*}[centre $members $sink_x] \
-          clk_reg_${kind}${first}_$group]
-        lappend register_leaves $leaf
-        if {$kind ne "reg"} {
-          lappend port_leaves $leaf
-        }
-        set cluster 0
-        set size [dict get [dict create reg $cluster_size port $port_cluster_size tile $tile_cluster_size] $kind]
-        foreach pins [register_groups $members $sink_x $size [dict get $cluster_span $kind]] {
-          register_trunk_buffer $trunk_cell $leaf $pins {*}[centre $pins $sink_x] \
-            clk_reg_${kind}${first}_${group}_$cluster
-          incr cluster
-        }
-        incr group
-      }
-    }
+    register_leaves_of $sinks $net $first
     return
   }
   set half [expr {$count / 2}]
@@ -383,6 +425,10 @@ proc register_trunk_level {sinks net first last} {
   }
 }
 register_trunk_level $sinks $net 0 [expr {$segments - 1}]
+if {$north_net ne ""} {
+  register_leaves_of $north_sinks $north_net n
+}
+puts "North strip: [llength $north_pins] registers above y = [format %.2f $north_bottom] um on a trunk of their own"
 repeat_trunk_nets clk_reg $trunk_cell 80.0
 
 # The tree builder works on every clock gate's output and on pclk, and on
