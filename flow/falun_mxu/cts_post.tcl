@@ -168,8 +168,8 @@ proc leaf_means {leaves} {
 }
 
 # A delay buffer adds about 33 ps at the slow corner and 17 at the fast one
-# (measured again after each round). The leaf that is latest at the slow
-# corner sets the target, and each other leaf's gap is counted in buffers at
+# (measured again after each round). The latest arrival at each corner sets
+# the target (below), and each other leaf's gap is counted in buffers at
 # both corners and averaged, since the trees' wire delay shrinks less from
 # slow to fast than a buffer's does. A leaf more than a buffer early gets as
 # many as fit, and one within a buffer gets one if over half a buffer early.
@@ -190,35 +190,41 @@ proc delay_leaf {leaf count cell name} {
 global port_leaves
 set steps {35.0 18.0}
 set means [leaf_means $register_leaves]
-set target {}
-dict for {leaf mean} $means {
-  if {$leaf in $port_leaves} {
-    continue
-  }
-  if {$target eq "" || [lindex $mean 0] > [lindex [dict get $means $target] 0]} {
-    set target $leaf
-  }
-}
 # The north strip's trunk (cts_pre.tcl) comes straight from the root, so its
 # leaves start some 400 ps early. A chain of delay buffers ahead of its first
-# buffer takes up all but about a buffer of the gap of its earliest leaf, and
-# the rounds below do the rest leaf by leaf.
+# buffer takes up the gap of its latest leaf to the latest of the others, and
+# the rounds below do the rest leaf by leaf. Judged by its earliest leaf, the
+# chain put the strip's latest leaves 100 ps past the others, and the port
+# registers lay 77.3 ps from their mean (run top-cts-b42a48b).
 global north_net
+proc is_north_leaf {leaf} {
+  return [regexp {^clk_reg_(reg|port|tile)n_} $leaf]
+}
 if {$north_net ne ""} {
-  set north_means [dict filter $means script {leaf mean} {regexp {^clk_reg_(reg|port|tile)n_} $leaf}]
+  set north_means [dict filter $means script {leaf mean} {is_north_leaf $leaf}]
+  set other_means [dict filter $means script {leaf mean} {expr {![is_north_leaf $leaf]}}]
   if {[dict size $north_means] == 0} {
     utl::error FLW 947 "the north trunk $north_net has no leaf"
   }
-  set north_first [tcl::mathfunc::min {*}[lmap {leaf mean} $north_means {lindex $mean 0}]]
-  set count [expr {int(([lindex [dict get $means $target] 0] - $north_first) / [lindex $steps 0]) - 1}]
-  puts [format "North trunk: %d leaves, earliest %.1f ps slow against the target's %.1f; %d delay buffers" \
-    [dict size $north_means] $north_first [lindex [dict get $means $target] 0] [expr {max(0, $count)}]]
+  set north_last [tcl::mathfunc::max {*}[lmap {leaf mean} $north_means {lindex $mean 0}]]
+  set other_last [tcl::mathfunc::max {*}[lmap {leaf mean} $other_means {lindex $mean 0}]]
+  set count [expr {int(($other_last - $north_last) / [lindex $steps 0])}]
+  puts [format "North trunk: %d leaves, latest %.1f ps slow against the others' latest %.1f; %d delay buffers" \
+    [dict size $north_means] $north_last $other_last [expr {max(0, $count)}]]
   if {$count > 0} {
     delay_leaf $north_net $count $register_delay_cell clk_reg_north_delay
     set means [leaf_means $register_leaves]
   }
 }
-set latest [dict get $means $target]
+# Every leaf is brought to the latest leaf's arrival at each corner, port and
+# tile-facing leaves included: a delay buffer can only add, and with the target
+# taken from the other leaves alone, port leaves that started past it stayed
+# there (887.1 ps against 777.1 in run top-cts-b42a48b).
+set latest {}
+foreach corner {0 1} {
+  lappend latest [tcl::mathfunc::max {*}[lmap {leaf mean} $means {lindex $mean $corner}]]
+}
+puts [format "Balance target: %.1f ps slow, %.1f ps fast" {*}$latest]
 for {set round 0} {$round < 12} {incr round} {
   set added {}
   dict for {leaf mean} $means {
@@ -261,7 +267,7 @@ for {set round 0} {$round < 12} {incr round} {
 # brought to the same target at the slow corner alone, where their budgets
 # and the skew check judge them, each to within half a delay buffer. Weighing
 # in the fast corner, as above, left them 50 ps apart at the slow one.
-set port_target [lindex [dict get $means $target] 0]
+set port_target [lindex $latest 0]
 set port_step [lindex $steps 0]
 for {set round 0} {$round < 8 && [llength $port_leaves] > 0} {incr round} {
   set port_means [dict filter $means key {*}$port_leaves]
