@@ -12,7 +12,7 @@
 #    next to it that the tree stage put there. The step is the mean stage delay of those buffers as
 #    routed. At most two are added to a leaf. The target is the mean of the port registers.
 # The leaves are found from the registers up: register clock pin, cluster buffer
-# (clk_reg_port*_*_*), its driver (the leaf buffer) and the delay buffers ahead of that.
+# (clk_reg_port*_*_*, the north strip's clk_reg_portn_*_*), its driver (the leaf buffer) and the delay buffers ahead of that.
 
 source scripts/port_walk.tcl
 set balance_block [ord::get_db_block]
@@ -58,7 +58,7 @@ proc balance_port_registers {} {
         continue
       }
       set cluster [balance_driver $clock]
-      while {$cluster ne "NULL" && ![regexp {^clk_reg_port\d+_\d+_\d+} [$cluster getName]]} {
+      while {$cluster ne "NULL" && ![regexp {^clk_reg_port(\d+|n)_\d+_\d+} [$cluster getName]]} {
         set cluster [balance_driver [$cluster findITerm A]]
       }
       if {$cluster eq "NULL"} {
@@ -83,7 +83,7 @@ proc balance_leaves {registers} {
   set leaves {}
   dict for {name sta_inst} $registers {
     set cluster [balance_driver [[$balance_block findInst $name] findITerm CLK]]
-    while {![regexp {^clk_reg_port\d+_\d+_\d+} [$cluster getName]]} {
+    while {![regexp {^clk_reg_port(\d+|n)_\d+_\d+} [$cluster getName]]} {
       set cluster [balance_driver [$cluster findITerm A]]
     }
     set leaf [balance_driver [$cluster findITerm A]]
@@ -143,7 +143,7 @@ set balance_clusters {}
 set balance_split {}
 dict for {name sta_inst} $balance_registers {
   set driver [balance_driver [[$balance_block findInst $name] findITerm CLK]]
-  if {[regexp {^clk_reg_port\d+_\d+_\d+} [$driver getName]]} {
+  if {[regexp {^clk_reg_port(\d+|n)_\d+_\d+} [$driver getName]]} {
     dict set balance_clusters [$driver getName] $driver
   } else {
     lappend balance_split $name
