@@ -346,12 +346,13 @@ Bench runs are named by their plusargs. The Murphi models run under
        175 um does not hold, and flat timing found five pins on those nets
        over their slew limit before the routing ECO.
      - serious
-     - Open. The stage registers are to be kept apart in synthesis (a keep
-       on them, or no register merging at the top), which needs a new
-       synthesis and layout of the top. They are also the extremes of the
-       tile-facing registers' clock skew on the rebuilt top's tree, 52.0 to
-       75.7 ps from their mean against 30, though those registers now have
-       leaves of their own (run rebuild-49b7cc0).
+     - The half and column registers of the fill tree carry ``keep`` in
+       ``rtl/mxu_fill.sv`` (commit 82b9b44), so each column's copy stands
+       by its two tiles. On the tree of run ``top-route-365d3ee`` the
+       tile-facing registers lie 19.3 to 52.3 ps from their mean (52.0 to
+       75.7 on run rebuild-49b7cc0), and five tiles' sets still miss the
+       30 ps (pending row check-skew-top). The stage bound on routed wires
+       is not yet measured.
      - the plan (fill tree), ``make check-flat-timing``
    * - 30
      - The routing ECO's detailed route stops with DRT-1231 on the same flop
@@ -391,3 +392,23 @@ Bench runs are named by their plusargs. The Murphi models run under
        has been compared; until then flat timing is the authority out of
        the tiles.
      - ``make check-view-flat``, ``runs/top-eco-balance-2583fe0.rst``
+   * - 32
+     - Two fabric inputs selected wide register banks: ``fill_valid`` the
+       load of the fill head's 148 registers and ``drain_ready`` the hold of
+       the drain port's 139 output registers, which global placement spread
+       from the north strip down a channel to the spine. An input's budget
+       counts from the register nearest the mean clock arrival, and with no
+       reconvergence credit between that reference and the capture clock it
+       pays the 5% derate on the whole insertion delay, about 90 ps. After
+       the top's tree the two missed by 91.0 and 64.9 ps (run
+       rebuild-49b7cc0), and the drain port by 119.4 ps once the fill head
+       no longer did (run top-cts-82b9b44).
+     - serious
+     - The fill head follows the port whenever it advances empty, so
+       ``fill_valid`` reaches only control registers (``rtl/mxu_skid.sv``,
+       ``LOAD_IDLE``). The north ports' 460 registers are fixed beside
+       their pins for global placement (``flow/falun_mxu/port_registers.tcl``),
+       and the strip's registers have a clock trunk of their own from the
+       root. Setup after the tree's repair +1.48 ps on run
+       ``top-route-365d3ee``.
+     - ``runs/top-route-365d3ee.rst``

@@ -471,16 +471,20 @@ and puts the use near 78% (estimate). The cluster logic (about 24,600 cells,
 commit 4a88cf3, some 3,000 um2 at the tile's mean cell size) covers about 2%
 of the die and fits the spine and channels easily.
 
-The north strip was meant for the fabric port buffers and skid registers,
-about 600 flops under the north pins. The placer put them elsewhere, next to
-the pins that it had placed beside their logic (Top pins, below). On the eco
-variant of run top-route-2583fe0 the fill skid and the fill tree's stages
-sit mostly in the middle channel, from the spine up to the north strip
-(x = 349 to 470 um), and the drain port registers in the spine east of
-the middle channel (x = 355 to 457 um). The north strip holds 107 flops and
-the middle channel 648. Fill reaches the spine through the middle channel,
-and drain reaches its pins over ``u_tile2`` on M6 and M7 or up the middle
-channel. The west end of the spine holds the APB bank, the crossing, the
+The north strip holds the fabric ports' registers. Left to global placement,
+they went next to the pins that it had placed beside their logic (Top pins,
+below) and down the channels: on the eco variant of run top-route-2583fe0 the
+fill skid and the fill tree's stages sat mostly in the middle channel and the
+drain port registers in the spine east of it, and on the tree of run
+top-cts-82b9b44 the drain port's 139 output registers lay over 75 x 126 um,
+from the strip down the channel east of ``u_tile2`` to the spine, where
+``drain_ready``, which selects each of them, missed by 119.4 ps. Since commit
+a000cc1 ``flow/falun_mxu/port_registers.tcl`` fixes each register that
+samples or drives a north port (460 registers of 292 ports) in the strip's top
+four rows at the mean of its data pins before global placement, and releases
+it after; a control port that reaches more than eight registers counts only
+for a register that has no data pin. The path on into the cluster keeps its
+whole cycle. The west end of the spine holds the APB bank, the crossing, the
 reset synchronisers and the fault logic, beside their pins.
 
 Top pins
@@ -580,18 +584,27 @@ through a driver 3 um from each pin. The wire from the root to each tile pin
 is the same to within 2 um, since the root sits 0.9 um east of the tree's
 axis.
 
-The register trunk serves the top's 2,507 registers and clock gates (run
-top-route-2583fe0), all outside the tiles. A buffer 6 um below the pin drives
-one at the spine's centre (x = 352.84 um, 3 um above the spine's middle), and
-a binary tree along the spine splits to halves, quarters and eighths of the
-core width (88.08 um each). Each eighth's tap, in its middle, drives a leaf
-for the eighth's clock gates and leaves for its registers, every tap at the
-same wire length from the root. A register leaf holds at most 136 registers
-(one clock gate's fanout), halved across the longer side of their spread, and
-below it the script builds clusters of at most 16 registers, each behind a
-buffer at their centre. On run top-route-2583fe0 the trunk had 47 leaves (3 of
-clock gates, 26 of registers and 18 of port registers), and the eastmost
-eighth had no sinks and no tap.
+The register trunk serves the top's registers and clock gates, all outside
+the tiles (3,093 sinks on run top-route-365d3ee). A buffer 6 um below the pin
+drives one at the spine's centre (x = 352.84 um, 3 um above the spine's
+middle), and a binary tree along the spine splits to halves, quarters and
+eighths of the core width (88.08 um each). Each eighth's tap, in its middle,
+drives a leaf for the eighth's clock gates and leaves for its registers, every
+tap at the same wire length from the root. The registers above the north
+tiles, in the north strip (807 on that run), hang instead from a buffer beside
+the root, which stands in the strip: hung from the spine's taps, a leaf there
+was reached by 130 um of wire up a channel and read about 0.7 as much at FF as
+at SS, against about 0.6 for the spine's leaves, which the two-corner balance
+below cannot bring together (leaves 842 to 971 ps apart at SS, run
+top-cts-3af1edc). A register leaf holds at most 136 registers (one clock
+gate's fanout), a port leaf 32 and a tile-facing leaf 64, and spans at most 60,
+30 and 40 um; a group over either bound is halved across the longer side of
+its spread. Below each leaf the script builds clusters of at most 16, 8 and 16
+registers within 20, 10 and 15 um, each behind a buffer at their centre. By
+count alone one port leaf held fault registers and fill skid registers 100 um
+apart, and its clusters came 185 ps apart (run top-cts-a000cc1). On run
+top-route-365d3ee the trunk had 108 leaves, 60 of them of port and tile-facing
+registers.
 
 Trunk nets longer than 80 um get BUFx24 repeaters evenly spaced along their
 path, along the spine or down the middle channel (26 on the register trunk
@@ -600,15 +613,19 @@ read 418 ps of slew and 140 ps of wire delay at SS on routed wires (run
 top-route-39b7737).
 
 The leaves are balanced on the placement estimate with BUFx4 delay buffers
-ahead of a leaf. The target is the latest leaf's mean register arrival at
-SS. Each other leaf's gap is counted in buffers at SS and at FF and the two
-are averaged, because a tree's wire delay shrinks less from slow to fast
-than a buffer's does. A leaf gets as many buffers as fit, or one if it is
-more than half a buffer early, and the target stays put between rounds. A
-buffer added 31.9 ps at SS and 16.0 ps at FF in the first round of run
-top-route-2583fe0, where 134 went in over two rounds. With the port leaves'
-balance below, all 47 leaves ended between 721.9 and 775.4 ps at SS and
-between 453.7 and 486.1 ps at FF, on the placement estimate.
+ahead of a leaf. First a chain ahead of the north strip's buffer takes up the
+gap between the strip's latest leaf and the latest other leaf (11 buffers on
+run top-route-365d3ee). The target is then the latest mean register arrival
+of any leaf at each corner (785.2 ps at SS and 503.0 ps at FF on that run);
+a delay buffer can only add, and with the target taken from the other leaves
+alone, port leaves that started past it stayed there (887.1 ps against 777.1,
+run top-cts-b42a48b). Each other leaf's gap is counted in buffers at SS and at
+FF and the two are averaged, because a tree's wire delay shrinks less from
+slow to fast than a buffer's does. A leaf gets as many buffers as fit, or one
+if it is more than half a buffer early, and the target stays put between
+rounds. With the port leaves' balance below, the 108 leaves of run
+top-route-365d3ee ended between 769.9 and 856.5 ps at SS and between 422.5
+and 502.1 ps at FF, on the placement estimate.
 
 Last, the tiles are balanced against the top's registers. A tile's flops see
 the arrival at its pin plus the tile's own insertion delay, which the top
@@ -624,10 +641,12 @@ registers, placed in the middle channel and the spine east of it, and the
 fault outputs at the west end) are held to within 30 ps of their mean, the
 skew that the tile's port budgets allow between a spine register and a tile
 register (sign-off's own port-skew window is 5% of the period, 62.5 ps). They
-get leaves of their own below the eighths' taps, 32 registers a leaf in
-clusters of 8, and after the two-corner balance of the other leaves they are
-brought to its target with delay buffers at the slow corner alone, each to
-within half a buffer. On run top-route-2583fe0 the 18 port leaves took 58
+get leaves of their own below the eighths' taps or the north strip's
+buffer, 32 registers a leaf in clusters of 8, and after the two-corner
+balance of the other leaves they are brought to its target with delay buffers
+at the slow corner alone, each to within half a buffer. On the tree of run
+top-route-365d3ee they lie 19.6 ps from their mean (``make check-skew-top
+CHECK_STAGE=4_cts``). On run top-route-2583fe0 the 18 port leaves took 58
 delay buffers in one round. At the tree stage this left them 25.4 ps from
 their mean (17.6 ps with the last refinement, a trial), against 35.4 ps with
 mixed leaves. Routed, the leaves moved by -22.5 to +24.3 ps from the placement
@@ -911,15 +930,16 @@ centre, halfway along each half (x = 352.86 +/- 176.4 um) and at each tile
 column, so that no stage spans more than about 175 um of wire. The drain
 merge tree uses the same stages in the other direction.
 
-The built fill tree does not keep that bound. Synthesis merges registers that
-hold the same value, so the two half registers and the four column registers
-of the fill data, address and kind are one register each (140 flops a stage).
-The valid bits and credit returns keep their own registers. The placer put
-about 85% of the skid's and the three data stages' flops in the middle
-channel, and the rest in the spine and the north strip east of it (x = 349 to
-470 um). Each bit's column register drives its pin on all eight tiles through
-repair buffers, and the farthest of those pins is 309 to 486 um away
-(Manhattan, median 369 um, eco variant of run top-route-2583fe0).
+Synthesis merges registers that hold the same value, and until commit
+82b9b44 the two half registers and the four column registers of the fill
+data, address and kind were one register each (140 flops a stage), each bit's
+column register driving its pin on all eight tiles from 309 to 486 um away
+(eco variant of run top-route-2583fe0). The half and column registers now
+carry ``keep`` in ``rtl/mxu_fill.sv``, so each column's copy serves only the
+two tiles that face each other there. The fill head itself loads the port
+whenever it advances with nothing taken, so ``fill_valid`` reaches only the
+skid's and the restart logic's control registers; everything below the head
+reads it only with its valid bit.
 
 The tile's port budgets follow from the last stage, a register on the spine
 that drives or samples the tile pin. ``constraints/mxu_tile.func.sdc`` gives

@@ -1,0 +1,104 @@
+Run top-route-365d3ee: the top on the mended RTL, from synthesis
+=================================================================
+
+The top was built again in the clone of run rebuild-49b7cc0 (its build cache
+survived), pulled to each commit named below, on the committed thread counts
+(8, and 14 for the detailed route). The tile is that run's eco variant, and
+its views were written again from it first (``make tile-views
+TILE_VIEW_ODB=.../eco/6_final.odb``, each corner in a session of its own).
+
+Why the top missed at its clock tree
+------------------------------------
+
+After the tree of run rebuild-49b7cc0 the worst paths came from the fabric
+inputs. Read with ``report_checks -format full_clock_expanded`` on its
+``4_cts.odb``, the input delay counts from the reference register that
+sign-off's ``at_mean_arrival`` picks (``u_drain.u_skid.out_data[104]``, 948.6
+ps late at SS with the 5% derate) and the capture register on the same leaf
+is 811.6 ps early: with no reconvergence credit between a reference pin and a
+capture clock, an input pays the derate on the whole insertion delay, about
+90 ps. The 137 ps gap of the closing note of the last session is that
+derate, not a balance error; without it both sit at about 880 ps.
+
+The violating endpoints after the tree, grouped (placement estimate, SS):
+
+::
+
+   endpoints  worst     from -> to
+      142    -91.0 ps   fill_valid -> u_fill.u_skid.out_data[*]
+      103    -64.9 ps   drain_ready -> u_drain.u_skid.out_data[*]
+       11    -63.9 ps   u_clk_regs.inject[*] -> u_tile*/cfg_inject_*
+        8    -53.5 ps   u_cdc.replay_limit[*] -> u_tile*/cfg_replay_limit[*]
+        8    -36.0 ps   u_drain.g_half[*].u_node.out_valid -> drain buffer clock gates
+        3    -32.3 ps   u_fill.g_column[*].data[*] -> u_tile*/fill_data[*]
+       16    -30.5 ps   fill_valid -> u_fill.last_taken, u_fill.restart_lost[*]
+
+Changes, one run each
+---------------------
+
+Each row is a run of ``make top-cts`` (from synthesis for the first, from
+global placement for the second, from the tree for the rest) at the commit
+named, read after the tree stage's repair on the placement estimate.
+
+::
+
+   commit    change                                         setup after repair   hold     port registers from mean
+   82b9b44   fill head loads whenever it advances empty;    -101.7 ps (87)       met      not read
+             fill tree copies kept apart in synthesis
+   a000cc1   north port registers fixed beside their pins   -2.5 ps (1)          -5.7     122.5 ps
+             for global placement
+   deb9910   port and tile-facing leaves bounded by extent  -12.8 ps (5)         -148.2   not read
+   3af1edc   the other leaves bounded by extent too         -12.8 ps (4)         -56.7    not read
+   b42a48b   north strip's registers on a trunk of their    +1.59 ps             met      77.3 ps
+             own from the root
+   365d3ee   every leaf to the latest arrival; the north    +1.48 ps             met      19.6 ps
+             chain judged by its latest leaf
+
+- 82b9b44. ``fill_valid`` gated the load of the fill head's 148 registers. The
+  head now follows the port whenever it advances with nothing taken
+  (``mxu_skid`` parameter ``LOAD_IDLE``), and everything downstream reads it
+  only with its valid bit. The half and column registers of the fill tree
+  carry ``keep`` (design review row 29). The fill paths left the list; the
+  drain port's went to -119.4 ps: its 139 output registers lay over 75 x 126
+  um, from the north strip down the channel east of ``u_tile2`` to the spine.
+- a000cc1. ``flow/falun_mxu/port_registers.tcl`` fixes the 460 registers of
+  the 292 north ports in the strip's top four rows, at the mean of their data
+  pins, before global placement, and releases them after it. Setup came to
+  -2.5 ps on one endpoint, but one port leaf of 32 held fault and fill skid
+  registers 100 um apart, and its clusters came 185 ps apart.
+- deb9910 and 3af1edc. Leaves and clusters are also halved by extent. The
+  strip's leaves, hung from the spine's taps, were reached by 130 um of wire up
+  a channel and read about 0.7 as much at FF as at SS, against about 0.6 for
+  the spine's, so the two-corner balance left the leaves 838.6 to 955.7 ps and
+  then 842.0 to 970.6 ps apart at SS, and hold repair stopped at -148.2 and
+  -56.7 ps on scan inputs.
+- b42a48b. The strip's 807 registers hang from a buffer beside the root,
+  which stands in the strip, behind a delay chain. Judged by its earliest
+  leaf, the chain put the strip's latest leaves 100 ps past the rest.
+- 365d3ee. The chain is judged by the strip's latest leaf (11 buffers), and
+  every leaf, port and tile-facing ones included, is brought to the latest
+  arrival at each corner (785.2 ps at SS, 503.0 ps at FF).
+
+The tree of 365d3ee
+-------------------
+
+``make check-skew-top CHECK_STAGE=4_cts`` (own check, slow corner, placement
+estimate; the tile's figures in it are from the tile's own tree stage):
+
+::
+
+   falun_mxu ports clk: 478 registers, mean 945.0 ps, 930.8 to 964.6 ps, 19.6 ps from the mean (limit 30.0)
+   u_tile0 spine clk: 860 registers, 22.0 ps from the mean
+   u_tile1 spine clk: 860 registers, 52.3 ps from the mean
+   u_tile2 spine clk: 860 registers, 31.9 ps from the mean
+   u_tile3 spine clk: 860 registers, 42.9 ps from the mean
+   u_tile4 spine clk: 860 registers, 22.7 ps from the mean
+   u_tile5 spine clk: 860 registers, 19.3 ps from the mean
+   u_tile6 spine clk: 860 registers, 34.5 ps from the mean
+   u_tile7 spine clk: 860 registers, 42.4 ps from the mean
+
+On run rebuild-49b7cc0 the same check read 20.3 ps for the port registers and
+52.0 to 75.7 ps for the tile-facing ones, whose extremes were the merged fill
+column registers. Five tiles' sets still miss the project's 30 ps. The
+latest of them are drain buffer output registers (``u_drain.g_buffer[1]
+.u_buffer.out_data[129]`` at 1010.1 ps).
