@@ -147,12 +147,19 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_STAMPS)/eco_final.sha1
 # Hold buffers and slew repair on the eco variant, with only the changed cells placed and their
 # nets routed again (flow/falun_mxu/eco_route.tcl), as the ecor variant.
 TOP_ECOR_RESULTS := $(TOP_WORK)/results/asap7/falun_mxu/ecor
+# The first routing ECO also balances the port leaves on the extracted parasitics
+# (eco_balance.tcl), as the ecob pass does. On run top-route-365d3ee the routed port registers read
+# up to 163 ps apart in the worst setup path after the threshold-voltage ECO (fill_valid to
+# u_fill.restart_lost[1], -31.1 ps), and every routing ECO routes every signal net again (design
+# review row 30), so the balance goes into the first one.
+TOP_ECOR_BALANCE ?= 1
 
 .PHONY: top-eco-route
 top-eco-route: $(TOP_ECOR_RESULTS)/6_final.gds
 
 $(eval $(call top_stamp,ecor,$(TOP_ECO_RESULTS)/6_final.gds,$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef \
-  flow/falun_mxu/eco_route.tcl flow/falun_mxu/grt_pre.tcl flow/falun_mxu/eco_common.tcl))
+  flow/falun_mxu/eco_route.tcl flow/falun_mxu/grt_pre.tcl flow/falun_mxu/eco_common.tcl \
+  flow/falun_mxu/eco_balance.tcl scripts/port_walk.tcl))
 $(eval $(call top_stamp,ecor_final,$(TOP_ECOR_RESULTS)/6_1_fill.odb,flow/falun_mxu/final_pre.tcl))
 
 $(TOP_ECOR_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/ecor.sha1
@@ -161,7 +168,8 @@ $(TOP_ECOR_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/ecor.sha1
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECOR_RESULTS)/6_ecor_in.sdc
 	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECOR_RESULTS)/6_ecor_in.spef
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECOR_RESULTS)/
-	$(TOP_ORFS) FLOW_VARIANT=ecor run RUN_SCRIPT=flow/falun_mxu/eco_route.tcl RUN_LOG_NAME_STEM=6_ecor
+	$(TOP_ORFS) FLOW_VARIANT=ecor ECO_ROUTE_BALANCE=$(TOP_ECOR_BALANCE) run RUN_SCRIPT=flow/falun_mxu/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_ecor
 
 $(TOP_ECOR_RESULTS)/6_final.gds: $(TOP_STAMPS)/ecor_final.sha1
 	$(TOP_ORFS) FLOW_VARIANT=ecor do-6_report

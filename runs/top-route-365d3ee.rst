@@ -102,3 +102,20 @@ On run rebuild-49b7cc0 the same check read 20.3 ps for the port registers and
 column registers. Five tiles' sets still miss the project's 30 ps. The
 latest of them are drain buffer output registers (``u_drain.g_buffer[1]
 .u_buffer.out_data[129]`` at 1010.1 ps).
+
+Global and detailed route
+-------------------------
+
+``make top-route`` on the tree of 365d3ee:
+
+::
+
+   global route            no overflow (total usage 11.64%), 640,878 um of wire
+   repair after it         setup +0.21 ps, hold met (+10.03 ps with its 10 ps margin), placement estimate
+                           replaced by the global route's
+   detailed route          0 violations after the 8th pass (25,257 after the first), 66 min 50 s on 14 threads
+   final report (6_final)  setup -67.50 ps (TNS -2,408.7 ps) at SS, worst u_clk_regs.inject[8] -> u_tile7;
+                           hold -42.45 ps at FF, worst u_fill.u_skid.out_data[50] -> u_fill.root_data[50]
+
+Routed, the strip's fill head registers reach the spine's fill root early at
+FF: the hold miss is from the north strip's registers to the spine's.
