@@ -219,7 +219,7 @@ TOP_ECOF_FLAT := $(TOP_ECOF_RESULTS)/flat
 top-eco-final: $(TOP_ECOF_RESULTS)/6_final.gds
 
 $(eval $(call top_stamp,ecof_flat,$(TOP_ECOR_RESULTS)/6_final.gds,$(TOP_ECOR_RESULTS)/6_final.v \
-  $(TOP_ECOR_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
+  $(TOP_ECOR_RESULTS)/6_final.spef $(TILE_ECO_RESULTS)/6_final.v $(TILE_ECO_RESULTS)/6_final.spef \
   scripts/flat_eco_cells.tcl scripts/flat_load.tcl constraints/falun_mxu.func.sdc))
 $(eval $(call top_stamp,ecof,$(TOP_ECOF_FLAT)/cells.txt,$(TOP_ECOR_RESULTS)/6_final.odb $(TOP_ECOR_RESULTS)/6_final.spef \
   flow/falun_mxu/eco.tcl flow/falun_mxu/eco_common.tcl))
@@ -229,7 +229,7 @@ $(TOP_ECOF_FLAT)/cells.txt: $(TOP_STAMPS)/ecof_flat.sha1
 	mkdir -p $(TOP_ECOF_FLAT)
 	FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=constraints/falun_mxu.func.sdc FLAT_LIBS="$(call check_libs,SS)" \
 	  FLAT_TOP_NETLIST=$(TOP_ECOR_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_ECOR_RESULTS)/6_final.spef \
-	  FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+	  FLAT_TILE_NETLIST=$(TILE_ECO_RESULTS)/6_final.v FLAT_TILE_SPEF=$(TILE_ECO_RESULTS)/6_final.spef \
 	  FLAT_TILES="$(CHECK_TILES)" FLAT_OUT=$(TOP_ECOF_FLAT) FLAT_CLOCKS=propagated \
 	  FLAT_ECO_CELLS=$@.new FLAT_ECO_MARGIN_PS=$(TOP_ECOF_FLAT_MARGIN) \
 	  sta -no_init -no_splash -threads 4 -exit scripts/flat_eco_cells.tcl > $(TOP_ECOF_FLAT)/cells.log 2>&1 \
@@ -288,7 +288,7 @@ $(TOP_ECOB_RESULTS)/6_final.gds: $(TOP_STAMPS)/ecob_final.sha1
 	$(TOP_ORFS) FLOW_VARIANT=ecob do-gds
 
 $(eval $(call top_stamp,ecobf_flat,$(TOP_ECOB_RESULTS)/6_final.gds,$(TOP_ECOB_RESULTS)/6_final.v \
-  $(TOP_ECOB_RESULTS)/6_final.spef $(TILE_RESULTS)/6_final.v $(TILE_RESULTS)/6_final.spef \
+  $(TOP_ECOB_RESULTS)/6_final.spef $(TILE_ECO_RESULTS)/6_final.v $(TILE_ECO_RESULTS)/6_final.spef \
   scripts/flat_eco_cells.tcl scripts/flat_load.tcl constraints/falun_mxu.func.sdc))
 $(eval $(call top_stamp,ecobf,$(TOP_ECOBF_FLAT)/cells.txt,$(TOP_ECOB_RESULTS)/6_final.odb $(TOP_ECOB_RESULTS)/6_final.spef \
   flow/falun_mxu/eco.tcl flow/falun_mxu/eco_common.tcl))
@@ -298,7 +298,7 @@ $(TOP_ECOBF_FLAT)/cells.txt: $(TOP_STAMPS)/ecobf_flat.sha1
 	mkdir -p $(TOP_ECOBF_FLAT)
 	FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=constraints/falun_mxu.func.sdc FLAT_LIBS="$(call check_libs,SS)" \
 	  FLAT_TOP_NETLIST=$(TOP_ECOB_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_ECOB_RESULTS)/6_final.spef \
-	  FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+	  FLAT_TILE_NETLIST=$(TILE_ECO_RESULTS)/6_final.v FLAT_TILE_SPEF=$(TILE_ECO_RESULTS)/6_final.spef \
 	  FLAT_TILES="$(CHECK_TILES)" FLAT_OUT=$(TOP_ECOBF_FLAT) FLAT_CLOCKS=propagated \
 	  FLAT_ECO_CELLS=$@.new FLAT_ECO_MARGIN_PS=$(TOP_ECOF_FLAT_MARGIN) \
 	  sta -no_init -no_splash -threads 4 -exit scripts/flat_eco_cells.tcl > $(TOP_ECOBF_FLAT)/cells.log 2>&1 \
