@@ -29,8 +29,8 @@ the table of flow runs and a record of each.
 
 | target (specification) | measured | run |
 |---|---|---|
-| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile at the current RTL: -7.5 ps routed, +9.6 ps after its ECO, +9.56 ps in sign-off (run `rebuild-49b7cc0`); at RTL 98cde06 +11.5 ps in the flow's report and in sign-off's slack check on run `tile-route-27a6a56`. Top (current commit): +15.77 ps in sign-off's slack check on the ecobf variant of run `top-eco-balance-2583fe0` (+15.26 ps in the flow's report; +5.23 ps before the last pass, -92.56 ps on the base variant of run `top-route-2583fe0`); flat timing across the hierarchy +11.5 ps at SS | `tile-signoff-27a6a56`; `top-eco-balance-2583fe0`, `top-signoff-ecobf-2583fe0` |
-| hold at FF with 8 ps uncertainty | tile at the current RTL: +7.19 ps in sign-off (run `rebuild-49b7cc0`); at RTL 98cde06 +9.1 ps in the flow's report and in sign-off (run `tile-route-27a6a56`). Top: +9.69 ps at FF in sign-off on the same ecobf variant, both modes; flat timing +9.1 ps at FF and +12.1 ps at SS in both modes | `tile-signoff-27a6a56`; `top-signoff-ecobf-2583fe0` |
+| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile at the current RTL: -7.5 ps routed, +9.6 ps after its ECO, +9.56 ps in sign-off (run `rebuild-49b7cc0`); at RTL 98cde06 +11.5 ps in the flow's report and in sign-off's slack check on run `tile-route-27a6a56`. Top at the current RTL: -67.50 ps on the routed base variant of run `top-route-365d3ee`, -31.1 ps after its threshold-voltage ECO, not yet closed. Top at RTL 98cde06: +15.77 ps in sign-off's slack check on the ecobf variant of run `top-eco-balance-2583fe0` (+15.26 ps in the flow's report; +5.23 ps before the last pass, -92.56 ps on the base variant of run `top-route-2583fe0`); flat timing across the hierarchy +11.5 ps at SS | `tile-signoff-27a6a56`; `top-eco-balance-2583fe0`, `top-signoff-ecobf-2583fe0` |
+| hold at FF with 8 ps uncertainty | tile at the current RTL: +7.19 ps in sign-off (run `rebuild-49b7cc0`); at RTL 98cde06 +9.1 ps in the flow's report and in sign-off (run `tile-route-27a6a56`). Top at the current RTL: -42.45 ps at FF on the routed base variant of run `top-route-365d3ee` (-38.0 ps after its threshold-voltage ECO), before its routing ECO's hold repair. Top at RTL 98cde06: +9.69 ps at FF in sign-off on the ecobf variant of run `top-eco-balance-2583fe0`, both modes; flat timing +9.1 ps at FF and +12.1 ps at SS in both modes | `tile-signoff-27a6a56`; `top-signoff-ecobf-2583fe0` |
 | latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=review` (latency), run `bench-faults-732dbca` |
 | 256 MACs a cycle for the cluster, over adding passes | 256.00 on the adding streams of the `stagger` and `stagger_noreuse` runs, and with a new weight set each pass and no reuse when the weight beats are spread among the refill beats or sent a pass early. Bunched weight beats miss: 252.06 behind the first or last refill beats, 229.13 in one burst ahead of the refill (pending row `bench-weight-placement`) | bench `+test=stagger`, `+test=stagger_noreuse`, `+test=rates`, `+test=rate_weight_placement`, run `bench-faults-732dbca` |
 | 32 MACs a cycle for each tile | 32.00 for the slowest tile on the same streams | the same |
@@ -52,25 +52,33 @@ the table of flow runs and a record of each.
 **The tile is signed off at the current RTL; the top is not.** Both levels gave SIGNOFF
 PASS with `--record` on their final layouts of RTL 98cde06 (runs
 `tile-signoff-27a6a56` and `top-signoff-ecobf-2583fe0`), and the RTL has
-changed since: the staggered-stream fix (commit ad8196d) and the fixes of
-six design faults seen at the cluster's ports (run `bench-faults-732dbca`).
-Both levels are being built again on the current RTL from a clean clone
-(run `rebuild-49b7cc0`, `runs/rebuild-49b7cc0.rst`):
+changed since: the staggered-stream fix (commit ad8196d), the fixes of
+six design faults seen at the cluster's ports (run `bench-faults-732dbca`),
+and the fill port's head load and kept fill-tree copies (commit 82b9b44).
 
-- The tile, with its output buffers now beside their pins, routed with
-  -7.5 ps of setup at SS on one endpoint, and a threshold-voltage ECO on the
-  routed database (`make tile-eco`, 17 cells to LVT, no new wire) brought it
-  to +9.6 ps. On that eco variant it gave SIGNOFF PASS with `--record`
-  (28 checks passed; setup +9.56 ps, hold +7.19 ps at FF, port skew
-  32.8 ps, clock slew 37.7 ps, IR 0.38%, drc 0, mutants 29 of 30 and 19 of
-  20).
-- The top reached its clock tree (7,517 hold buffers), where setup repair
-  ended at -85.3 ps on 284 endpoints. The fill skid registers that sample
-  the fabric inputs are clocked 137 ps before the registers' mean that the
-  port budgets count from (`fill_valid`, -91.0 ps). Its global route ended
-  with no overflow at -73.3 ps on 196 endpoints, and its detailed route was
-  stopped, since timing was not near. Its ECO passes, its sign-off and the
-  own checks on it were not run, so the release 1.0 is not made.
+- The tile's RTL is that of run `rebuild-49b7cc0`: routed at -7.5 ps of
+  setup at SS on one endpoint, +9.6 ps after its threshold-voltage ECO
+  (`make tile-eco`, 17 cells to LVT), and SIGNOFF PASS with `--record` on
+  that eco variant (28 checks; setup +9.56 ps, hold +7.19 ps at FF, port
+  skew 32.8 ps, clock slew 37.7 ps, IR 0.38%, drc 0, mutants 29 of 30 and
+  19 of 20). The top now reads views written from that eco variant.
+- The top was built again from synthesis on the current RTL (run
+  `top-route-365d3ee`, `runs/top-route-365d3ee.rst`). The clock-tree miss of
+  run `rebuild-49b7cc0` (-85.3 ps) came from two fabric inputs that selected
+  wide register banks, and from the derate that an input pays on the whole
+  insertion delay against the reference register. Four changes, each
+  judged at the tree stage, brought the tree's repair to +1.48 ps with hold
+  met and the port registers 19.6 ps from their mean: the fill head no longer
+  waits on `fill_valid`, the north ports' registers are fixed beside their
+  pins for global placement, the north strip's registers have a clock trunk
+  of their own, and every leaf is balanced to the latest arrival. The global
+  route had no overflow and +0.21 ps after repair; the detailed route ended
+  with no violation. Routed, the base variant read -67.50 ps of setup and
+  -42.45 ps of hold at FF, and its threshold-voltage ECO -31.1 and -38.0 ps.
+  Its first routing ECO (hold, slew and the port-leaf balance on the
+  extracted wires) was routing every signal net again when this was
+  written; the last ECO pass, the top's sign-off and its own checks on it
+  had not run, so the release 1.0 is not made.
 
 Closed since the last sign-off, each at its cause and each with a bench
 scenario that failed before its fix (`runs/bench-faults-732dbca.rst`):
@@ -93,30 +101,22 @@ scenario that failed before its fix (`runs/bench-faults-732dbca.rst`):
 
 ## What is open
 
-- The top's rebuild on the current RTL: routing, the ECO passes, sign-off
-  and the own checks. The tile's views used by the top were written from
-  the tile's base variant, before its ECO. The ECO's 17 cells lie on one
-  register-to-register path inside the tile; whether any of them is also on
-  a path to a tile pin was not checked, so the views are to be written again
-  from the eco variant. The first routing ECO still routes every signal net again
-  (design review row 30), so the whole top takes about six hours.
+- The top's rebuild on the current RTL (run `top-route-365d3ee`): its ECO
+  passes after the first routing ECO, its sign-off and its own checks on the
+  final layout. The first routing ECO still routes every signal net again
+  (design review row 30), and did so again on this run.
 - Weight beats bunched behind the first or last refill beats, or sent in
   one burst ahead of the refill, keep a tile below one vector a cycle
   (252.06, 252.06 and 229.13 MACs a cycle, `make sim` run
   `rate_weight_placement`). A tile's six-beat buffer holds too little lead
   for them. Row `bench-weight-placement`.
 - The top's port-register skew check (`make check-skew-top`, own limit
-  30 ps) fails in its second half. The tile-facing registers now have
-  leaves of their own, but at the rebuilt top's clock tree stage they still
-  lie 52.0 to 75.7 ps from their mean, and both extremes are fill column
-  registers that synthesis merged across the tiles
-  (`u_fill.g_column[0].data[101]` at 921.3 ps, `data[63]` at 1014.5 ps).
-  The cluster's port registers lie 20.3 ps from theirs there. Row
+  30 ps) fails in its second half. On the tree of run `top-route-365d3ee`
+  the cluster's port registers lie 19.6 ps from their mean, but the
+  tile-facing registers of five tiles lie 31.9 to 52.3 ps from theirs, the
+  latest being drain buffer output registers. The fill tree's column
+  registers, the extremes before, are no longer merged. Row
   `check-skew-top`.
-- The fill tree's stage registers are merged by synthesis, so one column
-  register drives all eight tiles' pins up to 486 um away, and the plan's
-  stage bound does not hold (design review row 29). The top needs a new
-  synthesis with those registers kept, which would also mend the skew above.
 - The views against flat timing (`make check-view-flat`, 5 ps) failed on
   the last routed top (26.2 ps in setup out of the tiles, 32.0 ps in hold).
   The setup cause, output buffers far from their pins, is mended in the
@@ -124,8 +124,10 @@ scenario that failed before its fix (`runs/bench-faults-732dbca.rst`):
   63.0 um in run `rebuild-49b7cc0`), but not yet measured on a routed top. A view has one late delay
   table for each output arc, which the installed OpenSTA cannot widen, so
   the routing ECO repairs hold with a guard. Row `check-view-flat`.
-- The top's pin placer packs the fill pins into 14.4 um and the drain pins
-  into 49.2 um of the 136 um that `pins.tcl` gives each (the plan's top pins).
+- The top's pin placer packed the fill pins into 14.4 um and the drain pins
+  into 49.2 um of the 136 um that `pins.tcl` gives each on run
+  `top-route-2583fe0` (the plan's top pins); the pin map of the current top
+  is not yet written.
 - The bench confirms each protocol-model case's timing at the cluster's
   ports, except two that only a probe of a scratch copy saw and two that
   cannot be set up from the ports (`runs/bench-directed-7879e4e.rst`).
@@ -138,11 +140,12 @@ scenario that failed before its fix (`runs/bench-faults-732dbca.rst`):
   still armed.
 - The -2924.2 ps that the last threshold-voltage pass of commit cda7435
   printed is not explained.
-- CI: the last landed CI passed in 1,168 s. `bash .ci/run` in a clean
-  clone of commit eeab30d with an empty HOME passed in 2,224 s, while the
-  rebuild's detailed route and the tile's checks shared the machine, so that
-  time is not comparable with the 20-minute aim. Later commits change
-  documents and run records only.
+- CI: the last landed CI passed in 1,624 s. `bash .ci/run` in a clean
+  clone of commit 30e523a with an empty HOME passed ("ci: all steps
+  passed") in 2,616 s on seven of the fifteen cores, while the top's
+  routing ECO ran on the other eight, so that time is not comparable with
+  the 20-minute aim. Later commits change the ECO passes' flat-timing
+  inputs, documents and run records only.
 - drc runs on 384 of the top's 1,917 windows in each sign-off run.
 - The tile's `drain_last` output has no reset; the four-state check judges
   it only while `drain_valid` is 1.
