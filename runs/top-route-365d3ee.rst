@@ -119,3 +119,34 @@ Global and detailed route
 
 Routed, the strip's fill head registers reach the spine's fill root early at
 FF: the hold miss is from the north strip's registers to the spine's.
+
+ECO passes
+----------
+
+::
+
+   eco (threshold voltage only)   322 cells RVT to LVT; setup -67.5 to -31.1 ps, 10 failing paths with no RVT cell
+                                  left (worst fill_valid -> u_fill.restart_lost[1], captured 163 ps before the
+                                  reference register at SS with the derate); hold -38.0 ps unchanged
+   ecor (routing ECO)             port-leaf balance on the extracted wires first (TOP_ECOR_BALANCE, commit 30e523a):
+                                  478 port registers 889.4 to 978.5 ps, 66.2 ps from their mean before it; 2 delay
+                                  buffers added and 8 cut out (step 35.9 ps); 21 slew buffers in 19 nets, hold
+                                  repair from -35.9 ps on 2,408 endpoints, 5 data pins and 3 clock pins split;
+                                  981 instances added or changed. The router stopped on a pin without access
+                                  (u_drain.g_buffer[1].u_buffer.g_entry[2].row[103]/SE), as in every earlier routing
+                                  ECO, and all 39,730 signal nets were routed again (28,551 violations after the
+                                  first pass).
+
+Own checks on the routed base variant
+-------------------------------------
+
+``make check-scan-top check-floorplan-top CHECK_STAGE=6_final`` (base variant,
+the tile's eco variant):
+
+::
+
+   scan_out[0..2]  2831 flops each on clk; scan_out[3] 83 on pclk
+   SCAN PASS: 68 chains
+   die 707.440 x 261.100 um, every channel 9.972 um, spine 24.000 um
+   cells 6780 um2 over 34077 um2 free: 19.9%; north strip 13.9%; limit 45.0%
+   top floorplan check: PASS
