@@ -472,3 +472,25 @@ decision that followed.
      - not reached
      - not read
      - rebuild-49b7cc0
+   * - top-cts-82b9b44 to top-cts-b42a48b
+     - 82b9b44, a000cc1, deb9910, 3af1edc, b42a48b; tile of run rebuild-49b7cc0 (eco variant's views)
+     - top
+     - clock tree, each
+     - -101.7, -2.5, -12.8, -12.8, +1.59 after repair at the tree stage
+     - not read
+     - met, -5.7, -148.2, -56.7, met
+     - not reached
+     - not reached
+     - not read
+     - top-route-365d3ee
+   * - top-route-365d3ee
+     - 365d3ee (current RTL), tile of run rebuild-49b7cc0 (eco variant)
+     - top
+     - detailed route, final report, eco; first routing ECO running
+     - +1.48 after repair at the tree stage; +0.21 after global route; -67.50 routed (base); -31.1 (eco)
+     - -2.41 (base, routed)
+     - -42.45 at FF (base, routed); -38.0 (eco)
+     - 0
+     - 0 (router)
+     - not read
+     - top-route-365d3ee
