@@ -11,10 +11,11 @@ is replayed from its saved activations and weights.
 
 ![falun_mxu routed](runs/falun_mxu_route.png)
 
-The routed cluster (ecobf variant of run `top-eco-balance-2583fe0`): eight tiles in
-beige around the spine of cluster logic, drawn by `make top-picture-route`.
-`runs/mxu_tile_route.png` shows one routed tile of the current RTL (run
-`rebuild-49b7cc0`). The top's picture is of RTL 98cde06.
+The routed cluster of the current RTL (base variant of run `top-route-365d3ee`, before
+its ECO passes): eight tiles in beige around the spine of cluster logic, with the
+fabric ports' registers in the north strip above the two middle tiles, drawn by
+`make top-picture-route`. `runs/mxu_tile_route.png` shows one routed tile of the
+current RTL (run `rebuild-49b7cc0`).
 
 The project needs the machine's `signoff` command (version 1.6d): it judges
 what the flow built, at each level, and only its last line SIGNOFF PASS means
