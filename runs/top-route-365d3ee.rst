@@ -150,3 +150,28 @@ the tile's eco variant):
    die 707.440 x 261.100 um, every channel 9.972 um, spine 24.000 um
    cells 6780 um2 over 34077 um2 free: 19.9%; north strip 13.9%; limit 45.0%
    top floorplan check: PASS
+
+Views against flat timing
+-------------------------
+
+``make check-view-flat CHECK_STAGE=6_final`` on the routed base variant (the
+tile's eco variant, whose output buffers stand at their pins), worst view
+minus flat slack per class, ps (positive: the view is optimistic):
+
+::
+
+   class           setup SS   hold SS   hold FF
+   fill               -28.3     -10.5      -6.5
+   cfg                -28.4      -9.3      -6.8
+   drain_credit       -29.7     -13.7      -7.3
+   rst_n              -29.0     -13.2      -7.8
+   drain                7.2      17.1       8.5
+   fill_credit          6.1      16.1       7.9
+   stat                 7.1      15.0       7.5
+   err                  6.0      25.8      12.4
+   scan_out         untimed      22.6      10.5
+   view_flat: FAIL (limit 5 ps)
+
+Out of the tiles the setup gap fell from 26.2 ps (ecobf variant of run
+top-eco-balance-2583fe0) to 7.2 ps with the tile's output buffers at their
+pins. The hold gap (25.8 ps at SS) is the view's single late delay table.
