@@ -388,9 +388,10 @@ Bench runs are named by their plusargs. The Murphi models run under
      - The tile's flow now moves each output buffer into the rows above its
        pin after global placement (``flow/mxu_tile/port_buffers.tcl``; 156
        buffers, up to 63.0 um, run rebuild-49b7cc0), so the tile's long wire
-       stands on the buffer's input. Open until a top routed on such a tile
-       has been compared; until then flat timing is the authority out of
-       the tiles.
+       stands on the buffer's input. On the routed base variant of run
+       ``top-route-365d3ee``, on such a tile, the setup gap out of the tiles
+       is 7.2 ps (``u_tile6/drain_data[116]``), still over the check's 5 ps;
+       flat timing stays the authority out of the tiles.
      - ``make check-view-flat``, ``runs/top-eco-balance-2583fe0.rst``
    * - 32
      - Two fabric inputs selected wide register banks: ``fill_valid`` the

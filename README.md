@@ -118,13 +118,13 @@ scenario that failed before its fix (`runs/bench-faults-732dbca.rst`):
   latest being drain buffer output registers. The fill tree's column
   registers, the extremes before, are no longer merged. Row
   `check-skew-top`.
-- The views against flat timing (`make check-view-flat`, 5 ps) failed on
-  the last routed top (26.2 ps in setup out of the tiles, 32.0 ps in hold).
-  The setup cause, output buffers far from their pins, is mended in the
-  tile's flow (`flow/mxu_tile/port_buffers.tcl`, 156 buffers moved by up to
-  63.0 um in run `rebuild-49b7cc0`), but not yet measured on a routed top. A view has one late delay
-  table for each output arc, which the installed OpenSTA cannot widen, so
-  the routing ECO repairs hold with a guard. Row `check-view-flat`.
+- The views against flat timing (`make check-view-flat`, 5 ps) fail on the
+  routed base variant of run `top-route-365d3ee`: out of the tiles the views
+  read up to 7.2 ps better in setup at SS (26.2 ps on the last signed-off
+  top, before the tile's output buffers stood at their pins) and 25.8 ps in
+  hold at SS. A view has one late delay table for each output arc, which the
+  installed OpenSTA cannot widen, so the routing ECO repairs hold with a
+  guard. Row `check-view-flat`.
 - The top's pin placer packed the fill pins into 14.4 um and the drain pins
   into 49.2 um of the 136 um that `pins.tcl` gives each on run
   `top-route-2583fe0` (the plan's top pins); the pin map of the current top
