@@ -175,3 +175,21 @@ minus flat slack per class, ps (positive: the view is optimistic):
 Out of the tiles the setup gap fell from 26.2 ps (ecobf variant of run
 top-eco-balance-2583fe0) to 7.2 ps with the tile's output buffers at their
 pins. The hold gap (25.8 ps at SS) is the view's single late delay table.
+
+Port-register skew, routed
+--------------------------
+
+``make check-skew-top CHECK_STAGE=6_final`` on the routed base variant
+(extracted parasitics, SS), before the routing ECO's port balance:
+
+::
+
+   mxu_tile ports clk: 311 registers, 20.0 ps from the mean (limit 30.0)   (the tile's eco variant)
+   falun_mxu ports pclk: 68 registers, 9.9 ps from the mean
+   falun_mxu ports clk: 478 registers, mean 912.3 ps, 889.4 to 978.5 ps, 66.2 ps from the mean (limit 30.0)
+   u_tile0..7 spine clk: 36.0 to 80.5 ps from their means (u_tile1 80.5, u_tile6 57.1, u_tile5 53.7)
+
+The port registers moved from 19.6 ps on the tree's estimate to 66.2 ps
+routed; the latest are two port leaves of 8 registers at the spine
+(``clk_reg_port2_0`` and ``clk_reg_port2_1``, 968.9 and 978.4 ps), which the
+routing ECO's balance cuts back by two buffers each.
