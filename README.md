@@ -116,8 +116,10 @@ scenario that failed before its fix (`runs/bench-faults-732dbca.rst`):
   the cluster's port registers lie 19.6 ps from their mean, but the
   tile-facing registers of five tiles lie 31.9 to 52.3 ps from theirs, the
   latest being drain buffer output registers. The fill tree's column
-  registers, the extremes before, are no longer merged. Row
-  `check-skew-top`.
+  registers, the extremes before, are no longer merged. Routed (base
+  variant), the port registers read 66.2 ps and the tile-facing sets 36.0
+  to 80.5 ps; the first routing ECO balances the port leaves on the
+  extracted wires. Row `check-skew-top`.
 - The views against flat timing (`make check-view-flat`, 5 ps) fail on the
   routed base variant of run `top-route-365d3ee`: out of the tiles the views
   read up to 7.2 ps better in setup at SS (26.2 ps on the last signed-off
