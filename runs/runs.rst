@@ -486,7 +486,7 @@ decision that followed.
    * - top-route-365d3ee
      - 365d3ee (current RTL), tile of run rebuild-49b7cc0 (eco variant)
      - top
-     - detailed route, final report, eco; first routing ECO running
+     - detailed route, final report, eco; first routing ECO stopped by its proof with 513 router violations
      - +1.48 after repair at the tree stage; +0.21 after global route; -67.50 routed (base); -31.1 (eco)
      - -2.41 (base, routed)
      - -42.45 at FF (base, routed); -38.0 (eco)

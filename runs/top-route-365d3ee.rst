@@ -135,7 +135,18 @@ ECO passes
                                   981 instances added or changed. The router stopped on a pin without access
                                   (u_drain.g_buffer[1].u_buffer.g_entry[2].row[103]/SE), as in every earlier routing
                                   ECO, and all 39,730 signal nets were routed again (28,551 violations after the
-                                  first pass).
+                                  first pass). The route stopped improving at its 7th pass (515 violations) and
+                                  ended after 64 passes with 513, in 112 min 39 s on 8 threads; the ECO's proof
+                                  stopped the pass (FLW-0983), so there is no ecor variant.
+
+The 513 violations (``6_ecor_drc.rpt``): shorts 264, end-of-line keep-outs
+150, spacing 59, end-of-line 27, cut spacing 13, mostly on M2 and M4. 211 lie
+in one 20 um square of the spine west of the middle (x = 140 to 160 um, y = 120
+to 140 um) and about 100 more around it, and 94 in the north strip at x = 200
+to 240 um, beside the fill port's registers. The hold repair's buffers (from
+-35.9 ps on 2,408 endpoints) went in there, on a layout whose base route had
+none. Not yet traced further; the next attempt has to find that square's cell
+density and pin count before it is routed again.
 
 Own checks on the routed base variant
 -------------------------------------

@@ -77,9 +77,11 @@ and the fill port's head load and kept fill-tree copies (commit 82b9b44).
   with no violation. Routed, the base variant read -67.50 ps of setup and
   -42.45 ps of hold at FF, and its threshold-voltage ECO -31.1 and -38.0 ps.
   Its first routing ECO (hold, slew and the port-leaf balance on the
-  extracted wires) was routing every signal net again when this was
-  written; the last ECO pass, the top's sign-off and its own checks on it
-  had not run, so the release 1.0 is not made.
+  extracted wires) routed every signal net again and stopped at 513 router
+  violations, most of them in one 20 um square of the spine west of the
+  middle, where its hold buffers went; the ECO's proof refused the result
+  (FLW-0983). The top has no ECO variant past the first, no sign-off and no
+  own checks on a final layout, so the release 1.0 is not made.
 
 Closed since the last sign-off, each at its cause and each with a bench
 scenario that failed before its fix (`runs/bench-faults-732dbca.rst`):
@@ -102,10 +104,12 @@ scenario that failed before its fix (`runs/bench-faults-732dbca.rst`):
 
 ## What is open
 
-- The top's rebuild on the current RTL (run `top-route-365d3ee`): its ECO
-  passes after the first routing ECO, its sign-off and its own checks on the
-  final layout. The first routing ECO still routes every signal net again
-  (design review row 30), and did so again on this run.
+- The top's rebuild on the current RTL (run `top-route-365d3ee`): the first
+  routing ECO left 513 router violations in a congested square of the spine
+  and the north strip and was refused by its proof; its ECO passes from
+  there, its sign-off and its own checks on the final layout are open. The
+  first routing ECO still routes every signal net again (design review row
+  30), about 1 h 53 min on 8 threads on this run.
 - Weight beats bunched behind the first or last refill beats, or sent in
   one burst ahead of the refill, keep a tile below one vector a cycle
   (252.06, 252.06 and 229.13 MACs a cycle, `make sim` run
