@@ -86,7 +86,16 @@ if {$balance} {
 # repair_design with a margin of 5% here: the flow's 20% allows for routed wires slower than the
 # global route's estimate, but the nets here carry their extracted parasitics. At 20% the first run
 # on run top-route-ce637ad buffered 89 nets where sign-off failed 4 pins. repair_timing for hold
-# only, at the flow's hold margin, with setup kept at the flow's setup margin.
+# only, with setup kept at the flow's setup margin.
+#
+# The hold margin here is 5 ps, not the flow's 10: the nets carry their extracted parasitics, and on
+# run top-route-2583fe0 sign-off read +9.69 ps of hold at FF after a routing ECO that repaired to
+# 10, so the routed result lost under 1 ps. On the eco variant of run top-route-365d3ee, 174
+# endpoints fail hold at FF without margin; repair to 10 took 2,408 endpoints and 981 new cells,
+# 146 of them in one 20 um square of the spine (x 140-160, y 120-140 um), and the router left 513
+# violations there and nearby; repair to 4 in a trial of the same session took 1,050 endpoints and
+# 595 cells, 40 in that square.
+set hold_margin 5
 repair_design -slew_margin 5 -cap_margin 5
 
 # A tile's view has one delay table for each output arc, from the late analysis, so hold on a path
@@ -96,7 +105,7 @@ repair_design -slew_margin 5 -cap_margin 5
 # takes the tiles' arcs 0.95 x 0.937 = 0.89 early; sign-off's constraints stay as they are.
 set tile_cells [get_cells -filter "ref_name == mxu_tile" *]
 set_timing_derate -early 0.89 -cell_delay $tile_cells
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 set_timing_derate -early 0.95 -cell_delay $tile_cells
 if {$balance} {
   # the changed clock nets carry the resizer's placement estimate here, the others their SPEF
@@ -156,8 +165,21 @@ puts "ECO route: $clock_splits clock pins over $clock_slew_limit ps split"
 
 # PLACEMENT OF THE CHANGED CELLS ONLY
 # Every cell that was there before and kept its master is locked while the new and resized ones are
-# legalised, and set back to PLACED after.
+# legalised, and set back to PLACED after. Each new cell keeps one site free on either side, so
+# that new cells do not stand pin against pin in the spine's full rows. On run top-route-365d3ee
+# the 20 um square that held 187 of the router's 513 violations also held 146 of the 981 new
+# cells, though two squares with as many new cells routed clean; what else crowds that square was
+# not traced.
 set after_repair [eco_snapshot $block]
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend new_cells [$inst getName]
+  }
+}
+if {[llength $new_cells]} {
+  set_placement_padding -instances [lmap name $new_cells {get_cells $name}] -left 1 -right 1
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -218,23 +240,59 @@ if {$balance} {
 # The router can stop with DRT-1231 (a pin without access point) on a net that was not touched:
 # on run top-route-2583fe0 it stopped four times, each on a new pin once the last one's net had lost
 # its wires (u_drain.g_buffer[0].u_buffer.out_data[115]'s SE first, then [118]'s SI, a net of the
-# drain and a tile pin), about 30 minutes a try. The same first stop came with the new cells placed
-# a site apart from their neighbours, so it is not their abutment. After one stop, every signal
-# net loses its wires and keeps its guides, and the router routes them all again; the clock nets
-# keep theirs, so that the tree's routed latencies stay as the port registers were balanced.
+# drain and a tile pin), about 30 minutes a try; on run top-route-365d3ee it stopped once, 2.4
+# minutes in, on u_drain.g_buffer[1].u_buffer.g_entry[2].row[103]'s SE. The same first stop came
+# with the new cells placed a site apart from their neighbours, so it is not their abutment. After
+# each of the first three stops, every net on the named pin's cell loses its wires and the router
+# runs again. After a fourth, every signal net loses its wires and keeps its guides, and the router
+# routes them all again; the clock nets keep theirs, so that the tree's routed latencies stay as
+# the port registers were balanced. A stop after that, or on a pin already named, is an error.
 set log_file $::env(LOG_DIR)/6_${stem}.log
 proc ecor_route {} {
   global stem
   detailed_route -output_drc $::env(REPORTS_DIR)/6_${stem}_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/${stem}_maze.log -verbose 1
 }
-if {[catch ecor_route message]} {
+set handled {}
+set tries 0
+set full_reroute 0
+while {[catch ecor_route message]} {
   if {![string match *DRT-1231* $message]} {
     error $message
   }
   set channel [open $log_file]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
   close $channel
+  set pins {}
+  foreach {- pin} $found {
+    if {$pin ni $handled && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  if {$full_reroute || ![llength $pins]} {
+    error "ECO route: the router stopped again on a pin without access ($message)"
+  }
+  lappend handled {*}$pins
+  if {$tries < 3} {
+    incr tries
+    set cleared {}
+    foreach pin $pins {
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        error "ECO route: no cell [file dirname $pin] for the pin that the router named"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+          continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        lappend cleared [$net getName]
+      }
+    }
+    puts "ECO route: stop $tries on pins without access ($pins); [llength $cleared] nets of their cells lose their wires ([join $cleared {, }]) and the router runs again"
+    continue
+  }
   set rerouted 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
@@ -243,8 +301,8 @@ if {[catch ecor_route message]} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
-  puts "ECO route: stopped on pins without access ([lmap {- pin} $pins {set pin}]); all $rerouted routed signal nets lose their wires and are routed again from their guides"
-  ecor_route
+  puts "ECO route: stopped on pins without access ($pins) a fourth time; all $rerouted routed signal nets lose their wires and are routed again from their guides"
+  set full_reroute 1
 }
 
 # PROOF (eco_common.tcl)
