@@ -241,7 +241,7 @@ Ownership and order where requests meet
    * - two passes writing the same row
      - the later pass sees the earlier one's result (forwarding in the accumulator), whatever their lengths
    * - a drain read and a pass that adds to rows
-     - The drain read takes a read cycle that no adding vector uses. Once a row has waited 127 cycles without a drain read, and from then until no row waits, the sequencer holds back one issue slot for a waiting row that has a drain credit, in the one cycle of every eight that all tiles share, and none while no credit is free (drain port held). Tiles on one broadcast stream therefore lose their held slots in the same cycles, and a tile with an adding stream drains at least one row in eight cycles. A drain costs at most one issue slot for each drained row and never stalls the array, and a row taken at its commit (below) needs no read.
+     - The drain read takes a read cycle that no adding vector uses. From the cycle in which a row starts to wait, the sequencer holds back one issue slot for a waiting row that has a drain credit and that no free read cycle already on its way will serve, in the one cycle of every eight that all tiles share, and none while no credit is free (drain port held). Tiles on one broadcast stream therefore lose their held slots in the same cycles, and a tile with an adding stream drains at least one row in eight cycles. A drain costs at most one issue slot for each drained row and never stalls the array, and a row taken at its commit (below) needs no read.
    * - a drain read and the row's last-pass write
      - a row can be drained only after its last-pass write has committed
    * - a pass and an undrained row

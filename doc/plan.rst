@@ -166,8 +166,12 @@ five-row buffer for each tile, which holds five credits, and the credit loop
 is five cycles, so a tile can drain one row a cycle. A last-pass row is taken
 from its write at commit when no row of the tile waits and a credit is free.
 Any other row waits for a drain read, which takes a free read slot of the
-1R1W macros, and the sequencer holds back issue slots only once a row has
-waited 127 cycles without a drain read. A held slot falls in the one cycle of
+1R1W macros. As soon as a row waits, the sequencer holds back issue slots for
+the waiting rows that have a credit and that the free slots already on their
+way do not cover. Adding passes leave no free slot, and at P = 8 the port has
+only the held slots' share of the time to spare, so a drain that waited for
+the next first pass would leave the port idle and run into the next output
+tile on the same rows. A held slot falls in the one cycle of
 every eight that a 3-bit count from reset marks in every tile alike. Tiles
 fed by one broadcast refill have no spare bank cycle without reuse, so a tile
 that held a slot alone fell a cycle behind the refill and held up the next

@@ -190,25 +190,9 @@ module mxu_drain_ctrl #(
   assign credits_counted = (credits_next > 3'd3) ? 2'd3 : credits_next[1:0];
 
   // HELD ISSUE SLOTS
-  // Rows drain in free read slots first. Only after 127 cycles without a drain read
-  // does the sequencer hold issue slots for them, and then until no row waits. A
-  // first pass after the last one then drains the rows in its own free slots.
-  logic [6:0] starved;
-  logic       urgent;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || abort_all || rows_counted == 2'd0) begin
-      starved <= '0;
-      urgent <= 1'b0;
-    end else if (read_grant) begin
-      starved <= '0;
-    end else if (starved == 7'd127) begin
-      urgent <= 1'b1;
-    end else begin
-      starved <= starved + 1'b1;
-    end
-  end
-
+  // Rows ask for read slots as soon as they wait. The sequencer holds issue slots only
+  // for those that the free slots on their way do not cover, so the port is not left
+  // idle while adding passes issue in every cycle.
   logic rows_ready;
 
   always_ff @(posedge clk) begin
@@ -217,7 +201,7 @@ module mxu_drain_ctrl #(
       read_slots <= '0;
     end else begin
       rows_ready <= (rows_left != 2'd0);
-      read_slots <= urgent ? ((rows_left < credits_counted) ? rows_left : credits_counted) : 2'd0;
+      read_slots <= (rows_left < credits_counted) ? rows_left : credits_counted;
     end
   end
 
