@@ -391,6 +391,47 @@ package mxu_bench_pkg;
       return j >= stagger_from + t && ((j - stagger_from - t) % group_length) == 0;
     endfunction
 
+    // One descriptor beat for each group of tiles that share the pass's first and last
+    // flags, in the order of each group's lowest tile or in random order.
+    function void put_pass_descs(int j, int passes, int stagger_from, int group_length, bit bank, int start,
+                                 int length, int weight_set, int base, bit release_words, bit shuffle = 1'b0);
+      bit first_flags [TILES];
+      bit last_flags [TILES];
+      bit done [TILES];
+      logic [7:0] masks [$];
+      for (int t = 0; t < TILES; t++) begin
+        first_flags[t] = stream_first(j, t, stagger_from, group_length);
+        last_flags[t] = (j == passes - 1) || stream_first(j + 1, t, stagger_from, group_length);
+        done[t] = 1'b0;
+      end
+      for (int t = 0; t < TILES; t++) begin
+        if (!done[t]) begin
+          logic [7:0] mask = '0;
+          for (int u = t; u < TILES; u++)
+            if (first_flags[u] == first_flags[t] && last_flags[u] == last_flags[t]) begin
+              mask[u] = 1'b1;
+              done[u] = 1'b1;
+            end
+          masks.push_back(mask);
+        end
+      end
+
+      if (shuffle)
+        for (int i = masks.size() - 1; i > 0; i--) begin
+          int k = $urandom_range(i);
+          logic [7:0] swap = masks[i];
+          masks[i] = masks[k];
+          masks[k] = swap;
+        end
+
+      foreach (masks[i]) begin
+        int t = 0;
+        while (!masks[i][t])
+          t++;
+        put_desc(masks[i], desc(bank, start, length, weight_set, base, first_flags[t], last_flags[t], release_words));
+      end
+    endfunction
+
     // With alternate_rows set, output tiles of a stream without stagger alternate between
     // rows 0 to 63 and 64 to 127.
     function void put_stream(int passes, int length, int stagger_from, int group_length, int sets = 8, int reuse = 1,
@@ -399,47 +440,36 @@ package mxu_bench_pkg;
       pass_markers.delete();
       for (int j = 0; j < passes; j++) begin
         int g = j / reuse;
-        bit first_flags [TILES];
-        bit last_flags [TILES];
-        bit done [TILES];
         if (g >= 4 && j % reuse == 0) begin
           stream_markers.push_back(fill_pushed);
           put_acts(8'hFF, 1'((g - 4) % 2), ((g - 4) / 2 % 2) * length, length);
         end
-        for (int t = 0; t < TILES; t++) begin
-          first_flags[t] = stream_first(j, t, stagger_from, group_length);
-          last_flags[t] = (j == passes - 1) || stream_first(j + 1, t, stagger_from, group_length);
-          done[t] = 1'b0;
-        end
         pass_markers.push_back(fill_pushed);
-        for (int t = 0; t < TILES; t++) begin
-          if (!done[t]) begin
-            logic [7:0] mask = '0;
-            for (int u = t; u < TILES; u++)
-              if (first_flags[u] == first_flags[t] && last_flags[u] == last_flags[t]) begin
-                mask[u] = 1'b1;
-                done[u] = 1'b1;
-              end
-            put_desc(mask, desc(1'(g % 2), (g / 2 % 2) * length, length, j % sets,
-                                alternate_rows ? 64 * (j / group_length % 2) : 0, first_flags[t], last_flags[t],
-                                j % reuse == reuse - 1));
-          end
-        end
+        put_pass_descs(j, passes, stagger_from, group_length, 1'(g % 2), (g / 2 % 2) * length, length, j % sets,
+                       alternate_rows ? 64 * (j / group_length % 2) : 0, j % reuse == reuse - 1);
       end
     endfunction
 
-    // Pass k reads bank k mod 2, words 0 to 127, with release, behind the 64 broadcast
-    // beats that refill the bank and the two beats of each tile's weight set. The weight
-    // beats of set k mod 4 go one after every fourth refill beat (PLACE_SPREAD), one after
-    // each of the first or the last 16 refill beats, in one burst ahead of the refill, or
-    // spread among the refill of the pass before (PLACE_EARLY). Pass 0 has its weights
-    // spread, so that every tile's first beat is an activation beat.
-    function void put_weight_stream(int passes, int placement);
+    // Pass k reads bank k mod 2 with release, behind the broadcast beats that refill its
+    // words and the two beats of each tile's weight set. Its words start at 0, or with
+    // windows at 2 at length in every other pair of passes, as in put_stream. The weight
+    // beats of set k mod 4 go evenly among the refill beats, the last right behind the last
+    // one (PLACE_SPREAD), one after each of the first or the last 16 refill beats, in one
+    // burst ahead of the refill, or spread among the refill of the pass before
+    // (PLACE_EARLY). Pass 0 has its weights spread, so that every tile's first beat is an
+    // activation beat. Output tiles of group_length passes (0 for one over the whole
+    // stream) may be staggered or alternate between row ranges as in put_stream, and
+    // shuffle sends a pass's descriptor beats in random order.
+    function void put_weight_stream(int passes, int placement, int length = 128, int windows = 1, int group_length = 0,
+                                    int stagger_from = -1, bit alternate_rows = 1'b0, bit shuffle = 1'b0);
+      int group = (group_length > 0) ? group_length : passes;
+      int refill_beats = length / 2;
       pass_markers.delete();
       for (int k = 0; k < passes; k++) begin
         int sets [$];
         weight_beat_t beats [$];
         int spacing;
+        int start = (k / 2 % windows) * length;
         int place = (k == 0 && placement != PLACE_EARLY) ? PLACE_SPREAD : placement;
         if (placement != PLACE_EARLY)
           sets.push_back(k % 4);
@@ -451,20 +481,21 @@ package mxu_bench_pkg;
           for (int t = 0; t < TILES; t++)
             for (int half = 0; half < 2; half++)
               beats.push_back('{t, sets[i], half});
-        spacing = (beats.size() > 0) ? 64 / beats.size() : 64;
+        spacing = (beats.size() > 0) ? refill_beats / beats.size() : refill_beats;
 
         while (place == PLACE_AHEAD && beats.size() > 0)
           put_next_weight(beats);
-        for (int i = 0; i < 64; i++) begin
+        for (int i = 0; i < refill_beats; i++) begin
           bit spread = (place == PLACE_SPREAD || place == PLACE_EARLY) && (i + 1) % spacing == 0;
           bit first_beats = place == PLACE_FIRST_BEATS;
-          bit last_beats = place == PLACE_LAST_BEATS && i >= 64 - TILES * 2;
-          put_acts(8'hFF, 1'(k % 2), 2 * i, 2);
+          bit last_beats = place == PLACE_LAST_BEATS && i >= refill_beats - TILES * 2;
+          put_acts(8'hFF, 1'(k % 2), start + 2 * i, 2);
           if ((spread || first_beats || last_beats) && beats.size() > 0)
             put_next_weight(beats);
         end
         pass_markers.push_back(fill_pushed);
-        put_desc(8'hFF, desc(1'(k % 2), 0, 128, k % 4, 0, k == 0, k == passes - 1, 1'b1));
+        put_pass_descs(k, passes, stagger_from, group, 1'(k % 2), start, length, k % 4,
+                       alternate_rows ? 64 * (k / group % 2) : 0, 1'b1, shuffle);
       end
     endfunction
 
