@@ -3186,7 +3186,7 @@ module falun_mxu_tb;
   localparam int NOREUSE_PASSES = 8;
   localparam int NOREUSE_OUTPUT_TILES = 10;
 
-  task automatic test_rate_output_tiles();
+  task automatic noreuse_output_tile_rate(string name);
     longint start_values [TILES + 1];
     longint end_values [TILES + 1];
     longint window;
@@ -3195,15 +3195,6 @@ module falun_mxu_tb;
     real share = real'(NOREUSE_PASSES) / real'(NOREUSE_PASSES + 1);
     real rate;
     real allowed;
-    for (int t = 0; t < TILES; t++)
-      for (int s = 0; s < 32; s++)
-        model.put_weights(t, s);
-    model.put_acts(8'hFF, 1'b0, 0, 128);
-    model.put_acts(8'hFF, 1'b1, 0, 128);
-    wait_fill_empty();
-    clk_cycles(64);
-
-    model.put_stream(NOREUSE_OUTPUT_TILES * NOREUSE_PASSES, 64, -1, NOREUSE_PASSES, 32, 1, 1'b1);
     wait_marker(model.pass_markers[NOREUSE_PASSES]);
     snapshot(start_values);
     wait_marker(model.pass_markers[8 * NOREUSE_PASSES]);
@@ -3218,14 +3209,36 @@ module falun_mxu_tb;
       share = real'(NOREUSE_PASSES) / 8.0;
     rate = 32.0 * real'(vectors) / real'(window);
     allowed = 256.0 * share * real'(window - 16) / real'(window);
-    $display("output tiles 1 to 8 without reuse: %0d vectors in %0d cycles, slowest tile %0.2f MACs a cycle, at least %0.2f required",
-             vectors, window, 32.0 * real'(slowest) / real'(window), allowed);
-    $display("FIGURE rate_output_tiles_macs_per_cycle %0.2f", rate);
-    $display("FIGURE rate_output_tiles_tile_macs_per_cycle %0.2f", 32.0 * real'(slowest) / real'(window));
+    $display("%s: output tiles 1 to 8 without reuse, %0d vectors in %0d cycles, slowest tile %0.2f MACs a cycle, at least %0.2f required",
+             name, vectors, window, 32.0 * real'(slowest) / real'(window), allowed);
+    $display("FIGURE %s_macs_per_cycle %0.2f", name, rate);
+    $display("FIGURE %s_tile_macs_per_cycle %0.2f", name, 32.0 * real'(slowest) / real'(window));
     if (rate < allowed)
-      fail($sformatf("rate across output tiles without reuse %0.2f MACs a cycle, the floor %0.2f over %0d of %0d cycles gives %0.2f",
-                     rate, 256.0 * share, window - 16, window, allowed));
+      fail($sformatf("%s: rate across output tiles without reuse %0.2f MACs a cycle, the floor %0.2f over %0d of %0d cycles gives %0.2f",
+                     name, rate, 256.0 * share, window - 16, window, allowed));
     wait_idle(40000);
+  endtask
+
+  task automatic test_rate_output_tiles();
+    for (int t = 0; t < TILES; t++)
+      for (int s = 0; s < 32; s++)
+        model.put_weights(t, s);
+    model.put_acts(8'hFF, 1'b0, 0, 128);
+    model.put_acts(8'hFF, 1'b1, 0, 128);
+    wait_fill_empty();
+    clk_cycles(64);
+
+    model.put_stream(NOREUSE_OUTPUT_TILES * NOREUSE_PASSES, 64, -1, NOREUSE_PASSES, 32, 1, 1'b1);
+    noreuse_output_tile_rate("rate_output_tiles");
+    check_quiet();
+  endtask
+
+  // The same output tiles, each pass instead behind the refill of the 64 words it reads
+  // and the 16 beats of its weight set, one of four in turn, with a weight beat after
+  // every second refill beat.
+  task automatic test_rate_output_tiles_new_weights();
+    model.put_weight_stream(NOREUSE_OUTPUT_TILES * NOREUSE_PASSES, PLACE_SPREAD, 64, 2, NOREUSE_PASSES, -1, 1'b1);
+    noreuse_output_tile_rate("rate_output_tiles_new_weights");
     check_quiet();
   endtask
 
@@ -3650,6 +3663,8 @@ module falun_mxu_tb;
       test_rate_weight_placement();
     else if (name == "rate_output_tiles")
       test_rate_output_tiles();
+    else if (name == "rate_output_tiles_new_weights")
+      test_rate_output_tiles_new_weights();
     else
       fail($sformatf("unknown test %s", name));
   endtask
@@ -3671,7 +3686,7 @@ module falun_mxu_tb;
       scenarios = '{"latency", "refill_held", "reset_short", "weight_reload", "drain_order", "drain_held",
                     "weight_window", "first_behind_last"};
     else if (run_name == "rates")
-      scenarios = '{"drain_rate", "rate_new_weights", "rate_output_tiles"};
+      scenarios = '{"drain_rate", "rate_new_weights", "rate_output_tiles", "rate_output_tiles_new_weights"};
     else if (run_name == "weight")
       scenarios = '{"weight", "weight_fence"};
     else if (run_name == "faults")
