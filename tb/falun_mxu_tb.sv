@@ -3122,8 +3122,12 @@ module falun_mxu_tb;
   // must commit one vector a cycle between the snapshots taken at two passes'
   // descriptors. The first stream spreads the weight beats among the refill beats, and
   // shorter streams put them behind the first or the last refill beat, in one burst
-  // ahead of the refill and among the refill of the pass before.
-  task automatic weight_stream_rate(int placement, int passes, int from_pass, int to_pass, string name);
+  // ahead of the refill and among the refill of the pass before. With staggered set,
+  // tile t starts an output tile of eight passes at pass STAGGER_FROM + t and every eight
+  // passes after, and a pass's descriptor beats for the tiles that start, end and add go
+  // in random order.
+  task automatic weight_stream_rate(int placement, int passes, int from_pass, int to_pass, string name,
+                                    bit staggered = 1'b0);
     longint base [TILES];
     longint first [TILES + 1];
     longint second [TILES + 1];
@@ -3133,7 +3137,10 @@ module falun_mxu_tb;
     string line = "";
     for (int t = 0; t < TILES; t++)
       base[t] = model.committed[t];
-    model.put_weight_stream(passes, placement);
+    if (staggered)
+      model.put_weight_stream(passes, placement, PASS_VECTORS, 1, 8, STAGGER_FROM, 1'b0, 1'b1);
+    else
+      model.put_weight_stream(passes, placement);
     wait_marker(model.pass_markers[from_pass]);
     snapshot(first);
     wait_marker(model.pass_markers[to_pass]);
@@ -3163,6 +3170,12 @@ module falun_mxu_tb;
   task automatic test_rate_new_weights();
     weight_stream_rate(PLACE_SPREAD, 40, 6, 36, "spread");
     weight_stream_rate(PLACE_EARLY, 16, 4, 14, "early");
+    check_quiet();
+  endtask
+
+  // Five whole output tiles on every tile, with one pass of stagger between tiles.
+  task automatic test_rate_new_weights_stagger();
+    weight_stream_rate(PLACE_SPREAD, STAGGER_FROM + 8 * STAGGER_TILES + TILES - 1, 16, 24, "stagger", 1'b1);
     check_quiet();
   endtask
 
@@ -3665,6 +3678,8 @@ module falun_mxu_tb;
       test_rate_output_tiles();
     else if (name == "rate_output_tiles_new_weights")
       test_rate_output_tiles_new_weights();
+    else if (name == "rate_new_weights_stagger")
+      test_rate_new_weights_stagger();
     else
       fail($sformatf("unknown test %s", name));
   endtask
@@ -3686,7 +3701,8 @@ module falun_mxu_tb;
       scenarios = '{"latency", "refill_held", "reset_short", "weight_reload", "drain_order", "drain_held",
                     "weight_window", "first_behind_last"};
     else if (run_name == "rates")
-      scenarios = '{"drain_rate", "rate_new_weights", "rate_output_tiles", "rate_output_tiles_new_weights"};
+      scenarios = '{"drain_rate", "rate_new_weights", "rate_output_tiles", "rate_output_tiles_new_weights",
+                    "rate_new_weights_stagger"};
     else if (run_name == "weight")
       scenarios = '{"weight", "weight_fence"};
     else if (run_name == "faults")
