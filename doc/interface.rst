@@ -381,6 +381,42 @@ vector serves at least two consecutive passes of the tile (the first
 without release, the last with it), which gives the refill of a bank two
 passes' time.
 
+Without activation reuse, a pass that names a new weight set carries the
+set in its refill stream too, two beats for each tile. Each weight beat
+takes a cycle of the tree, so one near either end of a refill uses up the
+lead that the descriptor beats and the first beats of the next refill need.
+For passes of 128 vectors the weight beats of a pass keep the rate where
+they stand as follows:
+
+- With tiles in step or staggered, among the middle 32 of the pass's 64
+  refill beats, at most one behind each refill beat and none behind the
+  first 16 or the last 16.
+- With tiles in step, also one behind every fourth refill beat, whichever
+  of the four it follows, or spread in the same way among the refill of
+  the pass before.
+
+Weight sets written once ahead of the stream cost no lead. Other
+placements are not covered, and these miss one vector a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - weight beats of each pass
+     - output tiles
+     - MACs a cycle
+   * - one behind every fourth refill beat, the last right behind the last refill beat (any of the four misses)
+     - staggered
+     - 254.18
+   * - one behind each of the first 16 refill beats
+     - in step
+     - 252.06
+   * - one behind each of the last 16 refill beats
+     - in step
+     - 252.06
+   * - all 16 in one burst ahead of the refill
+     - in step
+     - 229.26
+
 Pipeline and latency
 --------------------
 

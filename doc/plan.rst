@@ -66,12 +66,15 @@ the whole output tile.
 Over adding passes, the streams of the testbench's stagger and stagger_noreuse
 scenarios sustain 256.00 MACs a cycle, slowest tile 32.00 (run
 bench-stagger-ad8196d). With a new weight set each pass and no reuse, the
-rates run holds 256.00 when the weight beats are spread among the refill
-beats or sent a pass early, and output tiles on alternating row ranges
-without reuse reach 234.56 against their floor of 226.70 (run
-bench-faults-732dbca). Weight beats bunched behind the first or last refill
-beats give 252.06, and a burst of 16 ahead of the refill 229.13, since a
-tile's buffer holds too little lead for them. That miss stays open.
+rates run holds 256.00 on tiles in step when the weight beats go one behind
+every fourth refill beat or a pass early. Output tiles on alternating row
+ranges without reuse reach 234.20 against their floor of 226.70, and 233.18
+against 226.73 with a new weight set each pass (make sim, scenarios
+rate_output_tiles and rate_output_tiles_new_weights). The placements of a
+new weight set that miss one vector a cycle, among them weight beats spread
+over the whole refill of staggered output tiles, are listed with their
+figures in *Falun-MXU interface* (stream rule for the sustained rate). They
+stay open.
 
 Minimum pass length
 ~~~~~~~~~~~~~~~~~~~
@@ -134,9 +137,11 @@ stage writes, so those beats cost no write cycle as long as the buffer holds
 a lead. A weight beat that arrives while the buffer holds activation beats
 only goes straight to a free weight stage and returns its credit at once, so
 it neither waits behind the refill nor holds a credit that the broadcast
-needs. Weight beats bunched behind the first or last refill beats, or in one
-burst ahead of the refill, still cost a tile cycles that its six beats of
-lead cannot cover (pending row bench-weight-placement). A pass records the staged
+needs. A weight beat still takes a cycle of the tree, and near either end of
+a refill that cycle comes out of the lead that the descriptor beats and the
+next refill's first beats need. *Falun-MXU interface* therefore keeps a new
+weight set in the middle of its pass's refill and lists the placements that
+miss (pending row bench-weight-placement). A pass records the staged
 words ahead of its descriptor and waits for them, so words still take effect
 in stream order.
 
@@ -147,6 +152,16 @@ without activation reuse the descriptor beats of a pass, three when output
 tiles are staggered, reach it before the last refill word of the pass before
 is written. With five credits they came a cycle late at each pass (*Falun-MXU
 design review*, row 28).
+
+We keep six credits. A seventh credit and beat (about 142 registers a tile),
+or a credit spent in the cycle of its return, covers a weight beat behind the
+last refill beat of staggered output tiles, but the larger lead lets the
+tiles run a few cycles apart, because a tile ahead no longer waits for the
+slowest at the broadcast. Staggered output tiles that run apart overlap on
+the drain port by a few rows, a last-pass row then finds no drain credit at
+its commit and waits, and its tile falls behind for the rest of the pass.
+Six credits leave less room for this but do not rule it out (pending row
+bench-stagger-drift).
 
 With the tree carrying one 64-bit word a cycle, as first built, a pass needed
 129 words in 128 cycles and the cluster topped out at 254 MACs a cycle (run
