@@ -3122,8 +3122,12 @@ module falun_mxu_tb;
   // must commit one vector a cycle between the snapshots taken at two passes'
   // descriptors. The first stream spreads the weight beats among the refill beats, and
   // shorter streams put them behind the first or the last refill beat, in one burst
-  // ahead of the refill and among the refill of the pass before.
-  task automatic weight_stream_rate(int placement, int passes, int from_pass, int to_pass, string name);
+  // ahead of the refill and among the refill of the pass before. With staggered set,
+  // tile t starts an output tile of eight passes at pass STAGGER_FROM + t and every eight
+  // passes after, and a pass's descriptor beats for the tiles that start, end and add go
+  // in random order.
+  task automatic weight_stream_rate(int placement, int passes, int from_pass, int to_pass, string name,
+                                    bit staggered = 1'b0);
     longint base [TILES];
     longint first [TILES + 1];
     longint second [TILES + 1];
@@ -3133,7 +3137,10 @@ module falun_mxu_tb;
     string line = "";
     for (int t = 0; t < TILES; t++)
       base[t] = model.committed[t];
-    model.put_weight_stream(passes, placement);
+    if (staggered)
+      model.put_weight_stream(passes, placement, PASS_VECTORS, 1, 8, STAGGER_FROM, 1'b0, 1'b1);
+    else
+      model.put_weight_stream(passes, placement);
     wait_marker(model.pass_markers[from_pass]);
     snapshot(first);
     wait_marker(model.pass_markers[to_pass]);
@@ -3166,6 +3173,12 @@ module falun_mxu_tb;
     check_quiet();
   endtask
 
+  // Five whole output tiles on every tile, with one pass of stagger between tiles.
+  task automatic test_rate_new_weights_stagger();
+    weight_stream_rate(PLACE_SPREAD, STAGGER_FROM + 8 * STAGGER_TILES + TILES - 1, 16, 24, "stagger", 1'b1);
+    check_quiet();
+  endtask
+
   // The same streams with the weight beats bunched behind the first or the last refill
   // beats, or in one burst ahead of the refill. These miss one vector a cycle and are
   // listed as open, so they run outside the sign-off bench.
@@ -3186,7 +3199,7 @@ module falun_mxu_tb;
   localparam int NOREUSE_PASSES = 8;
   localparam int NOREUSE_OUTPUT_TILES = 10;
 
-  task automatic test_rate_output_tiles();
+  task automatic noreuse_output_tile_rate(string name);
     longint start_values [TILES + 1];
     longint end_values [TILES + 1];
     longint window;
@@ -3195,15 +3208,6 @@ module falun_mxu_tb;
     real share = real'(NOREUSE_PASSES) / real'(NOREUSE_PASSES + 1);
     real rate;
     real allowed;
-    for (int t = 0; t < TILES; t++)
-      for (int s = 0; s < 32; s++)
-        model.put_weights(t, s);
-    model.put_acts(8'hFF, 1'b0, 0, 128);
-    model.put_acts(8'hFF, 1'b1, 0, 128);
-    wait_fill_empty();
-    clk_cycles(64);
-
-    model.put_stream(NOREUSE_OUTPUT_TILES * NOREUSE_PASSES, 64, -1, NOREUSE_PASSES, 32, 1, 1'b1);
     wait_marker(model.pass_markers[NOREUSE_PASSES]);
     snapshot(start_values);
     wait_marker(model.pass_markers[8 * NOREUSE_PASSES]);
@@ -3218,14 +3222,36 @@ module falun_mxu_tb;
       share = real'(NOREUSE_PASSES) / 8.0;
     rate = 32.0 * real'(vectors) / real'(window);
     allowed = 256.0 * share * real'(window - 16) / real'(window);
-    $display("output tiles 1 to 8 without reuse: %0d vectors in %0d cycles, slowest tile %0.2f MACs a cycle, at least %0.2f required",
-             vectors, window, 32.0 * real'(slowest) / real'(window), allowed);
-    $display("FIGURE rate_output_tiles_macs_per_cycle %0.2f", rate);
-    $display("FIGURE rate_output_tiles_tile_macs_per_cycle %0.2f", 32.0 * real'(slowest) / real'(window));
+    $display("%s: output tiles 1 to 8 without reuse, %0d vectors in %0d cycles, slowest tile %0.2f MACs a cycle, at least %0.2f required",
+             name, vectors, window, 32.0 * real'(slowest) / real'(window), allowed);
+    $display("FIGURE %s_macs_per_cycle %0.2f", name, rate);
+    $display("FIGURE %s_tile_macs_per_cycle %0.2f", name, 32.0 * real'(slowest) / real'(window));
     if (rate < allowed)
-      fail($sformatf("rate across output tiles without reuse %0.2f MACs a cycle, the floor %0.2f over %0d of %0d cycles gives %0.2f",
-                     rate, 256.0 * share, window - 16, window, allowed));
+      fail($sformatf("%s: rate across output tiles without reuse %0.2f MACs a cycle, the floor %0.2f over %0d of %0d cycles gives %0.2f",
+                     name, rate, 256.0 * share, window - 16, window, allowed));
     wait_idle(40000);
+  endtask
+
+  task automatic test_rate_output_tiles();
+    for (int t = 0; t < TILES; t++)
+      for (int s = 0; s < 32; s++)
+        model.put_weights(t, s);
+    model.put_acts(8'hFF, 1'b0, 0, 128);
+    model.put_acts(8'hFF, 1'b1, 0, 128);
+    wait_fill_empty();
+    clk_cycles(64);
+
+    model.put_stream(NOREUSE_OUTPUT_TILES * NOREUSE_PASSES, 64, -1, NOREUSE_PASSES, 32, 1, 1'b1);
+    noreuse_output_tile_rate("rate_output_tiles");
+    check_quiet();
+  endtask
+
+  // The same output tiles, each pass instead behind the refill of the 64 words it reads
+  // and the 16 beats of its weight set, one of four in turn, with a weight beat after
+  // every second refill beat.
+  task automatic test_rate_output_tiles_new_weights();
+    model.put_weight_stream(NOREUSE_OUTPUT_TILES * NOREUSE_PASSES, PLACE_SPREAD, 64, 2, NOREUSE_PASSES, -1, 1'b1);
+    noreuse_output_tile_rate("rate_output_tiles_new_weights");
     check_quiet();
   endtask
 
@@ -3650,6 +3676,10 @@ module falun_mxu_tb;
       test_rate_weight_placement();
     else if (name == "rate_output_tiles")
       test_rate_output_tiles();
+    else if (name == "rate_output_tiles_new_weights")
+      test_rate_output_tiles_new_weights();
+    else if (name == "rate_new_weights_stagger")
+      test_rate_new_weights_stagger();
     else
       fail($sformatf("unknown test %s", name));
   endtask
@@ -3671,7 +3701,8 @@ module falun_mxu_tb;
       scenarios = '{"latency", "refill_held", "reset_short", "weight_reload", "drain_order", "drain_held",
                     "weight_window", "first_behind_last"};
     else if (run_name == "rates")
-      scenarios = '{"drain_rate", "rate_new_weights", "rate_output_tiles"};
+      scenarios = '{"drain_rate", "rate_new_weights", "rate_output_tiles", "rate_output_tiles_new_weights",
+                    "rate_new_weights_stagger"};
     else if (run_name == "weight")
       scenarios = '{"weight", "weight_fence"};
     else if (run_name == "faults")
