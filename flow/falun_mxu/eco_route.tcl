@@ -60,10 +60,12 @@ sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
 set long_wires {}
+set slew_limits {}
 foreach line [split $slew_report "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name]} {
+  if {![regexp {^(\S+)\s+([-0-9.]+)\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> name limit]} {
     continue
   }
+  dict set slew_limits $name $limit
   set pin [get_pins -quiet $name]
   if {$pin eq "" || [get_property $pin is_clock]} {
     continue
@@ -83,10 +85,13 @@ if {$balance} {
 }
 
 # SLEW, then HOLD
-# repair_design with a margin of 5% here: the flow's 20% allows for routed wires slower than the
-# global route's estimate, but the nets here carry their extracted parasitics. At 20% the first run
-# on run top-route-ce637ad buffered 89 nets where sign-off failed 4 pins. repair_timing for hold
-# only, with setup kept at the flow's setup margin.
+# The driver of each data pin over its slew limit is sized up in place first, a BUF or INV to its
+# x8 twin of the same Vt, which keeps the net and its route; a pin still over its limit gets a
+# buffer halfway along its wire after the hold repair (below). On run top-route-365d3ee
+# repair_design placed its 21 buffers for these pins beside their drivers, so each drove a new net
+# along the spine (wire24195 to place13507, 101 um on M4), and the router left 84 of its 2,564
+# violations on that net alone. repair_timing for hold only, with setup kept at the flow's setup
+# margin.
 #
 # The hold margin here is 5 ps, not the flow's 10: the nets carry their extracted parasitics, and on
 # run top-route-2583fe0 sign-off read +9.69 ps of hold at FF after a routing ECO that repaired to
@@ -96,7 +101,31 @@ if {$balance} {
 # violations there and nearby; repair to 4 in a trial of the same session took 1,050 endpoints and
 # 595 cells, 40 in that square.
 set hold_margin 5
-repair_design -slew_margin 5 -cap_margin 5
+proc stronger_twin {master} {
+  if {[regexp {^(BUF|INV)x(\d+)[a-z]*_ASAP7_75t_([RL])$} $master -> kind drive vt] && $drive < 8} {
+    return ${kind}x8_ASAP7_75t_$vt
+  }
+  return ""
+}
+proc pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+set sized 0
+foreach driver_name [lsort -unique [dict values $long_wires]] {
+  set inst [$block findInst $driver_name]
+  set twin [stronger_twin [[$inst getMaster] getName]]
+  if {$twin eq ""} {
+    continue
+  }
+  set cell [get_cells -quiet $driver_name]
+  if {$cell eq ""} {
+    error "ECO route: no cell $driver_name for the driver of a pin over its slew limit"
+  }
+  replace_cell $cell $twin
+  puts "ECO route: $driver_name to $twin for its slew"
+  incr sized
+}
+puts "ECO route: $sized drivers of pins over their slew limit sized up"
 
 # A tile's view has one delay table for each output arc, from the late analysis, so hold on a path
 # out of a tile reads up to 6.3% of the arc better than the tile's own early arrival (scan_out[1] at
@@ -121,6 +150,12 @@ dict for {name driver_name} $long_wires {
     puts "ECO route: $name has a new driver after the repair and is left as it is"
     continue
   }
+  set slew [pin_slew [get_pins $name]]
+  if {$slew <= [dict get $slew_limits $name]} {
+    puts [format "ECO route: data pin %s at %.1f ps after its driver was sized, within %s" $name $slew \
+      [dict get $slew_limits $name]]
+    continue
+  }
   lassign [$sink getAvgXY] - sink_x sink_y
   lassign [$driver getAvgXY] - driver_x driver_y
   set dbu [$block getDbUnitsPerMicron]
@@ -137,7 +172,8 @@ puts "ECO route: $wire_splits data pins over their slew limit split"
 # The port registers' leaves (cts_pre.tcl) cluster by the register tree's order, and one leaf of
 # run top-route-2583fe0 took a drain skid flop far from its seven fill skid neighbours
 # (u_drain.u_skid.out_data[38], 78.7 ps of clock slew at TT against sign-off's 60). A buffer
-# halfway along the wire splits it.
+# halfway along the wire splits it, unless sizing the leaf's buffer up brings the pin within the
+# limit, as for the data pins.
 set clock_slew_limit 60.0
 set clock_splits 0
 foreach pin [get_pins -hierarchical */CLK] {
@@ -145,12 +181,27 @@ foreach pin [get_pins -hierarchical */CLK] {
   if {[string match ICG* [get_property $cell ref_name]]} {
     continue
   }
-  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  set slew [pin_slew $pin]
   if {$slew <= $clock_slew_limit} {
     continue
   }
   set sink [sta::sta_to_db_pin $pin]
   set driver [[$sink getNet] getFirstOutput]
+  set twin [stronger_twin [[[$driver getInst] getMaster] getName]]
+  if {$twin ne ""} {
+    set driver_cell [get_cells -quiet [[$driver getInst] getName]]
+    if {$driver_cell eq ""} {
+      error "ECO route: no cell [[$driver getInst] getName] for the driver of clock pin [get_full_name $pin]"
+    }
+    replace_cell $driver_cell $twin
+    set sized_slew [pin_slew $pin]
+    puts [format "ECO route: clock pin %s at %.1f ps, its driver %s to %s: %.1f ps" [get_full_name $pin] $slew \
+      [[$driver getInst] getName] $twin $sized_slew]
+    if {$sized_slew <= $clock_slew_limit} {
+      continue
+    }
+    set slew $sized_slew
+  }
   lassign [$sink getAvgXY] - sink_x sink_y
   lassign [$driver getAvgXY] - driver_x driver_y
   set dbu [$block getDbUnitsPerMicron]
@@ -237,16 +288,17 @@ if {$balance} {
   balance_remove_floating
 }
 
-# The router can stop with DRT-1231 (a pin without access point) on a net that was not touched:
-# on run top-route-2583fe0 it stopped four times, each on a new pin once the last one's net had lost
-# its wires (u_drain.g_buffer[0].u_buffer.out_data[115]'s SE first, then [118]'s SI, a net of the
-# drain and a tile pin), about 30 minutes a try; on run top-route-365d3ee it stopped once, 2.4
-# minutes in, on u_drain.g_buffer[1].u_buffer.g_entry[2].row[103]'s SE. The same first stop came
-# with the new cells placed a site apart from their neighbours, so it is not their abutment. After
-# each of the first three stops, every net on the named pin's cell loses its wires and the router
-# runs again. After a fourth, every signal net loses its wires and keeps its guides, and the router
-# routes them all again; the clock nets keep theirs, so that the tree's routed latencies stay as
-# the port registers were balanced. A stop after that, or on a pin already named, is an error.
+# The router can stop with DRT-1231 (a pin without access point) on a net that was not touched.
+# On run top-route-2583fe0 it stopped four times, each on a new pin once the last one's net had
+# lost its wires, about 30 minutes a try. On run top-route-365d3ee it stopped on the SE pins of
+# three drain flops in turn, 3 to 5 minutes a try, and each try began with what the stopped one had
+# left (336, 672, 1,564 and 3,272 violations at a tenth of the first pass; the fourth ended at
+# 2,936). The same first stop came with the new cells placed a site apart from their neighbours,
+# so it is not their abutment. After each of the first three stops on a new pin, the nets to route
+# lose their wires again, and so does every net on that pin's cell, and the router runs again. After
+# a fourth, or a stop on a pin already named, every signal net loses its wires and keeps its guides,
+# and the router routes them all again. The clock nets keep theirs, so that the tree's routed
+# latencies stay as the port registers were balanced. A stop after that is an error.
 set log_file $::env(LOG_DIR)/6_${stem}.log
 proc ecor_route {} {
   global stem
@@ -269,13 +321,19 @@ while {[catch ecor_route message]} {
       lappend pins $pin
     }
   }
-  if {$full_reroute || ![llength $pins]} {
+  if {$full_reroute} {
     error "ECO route: the router stopped again on a pin without access ($message)"
   }
   lappend handled {*}$pins
-  if {$tries < 3} {
+  if {$tries < 3 && [llength $pins]} {
     incr tries
     set cleared {}
+    foreach net $dirty {
+      set db_net [$block findNet $net]
+      if {[$db_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$db_net getWire]
+      }
+    }
     foreach pin $pins {
       set inst [$block findInst [file dirname $pin]]
       if {$inst eq "NULL"} {
@@ -301,7 +359,7 @@ while {[catch ecor_route message]} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
-  puts "ECO route: stopped on pins without access ($pins) a fourth time; all $rerouted routed signal nets lose their wires and are routed again from their guides"
+  puts "ECO route: stopped on a pin without access again ($message); all $rerouted routed signal nets lose their wires and are routed again from their guides"
   set full_reroute 1
 }
 
