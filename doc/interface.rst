@@ -396,26 +396,7 @@ they stand as follows:
   the pass before.
 
 Weight sets written once ahead of the stream cost no lead. Other
-placements are not covered, and these miss one vector a cycle:
-
-.. list-table::
-   :header-rows: 1
-
-   * - weight beats of each pass
-     - output tiles
-     - MACs a cycle
-   * - one behind every fourth refill beat, the last right behind the last refill beat (any of the four misses)
-     - staggered
-     - 254.18
-   * - one behind each of the first 16 refill beats
-     - in step
-     - 252.06
-   * - one behind each of the last 16 refill beats
-     - in step
-     - 252.06
-   * - all 16 in one burst ahead of the refill
-     - in step
-     - 229.26
+placements are not covered by the sustained rate.
 
 Pipeline and latency
 --------------------

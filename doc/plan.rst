@@ -70,11 +70,10 @@ rates run holds 256.00 on tiles in step when the weight beats go one behind
 every fourth refill beat or a pass early. Output tiles on alternating row
 ranges without reuse reach 234.20 against their floor of 226.70, and 233.18
 against 226.73 with a new weight set each pass (make sim, scenarios
-rate_output_tiles and rate_output_tiles_new_weights). The placements of a
-new weight set that miss one vector a cycle, among them weight beats spread
-over the whole refill of staggered output tiles, are listed with their
-figures in *Falun-MXU interface* (stream rule for the sustained rate). They
-stay open.
+rate_output_tiles and rate_output_tiles_new_weights). Placements of a new
+weight set outside the interface's stream rule, among them weight beats
+spread over the whole refill of staggered output tiles, miss one vector a
+cycle and stay open (pending row bench-weight-placement).
 
 Minimum pass length
 ~~~~~~~~~~~~~~~~~~~
@@ -140,8 +139,7 @@ it neither waits behind the refill nor holds a credit that the broadcast
 needs. A weight beat still takes a cycle of the tree, and near either end of
 a refill that cycle comes out of the lead that the descriptor beats and the
 next refill's first beats need. *Falun-MXU interface* therefore keeps a new
-weight set in the middle of its pass's refill and lists the placements that
-miss (pending row bench-weight-placement). A pass records the staged
+weight set in the middle of its pass's refill. A pass records the staged
 words ahead of its descriptor and waits for them, so words still take effect
 in stream order.
 

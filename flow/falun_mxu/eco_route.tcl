@@ -330,7 +330,7 @@ while {[catch ecor_route message]} {
     set cleared {}
     foreach net $dirty {
       set db_net [$block findNet $net]
-      if {[$db_net getWire] ne "NULL"} {
+      if {$db_net ne "NULL" && [$db_net getWire] ne "NULL"} {
         odb::dbWire_destroy [$db_net getWire]
       }
     }
