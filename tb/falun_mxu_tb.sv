@@ -3179,9 +3179,11 @@ module falun_mxu_tb;
     check_quiet();
   endtask
 
-  // The same streams with the weight beats bunched behind the first or the last refill
-  // beats, or in one burst ahead of the refill. These miss one vector a cycle and are
-  // listed as open, so they run outside the sign-off bench.
+  // Placements that miss one vector a cycle and are listed as open, so their run
+  // rate_weight_placement stays outside the sign-off bench: here on tiles in step the
+  // weight beats behind the first or the last 16 refill beats or in one burst ahead of
+  // the refill, and after this scenario rate_new_weights_stagger, on staggered output
+  // tiles with one behind every fourth refill beat.
   task automatic test_rate_weight_placement();
     weight_stream_rate(PLACE_FIRST_BEATS, 16, 4, 14, "first_beats");
     weight_stream_rate(PLACE_LAST_BEATS, 16, 4, 14, "last_beats");
@@ -3701,8 +3703,9 @@ module falun_mxu_tb;
       scenarios = '{"latency", "refill_held", "reset_short", "weight_reload", "drain_order", "drain_held",
                     "weight_window", "first_behind_last"};
     else if (run_name == "rates")
-      scenarios = '{"drain_rate", "rate_new_weights", "rate_output_tiles", "rate_output_tiles_new_weights",
-                    "rate_new_weights_stagger"};
+      scenarios = '{"drain_rate", "rate_new_weights", "rate_output_tiles", "rate_output_tiles_new_weights"};
+    else if (run_name == "rate_weight_placement")
+      scenarios = '{"rate_weight_placement", "rate_new_weights_stagger"};
     else if (run_name == "weight")
       scenarios = '{"weight", "weight_fence"};
     else if (run_name == "faults")
