@@ -3121,11 +3121,13 @@ module falun_mxu_tb;
   // refill of its bank and each tile's two beats of the pass's weight set. Every tile
   // must commit one vector a cycle between the snapshots taken at two passes'
   // descriptors. The first stream spreads the weight beats among the refill beats, and
-  // shorter streams put them behind the first or the last refill beat, in one burst
-  // ahead of the refill and among the refill of the pass before. With staggered set,
-  // tile t starts an output tile of eight passes at pass STAGGER_FROM + t and every eight
-  // passes after, and a pass's descriptor beats for the tiles that start, end and add go
-  // in random order.
+  // shorter streams put them among the refill of the pass before, behind the first or
+  // the last 16 refill beats, behind either end of the middle 32 in turn or in one
+  // burst ahead of the refill. With staggered set, tile t starts an output tile of eight
+  // passes at pass STAGGER_FROM + t and every eight passes after, and a pass's descriptor
+  // beats for the tiles that start, end and add go in random order.
+  localparam int WEIGHT_STAGGER_PASSES = STAGGER_FROM + 8 * STAGGER_TILES + TILES - 1;
+
   task automatic weight_stream_rate(int placement, int passes, int from_pass, int to_pass, string name,
                                     bit staggered = 1'b0);
     longint base [TILES];
@@ -3175,7 +3177,16 @@ module falun_mxu_tb;
 
   // Five whole output tiles on every tile, with one pass of stagger between tiles.
   task automatic test_rate_new_weights_stagger();
-    weight_stream_rate(PLACE_SPREAD, STAGGER_FROM + 8 * STAGGER_TILES + TILES - 1, 16, 24, "stagger", 1'b1);
+    weight_stream_rate(PLACE_SPREAD, WEIGHT_STAGGER_PASSES, 16, 24, "stagger", 1'b1);
+    check_quiet();
+  endtask
+
+  // Weight beats behind refill beats 16 to 31 in even passes and 32 to 47 in odd ones,
+  // both ends of the middle 32, on tiles in step and on staggered output tiles. The ends
+  // share a stream because a stream for each would add a fifth to the rates run's time.
+  task automatic test_rate_new_weights_middle();
+    weight_stream_rate(PLACE_MIDDLE, 16, 4, 14, "middle");
+    weight_stream_rate(PLACE_MIDDLE, WEIGHT_STAGGER_PASSES, 16, 24, "stagger_middle", 1'b1);
     check_quiet();
   endtask
 
@@ -3682,6 +3693,8 @@ module falun_mxu_tb;
       test_rate_output_tiles_new_weights();
     else if (name == "rate_new_weights_stagger")
       test_rate_new_weights_stagger();
+    else if (name == "rate_new_weights_middle")
+      test_rate_new_weights_middle();
     else
       fail($sformatf("unknown test %s", name));
   endtask
@@ -3703,7 +3716,8 @@ module falun_mxu_tb;
       scenarios = '{"latency", "refill_held", "reset_short", "weight_reload", "drain_order", "drain_held",
                     "weight_window", "first_behind_last"};
     else if (run_name == "rates")
-      scenarios = '{"drain_rate", "rate_new_weights", "rate_output_tiles", "rate_output_tiles_new_weights"};
+      scenarios = '{"drain_rate", "rate_new_weights", "rate_output_tiles", "rate_output_tiles_new_weights",
+                    "rate_new_weights_middle"};
     else if (run_name == "rate_weight_placement")
       scenarios = '{"rate_weight_placement", "rate_new_weights_stagger"};
     else if (run_name == "weight")

@@ -16,6 +16,7 @@ package mxu_bench_pkg;
   localparam int PLACE_LAST_BEATS = 2;
   localparam int PLACE_AHEAD = 3;
   localparam int PLACE_EARLY = 4;
+  localparam int PLACE_MIDDLE = 5;
 
   typedef struct packed {
     logic         last;
@@ -454,12 +455,13 @@ package mxu_bench_pkg;
     // words and the two beats of each tile's weight set. Its words start at 0, or with
     // windows at 2 at length in every other pair of passes, as in put_stream. The weight
     // beats of set k mod 4 go evenly among the refill beats, the last right behind the last
-    // one (PLACE_SPREAD), one after each of the first or the last 16 refill beats, in one
-    // burst ahead of the refill, or spread among the refill of the pass before
-    // (PLACE_EARLY). Pass 0 has its weights spread, so that every tile's first beat is an
-    // activation beat. Output tiles of group_length passes (0 for one over the whole
-    // stream) may be staggered or alternate between row ranges as in put_stream, and
-    // shuffle sends a pass's descriptor beats in random order.
+    // one (PLACE_SPREAD), one after each of the first or the last 16 refill beats, one
+    // after each of the first 16 of the middle 32 refill beats in even passes and of the
+    // last 16 in odd ones (PLACE_MIDDLE), in one burst ahead of the refill, or spread
+    // among the refill of the pass before (PLACE_EARLY). Pass 0 has its weights spread,
+    // so that every tile's first beat is an activation beat. Output tiles of group_length
+    // passes (0 for one over the whole stream) may be staggered or alternate between row
+    // ranges as in put_stream, and shuffle sends a pass's descriptor beats in random order.
     function void put_weight_stream(int passes, int placement, int length = 128, int windows = 1, int group_length = 0,
                                     int stagger_from = -1, bit alternate_rows = 1'b0, bit shuffle = 1'b0);
       int group = (group_length > 0) ? group_length : passes;
@@ -471,6 +473,7 @@ package mxu_bench_pkg;
         int spacing;
         int start = (k / 2 % windows) * length;
         int place = (k == 0 && placement != PLACE_EARLY) ? PLACE_SPREAD : placement;
+        int bunch_from = -1;
         if (placement != PLACE_EARLY)
           sets.push_back(k % 4);
         else if (k == 0)
@@ -483,14 +486,21 @@ package mxu_bench_pkg;
               beats.push_back('{t, sets[i], half});
         spacing = (beats.size() > 0) ? refill_beats / beats.size() : refill_beats;
 
+        // first refill beat of a bunch, one weight beat behind each
+        case (place)
+          PLACE_FIRST_BEATS: bunch_from = 0;
+          PLACE_LAST_BEATS: bunch_from = refill_beats - TILES * 2;
+          PLACE_MIDDLE: bunch_from = (k % 2 == 0) ? refill_beats / 4 : refill_beats * 3 / 4 - TILES * 2;
+          default: ;
+        endcase
+
         while (place == PLACE_AHEAD && beats.size() > 0)
           put_next_weight(beats);
         for (int i = 0; i < refill_beats; i++) begin
           bit spread = (place == PLACE_SPREAD || place == PLACE_EARLY) && (i + 1) % spacing == 0;
-          bit first_beats = place == PLACE_FIRST_BEATS;
-          bit last_beats = place == PLACE_LAST_BEATS && i >= refill_beats - TILES * 2;
+          bit bunched = bunch_from >= 0 && i >= bunch_from;
           put_acts(8'hFF, 1'(k % 2), start + 2 * i, 2);
-          if ((spread || first_beats || last_beats) && beats.size() > 0)
+          if ((spread || bunched) && beats.size() > 0)
             put_next_weight(beats);
         end
         pass_markers.push_back(fill_pushed);
