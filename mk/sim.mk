@@ -9,7 +9,7 @@ SIM_THREADS  ?= 4
 SIM_RTL      ?= $(wildcard rtl/macros/*.sv) $(filter-out rtl/falun_mxu.sv,$(wildcard rtl/*.sv)) rtl/falun_mxu.sv
 SIM_CELLS    ?= tb/icg_cell_model.sv
 SIM_BENCH    := tb/mxu_bench_pkg.sv tb/falun_mxu_tb.sv
-SIM_TESTS    ?= workload fill short replay simultaneous weight wrap reset_clk reset_apb review faults rates stagger stagger_noreuse rate_weight_placement
+SIM_TESTS    ?= workload fill short replay simultaneous weight wrap reset_clk reset_apb review faults rates stagger stagger_noreuse rate_weight_placement stagger_shuffled
 SIM_SEED     ?= 1
 SIM_BIN      := $(SIM_DIR)/obj/Vfalun_mxu_tb
 

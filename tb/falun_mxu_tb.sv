@@ -1188,12 +1188,12 @@ module falun_mxu_tb;
   // last snapshot that find it between vector 16 of its first adding pass and the end of
   // its last pass give an adding window, and the tile's rate is taken over its windows.
   // The cluster figure is the sum of the tiles' rates. With reuse 2 every activation
-  // vector serves two passes, as the stream rule for the sustained rate asks; with reuse
-  // 1 the stream keeps the ordering rules but not that rule.
+  // vector serves two passes, with reuse 1 none. Each pass's descriptor beats go in the
+  // order of their groups' lowest tiles, or with shuffle set in random order.
   localparam int STAGGER_FROM = 4;
   localparam int STAGGER_TILES = 5;     // output tiles measured on each tile
 
-  task automatic test_stagger(int reuse);
+  task automatic test_stagger(int reuse, bit shuffle = 1'b0);
     int passes = STAGGER_FROM + 8 * (STAGGER_TILES + 1);
     longint base [TILES];
     longint snap_cycle [$];
@@ -1214,8 +1214,9 @@ module falun_mxu_tb;
     for (int t = 0; t < TILES; t++)
       base[t] = model.committed[t];
     beats_before = model.fill_pushed;
-    model.put_stream(passes, PASS_VECTORS, STAGGER_FROM, 8, 8, reuse);
-    $display("staggered stream, reuse %0d: %0d passes in %0d beats", reuse, passes, model.fill_pushed - beats_before);
+    model.put_stream(passes, PASS_VECTORS, STAGGER_FROM, 8, 8, reuse, 1'b0, shuffle);
+    $display("staggered stream, reuse %0d%s: %0d passes in %0d beats", reuse, shuffle ? ", descriptor beats shuffled" : "",
+             passes, model.fill_pushed - beats_before);
     while (streaming) begin
       snapshot(values);
       snap_cycle.push_back(values[TILES]);
@@ -3633,6 +3634,8 @@ module falun_mxu_tb;
       test_stagger(2);
     else if (name == "stagger_noreuse")
       test_stagger(1);
+    else if (name == "stagger_shuffled")
+      test_stagger(1, 1'b1);
     else if (name == "fill")
       test_fill();
     else if (name == "short")

@@ -434,9 +434,9 @@ package mxu_bench_pkg;
     endfunction
 
     // With alternate_rows set, output tiles of a stream without stagger alternate between
-    // rows 0 to 63 and 64 to 127.
+    // rows 0 to 63 and 64 to 127, and shuffle sends a pass's descriptor beats in random order.
     function void put_stream(int passes, int length, int stagger_from, int group_length, int sets = 8, int reuse = 1,
-                             bit alternate_rows = 1'b0);
+                             bit alternate_rows = 1'b0, bit shuffle = 1'b0);
       stream_markers.delete();
       pass_markers.delete();
       for (int j = 0; j < passes; j++) begin
@@ -447,7 +447,7 @@ package mxu_bench_pkg;
         end
         pass_markers.push_back(fill_pushed);
         put_pass_descs(j, passes, stagger_from, group_length, 1'(g % 2), (g / 2 % 2) * length, length, j % sets,
-                       alternate_rows ? 64 * (j / group_length % 2) : 0, j % reuse == reuse - 1);
+                       alternate_rows ? 64 * (j / group_length % 2) : 0, j % reuse == reuse - 1, shuffle);
       end
     endfunction
 
