@@ -1188,12 +1188,12 @@ module falun_mxu_tb;
   // last snapshot that find it between vector 16 of its first adding pass and the end of
   // its last pass give an adding window, and the tile's rate is taken over its windows.
   // The cluster figure is the sum of the tiles' rates. With reuse 2 every activation
-  // vector serves two passes, as the stream rule for the sustained rate asks; with reuse
-  // 1 the stream keeps the ordering rules but not that rule.
+  // vector serves two passes, with reuse 1 none. Each pass's descriptor beats go in the
+  // order of their groups' lowest tiles, or with shuffle set in random order.
   localparam int STAGGER_FROM = 4;
   localparam int STAGGER_TILES = 5;     // output tiles measured on each tile
 
-  task automatic test_stagger(int reuse);
+  task automatic test_stagger(int reuse, bit shuffle = 1'b0);
     int passes = STAGGER_FROM + 8 * (STAGGER_TILES + 1);
     longint base [TILES];
     longint snap_cycle [$];
@@ -1214,8 +1214,9 @@ module falun_mxu_tb;
     for (int t = 0; t < TILES; t++)
       base[t] = model.committed[t];
     beats_before = model.fill_pushed;
-    model.put_stream(passes, PASS_VECTORS, STAGGER_FROM, 8, 8, reuse);
-    $display("staggered stream, reuse %0d: %0d passes in %0d beats", reuse, passes, model.fill_pushed - beats_before);
+    model.put_stream(passes, PASS_VECTORS, STAGGER_FROM, 8, 8, reuse, 1'b0, shuffle);
+    $display("staggered stream, reuse %0d%s: %0d passes in %0d beats", reuse, shuffle ? ", descriptor beats shuffled" : "",
+             passes, model.fill_pushed - beats_before);
     while (streaming) begin
       snapshot(values);
       snap_cycle.push_back(values[TILES]);
@@ -3121,11 +3122,13 @@ module falun_mxu_tb;
   // refill of its bank and each tile's two beats of the pass's weight set. Every tile
   // must commit one vector a cycle between the snapshots taken at two passes'
   // descriptors. The first stream spreads the weight beats among the refill beats, and
-  // shorter streams put them behind the first or the last refill beat, in one burst
-  // ahead of the refill and among the refill of the pass before. With staggered set,
-  // tile t starts an output tile of eight passes at pass STAGGER_FROM + t and every eight
-  // passes after, and a pass's descriptor beats for the tiles that start, end and add go
-  // in random order.
+  // shorter streams put them among the refill of the pass before, behind the first or
+  // the last 16 refill beats, behind either end of the middle 32 in turn or in one
+  // burst ahead of the refill. With staggered set, tile t starts an output tile of eight
+  // passes at pass STAGGER_FROM + t and every eight passes after, and a pass's descriptor
+  // beats for the tiles that start, end and add go in random order.
+  localparam int WEIGHT_STAGGER_PASSES = STAGGER_FROM + 8 * STAGGER_TILES + TILES - 1;
+
   task automatic weight_stream_rate(int placement, int passes, int from_pass, int to_pass, string name,
                                     bit staggered = 1'b0);
     longint base [TILES];
@@ -3175,13 +3178,24 @@ module falun_mxu_tb;
 
   // Five whole output tiles on every tile, with one pass of stagger between tiles.
   task automatic test_rate_new_weights_stagger();
-    weight_stream_rate(PLACE_SPREAD, STAGGER_FROM + 8 * STAGGER_TILES + TILES - 1, 16, 24, "stagger", 1'b1);
+    weight_stream_rate(PLACE_SPREAD, WEIGHT_STAGGER_PASSES, 16, 24, "stagger", 1'b1);
     check_quiet();
   endtask
 
-  // The same streams with the weight beats bunched behind the first or the last refill
-  // beats, or in one burst ahead of the refill. These miss one vector a cycle and are
-  // listed as open, so they run outside the sign-off bench.
+  // Weight beats behind refill beats 16 to 31 in even passes and 32 to 47 in odd ones,
+  // both ends of the middle 32, on tiles in step and on staggered output tiles. The ends
+  // share a stream because a stream for each would add a fifth to the rates run's time.
+  task automatic test_rate_new_weights_middle();
+    weight_stream_rate(PLACE_MIDDLE, 16, 4, 14, "middle");
+    weight_stream_rate(PLACE_MIDDLE, WEIGHT_STAGGER_PASSES, 16, 24, "stagger_middle", 1'b1);
+    check_quiet();
+  endtask
+
+  // Placements that miss one vector a cycle and are listed as open, so their run
+  // rate_weight_placement stays outside the sign-off bench: here on tiles in step the
+  // weight beats behind the first or the last 16 refill beats or in one burst ahead of
+  // the refill, and after this scenario rate_new_weights_stagger, on staggered output
+  // tiles with one behind every fourth refill beat.
   task automatic test_rate_weight_placement();
     weight_stream_rate(PLACE_FIRST_BEATS, 16, 4, 14, "first_beats");
     weight_stream_rate(PLACE_LAST_BEATS, 16, 4, 14, "last_beats");
@@ -3620,6 +3634,8 @@ module falun_mxu_tb;
       test_stagger(2);
     else if (name == "stagger_noreuse")
       test_stagger(1);
+    else if (name == "stagger_shuffled")
+      test_stagger(1, 1'b1);
     else if (name == "fill")
       test_fill();
     else if (name == "short")
@@ -3680,6 +3696,8 @@ module falun_mxu_tb;
       test_rate_output_tiles_new_weights();
     else if (name == "rate_new_weights_stagger")
       test_rate_new_weights_stagger();
+    else if (name == "rate_new_weights_middle")
+      test_rate_new_weights_middle();
     else
       fail($sformatf("unknown test %s", name));
   endtask
@@ -3702,7 +3720,9 @@ module falun_mxu_tb;
                     "weight_window", "first_behind_last"};
     else if (run_name == "rates")
       scenarios = '{"drain_rate", "rate_new_weights", "rate_output_tiles", "rate_output_tiles_new_weights",
-                    "rate_new_weights_stagger"};
+                    "rate_new_weights_middle"};
+    else if (run_name == "rate_weight_placement")
+      scenarios = '{"rate_weight_placement", "rate_new_weights_stagger"};
     else if (run_name == "weight")
       scenarios = '{"weight", "weight_fence"};
     else if (run_name == "faults")
