@@ -158,9 +158,22 @@ TOP_ECOR_BALANCE ?= 1
 top-eco-route: $(TOP_ECOR_RESULTS)/6_final.gds
 
 $(eval $(call top_stamp,ecor,$(TOP_ECO_RESULTS)/6_final.gds,$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef \
-  flow/falun_mxu/eco_route.tcl flow/falun_mxu/grt_pre.tcl flow/falun_mxu/eco_common.tcl \
-  flow/falun_mxu/eco_balance.tcl scripts/port_walk.tcl))
+  flow/falun_mxu/eco_route.tcl flow/falun_mxu/eco_route_detail.tcl flow/falun_mxu/grt_pre.tcl \
+  flow/falun_mxu/eco_common.tcl flow/falun_mxu/eco_balance.tcl scripts/port_walk.tcl))
 $(eval $(call top_stamp,ecor_final,$(TOP_ECOR_RESULTS)/6_1_fill.odb,flow/falun_mxu/final_pre.tcl))
+
+# The router runs in sessions of its own after the edits, up to five (eco_route_detail.tcl): a
+# session that stops on a pin without access leaves a stop marker, and the next one starts again
+# from the edited database.
+define eco_route_tries
+	rm -f $(1)/$(2)_clear.txt $(1)/$(2)_stop.* $(1)/6_1_fill.odb
+	for try in 1 2 3 4 5; do \
+	  if $(TOP_ORFS) FLOW_VARIANT=$(2) ECO_ROUTE_STEM=$(2) ECO_ROUTE_TRY=$$try run \
+	    RUN_SCRIPT=flow/falun_mxu/eco_route_detail.tcl RUN_LOG_NAME_STEM=6_$(2)_route$$try; then break; fi; \
+	  [ -f $(1)/$(2)_stop.$$try ] || exit 1; \
+	done; \
+	[ -f $(1)/6_1_fill.odb ]
+endef
 
 $(TOP_ECOR_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/ecor.sha1
 	mkdir -p $(TOP_ECOR_RESULTS)
@@ -170,6 +183,7 @@ $(TOP_ECOR_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/ecor.sha1
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECOR_RESULTS)/
 	$(TOP_ORFS) FLOW_VARIANT=ecor ECO_ROUTE_BALANCE=$(TOP_ECOR_BALANCE) run RUN_SCRIPT=flow/falun_mxu/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=6_ecor
+	$(call eco_route_tries,$(TOP_ECOR_RESULTS),ecor)
 
 $(TOP_ECOR_RESULTS)/6_final.gds: $(TOP_STAMPS)/ecor_final.sha1
 	$(TOP_ORFS) FLOW_VARIANT=ecor do-6_report
@@ -270,8 +284,8 @@ top-eco-balance: $(TOP_ECOB_RESULTS)/6_final.gds
 top-eco-balance-final: $(TOP_ECOBF_RESULTS)/6_final.gds
 
 $(eval $(call top_stamp,ecob,$(TOP_ECOF_RESULTS)/6_final.gds,$(TOP_ECOF_RESULTS)/6_final.odb $(TOP_ECOF_RESULTS)/6_final.spef \
-  flow/falun_mxu/eco_route.tcl flow/falun_mxu/eco_balance.tcl scripts/port_walk.tcl flow/falun_mxu/grt_pre.tcl \
-  flow/falun_mxu/eco_common.tcl))
+  flow/falun_mxu/eco_route.tcl flow/falun_mxu/eco_route_detail.tcl flow/falun_mxu/eco_balance.tcl \
+  scripts/port_walk.tcl flow/falun_mxu/grt_pre.tcl flow/falun_mxu/eco_common.tcl))
 $(eval $(call top_stamp,ecob_final,$(TOP_ECOB_RESULTS)/6_1_fill.odb,flow/falun_mxu/final_pre.tcl))
 
 $(TOP_ECOB_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/ecob.sha1
@@ -282,6 +296,7 @@ $(TOP_ECOB_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/ecob.sha1
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECOB_RESULTS)/
 	$(TOP_ORFS) FLOW_VARIANT=ecob ECO_ROUTE_STEM=ecob ECO_ROUTE_BALANCE=1 run RUN_SCRIPT=flow/falun_mxu/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=6_ecob
+	$(call eco_route_tries,$(TOP_ECOB_RESULTS),ecob)
 
 $(TOP_ECOB_RESULTS)/6_final.gds: $(TOP_STAMPS)/ecob_final.sha1
 	$(TOP_ORFS) FLOW_VARIANT=ecob do-6_report

@@ -1,9 +1,9 @@
 # ROUTING ECO ON THE TOP: HOLD AND SLEW
 # Reads the eco variant's final database and SPEF (copied in by mk/top.mk as 6_ecor_in.*), adds
 # hold buffers and repairs slew where sign-off still fails after the threshold-voltage ECO, places
-# only the new and resized cells, and routes again only the nets whose pins were added, moved or
-# changed. The flow's own final report and GDS steps then follow from the 6_1_fill.odb written
-# here in the ecor variant.
+# only the new and resized cells, and takes the wires off the nets whose pins were added, moved or
+# changed. eco_route_detail.tcl then routes them and writes 6_1_fill.odb, from which the flow's
+# own final report and GDS steps follow in the ecor variant.
 #
 # The same script serves the ecob variant, which starts from the ecof variant's routed result
 # (6_ecob_in.*): ECO_ROUTE_STEM names the variant's files, and ECO_ROUTE_BALANCE = 1 balances the
@@ -288,92 +288,10 @@ if {$balance} {
   balance_remove_floating
 }
 
-# The router can stop with DRT-1231 (a pin without access point) on a net that was not touched.
-# On run top-route-2583fe0 it stopped four times, each on a new pin once the last one's net had
-# lost its wires, about 30 minutes a try. On run top-route-365d3ee it stopped on the SE pins of
-# three drain flops in turn, 3 to 5 minutes a try, and each try began with what the stopped one had
-# left (336, 672, 1,564 and 3,272 violations at a tenth of the first pass; the fourth ended at
-# 2,936). The same first stop came with the new cells placed a site apart from their neighbours,
-# so it is not their abutment. After each of the first three stops on a new pin, the nets to route
-# lose their wires again, and so does every net on that pin's cell, and the router runs again. After
-# a fourth, or a stop on a pin already named, every signal net loses its wires and keeps its guides,
-# and the router routes them all again. The clock nets keep theirs, so that the tree's routed
-# latencies stay as the port registers were balanced. A stop after that is an error.
-set log_file $::env(LOG_DIR)/6_${stem}.log
-proc ecor_route {} {
-  global stem
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_${stem}_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/${stem}_maze.log -verbose 1
-}
-set handled {}
-set tries 0
-set full_reroute 0
-while {[catch ecor_route message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set channel [open $log_file]
-  set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  set pins {}
-  foreach {- pin} $found {
-    if {$pin ni $handled && $pin ni $pins} {
-      lappend pins $pin
-    }
-  }
-  if {$full_reroute} {
-    error "ECO route: the router stopped again on a pin without access ($message)"
-  }
-  lappend handled {*}$pins
-  if {$tries < 3 && [llength $pins]} {
-    incr tries
-    set cleared {}
-    foreach net $dirty {
-      set db_net [$block findNet $net]
-      if {$db_net ne "NULL" && [$db_net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$db_net getWire]
-      }
-    }
-    foreach pin $pins {
-      set inst [$block findInst [file dirname $pin]]
-      if {$inst eq "NULL"} {
-        error "ECO route: no cell [file dirname $pin] for the pin that the router named"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-          continue
-        }
-        odb::dbWire_destroy [$net getWire]
-        lappend cleared [$net getName]
-      }
-    }
-    puts "ECO route: stop $tries on pins without access ($pins); [llength $cleared] nets of their cells lose their wires ([join $cleared {, }]) and the router runs again"
-    continue
-  }
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
-      continue
-    }
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-  puts "ECO route: stopped on a pin without access again ($message); all $rerouted routed signal nets lose their wires and are routed again from their guides"
-  set full_reroute 1
-}
-
-# PROOF (eco_common.tcl)
-eco_route_proof $block $before [detailed_route_num_drvs] $::env(REPORTS_DIR)/6_${stem}_drc.rpt
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-estimate_parasitics -placement
-puts "ECO route after (placement estimate for the rerouted nets):"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The edited database goes to the router in sessions of its own (eco_route_detail.tcl), with the
+# record of the cells as they were for the proof.
+set channel [open $::env(RESULTS_DIR)/6_${stem}_before.tcl w]
+puts $channel [list set before $before]
+close $channel
+orfs_write_db $::env(RESULTS_DIR)/6_${stem}_edits.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_${stem}_edits.sdc
