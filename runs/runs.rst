@@ -494,3 +494,36 @@ decision that followed.
      - 0 (router)
      - not read
      - top-route-365d3ee
+   * - top-ecor-365d3ee
+     - c39d872, ee1bef9, 2d0da88, c5ee073 (routing ECO), on the eco variant of run top-route-365d3ee
+     - top
+     - routing ECO tries: refused at 2,936 violations (c39d872), a Tcl error (ee1bef9), stopped (2d0da88, c5ee073)
+     - -31.1 before the ECO
+     - not read
+     - -38.0 at FF before; +3.9 on the ECO's estimate after its hold repair (trial)
+     - not read
+     - 2,936 (c39d872); 273 at a tenth of the first pass in each fresh session (c5ee073)
+     - not read
+     - top-ecor-365d3ee
+   * - rebuild-15b99b6
+     - 15b99b6 (current RTL)
+     - tile
+     - routed base variant, eco variant (no change), sign-off
+     - +12.62
+     - 0
+     - +8.7 at FF (flow); +12.31 in sign-off
+     - 0
+     - 0 (router)
+     - 10,732 (design area with the SRAMs)
+     - rebuild-15b99b6
+   * - rebuild-15b99b6
+     - 15b99b6 (current RTL), tile of the same run
+     - top
+     - detailed route running at the end of the session
+     - +0.13 after repair at the tree stage; +1.14 after global route
+     - not read
+     - +5.41 after global route (7,448 and 4 hold buffers)
+     - 0
+     - not reached
+     - not read
+     - rebuild-15b99b6

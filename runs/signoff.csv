@@ -26,10 +26,10 @@ falun_mxu,wire_length_um,506127
 mxu_tile,bench_clear_longest_wait_cycles,19
 mxu_tile,bench_cycles,10067
 mxu_tile,bench_drain_rate_p4_alternate,128
-mxu_tile,bench_drain_rate_p8_alternate,238.42
-mxu_tile,bench_drain_rate_p8_same_rows,150.83
+mxu_tile,bench_drain_rate_p8_alternate,233.74
+mxu_tile,bench_drain_rate_p8_same_rows,151.18
 mxu_tile,bench_first_behind_last_macs_per_cycle,32
-mxu_tile,bench_first_behind_last_slow_drain_macs_per_cycle,11.04
+mxu_tile,bench_first_behind_last_slow_drain_macs_per_cycle,11.32
 mxu_tile,bench_last_pass_second_vector_tries,1
 mxu_tile,bench_last_pass_tries_with_replay,14
 mxu_tile,bench_latency_after_older_replay_cycles,39
@@ -37,15 +37,15 @@ mxu_tile,bench_latency_cycles,18
 mxu_tile,bench_macs_per_cycle,256
 mxu_tile,bench_output_tile_macs_per_cycle,256
 mxu_tile,bench_tile_macs_per_cycle,32
-mxu_tile,cell_area_um2,8336.49
+mxu_tile,cell_area_um2,8345.81
 mxu_tile,core_area_um2,18110.8
 mxu_tile,die_area_um2,18696.7
 mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,4
-mxu_tile,hold_slack_ns,0.007191
+mxu_tile,hold_slack_ns,0.012306
 mxu_tile,period_ns,1.25
-mxu_tile,power_mw,58.554
-mxu_tile,setup_slack_ns,0.009556
-mxu_tile,synth_cells,60522
-mxu_tile,timed_endpoints,27973
-mxu_tile,wire_length_um,297179
+mxu_tile,power_mw,58.8049
+mxu_tile,setup_slack_ns,0.012624
+mxu_tile,synth_cells,60596
+mxu_tile,timed_endpoints,27941
+mxu_tile,wire_length_um,296688

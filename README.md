@@ -11,11 +11,11 @@ is replayed from its saved activations and weights.
 
 ![falun_mxu routed](runs/falun_mxu_route.png)
 
-The routed cluster of the current RTL (base variant of run `top-route-365d3ee`, before
-its ECO passes): eight tiles in beige around the spine of cluster logic, with the
+The routed cluster on the RTL before the drain-control mend (base variant of run
+`top-route-365d3ee`, before its ECO passes): eight tiles in beige around the spine of cluster logic, with the
 fabric ports' registers in the north strip above the two middle tiles, drawn by
 `make top-picture-route`. `runs/mxu_tile_route.png` shows one routed tile of the
-current RTL (run `rebuild-49b7cc0`).
+current RTL (run `rebuild-15b99b6`), drawn by `make tile-picture-route`.
 
 The project needs the machine's `signoff` command (version 1.6d): it judges
 what the flow built, at each level, and only its last line SIGNOFF PASS means
@@ -30,23 +30,23 @@ the table of flow runs and a record of each.
 
 | target (specification) | measured | run |
 |---|---|---|
-| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile at the current RTL: -7.5 ps routed, +9.6 ps after its ECO, +9.56 ps in sign-off (run `rebuild-49b7cc0`); at RTL 98cde06 +11.5 ps in the flow's report and in sign-off's slack check on run `tile-route-27a6a56`. Top at the current RTL: -67.50 ps on the routed base variant of run `top-route-365d3ee`, -31.1 ps after its threshold-voltage ECO, not yet closed. Top at RTL 98cde06: +15.77 ps in sign-off's slack check on the ecobf variant of run `top-eco-balance-2583fe0` (+15.26 ps in the flow's report; +5.23 ps before the last pass, -92.56 ps on the base variant of run `top-route-2583fe0`); flat timing across the hierarchy +11.5 ps at SS | `tile-signoff-27a6a56`; `top-eco-balance-2583fe0`, `top-signoff-ecobf-2583fe0` |
-| hold at FF with 8 ps uncertainty | tile at the current RTL: +7.19 ps in sign-off (run `rebuild-49b7cc0`); at RTL 98cde06 +9.1 ps in the flow's report and in sign-off (run `tile-route-27a6a56`). Top at the current RTL: -42.45 ps at FF on the routed base variant of run `top-route-365d3ee` (-38.0 ps after its threshold-voltage ECO), before its routing ECO's hold repair. Top at RTL 98cde06: +9.69 ps at FF in sign-off on the ecobf variant of run `top-eco-balance-2583fe0`, both modes; flat timing +9.1 ps at FF and +12.1 ps at SS in both modes | `tile-signoff-27a6a56`; `top-signoff-ecobf-2583fe0` |
+| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile at the current RTL: +12.62 ps routed and in sign-off (its threshold-voltage ECO found no failing path; run `rebuild-15b99b6`). Top at the current RTL: rebuilt from synthesis on that tile, +0.13 ps after repair at the tree stage, not yet routed (run `rebuild-15b99b6`). Top on the RTL before the drain-control mend: -67.50 ps on the routed base variant of run `top-route-365d3ee`, -31.1 ps after its threshold-voltage ECO, no routing ECO accepted. Top at RTL 98cde06: +15.77 ps in sign-off's slack check on the ecobf variant of run `top-eco-balance-2583fe0`; flat timing across the hierarchy +11.5 ps at SS | `rebuild-15b99b6`; `top-route-365d3ee`; `top-signoff-ecobf-2583fe0` |
+| hold at FF with 8 ps uncertainty | tile at the current RTL: +8.7 ps in the flow's report, +12.31 ps in sign-off (run `rebuild-15b99b6`). Top on the RTL before the drain-control mend: -42.45 ps at FF on the routed base variant of run `top-route-365d3ee` (-38.0 ps after its threshold-voltage ECO); 174 endpoints fail at FF without margin, most from the north strip's fill registers into the spine (`runs/top-ecor-365d3ee.rst`). Top at RTL 98cde06: +9.69 ps at FF in sign-off on the ecobf variant of run `top-eco-balance-2583fe0`, both modes | `rebuild-15b99b6`; `top-ecor-365d3ee`; `top-signoff-ecobf-2583fe0` |
 | latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=review` (latency), run `bench-faults-732dbca` |
-| 256 MACs a cycle for the cluster, over adding passes | 256.00 on the adding streams of the `stagger` and `stagger_noreuse` runs, and with a new weight set each pass and no reuse when the weight beats are spread among the refill beats or sent a pass early. Bunched weight beats miss: 252.06 behind the first or last refill beats, 229.13 in one burst ahead of the refill (pending row `bench-weight-placement`) | bench `+test=stagger`, `+test=stagger_noreuse`, `+test=rates`, `+test=rate_weight_placement`, run `bench-faults-732dbca` |
+| 256 MACs a cycle for the cluster, over adding passes | 256.00 on the adding streams of the `stagger`, `stagger_noreuse` and `stagger_shuffled` runs, and with a new weight set each pass and no reuse where the interface's stream rule places the weight beats: among the middle 32 refill beats on tiles in step and staggered, and on tiles in step also one after every fourth refill beat or a pass early. Outside the rule: 254.18 on staggered output tiles with the beats one after every fourth refill beat, 252.06 behind the first or the last 16 refill beats, 229.26 in one burst ahead of the refill (pending row `bench-weight-placement`) | bench `+test=stagger`, `+test=stagger_noreuse`, `+test=stagger_shuffled`, `+test=rates`, `+test=rate_weight_placement`, run `bench-rates-e217749` |
 | 32 MACs a cycle for each tile | 32.00 for the slowest tile on the same streams | the same |
-| across whole output tiles, at least the smaller of P/(P+1) and P/8 of peak | 256.00 on the staggered workload; 238.42 at P = 8 (floor 225.93) and 128.00 at P = 4 (floor 128.00) with alternating row ranges; without activation reuse 234.56 on alternating row ranges (floor 226.70) and 256.00 on a staggered stream (slowest tile 32.00). The RTL of the built layouts (98cde06) read 243.91, 237.45 and 245.04 | bench `+test=workload`, `+test=rates`, `+test=stagger_noreuse`, run `bench-faults-732dbca` |
+| across whole output tiles, at least the smaller of P/(P+1) and P/8 of peak | 256.00 on the staggered workload; 233.74 at P = 8 (floor 225.93) and 128.00 at P = 4 (floor 128.00) with alternating row ranges; without activation reuse on alternating row ranges 234.20 with the weights written once (floor 226.70) and 233.18 with a new weight set each pass (floor 226.73) | bench `+test=workload`, `+test=rates`, run `bench-rates-e217749` |
 | no SLVT instance at either level | none: the platform copy has no SLVT view; 0 SLVT cells in the placed tile and top | `flow/platform.sh`, `make check-vt` on the placed databases of RTL 7abe2cf |
 | RVT at least 25% of cells | tile 461 LVT of 64,097 cells (0.7%) in the routed netlist of run `tile-route-27a6a56`; top's cluster logic 40,667 RVT and 870 LVT (2.1%) on the ecobf variant of run `top-eco-balance-2583fe0`; with its eight tiles 4,558 LVT (0.8%); 0 SLVT | `make check-vt` on that variant |
 | tile utilization 56%, about 1:1.5, routed on M1 to M5 | 56% at the floorplan, 59% routed with the tree and repair; top routing layer M5; no overflow (M2 48.89%, M3 37.05%) and no router violations | `make floorplan-check`, `tile-route-98cde06` |
 | tile pins on the long edge facing the spine | south edge: fill pins west, drain pins east, clk in the middle | `make floorplan-check` |
 | two rows of four tiles, bottom row mirrored, channels at most 10 um | R0 and MX as planned, tile 166.43 x 111.78 um, die 705.71 x 260.56 um, every channel 9.972 um, spine 24 um | `make check-floorplan-top CHECK_STAGE=5_1_grt`, run `top-route-98cde06` |
 | fabric ports north; APB and faults west | as stated | `make check-floorplan-top` |
-| static IR drop at most 3% (2.5% top, 0.5% tile) | tile 0.38% at the current RTL (run `rebuild-49b7cc0`), 0.35% (VDD) and 0.35% (VSS) at RTL 98cde06; top 1.316% on VDD (9.21 mV at `u_tile7`) and 1.249% on VSS from the pad footprints, on the ecobf variant of run `top-eco-balance-2583fe0` | `tile-signoff-27a6a56`; `top-signoff-ecobf-2583fe0` |
+| static IR drop at most 3% (2.5% top, 0.5% tile) | tile 0.38% (VDD and VSS, 2.67 mV) at the current RTL (run `rebuild-15b99b6`); top 1.316% on VDD (9.21 mV at `u_tile7`) and 1.249% on VSS from the pad footprints, on the ecobf variant of run `top-eco-balance-2583fe0` (RTL 98cde06) | `rebuild-15b99b6`; `top-signoff-ecobf-2583fe0` |
 | eight scan chains a tile, four at the top | tile: 8 chains of 821 or 822 flops, and a pattern shifts through all 8 on the routed tile; top: 2,635, 2,636 and 2,636 flops on clk and 83 on pclk, stitched by clock gate and place, and a pattern shifts through all 68 chains (the top's 4 and the tiles' 64) on the routed tops of runs `top-route-98cde06`, `top-route-39b7737`, `top-route-bc092e6` and `top-route-684904d`, each chain on one clock | `make check-scan-tile CHECK_STAGE=6_final` on run `tile-route-98cde06`; `make check-scan-top` on runs `top-route-98cde06`, `top-route-39b7737`, `top-route-bc092e6` and `top-route-684904d` |
 | coverage of lines and branches, 90% at each level | tile 100% of 663 lines and 100% of 300 branches; the top's coverage check passes (two branch arms missed: the test-mode reset bypass and one register read default) | `tile-signoff-98cde06`; `signoff run --only coverage` at the top, RTL 98cde06 |
 | tile about 27,000 cells, cluster logic about 14,000 | tile 56,131 (placed); cluster 28,510 (placed, tiles aside) | `make check-vt` |
-| sign-off of both levels (SIGNOFF PASS) | tile at the current RTL: SIGNOFF PASS with `--record` on the eco variant of run `rebuild-49b7cc0`, 28 checks passed (setup +9.56 ps, hold +7.19 ps, port skew 32.8 ps, drc 0, mutants 29 of 30 and 19 of 20). Tile at RTL 98cde06: SIGNOFF PASS with `--record` on run `tile-route-27a6a56`, 28 checks passed, among them slack (+11.5 ps), clocks (slew 36.7 ps against 60, port skew 24.1 ps), drc, lvs, equiv, IR (0.35%), bench (15 of 15), gatesim (24 of 24) and mutants (29 of 30 and 18 of 20). Top, RTL 98cde06 (flow of commit a12a27c): SIGNOFF PASS with `--record` on the ecobf variant of run `top-eco-balance-2583fe0`, 29 checks passed, among them slack (30 of 30), electrical (13 of 13), clocks (port skew 22.5 ps against 62.5, clock slew 39.1 ps), drc (0 on 384 of 1,917 windows), lvs (traced to the cells' pins), IR (1.316%), equiv, bench (16 of 16), gatesim (24 of 24), coverage, power (475.8 mW) and mutants (28 of 30, 19 of 20). Not from a clean `make signoff`: the last clean run was at commit cda7435 | `rebuild-49b7cc0`; `tile-signoff-27a6a56`; `top-signoff-ecobf-2583fe0`, `signoff-clean-cda7435` |
+| sign-off of both levels (SIGNOFF PASS) | tile at the current RTL: SIGNOFF PASS with `--record` on the eco variant of run `rebuild-15b99b6`, 28 checks passed (setup +12.62 ps, hold +12.31 ps, port skew 23.9 ps against 62.5, clock slew 36.1 ps, IR 0.38%, drc 0 on 41 of 204 windows, bench 15 of 15, gatesim 24 of 24, mutants 29 of 30 and 19 of 20). Top at the current RTL: not signed off. Top, RTL 98cde06 (flow of commit a12a27c): SIGNOFF PASS with `--record` on the ecobf variant of run `top-eco-balance-2583fe0`, 29 checks passed, among them slack (30 of 30), clocks (port skew 22.5 ps against 62.5), drc (0 on 384 of 1,917 windows), lvs, IR (1.316%), equiv, bench (16 of 16), gatesim (24 of 24), coverage, power (475.8 mW) and mutants (28 of 30, 19 of 20). Not from a clean `make signoff`: the last clean run was at commit cda7435 | `rebuild-15b99b6`; `top-signoff-ecobf-2583fe0`, `signoff-clean-cda7435` |
 
 ## Status
 
@@ -55,66 +55,54 @@ PASS with `--record` on their final layouts of RTL 98cde06 (runs
 `tile-signoff-27a6a56` and `top-signoff-ecobf-2583fe0`), and the RTL has
 changed since: the staggered-stream fix (commit ad8196d), the fixes of
 six design faults seen at the cluster's ports (run `bench-faults-732dbca`),
-and the fill port's head load and kept fill-tree copies (commit 82b9b44).
+the fill port's head load and kept fill-tree copies (commit 82b9b44), and
+the drain engine's held slots from the cycle a row waits (commit 7148461,
+run `bench-rates-e217749`).
 
-- The tile's RTL is that of run `rebuild-49b7cc0`: routed at -7.5 ps of
-  setup at SS on one endpoint, +9.6 ps after its threshold-voltage ECO
-  (`make tile-eco`, 17 cells to LVT), and SIGNOFF PASS with `--record` on
-  that eco variant (28 checks; setup +9.56 ps, hold +7.19 ps at FF, port
-  skew 32.8 ps, clock slew 37.7 ps, IR 0.38%, drc 0, mutants 29 of 30 and
-  19 of 20). The top now reads views written from that eco variant.
-- The top was built again from synthesis on the current RTL (run
-  `top-route-365d3ee`, `runs/top-route-365d3ee.rst`). The clock-tree miss of
-  run `rebuild-49b7cc0` (-85.3 ps) came from two fabric inputs that selected
-  wide register banks, and from the derate that an input pays on the whole
-  insertion delay against the reference register. Four changes, each
-  judged at the tree stage, brought the tree's repair to +1.48 ps with hold
-  met and the port registers 19.6 ps from their mean: the fill head no longer
-  waits on `fill_valid`, the north ports' registers are fixed beside their
-  pins for global placement, the north strip's registers have a clock trunk
-  of their own, and every leaf is balanced to the latest arrival. The global
-  route had no overflow and +0.21 ps after repair; the detailed route ended
-  with no violation. Routed, the base variant read -67.50 ps of setup and
-  -42.45 ps of hold at FF, and its threshold-voltage ECO -31.1 and -38.0 ps.
-  Its first routing ECO (hold, slew and the port-leaf balance on the
-  extracted wires) routed every signal net again and stopped at 513 router
-  violations, most of them in one 20 um square of the spine west of the
-  middle, where its hold buffers went; the ECO's proof refused the result
-  (FLW-0983). The top has no ECO variant past the first, no sign-off and no
-  own checks on a final layout, so the release 1.0 is not made.
-
-Closed since the last sign-off, each at its cause and each with a bench
-scenario that failed before its fix (`runs/bench-faults-732dbca.rst`):
-
-- A restart beat taken before `FAULT_CLEAR` and held in the fill path no
-  longer restarts the tile after its clear: the fill root drops it for every
-  tile that it saw faulted while the beat waited.
-- A replay limit lowered below the replays already made ends the replays at
-  the next failure (`>=` in place of `==`).
-- A once weight flip stays armed until a vector meets it, so a weight load
-  ahead of that vector no longer erases it.
-- `LATENCY` is no longer taken over by an older pass's replay (39 cycles on
-  the case that read 18).
-- A new weight set each pass without reuse: 254.01 to 256.00 MACs a cycle,
-  since a weight beat bypasses a tile buffer that holds activation beats
-  only.
-- Output tiles on alternating row ranges without reuse: 223.30 to 234.56
-  against a floor of 226.70, since the tiles' held drain slots now fall in
-  common cycles.
+- The tile was rebuilt on the current RTL (run `rebuild-15b99b6`): routed
+  at +12.62 ps of setup and +8.7 ps of hold with no router violation, and
+  SIGNOFF PASS with `--record` on its eco variant (28 checks; setup
+  +12.62 ps, hold +12.31 ps, port skew 23.9 ps, clock slew 36.1 ps, IR
+  0.38%, drc 0, mutants 29 of 30 and 19 of 20).
+- The top was started again from synthesis on that tile's views in the
+  same run and reached +0.13 ps after repair at its tree stage. Its global
+  and detailed route, its ECO passes, its sign-off and its own checks on a
+  final layout are not done, so the release 1.0 is not made.
+- The top's last routed layout, on the RTL before the drain-control mend
+  (run `top-route-365d3ee`), has no accepted routing ECO. The ECO's router
+  stops on pins without access (DRT-1231) on the SE pins of three drain
+  flops that the ECO does not touch, and within one session it keeps the
+  stopped try's violations, which is where the 513 and 2,936 violations
+  of its refused runs came from (`runs/top-ecor-365d3ee.rst`). The ECO now
+  sizes slew drivers in place, repairs hold to 5 ps, and routes in
+  sessions of its own from the edited database. A full reroute in such a
+  session was stopped before it ended, so the ECO is not yet shown to
+  route clean.
 
 ## What is open
 
-- The top's rebuild on the current RTL (run `top-route-365d3ee`): the first
-  routing ECO left 513 router violations in a congested square of the spine
-  and the north strip and was refused by its proof; its ECO passes from
-  there, its sign-off and its own checks on the final layout are open. The
-  first routing ECO still routes every signal net again (design review row
-  30), about 1 h 53 min on 8 threads on this run.
-- Weight beats bunched behind the first or last refill beats, or sent in
-  one burst ahead of the refill, keep a tile below one vector a cycle
-  (252.06, 252.06 and 229.13 MACs a cycle, `make sim` run
-  `rate_weight_placement`). A tile's six-beat buffer holds too little lead
-  for them. Row `bench-weight-placement`.
+- The top on the current RTL (run `rebuild-15b99b6`): its routes, its ECO
+  passes, its sign-off, its own checks and the pin map. Its routing ECO is
+  not yet shown to route clean (`runs/top-ecor-365d3ee.rst`): the router
+  stops on SE pins of drain flops that the ECO does not touch, and the
+  full reroute that follows three such stops was not run to its end. On
+  the layout of run `top-route-365d3ee` the north strip's port registers
+  were clocked up to 151 ps before the spine's fill registers at FF,
+  because a chain of delay buffers speeds up more from SS to FF than the
+  spine's long repeated wires; 174 endpoints failed hold there without
+  margin.
+- Weight beats of a new weight set outside the interface's stream rule
+  keep a tile below one vector a cycle: 254.18 MACs a cycle on staggered
+  output tiles with the beats one after every fourth refill beat, 252.06
+  behind the first or the last 16 refill beats, 229.26 in one burst ahead
+  of the refill (run `rate_weight_placement` of `make sim`, run
+  `bench-rates-e217749`). Row `bench-weight-placement`.
+- A helper's local stimulus of staggered output tiles with descriptor beats
+  in random order and weights written once read 241.42 MACs a cycle (seed
+  1), with the tiles running a few cycles apart. The bench's
+  `stagger_shuffled` run, written to that description, reads 256.00 on
+  seeds 1 to 17, so the case is neither confirmed nor refuted. Row
+  `bench-stagger-drift`.
 - The top's port-register skew check (`make check-skew-top`, own limit
   30 ps) fails in its second half. On the tree of run `top-route-365d3ee`
   the cluster's port registers lie 19.6 ps from their mean, but the
@@ -138,21 +126,21 @@ scenario that failed before its fix (`runs/bench-faults-732dbca.rst`):
 - The bench confirms each protocol-model case's timing at the cluster's
   ports, except two that only a probe of a scratch copy saw and two that
   cannot be set up from the ports (`runs/bench-directed-7879e4e.rst`).
-- Mutants: sign-off's check passes at both levels at the current commit
-  (tile survivors 0 and 96, top survivors 5 and 22), each argued not to be
-  visible at the ports, from the RTL and not proved.
+- Mutants: sign-off's check passes on the tile at the current RTL (run
+  `rebuild-15b99b6`, survivors 0 and 96) and passed on the top at commit
+  82b9b44 (survivors 5 and 22); the top's mutants were not run on the
+  current RTL here (CI runs them). Each survivor is argued not to be visible
+  at the ports, from the RTL, and not proved.
 - The bench's replay-limit scenario checks the limit that a tile started
   with, since a new `CONFIG` value's arrival at the tile cannot be seen at
   the ports; no test writes a once setting while an earlier weight flip is
   still armed.
 - The -2924.2 ps that the last threshold-voltage pass of commit cda7435
   printed is not explained.
-- CI: the last landed CI passed in 1,624 s. `bash .ci/run` in a clean
-  clone of commit 30e523a with an empty HOME passed ("ci: all steps
-  passed") in 2,616 s on seven of the fifteen cores, while the top's
-  routing ECO ran on the other eight, so that time is not comparable with
-  the 20-minute aim. Later commits change the ECO passes' flat-timing
-  inputs, documents and run records only.
+- CI: the last landed CI passed in 1,660 s. It was not run on a clean
+  clone of this session's commits before landing, since the cores were
+  taken by the rebuild; `signoff run --only lock,design,bench` at the top
+  was run on the current commit (below).
 - drc runs on 384 of the top's 1,917 windows in each sign-off run.
 - The tile's `drain_last` output has no reset; the four-state check judges
   it only while `drain_valid` is 1.
@@ -165,8 +153,10 @@ The RTL was frozen at commit 98cde06. A later change to `rtl/` needs a
 reason from a report, a review finding or a failing test, named in its
 commit message. Such changes followed: the staggered-stream fix of commit
 ad8196d, for the failing bench run `stagger_noreuse` (design review row
-28), and the fixes of six design faults, each for a failing bench scenario
-(run `bench-faults-732dbca`). The signed-off layouts in `runs/` are of
+28), the fixes of six design faults, each for a failing bench scenario
+(run `bench-faults-732dbca`), and the drain engine's held slots, for the
+failing bench scenario `rate_output_tiles_new_weights` (run
+`bench-rates-e217749`). The signed-off layouts in `runs/` are of
 98cde06.
 
 ## Own checks
@@ -220,7 +210,7 @@ also needs Rumur (Debian package `rumur`).
 |---|---|
 | `bash .ci/run` | the test command: runs `make ci` |
 | `make ci` | sign-off's lock, design, bench, coverage and mutants checks at both levels, the model's tests, the tile's flow through global placement with the Vt and floorplan checks, the tile's views, the top's synthesis and `signoff run --early` at both levels |
-| `make sim` | the fifteen bench runs in Verilator, with their figures; the bench is built at -O0 (at commit 732dbca about 4 minutes to build and 148 s of runs), and `rate_weight_placement` fails (pending row `bench-weight-placement`) |
+| `make sim` | the sixteen bench runs in Verilator, with their figures; the bench is built at -O0 (191 s of runs at commit e217749 on one core), and `rate_weight_placement` fails (pending row `bench-weight-placement`) |
 | `make model` | the two Murphi models (outside CI, about three minutes) |
 | `make tile-final`, `make tile-views TILE_VIEW_ODB=...`, `make top-final` | the flow stage by stage to GDS; each stage saves its database under `build/flow/` |
 | `make tile-eco` | the tile's threshold-voltage ECO on its routed database (RVT to LVT on failing setup paths, no new wire), as the eco variant, the tile's final layout |
