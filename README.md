@@ -139,8 +139,8 @@ run `bench-rates-e217749`).
   printed is not explained.
 - CI: the last landed CI passed in 1,660 s. It was not run on a clean
   clone of this session's commits before landing, since the cores were
-  taken by the rebuild; `signoff run --only lock,design,bench` at the top
-  was run on the current commit (below).
+  taken by the rebuild. `signoff run --only lock,design,bench` at the top
+  passed on the RTL and bench of commit c5ee073 (bench 16 of 16, 431 s).
 - drc runs on 384 of the top's 1,917 windows in each sign-off run.
 - The tile's `drain_last` output has no reset; the four-state check judges
   it only while `drain_valid` is 1.
