@@ -45,4 +45,17 @@ The top started from synthesis on these views in the same clone (``make top-synt
 ``make top-final``). The view gives the tile 386.0 ps of clock insertion (422.1 ps before). At
 the tree stage the balance put the register leaves at 771.7 to 852.7 ps at the slow corner and
 the tiles' offset at -12.7 ps, and the hold repair inserted 7,448 buffers for 6,397 endpoints
-(7,538 for 6,517 on run ``top-route-365d3ee``). Its later stages are recorded where they end.
+(7,538 for 6,517 on run ``top-route-365d3ee``).
+
+::
+
+   stage                     setup SS          hold             other
+   tree stage, repaired      +0.13             met (margin 10)  7,448 hold buffers
+   global route, repaired    +1.14             +5.41            no overflow, 4 hold buffers
+   routed (base, 6_final)    -85.80            -34.51           TNS -2.35 ns, 76 setup and 137 hold endpoints,
+                                                                10 slew violations, 0 router violations
+
+The detailed route took 49 min 29 s on 14 threads. The worst setup path starts at
+``u_clk_regs.inject[13]`` and the worst hold path runs from ``u_fill.u_skid.out_data[70]`` to
+``u_fill.root_data[70]``, the same classes as on run ``top-route-365d3ee``. The threshold-voltage
+ECO (``make top-eco``) was started at the end of the session.

@@ -519,11 +519,11 @@ decision that followed.
    * - rebuild-15b99b6
      - 15b99b6 (current RTL), tile of the same run
      - top
-     - detailed route running at the end of the session
-     - +0.13 after repair at the tree stage; +1.14 after global route
-     - not read
-     - +5.41 after global route (7,448 and 4 hold buffers)
+     - detailed route, final report (base)
+     - +0.13 after repair at the tree stage; +1.14 after global route; -85.80 routed (base)
+     - -2.35 (base, routed)
+     - +5.41 after global route (7,448 and 4 hold buffers); -34.51 routed (base)
      - 0
-     - not reached
+     - 0 (router)
      - not read
      - rebuild-15b99b6
