@@ -58,4 +58,13 @@ the tiles' offset at -12.7 ps, and the hold repair inserted 7,448 buffers for 6,
 The detailed route took 49 min 29 s on 14 threads. The worst setup path starts at
 ``u_clk_regs.inject[13]`` and the worst hold path runs from ``u_fill.u_skid.out_data[70]`` to
 ``u_fill.root_data[70]``, the same classes as on run ``top-route-365d3ee``. The threshold-voltage
-ECO (``make top-eco``) was started at the end of the session.
+ECO (``make top-eco``) followed:
+
+::
+
+   ECO setup round 1: 76 failing paths, 336 RVT cells on them
+   ECO: 336 cells changed Vt; no instance added, removed or moved; 43460 routed nets keep their wires
+
+Its final report reads -22.07 ps of setup (TNS -67.46 ps, 4 endpoints), -34.51 ps of hold on
+137 endpoints and 10 slew violations. The routing ECO, the last threshold-voltage pass, sign-off
+and the own checks were not run.

@@ -519,9 +519,9 @@ decision that followed.
    * - rebuild-15b99b6
      - 15b99b6 (current RTL), tile of the same run
      - top
-     - detailed route, final report (base)
-     - +0.13 after repair at the tree stage; +1.14 after global route; -85.80 routed (base)
-     - -2.35 (base, routed)
+     - detailed route, final report (base), eco
+     - +0.13 after repair at the tree stage; +1.14 after global route; -85.80 routed (base); -22.07 (eco)
+     - -2.35 (base, routed); -0.067 (eco)
      - +5.41 after global route (7,448 and 4 hold buffers); -34.51 routed (base)
      - 0
      - 0 (router)

@@ -30,7 +30,7 @@ the table of flow runs and a record of each.
 
 | target (specification) | measured | run |
 |---|---|---|
-| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile at the current RTL: +12.62 ps routed and in sign-off (its threshold-voltage ECO found no failing path; run `rebuild-15b99b6`). Top at the current RTL: rebuilt from synthesis on that tile, +0.13 ps after repair at the tree stage, +1.14 ps after global route, -85.80 ps routed (base variant, TNS -2.35 ns on 76 endpoints), not yet closed (run `rebuild-15b99b6`). Top on the RTL before the drain-control mend: -67.50 ps on the routed base variant of run `top-route-365d3ee`, -31.1 ps after its threshold-voltage ECO, no routing ECO accepted. Top at RTL 98cde06: +15.77 ps in sign-off's slack check on the ecobf variant of run `top-eco-balance-2583fe0`; flat timing across the hierarchy +11.5 ps at SS | `rebuild-15b99b6`; `top-route-365d3ee`; `top-signoff-ecobf-2583fe0` |
+| main clock 800 MHz at SS, 0.63 V, 100 C, setup uncertainty 30 ps, 5% OCV | tile at the current RTL: +12.62 ps routed and in sign-off (its threshold-voltage ECO found no failing path; run `rebuild-15b99b6`). Top at the current RTL: rebuilt from synthesis on that tile, +0.13 ps after repair at the tree stage, +1.14 ps after global route, -85.80 ps routed (base variant, TNS -2.35 ns on 76 endpoints), -22.07 ps after its threshold-voltage ECO (336 cells to LVT, 4 endpoints), not yet closed (run `rebuild-15b99b6`). Top on the RTL before the drain-control mend: -67.50 ps on the routed base variant of run `top-route-365d3ee`, -31.1 ps after its threshold-voltage ECO, no routing ECO accepted. Top at RTL 98cde06: +15.77 ps in sign-off's slack check on the ecobf variant of run `top-eco-balance-2583fe0`; flat timing across the hierarchy +11.5 ps at SS | `rebuild-15b99b6`; `top-route-365d3ee`; `top-signoff-ecobf-2583fe0` |
 | hold at FF with 8 ps uncertainty | tile at the current RTL: +8.7 ps in the flow's report, +12.31 ps in sign-off (run `rebuild-15b99b6`). Top at the current RTL: -34.51 ps on the routed base variant of run `rebuild-15b99b6` (137 endpoints, worst `u_fill.u_skid.out_data[70]` to `u_fill.root_data[70]`), before any routing ECO. Top on the RTL before the drain-control mend: -42.45 ps at FF on the routed base variant of run `top-route-365d3ee` (-38.0 ps after its threshold-voltage ECO); 174 endpoints fail at FF without margin, most from the north strip's fill registers into the spine (`runs/top-ecor-365d3ee.rst`). Top at RTL 98cde06: +9.69 ps at FF in sign-off on the ecobf variant of run `top-eco-balance-2583fe0`, both modes | `rebuild-15b99b6`; `top-ecor-365d3ee`; `top-signoff-ecobf-2583fe0` |
 | latency from activation read to committed sum, at most 22 cycles | 18 | bench `+test=review` (latency), run `bench-faults-732dbca` |
 | 256 MACs a cycle for the cluster, over adding passes | 256.00 on the adding streams of the `stagger`, `stagger_noreuse` and `stagger_shuffled` runs, and with a new weight set each pass and no reuse where the interface's stream rule places the weight beats: among the middle 32 refill beats on tiles in step and staggered, and on tiles in step also one after every fourth refill beat or a pass early. Outside the rule: 254.18 on staggered output tiles with the beats one after every fourth refill beat, 252.06 behind the first or the last 16 refill beats, 229.26 in one burst ahead of the refill (pending row `bench-weight-placement`) | bench `+test=stagger`, `+test=stagger_noreuse`, `+test=stagger_shuffled`, `+test=rates`, `+test=rate_weight_placement`, run `bench-rates-e217749` |
@@ -69,9 +69,11 @@ run `bench-rates-e217749`).
   after global route, and a detailed route with no violation in 49 min on
   14 threads. Routed, the base variant reads -85.80 ps of setup (76
   endpoints), -34.51 ps of hold (137 endpoints, the fill skid registers
-  into the fill root as on the last top) and 10 slew violations. Its ECO
-  passes, its sign-off and its own checks on a final layout are not done,
-  so the release 1.0 is not made.
+  into the fill root as on the last top) and 10 slew violations. Its
+  threshold-voltage ECO (`make top-eco`) swapped 336 cells to LVT and left
+  -22.07 ps of setup on 4 endpoints, with hold as it was. Its routing ECO,
+  last threshold-voltage pass, sign-off and own checks on a final layout
+  are not done, so the release 1.0 is not made.
 - The top's last routed layout, on the RTL before the drain-control mend
   (run `top-route-365d3ee`), has no accepted routing ECO. The ECO's router
   stops on pins without access (DRT-1231) on the SE pins of three drain
