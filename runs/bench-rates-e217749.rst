@@ -55,12 +55,12 @@ Figures
 
 ``drain_rate_p8_alternate`` falls because rows that used to wait for the next output tile's first
 pass now pay their held slot at once; it stays above its floor. ``make check-xcheck`` and
-``make model-test`` passed on the mended RTL (helper session, commit 7148461).
+``make model-test`` passed on the mended RTL (commit 7148461).
 
 Not settled
 -----------
 
-A helper's local stimulus of staggered output tiles with shuffled descriptor beats and weights
-written once read 244.79 on c39d872 and 241.42 after the mend (seed 1). The bench's
+A stimulus that was not kept, of staggered output tiles with shuffled descriptor beats and
+weights written once, read 244.79 on c39d872 and 241.42 after the mend (seed 1). The bench's
 ``stagger_shuffled`` run, written to the same description, reads 256.00 on seeds 1 to 17, so
 that stream is not known exactly (pending row bench-stagger-drift).

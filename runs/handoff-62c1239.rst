@@ -18,7 +18,8 @@ The top's part has not run on a final variant. Only its flow part
 (``make handoff-falun_mxu-flow``, 58 s) ran, on the eco variant: netlists,
 the abstract with 84 M9 straps a rail as supply pins, and the models at SS
 and FF with the 8 tiles timed by their views. Its SPEF, SDC, reports, IR
-summary and manifest were not made, and its figures come later from the lead.
+summary and manifest were not made: they come from ``make handoff`` once the top's final
+variant has a sign-off output.
 
 Tile
 ----

@@ -104,9 +104,9 @@ run `bench-rates-e217749`).
   behind the first or the last 16 refill beats, 229.26 in one burst ahead
   of the refill (run `rate_weight_placement` of `make sim`, run
   `bench-rates-e217749`). Row `bench-weight-placement`.
-- A helper's local stimulus of staggered output tiles with descriptor beats
-  in random order and weights written once read 241.42 MACs a cycle (seed
-  1), with the tiles running a few cycles apart. The bench's
+- A stimulus that was not kept, of staggered output tiles with descriptor
+  beats in random order and weights written once, read 241.42 MACs a cycle
+  (seed 1), with the tiles running a few cycles apart. The bench's
   `stagger_shuffled` run, written to that description, reads 256.00 on
   seeds 1 to 17, so the case is neither confirmed nor refuted. Row
   `bench-stagger-drift`.
