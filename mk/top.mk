@@ -164,11 +164,12 @@ $(eval $(call top_stamp,ecor_final,$(TOP_ECOR_RESULTS)/6_1_fill.odb,flow/falun_m
 
 # The router runs in sessions of its own after the edits, up to five (eco_route_detail.tcl): a
 # session that stops on a pin without access leaves a stop marker, and the next one starts again
-# from the edited database.
+# from the edited database. As in the flow's detailed route, it gets the route's pinned fourteen
+# threads, since a try from the fourth on routes every signal net again.
 define eco_route_tries
 	rm -f $(1)/$(2)_clear.txt $(1)/$(2)_stop.* $(1)/6_1_fill.odb
 	for try in 1 2 3 4 5; do \
-	  if $(TOP_ORFS) FLOW_VARIANT=$(2) ECO_ROUTE_STEM=$(2) ECO_ROUTE_TRY=$$try run \
+	  if $(TOP_ORFS_ROUTE) FLOW_VARIANT=$(2) ECO_ROUTE_STEM=$(2) ECO_ROUTE_TRY=$$try run \
 	    RUN_SCRIPT=flow/falun_mxu/eco_route_detail.tcl RUN_LOG_NAME_STEM=6_$(2)_route$$try; then break; fi; \
 	  [ -f $(1)/$(2)_stop.$$try ] || exit 1; \
 	done; \
@@ -294,7 +295,7 @@ $(TOP_ECOB_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/ecob.sha1
 	cp $(TOP_ECOF_RESULTS)/6_1_fill.sdc $(TOP_ECOB_RESULTS)/6_ecob_in.sdc
 	cp $(TOP_ECOF_RESULTS)/6_final.spef $(TOP_ECOB_RESULTS)/6_ecob_in.spef
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECOB_RESULTS)/
-	$(TOP_ORFS) FLOW_VARIANT=ecob ECO_ROUTE_STEM=ecob ECO_ROUTE_BALANCE=1 run RUN_SCRIPT=flow/falun_mxu/eco_route.tcl \
+	$(TOP_ORFS) FLOW_VARIANT=ecob ECO_ROUTE_STEM=ecob ECO_ROUTE_BALANCE=1 ECO_ROUTE_SECOND=1 run RUN_SCRIPT=flow/falun_mxu/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=6_ecob
 	$(call eco_route_tries,$(TOP_ECOB_RESULTS),ecob)
 

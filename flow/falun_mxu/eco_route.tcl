@@ -14,6 +14,9 @@
 # need new cells or larger drivers, and so new wires.
 set stem [expr {[info exists ::env(ECO_ROUTE_STEM)] ? $::env(ECO_ROUTE_STEM) : "ecor"}]
 set balance [expr {[info exists ::env(ECO_ROUTE_BALANCE)] && $::env(ECO_ROUTE_BALANCE)}]
+# The second routing ECO (ecob) also repairs setup by buffering and sizing, and puts a buffer behind
+# delay cells on long wires (ECO_ROUTE_SECOND = 1, below); the first (ecor) does neither.
+set second [expr {[info exists ::env(ECO_ROUTE_SECOND)] && $::env(ECO_ROUTE_SECOND)}]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_${stem}_in.odb 6_${stem}_in.sdc
 set_propagated_clock [all_clocks]
@@ -127,6 +130,79 @@ foreach driver_name [lsort -unique [dict values $long_wires]] {
 }
 puts "ECO route: $sized drivers of pins over their slew limit sized up"
 
+# DELAY CELLS ON A LONG WIRE
+# A hold delay cell (HB*xp67) has no stronger twin, and the resizer places it at its driver, so it
+# can drive its loads' whole wire. On the ecor variant of run rebuild-15b99b6, 10 of the pass's 148
+# new delay cells drove nets of 35 to 66 um, and 4 of them gave routed slews of 327 to 491 ps at SS
+# against 320 (hold24628, 4 drain buffer flops, 65.9 um); the 337 with nets under 10 um read at
+# most 82 ps. Such a cell gets a BUFx4 beside it that takes over all its loads: before the hold
+# repair for the drivers of pins over their limit, and after it for the new delay cells whose net
+# spans 35 um or more. The buffer adds delay on a hold path only.
+set delay_cell_span 35.0
+set delay_repeaters 0
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+proc repeat_delay_cell {inst why} {
+  upvar delay_repeaters count
+  set net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net eq "" || $net eq "NULL" || [llength [$net getBTerms]]} {
+    return
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set load [get_pins -quiet $load_name]
+      if {$load eq ""} {
+        error "ECO route: no pin $load_name for a load of delay cell [$inst getName]"
+      }
+      lappend loads $load
+    }
+  }
+  set span [net_span $net]
+  lassign [$inst getLocation] x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -load_pins $loads \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name hold_repeat$count -net_name hold_repeat_net$count
+  puts [format "ECO route: delay cell %s (%s, %.1f um, %d loads) gets hold_repeat%d" [$inst getName] $why \
+    $span [llength $loads] $count]
+  incr count
+}
+foreach driver_name [lsort -unique [dict values $long_wires]] {
+  set inst [$block findInst $driver_name]
+  if {$second && [string match HB* [[$inst getMaster] getName]]} {
+    repeat_delay_cell $inst "drives a pin over its slew limit"
+  }
+}
+
+# SETUP BY BUFFERING AND SIZING
+# The threshold-voltage ECO swaps cells only, and on the ecof variant of run rebuild-15b99b6 the
+# five endpoints under its margin had no RVT cell left: fill_valid to u_fill.restart_lost[0, 2,
+# 4, 14], -22.56 ps at SS, where an OA211x2 drove 25 fF of wire to its flop (174 ps of slew, 69 ps
+# of setup time at the flop). The resizer buffers and sizes the paths under the same 15 ps margin
+# (mk/top.mk, TOP_ECOF_SETUP_MARGIN) ahead of the hold repair, which then sees the new cells; it
+# removes no buffer, so the hold buffers stay.
+set setup_margin 15
+if {$second} {
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+}
+
 # A tile's view has one delay table for each output arc, from the late analysis, so hold on a path
 # out of a tile reads up to 6.3% of the arc better than the tile's own early arrival (scan_out[1] at
 # SS, tile of run tile-route-27a6a56). Flat timing then failed 30 such endpoints at FF by up to
@@ -136,6 +212,21 @@ set tile_cells [get_cells -filter "ref_name == mxu_tile" *]
 set_timing_derate -early 0.89 -cell_delay $tile_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 set_timing_derate -early 0.95 -cell_delay $tile_cells
+foreach inst [$block getInsts] {
+  if {!$second || [dict exists $before [$inst getName]] || ![string match HB* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net ne "" && $net ne "NULL" && [net_span $net] >= $delay_cell_span} {
+    repeat_delay_cell $inst "new"
+  }
+}
+puts "ECO route: $delay_repeaters delay cells on long wires get a buffer"
 if {$balance} {
   # the changed clock nets carry the resizer's placement estimate here, the others their SPEF
   balance_report after $balance_registers
@@ -145,6 +236,10 @@ if {$balance} {
 set wire_splits 0
 dict for {name driver_name} $long_wires {
   set sink [sta::sta_to_db_pin [get_pins $name]]
+  if {[$sink isOutputSignal]} {
+    puts "ECO route: $name is a driver's own pin; its loads were handled with its driver"
+    continue
+  }
   set driver [[$sink getNet] getFirstOutput]
   if {$driver eq "NULL" || [[$driver getInst] getName] ne $driver_name} {
     puts "ECO route: $name has a new driver after the repair and is left as it is"
