@@ -295,7 +295,7 @@ $(TOP_ECOB_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/ecob.sha1
 	cp $(TOP_ECOF_RESULTS)/6_1_fill.sdc $(TOP_ECOB_RESULTS)/6_ecob_in.sdc
 	cp $(TOP_ECOF_RESULTS)/6_final.spef $(TOP_ECOB_RESULTS)/6_ecob_in.spef
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECOB_RESULTS)/
-	$(TOP_ORFS) FLOW_VARIANT=ecob ECO_ROUTE_STEM=ecob ECO_ROUTE_BALANCE=1 ECO_ROUTE_SECOND=1 run RUN_SCRIPT=flow/falun_mxu/eco_route.tcl \
+	$(TOP_ORFS) FLOW_VARIANT=ecob ECO_ROUTE_STEM=ecob ECO_ROUTE_BALANCE=1 ECO_ROUTE_PASS=2 run RUN_SCRIPT=flow/falun_mxu/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=6_ecob
 	$(call eco_route_tries,$(TOP_ECOB_RESULTS),ecob)
 
@@ -335,6 +335,41 @@ $(TOP_ECOBF_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/ecobf.sha1
 $(TOP_ECOBF_RESULTS)/6_final.gds: $(TOP_STAMPS)/ecobf_final.sha1
 	$(TOP_ORFS) FLOW_VARIANT=ecobf do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=ecobf do-gds
+
+# THIRD ROUTING ECO
+# On run rebuild-15b99b6 the ecob pass split six clock pins after its hold repair, and one split
+# (at u_drain.g_buffer[1].u_buffer.g_entry[0].row[128]) clocked its flop 39 ps later: sign-off read
+# -8.6 ps of hold at FF into it on the ecobf variant, with setup at +6.17 ps. A third routing ECO
+# on the ecobf variant, as the ecoc variant, runs eco_route.tcl as its third pass (clock pins split
+# before the hold repair) without the port-leaf balance, and only the changed nets are routed. It is
+# the top's final layout. Sign-off's port-skew check on the ecobf variant failed one port register,
+# u_fill.last_taken, clocked 75.5 ps before the port registers' mean at FF (62.8 ps at TT, against
+# 62.5), so the pass puts one delay buffer ahead of its clock pin.
+TOP_ECOC_RESULTS := $(TOP_WORK)/results/asap7/falun_mxu/ecoc
+TOP_ECOC_CLOCK_DELAY := u_fill.last_taken*
+
+.PHONY: top-eco-third
+top-eco-third: $(TOP_ECOC_RESULTS)/6_final.gds
+
+$(eval $(call top_stamp,ecoc,$(TOP_ECOBF_RESULTS)/6_final.gds,$(TOP_ECOBF_RESULTS)/6_final.odb $(TOP_ECOBF_RESULTS)/6_final.spef \
+  flow/falun_mxu/eco_route.tcl flow/falun_mxu/eco_route_detail.tcl flow/falun_mxu/eco_balance.tcl \
+  scripts/port_walk.tcl flow/falun_mxu/grt_pre.tcl flow/falun_mxu/eco_common.tcl))
+$(eval $(call top_stamp,ecoc_final,$(TOP_ECOC_RESULTS)/6_1_fill.odb,flow/falun_mxu/final_pre.tcl))
+
+$(TOP_ECOC_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/ecoc.sha1
+	mkdir -p $(TOP_ECOC_RESULTS)
+	cp $(TOP_ECOBF_RESULTS)/6_final.odb $(TOP_ECOC_RESULTS)/6_ecoc_in.odb
+	cp $(TOP_ECOBF_RESULTS)/6_1_fill.sdc $(TOP_ECOC_RESULTS)/6_ecoc_in.sdc
+	cp $(TOP_ECOBF_RESULTS)/6_final.spef $(TOP_ECOC_RESULTS)/6_ecoc_in.spef
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECOC_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=ecoc ECO_ROUTE_STEM=ecoc ECO_ROUTE_BALANCE=0 ECO_ROUTE_PASS=3 \
+	  ECO_ROUTE_CLOCK_DELAY='$(TOP_ECOC_CLOCK_DELAY)' run RUN_SCRIPT=flow/falun_mxu/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_ecoc
+	$(call eco_route_tries,$(TOP_ECOC_RESULTS),ecoc)
+
+$(TOP_ECOC_RESULTS)/6_final.gds: $(TOP_STAMPS)/ecoc_final.sha1
+	$(TOP_ORFS) FLOW_VARIANT=ecoc do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=ecoc do-gds
 
 # TILE BOUNDARY
 # Slew at every tile input and load on every tile output of a top database (TOP_BOUNDARY_STAGE),

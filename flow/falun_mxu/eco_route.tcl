@@ -14,9 +14,12 @@
 # need new cells or larger drivers, and so new wires.
 set stem [expr {[info exists ::env(ECO_ROUTE_STEM)] ? $::env(ECO_ROUTE_STEM) : "ecor"}]
 set balance [expr {[info exists ::env(ECO_ROUTE_BALANCE)] && $::env(ECO_ROUTE_BALANCE)}]
-# The second routing ECO (ecob) also repairs setup by buffering and sizing, and puts a buffer behind
-# delay cells on long wires (ECO_ROUTE_SECOND = 1, below); the first (ecor) does neither.
-set second [expr {[info exists ::env(ECO_ROUTE_SECOND)] && $::env(ECO_ROUTE_SECOND)}]
+# ECO_ROUTE_PASS numbers the routing ECO (mk/top.mk). From the second (ecob) on, the pass also
+# repairs setup by buffering and sizing and puts a buffer behind delay cells on long wires; from the
+# third (ecoc) on, clock pins are split before the hold repair, not after it (below). The first
+# (ecor) does none of these.
+set pass [expr {[info exists ::env(ECO_ROUTE_PASS)] ? $::env(ECO_ROUTE_PASS) : 1}]
+set second [expr {$pass >= 2}]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_${stem}_in.odb 6_${stem}_in.sdc
 set_propagated_clock [all_clocks]
@@ -132,10 +135,9 @@ puts "ECO route: $sized drivers of pins over their slew limit sized up"
 
 # DELAY CELLS ON A LONG WIRE
 # A hold delay cell (HB*xp67) has no stronger twin, and the resizer places it at its driver, so it
-# can drive its loads' whole wire. On the ecor variant of run rebuild-15b99b6, 10 of the pass's 148
-# new delay cells drove nets of 35 to 66 um, and 4 of them gave routed slews of 327 to 491 ps at SS
-# against 320 (hold24628, 4 drain buffer flops, 65.9 um); the 337 with nets under 10 um read at
-# most 82 ps. Such a cell gets a BUFx4 beside it that takes over all its loads: before the hold
+# can drive its loads' whole wire. On the ecor variant of run rebuild-15b99b6, ten new delay cells
+# drove nets of 35 to 66 um, and 4 of them gave routed slews of 327 to 491 ps at SS against 320
+# (hold24628, 4 drain buffer flops, 65.9 um); those with nets under 10 um read at most 82 ps. Such a cell gets a BUFx4 beside it that takes over all its loads: before the hold
 # repair for the drivers of pins over their limit, and after it for the new delay cells whose net
 # spans 35 um or more. The buffer adds delay on a hold path only.
 set delay_cell_span 35.0
@@ -189,6 +191,129 @@ foreach driver_name [lsort -unique [dict values $long_wires]] {
   if {$second && [string match HB* [[$inst getMaster] getName]]} {
     repeat_delay_cell $inst "drives a pin over its slew limit"
   }
+}
+
+# CLOCK SINKS ON A LONG WIRE (split_clock_sinks, called after the hold repair in the first two
+# passes and before it from the third; on the ecob variant of run rebuild-15b99b6 a split after
+# it, clk_split024862 at u_drain.g_buffer[1].u_buffer.g_entry[0].row[128], clocked that flop
+# 39 ps later and left -10.18 ps of hold at FF into it)
+# The port registers' leaves (cts_pre.tcl) cluster by the register tree's order, and one leaf of
+# run top-route-2583fe0 took a drain skid flop far from its seven fill skid neighbours
+# (u_drain.u_skid.out_data[38], 78.7 ps of clock slew at TT against sign-off's 60). A buffer
+# halfway along the wire splits it, unless sizing the leaf's buffer up brings the pin within the
+# limit, as for the data pins.
+proc split_clock_sinks {} {
+  upvar block block
+  upvar pass pass
+  set clock_slew_limit 60.0
+  set clock_splits 0
+  if {$pass >= 3} {
+    # From the third pass on the pins are read against 55 ps at SS: on the ecobf variant of run
+    # rebuild-15b99b6 the resizer's SPEF read 94.9 to 102.5 ps at SS where sign-off's own
+    # extraction read up to 104.9 ps at TT, so SS gives no margin on the check at TT. A leaf net
+    # with two or more pins over the limit gets one BUFx12 at the centre of those pins that takes
+    # them all: that ecobf leaf of u_drain.g_buffer[1].u_buffer.g_entry[0] was driven from 47 um
+    # east of its 16 flops.
+    set clock_slew_limit 55.0
+    set over {}
+    foreach pin [get_pins -hierarchical */CLK] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match ICG* [get_property $cell ref_name]] || [pin_slew $pin] <= $clock_slew_limit} {
+        continue
+      }
+      dict lappend over [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+    set groups 0
+    dict for {net_name pins} $over {
+      if {[llength $pins] < 2} {
+        continue
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set x [expr {$sum_x / [llength $pins] / $dbu}]
+      set y [expr {$sum_y / [llength $pins] / $dbu}]
+      set worst [tcl::mathfunc::max {*}[lmap pin $pins {pin_slew $pin}]]
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_R -net $net_name -load_pins $pins -location [list $x $y] \
+        -buffer_name clk_group$groups -net_name clk_group_net$groups
+      puts [format "ECO route: clock net %s, %d pins over %.0f ps (worst %.1f ps), clk_group%d at (%.2f, %.2f) um" \
+        $net_name [llength $pins] $clock_slew_limit $worst $groups $x $y]
+      incr groups
+    }
+    puts "ECO route: $groups clock nets with pins over $clock_slew_limit ps get a buffer at their pins"
+  }
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set slew [pin_slew $pin]
+    if {$slew <= $clock_slew_limit} {
+      continue
+    }
+    set sink [sta::sta_to_db_pin $pin]
+    set driver [[$sink getNet] getFirstOutput]
+    set twin [stronger_twin [[[$driver getInst] getMaster] getName]]
+    if {$twin ne ""} {
+      set driver_cell [get_cells -quiet [[$driver getInst] getName]]
+      if {$driver_cell eq ""} {
+        error "ECO route: no cell [[$driver getInst] getName] for the driver of clock pin [get_full_name $pin]"
+      }
+      replace_cell $driver_cell $twin
+      set sized_slew [pin_slew $pin]
+      puts [format "ECO route: clock pin %s at %.1f ps, its driver %s to %s: %.1f ps" [get_full_name $pin] $slew \
+        [[$driver getInst] getName] $twin $sized_slew]
+      if {$sized_slew <= $clock_slew_limit} {
+        continue
+      }
+      set slew $sized_slew
+    }
+    lassign [$sink getAvgXY] - sink_x sink_y
+    lassign [$driver getAvgXY] - driver_x driver_y
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {($sink_x + $driver_x) / 2.0 / $dbu}]
+    set y [expr {($sink_y + $driver_y) / 2.0 / $dbu}]
+    puts [format "ECO route: clock pin %s at %.1f ps, a buffer at (%.2f, %.2f) um" [get_full_name $pin] $slew $x $y]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$sink getNet] getName] -load_pins [list $pin] \
+      -location [list $x $y] -buffer_name clk_split$clock_splits -net_name clk_split_net$clock_splits
+    incr clock_splits
+  }
+  puts "ECO route: $clock_splits clock pins over $clock_slew_limit ps split"
+}
+# PORT REGISTERS CLOCKED EARLY (third pass on)
+# Each register named in ECO_ROUTE_CLOCK_DELAY (mk/top.mk, from sign-off's port-skew check) gets a
+# BUFx4 beside it ahead of its clock pin, one delay step later.
+proc clock_delays {} {
+  set delays 0
+  if {![info exists ::env(ECO_ROUTE_CLOCK_DELAY)]} {
+    return
+  }
+  foreach name $::env(ECO_ROUTE_CLOCK_DELAY) {
+    set pin [get_pins -quiet $name/CLK]
+    if {[llength $pin] != 1} {
+      error "ECO route: [llength $pin] clock pins match $name/CLK of ECO_ROUTE_CLOCK_DELAY, not one"
+    }
+    set sink [sta::sta_to_db_pin $pin]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$sink getAvgXY] - x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$sink getNet] getName] -load_pins [list $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clk_delay$delays -net_name clk_delay_net$delays
+    puts [format "ECO route: clock pin %s gets clk_delay%d" [get_full_name $pin] $delays]
+    incr delays
+  }
+}
+
+# From the third pass on, clock pins are mended (split_clock_sinks and clock_delays, above) before the setup and
+# hold repairs, so that both see the new clock arrivals.
+if {$pass >= 3} {
+  split_clock_sinks
+  clock_delays
 }
 
 # SETUP BY BUFFERING AND SIZING
@@ -263,51 +388,9 @@ dict for {name driver_name} $long_wires {
 }
 puts "ECO route: $wire_splits data pins over their slew limit split"
 
-# CLOCK SINKS ON A LONG WIRE
-# The port registers' leaves (cts_pre.tcl) cluster by the register tree's order, and one leaf of
-# run top-route-2583fe0 took a drain skid flop far from its seven fill skid neighbours
-# (u_drain.u_skid.out_data[38], 78.7 ps of clock slew at TT against sign-off's 60). A buffer
-# halfway along the wire splits it, unless sizing the leaf's buffer up brings the pin within the
-# limit, as for the data pins.
-set clock_slew_limit 60.0
-set clock_splits 0
-foreach pin [get_pins -hierarchical */CLK] {
-  set cell [get_cells -of_objects $pin]
-  if {[string match ICG* [get_property $cell ref_name]]} {
-    continue
-  }
-  set slew [pin_slew $pin]
-  if {$slew <= $clock_slew_limit} {
-    continue
-  }
-  set sink [sta::sta_to_db_pin $pin]
-  set driver [[$sink getNet] getFirstOutput]
-  set twin [stronger_twin [[[$driver getInst] getMaster] getName]]
-  if {$twin ne ""} {
-    set driver_cell [get_cells -quiet [[$driver getInst] getName]]
-    if {$driver_cell eq ""} {
-      error "ECO route: no cell [[$driver getInst] getName] for the driver of clock pin [get_full_name $pin]"
-    }
-    replace_cell $driver_cell $twin
-    set sized_slew [pin_slew $pin]
-    puts [format "ECO route: clock pin %s at %.1f ps, its driver %s to %s: %.1f ps" [get_full_name $pin] $slew \
-      [[$driver getInst] getName] $twin $sized_slew]
-    if {$sized_slew <= $clock_slew_limit} {
-      continue
-    }
-    set slew $sized_slew
-  }
-  lassign [$sink getAvgXY] - sink_x sink_y
-  lassign [$driver getAvgXY] - driver_x driver_y
-  set dbu [$block getDbUnitsPerMicron]
-  set x [expr {($sink_x + $driver_x) / 2.0 / $dbu}]
-  set y [expr {($sink_y + $driver_y) / 2.0 / $dbu}]
-  puts [format "ECO route: clock pin %s at %.1f ps, a buffer at (%.2f, %.2f) um" [get_full_name $pin] $slew $x $y]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [[$sink getNet] getName] -load_pins [list $pin] \
-    -location [list $x $y] -buffer_name clk_split$clock_splits -net_name clk_split_net$clock_splits
-  incr clock_splits
+if {$pass < 3} {
+  split_clock_sinks
 }
-puts "ECO route: $clock_splits clock pins over $clock_slew_limit ps split"
 
 # PLACEMENT OF THE CHANGED CELLS ONLY
 # Every cell that was there before and kept its master is locked while the new and resized ones are
