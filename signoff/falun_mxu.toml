@@ -1,11 +1,11 @@
 include = "signoff/falun_mxu.limits.toml"
 design = "designs/falun_mxu.json"
 
-# The flow's variant: ecobf, the top's final layout after its five ECO passes (make top-eco,
-# top-eco-route, top-eco-final, top-eco-balance, top-eco-balance-final), or base, eco, ecor, ecof
-# or ecob for the stages before it. Every variant's synthesis is the base's.
+# The flow's variant: ecoc, the top's final layout after its six ECO passes (make top-eco,
+# top-eco-route, top-eco-final, top-eco-balance, top-eco-balance-final, top-eco-third), or base,
+# eco, ecor, ecof, ecob or ecobf for the stages before it. Every variant's synthesis is the base's.
 [vars]
-variant = "ecobf"
+variant = "ecoc"
 
 [files]
 synth = "build/flow/falun_mxu/results/asap7/falun_mxu/base/1_2_yosys.v"
