@@ -5,7 +5,7 @@
 # the final database. A source that is missing, empty or older than its database stops the target.
 HANDOFF_DIR          ?= build/handoff
 HANDOFF_SIGNOFF      ?= build/signoff
-HANDOFF_TOP_VARIANT  ?= ecoc
+HANDOFF_TOP_VARIANT  ?= ecod
 HANDOFF_WORK         ?= $(HANDOFF_DIR).work
 HANDOFF_TILE_RESULTS ?= build/flow/mxu_tile/results/asap7/mxu_tile/eco
 HANDOFF_TOP_RESULTS  ?= build/flow/falun_mxu/results/asap7/falun_mxu/$(HANDOFF_TOP_VARIANT)

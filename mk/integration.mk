@@ -2,7 +2,7 @@
 # The cluster's outline, tile placement and pins by bus, as reStructuredText for doc/integration.rst
 # (scripts/pin_map.tcl). Pins are fixed from the top's pin placement on, so every later variant gives
 # the same map.
-PIN_MAP_VARIANT ?= ecoc
+PIN_MAP_VARIANT ?= ecod
 PIN_MAP_ODB     ?= build/flow/falun_mxu/results/asap7/falun_mxu/$(PIN_MAP_VARIANT)/6_final.odb
 PIN_MAP_OUT     ?= doc/pin_map.rst
 PIN_MAP_CPUS    ?= 0-1

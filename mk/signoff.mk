@@ -3,10 +3,10 @@
 # checks on the final databases. Outside CI; it takes hours. Every judgement runs even when an
 # earlier one fails, and the target fails at the end with the list.
 # The top's flow ends with its ECOs (make top-eco, top-eco-route, top-eco-final, top-eco-balance,
-# top-eco-balance-final, top-eco-third), so the top is judged on the last one's variant, ecoc.
+# top-eco-balance-final, top-eco-third, top-eco-hold), so the top is judged on the last one's variant, ecod.
 # SIGNOFF_RUN_ARGS passes more options to both sign-off runs (--record, for one).
 SIGNOFF_OUT      ?= build/signoff
-SIGNOFF_VARIANT  ?= ecoc
+SIGNOFF_VARIANT  ?= ecod
 SIGNOFF_RUN_ARGS ?=
 SIGNOFF_CHECKS := check-xcheck check-vt check-floorplan-top floorplan-check-final check-scan \
   check-flat-timing check-view-flat check-skew coverage
@@ -21,7 +21,7 @@ signoff:
 # Only the flow's own outputs go; the platform copy is rebuilt by its rule if it is missing.
 signoff-clean:
 	rm -rf $(foreach kind,results logs reports objects,build/flow/mxu_tile/$(kind)/asap7/mxu_tile/base build/flow/mxu_tile/$(kind)/asap7/mxu_tile/eco \
-	  $(foreach variant,base eco ecor ecof ecob ecobf ecoc,build/flow/falun_mxu/$(kind)/asap7/falun_mxu/$(variant))) \
+	  $(foreach variant,base eco ecor ecof ecob ecobf ecoc ecod,build/flow/falun_mxu/$(kind)/asap7/falun_mxu/$(variant))) \
 	  $(TILE_STAMPS) $(TOP_STAMPS) build/flow/mxu_tile/views
 
 signoff-flow:
@@ -43,6 +43,7 @@ signoff-flow:
 	$(MAKE) --no-print-directory top-eco-balance
 	$(MAKE) --no-print-directory top-eco-balance-final
 	$(MAKE) --no-print-directory top-eco-third
+	$(MAKE) --no-print-directory top-eco-hold
 
 signoff-judge:
 	@failed=""; \

@@ -341,8 +341,8 @@ $(TOP_ECOBF_RESULTS)/6_final.gds: $(TOP_STAMPS)/ecobf_final.sha1
 # (at u_drain.g_buffer[1].u_buffer.g_entry[0].row[128]) clocked its flop 39 ps later: sign-off read
 # -8.6 ps of hold at FF into it on the ecobf variant, with setup at +6.17 ps. A third routing ECO
 # on the ecobf variant, as the ecoc variant, runs eco_route.tcl as its third pass (clock pins split
-# before the hold repair) without the port-leaf balance, and only the changed nets are routed. It is
-# the top's final layout. Sign-off's port-skew check on the ecobf variant failed one port register,
+# before the hold repair) without the port-leaf balance, and only the changed nets are routed.
+# Sign-off's port-skew check on the ecobf variant failed one port register,
 # u_fill.last_taken, clocked 75.5 ps before the port registers' mean at FF (62.8 ps at TT, against
 # 62.5), so the pass puts one delay buffer ahead of its clock pin.
 TOP_ECOC_RESULTS := $(TOP_WORK)/results/asap7/falun_mxu/ecoc
@@ -370,6 +370,35 @@ $(TOP_ECOC_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/ecoc.sha1
 $(TOP_ECOC_RESULTS)/6_final.gds: $(TOP_STAMPS)/ecoc_final.sha1
 	$(TOP_ORFS) FLOW_VARIANT=ecoc do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=ecoc do-gds
+
+# HOLD PASS
+# On the ecoc variant of run rebuild-15b99b6 sign-off passed clocks and setup and missed hold by up to
+# 6.1 ps at FF on 3 scan hops in u_drain.g_buffer[1], whose clocks that pass had moved. A fourth
+# routing ECO on it, as the ecod variant, repairs hold alone (ECO_ROUTE_HOLD_ONLY) on the extracted
+# wires, and is the top's final layout.
+TOP_ECOD_RESULTS := $(TOP_WORK)/results/asap7/falun_mxu/ecod
+
+.PHONY: top-eco-hold
+top-eco-hold: $(TOP_ECOD_RESULTS)/6_final.gds
+
+$(eval $(call top_stamp,ecod,$(TOP_ECOC_RESULTS)/6_final.gds,$(TOP_ECOC_RESULTS)/6_final.odb $(TOP_ECOC_RESULTS)/6_final.spef \
+  flow/falun_mxu/eco_route.tcl flow/falun_mxu/eco_route_detail.tcl flow/falun_mxu/eco_balance.tcl \
+  scripts/port_walk.tcl flow/falun_mxu/grt_pre.tcl flow/falun_mxu/eco_common.tcl))
+$(eval $(call top_stamp,ecod_final,$(TOP_ECOD_RESULTS)/6_1_fill.odb,flow/falun_mxu/final_pre.tcl))
+
+$(TOP_ECOD_RESULTS)/6_1_fill.odb: $(TOP_STAMPS)/ecod.sha1
+	mkdir -p $(TOP_ECOD_RESULTS)
+	cp $(TOP_ECOC_RESULTS)/6_final.odb $(TOP_ECOD_RESULTS)/6_ecod_in.odb
+	cp $(TOP_ECOC_RESULTS)/6_1_fill.sdc $(TOP_ECOD_RESULTS)/6_ecod_in.sdc
+	cp $(TOP_ECOC_RESULTS)/6_final.spef $(TOP_ECOD_RESULTS)/6_ecod_in.spef
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(TOP_ECOD_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=ecod ECO_ROUTE_STEM=ecod ECO_ROUTE_BALANCE=0 ECO_ROUTE_PASS=4 ECO_ROUTE_HOLD_ONLY=1 \
+	  run RUN_SCRIPT=flow/falun_mxu/eco_route.tcl RUN_LOG_NAME_STEM=6_ecod
+	$(call eco_route_tries,$(TOP_ECOD_RESULTS),ecod)
+
+$(TOP_ECOD_RESULTS)/6_final.gds: $(TOP_STAMPS)/ecod_final.sha1
+	$(TOP_ORFS) FLOW_VARIANT=ecod do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=ecod do-gds
 
 # TILE BOUNDARY
 # Slew at every tile input and load on every tile output of a top database (TOP_BOUNDARY_STAGE),

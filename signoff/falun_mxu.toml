@@ -1,11 +1,12 @@
 include = "signoff/falun_mxu.limits.toml"
 design = "designs/falun_mxu.json"
 
-# The flow's variant: ecoc, the top's final layout after its six ECO passes (make top-eco,
-# top-eco-route, top-eco-final, top-eco-balance, top-eco-balance-final, top-eco-third), or base,
-# eco, ecor, ecof, ecob or ecobf for the stages before it. Every variant's synthesis is the base's.
+# The flow's variant: ecod, the top's final layout after its seven ECO passes (make top-eco,
+# top-eco-route, top-eco-final, top-eco-balance, top-eco-balance-final, top-eco-third,
+# top-eco-hold), or base, eco, ecor, ecof, ecob, ecobf or ecoc for the stages before it. Every
+# variant's synthesis is the base's.
 [vars]
-variant = "ecoc"
+variant = "ecod"
 
 [files]
 synth = "build/flow/falun_mxu/results/asap7/falun_mxu/base/1_2_yosys.v"

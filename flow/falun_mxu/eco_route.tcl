@@ -20,6 +20,12 @@ set balance [expr {[info exists ::env(ECO_ROUTE_BALANCE)] && $::env(ECO_ROUTE_BA
 # (ecor) does none of these.
 set pass [expr {[info exists ::env(ECO_ROUTE_PASS)] ? $::env(ECO_ROUTE_PASS) : 1}]
 set second [expr {$pass >= 2}]
+# ECO_ROUTE_HOLD_ONLY = 1 (the fourth pass, ecod) leaves the clock pins and setup alone and repairs
+# hold on the extracted wires: on the ecoc variant of run rebuild-15b99b6 sign-off passed its clocks
+# group (clock slew 54.0 ps, port skew 60.6 ps against 62.5) and setup (+4.66 ps), and hold missed
+# by up to 6.1 ps at FF on 3 scan hops of u_drain.g_buffer[1], whose clocks the third pass had
+# moved on estimated wires.
+set hold_only [expr {[info exists ::env(ECO_ROUTE_HOLD_ONLY)] && $::env(ECO_ROUTE_HOLD_ONLY)}]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_${stem}_in.odb 6_${stem}_in.sdc
 set_propagated_clock [all_clocks]
@@ -311,7 +317,7 @@ proc clock_delays {} {
 
 # From the third pass on, clock pins are mended (split_clock_sinks and clock_delays, above) before the setup and
 # hold repairs, so that both see the new clock arrivals.
-if {$pass >= 3} {
+if {$pass >= 3 && !$hold_only} {
   split_clock_sinks
   clock_delays
 }
@@ -324,7 +330,7 @@ if {$pass >= 3} {
 # (mk/top.mk, TOP_ECOF_SETUP_MARGIN) ahead of the hold repair, which then sees the new cells; it
 # removes no buffer, so the hold buffers stay.
 set setup_margin 15
-if {$second} {
+if {$second && !$hold_only} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
 }
 
