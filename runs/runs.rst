@@ -519,11 +519,11 @@ decision that followed.
    * - rebuild-15b99b6
      - 15b99b6 (current RTL), tile of the same run
      - top
-     - detailed route, final report (base), eco
-     - +0.13 after repair at the tree stage; +1.14 after global route; -85.80 routed (base); -22.07 (eco)
-     - -2.35 (base, routed); -0.067 (eco)
-     - +5.41 after global route (7,448 and 4 hold buffers); -34.51 routed (base)
+     - detailed route, final report (base), eco; routing ECOs ecor, ecob, ecoc, ecod and their threshold-voltage passes ecof, ecobf (commits 42ce94e to 5a364e9)
+     - +0.13 after repair at the tree stage; +1.14 after global route; -85.80 routed (base); -22.07 (eco); -22.51 (ecor); -7.41 (ecobf); +4.72 in sign-off (ecod; the flow's report -7.50)
+     - -2.35 (base, routed); -0.067 (eco); -0.013 (ecod, flow's report)
+     - +5.41 after global route (7,448 and 4 hold buffers); -34.51 routed (base); -5.48 (ecor); -10.18 (ecobf); +2.09 in sign-off (ecod)
      - 0
-     - 0 (router)
+     - 0 (router, every ECO)
      - not read
      - rebuild-15b99b6
