@@ -684,6 +684,17 @@ one buffer, and the port registers ended 900.1 to 931.7 ps after the pin,
 other leaves and are not balanced this way, and they lie up to 70.3 ps from
 their mean.
 
+On the current layout (run ``rebuild-15b99b6``) the balance runs in the first
+routing ECO (step 35.7 ps, one buffer added and four cut out) and again in the
+second (no change). The port registers end 866.8 to 907.4 ps after the pin at
+SS, 23.6 ps from their mean. The balance judges SS only, and a leaf behind a
+long chain of delay buffers gains more from SS to FF than the others: the
+register ``u_fill.last_taken``, alone on a leaf behind seven of them, read
+75.5 ps before the port registers' mean at FF in sign-off, over the 62.5 ps
+window, so the third routing ECO puts one more buffer ahead of its clock pin
+(``ECO_ROUTE_CLOCK_DELAY`` in ``mk/top.mk``); sign-off then read 60.6 ps.
+The tile-facing registers lie 31.1 to 91.5 ps from their means there.
+
 Power grid
 ~~~~~~~~~~
 
