@@ -526,4 +526,4 @@ decision that followed.
      - 0
      - 0 (router, every ECO)
      - not read
-     - rebuild-15b99b6
+     - rebuild-15b99b6, handoff-bbc5b2c

@@ -84,6 +84,8 @@ ports (run `bench-faults-732dbca`), the fill port's head load and kept fill-tree
   `ECO_ROUTE_HOLD_ONLY`) so that an earlier pass keeps its behaviour; no
   pass was run again to show that. No ECO script or patch of an earlier
   layout is left unused.
+- `make handoff` wrote both levels' hand-off folders from these layouts and
+  sign-off outputs (record `runs/handoff-bbc5b2c.rst`).
 - The release 1.0 is not made: it needs a clean `make signoff` at one
   commit.
 
