@@ -146,10 +146,9 @@ ports (run `bench-faults-732dbca`), the fill port's head load and kept fill-tree
   printed, and the -3919.2 ps that the ecof pass of run `rebuild-15b99b6`
   printed after its swaps (its final report read -22.56 ps), are not
   explained.
-- CI: the last landed CI passed in 2,197 s. It was not run on a clean
-  clone of this session's commits before landing, since the cores were
-  taken by the top's ECO passes and sign-off; those commits change the flow,
-  the documents and `mk/`, not the RTL or the bench.
+- CI: `bash .ci/run` with an empty HOME passed on a clean clone of commit
+  bbc5b2c in 33 min 34 s (the later commits change documents and run
+  records only).
 - drc runs on 384 of the top's 1,917 windows in each sign-off run.
 - The tile's `drain_last` output has no reset; the four-state check judges
   it only while `drain_valid` is 1.
